@@ -1,0 +1,216 @@
+leucite-SFU plan
+================
+
+leucite-SFU is the stage metrology sensor-fusion and handover unit of the
+wafer-stage controller ASIC. It takes 16 sensor channels on a frame strobe,
+routes them through a 16x16 Benes network to 16 fusion slots and fuses them
+in two lanes, one slot per lane and cycle. It is built flat on IHP SG13G2 at
+117.5 MHz (8.51 ns) with four single-port SRAMs. The sensor-interface block
+lies to the south, the servo controller to the north, and the actuator
+command bus crosses the block from west to east. The port, register and
+arithmetic rules are in the leucite-SFU interface and behaviour document.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Unit
+     - Function
+     - Place
+   * - sfu_capture
+     - 16 x 52-bit capture register, loaded on an accepted strobe
+     - south band, under the sensor pins
+   * - sfu_benes, sfu_slot_register
+     - 7 columns of 8 exchange cells, then 16 x 52-bit slot register
+     - centre column, northward from the capture band
+   * - sfu_frame_ctrl
+     - strobe acceptance, overrun, slot sequencing, commit token, idle
+     - centre
+   * - sfu_lane (two)
+     - delay, map addresses, interpolation, drift, filter, handover, output
+     - lane 0 west half, lane 1 east half
+   * - sfu_ring_ctrl, sfu_ring_route, sfu_ring_lane, sfu_ring_map
+     - ring nodes and shadow configuration on ring_clk
+     - west, then along the consumers
+   * - sfu_map_access (two)
+     - core side of map writes and reads while idle
+     - beside each SRAM pair
+   * - sfu_bist_port
+     - BIST boundary registers and bist_dout select
+     - west edge
+   * - sfu_act_stage
+     - 192-bit actuator register
+     - centre of the actuator channel
+   * - wrappers
+     - sfu_sram_512x64, sfu_sram_512x32, sfu_clock_gate, sfu_sync,
+       sfu_reset_sync, sfu_clock_mux
+     -
+
+Memories
+--------
+
+Each lane has a grating map (RM_IHPSG13_1P_512x64_c2_bm_bist, 784.48 x
+191.34 um) and a mirror map (RM_IHPSG13_1P_512x32_c2_bm_bist, 416.64 x
+191.34 um). Together the four macros cover 459,640 um2.
+
+The SRAM read path sets the cycle. Clock to A_DOUT is 6.42 to 6.56 ns in the
+slow Liberty, 6.89 ns with the 5% late derate at the largest load. The setup
+uncertainty is 3% of the period (0.255 ns), which leaves
+
+    8.51 - 0.255 - 6.89 = 1.37 ns
+
+for the wire and the setup of the read-data register. We therefore register
+the read data at the macro pins with no logic in between, and tap the SRAM
+clock pins up to 0.5 ns early on the register tree. The address path pays for
+that: it starts from the address register beside the pins and must arrive
+0.5 ns before the macro's setup, which the concatenated address (bases
+aligned to power-of-two grids) allows.
+
+Every signal pin of the macros is on the bottom edge. A_DLY is tied to 1, as
+the datasheet recommends. The functional port is shared between the lane and
+``sfu_map_access`` through a mux ahead of the pin registers. The flops that
+drive the pins, and all core flops, take a reset that is asserted and
+released on a clock edge, so a reset never moves the pins between edges.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Period
+     - Setup / hold uncertainty
+   * - core_clk
+     - func
+     - 8.51 ns
+     - 0.255 / 0.05 ns
+   * - ring_clk
+     - func
+     - 50 ns
+     - 1.5 / 0.05 ns
+   * - core_clk
+     - shift
+     - 50 ns
+     - 1.5 / 0.05 ns
+
+core_clk and ring_clk are asynchronous. Every crossing is a four-phase
+request and acknowledge with a two-flop ``sfu_sync`` on each control line.
+Data that crosses is held while the request is up and has no reset. Each
+crossing path is bounded by ``set_max_delay -ignore_clock_latency 8.51``
+with the hold check removed, and there are no clock groups. In ``shift``,
+``scan_mode`` selects core_clk for the ring domain in ``sfu_clock_mux``, so
+scan runs on one clock and chains can mix the domains.
+
+Clock gates (``sfu_clock_gate``, test enable on scan_en) cover the capture
+register, the slot register, lane stage registers, per-slot state, the active
+configuration and the shadow configuration.
+
+Port budgets
+------------
+
+All budgets count from the mean clock arrival at the registers. With 0.255 ns
+of setup uncertainty the time left inside the block is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - External delay
+     - Inside the block
+     - Path inside
+   * - sns_data, sns_strobe
+     - 3.83 ns in
+     - 4.42 ns
+     - pin to capture register in the south band
+   * - fus_*
+     - 3.40 ns out
+     - 4.85 ns
+     - lane output register at the north edge to pin
+   * - act_in
+     - 4.26 ns in
+     - 4.00 ns
+     - west pin to the register bank at the centre, about 1,190 um
+   * - act_out
+     - 4.26 ns out
+     - 4.00 ns
+     - register bank to the east pin, about 1,190 um
+   * - ring_*
+     - 25 ns in and out
+     - 23.5 ns
+     - ring node registers at the west edge
+   * - bist_*
+     - 4.26 ns in and out
+     - 4.00 ns
+     - BIST boundary registers at the west edge
+
+The actuator bus is the tight one: each half is about 1,190 um of buffered
+wire on Metal3 and Metal5 against 4 ns, which is why its register bank sits at
+the centre of a channel kept free of cells.
+
+Latency and throughput
+----------------------
+
+The strobe cycle is cycle 0. The capture register holds the frame in cycle 1
+and the slot register from cycle 2. Lane slot i enters stage E in cycle 2+i,
+so the last slot enters in cycle 9. The lane stages after E set the rest; the
+limit is the last output in cycle 32. A frame is accepted every 8 cycles, so
+the per-slot loops (previous sample, filter state, last output, ramp weight)
+close within 8 cycles. The drift ratio is applied two frames late, which
+leaves two frame periods for its loop.
+
+Floorplan
+---------
+
+The outline is a rectangle of aspect ratio 1.6:1 with the long edges north
+and south, and the core sits 20 um inside the die on every side. The
+utilization at the first placement, with scan flops in and before timing
+repair and the tree, is 46%:
+
+    core area = (cell area + 459,640 um2) / 0.46
+
+The figures of the first synthesis are in the runs record of that synthesis.
+
+::
+
+                       north: fus_* pins in the centre gap
+    +---------------------+-------------+-------------+---------------------+
+    | L0 grating (R0)     | lane 0 out  | lane 1 out  |     L1 grating (MY) |
+    |  read and address   | registers   | registers   |  read and address   |
+    | L0 mirror (MX)      |             |             |   L1 mirror (MXY)   |
+    | lane 0 B to H       | lane 0 B-H  | lane 1 B-H  |     lane 1 B to H   |
+    |===== actuator channel: act_in -> register bank -> act_out ===========|
+    | ring, BIST,         | slot register             | lane 1 E, D         |
+    | lane 0 E, D         | Benes network             |                     |
+    |                     | capture band              |                     |
+    +---------------------+---------------------------+---------------------+
+                       south: sns_* pins in channel order
+
+* Each lane's two SRAMs sit at a north corner: the grating map against the
+  north edge with its pins down, the mirror map below it flipped with its
+  pins up. Both pin edges face a channel of about 100 um that holds the map
+  read registers and the address registers. The pair is about 482 um tall.
+* The network column carries 832 bits north on Metal2 and Metal4.
+* The actuator bus crosses in a macro-free channel of about 120 um at
+  mid-height, with a partial placement blockage to keep its tracks free.
+* Every region is planned at 65% placement density or less. The SRAMs have
+  halos and the channels between macros soft blockages.
+* The grid is Metal1 rails, Metal5 straps (a macro grid crosses the SRAMs'
+  Metal4 supply pins) and TopMetal1 straps with the block's supply pins.
+  TopMetal2 stays empty for the chip. Signals route on Metal2 to Metal5.
+* core_clk and ring_clk enter on the west edge near mid-height. The tree
+  starts at the die centre; leaf clusters hold at most 8 sinks because of the
+  kit's fanout limit of 8.
+
+Scan
+----
+
+Full scan in 8 chains balanced within 10%, shift at 20 MHz. Flops are
+swapped to scan flops after the floorplan and stitched by location after the
+first global placement, each clock domain's flops in contiguous segments. In
+``scan_mode`` the reset ports drive the resets directly. No chain ends on a
+synchronizer's first stage.
