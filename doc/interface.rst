@@ -270,8 +270,10 @@ Refractive drift (even slot)
     xd = xc + rnd(|xc| * r, 30)                          44 bits
 
 The correction uses the magnitude of xc, so it opposes the filter state on
-both sides of zero. The loop is stable for ``gain <= 0`` at any position; a
-positive gain is positive feedback. The even slot's result is ``y = xd``, and
+both sides of zero. The loop gain is ``-gain * |xc| * 2^-42``. With the
+two-frame delay of the ratio the loop is stable for any alpha while the loop
+gain lies between 0 and 1, so gain must be 0 or negative and small enough for
+the largest position. A positive gain is positive feedback. The even slot's result is ``y = xd``, and
 xd is forwarded to its odd slot.
 
 Complementary filter (odd slot)

@@ -1,0 +1,192 @@
+import glob
+import os
+import random
+import sys
+import traceback
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from sfu_model import (CHANNELS, COMMIT, NODE_CONTROL, PAIRS, Config, PairConfig, SlotConfig, Unit, filter_step,
+                       lerp, permutation, replay, ring_write, rnd, route_for)
+
+CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+
+# HELPERS
+
+def load(config):
+    unit = Unit()
+    for word in config.ring_words():
+        assert unit.ring(word) >> 47
+    unit.ring(ring_write(NODE_CONTROL, COMMIT, 0))
+    return unit
+
+
+def still(positions, taus=None):
+    """Channel words for fixed positions, positions[c] for channel c."""
+    return [(pos, 0 if taus is None else taus[c]) for c, pos in enumerate(positions)]
+
+
+def drift_residuals(position, error, gain, alpha=1 << 16, frames=200):
+    """Distance of the interferometer slot output from the true position, frame by frame."""
+    config = Config(run=1, pairs=[PairConfig(alpha=alpha, gain=gain) for _ in range(PAIRS)])
+    unit = load(config)
+    channels = []
+    for p in range(PAIRS):
+        channels += [position + round(position * error), position]
+    return [abs(unit.frame(still(channels))[0].pos - position) for _ in range(frames)]
+
+
+def loop_gain_for(position, loop_gain):
+    return -round(loop_gain * 2 ** 42 / abs(position))
+
+
+# TESTS
+
+def test_benes_round_trip():
+    rng = random.Random(1)
+    for _ in range(2000):
+        source = rng.sample(range(CHANNELS), CHANNELS)
+        route = route_for(source)
+        assert 0 <= route < 1 << 56
+        assert permutation(route) == source
+    for _ in range(500):
+        source = permutation(rng.getrandbits(56))
+        assert sorted(source) == list(range(CHANNELS))
+        assert permutation(route_for(source)) == source
+    assert permutation(0) == list(range(CHANNELS))
+
+
+def test_register_round_trip():
+    rng = random.Random(2)
+    config = Config(run=1, overrun_clear=1, route=rng.getrandbits(56))
+    config.slots = [SlotConfig(*(rng.randrange(1 << width) for width in (1, 9, 4, 4, 5, 5, 1, 9, 4, 5, 4, 4)))
+                    for _ in range(CHANNELS)]
+    config.pairs = [PairConfig(alpha=rng.randrange(1 << 18), gain=rng.randrange(-(1 << 17), 1 << 17))
+                    for _ in range(PAIRS)]
+    assert load(config).active == config
+
+
+def test_lerp_bounds():
+    rng = random.Random(3)
+    corners = [-(1 << 15), -1, 0, 1, (1 << 15) - 1]
+    values = [(p, q) for p in corners for q in corners]
+    values += [(rng.randrange(-(1 << 15), 1 << 15), rng.randrange(-(1 << 15), 1 << 15)) for _ in range(3000)]
+    for p, q in values:
+        assert lerp(p, q, 0) == p
+        for f in range(256):
+            assert min(p, q) <= lerp(p, q, f) <= max(p, q), (p, q, f)
+
+
+def test_drift_loop_stable_both_signs():
+    position, error = 13 << 27, 2 ** -13
+    open_loop = round(position * error)
+    for loop_gain in (0.0, 0.25, 0.9):
+        gain = loop_gain_for(position, loop_gain)
+        assert gain <= 0
+        for sign in (1, -1):
+            residuals = drift_residuals(sign * position, error, gain)
+            tail = residuals[-20:]
+            assert max(tail) - min(tail) <= (position >> 29) + 1, (loop_gain, sign, tail)
+            assert tail[-1] <= open_loop / (1 + loop_gain) + (position >> 29) + 1, (loop_gain, sign, tail[-1])
+
+
+def test_dead_band():
+    for alpha in (1 << 10, 1 << 13, 1 << 17, (1 << 18) - 1):
+        for d in (37, -37, 0, (1 << 23) - 1, -(1 << 23)):
+            for start in (-(1 << 20), 1 << 20):
+                state = (d << 18) + start
+                if not -(1 << 41) <= state < 1 << 41:
+                    continue
+                for _ in range(200000):
+                    following = filter_step(state, d, alpha, False)
+                    if following == state:
+                        break
+                    state = following
+                else:
+                    raise AssertionError(f"filter still moving, alpha {alpha} d {d}")
+                assert abs(state - (d << 18)) * alpha <= 1 << 17, (alpha, d, state)
+                assert abs(rnd(state, 18) - d) <= 1, (alpha, d, state)
+
+
+def test_handover_continuity():
+    positions = [(c // 2 - 4) * (1 << 26) + 1000 * c for c in range(CHANNELS)]
+    config = Config(run=1, route=route_for(list(range(CHANNELS))))
+    for s, slot in enumerate(config.slots):
+        slot.k = 3
+    config.pairs = [PairConfig(alpha=1 << 16, gain=-200) for _ in range(PAIRS)]
+    unit = load(config)
+    for _ in range(6):
+        before = unit.frame(still(positions))
+
+    swapped = [2, 1, 0, 3] + [6, 7, 4, 5] + list(range(8, CHANNELS))
+    config.route = route_for(swapped)
+    for word in config.ring_words():
+        unit.ring(word)
+    unit.commit()
+    ramp = [unit.frame(still(positions)) for _ in range(10)]
+    for s in range(8):
+        assert ramp[0][s].flag == 1 and ramp[0][s].pos == before[s].pos, s
+        assert [frame[s].flag for frame in ramp] == [1] * 8 + [0] * 2, s
+    for s in range(8, CHANNELS):
+        assert not any(frame[s].flag for frame in ramp), s
+
+
+def test_k_change_mid_ramp():
+    positions = [(c // 2) * (1 << 24) for c in range(CHANNELS)]
+    config = Config(run=1)
+    for slot in config.slots:
+        slot.k = 3
+    unit = load(config)
+    for _ in range(3):
+        unit.frame(still(positions))
+
+    config.route = route_for([2, 3, 0, 1] + list(range(4, CHANNELS)))
+    unit.shadow.update(config.registers())
+    unit.commit()
+    flags = [unit.frame(still(positions))[0].flag for _ in range(2)]
+
+    for slot in config.slots:
+        slot.k = 0
+    unit.shadow.update(config.registers())
+    unit.commit()
+    flags += [unit.frame(still(positions))[0].flag for _ in range(8)]
+    assert flags == [1] * 8 + [0] * 2, flags
+
+    config.route = route_for(list(range(CHANNELS)))
+    unit.shadow.update(config.registers())
+    unit.commit()
+    outputs = [unit.frame(still(positions))[0] for _ in range(2)]
+    assert [o.flag for o in outputs] == [1, 0]
+    assert outputs[1].pos == positions[0]
+
+
+def test_case_files():
+    names = sorted(glob.glob(os.path.join(CASE_DIRECTORY, "*.ops.hex")))
+    assert names, "no case files, run gen_cases.py first"
+    for name in names:
+        with open(name) as handle:
+            ops = handle.read().split()
+        with open(name.replace(".ops.hex", ".exp.hex")) as handle:
+            expected = handle.read().split()
+        assert replay(ops) == expected, os.path.basename(name)
+
+
+# RUNNER
+
+def main():
+    tests = [(name, test) for name, test in globals().items() if name.startswith("test_") and callable(test)]
+    failed = 0
+    for name, test in tests:
+        try:
+            test()
+            print(f"PASS {name}")
+        except Exception:
+            failed += 1
+            print(f"FAIL {name}")
+            traceback.print_exc()
+    print(f"{len(tests) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
