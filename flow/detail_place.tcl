@@ -1,0 +1,17 @@
+source flow/util.tcl
+load_stage 3_2_scan_stitch
+read_constraints
+
+# REPAIR
+# scan_en reaches every scan flop. Repair passes over a net held by case
+# analysis, so the case is lifted in this session while the net gets its
+# buffer tree; later stages read the constraints afresh.
+catch {unset_case_analysis [get_ports scan_en]}
+estimate_parasitics -placement
+repair_design -case_ports
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+
+save_stage 3_3_detail_place

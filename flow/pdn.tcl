@@ -1,0 +1,36 @@
+source flow/util.tcl
+load_stage 2_2_scan_swap
+
+# SUPPLY CONNECTIONS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -inst_pattern {.*u_macro} -pin_pattern {^VDD!$}
+add_global_connection -net VDD -inst_pattern {.*u_macro} -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -inst_pattern {.*u_macro} -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Metal1 rails and vertical TopMetal1 straps, which are also the block's
+# supply pins. TopMetal2 stays free for the parent. Metal5 runs the same
+# way as the rails here, and core straps on it left bands of rails without
+# a via stack to TopMetal1 (PDN-0179), so Metal5 carries straps only over
+# the SRAMs.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# SRAM GRID
+# The SRAMs' VDD!, VDDARRAY! and VSS! pins run upright on Metal4, and the
+# core grid does not reach them: Metal5 straps cross them and meet the
+# TopMetal1 straps above.
+# The grid also blocks Metal5 over each SRAM for signals.
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_.*} -voltage_domains CORE -halo 2 -obstructions Metal5
+add_pdn_stripe -grid sram -layer Metal5 -width 2.2 -pitch 15.12 -offset 5
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
+
+save_stage 2_3_pdn

@@ -1,0 +1,212 @@
+source flow/util.tcl
+load_stage 3_1_global_place
+read_constraints
+
+set block [ord::get_db_block]
+set chain_count $::env(SCAN_CHAINS)
+
+# CLOCK DOMAINS
+# A flop belongs to the ring domain when its clock comes through the ring
+# clock mux, and to the core domain when it comes from core_clk.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc clock_domain {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "core_clk"} {
+        return core
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[string match $::env(RING_CLOCK_MUX)* [$inst getName]]} {
+      return ring
+    }
+    set next NULL
+    foreach pin {CLK A} {
+      set input [$inst findITerm $pin]
+      if {$input ne "NULL"} {
+        set next [$input getNet]
+        break
+      }
+    }
+    set net $next
+  }
+  error "clock of [$flop getName] comes from neither core_clk nor the ring clock mux"
+}
+
+# SYNCHRONIZERS
+# A chain must not end on the first stage of a synchronizer. Flops named as
+# synchronizers are kept off the ends, and so are flops whose D comes
+# straight from a constant or from a flop of the other domain.
+proc data_source {flop} {
+  set net [[$flop findITerm D] getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return constant
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_tie} $master]} {
+      return constant
+    }
+    if {[regexp {^sg13g2_buf_} $master]} {
+      set net [[$inst findITerm A] getNet]
+      continue
+    }
+    return $inst
+  }
+  return constant
+}
+
+proc is_chain_end_safe {flop} {
+  global domain
+  if {[regexp -nocase $::env(SCAN_SYNC_PATTERN) [$flop getName]]} {
+    return 0
+  }
+  set source [data_source $flop]
+  if {$source eq "constant"} {
+    return 0
+  }
+  if {[info exists domain($source)] && $domain($source) ne $domain($flop)} {
+    return 0
+  }
+  return 1
+}
+
+# ORDER BY PLACE
+# Flops are read in bands 40 um high, west to east and back, core domain
+# first and ring domain after, and the whole string is cut into equal
+# chains. Each chain then holds at most one change of domain.
+set band_height 40.0
+set flops {core {} ring {}}
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_sdf} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set domain($inst) [clock_domain $inst]
+  lassign [$inst getLocation] x y
+  set band [expr {int([to_um $y] / $band_height)}]
+  set key [expr {$band % 2 ? -$x : $x}]
+  dict lappend flops $domain($inst) [list $band $key $inst]
+}
+set order {}
+foreach name {core ring} {
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $flops $name]]] {
+    lappend order [lindex $entry 2]
+  }
+  puts "scan: [llength [dict get $flops $name]] flops in the $name domain"
+}
+
+# CHAINS
+set total [llength $order]
+if {$total < $chain_count} {
+  error "only $total scan flops for $chain_count chains"
+}
+set start 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set end [expr {($chain + 1) * $total / $chain_count}]
+  set members [lrange $order $start [expr {$end - 1}]]
+  set start $end
+
+  # move the last flop that may end the chain to its end
+  set last [expr {[llength $members] - 1}]
+  for {set index $last} {$index >= 0} {incr index -1} {
+    if {[is_chain_end_safe [lindex $members $index]]} {
+      break
+    }
+  }
+  if {$index < 0} {
+    error "scan chain $chain has no flop that may end it"
+  }
+  if {$index != $last} {
+    set safe [lindex $members $index]
+    set members [linsert [lreplace $members $index $index] end $safe]
+  }
+  set chains($chain) $members
+}
+
+# STITCH
+proc output_net {flop} {
+  set q [$flop findITerm Q]
+  set net [$q getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$flop getName]__scan_q"]
+    $q connect $net
+  }
+  return $net
+}
+
+proc port_term {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "the netlist has no port $name"
+  }
+  return $bterm
+}
+
+# scan_out is tied low in the RTL; the tie is cut off and the port moves to
+# the last flop's output net.
+set ties {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set members $chains($chain)
+  set scan_in [port_term "scan_in\[$chain\]"]
+  [[lindex $members 0] findITerm SCD] connect [$scan_in getNet]
+  for {set index 1} {$index < [llength $members]} {incr index} {
+    set previous [lindex $members [expr {$index - 1}]]
+    [[lindex $members $index] findITerm SCD] connect [output_net $previous]
+  }
+  set scan_out [port_term "scan_out\[$chain\]"]
+  set old_net [$scan_out getNet]
+  if {$old_net ne "NULL"} {
+    $scan_out disconnect
+    lappend ties $old_net
+  }
+  $scan_out connect [output_net [lindex $members end]]
+  puts [format "scan chain %d: %d flops, ends on %s" $chain [llength $members] [[lindex $members end] getName]]
+}
+
+# Tie cells and nets that now drive nothing are removed.
+foreach net [lsort -unique $ties] {
+  if {[llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 0} {
+    continue
+  }
+  foreach inst $drivers {
+    set others 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+        set others 1
+      }
+    }
+    if {!$others} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
+save_stage 3_2_scan_stitch
