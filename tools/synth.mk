@@ -1,0 +1,41 @@
+# SYNTHESIS
+SHELL = /bin/bash
+
+SYNTH_DIR ?= build/synth
+SYNTH_SDC ?= constraints/leucite_sfu_func.sdc
+SYNTH_NETLIST = $(SYNTH_DIR)/leucite_sfu.v
+
+# The file list is rtl/files.f where the RTL has one, else it is written from design.json.
+ifneq ($(wildcard rtl/files.f),)
+SYNTH_FILE_LIST ?= rtl/files.f
+else
+SYNTH_FILE_LIST ?= $(SYNTH_DIR)/files.f
+endif
+SYNTH_SOURCES = $(shell sed -e 's,//.*,,' -e 's,\#.*,,' $(SYNTH_FILE_LIST) 2>/dev/null | tr ' ' '\n' | grep -v -e '^[-+]' -e '^$$')
+
+$(SYNTH_DIR)/files.f: design.json
+	@mkdir -p $(@D)
+	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(["+incdir+" + i for i in d.get("inc") or []] + d["files"]))' > $@
+
+$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(SYNTH_FILE_LIST) $(SYNTH_SOURCES)
+	@mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	set -o pipefail; gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(SYNTH_FILE_LIST) $(SYNTH_SDC) \
+	  2>&1 | tee $(SYNTH_DIR)/synth.log
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# EQUIVALENCE
+# make eqcheck proves the synthesis netlist. For another netlist give EQCHECK_NETLIST and EQCHECK_NAME,
+# and EQCHECK_STITCHED=1 once the scan chains drive scan_out.
+EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
+EQCHECK_NAME ?= synth
+EQCHECK_STITCHED ?= 0
+EQCHECK_OPTIONS ?=
+EQCHECK_DIR = build/eqcheck/$(EQCHECK_NAME)
+
+.PHONY: eqcheck
+eqcheck: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
+	tools/eqcheck/run.sh $(if $(filter 1,$(EQCHECK_STITCHED)),--stitched) $(EQCHECK_OPTIONS) --hints $(SYNTH_DIR)/stages \
+	  $(EQCHECK_NETLIST) $(EQCHECK_DIR) $(SYNTH_FILE_LIST)
