@@ -1,0 +1,41 @@
+include = "signoff/leucite_sfu.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/leucite_sfu.v"
+def = "build/layout/6_final.def"
+gds = "build/layout/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/leucite_sfu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/leucite_sfu_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# CLOCK-DOMAIN CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, each synchronized in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in scan_mode the reset synchronizers are bypassed and the ports drive the resets directly"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after the floorplan; the functional mode is compared"
