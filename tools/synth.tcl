@@ -62,6 +62,8 @@ set_keep_hierarchy sfu_benes
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $sdc_file
+# Aim at 88% of the period: placement and its wires took about 1 ns more than the estimate at full aim.
+set_layout_estimate -figures {aim 0.88}
 
 # The clock gates are placed by hand. Without dont_touch, one whose enable turns out constant would go.
 set clock_gates [get_cells -hierarchical -filter "ref_name == sfu_clock_gate" *]
