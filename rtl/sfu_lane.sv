@@ -33,11 +33,11 @@ module sfu_lane #(
   localparam int INDEX_WIDTH = $clog2(SLOTS);
 
   // Stages in order: E 0, D1 1, D2 2, X 3, A 4, M1 5, M2 6, B0 7, B1 8,
-  // B2 9, C 10, R1 11, R2 and F1 12, F2 13, F3 14, F4 15, H1 16, H2 17,
-  // H3 18, O 19. Control register k holds the slot that leaves stage k, and
-  // the output registers close stage O.
-  localparam int LAST = 18;
-  localparam int FLAGS_LAST = 15;
+  // B2 9, C1 10, C2 11, R1 12, R2 and F1 13, F2 14, F3 15, F4 16, F5 17,
+  // H1 18, H2 19, H3 20, O 21. Control register k holds the slot that
+  // leaves stage k, and the output registers close stage O.
+  localparam int LAST = 20;
+  localparam int FLAGS_LAST = 17;
 
   // STAGE CONTROL
   logic [LAST+1:0]        stage_clk;
@@ -52,32 +52,31 @@ module sfu_lane #(
   // SHADOW FIELDS
   logic [SLOTS*4-1:0]  shadow_cross;
   logic [SLOTS*4-1:0]  shadow_ramp_log;
-  logic [SLOTS*27-1:0] shadow_grating_address;
-  logic [SLOTS*18-1:0] shadow_mirror_address;
-  logic [SLOTS-1:0]    shadow_grating_enable;
-  logic [SLOTS-1:0]    shadow_mirror_enable;
+  logic [SLOTS*19-1:0] shadow_mirror_address;
 
   // DATA BETWEEN STAGE GROUPS
-  logic        even_pair_change;
-  logic        even_reseed;
-  logic        slot_history;
-  logic [41:0] delayed_position;
-  logic [39:0] delayed_cross;
-  logic [41:0] address_position;
-  logic [7:0]  fraction_u;
-  logic [7:0]  fraction_v;
-  logic [7:0]  fraction_m;
-  logic [42:0] corrected;
-  logic [42:0] magnitude;
-  logic [43:0] fused;
+  logic             even_pair_change;
+  logic             even_reseed;
+  logic             slot_history;
+  logic [SLOTS-1:0] slot_select;
+  logic [41:0]      delayed_position;
+  logic [39:0]      delayed_cross;
+  logic [41:0]      address_position;
+  logic             grating_enable;
+  logic             mirror_enable;
+  logic [7:0]       fraction_u;
+  logic [7:0]       fraction_v;
+  logic [7:0]       fraction_m;
+  logic [42:0]      corrected;
+  logic [42:0]      magnitude;
+  logic [43:0]      fused;
+  logic [43:0]      unfiltered;
+  logic [41:17]     state_upper;
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_shadow
     assign shadow_cross[4*slot +: 4] = shadow_mirror[27*slot+4 +: 4];
     assign shadow_ramp_log[4*slot +: 4] = shadow_mirror[27*slot +: 4];
-    assign shadow_grating_address[27*slot +: 27] = shadow_grating[28*slot +: 27];
-    assign shadow_mirror_address[18*slot +: 18] = shadow_mirror[27*slot+8 +: 18];
-    assign shadow_grating_enable[slot] = shadow_grating[28*slot+27];
-    assign shadow_mirror_enable[slot] = shadow_mirror[27*slot+26];
+    assign shadow_mirror_address[19*slot +: 19] = shadow_mirror[27*slot+8 +: 19];
   end
 
   // STAGE CLOCKS
@@ -143,27 +142,32 @@ module sfu_lane #(
     .pair_change   (even_pair_change),
     .reseed        (even_reseed),
     .history_set   (slot_history),
+    .slot_select   (slot_select),
     .position      (delayed_position),
     .cross_position(delayed_cross)
   );
 
-  // D2 AND X: map addresses
+  // D1 TO X: map addresses
   sfu_lane_address #(
     .LANES(LANES)
   ) u_address (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
-    .load           (token_q[0]),
+    .load           (slot_token),
+    .e_clk          (stage_clk[0]),
+    .d1_clk         (stage_clk[1]),
     .d2_clk         (stage_clk[2]),
     .x_clk          (stage_clk[3]),
-    .d2_index       (index_q[1]),
-    .shadow_grating (shadow_grating_address),
+    .e_select       (slot_select),
+    .shadow_grating (shadow_grating),
     .shadow_mirror  (shadow_mirror_address),
     .cross_position (delayed_cross),
     .position       (delayed_position),
     .grating_address(grating_addr),
     .mirror_address (mirror_addr),
+    .grating_enable (grating_enable),
+    .mirror_enable  (mirror_enable),
     .position_out   (address_position),
     .fraction_u     (fraction_u),
     .fraction_v     (fraction_v),
@@ -174,67 +178,66 @@ module sfu_lane #(
   assign grating_read = valid_q[3];
   assign mirror_read = valid_q[3];
 
-  // A TO C
-  sfu_lane_interp #(
-    .LANES(LANES)
-  ) u_interp (
-    .clk                  (clk),
-    .rst_n                (rst_n),
-    .scan_en              (scan_en),
-    .load                 (token_q[8]),
-    .a_clk                (stage_clk[4]),
-    .m1_clk               (stage_clk[5]),
-    .m2_clk               (stage_clk[6]),
-    .b0_clk               (stage_clk[7]),
-    .b1_clk               (stage_clk[8]),
-    .b2_clk               (stage_clk[9]),
-    .c_clk                (stage_clk[10]),
-    .slot_index           (index_q[9]),
-    .shadow_grating_enable(shadow_grating_enable),
-    .shadow_mirror_enable (shadow_mirror_enable),
-    .position             (address_position),
-    .fraction_u           (fraction_u),
-    .fraction_v           (fraction_v),
-    .fraction_m           (fraction_m),
-    .grating_data         (grating_data),
-    .mirror_data          (mirror_data),
-    .corrected            (corrected),
-    .magnitude            (magnitude)
+  // A TO C2
+  sfu_lane_interp u_interp (
+    .a_clk         (stage_clk[4]),
+    .m1_clk        (stage_clk[5]),
+    .m2_clk        (stage_clk[6]),
+    .b0_clk        (stage_clk[7]),
+    .b1_clk        (stage_clk[8]),
+    .b2_clk        (stage_clk[9]),
+    .c1_clk        (stage_clk[10]),
+    .c2_clk        (stage_clk[11]),
+    .grating_enable(grating_enable),
+    .mirror_enable (mirror_enable),
+    .position      (address_position),
+    .fraction_u    (fraction_u),
+    .fraction_v    (fraction_v),
+    .fraction_m    (fraction_m),
+    .grating_data  (grating_data),
+    .mirror_data   (mirror_data),
+    .corrected     (corrected),
+    .magnitude     (magnitude)
   );
 
-  // R1 TO F4
+  // R1 TO F5
   sfu_lane_filter #(
     .LANES(LANES)
   ) u_filter (
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
-    .alpha_load  (token_q[11]),
-    .gain_load   (token_q[13]),
-    .r1_clk      (stage_clk[11]),
-    .f1_clk      (stage_clk[12]),
-    .f2_clk      (stage_clk[13]),
-    .f3_clk      (stage_clk[14]),
-    .f4_clk      (stage_clk[15]),
-    .r1_pair     (index_q[10][INDEX_WIDTH-1:1]),
-    .r1_reseed   (reseed_q[10]),
-    .f1_index    (index_q[11]),
-    .f2_pair     (index_q[12][INDEX_WIDTH-1:1]),
-    .f3_valid    (valid_q[13]),
-    .f3_index    (index_q[13]),
-    .f3_reseed   (reseed_q[13]),
-    .f4_index    (index_q[14]),
-    .ratio_valid (valid_q[15]),
-    .ratio_index (index_q[15]),
-    .ratio_reseed(reseed_q[15]),
+    .alpha_load  (token_q[12]),
+    .gain_load   (token_q[14]),
+    .c1_clk      (stage_clk[10]),
+    .c2_clk      (stage_clk[11]),
+    .r1_clk      (stage_clk[12]),
+    .f1_clk      (stage_clk[13]),
+    .f2_clk      (stage_clk[14]),
+    .f3_clk      (stage_clk[15]),
+    .f4_clk      (stage_clk[16]),
+    .f5_clk      (stage_clk[17]),
+    .c1_pair     (index_q[9][INDEX_WIDTH-1:1]),
+    .c2_reseed   (reseed_q[10]),
+    .r1_odd      (index_q[11][0]),
+    .f1_pair     (index_q[12][INDEX_WIDTH-1:1]),
+    .f3_index    (index_q[14]),
+    .f4_valid    (valid_q[15]),
+    .f4_odd_slot (index_q[15][0]),
+    .f4_reseed   (reseed_q[15]),
+    .f5_index    (index_q[16]),
+    .ratio_valid (valid_q[17]),
+    .ratio_reseed(reseed_q[17]),
     .shadow_alpha(shadow_alpha),
     .shadow_gain (shadow_gain),
     .corrected   (corrected),
     .magnitude   (magnitude),
-    .fused       (fused)
+    .fused       (fused),
+    .unfiltered  (unfiltered),
+    .state_upper (state_upper)
   );
 
-  // H1 TO O
+  // F5 TO O
   sfu_lane_handover #(
     .LANES(LANES),
     .LANE (LANE)
@@ -242,20 +245,28 @@ module sfu_lane #(
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
-    .load           (token_q[14]),
+    .load           (token_q[15]),
     .history_clear  (history_clear),
-    .h1_clk         (stage_clk[16]),
-    .h2_clk         (stage_clk[17]),
-    .h3_clk         (stage_clk[18]),
-    .o_clk          (stage_clk[19]),
-    .h1_valid       (valid_q[15]),
-    .h1_index       (index_q[15]),
-    .h1_pair_change (pair_change_q[15]),
-    .h1_history     (history_q[15]),
-    .o_valid        (valid_q[18]),
-    .o_index        (index_q[18]),
+    .f3_clk         (stage_clk[15]),
+    .f4_clk         (stage_clk[16]),
+    .f5_clk         (stage_clk[17]),
+    .h1_clk         (stage_clk[18]),
+    .h2_clk         (stage_clk[19]),
+    .h3_clk         (stage_clk[20]),
+    .o_clk          (stage_clk[21]),
+    .f3_index       (index_q[14]),
+    .f4_index       (index_q[15]),
+    .f5_index       (index_q[16]),
+    .h1_valid       (valid_q[17]),
+    .h1_pair_change (pair_change_q[17]),
+    .h1_history     (history_q[17]),
+    .h3_index       (index_q[19]),
+    .o_valid        (valid_q[20]),
+    .o_index        (index_q[20]),
     .shadow_ramp_log(shadow_ramp_log),
     .fused          (fused),
+    .unfiltered     (unfiltered),
+    .state_upper    (state_upper),
     .out_valid      (out_valid),
     .out_slot       (out_slot),
     .out_pos        (out_pos),

@@ -7,27 +7,32 @@ module sfu_lane_filter #(
   input  logic                        scan_en,
   input  logic                        alpha_load,
   input  logic                        gain_load,
+  input  logic                        c1_clk,
+  input  logic                        c2_clk,
   input  logic                        r1_clk,
   input  logic                        f1_clk,
   input  logic                        f2_clk,
   input  logic                        f3_clk,
   input  logic                        f4_clk,
-  input  logic [$clog2(16/LANES)-2:0] r1_pair,
-  input  logic                        r1_reseed,
-  input  logic [$clog2(16/LANES)-1:0] f1_index,
-  input  logic [$clog2(16/LANES)-2:0] f2_pair,
-  input  logic                        f3_valid,
+  input  logic                        f5_clk,
+  input  logic [$clog2(16/LANES)-2:0] c1_pair,
+  input  logic                        c2_reseed,
+  input  logic                        r1_odd,
+  input  logic [$clog2(16/LANES)-2:0] f1_pair,
   input  logic [$clog2(16/LANES)-1:0] f3_index,
-  input  logic                        f3_reseed,
-  input  logic [$clog2(16/LANES)-1:0] f4_index,
+  input  logic                        f4_valid,
+  input  logic                        f4_odd_slot,
+  input  logic                        f4_reseed,
+  input  logic [$clog2(16/LANES)-1:0] f5_index,
   input  logic                        ratio_valid,
-  input  logic [$clog2(16/LANES)-1:0] ratio_index,
   input  logic                        ratio_reseed,
   input  logic [(16/LANES)/2*18-1:0]  shadow_alpha,
   input  logic [(16/LANES)/2*18-1:0]  shadow_gain,
   input  logic [42:0]                 corrected,
   input  logic [42:0]                 magnitude,
-  output logic [43:0]                 fused
+  output logic [43:0]                 fused,
+  output logic [43:0]                 unfiltered,
+  output logic [41:17]                state_upper
 );
 
   localparam int SLOTS = 16 / LANES;
@@ -36,7 +41,7 @@ module sfu_lane_filter #(
 
   // PAIR STATE
   logic [41:0] filter_state [PAIRS];
-  logic [17:0] ratio_previous [PAIRS];
+  logic [17:0] ratio_ahead [PAIRS];
 
   // ACTIVE SETTINGS
   logic                alpha_clk;
@@ -44,57 +49,68 @@ module sfu_lane_filter #(
   logic [PAIRS*18-1:0] alpha_active;
   logic [PAIRS*18-1:0] gain_active;
 
-  // PAIR SELECTION
-  logic [PAIR_WIDTH-1:0] f1_pair;
-  logic [PAIR_WIDTH-1:0] f3_pair;
-  logic [PAIR_WIDTH-1:0] f4_pair;
-  logic [PAIR_WIDTH-1:0] ratio_pair;
+  // PAIR SELECTS
+  logic [PAIRS-1:0] c2_select;
+  logic [PAIRS-1:0] f2_select;
+  logic [PAIRS-1:0] f4_select;
+  logic [PAIRS-1:0] ratio_select;
+  logic             f1_odd;
+  logic             f4_odd;
+  logic             f5_odd;
+  logic             ratio_odd;
+
+  // STAGE C2
+  logic [17:0] applied_ratio;
+  logic [17:0] r1_ratio;
 
   // STAGE R1
-  logic [17:0] applied_ratio;
   logic [39:0] r1_product_low;
   logic [39:0] r1_product_high;
   logic [42:0] r1_corrected;
 
   // STAGE R2 AND F1
   logic [43:0] drift;
-  logic [44:0] difference;
-  logic        difference_fits;
-  logic [23:0] limited;
-  logic [41:0] f1_state;
   logic [43:0] f1_value;
-  logic [23:0] f1_limited;
-  logic [42:0] f1_error;
+  logic [44:0] f1_difference;
 
   // STAGE F2
-  logic [17:0] alpha;
+  logic        difference_fits;
+  logic [23:0] bound;
+  logic [23:0] limited;
+  logic [42:0] error_inside;
+  logic [42:0] error_bound;
+  logic [41:0] state_selected;
+  logic [17:0] alpha_selected;
   logic [43:0] f2_value;
   logic [23:0] f2_limited;
-  logic [39:0] f2_product_low;
-  logic [39:0] f2_product_high;
+  logic [41:0] f2_state;
+  logic [42:0] f2_error;
+  logic [17:0] f2_alpha;
 
   // STAGE F3
-  logic [41:0] f3_state_old;
-  logic [41:0] updated_state;
-  logic [41:0] next_state;
   logic [43:0] f3_value;
-  logic [41:17] f3_state;
+  logic [23:0] f3_limited;
+  logic [41:0] f3_state;
+  logic [39:0] f3_product_low;
+  logic [39:0] f3_product_high;
 
   // STAGE F4
-  logic [17:0] gain;
+  logic [41:0] updated_state;
+  logic [41:0] next_state;
+  logic [17:0] gain_selected;
+  logic [43:0] f4_value;
+  logic [41:17] f4_state;
+  logic [17:0] f4_gain;
+
+  // STAGE F5
   logic [43:0] filtered;
-  logic [29:0] f4_gain_low;
-  logic [29:0] f4_gain_high;
-  logic [17:0] f4_gain_carry;
+  logic [29:0] f5_gain_low;
+  logic [29:0] f5_gain_high;
+  logic [17:0] f5_gain_carry;
 
   // RATIO
   logic [30:0] ratio_raw;
   logic [17:0] ratio_next;
-
-  assign f1_pair = f1_index[$clog2(SLOTS)-1:1];
-  assign f3_pair = f3_index[$clog2(SLOTS)-1:1];
-  assign f4_pair = f4_index[$clog2(SLOTS)-1:1];
-  assign ratio_pair = ratio_index[$clog2(SLOTS)-1:1];
 
   // ALPHA AND GAIN SETTINGS
   sfu_clock_gate u_alpha_gate (
@@ -127,17 +143,56 @@ module sfu_lane_filter #(
     end
   end
 
-  // R1 REGISTER
-  // The last frame's ratio step (stage H1 of its odd slot) lands one cycle
-  // before this read when frames come eight cycles apart, so the second-last
-  // register holds q from two frames back. A reseed frame applies no ratio,
-  // and its ratio step writes 0 to the second-last register for the frame
-  // after it.
-  assign applied_ratio = r1_reseed ? 18'd0 : ratio_previous[r1_pair];
+  // PAIR SELECTS
+  // Each is decoded in the stage ahead of its use and registered there.
+  always_ff @(posedge c1_clk) begin
+    c2_select <= PAIRS'(1) << c1_pair;
+  end
 
   always_ff @(posedge r1_clk) begin
-    r1_product_low <= $signed({1'b0, magnitude[21:0]}) * $signed(applied_ratio);
-    r1_product_high <= $signed({1'b0, magnitude[42:22]}) * $signed(applied_ratio);
+    f1_odd <= r1_odd;
+  end
+
+  always_ff @(posedge f1_clk) begin
+    f2_select <= PAIRS'(1) << f1_pair;
+  end
+
+  always_ff @(posedge f3_clk) begin
+    f4_select <= PAIRS'(1) << f3_index[PAIR_WIDTH:1];
+    f4_odd <= f3_index[0];
+  end
+
+  always_ff @(posedge f4_clk) begin
+    f5_odd <= f4_odd_slot;
+  end
+
+  always_ff @(posedge f5_clk) begin
+    ratio_select <= PAIRS'(1) << f5_index[PAIR_WIDTH:1];
+    ratio_odd <= f5_index[0];
+  end
+
+  // C2 REGISTER
+  // The ratio is read a stage ahead of its product. The last frame's ratio
+  // step (stage H1 of its odd slot) lands in this very cycle when frames
+  // come eight cycles apart, so the read takes the value being written.
+  // The second-last register then holds q from two frames back. A reseed
+  // frame applies no ratio, and its ratio step writes 0 to the second-last
+  // register for the frame after it.
+  always_comb begin
+    applied_ratio = '0;
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      applied_ratio |= {18{c2_select[pair]}} & ratio_ahead[pair];
+    end
+  end
+
+  always_ff @(posedge c2_clk) begin
+    r1_ratio <= c2_reseed ? 18'd0 : applied_ratio;
+  end
+
+  // R1 REGISTER
+  always_ff @(posedge r1_clk) begin
+    r1_product_low <= $signed({1'b0, magnitude[21:0]}) * $signed(r1_ratio);
+    r1_product_high <= $signed({1'b0, magnitude[42:22]}) * $signed(r1_ratio);
     r1_corrected <= corrected;
   end
 
@@ -146,38 +201,66 @@ module sfu_lane_filter #(
   // stage's own register, one stage ahead of it.
   assign drift = 44'(({r1_corrected[42], r1_corrected, 30'd0} + {{12{r1_product_high[39]}}, r1_product_high, 22'd0} + {{34{r1_product_low[39]}}, r1_product_low} + (74'd1 << 29)) >> 30);
 
-  assign f1_state = filter_state[f1_pair];
-  assign difference = {f1_value[43], f1_value} - {{2{r1_corrected[42]}}, r1_corrected};
-  assign difference_fits = (difference[44:23] == 22'd0) || (difference[44:23] == {22{1'b1}});
-  assign limited = difference_fits ? difference[23:0] : (difference[44] ? 24'h800000 : 24'h7fffff);
-
   always_ff @(posedge f1_clk) begin
-    f1_value <= f1_index[0] ? {r1_corrected[42], r1_corrected} : drift;
-    f1_limited <= limited;
-    f1_error <= {limited[23], limited, 18'd0} - {f1_state[41], f1_state};
+    f1_value <= f1_odd ? {r1_corrected[42], r1_corrected} : drift;
+    f1_difference <= {f1_value[43], f1_value} - {{2{r1_corrected[42]}}, r1_corrected};
   end
 
   // F2 REGISTER
-  assign alpha = alpha_active[18*f2_pair +: 18];
+  always_comb begin
+    state_selected = '0;
+    alpha_selected = '0;
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      state_selected |= {42{f2_select[pair]}} & filter_state[pair];
+      alpha_selected |= {18{f2_select[pair]}} & alpha_active[18*pair +: 18];
+    end
+  end
+
+  // The error is formed from the unlimited difference and from the bound
+  // side by side, and the range check only picks one.
+  assign difference_fits = (f1_difference[44:23] == 22'd0) || (f1_difference[44:23] == {22{1'b1}});
+  assign bound = f1_difference[44] ? 24'h800000 : 24'h7fffff;
+  assign limited = difference_fits ? f1_difference[23:0] : bound;
+  assign error_inside = {f1_difference[23], f1_difference[23:0], 18'd0} - {state_selected[41], state_selected};
+  assign error_bound = {bound[23], bound, 18'd0} - {state_selected[41], state_selected};
 
   always_ff @(posedge f2_clk) begin
     f2_value <= f1_value;
-    f2_limited <= f1_limited;
-    f2_product_low <= {22'd0, alpha} * {18'd0, f1_error[21:0]};
-    f2_product_high <= $signed({1'b0, alpha}) * $signed(f1_error[42:22]);
+    f2_limited <= limited;
+    f2_state <= state_selected;
+    f2_error <= difference_fits ? error_inside : error_bound;
+    f2_alpha <= alpha_selected;
   end
 
   // F3 REGISTER
-  assign f3_state_old = filter_state[f3_pair];
-  assign updated_state = 42'(({{2{f3_state_old[41]}}, f3_state_old, 18'd0} + {f2_product_high, 22'd0} + {22'd0, f2_product_low} + (62'd1 << 17)) >> 18);
-  assign next_state = f3_reseed ? {f2_limited, 18'd0} : updated_state;
-
   always_ff @(posedge f3_clk) begin
     f3_value <= f2_value;
-    f3_state <= next_state[41:17];
+    f3_limited <= f2_limited;
+    f3_state <= f2_state;
+    f3_product_low <= {22'd0, f2_alpha} * {18'd0, f2_error[21:0]};
+    f3_product_high <= $signed({1'b0, f2_alpha}) * $signed(f2_error[42:22]);
   end
 
-  // FILTER STATE
+  // F4 REGISTER
+  // The odd slot of the next frame reads the state in its F2, after this
+  // write.
+  assign updated_state = 42'(({{2{f3_state[41]}}, f3_state, 18'd0} + {f3_product_high, 22'd0} + {22'd0, f3_product_low} + (62'd1 << 17)) >> 18);
+  assign next_state = f4_reseed ? {f3_limited, 18'd0} : updated_state;
+
+  always_comb begin
+    gain_selected = '0;
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      gain_selected |= {18{f4_select[pair]}} & gain_active[18*pair +: 18];
+    end
+  end
+
+  always_ff @(posedge f4_clk) begin
+    f4_value <= f3_value;
+    f4_state <= next_state[41:17];
+    f4_gain <= gain_selected;
+  end
+
+  // PAIR STATE REGISTERS
   for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
     logic        state_write;
     logic        state_clk;
@@ -187,8 +270,8 @@ module sfu_lane_filter #(
     logic [17:0] last_q;
     logic [17:0] previous_q;
 
-    assign state_write = f3_valid && f3_index[0] && (f3_pair == PAIR_WIDTH'(pair));
-    assign ratio_write = ratio_valid && ratio_index[0] && (ratio_pair == PAIR_WIDTH'(pair));
+    assign state_write = f4_valid && f4_odd && f4_select[pair];
+    assign ratio_write = ratio_valid && ratio_odd && ratio_select[pair];
 
     sfu_clock_gate u_state_gate (
       .clk        (clk),
@@ -220,22 +303,24 @@ module sfu_lane_filter #(
       end
     end
 
-    assign ratio_previous[pair] = previous_q;
+    assign ratio_ahead[pair] = ratio_write ? (ratio_reseed ? 18'd0 : last_q) : previous_q;
   end
 
-  // F4 REGISTER
-  assign gain = gain_active[18*f4_pair +: 18];
-  assign filtered = f3_value + {{20{f3_state[41]}}, f3_state[41:18]} + {43'd0, f3_state[17]};
+  assign unfiltered = f4_value;
+  assign state_upper = f4_state;
 
-  always_ff @(posedge f4_clk) begin
-    fused <= f4_index[0] ? filtered : f3_value;
-    f4_gain_low <= $signed(gain) * $signed({1'b0, f3_state[29:18]});
-    f4_gain_high <= $signed(gain) * $signed(f3_state[41:30]);
-    f4_gain_carry <= f3_state[17] ? gain : 18'd0;
+  // F5 REGISTER
+  assign filtered = f4_value + {{20{f4_state[41]}}, f4_state[41:18]} + {43'd0, f4_state[17]};
+
+  always_ff @(posedge f5_clk) begin
+    fused <= f5_odd ? filtered : f4_value;
+    f5_gain_low <= $signed(f4_gain) * $signed({1'b0, f4_state[29:18]});
+    f5_gain_high <= $signed(f4_gain) * $signed(f4_state[41:30]);
+    f5_gain_carry <= f4_state[17] ? f4_gain : 18'd0;
   end
 
   // DRIFT RATIO
-  assign ratio_raw = 31'(({f4_gain_high[29], f4_gain_high, 12'd0} + {{13{f4_gain_low[29]}}, f4_gain_low} + {{25{f4_gain_carry[17]}}, f4_gain_carry} + (43'd1 << 11)) >> 12);
+  assign ratio_raw = 31'(({f5_gain_high[29], f5_gain_high, 12'd0} + {{13{f5_gain_low[29]}}, f5_gain_low} + {{25{f5_gain_carry[17]}}, f5_gain_carry} + (43'd1 << 11)) >> 12);
   assign ratio_next = (ratio_raw[30:17] == 14'd0 || ratio_raw[30:17] == {14{1'b1}}) ? ratio_raw[17:0] : (ratio_raw[30] ? 18'h20000 : 18'h1ffff);
 
 endmodule

@@ -1,37 +1,28 @@
-// Map read alignment, bilinear and mirror interpolation and the corrected position (stages A to C).
-module sfu_lane_interp #(
-  parameter int LANES = 2
-) (
-  input  logic                        clk,
-  input  logic                        rst_n,
-  input  logic                        scan_en,
-  input  logic                        load,
-  input  logic                        a_clk,
-  input  logic                        m1_clk,
-  input  logic                        m2_clk,
-  input  logic                        b0_clk,
-  input  logic                        b1_clk,
-  input  logic                        b2_clk,
-  input  logic                        c_clk,
-  input  logic [$clog2(16/LANES)-1:0] slot_index,
-  input  logic [16/LANES-1:0]         shadow_grating_enable,
-  input  logic [16/LANES-1:0]         shadow_mirror_enable,
-  input  logic [41:0]                 position,
-  input  logic [7:0]                  fraction_u,
-  input  logic [7:0]                  fraction_v,
-  input  logic [7:0]                  fraction_m,
-  input  logic [63:0]                 grating_data,
-  input  logic [31:0]                 mirror_data,
-  output logic [42:0]                 corrected,
-  output logic [42:0]                 magnitude
+// Map read alignment, bilinear and mirror interpolation and the corrected position (stages A to C2).
+module sfu_lane_interp (
+  input  logic        a_clk,
+  input  logic        m1_clk,
+  input  logic        m2_clk,
+  input  logic        b0_clk,
+  input  logic        b1_clk,
+  input  logic        b2_clk,
+  input  logic        c1_clk,
+  input  logic        c2_clk,
+  input  logic        grating_enable,
+  input  logic        mirror_enable,
+  input  logic [41:0] position,
+  input  logic [7:0]  fraction_u,
+  input  logic [7:0]  fraction_v,
+  input  logic [7:0]  fraction_m,
+  input  logic [63:0] grating_data,
+  input  logic [31:0] mirror_data,
+  output logic [42:0] corrected,
+  output logic [42:0] magnitude
 );
 
-  localparam int SLOTS = 16 / LANES;
-
-  // ACTIVE SETTINGS
-  logic             config_clk;
-  logic [SLOTS-1:0] grating_enable_active;
-  logic [SLOTS-1:0] mirror_enable_active;
+  // ENABLES
+  logic [5:0] grating_enable_q;
+  logic [5:0] mirror_enable_q;
 
   // STAGES A TO M2
   logic [41:0] a_position;
@@ -71,27 +62,41 @@ module sfu_lane_interp #(
   logic [15:0] b2_mirror;
   logic [41:0] b2_position;
 
-  // STAGE C
+  // STAGE C1
   logic [42:0] grating_term;
   logic [42:0] mirror_term;
-  logic [42:0] next_corrected;
+  logic [42:0] c1_corrected;
 
-  // ENABLE SETTINGS
-  sfu_clock_gate u_config_gate (
-    .clk        (clk),
-    .enable     (load),
-    .test_enable(scan_en),
-    .gated_clk  (config_clk)
-  );
+  // CORRECTION ENABLES
+  // They travel with the slot from X and gate the terms in C1.
+  always_ff @(posedge a_clk) begin
+    grating_enable_q[0] <= grating_enable;
+    mirror_enable_q[0] <= mirror_enable;
+  end
 
-  always_ff @(posedge config_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      grating_enable_active <= '0;
-      mirror_enable_active <= '0;
-    end else begin
-      grating_enable_active <= shadow_grating_enable;
-      mirror_enable_active <= shadow_mirror_enable;
-    end
+  always_ff @(posedge m1_clk) begin
+    grating_enable_q[1] <= grating_enable_q[0];
+    mirror_enable_q[1] <= mirror_enable_q[0];
+  end
+
+  always_ff @(posedge m2_clk) begin
+    grating_enable_q[2] <= grating_enable_q[1];
+    mirror_enable_q[2] <= mirror_enable_q[1];
+  end
+
+  always_ff @(posedge b0_clk) begin
+    grating_enable_q[3] <= grating_enable_q[2];
+    mirror_enable_q[3] <= mirror_enable_q[2];
+  end
+
+  always_ff @(posedge b1_clk) begin
+    grating_enable_q[4] <= grating_enable_q[3];
+    mirror_enable_q[4] <= mirror_enable_q[3];
+  end
+
+  always_ff @(posedge b2_clk) begin
+    grating_enable_q[5] <= grating_enable_q[4];
+    mirror_enable_q[5] <= mirror_enable_q[4];
   end
 
   // MAP READ ALIGNMENT
@@ -174,14 +179,18 @@ module sfu_lane_interp #(
     b2_position <= b1_position;
   end
 
-  // C REGISTER
-  assign grating_term = grating_enable_active[slot_index] ? {{27{b2_grating[15]}}, b2_grating} : 43'd0;
-  assign mirror_term = mirror_enable_active[slot_index] ? {{27{b2_mirror[15]}}, b2_mirror} : 43'd0;
-  assign next_corrected = {b2_position[41], b2_position} + grating_term + mirror_term;
+  // C1 REGISTER
+  assign grating_term = grating_enable_q[5] ? {{27{b2_grating[15]}}, b2_grating} : 43'd0;
+  assign mirror_term = mirror_enable_q[5] ? {{27{b2_mirror[15]}}, b2_mirror} : 43'd0;
 
-  always_ff @(posedge c_clk) begin
-    corrected <= next_corrected;
-    magnitude <= next_corrected[42] ? (43'd0 - next_corrected) : next_corrected;
+  always_ff @(posedge c1_clk) begin
+    c1_corrected <= {b2_position[41], b2_position} + grating_term + mirror_term;
+  end
+
+  // C2 REGISTER
+  always_ff @(posedge c2_clk) begin
+    corrected <= c1_corrected;
+    magnitude <= c1_corrected[42] ? (43'd0 - c1_corrected) : c1_corrected;
   end
 
 endmodule
