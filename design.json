@@ -70,7 +70,21 @@
     "data": [
       "tests/cases"
     ],
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=handover",
+      "+test=commit",
+      "+test=drift",
+      "+test=cross",
+      "+test=saturation",
+      "+test=ring",
+      "+test=maps",
+      "+test=bist",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_min"
+    ],
+    "timescale": "1ns/1ps"
   },
   "flow": {
     "config": "flow/config.mk",

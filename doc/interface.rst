@@ -408,7 +408,8 @@ processed with a mix of old and new settings:
   in that time, including the FRAME-th cycle. Otherwise it enters alone, as an
   empty frame, in the FRAME-th cycle. An empty frame carries no slot data,
   takes one cycle at each stage, and does not count as a frame for overruns,
-  ramps or the drift ratio.
+  ramps or the drift ratio. It reaches the lanes two cycles after it enters,
+  where a real frame's first slot would be.
 * run, overrun_clear and the routing table load as the token enters. A strobe
   that carries the token is accepted under the old run bit and routed with
   the new table.
@@ -482,7 +483,12 @@ low), every node refuses writes to shadow registers, map address and data
 registers, COMMIT and MAP_CMD. A refused write changes nothing and sets the
 sticky REFUSED bit. Reads and STATUS writes are never refused. After a ring
 reset the nodes treat both handshakes as outstanding until the core reports
-them idle through the synchronizers.
+them idle through the synchronizers, whose reset value reads busy. A write
+in the first ring_clk cycles after a ring reset is therefore refused, while
+reads are taken from the fourth rising edge on. Any MAP_CMD write while a
+request is outstanding is refused, whatever its value. A write that enters
+the ring ahead of a COMMIT but reaches its node after node 0 has taken the
+COMMIT is refused.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -606,6 +612,11 @@ unit is idle; it ends when that delayed bist_en is 0. While BIST mode is
 active, strobes are ignored and map accesses are declined. bist_ready is 1
 while BIST mode is active and the macros accept BIST accesses.
 
+BIST mode also waits until no map access is in flight. bist_ready rises
+three cycles after BIST mode starts, and map accesses stay declined for three
+cycles after it ends, so that no access reaches a macro in the cycle before,
+of or after an A_BIST_EN change.
+
 An access is taken in a cycle with bist_en, bist_ready and bist_men all 1.
 The access fields are registered at the west edge, reach the macro selected
 by bist_sel in the next cycle, and a read's data appears on bist_dout three
@@ -672,6 +683,9 @@ Where requests meet
        token.
    * - Strobe earlier than FRAME cycles after the last accepted strobe
      - Dropped, overrun flag set.
+   * - Dropped strobe in the cycle in which a commit with overrun_clear
+       enters
+     - The clear wins, and the overrun flag is 0 after that cycle.
    * - Map access while running, draining or in BIST mode
      - Declined, MAP_REFUSED set, maps unchanged.
    * - Shadow write, COMMIT or MAP_CMD while a commit or map access is
