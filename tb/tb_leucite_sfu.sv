@@ -215,6 +215,9 @@ module tb_leucite_sfu;
     return {$urandom, $urandom};
   endfunction
 
+  real last_core_negedge = 0.0;
+  always @(negedge core_clk) last_core_negedge = $realtime;
+
   // free-running inputs
   always @(negedge core_clk) begin
     #(DRIVE_SKEW / 2.0);
@@ -986,7 +989,8 @@ module tb_leucite_sfu;
   // True when a strobe driven now would be sampled too close to a COMMIT edge
   function automatic bit in_commit_window();
     real strobe_edge;
-    if (!m_commit_pending || m_commit_edge > 1.0e29) return 1'b0;
+    if (!m_commit_pending) return 1'b0;
+    if (m_commit_edge > 1.0e29) return 1'b1;
     strobe_edge = $realtime - DRIVE_SKEW + core_period / 2.0;
     return strobe_edge > m_commit_edge - core_period && strobe_edge < m_commit_edge + 6.0 * core_period + 0.1;
   endfunction
@@ -1024,6 +1028,11 @@ module tb_leucite_sfu;
     bit           flag [16];
     logic [767:0] data;
     data        = strobe_request;
+    // A caller that last waited on ring_clk is off the core grid, and a strobe driven from there can miss every
+    // rising edge, so it moves to the next falling edge of core_clk.
+    if ($realtime - last_core_negedge > DRIVE_SKEW + 0.01 || $realtime - last_core_negedge < DRIVE_SKEW - 0.01) begin
+      core_wait(1);
+    end
     cycle       = core_cycle;
     strobe_edge = $realtime - DRIVE_SKEW + core_period / 2.0;
     carrier     = m_commit_pending && strobe_edge > m_commit_edge;
@@ -1354,6 +1363,14 @@ module tb_leucite_sfu;
   endfunction
 
   task automatic case_frame(input logic [767:0] data, input int exp_base, input int gap, input int pc);
+    // The case expects a commit to land on this frame, so the strobe waits until 6 cycles after the COMMIT edge.
+    if (commit_busy && !m_commit_pending) begin
+      wait (m_commit_pending || !commit_busy);
+    end
+    if (commit_busy && m_commit_pending) begin
+      wait (m_commit_edge < 1.0e29 || !m_commit_pending);
+      if (m_commit_pending) wait_until(m_commit_edge + 6.0 * core_period);
+    end
     wait_strobe_slot(gap);
     strobe_exp_base = exp_base;
     strobe_pc       = pc;
@@ -2499,6 +2516,7 @@ module tb_leucite_sfu;
     end
 
     // sticky bits cleared by ring reset
+    reg_write(MAP_NODE, 0, 32'h0);
     reg_write(MAP_NODE, 3, 2);
     ring_poll(ST_MAP, 1'b0, 400, status);
     model_stage_commit();
