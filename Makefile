@@ -5,9 +5,10 @@ include flow/config.mk
 
 NETLIST ?= build/synth/leucite_sfu.v
 SDC_FILE ?= constraints/leucite_sfu_func.sdc
+SHIFT_SDC_FILE ?= constraints/leucite_sfu_shift.sdc
 SIGNOFF_CONFIG ?= signoff/leucite_sfu.toml
 LAYOUT_DIR ?= build/layout
-export NETLIST SDC_FILE LAYOUT_DIR
+export NETLIST SDC_FILE SHIFT_SDC_FILE LAYOUT_DIR
 
 LIBRARY_FILES = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES)
 COMMON_TCL = flow/util.tcl flow/config.mk
@@ -16,21 +17,42 @@ COMMON_TCL = flow/util.tcl flow/config.mk
 # Each stage lists the files it reads and the settings it uses.
 FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILE) $(LIBRARY_FILES) $(COMMON_TCL) \
   flow/floorplan.tcl flow/macro_place.tcl flow/blockages.tcl flow/pins.tcl $(PIN_ORDER_FILE)
-FLOORPLAN_SETTINGS = DIE_WIDTH DIE_ASPECT CORE_MARGIN PLACE_SITE MACRO_PLACE_HALO \
-  MAP_CHANNEL_HEIGHT MAP_CHANNEL_DENSITY ACT_CHANNEL_HEIGHT ACT_CHANNEL_DENSITY \
+FLOORPLAN_SETTINGS = DIE_WIDTH DIE_ASPECT CORE_MARGIN PLACE_SITE MACRO_PLACE_HALO SRAM_EDGE_GAP \
+  MAP_CHANNEL_HEIGHT MAP_CHANNEL_DENSITY MAP_MOUTH_HEIGHT ACT_CHANNEL_HEIGHT ACT_CHANNEL_DENSITY \
   PIN_LAYERS_HORIZONTAL PIN_LAYERS_VERTICAL DONT_USE_CELLS
 SCAN_SWAP_INPUTS = $(LAYOUT_DIR)/2_1_floorplan.odb $(SDC_FILE) $(COMMON_TCL) flow/scan_swap.tcl
 SCAN_SWAP_SETTINGS =
 PDN_INPUTS = $(LAYOUT_DIR)/2_2_scan_swap.odb $(COMMON_TCL) $(PDN_TCL)
 PDN_SETTINGS =
 GLOBAL_PLACE_INPUTS = $(LAYOUT_DIR)/2_3_pdn.odb $(SDC_FILE) $(COMMON_TCL) flow/global_place.tcl
-GLOBAL_PLACE_SETTINGS = PLACE_DENSITY
+GLOBAL_PLACE_SETTINGS = PLACE_DENSITY NETWORK_CELLS NETWORK_PADDING
 SCAN_STITCH_INPUTS = $(LAYOUT_DIR)/3_1_global_place.odb $(SDC_FILE) $(COMMON_TCL) flow/scan_stitch.tcl
 SCAN_STITCH_SETTINGS = SCAN_CHAINS SCAN_SYNC_PATTERN RING_CLOCK_MUX
 DETAIL_PLACE_INPUTS = $(LAYOUT_DIR)/3_2_scan_stitch.odb $(SDC_FILE) $(COMMON_TCL) flow/detail_place.tcl
 DETAIL_PLACE_SETTINGS = PLACE_DENSITY
 TIMING_INPUTS = $(LAYOUT_DIR)/3_3_detail_place.odb $(SDC_FILE) $(COMMON_TCL) flow/report_timing.tcl
 TIMING_SETTINGS = OCV_DERATE
+CTS_INPUTS = $(LAYOUT_DIR)/3_3_detail_place.odb $(SDC_FILE) $(FAST_LIB_FILES) $(COMMON_TCL) flow/cts.tcl \
+  $(wildcard tools/hooks/cts.tcl)
+CTS_SETTINGS = CTS_TRUNK_BUFFER CTS_TRUNK_SPACING CTS_BUFFERS CTS_CLUSTER_SIZE CTS_BUF_DISTANCE \
+  CTS_MAX_SLEW CTS_MAX_SKEW CTS_GATE_CELL CTS_GATE_REACH SRAM_CLOCK_BUFFER SRAM_CLOCK_EARLY \
+  SRAM_CLOCK_EARLY_MIN SRAM_CLOCK_EARLY_MAX SRAM_CLOCK_TAP_DELAY SRAM_CLOCK_TAP_REACH RING_CLOCK_MUX
+CTS_REPAIR_INPUTS = $(LAYOUT_DIR)/4_1_cts.odb $(SDC_FILE) $(FAST_LIB_FILES) $(COMMON_TCL) flow/cts_repair.tcl \
+  $(wildcard tools/hooks/cts_repair.tcl)
+CTS_REPAIR_SETTINGS = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN CORE_HOLD_UNCERTAINTY SRAM_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN
+GRT_INPUTS = $(LAYOUT_DIR)/4_2_cts_repair.odb $(SDC_FILE) $(FAST_LIB_FILES) $(COMMON_TCL) flow/global_route.tcl \
+  $(wildcard tools/hooks/global_route.tcl)
+GRT_SETTINGS = GRT_CONGESTION_ITERATIONS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENTS \
+  DIODE_CELL ANTENNA_RATIO_MARGIN
+ROUTE_INPUTS = $(LAYOUT_DIR)/5_1_grt.odb $(LAYOUT_DIR)/5_1_grt.guide $(LAYOUT_DIR)/reports/5_1_overflow.rpt \
+  $(SDC_FILE) $(FAST_LIB_FILES) $(RCX_RULES) $(COMMON_TCL) flow/detail_route.tcl \
+  $(wildcard tools/hooks/detail_route.tcl tools/hooks/routed.tcl)
+ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORE_HOLD_UNCERTAINTY SRAM_HOLD_MARGIN HOLD_SLACK_MARGIN
+FILL_INPUTS = $(LAYOUT_DIR)/5_2_route.odb $(COMMON_TCL) flow/fill.tcl
+FILL_SETTINGS = FILL_CELLS
+FINAL_INPUTS = $(LAYOUT_DIR)/5_3_fill.odb $(SDC_FILE) $(FAST_LIB_FILES) $(RCX_RULES) $(COMMON_TCL) flow/final.tcl \
+  $(wildcard tools/hooks/final.tcl)
+FINAL_SETTINGS =
 
 # STAGE SUMS
 # A stage depends on its sum file alone. The sum is rewritten only when
@@ -49,17 +71,34 @@ $(eval $(call stage_sum,3_1_global_place,$(GLOBAL_PLACE_INPUTS),$(GLOBAL_PLACE_S
 $(eval $(call stage_sum,3_2_scan_stitch,$(SCAN_STITCH_INPUTS),$(SCAN_STITCH_SETTINGS)))
 $(eval $(call stage_sum,3_3_detail_place,$(DETAIL_PLACE_INPUTS),$(DETAIL_PLACE_SETTINGS)))
 $(eval $(call stage_sum,3_4_timing,$(TIMING_INPUTS),$(TIMING_SETTINGS)))
+$(eval $(call stage_sum,4_1_cts,$(CTS_INPUTS),$(CTS_SETTINGS)))
+$(eval $(call stage_sum,4_2_cts_repair,$(CTS_REPAIR_INPUTS),$(CTS_REPAIR_SETTINGS)))
+$(eval $(call stage_sum,5_1_grt,$(GRT_INPUTS),$(GRT_SETTINGS)))
+$(eval $(call stage_sum,5_2_route,$(ROUTE_INPUTS),$(ROUTE_SETTINGS)))
+$(eval $(call stage_sum,5_3_fill,$(FILL_INPUTS),$(FILL_SETTINGS)))
+$(eval $(call stage_sum,6_final,$(FINAL_INPUTS),$(FINAL_SETTINGS)))
 
 include tools/layout.mk
 
+# The guides are written with the global route.
+$(LAYOUT_DIR)/5_1_grt.guide: $(LAYOUT_DIR)/5_1_grt.odb ;
+
 # TARGETS
-.PHONY: floorplan global-place place timing picture ci-place early check-floorplan check-pin-order \
+.PHONY: floorplan global-place place cts global-route route final gds clock-report check-top-metal \
+  test-check-top-metal timing picture ci-place early check-floorplan check-pin-order \
   test-check-floorplan pin-order die-size clean-layout FORCE
 FORCE:
 
 floorplan: $(LAYOUT_DIR)/2_3_pdn.odb
 global-place: $(LAYOUT_DIR)/3_1_global_place.odb
 place: $(LAYOUT_DIR)/3_3_detail_place.odb
+cts: $(LAYOUT_DIR)/4_2_cts_repair.odb
+global-route: $(LAYOUT_DIR)/5_1_grt.odb
+route: $(LAYOUT_DIR)/5_3_fill.odb $(LAYOUT_DIR)/reports/5_1_track_use.rpt
+final: $(LAYOUT_DIR)/6_final.odb
+gds: $(LAYOUT_DIR)/6_final.gds check-top-metal doc/layout.png $(LAYOUT_DIR)/reports/clocks_shift.rpt \
+  $(LAYOUT_DIR)/reports/5_1_track_use.rpt
+clock-report: $(LAYOUT_DIR)/reports/clocks_shift.rpt
 timing: $(LAYOUT_DIR)/reports/3_4_timing.rpt
 
 pin-order:
@@ -71,7 +110,7 @@ check-pin-order:
 	cmp $(LAYOUT_DIR)/pin_order.tcl $(PIN_ORDER_FILE)
 
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --lef $(TECH_LEF) --lef $(SC_LEF) \
-  $(foreach lef,$(ADDITIONAL_LEFS),--lef $(lef))
+  $(foreach lef,$(ADDITIONAL_LEFS),--lef $(lef)) --edge-gap $(SRAM_EDGE_GAP)
 
 check-floorplan: $(LAYOUT_DIR)/3_3_detail_place.def $(LAYOUT_DIR)/3_1_global_place.def
 	$(FLOORPLAN_CHECK) --first-placement $(LAYOUT_DIR)/3_1_global_place.def \
@@ -101,9 +140,51 @@ ci-place: check-pin-order test-check-floorplan ci-place-checks
 	  --chains $(SCAN_CHAINS) --balance $(SCAN_BALANCE_LIMIT) $(LAYOUT_DIR)/3_2_scan_stitch.def
 	$(MAKE) early
 
+# OVERFLOW
+# Detailed routing starts only from a global route without overflow. The
+# figure is the total of the router's final congestion report.
+$(LAYOUT_DIR)/reports/5_1_overflow.rpt: $(LAYOUT_DIR)/5_1_grt.odb
+	@awk '/Final congestion report/ { final = 1 } final && $$1 == "Total" { print "overflow", $$NF; found = 1; exit } \
+	  END { if (!found) exit 1 }' $(LAYOUT_DIR)/logs/5_1_grt.log > $@.new || \
+	  { rm -f $@.new; echo "FAIL: no congestion report in the global route log"; exit 1; }
+	@cat $@.new
+	@if [ "$$(cat $@.new)" != "overflow 0" ]; then rm -f $@.new; echo "FAIL: the global route has overflow"; exit 1; fi
+	@mv $@.new $@
+
+# TRACK USE
+# Track use of the global route over the Benes network, layer by layer
+$(LAYOUT_DIR)/reports/5_1_track_use.rpt: $(LAYOUT_DIR)/5_1_grt.def $(LAYOUT_DIR)/5_1_grt.guide scripts/track_use.py
+	python3 scripts/track_use.py --lef $(TECH_LEF) --def $(LAYOUT_DIR)/5_1_grt.def \
+	  --guides $(LAYOUT_DIR)/5_1_grt.guide --layers Metal2 Metal3 Metal4 Metal5 \
+	  --adjustments $(ROUTING_LAYER_ADJUSTMENTS) --output $@
+
+# GDS
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.def scripts/gds_merge.py $(GDS_FILES)
+	@rm -f $@
+	set -o pipefail; klayout -zz -r scripts/gds_merge.py -rd def_file=$< \
+	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd gds="$(GDS_FILES)" -rd map=$(KLAYOUT_LAYER_MAP) \
+	  -rd top=$(DESIGN_NAME) -rd out=$@ 2>&1 | tee $(LAYOUT_DIR)/logs/6_gds.log
+	@test -s $@
+
+check-top-metal: $(LAYOUT_DIR)/6_final.gds
+	python3 scripts/check_top_metal.py --top $(DESIGN_NAME) $<
+
+# The check must reject a layout with one TopMetal2 shape with exit code 1.
+test-check-top-metal:
+	@mkdir -p $(LAYOUT_DIR)/tests
+	@python3 -c 'import klayout.db as db; layout = db.Layout(); top = layout.create_cell("$(DESIGN_NAME)"); \
+	  top.shapes(layout.layer(8, 0)).insert(db.Box(0, 0, 10000, 10000)); \
+	  top.shapes(layout.layer(134, 0)).insert(db.Box(2000, 2000, 6000, 6000)); \
+	  layout.write("$(LAYOUT_DIR)/tests/bad_top_metal.gds")'
+	@python3 scripts/check_top_metal.py --top $(DESIGN_NAME) $(LAYOUT_DIR)/tests/bad_top_metal.gds \
+	  > $(LAYOUT_DIR)/tests/bad_top_metal.txt; status=$$?; cat $(LAYOUT_DIR)/tests/bad_top_metal.txt; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL  TopMetal2' $(LAYOUT_DIR)/tests/bad_top_metal.txt; then \
+	  echo "FAIL: the TopMetal2 check passed a layout with a TopMetal2 shape"; exit 1; fi
+	@echo "check_top_metal.py rejected the bad layout"
+
 picture: doc/layout.png
 
-doc/layout.png: $(LAYOUT_DIR)/3_3_detail_place.def flow/save_image.tcl
+doc/layout.png: $(LAYOUT_DIR)/6_final.def flow/save_image.tcl
 	@mkdir -p doc
 	QT_QPA_PLATFORM=offscreen IMAGE_FILE=$@ DEF_FILE=$< openroad -exit -no_splash flow/save_image.tcl
 

@@ -1,11 +1,22 @@
 # HALOS
+# Toward the west and east core edges the halo reaches the edge, so that the
+# gap beside each SRAM stack holds wires and no cells.
 set halo $::env(MACRO_PLACE_HALO)
+set edge_reach [expr {$::env(SRAM_EDGE_GAP) + $halo}]
 foreach inst [macro_instances] {
   set box [$inst getBBox]
+  set left [expr {[to_um [$box xMin]] - $halo}]
+  if {[to_um [$box xMin]] - $core_left <= $edge_reach} {
+    set left $core_left
+  }
+  set right [expr {[to_um [$box xMax]] + $halo}]
+  if {$core_right - [to_um [$box xMax]] <= $edge_reach} {
+    set right $core_right
+  }
   set region [list \
-    [expr {max([to_um [$box xMin]] - $halo, $core_left)}] \
+    [expr {max($left, $core_left)}] \
     [expr {max([to_um [$box yMin]] - $halo, [to_um [$core yMin]])}] \
-    [expr {min([to_um [$box xMax]] + $halo, $core_right)}] \
+    [expr {min($right, $core_right)}] \
     [expr {min([to_um [$box yMax]] + $halo, $core_top)}]]
   set_macro_halo -macro_name [$inst getName] -halo [list $halo $halo $halo $halo]
   create_blockage -region $region -inst [$inst getName]
@@ -21,6 +32,19 @@ foreach lane {0 1} {
   create_blockage -max_density $::env(MAP_CHANNEL_DENSITY) -region [list \
     [to_um [$grating_box xMin]] [expr {[to_um [$mirror_box yMax]] + $halo}] \
     [to_um [$grating_box xMax]] [expr {[to_um [$grating_box yMin]] - $halo}]]
+
+  # the channel's wires turn down beside the mirror SRAM, so its mouth is
+  # kept as sparse as the channel
+  if {$lane == 0} {
+    set mouth_left [expr {[to_um [$mirror_box xMax]] + $halo}]
+    set mouth_right [to_um [$grating_box xMax]]
+  } else {
+    set mouth_left [to_um [$grating_box xMin]]
+    set mouth_right [expr {[to_um [$mirror_box xMin]] - $halo}]
+  }
+  create_blockage -max_density $::env(MAP_CHANNEL_DENSITY) -region [list \
+    $mouth_left [expr {[to_um [$mirror_box yMax]] - $::env(MAP_MOUTH_HEIGHT)}] \
+    $mouth_right [expr {[to_um [$mirror_box yMax]] + $halo}]]
 }
 
 # ACTUATOR CHANNEL

@@ -11,7 +11,11 @@ export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
                         $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+                        $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
 export SETRC_FILE = $(PLATFORM_DIR)/setRC.tcl
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
 # FLOORPLAN
@@ -22,7 +26,7 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp
 # is high and the core sits CORE_MARGIN inside it on every side, so
 #   (W - 2m) * (W / 1.6 - 2m) = core_area
 # and W is the positive root. 'make die-size' solves this from the netlist.
-export DIE_WIDTH ?= 2235.36
+export DIE_WIDTH ?= 2694.20
 export DIE_ASPECT = 1.6
 export CORE_MARGIN = 20
 export TARGET_UTILIZATION = 0.46
@@ -30,8 +34,14 @@ export PLACE_SITE = CoreSite
 
 # MACRO PLACEMENT
 export MACRO_PLACE_HALO = 15
+# The SRAM stacks stand this far in from the west and east core edges. Flush
+# with the edge, the wires between the lane 0 SRAMs and the BIST port had
+# only the 20 um core margin beside the mirror SRAM and overflowed there; a
+# 30 um gap still overflowed with the synthesized netlist.
+export SRAM_EDGE_GAP = 60.48
 export MAP_CHANNEL_HEIGHT = 100
 export MAP_CHANNEL_DENSITY = 40
+export MAP_MOUTH_HEIGHT = 120
 export ACT_CHANNEL_HEIGHT = 120
 export ACT_CHANNEL_DENSITY = 30
 
@@ -52,9 +62,64 @@ export RING_CLOCK_MUX = u_ring_clock_mux
 
 # PLACEMENT
 export PLACE_DENSITY = 0.65
+export NETWORK_CELLS = u_benes.*
+export NETWORK_PADDING = 1
 
 # TIMING
 export OCV_DERATE = 0.05
+
+# CLOCK TREE
+# The library's fanout limit of 8 holds on clock nets too. The builder takes
+# no buffer distance under 40 rows (151 um).
+export CTS_TRUNK_BUFFER = sg13g2_buf_16
+export CTS_TRUNK_SPACING = 180
+export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 160
+export CTS_MAX_SLEW = 0.12
+export CTS_MAX_SKEW = 0.10
+export CTS_GATE_CELL = sg13g2_slgcp_1
+export CTS_GATE_REACH = 400
+
+# SRAM clock pins are clocked ahead of the registers, within this window
+export SRAM_CLOCK_BUFFER = sg13g2_buf_4
+export SRAM_CLOCK_EARLY = 0.42
+export SRAM_CLOCK_EARLY_MIN = 0.05
+export SRAM_CLOCK_EARLY_MAX = 0.50
+export SRAM_CLOCK_TAP_DELAY = 0.12
+export SRAM_CLOCK_TAP_REACH = 700
+
+# TIMING REPAIR
+# The SRAMs' own hold margin is added to the hold uncertainty of core_clk at
+# their clock pins.
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.03
+export CORE_HOLD_UNCERTAINTY = 0.05
+export SRAM_HOLD_MARGIN = 0.1
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
+# GLOBAL ROUTE
+# With 0.65 on Metal2, 0.5 on Metal3 and 0.15 above, the global route
+# overflowed beside the lane 0 SRAMs and over the Benes network. Detailed
+# routing takes under two minutes here, so the global router gets more of
+# each layer.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.4 Metal3 0.3 Metal4 0.05 Metal5 0.05
+export DIODE_CELL = sg13g2_antennanp
+export ANTENNA_RATIO_MARGIN = 30
+export GRT_CONGESTION_ITERATIONS = 100
+
+# DETAILED ROUTE AND FILL
+# Decap cells break the kit's rule M1.b, so the rows get plain fill alone.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# GDS
+export KLAYOUT_LAYER_MAP = $(PLATFORM_DIR)/sg13g2.map
+export GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+                   $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+                   $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
 
 # THREADS
 export NUM_CORES = 8

@@ -33,9 +33,9 @@ foreach inst [macro_instances] {
     set y [expr {$core_top - $grating_height - $::env(MAP_CHANNEL_HEIGHT) - $height}]
   }
   if {$lane == 0} {
-    set x $core_left
+    set x [expr {$core_left + $::env(SRAM_EDGE_GAP)}]
   } else {
-    set x [expr {$core_right - $width}]
+    set x [expr {$core_right - $::env(SRAM_EDGE_GAP) - $width}]
   }
   place_macro -macro_name $name -location [list $x $y] -orientation $sram_orient($role,$lane) -exact
   $inst setPlacementStatus FIRM

@@ -25,8 +25,10 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # The SRAMs' VDD!, VDDARRAY! and VSS! pins run upright on Metal4, and the
 # core grid does not reach them: Metal5 straps cross them and meet the
 # TopMetal1 straps above.
-# The grid also blocks Metal5 over each SRAM for signals.
-define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_.*} -voltage_domains CORE -halo 2 -obstructions Metal5
+# Signals keep off Metal5 over the SRAMs by the global route alone: an
+# obstruction here left the straps inside their own blockage, which the
+# router's checker counts as 700 shorts and spacing faults.
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_.*} -voltage_domains CORE -halo 2
 add_pdn_stripe -grid sram -layer Metal5 -width 2.2 -pitch 15.12 -offset 5
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

@@ -71,7 +71,9 @@ set bist_pins {}
 foreach pattern {bist_en bist_sel* bist_men bist_wen bist_ren bist_addr* bist_din* bist_bm* bist_dout* bist_ready} {
   lappend bist_pins {*}[bus_bits $pattern]
 }
-place_column $bist_pins west $y $pitch 1
+# At the wider pitch the column reached past the halo of the mirror SRAM,
+# and its wires crowded the margin beside it.
+place_column $bist_pins west $y $bus_pitch 1
 
 # WEST, BELOW THE BUS
 set y [expr {$centre_y - $bus_half - $gap}]

@@ -11,8 +11,29 @@ proc read_libraries {} {
   }
 }
 
-proc load_stage {name} {
-  read_libraries
+# Both corners are read from the clock tree on. The corners must be named
+# before the first library is read.
+proc read_corner_libraries {} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+  define_corners slow fast
+  foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+}
+
+proc load_stage {name {corners single}} {
+  if {$corners eq "both"} {
+    read_corner_libraries
+  } else {
+    read_libraries
+  }
   read_db $::env(LAYOUT_DIR)/$name.odb
 }
 
@@ -22,9 +43,29 @@ proc read_constraints {} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# Settings that only the place-and-route tool in use offers are kept in its
+# own folder, one file a stage, which TOOL_HOOKS names.
+proc source_hooks {stage} {
+  if {[info exists ::env(TOOL_HOOKS)] && [file exists $::env(TOOL_HOOKS)/$stage.tcl]} {
+    source $::env(TOOL_HOOKS)/$stage.tcl
+  }
+}
+
 proc save_stage {name} {
   write_db $::env(LAYOUT_DIR)/$name.odb
   write_def $::env(LAYOUT_DIR)/$name.def
+}
+
+proc write_slack_report {file} {
+  set out [open $file w]
+  puts $out [format "%-6s %10s %10s %10s %10s" corner setup_wns setup_tns hold_wns hold_tns]
+  foreach corner {slow fast} {
+    puts $out [format "%-6s %10.3f %10.3f %10.3f %10.3f" $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+  close $out
+  puts [exec cat $file]
 }
 
 proc to_dbu {value} {

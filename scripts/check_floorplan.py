@@ -205,9 +205,10 @@ def parse_def(path):
 
 
 class Checker:
-    def __init__(self, macros, sites):
+    def __init__(self, macros, sites, edge_gap=0.0):
         self.macros = macros
         self.sites = sites
+        self.edge_gap = edge_gap
         self.failures = 0
 
     def result(self, ok, name, detail):
@@ -296,11 +297,13 @@ class Checker:
                         "macro orientation", f"{name} {component['status']} {component['orient']} (want {orient})")
             box = self.box(design, name)
             lane = key[1]
-            at_side = abs(box[0] - core[0]) <= EDGE_TOLERANCE if lane == 0 else abs(box[2] - core[2]) <= EDGE_TOLERANCE
+            side_gap = box[0] - core[0] if lane == 0 else core[2] - box[2]
+            at_side = abs(side_gap - self.edge_gap) <= EDGE_TOLERANCE
             if key[0] == "grating":
                 at_top = abs(box[3] - core[3]) <= EDGE_TOLERANCE
                 self.result(at_side and at_top, "macro position",
-                            f"{name} at {box[0]:.2f} {box[1]:.2f}, flush with the {'north-west' if lane == 0 else 'north-east'} corner")
+                            f"{name} at {box[0]:.2f} {box[1]:.2f}, in the {'north-west' if lane == 0 else 'north-east'} corner, "
+                            f"{side_gap:.2f} um from the side (want {self.edge_gap:.2f})")
             elif ("grating", lane) in srams:
                 grating = self.box(design, srams[("grating", lane)])
                 channel = grating[1] - box[3]
@@ -505,10 +508,11 @@ def main():
     parser.add_argument("--first-placement", help="DEF of the first global placement, for utilization")
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--balance", type=float, default=1.10)
+    parser.add_argument("--edge-gap", type=float, default=0.0, help="gap between the SRAM stacks and the core side, um")
     args = parser.parse_args()
     try:
         macros, sites, _ = read_lef(args.lef)
-        checker = Checker(macros, sites)
+        checker = Checker(macros, sites, args.edge_gap)
         design = parse_def(args.def_file)
         first = parse_def(args.first_placement) if args.first_placement else design
         checker.check_outline(design)

@@ -1,0 +1,38 @@
+source flow/util.tcl
+load_stage 4_1_cts both
+set ::clock_tree_built 1
+read_constraints
+source_hooks cts_repair
+estimate_parasitics -placement
+set reports $::env(LAYOUT_DIR)/reports
+write_slack_report $reports/4_2_cts_repair.before.rpt
+
+# HOLD INTO THE SRAMS
+# Hold into the SRAMs needs more margin than the flops get, so their clock
+# pins carry extra hold uncertainty in this session only.
+set sram_clock_pins [get_pins -of_objects [get_nets *_clock_tap_net] -filter "direction == input"]
+if {[llength $sram_clock_pins] != 8} {
+  error "found [llength $sram_clock_pins] SRAM clock pins on the taps, not 8"
+}
+set_clock_uncertainty -hold [expr {$::env(CORE_HOLD_UNCERTAINTY) + $::env(SRAM_HOLD_MARGIN)}] $sram_clock_pins
+
+# REPAIR
+# The SRAMs' data outputs may drive 0.06 pF and their inputs take 0.6 ns of
+# slew; margins leave room for the routed wires.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew capacitance fanout} > $reports/4_2_cts_repair.paths
+report_checks -path_delay min -corner fast -group_path_count 5 >> $reports/4_2_cts_repair.paths
+set sram_inputs [get_pins -of_objects [get_cells -of_objects $sram_clock_pins] -filter "direction == input"]
+report_checks -path_delay min -corner fast -to $sram_inputs >> $reports/4_2_cts_repair.paths
+set_clock_uncertainty -hold $::env(CORE_HOLD_UNCERTAINTY) $sram_clock_pins
+write_slack_report $reports/4_2_cts_repair.rpt
+
+save_stage 4_2_cts_repair

@@ -1,0 +1,18 @@
+source flow/util.tcl
+load_stage 5_3_fill both
+set ::clock_tree_built 1
+read_constraints
+source_hooks final
+set reports $::env(LAYOUT_DIR)/reports
+
+# The database and the DEF are written before extraction, which drops the
+# router's patches.
+save_stage 6_final
+write_verilog $::env(LAYOUT_DIR)/6_final.v
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew capacitance fanout} > $reports/6_final.paths
+report_checks -path_delay min -corner fast -group_path_count 5 >> $reports/6_final.paths
+report_clock_skew -corner slow >> $reports/6_final.paths
+write_slack_report $reports/6_final.rpt
