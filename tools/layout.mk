@@ -4,6 +4,9 @@ SHELL = /bin/bash
 LAYPNR ?= laypnr
 LAYPNR_RUN = $(LAYPNR) -threads $(NUM_CORES) -exit
 
+# Settings that only laypnr offers, one file a stage
+export TOOL_HOOKS = tools/hooks
+
 # $(1) stage, $(2) script
 define layout_stage
 $(LAYOUT_DIR)/$(1).odb $(LAYOUT_DIR)/$(1).def &: $(LAYOUT_DIR)/$(1).sum
@@ -17,9 +20,18 @@ $(eval $(call layout_stage,2_3_pdn,$(PDN_TCL)))
 $(eval $(call layout_stage,3_1_global_place,flow/global_place.tcl))
 $(eval $(call layout_stage,3_2_scan_stitch,flow/scan_stitch.tcl))
 $(eval $(call layout_stage,3_3_detail_place,flow/detail_place.tcl))
+$(eval $(call layout_stage,4_1_cts,flow/cts.tcl))
+$(eval $(call layout_stage,4_2_cts_repair,flow/cts_repair.tcl))
+$(eval $(call layout_stage,5_1_grt,flow/global_route.tcl))
+$(eval $(call layout_stage,5_2_route,flow/detail_route.tcl))
+$(eval $(call layout_stage,5_3_fill,flow/fill.tcl))
+$(eval $(call layout_stage,6_final,flow/final.tcl))
 
 $(LAYOUT_DIR)/reports/3_4_timing.rpt: $(LAYOUT_DIR)/3_4_timing.sum
 	@set -o pipefail; $(LAYPNR_RUN) flow/report_timing.tcl 2>&1 | tee $(LAYOUT_DIR)/logs/3_4_timing.log
+
+$(LAYOUT_DIR)/reports/clocks_shift.rpt: $(LAYOUT_DIR)/6_final.odb $(SHIFT_SDC_FILE) flow/report_clocks.tcl
+	@set -o pipefail; CLOCK_REPORT_STAGE=6_final $(LAYPNR_RUN) flow/report_clocks.tcl 2>&1 | tee $(LAYOUT_DIR)/logs/6_clocks.log
 
 # CI CHECKS
 # The constraint checks read the tool's log: a constraint that names no

@@ -1,0 +1,4 @@
+# laypnr: repair on extracted wires, then route and extract again
+repair_routed_timing \
+  -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)]
