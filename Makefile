@@ -190,3 +190,25 @@ doc/layout.png: $(LAYOUT_DIR)/6_final.def flow/save_image.tcl
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR)
+
+# CONTINUOUS INTEGRATION
+# The function checks of sign-off, the flow through the first global
+# placement and the scan stitch with its checks, equivalence of the
+# stitched netlist with the RTL, and the early sign-off on its DEF.
+.PHONY: ci model-test function-signoff eqcheck-place
+model-test:
+	python3 model/test_model.py
+
+function-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
+
+$(LAYOUT_DIR)/3_2_scan_stitch.v: ci-place-checks ;
+
+eqcheck-place: $(LAYOUT_DIR)/3_2_scan_stitch.v
+	$(MAKE) eqcheck EQCHECK_NETLIST=$(LAYOUT_DIR)/3_2_scan_stitch.v EQCHECK_NAME=scan_stitch EQCHECK_STITCHED=1
+
+ci: model-test function-signoff
+	$(MAKE) synth
+	$(MAKE) ci-place
+	$(MAKE) eqcheck-place
+	$(MAKE) test-check-top-metal

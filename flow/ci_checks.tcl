@@ -72,3 +72,7 @@ if {$failures > 0} {
   error "$failures placement checks failed"
 }
 puts "placement checks passed"
+
+# NETLIST FOR EQUIVALENCE
+# The stitched placement is the last netlist of the CI flow.
+write_verilog $::env(LAYOUT_DIR)/3_2_scan_stitch.v

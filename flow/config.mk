@@ -106,7 +106,7 @@ export CAP_MARGIN = 20
 # each layer.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.4 Metal3 0.3 Metal4 0.05 Metal5 0.05
+export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.3 Metal3 0.1 Metal4 0.05 Metal5 0.05
 export DIODE_CELL = sg13g2_antennanp
 export ANTENNA_RATIO_MARGIN = 30
 export GRT_CONGESTION_ITERATIONS = 100
