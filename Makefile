@@ -212,3 +212,21 @@ ci: model-test function-signoff
 	$(MAKE) ci-place
 	$(MAKE) eqcheck-place
 	$(MAKE) test-check-top-metal
+
+# SIGN-OFF
+# The block from its sources to GDS, then the project's own checks and the
+# sign-off command. Every step runs, and any failure fails the target.
+include tools/own_checks.mk
+
+OWN_SIGNOFF_CHECKS = check-floorplan check-top-metal $(LAYOUT_DIR)/reports/5_1_track_use.rpt scan-shift reset-x
+
+.PHONY: signoff
+signoff:
+	$(MAKE) synth
+	$(MAKE) gds
+	@failed=""; \
+	for check in $(OWN_SIGNOFF_CHECKS); do \
+	  $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi

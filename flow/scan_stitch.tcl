@@ -71,9 +71,26 @@ proc data_source {flop} {
   return constant
 }
 
+# A flop whose reset pin is tied high keeps an unknown value through reset,
+# and at a chain end it would leave scan_out unknown in functional mode.
+proc has_reset {flop} {
+  set pin [$flop findITerm RESET_B]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    return 0
+  }
+  set driver [driver_of [$pin getNet]]
+  if {$driver eq "NULL"} {
+    return 1
+  }
+  return [expr {![regexp {^sg13g2_tie} [[[$driver getInst] getMaster] getName]]}]
+}
+
 proc is_chain_end_safe {flop} {
   global domain
   if {[regexp -nocase $::env(SCAN_SYNC_PATTERN) [$flop getName]]} {
+    return 0
+  }
+  if {![has_reset $flop]} {
     return 0
   }
   set source [data_source $flop]
