@@ -122,9 +122,14 @@ module tb_leucite_sfu;
   endtask
 
   // CLOCKS
+  bit core_clock_hold = 1'b0;           // parks core_clk low
+
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(core_period / 2.0);
+      if (!core_clock_hold || core_clk) core_clk = ~core_clk;
+    end
   end
 
   initial begin
@@ -1725,8 +1730,8 @@ module tb_leucite_sfu;
   task automatic test_ring();
     logic [31:0] value, status;
     logic [31:0] written [0:4][0:31];
-    int          unused_node [10] = '{0, 0, 0, 1, 1, 2, 3, 3, MAP_NODE, MAP_NODE};
-    int          unused_addr [10] = '{4, 12'h100, 12'h7FF, 2, 12'h400, 24, 12'h20, 12'h410, 6, 12'h7FF};
+    int          unused_node [12] = '{0, 0, 0, 0, 0, 1, 1, 2, 3, 3, MAP_NODE, MAP_NODE};
+    int          unused_addr [12] = '{4, 6, 12'h402, 12'h100, 12'h7FF, 2, 12'h400, 24, 12'h20, 12'h410, 6, 12'h7FF};
 
     // identity
     reg_read(0, 3, value);
@@ -1748,11 +1753,11 @@ module tb_leucite_sfu;
       for (int a = 0; a < 32; a++) shadow_reg[n][a] = written[n][a] & reg_mask(n, a);
 
     // unused addresses take writes without effect and read as 0
-    for (int k = 0; k < 10; k++) ring_push(unused_node[k], 1'b1, unused_addr[k], $urandom);
+    for (int k = 0; k < 12; k++) ring_push(unused_node[k], 1'b1, unused_addr[k], $urandom);
     ring_flush();
-    for (int k = 0; k < 10; k++) ring_push(unused_node[k], 1'b0, unused_addr[k], $urandom);
+    for (int k = 0; k < 12; k++) ring_push(unused_node[k], 1'b0, unused_addr[k], $urandom);
     ring_flush();
-    for (int k = 0; k < 10; k++)
+    for (int k = 0; k < 12; k++)
       if (rx_word[k][31:0] !== 32'h0)
         fail($sformatf("unused address %0d:%h reads %h", unused_node[k], unused_addr[k], rx_word[k][31:0]));
     for (int n = 0; n <= MAP_NODE; n++)
@@ -1893,6 +1898,10 @@ module tb_leucite_sfu;
     reg_write(0, 2, 32'h0);
     status_read(status);
     if (!status[ST_REFUSED]) fail("writing 0 to STATUS cleared REFUSED");
+    reg_write(0, 6, 32'h30);
+    reg_write(0, 12'h402, 32'h30);
+    status_read(status);
+    if (!status[ST_REFUSED]) fail("a write to an unused node 0 address cleared REFUSED");
     reg_write(0, 2, 32'h1 << ST_MAP_REFUSED);
     status_read(status);
     if (!status[ST_REFUSED]) fail("clearing MAP_REFUSED cleared REFUSED");
@@ -2111,11 +2120,15 @@ module tb_leucite_sfu;
     status_read(status);
     if (status[ST_OVERRUN]) fail("strobes in BIST mode set OVERRUN");
 
-    // leaving BIST mode lets strobes in
-    bist_check_on = 1'b0;
+    // leaving BIST mode lets strobes in, and bist_dout keeps the last BIST read
+    core_wait(1);
+    bist_access(1, 1'b0, 300, '0, '0);
+    core_wait(4);
     bist_leave();
     wait_status(ST_BIST, 1'b0);
     traffic(10, FRAME);
+    drain();
+    bist_check_on = 1'b0;
 
     // BIST request while running waits for idle
     bist_junk = 1'b1;
@@ -2187,12 +2200,12 @@ module tb_leucite_sfu;
     end
 
     // BIST words seen by the ring, ring words seen by BIST
-    bist_check_on = 1'b0;
     bist_leave();
     for (int l = 0; l < LANES; l++) begin
       check_map_ring(l, 1'b0, 511, "BIST word through the ring");
       check_map_ring(l, 1'b1, 100, "BIST word through the ring");
     end
+    bist_check_on = 1'b0;
     map_write(1, 1'b0, 42, 64'h0F1E_2D3C_4B5A_6978, status);
     map_grating[1][42] = 64'h0F1E_2D3C_4B5A_6978;
     map_write(0, 1'b1, 43, 64'hFFFF_FFFF_8796_A5B4, status);
@@ -2637,6 +2650,42 @@ module tb_leucite_sfu;
       core_wait(1);
     end
     if (seen_at != RING_LATENCY) fail($sformatf("scan mode: ring word back after %0d core_clk cycles", seen_at));
+
+    // ring reset port low, ring_in ignored
+    ring_rst_n = 1'b0;
+    #(1.0);
+    if (ring_out_valid !== 1'b0) fail("scan mode: ring_out_valid high with the ring reset port low");
+    core_wait(2);
+    ring_in_valid = 1'b1;
+    ring_in_data  = ring_word(1'b0, 0, 1'b0, 3, 0);
+    for (int n = 0; n < 3 * RING_LATENCY; n++) begin
+      if (n == 4) ring_in_valid = 1'b0;
+      if (ring_out_valid !== 1'b0) fail("scan mode: ring word passed with the ring reset port low");
+      core_wait(1);
+    end
+    ring_rst_n = 1'b1;
+    core_wait(2);
+
+    // The clock is parked while the ring reset pulses, so only the reset can
+    // clear the words in flight. With the clock running, the nodes held in
+    // reset would flush them anyway.
+    ring_in_valid = 1'b1;
+    ring_in_data  = ring_word(1'b0, 0, 1'b0, 3, 0);
+    core_wait(3);
+    ring_in_valid = 1'b0;
+    core_wait(1);
+    core_clock_hold = 1'b1;
+    #(core_period);
+    ring_rst_n = 1'b0;
+    #(3.0 * core_period);
+    if (ring_out_valid !== 1'b0) fail("scan mode: ring_out_valid high during a ring reset");
+    ring_rst_n = 1'b1;
+    #(core_period);
+    core_clock_hold = 1'b0;
+    for (int n = 0; n < 2 * RING_LATENCY; n++) begin
+      core_wait(1);
+      if (ring_out_valid !== 1'b0) fail("scan mode: a word in flight survived the ring reset");
+    end
 
     // asserted straight from the port, without waiting for an edge
     core_rst_n = 1'b0;
