@@ -106,6 +106,7 @@ pin-order:
 
 # The north and south order must match what its script writes.
 check-pin-order:
+	@mkdir -p $(LAYOUT_DIR)
 	python3 flow/pin_order.py $(LAYOUT_DIR)/pin_order.tcl
 	cmp $(LAYOUT_DIR)/pin_order.tcl $(PIN_ORDER_FILE)
 
