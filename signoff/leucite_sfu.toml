@@ -20,6 +20,20 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# SCAN PORTS IN FUNCTIONAL MODE
+# The chains end on scan_out and start at scan_in in every mode, so the
+# functional mode keeps the shift budgets against core_clk.
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_pct = [0.2, 50]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_pct = [0.0, 50]
+
 # CLOCK-DOMAIN CROSSINGS
 
 [[crossing]]
