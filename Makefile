@@ -10,6 +10,11 @@ SIGNOFF_CONFIG ?= signoff/leucite_sfu.toml
 LAYOUT_DIR ?= build/layout
 export NETLIST SDC_FILE SHIFT_SDC_FILE LAYOUT_DIR
 
+# Extraction rules of the slow and fast corners, scaled from the kit's
+# nominal set
+export RCX_MAX_RULES = $(LAYOUT_DIR)/rcx_max.rules
+export RCX_MIN_RULES = $(LAYOUT_DIR)/rcx_min.rules
+
 LIBRARY_FILES = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES)
 COMMON_TCL = flow/util.tcl flow/config.mk
 
@@ -18,7 +23,7 @@ COMMON_TCL = flow/util.tcl flow/config.mk
 FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILE) $(LIBRARY_FILES) $(COMMON_TCL) \
   flow/floorplan.tcl flow/macro_place.tcl flow/blockages.tcl flow/pins.tcl $(PIN_ORDER_FILE)
 FLOORPLAN_SETTINGS = DIE_WIDTH DIE_ASPECT CORE_MARGIN PLACE_SITE MACRO_PLACE_HALO SRAM_EDGE_GAP \
-  MAP_CHANNEL_HEIGHT MAP_CHANNEL_DENSITY MAP_MOUTH_HEIGHT ACT_CHANNEL_HEIGHT ACT_CHANNEL_DENSITY \
+  MAP_CHANNEL_HEIGHT MAP_CHANNEL_DENSITY READ_REGISTER_ROWS MAP_MOUTH_HEIGHT ACT_CHANNEL_HEIGHT ACT_CHANNEL_DENSITY \
   PIN_LAYERS_HORIZONTAL PIN_LAYERS_VERTICAL DONT_USE_CELLS
 SCAN_SWAP_INPUTS = $(LAYOUT_DIR)/2_1_floorplan.odb $(SDC_FILE) $(COMMON_TCL) flow/scan_swap.tcl
 SCAN_SWAP_SETTINGS =
@@ -45,13 +50,13 @@ GRT_INPUTS = $(LAYOUT_DIR)/4_2_cts_repair.odb $(SDC_FILE) $(FAST_LIB_FILES) $(CO
 GRT_SETTINGS = GRT_CONGESTION_ITERATIONS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENTS \
   DIODE_CELL ANTENNA_RATIO_MARGIN
 ROUTE_INPUTS = $(LAYOUT_DIR)/5_1_grt.odb $(LAYOUT_DIR)/5_1_grt.guide $(LAYOUT_DIR)/reports/5_1_overflow.rpt \
-  $(SDC_FILE) $(FAST_LIB_FILES) $(RCX_RULES) $(COMMON_TCL) flow/detail_route.tcl \
-  $(wildcard tools/hooks/detail_route.tcl tools/hooks/routed.tcl)
+  $(SDC_FILE) $(SHIFT_SDC_FILE) $(FAST_LIB_FILES) $(RCX_MAX_RULES) $(RCX_MIN_RULES) $(COMMON_TCL) flow/detail_route.tcl \
+  $(wildcard tools/hooks/detail_route.tcl tools/hooks/routed.tcl tools/hooks/routed_shift.tcl)
 ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORE_HOLD_UNCERTAINTY SRAM_HOLD_MARGIN HOLD_SLACK_MARGIN
 FILL_INPUTS = $(LAYOUT_DIR)/5_2_route.odb $(COMMON_TCL) flow/fill.tcl
 FILL_SETTINGS = FILL_CELLS
-FINAL_INPUTS = $(LAYOUT_DIR)/5_3_fill.odb $(SDC_FILE) $(FAST_LIB_FILES) $(RCX_RULES) $(COMMON_TCL) flow/final.tcl \
-  $(wildcard tools/hooks/final.tcl)
+FINAL_INPUTS = $(LAYOUT_DIR)/5_3_fill.odb $(SDC_FILE) $(SHIFT_SDC_FILE) $(FAST_LIB_FILES) $(RCX_MAX_RULES) $(RCX_MIN_RULES) \
+  $(COMMON_TCL) flow/final.tcl $(wildcard tools/hooks/final.tcl)
 FINAL_SETTINGS =
 
 # STAGE SUMS
@@ -79,6 +84,15 @@ $(eval $(call stage_sum,5_3_fill,$(FILL_INPUTS),$(FILL_SETTINGS)))
 $(eval $(call stage_sum,6_final,$(FINAL_INPUTS),$(FINAL_SETTINGS)))
 
 include tools/layout.mk
+
+# RC CORNERS
+$(RCX_MAX_RULES): $(RCX_RULES) scripts/scale_rcx_rules.py flow/config.mk
+	@mkdir -p $(@D)
+	python3 scripts/scale_rcx_rules.py --scale $(RC_SCALE_MAX) $< $@
+
+$(RCX_MIN_RULES): $(RCX_RULES) scripts/scale_rcx_rules.py flow/config.mk
+	@mkdir -p $(@D)
+	python3 scripts/scale_rcx_rules.py --scale $(RC_SCALE_MIN) $< $@
 
 # The guides are written with the global route.
 $(LAYOUT_DIR)/5_1_grt.guide: $(LAYOUT_DIR)/5_1_grt.odb ;
@@ -229,5 +243,26 @@ signoff:
 	for check in $(OWN_SIGNOFF_CHECKS); do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+
+# HAND-OFF VIEWS
+# GDS, netlist, parasitics at both corners, the LEF abstract, Liberty at
+# both corners (each from a session of its own), the constraints of both
+# modes and the north and south pin order.
+VIEWS_DIR ?= build/views
+export VIEWS_DIR
+
+.PHONY: views
+views: $(LAYOUT_DIR)/6_final.gds flow/views.tcl
+	@mkdir -p $(VIEWS_DIR)
+	VIEW_CORNER=slow $(VIEW_RUN) flow/views.tcl > $(LAYOUT_DIR)/logs/7_views_slow.log 2>&1
+	VIEW_CORNER=fast $(VIEW_RUN) flow/views.tcl > $(LAYOUT_DIR)/logs/7_views_fast.log 2>&1
+	cp $(LAYOUT_DIR)/6_final.gds $(VIEWS_DIR)/leucite_sfu.gds
+	cp $(LAYOUT_DIR)/6_final.v $(VIEWS_DIR)/leucite_sfu.v
+	cp $(LAYOUT_DIR)/6_final_slow.spef $(VIEWS_DIR)/leucite_sfu_slow.spef
+	cp $(LAYOUT_DIR)/6_final_fast.spef $(VIEWS_DIR)/leucite_sfu_fast.spef
+	cp $(SDC_FILE) $(SHIFT_SDC_FILE) $(PIN_ORDER_FILE) $(VIEWS_DIR)/
+	@for view in leucite_sfu.lef leucite_sfu_slow.lib leucite_sfu_fast.lib; do \
+	  test -s $(VIEWS_DIR)/$$view || { echo "FAIL: $$view was not written"; exit 1; }; done
+	@ls -l $(VIEWS_DIR)

@@ -23,15 +23,20 @@ foreach inst [macro_instances] {
 }
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
+set row_height [to_um [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
+
 # MAP CHANNELS
 # The channel between a lane's two SRAMs holds the map address and read
 # registers; a partial blockage keeps other logic from filling it.
 foreach lane {0 1} {
   set grating_box [$sram(grating,$lane) getBBox]
   set mirror_box [$sram(mirror,$lane) getBBox]
+  # The rows next to each pin edge hold the read registers, which are fixed
+  # there before global placement and must lie outside any blockage.
+  set read_rows [expr {$::env(READ_REGISTER_ROWS) * $row_height}]
   create_blockage -max_density $::env(MAP_CHANNEL_DENSITY) -region [list \
-    [to_um [$grating_box xMin]] [expr {[to_um [$mirror_box yMax]] + $halo}] \
-    [to_um [$grating_box xMax]] [expr {[to_um [$grating_box yMin]] - $halo}]]
+    [to_um [$grating_box xMin]] [expr {[to_um [$mirror_box yMax]] + $halo + $read_rows}] \
+    [to_um [$grating_box xMax]] [expr {[to_um [$grating_box yMin]] - $halo - $read_rows}]]
 
   # the channel's wires turn down beside the mirror SRAM, so its mouth is
   # kept as sparse as the channel

@@ -41,7 +41,8 @@ export MACRO_PLACE_HALO = 15
 export SRAM_EDGE_GAP = 60.48
 export MAP_CHANNEL_HEIGHT = 100
 export MAP_CHANNEL_DENSITY = 40
-export MAP_MOUTH_HEIGHT = 120
+export READ_REGISTER_ROWS = 3
+export MAP_MOUTH_HEIGHT = 220
 export ACT_CHANNEL_HEIGHT = 120
 export ACT_CHANNEL_DENSITY = 30
 
@@ -67,6 +68,11 @@ export NETWORK_PADDING = 1
 
 # TIMING
 export OCV_DERATE = 0.05
+# The kit's extraction rules are nominal. Sign-off scales their capacitance
+# by the spread of the kit's other rule sets at the slow and fast corners,
+# and the routed repair and the final report do the same.
+export RC_SCALE_MAX = 1.12
+export RC_SCALE_MIN = 0.88
 
 # CLOCK TREE
 # The library's fanout limit of 8 holds on clock nets too. The builder takes
@@ -103,10 +109,11 @@ export CAP_MARGIN = 20
 # With 0.65 on Metal2, 0.5 on Metal3 and 0.15 above, the global route
 # overflowed beside the lane 0 SRAMs and over the Benes network. Detailed
 # routing takes under two minutes here, so the global router gets more of
-# each layer.
+# each layer. With the read registers in the map channels, 0.3 on Metal2
+# still overflowed below the lane 0 mirror SRAM.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.3 Metal3 0.1 Metal4 0.05 Metal5 0.05
+export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.2 Metal3 0.1 Metal4 0.05 Metal5 0.05
 export DIODE_CELL = sg13g2_antennanp
 export ANTENNA_RATIO_MARGIN = 30
 export GRT_CONGESTION_ITERATIONS = 100

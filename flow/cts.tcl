@@ -98,7 +98,9 @@ puts "clock gates: $gate_copies copies"
 # core_clk enters on the west edge. A row of strong buffers carries it to
 # the die centre, where the tree starts. The trunk is dont_touch, so the
 # builder takes its last net as the root of the register tree and leaves the
-# trunk as placed. The ring clock mux stays on the port net.
+# trunk as placed. The ring clock mux stays on the port net. Trunk nets take
+# a suffix, because Yosys refuses a cell and a net of one name and the SPEF
+# reader leaves such nets without parasitics.
 set port_box [[lindex [$clock_port getBPins] 0] getBBox]
 set start_x [to_um [$port_box xMax]]
 set start_y [to_um [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
@@ -123,7 +125,7 @@ for {set index 1} {$index <= $trunk_count} {incr index} {
     [expr {$start_x + ($centre_x - $start_x) * $index / $trunk_count}] \
     [expr {$start_y + ($centre_y - $start_y) * $index / $trunk_count}]
   [$buffer findITerm A] connect $net
-  set net [odb::dbNet_create $block clock_trunk_$index]
+  set net [odb::dbNet_create $block clock_trunk_${index}_net]
   $net setSigType CLOCK
   [$buffer findITerm X] connect $net
   lappend trunk $buffer

@@ -7,6 +7,12 @@ read_constraints
 # analysis, so the case is lifted in this session while the net gets its
 # buffer tree; later stages read the constraints afresh.
 catch {unset_case_analysis [get_ports scan_en]}
+
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own next to the pin, so no
+# port meets the logic behind it directly.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design -case_ports
 

@@ -16,11 +16,23 @@ detailed_route -output_drc $reports/5_2_route_drc.rpt \
 
 # REPAIR ON EXTRACTED WIRES
 # The SRAMs ask for about 1 ns of hold at the slow corner, and the repair
-# after routing keeps their extra margin too.
+# after routing keeps their extra margin too. Wires are extracted with the
+# slow corner's capacitance, which sets setup and the limits.
 set sram_clock_pins [get_pins -of_objects [get_nets *_clock_tap_net] -filter "direction == input"]
 set_clock_uncertainty -hold [expr {$::env(CORE_HOLD_UNCERTAINTY) + $::env(SRAM_HOLD_MARGIN)}] $sram_clock_pins
 source_hooks routed
-set_clock_uncertainty -hold $::env(CORE_HOLD_UNCERTAINTY) $sram_clock_pins
+
+# HOLD IN SHIFT MODE
+# core_clk also clocks the ring domain in shift mode, so the crossings into
+# it become same-clock paths with a hold check. The functional constraints
+# are dropped for the rest of this session, and hold is repaired on wires
+# with the fast corner's capacitance.
+set_mode shift
+read_sdc $::env(SHIFT_SDC_FILE)
+source $::env(SETRC_FILE)
+set sram_clock_pins [get_pins -of_objects [get_nets *_clock_tap_net] -filter "direction == input"]
+set_clock_uncertainty -hold [expr {$::env(CORE_HOLD_UNCERTAINTY) + $::env(SRAM_HOLD_MARGIN)}] $sram_clock_pins
+source_hooks routed_shift
 
 check_antennas -report_file $reports/5_2_route_antenna.rpt
 

@@ -11,8 +11,18 @@ save_stage 6_final
 write_verilog $::env(LAYOUT_DIR)/6_final.v
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract_corners 6_final
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew capacitance fanout} > $reports/6_final.paths
 report_checks -path_delay min -corner fast -group_path_count 5 >> $reports/6_final.paths
 report_clock_skew -corner slow >> $reports/6_final.paths
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final.limits
 write_slack_report $reports/6_final.rpt
+
+# SHIFT MODE
+# The functional constraints are dropped from here on.
+set_mode shift
+read_sdc $::env(SHIFT_SDC_FILE)
+source $::env(SETRC_FILE)
+read_corner_parasitics 6_final
+report_checks -path_delay min -corner fast -group_path_count 5 > $reports/6_final_shift.paths
+write_slack_report $reports/6_final_shift.rpt

@@ -3,7 +3,7 @@ load_stage $::env(CLOCK_REPORT_STAGE) both
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC_FILE)
 source $::env(SETRC_FILE)
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+read_corner_parasitics $::env(CLOCK_REPORT_STAGE)
 
 # RING TREE
 # The registers behind the ring clock mux, found by walking its tree.

@@ -68,6 +68,22 @@ proc write_slack_report {file} {
   puts [exec cat $file]
 }
 
+# Routed wires are extracted once for each corner: the slow corner takes the
+# larger capacitance and the fast corner the smaller, as sign-off reads them.
+proc extract_corners {name} {
+  foreach {corner rules} [list slow $::env(RCX_MAX_RULES) fast $::env(RCX_MIN_RULES)] {
+    extract_parasitics -ext_model_file $rules
+    write_spef $::env(LAYOUT_DIR)/${name}_$corner.spef
+  }
+  read_corner_parasitics $name
+}
+
+proc read_corner_parasitics {name} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(LAYOUT_DIR)/${name}_$corner.spef
+  }
+}
+
 proc to_dbu {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }

@@ -53,3 +53,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan; the functional mode is compared"
+
+# DECKS
+# The kit's extra rules are left out, as at a release of a block over
+# 10,000 cells; with them the deck took an hour on this die.
+[decks]
+extra_rules = false

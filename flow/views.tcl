@@ -1,0 +1,34 @@
+source flow/util.tcl
+
+# One corner a session: with both loaded, the fast view would take the slow
+# clock-to-output and hide hold misses at the chip level.
+set corner $::env(VIEW_CORNER)
+set views $::env(VIEWS_DIR)
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+if {$corner eq "slow"} {
+  set libraries $::env(SLOW_LIB_FILES)
+} else {
+  set libraries $::env(FAST_LIB_FILES)
+}
+foreach lib $libraries {
+  read_liberty $lib
+}
+read_db $::env(LAYOUT_DIR)/6_final.odb
+
+# The views are written without the driving cell of the slow library, so
+# that the chip's own drivers time the inputs.
+set ::skip_driving_cell 1
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(SETRC_FILE)
+read_spef $::env(LAYOUT_DIR)/6_final_$corner.spef
+
+write_timing_model -library_name leucite_sfu_$corner $views/leucite_sfu_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/leucite_sfu.lef
+  write_sdc -no_timestamp $views/leucite_sfu_func.sdc
+}
