@@ -51,3 +51,6 @@ ci-place-checks: $(LAYOUT_DIR)/3_2_scan_stitch.odb flow/ci_checks.tcl
 .PHONY: die-size
 die-size: $(NETLIST)
 	$(LAYPNR_RUN) flow/die_size.tcl
+
+# Views are written by the same tool
+VIEW_RUN = $(LAYPNR_RUN)

@@ -1,4 +1,6 @@
+# laypnr: no buffering against crosstalk, which no limit of the design asks for
+set_signoff_parts -noise_cures 0
 # laypnr: repair on extracted wires, then route and extract again
 repair_routed_timing \
   -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+  -extract_args [list -ext_model_file $::env(RCX_MAX_RULES)]
