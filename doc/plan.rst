@@ -157,8 +157,9 @@ Latency and throughput
 
 The strobe cycle is cycle 0. The capture register holds the frame in cycle 1
 and the slot register from cycle 2. Lane slot i enters stage E in cycle 2+i,
-so the last slot enters in cycle 9. The lane stages after E set the rest; the
-limit is the last output in cycle 32. A frame is accepted every 8 cycles, so
+so the last slot enters in cycle 9. The lane has 22 stages from E to its
+output registers, so the last slot is output in cycle 31, against the limit
+of 32. The workload run of the testbench measures it. A frame is accepted every 8 cycles, so
 the per-slot loops (previous sample, filter state, last output, ramp weight)
 close within 8 cycles. The drift ratio is applied two frames late, which
 leaves two frame periods for its loop.
@@ -173,7 +174,27 @@ repair and the tree, is 46%:
 
     core area = (cell area + 459,640 um2) / 0.46
 
-The figures of the first synthesis are in the runs record of that synthesis.
+With the die width W and the margin m of 20 um, the core is
+(W - 2m) x (W / 1.6 - 2m), and W is the positive root of that area. The
+netlist of the restructured lane has 1,547,413 um2 of cells with every flop
+counted as its scan twin, so the core needs 4,363,168 um2 and W is
+2,694.2 um. On the site and row grid that gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 2,693.76 x 1,682.10 um (1.601:1), 4.531 mm2
+   * - Core
+     - 2,653.44 x 1,636.74 um, margins 20.16 um east and west and 22.68 um
+       north and south
+   * - Utilization at the first placement
+     - 46.21%
+
+The outline is frozen with the RTL. ``make die-size`` solves the same
+equation from any netlist.
 
 ::
 
@@ -206,10 +227,24 @@ The figures of the first synthesis are in the runs record of that synthesis.
   starts at the die centre; leaf clusters hold at most 8 sinks because of the
   kit's fanout limit of 8.
 
+Size
+----
+
+The specification's planned size is 64,000 cells, and sign-off accepts a
+synthesized netlist of up to 1.5 times that without buffers and ties. The
+first synthesis gave 78,306 cells (74,235 without buffers and ties) and
+12,757 flops. The lane was then pipelined for timing, and the netlist has
+82,086 cells and 14,053 flops. Half of the standard-cell area is flops,
+because every flop of the kit has a reset pin and the per-slot and per-pair
+state of the lanes is wide. LANES stays at 2. No logic was added or cut to
+meet a count.
+
 Scan
 ----
 
-Full scan in 8 chains balanced within 10%, shift at 20 MHz. Flops are
+Full scan in 8 chains balanced within 10%, shift at 20 MHz. With 14,053
+flops a chain holds 1,756 or 1,757 flops, so one load takes 1,757 shift
+cycles, 87.9 us at 50 ns. Flops are
 swapped to scan flops after the floorplan and stitched by location after the
 first global placement, each clock domain's flops in contiguous segments. In
 ``scan_mode`` the reset ports drive the resets directly. No chain ends on a
