@@ -47,7 +47,7 @@ or report lines, the diagnosis and the fix.
      -
      - 82,086 cells, die 2,623 um wide
    * - place-3
-     - 56562ee
+     - 8054a12
      - detailed placement, ideal clocks
      - +0.144
      - 0
@@ -56,7 +56,7 @@ or report lines, the diagnosis and the fix.
      -
      - die 2,693.76 x 1,682.10 um, 46.21%
    * - gds-1
-     - 56562ee
+     - 8054a12
      - global route
      - +0.008
      - 0
