@@ -113,7 +113,7 @@ export CAP_MARGIN = 20
 # still overflowed below the lane 0 mirror SRAM.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.2 Metal3 0.1 Metal4 0.05 Metal5 0.05
+export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.1 Metal3 0.1 Metal4 0.05 Metal5 0.05
 export DIODE_CELL = sg13g2_antennanp
 export ANTENNA_RATIO_MARGIN = 30
 export GRT_CONGESTION_ITERATIONS = 100
