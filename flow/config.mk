@@ -40,7 +40,7 @@ export MACRO_PLACE_HALO = 15
 # 30 um gap still overflowed with the synthesized netlist.
 export SRAM_EDGE_GAP = 60.48
 export MAP_CHANNEL_HEIGHT = 100
-export MAP_CHANNEL_DENSITY = 40
+export MAP_CHANNEL_DENSITY = 30
 export READ_REGISTER_ROWS = 3
 export MAP_MOUTH_HEIGHT = 220
 export ACT_CHANNEL_HEIGHT = 120
