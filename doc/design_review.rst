@@ -124,11 +124,15 @@ interface document, and the test or run that covers it. Runs named
        the SRAM-driving flops while their write enable was still set.
      - high
      - Every core flop takes a reset asserted and released on a clock edge.
-     - +test=reset_core (reset during a map write, maps read back)
+     - +test=reset_core (core reset in each cycle of a map write, maps
+       read back); the hazard itself lies between clock edges, which
+       zero-delay simulation cannot show
    * - R18
      - An empty commit frame could be taken as a real frame and make the
        next real strobe an overrun.
      - medium
      - The empty frame carries only the token and never starts the overrun
        interval; a strobe in its cycle carries the token.
-     - +test=commit (strobes every 12 cycles across a commit)
+     - +test=commit (gaps of up to 24 cycles across commits); a directed
+       case with strobes exactly 12 cycles apart across an empty frame is
+       not in the bench yet
