@@ -48,6 +48,33 @@ from = ["core_rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "in scan_mode the reset synchronizers are bypassed and the ports drive the resets directly"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_ctrl.commit_req", "u_ring_map.map_req", "u_frame.commit_ack", "u_frame.commit_busy", "u_frame.core_idle", "u_frame.overrun", "u_bist.mode_q", "g_lane[*].u_map.map_ack", "g_lane[*].u_map.map_busy"]
+reason = "four-phase request and acknowledge lines and status flags, each into a two-flop sfu_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_ctrl.shadow_run", "u_ring_ctrl.shadow_overrun_clear", "u_ring_route.route_low_q", "u_ring_route.route_high_q", "g_ring_lane[*].u_ring_lane.g_slot[*].grating_q", "g_ring_lane[*].u_ring_lane.g_slot[*].mirror_q", "g_ring_lane[*].u_ring_lane.g_pair[*].alpha_q", "g_ring_lane[*].u_ring_lane.g_pair[*].gain_q"]
+reason = "shadow configuration, held while the commit request is up; the core loads it as the commit token passes, and the token follows from the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_map.map_addr", "u_ring_map.map_mirror", "u_ring_map.map_write", "u_ring_map.wdata_low_q", "u_ring_map.wdata_high_q"]
+reason = "map address and data, held while the map request is up; the core's map access uses them only after it has seen the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_map.map_rdata", "g_lane[*].u_map.map_refused"]
+reason = "map read data and the refused flag, held by the core while its acknowledge is up; the ring copies them after it has seen the synchronized acknowledge rise"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring_map.rdata_q"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "a chain ends on a ring register, and scan_out is timed against core_clk in every mode; in functional mode the port carries no data that the chip uses"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

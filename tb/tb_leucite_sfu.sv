@@ -567,7 +567,9 @@ module tb_leucite_sfu;
 
   task automatic monitor_core();
     expect_t e;
-    if (scan_out !== '0) fail($sformatf("scan_out %h", scan_out));
+    // The RTL ties scan_out low and the stitched netlist drives it from the chain ends, so only its being known
+    // is checked here.
+    if ($isunknown(scan_out)) fail($sformatf("scan_out %b", scan_out));
     if (act_out !== act_expected) begin
       act_errors++;
       if (act_errors <= 5) fail($sformatf("act_out %h, expected %h", act_out, act_expected));
