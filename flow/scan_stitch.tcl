@@ -78,11 +78,22 @@ proc has_reset {flop} {
   if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
     return 0
   }
-  set driver [driver_of [$pin getNet]]
-  if {$driver eq "NULL"} {
-    return 1
+  set net [$pin getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return 1
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[regexp {^sg13g2_tie} $master]} {
+      return 0
+    }
+    if {![regexp {^sg13g2_buf_} $master]} {
+      return 1
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
   }
-  return [expr {![regexp {^sg13g2_tie} [[[$driver getInst] getMaster] getName]]}]
+  return 0
 }
 
 proc is_chain_end_safe {flop} {
@@ -174,9 +185,12 @@ proc port_term {name} {
   return $bterm
 }
 
-# scan_out is tied low in the RTL; the tie is cut off and the port moves to
-# the last flop's output net.
+# scan_out is tied low in the RTL; the tie is cut off and the port is driven
+# by an AND of the last flop's output and scan_mode. In functional mode the
+# port then stays low as in the RTL, and no register value reaches it.
 set ties {}
+set and_master [[ord::get_db] findMaster sg13g2_and2_1]
+set scan_mode_net [[port_term scan_mode] getNet]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members $chains($chain)
   set scan_in [port_term "scan_in\[$chain\]"]
@@ -191,7 +205,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $scan_out disconnect
     lappend ties $old_net
   }
-  $scan_out connect [output_net [lindex $members end]]
+  set last [lindex $members end]
+  set gate [odb::dbInst_create [ord::get_db_block] $and_master "scan_out_gate_$chain"]
+  [$gate findITerm A] connect [output_net $last]
+  [$gate findITerm B] connect $scan_mode_net
+  set gate_net [odb::dbNet_create [ord::get_db_block] "scan_out_gate_${chain}_net"]
+  [$gate findITerm X] connect $gate_net
+  $scan_out connect $gate_net
+  lassign [$last getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
   puts [format "scan chain %d: %d flops, ends on %s" $chain [llength $members] [[lindex $members end] getName]]
 }
 
@@ -225,5 +248,8 @@ foreach net [lsort -unique $ties] {
   }
   odb::dbNet_destroy $net
 }
+
+# The scan_out gates join the supply nets.
+global_connect
 
 save_stage 3_2_scan_stitch

@@ -15,6 +15,39 @@ def plain(name):
 
 
 # TRACING
+# The stitch drives each scan_out through an AND gate with scan_mode, which
+# is followed like a buffer when its other input comes from scan_mode.
+AND_GATE = re.compile(r"^sg13g2_and2_\d+$")
+_drivers = {}
+
+
+def driver_of(netlist, outputs, net):
+    if not _drivers:
+        for name, instance in netlist.instances.items():
+            for output in outputs.get(instance.cell, ()):
+                if instance.pins.get(output):
+                    _drivers[instance.pins[output]] = name
+    return _drivers.get(net)
+
+
+def from_port(netlist, outputs, net, port):
+    for _ in range(64):
+        if net == port:
+            return True
+        sources = [right for left, right in netlist.assigns if left == net]
+        if sources:
+            net = sources[0]
+            continue
+        name = driver_of(netlist, outputs, net)
+        if name is None:
+            return False
+        instance = netlist.instances[name]
+        if not BUFFER.match(instance.cell):
+            return False
+        net = instance.pins.get("A")
+    return False
+
+
 # From a net, buffers, delay cells, inverters and assigns are followed to the
 # scan inputs of flops and to the scan_out ports. Other loads are functional.
 def scan_sinks(netlist, outputs, net, inverted):
@@ -35,6 +68,10 @@ def scan_sinks(netlist, outputs, net, inverted):
             instance = netlist.instances[name]
             if SCAN_FLOP.match(instance.cell) and pin == "SCD":
                 sinks.append(("flop", name, inverted))
+            elif AND_GATE.match(instance.cell) and pin in ("A", "B"):
+                other = instance.pins.get("B" if pin == "A" else "A")
+                if other and from_port(netlist, outputs, other, "scan_mode"):
+                    stack.append((instance.pins["X"], inverted))
             elif BUFFER.match(instance.cell) or INVERTER.match(instance.cell):
                 (output,) = outputs[instance.cell]
                 if instance.pins.get(output):

@@ -68,13 +68,6 @@ scheme = "qualified"
 from = ["g_lane[*].u_map.map_rdata", "g_lane[*].u_map.map_refused"]
 reason = "map read data and the refused flag, held by the core while its acknowledge is up; the ring copies them after it has seen the synchronized acknowledge rise"
 
-[[crossing]]
-scheme = "other"
-from = ["u_ring_map.rdata_q"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "a chain ends on a ring register, and scan_out is timed against core_clk in every mode; in functional mode the port carries no data that the chip uses"
-
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
