@@ -480,7 +480,8 @@ class Checker:
                             nxt = inst
                             break
                         elif pin == "A" and inst in design["components"] and \
-                                re.match(r"sg13g2_buf_", design["components"][inst]["master"]):
+                                (re.match(r"sg13g2_buf_", design["components"][inst]["master"]) or
+                                 inst == f"scan_out_gate_{chain}"):
                             output = drivers.get((inst, "X"))
                             if output:
                                 frontier.append(output)

@@ -31,9 +31,10 @@ def driver_of(netlist, outputs, net):
 
 
 def from_port(netlist, outputs, net, port):
+    inverted = False
     for _ in range(64):
         if net == port:
-            return True
+            return not inverted
         sources = [right for left, right in netlist.assigns if left == net]
         if sources:
             net = sources[0]
@@ -42,7 +43,9 @@ def from_port(netlist, outputs, net, port):
         if name is None:
             return False
         instance = netlist.instances[name]
-        if not BUFFER.match(instance.cell):
+        if INVERTER.match(instance.cell):
+            inverted = not inverted
+        elif not BUFFER.match(instance.cell):
             return False
         net = instance.pins.get("A")
     return False
