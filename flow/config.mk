@@ -98,8 +98,8 @@ export SRAM_CLOCK_TAP_REACH = 700
 # TIMING REPAIR
 # The SRAMs' own hold margin is added to the hold uncertainty of core_clk at
 # their clock pins.
-export SETUP_SLACK_MARGIN = 0.0
-export HOLD_SLACK_MARGIN = 0.03
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.05
 export CORE_HOLD_UNCERTAINTY = 0.05
 export SRAM_HOLD_MARGIN = 0.1
 export SLEW_MARGIN = 20

@@ -7,6 +7,9 @@ read_constraints
 # analysis, so the case is lifted in this session while the net gets its
 # buffer tree; later stages read the constraints afresh.
 catch {unset_case_analysis [get_ports scan_en]}
+# scan_mode is lifted too, so that the gates on scan_out are not taken as
+# constant and their ports get buffers.
+catch {unset_case_analysis [get_ports scan_mode]}
 
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own next to the pin, so no
