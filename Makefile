@@ -231,6 +231,9 @@ ci: model-test function-signoff
 # SIGN-OFF
 # The block from its sources to GDS, then the project's own checks and the
 # sign-off command. Every step runs, and any failure fails the target.
+# Magic's extraction for LVS overran the default 8 MB stack on this die and
+# stopped with a segmentation fault, so the stack limit is lifted for the
+# sign-off command.
 include tools/own_checks.mk
 
 OWN_SIGNOFF_CHECKS = check-floorplan check-top-metal $(LAYOUT_DIR)/reports/5_1_track_use.rpt scan-shift reset-x
@@ -243,7 +246,7 @@ signoff:
 	for check in $(OWN_SIGNOFF_CHECKS); do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	ulimit -s unlimited; signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 # HAND-OFF VIEWS
