@@ -83,6 +83,17 @@ or report lines, the diagnosis and the fix.
      - see record
      - see record
 
+   * - release-5
+     - 578c80b
+     - sign-off from a clean checkout
+     - +0.176
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - die 4.531 mm2, 51.27% final
+
 Records: ``synth_first.rst`` (synth-1), ``place_first.rst`` (place-1 to
 place-3), ``route_first.rst`` (gds-1 to gds-3), ``signoff_first.rst``
-(signoff-1).
+(signoff-1), ``signoff_release.rst`` (release-2 to release-5 and the LVS
+run with the stack limit lifted).
