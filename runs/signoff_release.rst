@@ -85,6 +85,13 @@ Release-5
    * - Router violations, DRC markers
      - 0, 0
 
+LVS alone on the layout of release-5, with the stack limit lifted
+(lvs-stack, 14 minutes)::
+
+    PASS  lvs          11 of 11 items passed, 828 s
+      note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist,
+      RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+
 Magic's crash: the same extraction script, run by hand on the same GDS with
 ``ulimit -s unlimited``, finished in 7 minutes, so the crash is a stack
 overflow at the default 8 MB limit on this die. ``make signoff`` now lifts
