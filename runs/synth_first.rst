@@ -17,7 +17,7 @@ Result
      - Value
    * - Cells, all
      - 78,306
-   * - Cells without buffers and ties (planned 64,000, limit 96,000)
+   * - Cells without buffers and ties (planned size then 64,000, limit 96,000; since corrected to 82,000)
      - 74,235
    * - Flip-flops
      - 12,757

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000
+cells = 82000
 
 [limits]
 ir_drop_pct = 3
@@ -88,3 +88,7 @@ max = 8
 [[goal]]
 figure = "bench_latency_cycles"
 max = 32
+
+[[goal]]
+figure = "die_area_um2"
+max = 4531200
