@@ -133,6 +133,6 @@ interface document, and the test or run that covers it. Runs named
      - medium
      - The empty frame carries only the token and never starts the overrun
        interval; a strobe in its cycle carries the token.
-     - +test=commit (gaps of up to 24 cycles across commits); a directed
-       case with strobes exactly 12 cycles apart across an empty frame is
-       not in the bench yet
+     - +test=commit (gaps of up to 24 cycles across commits; strobes
+       exactly 12 cycles apart across an empty frame, no overrun, in the
+       phase empty_frame_between_strobes)

@@ -1625,6 +1625,136 @@ module tb_leucite_sfu;
     join
   endtask
 
+  // An ID read goes ahead of the COMMIT, so the COMMIT edge is known a ring
+  // cycle early and the first strobe can be placed several core edges before
+  // it. The second strobe follows exactly 12 cycles after the first.
+  task automatic strobes_around_commit(input int lead, input bit token_alone, output longint first_cycle,
+                                       output longint second_cycle, output int second_edge);
+    real commit_edge, first_edge, second_sample;
+    model_stage_commit();
+    ring_push(0, 1'b0, 3, $urandom);
+    ring_push(0, 1'b1, 1, $urandom);
+    ring_flush_background();
+    commit_edge = word_edge[0] + RING_PERIOD;
+
+    wait_until(commit_edge - real'(lead + 1) * core_period - core_period / 2.0 + DRIVE_SKEW);
+    first_edge = $realtime - DRIVE_SKEW + core_period / 2.0;
+    model_strobe(traffic_data());
+    first_cycle = last_strobe_cycle;
+    if (!strobe_accepted) fail($sformatf("lead %0d: bench model refused the first strobe", lead));
+
+    while (core_cycle - first_cycle < 12) core_wait(1);
+    if (token_alone && m_commit_pending) model_apply_commit();
+    second_sample = $realtime - DRIVE_SKEW + core_period / 2.0;
+    model_strobe(traffic_data());
+    second_cycle = last_strobe_cycle;
+    second_edge  = int'($floor((second_sample - commit_edge) / core_period)) + 1;
+    if (!strobe_accepted) fail($sformatf("lead %0d: bench model refused the second strobe", lead));
+
+    // placement checks on the bench itself
+    if (second_cycle - first_cycle != 12)
+      fail($sformatf("lead %0d: strobes placed %0d cycles apart", lead, second_cycle - first_cycle));
+    if (first_edge > commit_edge || commit_edge - first_edge > real'(lead + 1) * core_period)
+      fail($sformatf("lead %0d: first strobe sampled at %0.2f ns, COMMIT edge %0.2f ns", lead, first_edge, commit_edge));
+    if (commit_write_edge < commit_edge - 0.01 || commit_write_edge > commit_edge + 0.01)
+      fail($sformatf("lead %0d: COMMIT taken at %0.2f ns, expected %0.2f ns", lead, commit_write_edge, commit_edge));
+  endtask
+
+  // Run-off commit with a new table: a second strobe that carries the token is
+  // still accepted under the old run bit, one after an empty frame is ignored.
+  task automatic empty_frame_probe(input int lead, output bit alone);
+    logic [31:0] status;
+    longint      first_cycle, second_cycle;
+    int          second_edge;
+    shadow_reg[0][0] = 32'h0;
+    shadow_reg[1][0] = $urandom;
+    shadow_reg[1][1] = $urandom & 32'hFF_FFFF;
+    write_all_config();
+    strobes_around_commit(lead, 1'b0, first_cycle, second_cycle, second_edge);
+
+    // The model let the second strobe carry the token; its slots are dropped
+    // again if the unit ignored that strobe.
+    core_wait(LATENCY_GOAL + FRAME);
+    alone = 1'b0;
+    if (lane_q[0].size() == SLOTS && lane_q[1].size() == SLOTS) begin
+      alone = 1'b1;
+      for (int l = 0; l < LANES; l++) lane_q[l].delete();
+    end else if (expected_pending() != 0) begin
+      fail($sformatf("lead %0d probe: %0d slots of the second strobe missing", lead, expected_pending()));
+      for (int l = 0; l < LANES; l++) lane_q[l].delete();
+    end
+    wait_ring_free();
+    ring_poll(ST_COMMIT, 1'b0, 400, status);
+    if (m_commit_pending) model_apply_commit();
+    drain();
+
+    // run back on, token alone
+    shadow_reg[0][0] = 32'h1;
+    write_all_config();
+    commit_run(1'b1);
+    traffic(3, FRAME);
+    drain();
+    ring_wait(4);
+    status_read(status);
+    if (status[ST_OVERRUN] || status[ST_REFUSED])
+      fail($sformatf("lead %0d probe: STATUS %h", lead, status));
+  endtask
+
+  // Run stays on and every setting changes. Neither strobe may be dropped, and
+  // the second one is routed with the new table whichever frame took the token.
+  task automatic empty_frame_check(input int lead, input bit alone);
+    logic [31:0] status;
+    longint      first_cycle, second_cycle;
+    int          second_edge;
+    string       token;
+    if (alone) token = "alone between them";
+    else token = "with the second strobe";
+    random_settings(1'b1, 3, 1'b0);
+    write_all_config();
+    strobes_around_commit(lead, alone, first_cycle, second_cycle, second_edge);
+
+    core_wait(LATENCY_GOAL + FRAME);
+    if (expected_pending() != 0) begin
+      fail($sformatf("lead %0d: strobe in cycle %0d (core edge %0d after the COMMIT edge), 12 cycles after the strobe accepted in cycle %0d, produced no output; token %s",
+                     lead, second_cycle + 1, second_edge, first_cycle + 1, token));
+      for (int l = 0; l < LANES; l++) lane_q[l].delete();
+    end
+    wait_ring_free();
+    ring_poll(ST_COMMIT, 1'b0, 400, status);
+    if (m_commit_pending) fail($sformatf("lead %0d: bench model never placed the token", lead));
+    if (status[ST_REFUSED]) fail($sformatf("lead %0d: COMMIT refused, STATUS %h", lead, status));
+    drain();
+    ring_wait(4);
+    status_read(status);
+    if (status[ST_OVERRUN] !== 1'b0 || m_overrun)
+      fail($sformatf("lead %0d: OVERRUN %b after strobes 12 cycles apart across a commit (model %b)",
+                     lead, status[ST_OVERRUN], m_overrun));
+    $display("lead %0d: strobes in cycles %0d and %0d, second at core edge %0d after the COMMIT edge, token %s",
+             lead, first_cycle + 1, second_cycle + 1, second_edge, token);
+  endtask
+
+  // Each lead is probed before and after the check, so the token position in
+  // the check is known only when both probes agree.
+  task automatic empty_frame_between_strobes();
+    int between = 0;
+    shadow_reg[0][0] = 32'h3;
+    write_all_config();
+    commit_run(1'b1);
+    shadow_reg[0][0] = 32'h1;
+    traffic(3, FRAME);
+    drain();
+
+    for (int lead = 0; lead < 4; lead++) begin
+      bit alone, again;
+      empty_frame_probe(lead, alone);
+      empty_frame_check(lead, alone);
+      empty_frame_probe(lead, again);
+      if (again != alone) fail($sformatf("lead %0d: the two probes put the token in different frames", lead));
+      else if (alone) between++;
+    end
+    if (between == 0) fail("no lead placed an empty frame between the two strobes");
+  endtask
+
   task automatic test_commit();
     logic [31:0] status;
     play_case("commit");
@@ -1685,6 +1815,9 @@ module tb_leucite_sfu;
     commit_run(1'b1);
     traffic(8, FRAME);
     drain();
+
+    // strobes 12 cycles apart across an empty frame
+    empty_frame_between_strobes();
   endtask
 
   task automatic overrun_checks();
