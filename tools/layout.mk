@@ -24,7 +24,8 @@ $(eval $(call layout_stage,4_1_cts,flow/cts.tcl))
 $(eval $(call layout_stage,4_2_cts_repair,flow/cts_repair.tcl))
 $(eval $(call layout_stage,5_1_grt,flow/global_route.tcl))
 $(eval $(call layout_stage,5_2_route,flow/detail_route.tcl))
-$(eval $(call layout_stage,5_3_fill,flow/fill.tcl))
+$(eval $(call layout_stage,5_3_eco,flow/eco.tcl))
+$(eval $(call layout_stage,5_4_fill,flow/fill.tcl))
 $(eval $(call layout_stage,6_final,flow/final.tcl))
 
 $(LAYOUT_DIR)/reports/3_4_timing.rpt: $(LAYOUT_DIR)/3_4_timing.sum
@@ -54,3 +55,15 @@ die-size: $(NETLIST)
 
 # Views are written by the same tool
 VIEW_RUN = $(LAYPNR_RUN)
+# laypnr heads each file it writes with its name and version, and puts a
+# note of its own into each Liberty view. Both are taken off the views,
+# whose committed copies must equal the built ones whatever tool wrote them.
+VIEW_CLEAN = sed -i -e '1{/generated-by: laypnr/d}' -e '/^ *\/\* Early times stand in the groups with an sdf_cond\. \*\/$$/d'
+
+# Clock insertion for each mode and corner, one session each
+.PHONY: clock-tree
+clock-tree: $(LAYOUT_DIR)/6_final.odb flow/report_clock_tree.tcl
+	@set -e; for mode in func shift; do for corner in slow fast; do \
+	  CLOCK_REPORT_MODE=$$mode CLOCK_REPORT_CORNER=$$corner $(LAYPNR_RUN) flow/report_clock_tree.tcl \
+	    > $(LAYOUT_DIR)/logs/6_clock_tree_$${mode}_$${corner}.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/6_clock_tree_$${mode}_$${corner}.log; exit 1; }; \
+	  cat $(LAYOUT_DIR)/reports/clock_tree_$${mode}_$${corner}.rpt; done; done
