@@ -53,10 +53,13 @@ ROUTE_INPUTS = $(LAYOUT_DIR)/5_1_grt.odb $(LAYOUT_DIR)/5_1_grt.guide $(LAYOUT_DI
   $(SDC_FILE) $(SHIFT_SDC_FILE) $(FAST_LIB_FILES) $(RCX_MAX_RULES) $(RCX_MIN_RULES) $(COMMON_TCL) flow/detail_route.tcl \
   $(wildcard tools/hooks/detail_route.tcl tools/hooks/routed.tcl tools/hooks/routed_shift.tcl)
 ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORE_HOLD_UNCERTAINTY SRAM_HOLD_MARGIN HOLD_SLACK_MARGIN
-FILL_INPUTS = $(LAYOUT_DIR)/5_2_route.odb $(COMMON_TCL) flow/fill.tcl
+ECO_INPUTS = $(LAYOUT_DIR)/5_2_route.odb $(SDC_FILE) $(FAST_LIB_FILES) $(RCX_MAX_RULES) $(RCX_MIN_RULES) \
+  $(COMMON_TCL) flow/sram_pins.tcl flow/eco.tcl $(wildcard tools/hooks/eco.tcl)
+ECO_SETTINGS = SRAM_SLEW_TARGET_SLOW SRAM_SLEW_TARGET_FAST SRAM_ECO_SEARCH SRAM_PIN_BUFFER MACRO_PLACE_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+FILL_INPUTS = $(LAYOUT_DIR)/5_3_eco.odb $(COMMON_TCL) flow/fill.tcl
 FILL_SETTINGS = FILL_CELLS
-FINAL_INPUTS = $(LAYOUT_DIR)/5_3_fill.odb $(SDC_FILE) $(SHIFT_SDC_FILE) $(FAST_LIB_FILES) $(RCX_MAX_RULES) $(RCX_MIN_RULES) \
-  $(COMMON_TCL) flow/final.tcl $(wildcard tools/hooks/final.tcl)
+FINAL_INPUTS = $(LAYOUT_DIR)/5_4_fill.odb $(SDC_FILE) $(SHIFT_SDC_FILE) $(FAST_LIB_FILES) $(RCX_MAX_RULES) $(RCX_MIN_RULES) \
+  $(COMMON_TCL) flow/sram_pins.tcl flow/final.tcl $(wildcard tools/hooks/final.tcl)
 FINAL_SETTINGS =
 
 # STAGE SUMS
@@ -80,7 +83,8 @@ $(eval $(call stage_sum,4_1_cts,$(CTS_INPUTS),$(CTS_SETTINGS)))
 $(eval $(call stage_sum,4_2_cts_repair,$(CTS_REPAIR_INPUTS),$(CTS_REPAIR_SETTINGS)))
 $(eval $(call stage_sum,5_1_grt,$(GRT_INPUTS),$(GRT_SETTINGS)))
 $(eval $(call stage_sum,5_2_route,$(ROUTE_INPUTS),$(ROUTE_SETTINGS)))
-$(eval $(call stage_sum,5_3_fill,$(FILL_INPUTS),$(FILL_SETTINGS)))
+$(eval $(call stage_sum,5_3_eco,$(ECO_INPUTS),$(ECO_SETTINGS)))
+$(eval $(call stage_sum,5_4_fill,$(FILL_INPUTS),$(FILL_SETTINGS)))
 $(eval $(call stage_sum,6_final,$(FINAL_INPUTS),$(FINAL_SETTINGS)))
 
 include tools/layout.mk
@@ -100,7 +104,7 @@ $(LAYOUT_DIR)/5_1_grt.guide: $(LAYOUT_DIR)/5_1_grt.odb ;
 # TARGETS
 .PHONY: floorplan global-place place cts global-route route final gds clock-report check-top-metal \
   test-check-top-metal timing picture ci-place early check-floorplan check-pin-order \
-  test-check-floorplan pin-order die-size clean-layout FORCE
+  test-check-floorplan pin-order die-size clean-layout placement-picture placement-density FORCE
 FORCE:
 
 floorplan: $(LAYOUT_DIR)/2_3_pdn.odb
@@ -108,10 +112,10 @@ global-place: $(LAYOUT_DIR)/3_1_global_place.odb
 place: $(LAYOUT_DIR)/3_3_detail_place.odb
 cts: $(LAYOUT_DIR)/4_2_cts_repair.odb
 global-route: $(LAYOUT_DIR)/5_1_grt.odb
-route: $(LAYOUT_DIR)/5_3_fill.odb $(LAYOUT_DIR)/reports/5_1_track_use.rpt
+route: $(LAYOUT_DIR)/5_4_fill.odb $(LAYOUT_DIR)/reports/5_1_track_use.rpt
 final: $(LAYOUT_DIR)/6_final.odb
 gds: $(LAYOUT_DIR)/6_final.gds check-top-metal doc/layout.png $(LAYOUT_DIR)/reports/clocks_shift.rpt \
-  $(LAYOUT_DIR)/reports/5_1_track_use.rpt
+  $(LAYOUT_DIR)/reports/5_1_track_use.rpt $(LAYOUT_DIR)/reports/6_final_sram_slew.rpt
 clock-report: $(LAYOUT_DIR)/reports/clocks_shift.rpt
 timing: $(LAYOUT_DIR)/reports/3_4_timing.rpt
 
@@ -203,6 +207,29 @@ doc/layout.png: $(LAYOUT_DIR)/6_final.def flow/save_image.tcl
 	@mkdir -p doc
 	QT_QPA_PLATFORM=offscreen IMAGE_FILE=$@ DEF_FILE=$< openroad -exit -no_splash flow/save_image.tcl
 
+# SRAM PIN SLEWS
+SRAM_LIBS = $(foreach lib,$(filter %bist_slow_1p08V_125C.lib,$(SLOW_LIB_FILES)),--lib slow $(lib)) \
+  $(foreach lib,$(filter %bist_fast_1p32V_m55C.lib,$(FAST_LIB_FILES)),--lib fast $(lib))
+
+$(LAYOUT_DIR)/reports/6_final_sram_slew.rpt: $(LAYOUT_DIR)/6_final.odb scripts/sram_slew_report.py
+	set -o pipefail; python3 scripts/sram_slew_report.py $(SRAM_LIBS) --masters $(LAYOUT_DIR)/reports/6_final.srams \
+	  $(LAYOUT_DIR)/reports/6_final.slews | tee $@
+
+# PLACEMENT PICTURE AND DENSITY
+PLACEMENT_LEFS = $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef))
+
+placement-picture: doc/placement.png
+
+doc/placement.png: $(LAYOUT_DIR)/3_3_detail_place.def scripts/placement.py scripts/placement_picture.py
+	@mkdir -p doc
+	python3 scripts/placement_picture.py $(PLACEMENT_LEFS) --output $@ $<
+
+# The routed DEF is read as well when the layout has one.
+placement-density: $(LAYOUT_DIR)/3_3_detail_place.def scripts/placement.py scripts/placement_density.py
+	@mkdir -p $(LAYOUT_DIR)/reports
+	set -o pipefail; python3 scripts/placement_density.py $(PLACEMENT_LEFS) $< $(wildcard $(LAYOUT_DIR)/6_final.def) | \
+	  tee $(LAYOUT_DIR)/reports/placement_density.rpt
+
 clean-layout:
 	rm -rf $(LAYOUT_DIR)
 
@@ -229,19 +256,23 @@ ci: model-test function-signoff
 	$(MAKE) test-check-top-metal
 
 # SIGN-OFF
-# The block from its sources to GDS, then the project's own checks and the
-# sign-off command. Every step runs, and any failure fails the target.
+# The block from its sources to GDS and its views, then the project's own
+# checks and the sign-off command. Every step runs, and any failure fails the target.
 # Magic's extraction for LVS overran the default 8 MB stack on this die and
 # stopped with a segmentation fault, so the stack limit is lifted for the
 # sign-off command.
 include tools/own_checks.mk
 
-OWN_SIGNOFF_CHECKS = check-floorplan check-top-metal $(LAYOUT_DIR)/reports/5_1_track_use.rpt scan-shift reset-x
+# The checks of the views run once the views are built.
+OWN_SIGNOFF_CHECKS = check-floorplan check-top-metal $(LAYOUT_DIR)/reports/5_1_track_use.rpt scan-shift reset-x \
+  check-lef test-check-lef check-liberty test-check-liberty check-pin-order-file
 
 .PHONY: signoff
 signoff:
 	$(MAKE) synth
 	$(MAKE) gds
+	$(MAKE) views
+	$(MAKE) clock-tree placement-picture placement-density
 	@failed=""; \
 	for check in $(OWN_SIGNOFF_CHECKS); do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
@@ -250,22 +281,111 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 # HAND-OFF VIEWS
-# GDS, netlist, parasitics at both corners, the LEF abstract, Liberty at
-# both corners (each from a session of its own), the constraints of both
-# modes and the north and south pin order.
+# GDS, the netlist without and with supply pins, parasitics at both corners,
+# the LEF abstract, Liberty at both corners (each from a session of its
+# own), the constraints of both modes and the north and south pin order.
 VIEWS_DIR ?= build/views
 export VIEWS_DIR
 
-.PHONY: views
+TOOL_VIEWS = leucite_sfu.lef leucite_sfu_slow.lib leucite_sfu_fast.lib leucite_sfu_supply.v \
+  leucite_sfu_func.sdc leucite_sfu_shift.sdc
+COMMITTED_VIEWS = leucite_sfu.lef leucite_sfu_slow.lib leucite_sfu_fast.lib pin_order.csv
+PIN_ORDER_REPORT = python3 scripts/pin_order_report.py --order $(PIN_ORDER_FILE)
+
+.PHONY: views views-commit pin-order-file check-pin-order-file check-lef test-check-lef \
+  check-liberty test-check-liberty
 views: $(LAYOUT_DIR)/6_final.gds flow/views.tcl
-	@mkdir -p $(VIEWS_DIR)
+	@mkdir -p $(VIEWS_DIR) $(LAYOUT_DIR)/logs
+	rm -f $(addprefix $(VIEWS_DIR)/,$(TOOL_VIEWS) pin_order.csv)
 	VIEW_CORNER=slow $(VIEW_RUN) flow/views.tcl > $(LAYOUT_DIR)/logs/7_views_slow.log 2>&1
 	VIEW_CORNER=fast $(VIEW_RUN) flow/views.tcl > $(LAYOUT_DIR)/logs/7_views_fast.log 2>&1
+	@for view in $(TOOL_VIEWS); do \
+	  test -s $(VIEWS_DIR)/$$view || { echo "FAIL: $$view was not written"; exit 1; }; done
+	$(VIEW_CLEAN) $(addprefix $(VIEWS_DIR)/,$(TOOL_VIEWS))
+	sed -i '1i # Generated by make views from the final layout; do not edit.' $(VIEWS_DIR)/leucite_sfu.lef
+	sed -i '1i /* Generated by make views from the final layout; do not edit. */' \
+	  $(VIEWS_DIR)/leucite_sfu_slow.lib $(VIEWS_DIR)/leucite_sfu_fast.lib
 	cp $(LAYOUT_DIR)/6_final.gds $(VIEWS_DIR)/leucite_sfu.gds
 	cp $(LAYOUT_DIR)/6_final.v $(VIEWS_DIR)/leucite_sfu.v
 	cp $(LAYOUT_DIR)/6_final_slow.spef $(VIEWS_DIR)/leucite_sfu_slow.spef
 	cp $(LAYOUT_DIR)/6_final_fast.spef $(VIEWS_DIR)/leucite_sfu_fast.spef
-	cp $(SDC_FILE) $(SHIFT_SDC_FILE) $(PIN_ORDER_FILE) $(VIEWS_DIR)/
-	@for view in leucite_sfu.lef leucite_sfu_slow.lib leucite_sfu_fast.lib; do \
-	  test -s $(VIEWS_DIR)/$$view || { echo "FAIL: $$view was not written"; exit 1; }; done
+	$(PIN_ORDER_REPORT) $(LAYOUT_DIR)/6_final.def --output $(VIEWS_DIR)/pin_order.csv
 	@ls -l $(VIEWS_DIR)
+
+# The committed views are copies of the built ones. Sign-off compares the
+# two, so they are never edited by hand.
+views-commit:
+	@for view in $(COMMITTED_VIEWS); do \
+	  test -s $(VIEWS_DIR)/$$view || { echo "FAIL: $(VIEWS_DIR)/$$view is missing, run make views"; exit 1; }; done
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
+
+# PIN ORDER OF THE LAYOUT
+# The north and south pins as placed, which must follow the flow's order.
+# Pins are fixed from the floorplan on, so any later DEF can stand in for
+# the final one (PIN_ORDER_DEF).
+PIN_ORDER_DEF ?= $(LAYOUT_DIR)/6_final.def
+
+pin-order-file: $(PIN_ORDER_DEF)
+	$(PIN_ORDER_REPORT) $< --output views/pin_order.csv
+
+check-pin-order-file: $(PIN_ORDER_DEF)
+	@mkdir -p $(LAYOUT_DIR)
+	$(PIN_ORDER_REPORT) $< --output $(LAYOUT_DIR)/pin_order.csv
+	@diff -q views/pin_order.csv $(LAYOUT_DIR)/pin_order.csv > /dev/null || \
+	  { diff views/pin_order.csv $(LAYOUT_DIR)/pin_order.csv | head -20; \
+	    echo "FAIL: views/pin_order.csv differs from the layout, run make pin-order-file"; exit 1; }
+	@echo "views/pin_order.csv matches the layout"
+
+# LEF ABSTRACT
+LEF_CHECK = python3 scripts/check_lef.py --free-layer TopMetal2 --supply-layer TopMetal1 \
+  $(foreach layer,Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1,--obstruction-layer $(layer))
+
+check-lef: $(LAYOUT_DIR)/6_final.def
+	$(LEF_CHECK) $(VIEWS_DIR)/leucite_sfu.lef $<
+
+# The check must reject the committed bad abstract with exit code 1, for
+# its moved pin and its pin on TopMetal2.
+test-check-lef:
+	@mkdir -p $(LAYOUT_DIR)/tests
+	@$(LEF_CHECK) tests/cases/bad_abstract.lef tests/cases/bad_abstract.def \
+	  > $(LAYOUT_DIR)/tests/bad_abstract.txt; status=$$?; \
+	cat $(LAYOUT_DIR)/tests/bad_abstract.txt; \
+	if [ $$status -ne 1 ]; then echo "FAIL: exit code $$status on the bad abstract"; exit 1; fi; \
+	grep -q '^FAIL  pin layers and boxes: .*act_out\[0\] LEF Metal3 99.28 34.9' $(LAYOUT_DIR)/tests/bad_abstract.txt && \
+	grep -q '^FAIL  no signal pin on TopMetal2: .*fus_valid\[0\]' $(LAYOUT_DIR)/tests/bad_abstract.txt || \
+	  { echo "FAIL: the bad abstract was not rejected for its known faults"; exit 1; }
+	@echo "check_lef.py rejected the bad abstract"
+
+# LIBERTY AGAINST THE BLOCK
+# The block is timed in one session and the view in another, at each
+# corner. $(1) corner, $(2) Liberty view, $(3) report, $(4) log prefix
+LIBERTY_CHECK_DIR = $(LAYOUT_DIR)/check_liberty
+export LIBERTY_CHECK_DIR
+
+liberty_check = ( rm -f $(3); \
+  if ! LIBERTY_CHECK_CORNER=$(1) LIBERTY_CHECK_STEP=block $(VIEW_RUN) flow/check_liberty.tcl > $(4)_block.log 2>&1; then \
+    tail -5 $(4)_block.log; echo "FAIL: the block was not timed at the $(1) corner"; exit 1; fi; \
+  LIBERTY_CHECK_CORNER=$(1) LIBERTY_CHECK_STEP=view LIBERTY_CHECK_FILE=$(2) LIBERTY_CHECK_REPORT=$(3) \
+    $(VIEW_RUN) flow/check_liberty.tcl > $(4)_view.log 2>&1; status=$$?; \
+  if [ -s $(3) ]; then cat $(3); else tail -5 $(4)_view.log; fi; \
+  if [ $$status -ne 0 ]; then echo "FAIL: $(2) differs from the block at the $(1) corner"; fi; exit $$status )
+
+check-liberty: $(LAYOUT_DIR)/6_final.odb flow/check_liberty.tcl
+	@mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
+	@status=0; \
+	$(call liberty_check,slow,$(VIEWS_DIR)/leucite_sfu_slow.lib,$(LAYOUT_DIR)/reports/check_liberty_slow.rpt,$(LAYOUT_DIR)/logs/check_liberty_slow) || status=1; \
+	$(call liberty_check,fast,$(VIEWS_DIR)/leucite_sfu_fast.lib,$(LAYOUT_DIR)/reports/check_liberty_fast.rpt,$(LAYOUT_DIR)/logs/check_liberty_fast) || status=1; \
+	exit $$status
+
+# The check must fail on a copy of the slow view whose fus_valid[0]
+# clock-to-output arcs are 30 % slower, and on the fused outputs.
+test-check-liberty: $(LAYOUT_DIR)/6_final.odb flow/check_liberty.tcl
+	@mkdir -p $(LAYOUT_DIR)/tests
+	python3 scripts/scale_liberty_arc.py --pin 'fus_valid[0]' --scale 1.3 \
+	  $(VIEWS_DIR)/leucite_sfu_slow.lib $(LAYOUT_DIR)/tests/bad_slow.lib
+	@status=0; \
+	$(call liberty_check,slow,$(LAYOUT_DIR)/tests/bad_slow.lib,$(LAYOUT_DIR)/tests/bad_liberty_slow.rpt,$(LAYOUT_DIR)/tests/bad_liberty_slow) || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "FAIL: the Liberty check passed a view with a slower fus_valid[0]"; exit 1; fi; \
+	if ! grep -q '^fus_\* .*FAIL$$' $(LAYOUT_DIR)/tests/bad_liberty_slow.rpt; then \
+	  echo "FAIL: the Liberty check failed, but not on the fused outputs"; exit 1; fi
+	@echo "check_liberty.tcl rejected the view with a slower fus_valid[0]"

@@ -12,14 +12,34 @@ Views
 ``make views`` writes the hand-off views into ``build/views``:
 
 * GDS of the block, with the kit's cells and SRAMs merged in;
-* the routed netlist and the extracted parasitics (SPEF) at the slow and
-  fast corners;
+* the routed netlist, without and with supply pins, and the extracted
+  parasitics (SPEF) at the slow and fast corners;
 * the LEF abstract;
 * Liberty views at the slow and fast corners, each written in a session of
   its own from constraints without the driving-cell lines, so the fast view
   carries the fast clock-to-output;
-* the constraints of both modes;
-* the pin order of the north and south edges (``flow/pin_order.tcl``).
+* the constraints of both modes as the layout resolved them, with each port
+  budget counted from a named register clock pin;
+* the north and south pins as placed, west to east, with layer and position
+  (``pin_order.csv``).
+
+The LEF abstract, both Liberty views and the pin list are committed in
+``views/`` and renewed with ``make views-commit`` after each layout.
+
+The Liberty views model the functional mode. The scan ports are left out of
+them: ``scan_out`` is held low in that mode and has no arc, and ``scan_in``
+carries only its functional-mode budget. Scan shift is timed on the block's
+netlist with the shift constraints, at 20 MHz.
+
+The views carry the block's clock tree in their arcs. Their delay arcs carry
+no derate, so the chip's derates apply to them, while their setup and hold
+constraints already hold the block's own. ``make check-liberty`` times each
+view in a one-cell wrapper, with the port budgets moved from the reference
+register to the clock pin, and holds the worst slack of every interface to
+within 20 ps of the block's own timing. The block's sign-off figures for
+outputs are better than the views' by a pessimism credit: the reference
+register shares the block's clock tree with the port registers, which the
+chip's registers do not. Its reports give both figures.
 
 Placement and pins
 ------------------

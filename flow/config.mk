@@ -105,6 +105,15 @@ export SRAM_HOLD_MARGIN = 0.1
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
+# SRAM PIN DRIVERS
+# After routing, an SRAM input whose slew is over 80 % of its limit (0.595 ns
+# slow, 0.38 ns fast) gets a buffer beside the pin, placed no farther than
+# the search distance from it.
+export SRAM_PIN_BUFFER = sg13g2_buf_2
+export SRAM_SLEW_TARGET_SLOW = 0.476
+export SRAM_SLEW_TARGET_FAST = 0.304
+export SRAM_ECO_SEARCH = 60
+
 # GLOBAL ROUTE
 # With 0.65 on Metal2, 0.5 on Metal3 and 0.15 above, the global route
 # overflowed beside the lane 0 SRAMs and over the Benes network. Detailed

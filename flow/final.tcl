@@ -1,5 +1,6 @@
 source flow/util.tcl
-load_stage 5_3_fill both
+source flow/sram_pins.tcl
+load_stage 5_4_fill both
 set ::clock_tree_built 1
 read_constraints
 source_hooks final
@@ -17,6 +18,9 @@ report_checks -path_delay min -corner fast -group_path_count 5 >> $reports/6_fin
 report_clock_skew -corner slow >> $reports/6_final.paths
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final.limits
 write_slack_report $reports/6_final.rpt
+file delete -force $reports/6_final.slews
+write_sram_slews $reports/6_final.slews func
+write_sram_masters $reports/6_final.srams
 
 # SHIFT MODE
 # The functional constraints are dropped from here on.
@@ -26,3 +30,4 @@ source $::env(SETRC_FILE)
 read_corner_parasitics 6_final
 report_checks -path_delay min -corner fast -group_path_count 5 > $reports/6_final_shift.paths
 write_slack_report $reports/6_final_shift.rpt
+write_sram_slews $reports/6_final.slews shift

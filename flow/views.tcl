@@ -27,8 +27,21 @@ read_sdc $::env(SDC_FILE)
 source $::env(SETRC_FILE)
 read_spef $::env(LAYOUT_DIR)/6_final_$corner.spef
 
+# LIBERTY
+# The timing model holds the functional mode alone. Scan shift is left out:
+# scan_out is held low here and has no arc, and scan_in keeps only its
+# functional budget. Shift is timed on the block's netlist with the shift
+# constraints.
 write_timing_model -library_name leucite_sfu_$corner $views/leucite_sfu_$corner.lib
+
+# ABSTRACT, NETLIST AND CONSTRAINTS
+# The constraints are written as the layout resolved them, with each budget
+# counted from its reference register, so they need no script of their own.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/leucite_sfu.lef
+  write_verilog -include_pwr_gnd $views/leucite_sfu_supply.v
   write_sdc -no_timestamp $views/leucite_sfu_func.sdc
+  set_mode shift
+  read_sdc $::env(SHIFT_SDC_FILE)
+  write_sdc -no_timestamp $views/leucite_sfu_shift.sdc
 }

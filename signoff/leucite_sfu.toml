@@ -20,6 +20,21 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# HAND-OFF VIEWS
+# Written by make views, copied to views/ by make views-commit
+
+[[rebuilt]]
+committed = "views/leucite_sfu.lef"
+built = "build/views/leucite_sfu.lef"
+
+[[rebuilt]]
+committed = "views/leucite_sfu_*.lib"
+built = "build/views/leucite_sfu_*.lib"
+
+[[rebuilt]]
+committed = "views/pin_order.csv"
+built = "build/views/pin_order.csv"
+
 # SCAN PORTS IN FUNCTIONAL MODE
 # The chains end on scan_out and start at scan_in in every mode, so the
 # functional mode keeps the shift budgets against core_clk.

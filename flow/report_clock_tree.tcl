@@ -1,0 +1,148 @@
+source flow/util.tcl
+
+# One corner a session, so that every arrival is that corner's own.
+set corner $::env(CLOCK_REPORT_CORNER)
+set mode $::env(CLOCK_REPORT_MODE)
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+if {$corner eq "slow"} {
+  set libraries $::env(SLOW_LIB_FILES)
+} else {
+  set libraries $::env(FAST_LIB_FILES)
+}
+foreach lib $libraries {
+  read_liberty $lib
+}
+set stage [expr {[info exists ::env(CLOCK_REPORT_STAGE)] ? $::env(CLOCK_REPORT_STAGE) : "6_final"}]
+read_db $::env(LAYOUT_DIR)/$stage.odb
+set ::clock_tree_built 1
+if {$mode eq "func"} {
+  read_sdc $::env(SDC_FILE)
+} else {
+  read_sdc $::env(SHIFT_SDC_FILE)
+}
+source $::env(SETRC_FILE)
+if {$stage eq "6_final"} {
+  read_spef $::env(LAYOUT_DIR)/6_final_$corner.spef
+} else {
+  estimate_parasitics -placement
+}
+
+# CLOCK PATH OF A SINK
+# Walks from a clock pin back to the port through the inputs that carry the
+# clock, and returns the cells passed, nearest the port first.
+proc clock_path {pin clock} {
+  set path {}
+  while {1} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      error "[get_full_name $pin] is not connected"
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} {
+      return $path
+    }
+    set cell [get_property $driver instance]
+    set path [linsert $path 0 [list [get_full_name $cell] [get_property $cell ref_name]]]
+    # a gate's output may carry a generated clock of its own
+    set next ""
+    foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+      set names [lmap c [get_property $input clocks] {get_name $c}]
+      if {[lsearch -exact $names $clock] >= 0} {
+        set next $input
+        break
+      }
+      if {$next eq "" && [llength $names] > 0} {
+        set next $input
+      }
+    }
+    if {$next eq ""} {
+      error "no input of [get_full_name $cell] carries $clock"
+    }
+    set pin $next
+    if {[llength $path] > 64} {
+      error "clock path of [get_full_name $pin] does not end"
+    }
+  }
+}
+
+set gate_pattern {sg13g2_(s)?lgcp_}
+set report $::env(LAYOUT_DIR)/reports/clock_tree_${mode}_$corner.rpt
+set detail $::env(LAYOUT_DIR)/reports/clock_gates_${mode}_$corner.rpt
+set out [open $report w]
+set gates [open $detail w]
+puts $out [format "%-8s %-20s %6s %8s %8s %8s %8s %6s %6s" clock branch sinks min_ns mean_ns max_ns spread levels_lo levels_hi]
+puts $gates [format "%-8s %-60s %6s %8s %8s %8s" clock gate sinks min_ns max_ns spread]
+
+foreach clock [lmap c [all_clocks] {get_name $c}] {
+  if {[get_property [get_clocks $clock] is_generated]} {
+    continue
+  }
+  set groups [dict create]
+  set per_gate [dict create]
+  set deepest {}
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_register_clock == 1"] {
+    set cell [get_property $pin instance]
+    set path [lmap step [clock_path $pin $clock] {set step}]
+    set arrival [get_property $pin arrival_max_rise]
+    set tree [expr {[lsearch -glob $path "$::env(RING_CLOCK_MUX)*"] >= 0 ? "ring tree" : "core tree"}]
+    # outside shift mode the mux passes ring_clk alone
+    if {$mode eq "func" && $clock eq "core_clk" && $tree eq "ring tree"} {
+      continue
+    }
+    set gate ""
+    foreach step $path {
+      if {[regexp $gate_pattern [lindex $step 1]]} {
+        set gate [lindex $step 0]
+      }
+    }
+    if {[get_property $cell is_macro]} {
+      set branch "$tree, SRAM"
+    } elseif {$gate ne ""} {
+      set branch "$tree, gated"
+      dict lappend per_gate $gate $arrival
+    } else {
+      set branch "$tree, free"
+    }
+    dict lappend groups $branch [list $arrival [llength $path]]
+    if {$deepest eq "" || [llength $path] > [llength [lindex $deepest 1]]} {
+      set deepest [list [get_full_name $pin] $path]
+    }
+  }
+  set all {}
+  foreach branch [lsort [dict keys $groups]] {
+    set entries [dict get $groups $branch]
+    set times [lmap e $entries {lindex $e 0}]
+    set levels [lmap e $entries {lindex $e 1}]
+    lappend all {*}$times
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    puts $out [format "%-8s %-20s %6d %8.3f %8.3f %8.3f %8.3f %6d %6d" $clock $branch [llength $times] \
+      $low [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $high [expr {$high - $low}] \
+      [tcl::mathfunc::min {*}$levels] [tcl::mathfunc::max {*}$levels]]
+  }
+  if {[llength $all] == 0} {
+    error "no register is clocked by $clock in $mode"
+  }
+  set low [tcl::mathfunc::min {*}$all]
+  set high [tcl::mathfunc::max {*}$all]
+  puts $out [format "%-8s %-20s %6d %8.3f %8.3f %8.3f %8.3f" $clock "all sinks" [llength $all] \
+    $low [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] $high [expr {$high - $low}]]
+  puts $out "deepest sink of $clock: [lindex $deepest 0]"
+  foreach step [lindex $deepest 1] {
+    puts $out "  [lindex $step 1]  [lindex $step 0]"
+  }
+  foreach gate [lsort [dict keys $per_gate]] {
+    set times [dict get $per_gate $gate]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    puts $gates [format "%-8s %-60s %6d %8.3f %8.3f %8.3f" $clock $gate [llength $times] $low $high [expr {$high - $low}]]
+  }
+}
+puts $out ""
+close $out
+close $gates
+puts [exec cat $report]
