@@ -165,6 +165,27 @@ estimate_parasitics -placement
 # up to SRAM_CLOCK_EARLY_MAX before the mean of the registers. Each SRAM
 # gets one buffer at its clock pins, fed from the tree net that gives an
 # arrival nearest to SRAM_CLOCK_EARLY before the mean.
+# A tap may hang only on the ungated core_clk tree: neither behind a clock
+# gate nor behind the ring clock mux.
+proc on_core_tree {net} {
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [expr {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] core_clk] >= 0}]
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] ni $::env(CTS_BUFFERS)} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
 proc arrival {pins} {
   set latest 0.0
   foreach pin $pins {
@@ -224,7 +245,8 @@ dict for {name iterms} $sram_pins {
         incr loads
       }
     }
-    if {$driver eq "NULL" || $loads >= $fanout_limit || [[[$driver getInst] getMaster] getName] ni $::env(CTS_BUFFERS)} {
+    if {$driver eq "NULL" || $loads >= $fanout_limit || [[[$driver getInst] getMaster] getName] ni $::env(CTS_BUFFERS)
+        || ![on_core_tree $net]} {
       continue
     }
     lassign [pin_centre $driver] x y
