@@ -81,7 +81,10 @@ export CTS_TRUNK_BUFFER = sg13g2_buf_16
 export CTS_TRUNK_SPACING = 180
 export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 160
+# The builder puts a buffer on its long branches every CTS_BUF_DISTANCE; at
+# 160 um that gave 32 to 36 levels and 4.9 ns of insertion at the slow
+# corner, and 240 um gives about ten levels fewer.
+export CTS_BUF_DISTANCE = 240
 export CTS_MAX_SLEW = 0.12
 export CTS_MAX_SKEW = 0.10
 export CTS_GATE_CELL = sg13g2_slgcp_1

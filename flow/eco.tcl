@@ -3,9 +3,18 @@ source flow/sram_pins.tcl
 load_stage 5_2_route both
 set ::clock_tree_built 1
 read_constraints
-source_hooks eco
 set reports $::env(LAYOUT_DIR)/reports
 set block [ord::get_db_block]
+
+# FUNCTIONAL SETUP
+# The shift-mode hold buffers, and the cells they displace, come after the
+# functional repair in the routing stage and can slow functional paths. A
+# second functional repair on the routed wires, in a session of its own,
+# has the last word. The SRAMs keep their extra hold margin.
+set sram_clock_pins [get_pins -of_objects [get_nets *_clock_tap_net] -filter "direction == input"]
+set_clock_uncertainty -hold [expr {$::env(CORE_HOLD_UNCERTAINTY) + $::env(SRAM_HOLD_MARGIN)}] $sram_clock_pins
+source_hooks eco
+set_clock_uncertainty -hold $::env(CORE_HOLD_UNCERTAINTY) $sram_clock_pins
 
 # EXTRACTED WIRES
 foreach {corner rules} [list slow $::env(RCX_MAX_RULES) fast $::env(RCX_MIN_RULES)] {

@@ -99,7 +99,7 @@ foreach clock [lmap c [all_clocks] {get_name $c}] {
         set gate [lindex $step 0]
       }
     }
-    if {[get_property $cell is_macro]} {
+    if {[[[[ord::get_db_block] findInst [get_full_name $cell]] getMaster] isBlock]} {
       set branch "$tree, SRAM"
     } elseif {$gate ne ""} {
       set branch "$tree, gated"
