@@ -3,13 +3,16 @@ leucite-SFU integration notes
 
 leucite-SFU is delivered as a hard block with its own supply pins, to be
 placed flat in the wafer-stage controller ASIC between the sensor-interface
-block (south) and the servo controller (north). These notes list what the
-chip needs to know beyond the interface document.
+block (south) and the servo controller (north). These notes give what the
+chip needs beyond the interface specification. Figures are from sign-off run
+release-6 (``make signoff`` on a clean checkout of commit 78f22e4) unless a
+line names another run.
 
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views``:
+``make views`` writes the hand-off views into ``build/views`` after the
+layout stages (``make gds``):
 
 * GDS of the block, with the kit's cells and SRAMs merged in;
 * the routed netlist, without and with supply pins, and the extracted
@@ -25,6 +28,7 @@ Views
 
 The LEF abstract, both Liberty views and the pin list are committed in
 ``views/`` and renewed with ``make views-commit`` after each layout.
+Sign-off compares the committed copies with the ones just built.
 
 The Liberty views model the functional mode. The scan ports are left out of
 them: ``scan_out`` is held low in that mode and has no arc, and ``scan_in``
@@ -40,47 +44,251 @@ within 20 ps of the block's own timing. The block's sign-off figures for
 outputs are better than the views' by a pessimism credit: the reference
 register shares the block's clock tree with the port registers, which the
 chip's registers do not. Its reports give both figures.
+``make check-lef`` holds the abstract to the final DEF: the die size, and
+each pin's name, direction, layer and box. Both checks are run by
+``make signoff`` and each rejects a bad input there.
 
-Placement and pins
-------------------
+Pins
+----
 
-* The die is 1.6 times as wide as it is high, long edges north and south.
-  The outline is fixed at RTL freeze; its figures are in the README.
-* South edge: ``sns_data`` in channel order, west to east, centred, with
-  ``sns_strobe`` at the centre. The sensor-interface block should drive the
-  bus from registers: the block leaves 4.42 ns inside for the input delay of
-  3.83 ns.
-* North edge: ``fus_*`` in the gap between the two SRAM pairs.
-* West edge: ``act_in`` at mid-height, the clocks near mid-height, the ring
-  port, the BIST port, the resets and the scan port. East edge: ``act_out``
-  at mid-height, opposite ``act_in``.
-* Pins are on Metal2 to Metal5. Signals inside the block route on Metal2 to
-  Metal5.
+* The die is 2,693.76 x 1,682.10 um, 1.6 times as wide as it is high, long
+  edges north and south. The outline is fixed at RTL freeze.
+* Signal pins are on Metal2 to Metal5; TopMetal2 carries no pin.
+* ``views/pin_order.csv`` lists the north and south pins from west to
+  east with their layer and centre from the west die edge. It is written
+  from the final DEF by ``make pin-order-file``, and
+  ``make check-pin-order-file`` holds the layout to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Edge
+     - Pins
+     - Contents
+   * - South
+     - 769
+     - ``sns_data`` in channel order, west to east, centred, with
+       ``sns_strobe`` at the centre. The sensor-interface block lines its
+       channel 0 up with the west end of the bus and keeps the order, so
+       that no bit crosses another between the blocks.
+   * - North
+     - 106
+     - ``fus_*`` in the gap between the two SRAM pairs: lane 0's position
+       (LSB first), slot and valid from the west, the 16 handover flags in
+       the middle, and lane 1's valid, slot and position mirrored, so that
+       its LSB is the east end. The servo controller lines its inputs up
+       with this order.
+   * - West
+     - 520
+     - ``act_in`` at mid-height, the clocks near mid-height, the ring port,
+       the BIST port, the resets and the scan port.
+   * - East
+     - 192
+     - ``act_out`` at mid-height, opposite ``act_in``.
+
+Clocks
+------
+
+core_clk (117.5 MHz) and ring_clk (20 MHz) are asynchronous. In scan mode
+core_clk clocks both domains through the ring clock mux. The tables give
+the insertion from the clock pin to the registers' clock pins on the routed
+layout, one corner a session (``make clock-tree``).
+
+.. list-table:: Insertion and spread, release-6
+   :header-rows: 1
+   :widths: 24 12 16 16 16 16
+
+   * - Clock, mode
+     - Corner
+     - Mean
+     - Earliest
+     - Latest
+     - Spread
+   * - core_clk, func
+     - slow
+     - 3.825 ns
+     - 3.348 ns
+     - 4.035 ns
+     - 0.687 ns
+   * - core_clk, func
+     - fast
+     - 1.591 ns
+     - 1.385 ns
+     - 1.653 ns
+     - 0.268 ns
+   * - ring_clk, func
+     - slow
+     - 3.170 ns
+     - 3.070 ns
+     - 3.281 ns
+     - 0.210 ns
+   * - ring_clk, func
+     - fast
+     - 1.297 ns
+     - 1.252 ns
+     - 1.332 ns
+     - 0.081 ns
+   * - core_clk, shift
+     - slow
+     - 3.838 ns
+     - 3.348 ns
+     - 4.045 ns
+     - 0.696 ns
+   * - core_clk, shift
+     - fast
+     - 1.594 ns
+     - 1.385 ns
+     - 1.653 ns
+     - 0.268 ns
+
+The earliest sinks are the four SRAM clock pins, which are clocked on
+purpose 0.41 ns (slow) before the mean of the registers, because the SRAM
+read path binds. Without them the core_clk spread is 0.32 ns at the slow
+corner and 0.12 ns at the fast one, for free and gated registers alike. The
+deepest core_clk path passes 27 cells: a root buffer and 8 trunk buffers
+from the west pin to the die centre, the tree's levels with a repeater every
+240 um, and 3 to 4 levels of clusters of at most 8 sinks. How the tree was
+made shallower is in ``runs/clock_tree.rst``.
+
+The port budgets count from the mean clock arrival at the block's
+registers. The chip's tree must therefore deliver core_clk to the block's
+pin about 3.8 ns (slow) and 1.6 ns (fast) earlier than to its own registers
+that talk to the block, or the chip must time the ports on the Liberty
+views, which carry the insertion in their arcs. The same holds for ring_clk
+with 3.2 and 1.3 ns. The views' worst port slacks are in ``make
+check-liberty``'s reports; at the slow corner the least setup margin is at
+``bist_dout`` (0.112 ns in the view) and the least hold margin at the fast
+corner at ``fus_handover`` (0.046 ns in the view).
+
+Port budgets
+------------
+
+Each budget is the specification's, set in the constraints against the
+mean register arrival. The register behind each port is named by its unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 20 52
+
+   * - Port
+     - Clock
+     - Budget outside
+     - Register behind the port
+   * - sns_data, sns_strobe
+     - core_clk
+     - input 3.83 ns (min 0.1)
+     - capture register (``u_capture``) and frame control (``u_frame``)
+   * - fus_*
+     - core_clk
+     - output 3.40 ns
+     - each lane's output register
+   * - act_in
+     - core_clk
+     - input 4.26 ns
+     - actuator register bank (``u_act``)
+   * - act_out
+     - core_clk
+     - output 4.26 ns
+     - actuator register bank (``u_act``)
+   * - bist_* inputs
+     - core_clk
+     - input 4.26 ns
+     - BIST port registers (``u_bist``)
+   * - bist_dout
+     - core_clk
+     - output 4.26 ns
+     - the SRAM read-data registers, through the ``bist_sel`` select
+   * - bist_ready
+     - core_clk
+     - output 4.26 ns
+     - BIST control (``u_bist``)
+   * - ring_in_*
+     - ring_clk
+     - input 50% of the period
+     - first ring node
+   * - ring_out_*
+     - ring_clk
+     - output 50% of the period
+     - last ring node
+   * - scan_in, scan_out
+     - core_clk
+     - 50% of the 50 ns shift period
+     - first and last flop of each chain; scan_out through an AND with
+       scan_mode
 
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps. The chip connects them
-from TopMetal2, which the block leaves empty. The static IR-drop limit of 3%
-per rail is shared between the chip grid and the block grid, because the two
-drops add; the block's own share is reported by sign-off with the straps fed
-at their ends.
+The block's supply pins are its TopMetal1 straps, which run north to south,
+2.2 um wide. VDD and VSS alternate every 37.8 um, so each net has a strap
+every 75.6 um; the straps are cut over the SRAMs' halos, where Metal5 straps
+of the SRAM grid take the supply into the macros. The chip connects them
+from TopMetal2, which the block leaves empty:
 
-Clocks and resets
------------------
+* TopMetal2 straps run east to west across the whole block, VDD and VSS
+  alternating, each dropping a via array on every TopMetal1 strap of its
+  net that it crosses.
+* Straps wider than 5 um that run side by side for over 50 um must keep
+  5 um of spacing between them. VDD and VSS straps of up to 10 um at a
+  pitch of 37.8 um leave 27.8 um.
 
-* core_clk (117.5 MHz) and ring_clk (20 MHz) are asynchronous. In scan mode
-  core_clk clocks both domains.
-* Both resets are asynchronous, active low, and synchronized inside. Each
-  must be held for at least two cycles of its own clock.
-* The port budgets count from the mean clock arrival at the block's
-  registers, so the chip clock tree should deliver core_clk to the block's
-  clock pin with that insertion in mind.
+The static IR-drop limit of 3% per rail is shared by the chip grid and the
+block grid, because the two drops add. Sign-off measured 0.27% on the
+block's own grid with its TopMetal1 straps as sources (release-5), so the
+chip grid may use the remaining 2.7% at the block's straps.
+
+Resets
+------
+
+Both resets are asynchronous, active low, and synchronized inside. Each
+domain enters reset just after the first rising edge of its clock after its
+port falls, and leaves it at the third rising edge after the port rises.
+Each port must be held low for at least 2 cycles of its own clock (17.02 ns for
+core_rst_n, 100 ns for ring_rst_n). The two may be asserted together or in
+either order. After a ring reset the ring waits until the core side is
+seen idle, so a ring access in the first ring_clk cycles after it is
+refused. In scan_mode each port drives its domain's reset directly.
 
 Test
 ----
 
 Eight scan chains, balanced within 10%, shift on core_clk at 20 MHz with
 ``scan_mode`` and ``scan_en`` high. ``scan_in[i]`` and ``scan_out[i]`` are
-chain i. The SRAMs are tested through the BIST port by the chip's BIST
-controller, only while the unit is idle.
+chain i. The chains hold 1,756 or 1,757 flops each (14,053 in all), so one
+load takes 1,757 shift cycles, 87.9 us at 50 ns. ``scan_out`` is the AND of
+the chain's last flop and ``scan_mode``, so it is low in functional mode.
+
+The SRAMs are tested through the BIST port by the chip's BIST controller,
+which must keep these rules:
+
+* BIST mode is entered only while the unit is idle: ``bist_en`` is seen
+  after two register stages, and the mode waits until no map access is in
+  flight.
+* An access is taken only in a cycle with ``bist_en``, ``bist_ready`` and
+  ``bist_men`` all 1. ``bist_ready`` rises three cycles after the mode
+  starts.
+* No access may reach a macro in the cycle before or after its A_BIST_EN
+  changes; the unit keeps its own accesses out of those cycles, and the
+  controller must wait for ``bist_ready``.
+* A read's data appears on ``bist_dout`` three cycles after the access
+  cycle and holds until the next BIST read.
+
+What the views leave out
+------------------------
+
+* The Liberty views hold the functional mode only; scan shift is not in
+  them.
+* The SPEF and netlists hold the SRAMs as black boxes.
+
+What was not checked
+--------------------
+
+* LVS compares the standard cells and their wiring and checks the SRAMs
+  at their edges only; inside, they are the kit's black boxes.
+* Every timing figure that involves the SRAMs rests on the kit's SRAM
+  Liberty views at the slow (1.08 V, 125 C) and fast (1.32 V, -55 C)
+  corners, whose fast corner is at -55 C against -40 C for the cells; the
+  fast-corner SRAM figures are therefore estimates.
+* The chip grid is not modelled: the IR figure is the block's own drop.
+* The Liberty check compares the worst port of each interface only.

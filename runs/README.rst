@@ -92,8 +92,46 @@ or report lines, the diagnosis and the fix.
      - 0
      - 0
      - die 4.531 mm2, 51.27% final
+   * - eco-1 to eco-3, cts-pins-1
+     - on 578c80b
+     - SRAM pin ECO on the routed release-5 database
+     - +0.169
+     - 0
+     - +0.061 (shift)
+     - 0
+     - 0 (router)
+     - 13 buffers; SRAM slew margin 0.125 ns
+   * - region-1 to region-3
+     - before 58f2566
+     - global route, ring in the corner regions
+     - -1.149 to +0.496
+     -
+     -
+     - 0 to 3
+     -
+     - not adopted
+   * - gds-160, gds-240
+     - 259698b
+     - GDS, clock tree at 160 and 240 um
+     - +0.246, +0.200
+     - 0
+     - +0.061, +0.085 (shift)
+     - 0
+     - 0 (router)
+     - insertion 4.91 and 3.83 ns (slow)
+   * - release-6
+     - 78f22e4
+     - sign-off from a clean checkout
+     - +0.204
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 4.531 mm2, 50.58% final
 
 Records: ``synth_first.rst`` (synth-1), ``place_first.rst`` (place-1 to
 place-3), ``route_first.rst`` (gds-1 to gds-3), ``signoff_first.rst``
-(signoff-1), ``signoff_release.rst`` (release-2 to release-5 and the LVS
-run with the stack limit lifted).
+(signoff-1), ``signoff_release.rst`` (release-2 to release-6 and the LVS
+run with the stack limit lifted), ``eco_sram_slew.rst`` (eco-1 to eco-3,
+cts-pins-1), ``placement_regions.rst`` (region runs), ``clock_tree.rst``
+(gds-160 and gds-240).

@@ -69,16 +69,19 @@ Fix
 ---
 
 ``flow/eco.tcl`` is the stage ``5_3_eco`` between detailed routing and fill.
-It extracts the routed wires at both corners, picks every connected SRAM
-input whose slew is over 80% of its limit (``SRAM_SLEW_TARGET_SLOW`` 0.476 ns,
+It first repairs the functional mode once more on the routed wires (the
+shift-mode hold repair comes after the functional one in the routing stage
+and can slow functional paths; see ``clock_tree.rst``). It then extracts the
+wires at both corners, picks every connected SRAM input whose slew is over
+80% of its limit (``SRAM_SLEW_TARGET_SLOW`` 0.476 ns,
 ``SRAM_SLEW_TARGET_FAST`` 0.304 ns), inserts a ``sg13g2_buf_2`` on the site
 beside the pin, legalizes only the new cells, and routes the touched nets
 again. It fails if a new buffer lands more than ``SRAM_ECO_SEARCH`` (60 um)
 from its pin. The partial blockages of the channels are lifted in this
 stage, so the fill now covers the channels as well (174,264 fill cells
-against 133,926 in release-5).
+against 133,926 in release-5, run eco-3).
 
-Before and after (eco-3, on the release-5 routed database; slow corner,
+Before and after, on the release-5 routed database (eco-3; slow corner,
 func; the flow's own extraction):
 
 .. list-table::
@@ -104,35 +107,40 @@ func; the flow's own extraction):
      - +0.051 and +0.061 ns
      - +0.092 and +0.061 ns
 
-The worst margin at every SRAM, from ``reports/6_final_sram_slew.rpt``
-(``make gds``), is the same in func and shift, since the modes differ only
-in constants:
+In release-6 (clean checkout of 78f22e4) the functional repair of the ECO
+stage left three pins over the target, the A_BIST_EN inputs of three SRAMs
+(0.51 to 0.61 ns), and the stage gave each a buffer. Sign-off then read
+the worst SRAM input at 0.528 ns against 0.595 ns (lane 0 mirror,
+A_BIST_DIN[20]) with no pin over. The worst margin at every SRAM, from
+``reports/6_final_sram_slew.rpt`` of release-6, is the same in func and
+shift, since the modes differ only in constants:
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
    * - SRAM
-     - Worst pin
+     - Worst pin, slow
      - Slow margin (limit 0.595)
      - Fast margin (limit 0.380)
    * - g_lane[0].u_grating
-     - A_BIST_BM[31]
-     - 0.125 ns
-     - 0.206 ns
+     - A_DIN[28]
+     - 0.132 ns
+     - 0.203 ns
    * - g_lane[0].u_mirror
-     - A_BIST_DIN[9]
-     - 0.133 ns
-     - 0.208 ns
+     - A_BIST_BM[22]
+     - 0.121 ns
+     - 0.200 ns
    * - g_lane[1].u_grating
-     - A_BIST_DIN[15]
-     - 0.138 ns
-     - 0.224 ns
+     - A_DIN[34]
+     - 0.133 ns
+     - 0.223 ns
    * - g_lane[1].u_mirror
-     - A_BIST_DIN[15]
-     - 0.138 ns
-     - 0.224 ns
+     - A_DIN[30]
+     - 0.142 ns
+     - 0.226 ns
 
-The same stage ran in the full flow from a clean clone of the working tree
-(run gds-eco) with identical figures, since the flow repeats exactly at a
-fixed thread count.
+These margins come from the flow's extraction. Sign-off's own extraction
+reads higher slews: its worst SRAM input, 0.528 ns, is 0.054 ns above the
+flow's worst (0.474 ns), and still 0.067 ns inside the limit. The 80%
+target of the ECO leaves room for that difference.

@@ -43,6 +43,18 @@ the kit's extra rules.
      - 578c80b
      - LVS alone on the layout of release-5, with the stack limit lifted
      - See below.
+   * - release-6-record
+     - 78f22e4, pending rows removed
+     - SIGNOFF PASS, 30 passed; figures written to runs/signoff.csv
+     - Sign-off alone on the layout of release-6, with ``--record``.
+   * - release-6
+     - 78f22e4
+     - 29 passed, lvs among them; failed: electrical (only its pending row,
+       under which nothing failed any more) and record (power and excepted
+       endpoints moved from release-5's record)
+     - The SRAM pin ECO and the shallower clock tree closed the slew misses
+       (see ``eco_sram_slew.rst`` and ``clock_tree.rst``); the pending rows
+       were removed and the figures recorded. See below.
 
 Release-5
 ---------
@@ -103,3 +115,120 @@ The slew misses are on BIST and data inputs of the lane 0 grating SRAM,
 whose nets come from the BIST boundary registers at the west edge. The
 routed repair with 20% slew margin left five of them 1 to 21% over. They
 stand in signoff/pending.
+
+Release-6
+---------
+
+``make signoff`` on a clean checkout of 78f22e4, 28 min 39 s on 8 cores
+with the stack limit lifted. The project's own checks passed in the same
+run: floorplan and scan targets, TopMetal2 empty, track use, scan shift,
+four-state reset, the LEF and Liberty checks with their failing inputs, and
+the pin order. ::
+
+    PASS  slack        39 of 39 items passed, 223 s
+    FAIL  electrical   19 of 20 items passed, 218 s
+      fail pending/slew/*: nothing fails under the pending row
+        leucite_sfu:electrical:slew/*: remove the row
+    PASS  clocks       13 of 13 items passed, 844 s
+    PASS  ir           2 of 2 items passed, 854 s
+    PASS  drc          3 of 3 items passed, 1284 s
+    PASS  lvs          11 of 11 items passed, 1427 s
+    PASS  goals        3 of 3 items passed, 0 s
+    FAIL  record       15 of 17 items passed, 0 s
+      fail excepted_endpoints: 12153, recorded as 12156 (within 0.02)
+      fail power_mw: 33.697, recorded as 37.416 (within 0.748)
+    SIGNOFF FAIL leucite_sfu (not signed off): 29 passed; failed: electrical, record
+
+LVS passed in a whole run with the stack limit lifted, so its ``tool:`` row
+was removed as well. Power fell by 3.7 mW with the shallower clock tree
+(clock power 10.6 mW against 14.3 mW). Three fewer endpoints fall under an
+exception; we did not trace which.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release-5
+     - release-6
+   * - Setup slack, worst
+     - +0.176 ns
+     - +0.204 ns (func, slow)
+   * - Hold slack, worst
+     - +0.042 ns (shift, fast)
+     - +0.052 ns (shift, fast); func fast +0.084 ns
+   * - Worst slew at an SRAM input, slow
+     - 0.718 ns (limit 0.595)
+     - 0.528 ns (lane 0 mirror, A_BIST_DIN[20])
+   * - Clock latency, skew, port skew (slow)
+     - 4.74, 0.61, 0.467 ns
+     - 3.71, 0.35, 0.217 ns
+   * - Power on the workload
+     - 37.4 mW
+     - 33.7 mW (clock 10.6 mW)
+   * - Static IR drop
+     - 0.27%
+     - 0.23% (2.72 mV, VDD)
+   * - Placed cells, utilization
+     - 101,516, 51.27%
+     - 100,573, 50.58%
+   * - Die area
+     - 4,531,174 um2
+     - 4,531,174 um2 (goal at most 4,531,200)
+
+Worst paths
+~~~~~~~~~~~
+
+From sign-off's reports of release-6. Setup, func, slow corner, the five
+worst paths (group core_clk; no other group comes within 1.9 ns):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 10 24
+
+   * - Startpoint
+     - Endpoint
+     - Slack
+     - Crosses
+   * - bist_en (input, 4.26 ns budget)
+     - u_bist.macro_bm[30]
+     - 0.204 ns
+     - BIST port into the boundary registers
+   * - g_lane[1].u_lane.u_handover.h1_ramp_log[0]
+     - g_lane[1].u_lane.u_handover.h2_product_high[32]
+     - 0.293 ns
+     - lane 1 handover, ramp multiplier (stage H1 to H2)
+   * - bist_en (input)
+     - u_bist.macro_bm[56]
+     - 0.305 ns
+     - BIST port
+   * - g_lane[1].u_map.sram_write_enable
+     - g_lane[1].u_grating.din_q[4]
+     - 0.346 ns
+     - lane 1 map access into the grating SRAM's data register
+   * - bist_en (input)
+     - u_bist.macro_bm[32]
+     - 0.354 ns
+     - BIST port
+
+Hold, fast corner, the worst path of each mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 34 10 14
+
+   * - Mode
+     - Startpoint
+     - Endpoint
+     - Slack
+     - Crosses
+   * - func
+     - g_lane[0].u_lane.u_handover.g_slot[7].weight_q[12]
+     - g_lane[0].u_lane.u_handover.h1_select[5]
+     - 0.084 ns
+     - lane 0 handover
+   * - shift
+     - g_ring_lane[0].u_ring_lane.g_slot[6].mirror_q[3]
+     - g_lane[0].u_lane.u_handover.ramp_log_active[27]
+     - 0.052 ns
+     - ring shadow register to the core's active copy, a crossing that
+       shift mode clocks on core_clk

@@ -1,0 +1,92 @@
+leucite-SFU release 1.0
+=======================
+
+Release 1.0 is the first hand-off of leucite-SFU to chip integration: the
+block built flat on IHP SG13G2 at 117.5 MHz with two lanes and four
+single-port SRAMs, from the RTL frozen at commit cba6edf.
+
+Contents
+--------
+
+* RTL (``rtl/``), the specification (``doc/interface.rst``), the plan
+  (``doc/plan.rst``) and the reference model (``model/``);
+* the self-checking testbench (``tb/``) with twelve runs, among them the
+  workload that measures throughput and latency;
+* constraints for the functional and shift modes (``constraints/``);
+* the flow from synthesis to GDS (``flow/``, ``tools/``), with the SRAM pin
+  ECO as a scripted stage after routing;
+* the committed views (``views/``): LEF abstract, Liberty at the slow and
+  fast corners, and the pin order of the north and south edges;
+* the integration notes (``doc/integration.rst``).
+
+GDS, netlists, parasitics and the constraints as resolved by the layout are
+built by ``make views`` and are not committed.
+
+Sign-off
+--------
+
+Release-6, ``make signoff`` on a clean checkout of commit 78f22e4, passed
+every check of the design. It failed two checks on the project's records
+only: the electrical check on its pending row, under which nothing failed
+any more, and the record check on two figures that moved from the previous
+record. Both pending rows were removed (the SRAM slew row and the LVS
+``tool:`` row, since LVS passed in the whole run). Sign-off run again on the
+same layout with ``--record`` (release-6-record) ended with
+``SIGNOFF PASS``, 30 checks passed, and wrote ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure (release-6)
+     - Value
+   * - Setup slack, worst
+     - +0.204 ns (func, slow)
+   * - Hold slack, worst
+     - +0.052 ns (shift, fast)
+   * - Worst slew at an SRAM input
+     - 0.528 ns (limit 0.595 ns)
+   * - Static IR drop
+     - 0.23% (2.72 mV)
+   * - Power on the workload
+     - 33.7 mW
+   * - Utilization
+     - 46.21% at the first placement, 50.58% final
+   * - Die area
+     - 4,531,174 um2 (2,693.76 x 1,682.10 um)
+
+The release run (``make signoff`` with ``--release`` on a clean checkout of
+the commit that holds the record) is given in the section Release run below.
+
+Views and their checks
+----------------------
+
+``make views`` writes every view from the final layout, and sign-off's
+``[[rebuilt]]`` entries compare the committed LEF, Liberty and pin order
+with the ones just built. Two checks of the project's own run in
+``make signoff``, and each is seen to reject a bad input there:
+
+* ``make check-lef``: the abstract's size, and each pin's name, direction,
+  layer and box against the final DEF; no signal pin on TopMetal2;
+* ``make check-liberty``: each Liberty view timed in a one-cell wrapper
+  against the block's own timing at the same corner, worst port of each
+  interface within 20 ps. In release-6 the largest difference was 8 ps
+  (``bist_dout`` setup, slow corner).
+
+Known limits
+------------
+
+* The global-route margin is thin: two of five placement seeds overflowed by
+  one or two tracks in an experiment; the committed seed has none.
+* The SRAMs are black boxes in LVS, and their fast-corner Liberty view is at
+  -55 C against -40 C for the cells, so fast-corner figures at the SRAM
+  pins are estimates.
+* The Liberty views hold the functional mode only; scan shift is timed on
+  the netlist.
+* The IR-drop figure is the block's own grid fed at its TopMetal1 straps;
+  the chip grid's share is not modelled.
+
+Release run
+-----------
+
+Not yet run.
