@@ -252,6 +252,7 @@ eqcheck-place: $(LAYOUT_DIR)/3_2_scan_stitch.v
 ci: model-test function-signoff
 	$(MAKE) synth
 	$(MAKE) ci-place
+	$(MAKE) check-pin-order-file PIN_ORDER_DEF=$(LAYOUT_DIR)/3_2_scan_stitch.def
 	$(MAKE) eqcheck-place
 	$(MAKE) test-check-top-metal
 

@@ -219,13 +219,16 @@ equation from any netlist.
 * The actuator bus crosses in a macro-free channel of about 120 um at
   mid-height, with a partial placement blockage to keep its tracks free.
 * Every region is planned at 65% placement density or less. The SRAMs have
-  halos and the channels between macros soft blockages.
+  halos and the channels between macros partial blockages, which guide
+  global placement and are lifted after routing, so that the ECO's cells and
+  the fill may use the channels.
 * The grid is Metal1 rails, Metal5 straps (a macro grid crosses the SRAMs'
   Metal4 supply pins) and TopMetal1 straps with the block's supply pins.
   TopMetal2 stays empty for the chip. Signals route on Metal2 to Metal5.
-* core_clk and ring_clk enter on the west edge near mid-height. The tree
-  starts at the die centre; leaf clusters hold at most 8 sinks because of the
-  kit's fanout limit of 8.
+* core_clk and ring_clk enter on the west edge near mid-height. A trunk of
+  buffers every 180 um carries core_clk to the die centre, where the tree
+  starts; its long branches get a buffer every 240 um, and leaf clusters hold
+  at most 8 sinks because of the kit's fanout limit of 8.
 
 Size
 ----
