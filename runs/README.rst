@@ -134,4 +134,4 @@ place-3), ``route_first.rst`` (gds-1 to gds-3), ``signoff_first.rst``
 (signoff-1), ``signoff_release.rst`` (release-2 to release-6 and the LVS
 run with the stack limit lifted), ``eco_sram_slew.rst`` (eco-1 to eco-3,
 cts-pins-1), ``placement_regions.rst`` (region runs), ``clock_tree.rst``
-(gds-160 and gds-240).
+(gds-160 and gds-240), ``mutants.rst`` (the two surviving mutants).
