@@ -232,3 +232,20 @@ Hold, fast corner, the worst path of each mode:
      - 0.052 ns
      - ring shadow register to the core's active copy, a crossing that
        shift mode clocks on core_clk
+
+Review findings on release-5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Clock insertion: measured per domain, branch, corner and mode; the
+  tree's repeater distance went from 160 to 240 um, insertion from 4.9 to
+  3.8 ns at the slow corner (``clock_tree.rst``; figures in the integration
+  notes, section Clocks).
+* Placement spread: the density map was read and the ring placed in the
+  corner regions as the plan drew it; the route margin got no better, so the
+  placement stays (``placement_regions.rst``).
+* Worst paths: given above for release-6.
+* Layout picture: the README shows the placed design coloured by unit
+  (``make placement-picture``); the routed picture stays in
+  ``doc/layout.png`` and decided nothing.
+* R18: the directed case (strobes 12 cycles apart across an empty commit
+  frame) is a phase of the bench's commit run and passes.
