@@ -4,9 +4,10 @@ leucite-SFU integration notes
 leucite-SFU is delivered as a hard block with its own supply pins, to be
 placed flat in the wafer-stage controller ASIC between the sensor-interface
 block (south) and the servo controller (north). These notes give what the
-chip needs beyond the interface specification. Figures are from sign-off run
-release-6 (``make signoff`` on a clean checkout of commit 78f22e4) unless a
-line names another run.
+chip needs beyond the interface specification. Figures are from the release run
+release-1.0 (``make signoff`` with ``--release`` on a clean checkout of
+commit 902d1ef, ``SIGNOFF PASS``), which repeated those of release-6
+(commit 78f22e4), unless a line names another run.
 
 Views
 -----
@@ -95,7 +96,7 @@ core_clk clocks both domains through the ring clock mux. The tables give
 the insertion from the clock pin to the registers' clock pins on the routed
 layout, one corner a session (``make clock-tree``).
 
-.. list-table:: Insertion and spread, release-6
+.. list-table:: Insertion and spread, release-1.0
    :header-rows: 1
    :widths: 24 12 16 16 16 16
 
@@ -234,9 +235,10 @@ from TopMetal2, which the block leaves empty:
   pitch of 37.8 um leave 27.8 um.
 
 The static IR-drop limit of 3% per rail is shared by the chip grid and the
-block grid, because the two drops add. Sign-off measured 0.27% on the
-block's own grid with its TopMetal1 straps as sources (release-5), so the
-chip grid may use the remaining 2.7% at the block's straps.
+block grid, because the two drops add. Sign-off measured the block's own
+grid with its TopMetal1 straps as sources: 0.23% (2.72 mV) on VDD and
+0.21% (2.58 mV) on VSS. The chip grid may therefore use the remaining 2.7%
+at the block's straps.
 
 Resets
 ------

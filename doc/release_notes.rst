@@ -3,7 +3,8 @@ leucite-SFU release 1.0
 
 Release 1.0 is the first hand-off of leucite-SFU to chip integration: the
 block built flat on IHP SG13G2 at 117.5 MHz with two lanes and four
-single-port SRAMs, from the RTL frozen at commit cba6edf.
+single-port SRAMs, from the RTL frozen at commit cba6edf. It is commit
+902d1ef, signed off by the run release-1.0.
 
 Contents
 --------
@@ -55,8 +56,8 @@ same layout with ``--record`` (release-6-record) ended with
    * - Die area
      - 4,531,174 um2 (2,693.76 x 1,682.10 um)
 
-The release run (``make signoff`` with ``--release`` on a clean checkout of
-the commit that holds the record) is given in the section Release run below.
+The release run on the commit that holds the record is given in the
+section Release run below: ``SIGNOFF PASS``.
 
 Views and their checks
 ----------------------
@@ -89,4 +90,23 @@ Known limits
 Release run
 -----------
 
-Not yet run.
+Release-1.0: ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of
+commit 902d1ef, 22 min 35 s on 8 cores. The release bars allow nothing
+open, and ``signoff/pending`` is empty. ::
+
+    PASS  rebuilt      4 of 4 items passed, 3 s
+    PASS  electrical   19 of 19 items passed, 236 s
+    PASS  slack        39 of 39 items passed, 240 s
+    PASS  clocks       13 of 13 items passed, 751 s
+    PASS  ir           2 of 2 items passed, 935 s
+    PASS  lvs          11 of 11 items passed, 996 s
+    PASS  drc          3 of 3 items passed, 1088 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS leucite_sfu: 31 passed; not applicable: frozen, levels, faults
+
+Every figure in the table above came out the same in this run. The
+project's own scripts passed in it: floorplan and scan targets, TopMetal2
+empty, track use, scan shift through all 8 chains, four-state reset on the
+RTL and the final netlist, the LEF and Liberty checks (each also rejecting
+its bad input), and the committed pin order.

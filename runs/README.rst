@@ -128,6 +128,15 @@ or report lines, the diagnosis and the fix.
      - 0
      - 0
      - 4.531 mm2, 50.58% final
+   * - release-1.0
+     - 902d1ef
+     - sign-off with --release from a clean checkout: SIGNOFF PASS
+     - +0.204
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 4.531 mm2, 50.58% final
 
 Records: ``synth_first.rst`` (synth-1), ``place_first.rst`` (place-1 to
 place-3), ``route_first.rst`` (gds-1 to gds-3), ``signoff_first.rst``

@@ -43,6 +43,10 @@ the kit's extra rules.
      - 578c80b
      - LVS alone on the layout of release-5, with the stack limit lifted
      - See below.
+   * - release-1.0
+     - 902d1ef
+     - SIGNOFF PASS with --release, 31 passed; own scripts passed
+     - The release run; figures equal those of release-6.
    * - release-6-record
      - 78f22e4, pending rows removed
      - SIGNOFF PASS, 30 passed; figures written to runs/signoff.csv
