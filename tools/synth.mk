@@ -27,15 +27,16 @@ $(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(SYNTH_FILE_LIST) $(SYNTH_SOURCE
 synth: $(SYNTH_NETLIST)
 
 # EQUIVALENCE
-# make eqcheck proves the synthesis netlist. For another netlist give EQCHECK_NETLIST and EQCHECK_NAME,
-# and EQCHECK_STITCHED=1 once the scan chains drive scan_out.
-EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
-EQCHECK_NAME ?= synth
-EQCHECK_STITCHED ?= 0
-EQCHECK_OPTIONS ?=
-EQCHECK_DIR = build/eqcheck/$(EQCHECK_NAME)
+# make equivalence proves the synthesis netlist with eqcheck. For another netlist give
+# EQUIVALENCE_NETLIST and EQUIVALENCE_NAME, and EQUIVALENCE_STITCHED=1 once the scan chains
+# drive scan_out. make eqcheck is the same target.
+EQUIVALENCE_NETLIST ?= $(SYNTH_NETLIST)
+EQUIVALENCE_NAME ?= synth
+EQUIVALENCE_STITCHED ?= 0
+EQUIVALENCE_OPTIONS ?=
+EQCHECK_DIR = build/eqcheck/$(EQUIVALENCE_NAME)
 
-.PHONY: eqcheck
-eqcheck: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
-	tools/eqcheck/run.sh $(if $(filter 1,$(EQCHECK_STITCHED)),--stitched) $(EQCHECK_OPTIONS) --hints $(SYNTH_DIR)/stages \
-	  $(EQCHECK_NETLIST) $(EQCHECK_DIR) $(SYNTH_FILE_LIST)
+.PHONY: equivalence eqcheck
+equivalence eqcheck: $(EQUIVALENCE_NETLIST) $(SYNTH_NETLIST)
+	tools/eqcheck/run.sh $(if $(filter 1,$(EQUIVALENCE_STITCHED)),--stitched) $(EQUIVALENCE_OPTIONS) --hints $(SYNTH_DIR)/stages \
+	  $(EQUIVALENCE_NETLIST) $(EQCHECK_DIR) $(SYNTH_FILE_LIST)
