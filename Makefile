@@ -237,7 +237,7 @@ clean-layout:
 # The function checks of sign-off, the flow through the first global
 # placement and the scan stitch with its checks, equivalence of the
 # stitched netlist with the RTL, and the early sign-off on its DEF.
-.PHONY: ci model-test function-signoff eqcheck-place
+.PHONY: ci model-test function-signoff equivalence-place
 model-test:
 	python3 model/test_model.py
 
@@ -246,14 +246,15 @@ function-signoff:
 
 $(LAYOUT_DIR)/3_2_scan_stitch.v: ci-place-checks ;
 
-eqcheck-place: $(LAYOUT_DIR)/3_2_scan_stitch.v
-	$(MAKE) eqcheck EQCHECK_NETLIST=$(LAYOUT_DIR)/3_2_scan_stitch.v EQCHECK_NAME=scan_stitch EQCHECK_STITCHED=1
+equivalence-place: $(LAYOUT_DIR)/3_2_scan_stitch.v
+	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(LAYOUT_DIR)/3_2_scan_stitch.v EQUIVALENCE_NAME=scan_stitch \
+	  EQUIVALENCE_STITCHED=1
 
 ci: model-test function-signoff
 	$(MAKE) synth
 	$(MAKE) ci-place
 	$(MAKE) check-pin-order-file PIN_ORDER_DEF=$(LAYOUT_DIR)/3_2_scan_stitch.def
-	$(MAKE) eqcheck-place
+	$(MAKE) equivalence-place
 	$(MAKE) test-check-top-metal
 
 # SIGN-OFF

@@ -4,7 +4,7 @@ First synthesis of the full RTL
 This is the first synthesis of leucite_sfu from the complete RTL (27 files
 in ``rtl/files.f``, about 3,450 lines) with the functional constraints, at
 the slow corner (1.08 V, 125 C) and 8.51 ns. We ran ``make synth`` and
-``make eqcheck`` and checked both constraint files with an early sign-off
+``make equivalence`` and checked both constraint files with an early sign-off
 run on the netlist.
 
 Result
@@ -36,7 +36,7 @@ Result
    * - Setup slack by the synthesis estimate of the layout
      - +0.009 ns
    * - Equivalence with the RTL
-     - proved (eqcheck exit 0)
+     - proved (the equivalence checker's exit 0)
 
 Flip-flops take 625,003 um2, which is half of the standard-cell area. All of
 them are ``sg13g2_dfrbpq_1`` or ``_2``, including those without a reset,
@@ -323,7 +323,7 @@ is within the noise of the estimate.
 Checks
 ------
 
-* ``make eqcheck`` proved the netlist equal to the RTL with both clocks
+* ``make equivalence`` proved the netlist equal to the RTL with both clocks
   and ``scan_en`` held at 0. The netlist had to agree for every value that
   an x of the RTL can take (``golden_x: free``).
 * An early sign-off run on this netlist, in a copy of the project, passed
