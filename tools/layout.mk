@@ -53,6 +53,9 @@ ci-place-checks: $(LAYOUT_DIR)/3_2_scan_stitch.odb flow/ci_checks.tcl
 die-size: $(NETLIST)
 	$(LAYPNR_RUN) flow/die_size.tcl
 
+# The release 1.1 ECO runs in the same tool
+ECO_RUN = $(LAYPNR_RUN)
+
 # Views are written by the same tool
 VIEW_RUN = $(LAYPNR_RUN)
 # laypnr heads each file it writes with its name and version, and puts a

@@ -9,6 +9,7 @@ SCAN_STITCH_LOG ?= $(dir $(FINAL_NETLIST))logs/3_2_scan_stitch.log
 SCAN_PERIOD_NS ?= 50
 OWN_CHECKS_DIR ?= build/own_checks
 OWN_SIM = tools/own_check_sim.sh
+RTL_FILE_LIST ?= rtl/files.f
 
 CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -62,7 +63,7 @@ RESET_DIR = $(OWN_CHECKS_DIR)/reset_x
 
 reset-x: $(FINAL_NETLIST)
 	@mkdir -p $(RESET_DIR)
-	@printf '%s\n' $(KIT_MODEL_FILES) "-f rtl/files.f" tb/reset_x_tb.sv > $(RESET_DIR)/rtl.f
+	@printf '%s\n' $(KIT_MODEL_FILES) "-f $(RTL_FILE_LIST)" tb/reset_x_tb.sv > $(RESET_DIR)/rtl.f
 	@printf '%s\n' $(KIT_MODEL_FILES) $(FINAL_NETLIST) tb/reset_x_tb.sv > $(RESET_DIR)/final.f
 	@failed=""; \
 	echo "== RTL"; \
