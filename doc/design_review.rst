@@ -136,3 +136,76 @@ interface document, and the test or run that covers it. Runs named
      - +test=commit (gaps of up to 24 cycles across commits; strobes
        exactly 12 cycles apart across an empty frame, no overrun, in the
        phase empty_frame_between_strobes)
+
+Release 1.1
+-----------
+
+The saturation flag and the new ID (the release 1.1 ECO, see the release 1.1
+ECO notes) were reviewed in the same way before any layout work, from the
+patched interface document, the patched model and RTL, and the ECO plan.
+The reviewer ran a harness of its own on the patched RTL (cases P1 to P6)
+and worked the rest by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The release testbench, unchanged, fails four runs on the patched
+       RTL (STATUS bit 7 unlisted, ID 0x5F12), and its own model has no
+       saturation flag, so nothing checks the flag cycle by cycle.
+     - high
+     - The patched testbench models the flag (set by clipped outputs,
+       cleared by core reset and by the token of a commit with
+       overrun_clear at stage O) and has a directed case for each line of
+       the function.
+     - the patched testbench's twelve runs, in the ECO's bench, gatesim
+       and mutants checks
+   * - E2
+     - The crossing list names u_frame.overrun but not the new flag, so the
+       new synchronizer input would be an unlisted crossing.
+     - medium
+     - u_frame.saturated joins the synchronizer entry of the ECO's
+       sign-off configuration.
+     - crossings in the ECO's sign-off
+   * - E3
+     - Every ungated core_clk leaf near u_frame already drives 8 sinks, the
+       library's fanout limit, so the nearest leaf cannot take a new flop.
+     - medium
+     - A new flop takes the nearest leaf of its own clock with fewer than 8
+       sinks; reset and scan enable are chosen the same way.
+     - electrical and clocks in the ECO's sign-off, the ECO log
+   * - E4
+     - Four more scan flops (14,057) cannot fit eight chains of at most
+       1,757, so the longest chain and the shift time of the test program
+       grow.
+     - medium
+     - The chain lengths of release 1.1 are traced from its netlist and
+       stated in the integration notes.
+     - scan shift on the ECO's netlist
+   * - E5
+     - The new row of the request table said that a clip of a frame ahead
+       of the token leaves SATURATED set; the token clears it at stage O,
+       and the model agrees with the RTL.
+     - low
+     - The row now says the flag is set until the token reaches stage O.
+     - the directed case of a clip ahead of the token
+   * - E6
+     - After a ring reset alone, STATUS reads at the fourth and fifth ring
+       edges show SATURATED and OVERRUN as 0 while the core flags are 1
+       (as in release 1.0 for OVERRUN); the document gave no edge.
+     - low
+     - The document states that reads from the sixth edge show the flags.
+     - +test=reset_ring
+   * - E7
+     - The handover text said STATUS is set in the cycle of the clipped
+       output; only the core flag is, and STATUS follows 2 to 3 ring
+       cycles later.
+     - low
+     - The text names the core flag and the synchronizer lag.
+     - the directed case of the synchronizer lag
