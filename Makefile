@@ -264,6 +264,7 @@ ci: model-test function-signoff
 # stopped with a segmentation fault, so the stack limit is lifted for the
 # sign-off command.
 include tools/own_checks.mk
+include eco/eco.mk
 
 # The checks of the views run once the views are built.
 OWN_SIGNOFF_CHECKS = check-floorplan check-top-metal $(LAYOUT_DIR)/reports/5_1_track_use.rpt scan-shift reset-x \
@@ -316,10 +317,13 @@ views: $(LAYOUT_DIR)/6_final.gds flow/views.tcl
 
 # The committed views are copies of the built ones. Sign-off compares the
 # two, so they are never edited by hand.
+VIEWS_TARGET ?= views
+
 views-commit:
 	@for view in $(COMMITTED_VIEWS); do \
 	  test -s $(VIEWS_DIR)/$$view || { echo "FAIL: $(VIEWS_DIR)/$$view is missing, run make views"; exit 1; }; done
-	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
+	@mkdir -p $(VIEWS_TARGET)
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(VIEWS_TARGET)/
 
 # PIN ORDER OF THE LAYOUT
 # The north and south pins as placed, which must follow the flow's order.

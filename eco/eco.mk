@@ -1,0 +1,110 @@
+# RELEASE 1.1 ECO
+# The patch goes into a copy of the sources, which is synthesized as the
+# release was. The changed cones then go into release 1.0's final database,
+# which the release's own targets build first.
+ECO_DIR = build/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_CONES_DIR = $(ECO_DIR)/cones
+ECO_LAYOUT_DIR = $(ECO_DIR)/layout
+ECO_VIEWS_DIR = $(ECO_DIR)/views
+ECO_PATCH = eco/saturated.patch
+ECO_SIGNOFF_CONFIG = signoff/leucite_sfu_eco.toml
+ECO_COMMITTED_VIEWS = views/1.1
+
+# A new cell takes free sites within this distance of its first place.
+# The rows around the west port buffers are full for 40 um.
+export ECO_PLACE_WINDOW = 60
+
+ECO_COPIED = $(wildcard rtl/* tb/* model/*.py tests/cases/*) doc/interface.rst design.json
+
+.PHONY: eco-source eco-synth eco-cones eco-layout eco-gds eco-views eco-views-commit eco-checks \
+  eco-signoff eco-function-signoff
+
+# PATCHED SOURCES
+$(ECO_SRC)/design.json: $(ECO_PATCH) eco/relocate.py $(ECO_COPIED)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r --parents rtl tb model tests/cases doc/interface.rst design.json $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $(ECO_PATCH)
+	python3 eco/relocate.py $(ECO_SRC)
+
+eco-source: $(ECO_SRC)/design.json
+
+eco-synth: $(ECO_SRC)/design.json
+	$(MAKE) synth SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_FILE_LIST=$(ECO_SRC)/rtl/files.f
+
+# CONES
+ECO_CONE_OPTIONS = --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  --lef $(SC_LEF) $(foreach lef,$(ADDITIONAL_LEFS),--lef $(lef))
+
+$(ECO_CONES_DIR)/cones.tcl: $(SYNTH_NETLIST) $(ECO_SRC)/design.json eco/cones.py tools/eco_cones.sh
+	$(MAKE) eco-synth
+	CONE_CHECK_THREADS=$(NUM_CORES) tools/eco_cones.sh $(SYNTH_NETLIST) $(ECO_SYNTH_DIR)/leucite_sfu.v \
+	  $(ECO_CONES_DIR) $(ECO_CONE_OPTIONS)
+
+eco-cones: $(ECO_CONES_DIR)/cones.tcl
+
+# LAYOUT
+# The ECO writes its database under the name of the fill stage, and the
+# release's final stage, GDS and views run on the ECO's folder from there.
+ECO_LAYOUT_INPUTS = $(LAYOUT_DIR)/6_final.odb $(ECO_CONES_DIR)/cones.tcl eco/eco.tcl $(COMMON_TCL) \
+  $(wildcard tools/hooks/eco_repair*.tcl)
+
+$(ECO_LAYOUT_DIR)/5_4_fill.odb: $(ECO_LAYOUT_INPUTS)
+	@mkdir -p $(ECO_LAYOUT_DIR)/logs $(ECO_LAYOUT_DIR)/reports
+	set -o pipefail; LAYOUT_DIR=$(ECO_LAYOUT_DIR) ECO_START_DB=$(LAYOUT_DIR)/6_final.odb \
+	  ECO_CONES=$(ECO_CONES_DIR)/cones.tcl $(ECO_RUN) eco/eco.tcl 2>&1 | tee $(ECO_LAYOUT_DIR)/logs/eco.log
+
+eco-layout: $(ECO_LAYOUT_DIR)/5_4_fill.odb
+
+ECO_MAKE = $(MAKE) LAYOUT_DIR=$(ECO_LAYOUT_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) \
+  -o $(ECO_LAYOUT_DIR)/5_4_fill.odb -o $(ECO_LAYOUT_DIR)/5_4_fill.def
+
+eco-gds: eco-layout
+	$(ECO_MAKE) $(ECO_LAYOUT_DIR)/6_final.gds $(ECO_LAYOUT_DIR)/reports/6_final_sram_slew.rpt \
+	  $(ECO_LAYOUT_DIR)/reports/clocks_shift.rpt
+	python3 scripts/track_use.py --lef $(TECH_LEF) --def $(ECO_LAYOUT_DIR)/5_4_fill.def \
+	  --guides $(ECO_LAYOUT_DIR)/eco.guide --layers Metal2 Metal3 Metal4 Metal5 \
+	  --adjustments $(ROUTING_LAYER_ADJUSTMENTS) --output $(ECO_LAYOUT_DIR)/reports/eco_track_use.rpt
+
+eco-views: eco-gds
+	$(ECO_MAKE) views
+
+eco-views-commit:
+	$(MAKE) views-commit VIEWS_DIR=$(ECO_VIEWS_DIR) VIEWS_TARGET=$(ECO_COMMITTED_VIEWS)
+
+# PROJECT CHECKS ON THE ECO
+# Chain lengths change with the new flops, so the traced chains are not
+# compared with the release's stitch log.
+ECO_OWN_CHECKS = check-top-metal scan-shift reset-x check-lef check-liberty check-pin-order-file
+
+eco-checks: eco-views
+	@failed=""; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  $(ECO_MAKE) $$check FINAL_NETLIST=$(ECO_LAYOUT_DIR)/6_final.v SCAN_STITCH_LOG= \
+	    OWN_CHECKS_DIR=$(ECO_DIR)/own_checks RTL_FILE_LIST=$(ECO_SRC)/rtl/files.f \
+	    PIN_ORDER_DEF=$(ECO_LAYOUT_DIR)/6_final.def || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco-checks: failed:$$failed"; exit 1; fi
+
+# SIGN-OFF OF THE ECO
+# Release 1.0 is built and checked as by make signoff, then the ECO on its
+# database, the ECO's own checks and the sign-off command on the ECO's
+# configuration.
+eco-signoff:
+	$(MAKE) synth
+	$(MAKE) gds
+	$(MAKE) views
+	@failed=""; \
+	for check in $(OWN_SIGNOFF_CHECKS); do \
+	  $(MAKE) $$check || failed="$$failed release:$$check"; \
+	done; \
+	$(MAKE) eco-checks || failed="$$failed eco-checks"; \
+	ulimit -s unlimited; signoff run $(ECO_SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "make eco-signoff: failed:$$failed"; exit 1; fi
+
+# The function checks of the ECO's configuration, for CI
+eco-function-signoff: $(ECO_SRC)/design.json
+	python3 $(ECO_SRC)/model/test_model.py
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/eco_function

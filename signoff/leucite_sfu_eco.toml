@@ -1,0 +1,125 @@
+include = "signoff/leucite_sfu.limits.toml"
+design = "build/eco/src/design.json"
+
+[files]
+synth = "build/eco/synth/leucite_sfu.v"
+def = "build/eco/layout/6_final.def"
+gds = "build/eco/layout/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/leucite_sfu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/leucite_sfu_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# HAND-OFF VIEWS
+# Written by make eco-views, copied to views/1.1 by make eco-views-commit
+
+[[rebuilt]]
+committed = "views/1.1/leucite_sfu.lef"
+built = "build/eco/views/leucite_sfu.lef"
+
+[[rebuilt]]
+committed = "views/1.1/leucite_sfu_*.lib"
+built = "build/eco/views/leucite_sfu_*.lib"
+
+[[rebuilt]]
+committed = "views/1.1/pin_order.csv"
+built = "build/eco/views/pin_order.csv"
+
+# SCAN PORTS IN FUNCTIONAL MODE
+# The chains end on scan_out and start at scan_in in every mode, so the
+# functional mode keeps the shift budgets against core_clk.
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_pct = [0.2, 50]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_pct = [0.0, 50]
+
+# CLOCK-DOMAIN CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, each synchronized in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in scan_mode the reset synchronizers are bypassed and the ports drive the resets directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_ctrl.commit_req", "u_ring_map.map_req", "u_frame.commit_ack", "u_frame.commit_busy", "u_frame.core_idle", "u_frame.overrun", "u_frame.saturated", "u_bist.mode_q", "g_lane[*].u_map.map_ack", "g_lane[*].u_map.map_busy"]
+reason = "four-phase request and acknowledge lines and status flags, each into a two-flop sfu_sync; u_frame.saturated is the sticky flag of release 1.1"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_ctrl.shadow_run", "u_ring_ctrl.shadow_overrun_clear", "u_ring_route.route_low_q", "u_ring_route.route_high_q", "g_ring_lane[*].u_ring_lane.g_slot[*].grating_q", "g_ring_lane[*].u_ring_lane.g_slot[*].mirror_q", "g_ring_lane[*].u_ring_lane.g_pair[*].alpha_q", "g_ring_lane[*].u_ring_lane.g_pair[*].gain_q"]
+reason = "shadow configuration, held while the commit request is up; the core loads it as the commit token passes, and the token follows from the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_map.map_addr", "u_ring_map.map_mirror", "u_ring_map.map_write", "u_ring_map.wdata_low_q", "u_ring_map.wdata_high_q"]
+reason = "map address and data, held while the map request is up; the core's map access uses them only after it has seen the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_map.map_rdata", "g_lane[*].u_map.map_refused"]
+reason = "map read data and the refused flag, held by the core while its acknowledge is up; the ring copies them after it has seen the synchronized acknowledge rise"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after the floorplan; the functional mode is compared"
+
+# DECKS
+# The kit's extra rules are left out, as at a release of a block over
+# 10,000 cells; with them the deck took an hour on this die.
+[decks]
+extra_rules = false
+
+# FROZEN LAYOUT
+# Release 1.0's final layout is the start. The ECO removes the gates of the
+# two changed read-data bits that no longer drive anything, and fillers
+# around the new cells, which fill then lays again.
+[frozen]
+start = "build/layout/6_final.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+except = ["FILLER_*"]
+reason = "fillers near the new cells give way and are laid again"
+
+# ECO TARGETS
+# From the patch: 4 flops and 56 cone gates are added. Repair may add
+# buffers, up to half as many again. Nets rerouted are the 60 new nets, the
+# 56 existing nets that the cones read, the clock, reset and scan enable of
+# each new flop, two chain links each, and the changed registers' old D
+# nets with the inputs of the swept gates, 140 in all, with the same half
+# again for the router's neighbours.
+[[goal]]
+figure = "cells_added"
+max = 90
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 210
