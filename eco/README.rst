@@ -5,13 +5,13 @@ Release 1.1 adds a sticky SATURATED bit to STATUS (bit 7) and a new ID
 (0x5F10 + LANES). The change goes in as a functional ECO on the routed
 database of release 1.0, whose pins, outline and placement chip integration
 already holds. The release 1.0 sources, constraints and flow scripts stay as
-they are, and ``make signoff`` still builds release 1.0.
+they are, and ``make signoff`` still builds and signs off release 1.0.
 
 Function
 --------
 
-The interface document's sections on Handover, Registers, STATUS bits,
-Commit, Resets and Where requests meet carry the change (in the patch).
+The interface document's sections on Handover, Settings, Commit, Registers,
+STATUS bits, Resets and Where requests meet carry the change, in the patch.
 
 * Each lane flags a clipped output at stage O, where ``sum_fits`` is false
   for the value that fus_pos presents in the next cycle
@@ -38,13 +38,13 @@ Registers that change
      - Change
    * - u_frame.saturated
      - core_clk
-     - new, async reset
+     - new, asynchronous reset
    * - u_frame.saturated_clear_q
      - core_clk
-     - new, async reset
+     - new, asynchronous reset
    * - u_ring_ctrl.u_status_sync.stage1_q[3], stage2_q[3]
      - ring_clk
-     - new synchronizer bit, async reset
+     - new synchronizer bit, asynchronous reset
    * - u_ring_ctrl.ring_data_out[7]
      - ring_clk
      - read mux takes SATURATED
@@ -56,43 +56,102 @@ Every other register keeps its next-state function. The equivalence check
 of the ECO's netlist against the synthesis of the patched RTL proves that,
 register by register.
 
-ECO steps
----------
+Files
+-----
 
-``make eco-signoff`` runs them from a clean checkout:
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
 
-#. Build release 1.0 to its final database (``make synth gds``).
-#. Copy the sources, apply ``eco/saturated.patch`` to the copy, and
-   synthesize it with the release's synthesis settings.
-#. ``eco/cones.py`` compares the two synthesized netlists register by
-   register and writes the fan-in cone of every new or changed register, up
-   to registers and ports, as a Tcl list.
+   * - File
+     - Use
+   * - ``saturated.patch``
+     - the change to the interface document, model, RTL and testbench,
+       applied to a copy of the sources in ``build/eco/src``
+   * - ``relocate.py``
+     - points the copy's design.json and file list at the copy
+   * - ``cones.py``
+     - finds the new and changed registers and writes their cones
+   * - ``eco.tcl``
+     - the ECO on release 1.0's final database
+   * - ``eco.mk``
+     - the make targets, included by the Makefile
+
+Steps
+-----
+
+``make eco-signoff`` runs every step from a clean checkout:
+
+#. Release 1.0 is built to its final database and views, and its own
+   checks run, as in ``make signoff``.
+#. The patch goes into a copy of the sources, which is synthesized with the
+   release's synthesis settings (``make eco-synth``).
+#. ``make eco-cones`` compares the two synthesized netlists. Flops that only
+   the new one has are new registers; random simulation of both netlists
+   from the same register and port values finds registers whose next state
+   changed. The cones of those registers, up to registers and ports, are
+   copied into the release netlist. The equivalence checker then compares
+   that netlist with the new synthesis register by register, and any
+   register it refutes joins the changed list for another round. For
+   release 1.1 the simulation found no changed register (the read-data
+   bits change only for one ring address), the checker refuted
+   ``ring_data_out[4]`` and ``[7]`` in round one and proved round two.
 #. ``eco/eco.tcl`` on release 1.0's ``6_final.odb``:
 
-   * remove the filler cells;
-   * create the cone's cells and nets, join them to the existing register
-     outputs and port buffers by name, and move the changed registers' D
-     pins onto the new cones;
-   * sweep gates that drive nothing any more;
-   * swap new flops to their scan twins, insert each into the chain of its
-     nearest flop of the same clock domain (never at a chain end), and hang
-     its clock pin on the nearest leaf net of its own ungated clock tree;
-   * place new cells in free sites near their pins, with every start cell
-     locked;
-   * repair setup, hold and slew on what the change touched;
-   * destroy the wires of every touched net and route incrementally;
-   * fill, and write the final database, DEF, netlist and parasitics.
+   * creates the new flops as their scan twins and the cone gates, joins
+     them to the existing register outputs by name and to the input ports
+     behind their port buffers, and moves the changed registers' D pins to
+     the new cones;
+   * removes the gates that drive nothing any more, back from the old D
+     nets;
+   * puts each new flop into a chain straight after the nearest flop of the
+     same clock whose clock leaf has fewer than 8 sinks, on that flop's
+     leaf, and joins reset and scan enable to the nearest net with room;
+   * starts each new cell at the mean of its placed neighbours, snapped to
+     the nearest neighbour, and moves it to the nearest run of fillers that
+     is long enough, within 60 um; only the fillers under new cells go, and
+     every start cell is locked while the legalizer checks the new ones;
+   * removes the wires of every net that gained or lost a pin and routes
+     them with the incremental global and detailed router;
+   * extracts both corners and repairs, through the tool's hooks, only where
+     the ECO left a setup, hold or limit violation in either mode;
+   * fills the gaps and saves the database under the fill stage's name.
 
-#. GDS, views and the project's own checks (scan shift through every chain,
-   four-state reset), then the sign-off command on
-   ``signoff/leucite_sfu_eco.toml``.
+#. The release's final stage, GDS merge and views run on the ECO's folder
+   (``make eco-views``); ``make eco-views-commit`` copies the views to
+   ``views/1.1``.
+#. ``make eco-checks`` runs the project's checks on the ECO: TopMetal2
+   empty, scan shift through every chain, four-state reset on the patched
+   RTL and the ECO netlist, the LEF and Liberty views, and the pin order
+   against release 1.0's committed list.
+#. ``signoff run signoff/leucite_sfu_eco.toml``.
 
 Targets
 -------
 
-The goals in ``signoff/leucite_sfu_eco.toml`` are derived from the patch
-before the first layout run (see Runs below for the figures).
+The goals in the ECO's sign-off configuration were derived from the patch
+before the first layout run. The patch's synthesis gives 4 flops and 56
+cone gates. Nets rerouted are the 60 new nets, the 56 existing nets that
+the cones read, the clock, reset and scan enable of each new flop, two
+chain links each, and the changed registers' old D nets with the inputs of
+swept gates, about 140 in all.
 
-* cells_moved: 0. No start cell may move.
-* cells_added and nets_rerouted: from the size of the copied cones.
-* Global-route overflow after the incremental route: 0.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Derived
+     - Goal
+   * - cells_added
+     - 60
+     - at most 90
+   * - cells_moved
+     - 0
+     - 0
+   * - nets_rerouted
+     - 140
+     - at most 210
+   * - Global-route overflow after the ECO
+     - 0
+     - 0

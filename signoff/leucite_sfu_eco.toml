@@ -96,14 +96,13 @@ reason = "scan flops and chains are inserted after the floorplan; the functional
 extra_rules = false
 
 # FROZEN LAYOUT
-# Release 1.0's final layout is the start. The ECO removes the gates of the
-# two changed read-data bits that no longer drive anything, and fillers
-# around the new cells, which fill then lays again.
+# Release 1.0's final layout is the start. Fillers under the new cells give
+# way, which the check does not count.
 [frozen]
 start = "build/layout/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fillers near the new cells give way and are laid again"
+except = ["u_ring_ctrl._242_", "u_ring_ctrl._243_", "remap16385", "remap16386"]
+reason = "the four gates of read-data bits 4 and 7 of the ring control node drive nothing once the new cones feed those bits, and are swept"
 
 # ECO TARGETS
 # From the patch: 4 flops and 56 cone gates are added. Repair may add
@@ -123,3 +122,30 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 210
+
+# FAULTS OF THE NEW FUNCTION
+# Each damages the patched RTL in the build's copy, and the bench must fail.
+[[fault]]
+name = "saturated_cleared_by_any_commit"
+build = "sed -i 's/saturated_clear_q & (|output_token)/(|output_token)/' build/eco/src/rtl/sfu_frame_ctrl.sv"
+fails = "bench"
+
+[[fault]]
+name = "saturated_set_at_the_upper_limit"
+build = "sed -i 's/assign out_clip  = o_valid & ~sum_fits;/assign out_clip  = o_valid \\& (~sum_fits | (h3_sum[39:0] == 40'\\''h7f_ffff_ffff));/' build/eco/src/rtl/sfu_lane_handover.sv"
+fails = "bench"
+
+[[fault]]
+name = "saturated_not_set_by_lane_1"
+build = "sed -i 's/end else if (|output_clip) begin/end else if (output_clip[0]) begin/' build/eco/src/rtl/sfu_frame_ctrl.sv"
+fails = "bench"
+
+[[fault]]
+name = "saturated_kept_through_core_reset"
+build = "sed -i 's/^      saturated <= 1.b0;/      saturated <= saturated;/' build/eco/src/rtl/sfu_frame_ctrl.sv"
+fails = "bench"
+
+[[fault]]
+name = "release_1_0_id"
+build = "sed -i 's/32.h5F10 + 32/32'\\''h5F00 + 32/' build/eco/src/rtl/sfu_ring_ctrl.sv"
+fails = "bench"
