@@ -19,7 +19,7 @@ export ECO_PLACE_WINDOW = 60
 ECO_COPIED = $(wildcard rtl/* tb/* model/*.py tests/cases/*) doc/interface.rst design.json
 
 .PHONY: eco-source eco-synth eco-cones eco-layout eco-gds eco-views eco-views-commit eco-checks \
-  eco-signoff eco-function-signoff
+  eco-signoff eco-function-signoff eco-equivalence test-eco-equivalence
 
 # PATCHED SOURCES
 $(ECO_SRC)/design.json: $(ECO_PATCH) eco/relocate.py $(ECO_COPIED)
@@ -64,6 +64,9 @@ ECO_MAKE = $(MAKE) LAYOUT_DIR=$(ECO_LAYOUT_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) \
 eco-gds: eco-layout
 	$(ECO_MAKE) $(ECO_LAYOUT_DIR)/6_final.gds $(ECO_LAYOUT_DIR)/reports/6_final_sram_slew.rpt \
 	  $(ECO_LAYOUT_DIR)/reports/clocks_shift.rpt
+	python3 scripts/track_use.py --lef $(TECH_LEF) --def $(LAYOUT_DIR)/6_final.def \
+	  --guides $(ECO_LAYOUT_DIR)/eco_start.guide --layers Metal2 Metal3 Metal4 Metal5 \
+	  --adjustments $(ROUTING_LAYER_ADJUSTMENTS) --output $(ECO_LAYOUT_DIR)/reports/eco_start_track_use.rpt
 	python3 scripts/track_use.py --lef $(TECH_LEF) --def $(ECO_LAYOUT_DIR)/5_4_fill.def \
 	  --guides $(ECO_LAYOUT_DIR)/eco.guide --layers Metal2 Metal3 Metal4 Metal5 \
 	  --adjustments $(ROUTING_LAYER_ADJUSTMENTS) --output $(ECO_LAYOUT_DIR)/reports/eco_track_use.rpt
@@ -74,10 +77,29 @@ eco-views: eco-gds
 eco-views-commit:
 	$(MAKE) views-commit VIEWS_DIR=$(ECO_VIEWS_DIR) VIEWS_TARGET=$(ECO_COMMITTED_VIEWS)
 
+# EQUIVALENCE WITH THE NEW SYNTHESIS
+# The ECO's final netlist against the synthesis of the patched RTL,
+# register by register. The test copy has one cone gate of another
+# function and must be refuted.
+eco-equivalence: eco-gds
+	CONE_CHECK_THREADS=$(NUM_CORES) tools/eco_equivalence.sh $(ECO_LAYOUT_DIR)/6_final.v \
+	  $(ECO_SYNTH_DIR)/leucite_sfu.v $(ECO_DIR)/equivalence
+
+test-eco-equivalence: eco-gds
+	@mkdir -p $(ECO_DIR)/test_equivalence
+	sed 's/^\( *\)sg13g2_nand2_1 eco_cell_1 /\1sg13g2_nor2_1 eco_cell_1 /' $(ECO_LAYOUT_DIR)/6_final.v \
+	  > $(ECO_DIR)/test_equivalence/changed_gate.v
+	@! cmp -s $(ECO_LAYOUT_DIR)/6_final.v $(ECO_DIR)/test_equivalence/changed_gate.v || \
+	  { echo "FAIL: the test copy has no changed gate"; exit 1; }
+	CONE_CHECK_THREADS=$(NUM_CORES) tools/eco_equivalence.sh --expect-difference \
+	  $(ECO_DIR)/test_equivalence/changed_gate.v $(ECO_SYNTH_DIR)/leucite_sfu.v $(ECO_DIR)/test_equivalence/run
+	@echo "the equivalence check refuted the netlist with a changed gate"
+
 # PROJECT CHECKS ON THE ECO
 # Chain lengths change with the new flops, so the traced chains are not
 # compared with the release's stitch log.
 ECO_OWN_CHECKS = check-top-metal scan-shift reset-x check-lef check-liberty check-pin-order-file
+ECO_OWN_TARGETS = eco-equivalence test-eco-equivalence
 
 eco-checks: eco-views
 	@failed=""; \
@@ -85,6 +107,9 @@ eco-checks: eco-views
 	  $(ECO_MAKE) $$check FINAL_NETLIST=$(ECO_LAYOUT_DIR)/6_final.v SCAN_STITCH_LOG= \
 	    OWN_CHECKS_DIR=$(ECO_DIR)/own_checks RTL_FILE_LIST=$(ECO_SRC)/rtl/files.f \
 	    PIN_ORDER_DEF=$(ECO_LAYOUT_DIR)/6_final.def || failed="$$failed $$check"; \
+	done; \
+	for check in $(ECO_OWN_TARGETS); do \
+	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "eco-checks: failed:$$failed"; exit 1; fi
 

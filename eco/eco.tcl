@@ -22,6 +22,10 @@ foreach inst [macro_instances] {
 }
 global_route -start_incremental
 
+# The incremental router builds its routes from the routed wires, so the
+# track use before the ECO is taken from the same source.
+write_guides $::env(LAYOUT_DIR)/eco_start.guide
+
 # NETS OF THE CONES
 # A cone reads existing registers by instance name and input ports behind
 # their port buffers. Nets of its own are made on first use. Brackets in
@@ -472,6 +476,7 @@ set out [open $reports/eco_nets.rpt w]
 puts $out [join [lsort $rerouted] \n]
 close $out
 puts "ECO: [llength $rerouted] nets routed again"
+file delete -force $reports/eco_congestion.rpt
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt -verbose
 write_guides $::env(LAYOUT_DIR)/eco.guide
 detailed_route -output_drc $reports/eco_drc.rpt \

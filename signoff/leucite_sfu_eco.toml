@@ -1,8 +1,15 @@
 include = "signoff/leucite_sfu.limits.toml"
 design = "build/eco/src/design.json"
 
+# The ECO's synthesized netlist is release 1.0's with the changed cones of
+# the patched RTL's synthesis copied in. It was built from that netlist,
+# and make eco-cones proves it equal to the new synthesis register by
+# register; make eco-equivalence proves the final netlist equal to the new
+# synthesis too. Against the new synthesis itself this check left 100
+# registers of the lane filters undecided, whose logic synthesis had mapped
+# anew (run eco-1).
 [files]
-synth = "build/eco/synth/leucite_sfu.v"
+synth = "build/eco/cones/eco_synth.v"
 def = "build/eco/layout/6_final.def"
 gds = "build/eco/layout/6_final.gds"
 
