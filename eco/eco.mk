@@ -51,10 +51,14 @@ eco-cones: $(ECO_CONES_DIR)/cones.tcl
 ECO_LAYOUT_INPUTS = $(LAYOUT_DIR)/6_final.odb $(ECO_CONES_DIR)/cones.tcl eco/eco.tcl $(COMMON_TCL) \
   $(wildcard tools/hooks/eco_repair*.tcl)
 
+# The release targets that run on the ECO's folder see the release's rule
+# for this file, and no other.
+ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT_DIR))
 $(ECO_LAYOUT_DIR)/5_4_fill.odb: $(ECO_LAYOUT_INPUTS)
 	@mkdir -p $(ECO_LAYOUT_DIR)/logs $(ECO_LAYOUT_DIR)/reports
 	set -o pipefail; LAYOUT_DIR=$(ECO_LAYOUT_DIR) ECO_START_DB=$(LAYOUT_DIR)/6_final.odb \
 	  ECO_CONES=$(ECO_CONES_DIR)/cones.tcl $(ECO_RUN) eco/eco.tcl 2>&1 | tee $(ECO_LAYOUT_DIR)/logs/eco.log
+endif
 
 eco-layout: $(ECO_LAYOUT_DIR)/5_4_fill.odb
 
