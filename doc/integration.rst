@@ -9,6 +9,34 @@ release-1.0 (``make signoff`` with ``--release`` on a clean checkout of
 commit 902d1ef, ``SIGNOFF PASS``), which repeated those of release-6
 (commit 78f22e4), unless a line names another run.
 
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO on release 1.0's layout. It adds the
+sticky SATURATED bit to STATUS (bit 7) and changes ID to 0x5F10 + LANES;
+the interface document of release 1.1 is the patched one that
+``make eco-source`` writes into ``build/eco/src/doc``. For the chip:
+
+* Pins, pin order, outline, port budgets, clocks, resets and the supply
+  pins are unchanged. ``views/1.1/pin_order.csv`` equals release 1.0's,
+  and the frozen check held pins, pin order, outline and placement.
+* The GDS, netlists, parasitics, LEF and Liberty views change and must be
+  taken from release 1.1: ``make eco-views`` writes them into
+  ``build/eco/views``, and the LEF and Liberty views are committed in
+  ``views/1.1``. The LEF differs from release 1.0's only in the antenna
+  figures of five pins whose nets were rerouted; the Liberty views are
+  written again from the ECO's layout.
+* The scan chains hold 1,756 to 1,759 flops (14,057 in all), so one load
+  takes 1,759 shift cycles, 88.0 us at 50 ns, and the scan patterns must
+  be generated again for the new netlist.
+* Software can tell the revisions apart by ID: 0x5F12 for release 1.1 and
+  0x5F02 for release 1.0, both at LANES = 2.
+
+The sections below give release 1.0's figures. Release 1.1's sign-off
+figures are in the release notes. In its first whole sign-off run (eco-1)
+worst setup and hold slack moved by 2 ps or less, power by 0.03 mW and the
+IR drop by 0.003 point, and port skew was 0.215 ns against 0.217 ns.
+
 Views
 -----
 
@@ -257,9 +285,16 @@ Test
 
 Eight scan chains, balanced within 10%, shift on core_clk at 20 MHz with
 ``scan_mode`` and ``scan_en`` high. ``scan_in[i]`` and ``scan_out[i]`` are
-chain i. The chains hold 1,756 or 1,757 flops each (14,053 in all), so one
-load takes 1,757 shift cycles, 87.9 us at 50 ns. ``scan_out`` is the AND of
+chain i. In release 1.0 the chains hold 1,756 or 1,757 flops each (14,053 in all),
+so one load takes 1,757 shift cycles, 87.9 us at 50 ns (release 1.1: see
+above). ``scan_out`` is the AND of
 the chain's last flop and ``scan_mode``, so it is low in functional mode.
+
+``scan_mode`` must change only with ring_clk stopped and both resets held,
+and both resets must be applied, and the shadow configuration written
+again, after test. The ring clock mux and the bypass of the ring reset
+synchronizer both follow ``scan_mode``, so a change while the ring runs can
+race the ring flops' clock against their reset.
 
 The SRAMs are tested through the BIST port by the chip's BIST controller,
 which must keep these rules:
