@@ -33,7 +33,7 @@ the interface document of release 1.1 is the patched one that
   0x5F02 for release 1.0, both at LANES = 2.
 
 The sections below give release 1.0's figures. Release 1.1's sign-off
-figures are in the release notes. In its first whole sign-off run (eco-1)
+figures are in the release notes. In its first whole sign-off run (sat-1)
 worst setup and hold slack moved by 2 ps or less, power by 0.03 mW and the
 IR drop by 0.003 point, and port skew was 0.215 ns against 0.217 ns.
 

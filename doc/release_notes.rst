@@ -1,5 +1,58 @@
-leucite-SFU release 1.0
-=======================
+leucite-SFU release notes
+=========================
+
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO on release 1.0's routed layout, so chip
+integration keeps the pins, pin order, outline and placement it already
+holds. Software asked for a trace of output clipping:
+
+* STATUS bit 7, SATURATED, is sticky. A lane's output that the 40-bit
+  output saturation clipped sets it; a value that lands exactly on a 40-bit
+  limit does not. Core reset clears it, and so does a commit with
+  overrun_clear, once the commit token reaches the lanes' output stage. It
+  reaches STATUS through a two-flop synchronizer, as OVERRUN does.
+* ID reads 0x5F10 + LANES (0x5F12 at LANES = 2).
+
+Nothing else changes at the ports. The release 1.0 sources are unchanged;
+the change is the patch ``eco/saturated.patch`` to the interface document,
+model, RTL and testbench, and the ECO script ``eco/eco.tcl`` on release
+1.0's final database. ``make eco-signoff`` rebuilds release 1.0, applies
+the ECO, runs the project's checks on both and signs off the ECO's
+configuration ``signoff/leucite_sfu_eco.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure (sat-1)
+     - Value
+   * - Cells added, moved, removed
+     - 60 (4 flops, 56 gates), 0, 4
+   * - Nets rerouted
+     - 165 (goal at most 210)
+   * - Setup slack, worst
+     - +0.205 ns (func, slow)
+   * - Hold slack, worst
+     - +0.052 ns (shift, fast)
+   * - Static IR drop
+     - 0.227% (2.72 mV)
+   * - Power on the workload
+     - 33.73 mW
+   * - Global-route overflow after the ECO
+     - 0
+   * - DRC, LVS
+     - 0, clean
+   * - Scan chains
+     - 1,756 to 1,759 flops, 14,057 in all
+
+The views of release 1.1 are in ``views/1.1``. The run record
+``runs/eco_saturated.rst`` gives the ECO step by step, the figures before
+and after, and the frozen table.
+
+Release 1.0
+-----------
 
 Release 1.0 is the first hand-off of leucite-SFU to chip integration: the
 block built flat on IHP SG13G2 at 117.5 MHz with two lanes and four
@@ -7,7 +60,7 @@ single-port SRAMs, from the RTL frozen at commit cba6edf. It is commit
 902d1ef, signed off by the run release-1.0.
 
 Contents
---------
+~~~~~~~~
 
 * RTL (``rtl/``), the specification (``doc/interface.rst``), the plan
   (``doc/plan.rst``) and the reference model (``model/``);
@@ -24,7 +77,7 @@ GDS, netlists, parasitics and the constraints as resolved by the layout are
 built by ``make views`` and are not committed.
 
 Sign-off
---------
+~~~~~~~~
 
 Release-6, ``make signoff`` on a clean checkout of commit 78f22e4, passed
 every check of the design. It failed two checks on the project's records
@@ -60,7 +113,7 @@ The release run on the commit that holds the record is given in the
 section Release run below: ``SIGNOFF PASS``.
 
 Views and their checks
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 ``make views`` writes every view from the final layout, and sign-off's
 ``[[rebuilt]]`` entries compare the committed LEF, Liberty and pin order
@@ -75,7 +128,7 @@ with the ones just built. Two checks of the project's own run in
   (``bist_dout`` setup, slow corner).
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 * The global-route margin is thin: two of five placement seeds overflowed by
   one or two tracks in an experiment; the committed seed has none.
@@ -88,7 +141,7 @@ Known limits
   the chip grid's share is not modelled.
 
 Release run
------------
+~~~~~~~~~~~
 
 Release-1.0: ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of
 commit 902d1ef, 22 min 35 s on 8 cores. The release bars allow nothing

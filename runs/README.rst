@@ -137,10 +137,21 @@ or report lines, the diagnosis and the fix.
      - 0
      - 0
      - 4.531 mm2, 50.58% final
+   * - sat-1
+     - a3eb74e
+     - release 1.1 ECO on release-1.0's database, sign-off of the ECO
+     - +0.205
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 4.531 mm2, 50.60% final; 60 cells added, 4 removed, 0 moved
 
 Records: ``synth_first.rst`` (synth-1), ``place_first.rst`` (place-1 to
 place-3), ``route_first.rst`` (gds-1 to gds-3), ``signoff_first.rst``
 (signoff-1), ``signoff_release.rst`` (release-2 to release-6 and the LVS
 run with the stack limit lifted), ``eco_sram_slew.rst`` (eco-1 to eco-3,
 cts-pins-1), ``placement_regions.rst`` (region runs), ``clock_tree.rst``
-(gds-160 and gds-240), ``mutants.rst`` (the two surviving mutants).
+(gds-160 and gds-240), ``mutants.rst`` (the two surviving mutants), ``eco_saturated.rst``
+(release 1.1: sat-cones, sat-layout-1 to -3, sat-function, sat-faults,
+sat-1, sat-record and release-1.1).

@@ -7,7 +7,7 @@ design = "build/eco/src/design.json"
 # register; make eco-equivalence proves the final netlist equal to the new
 # synthesis too. Against the new synthesis itself this check left 100
 # registers of the lane filters undecided, whose logic synthesis had mapped
-# anew (run eco-1).
+# anew (run sat-1).
 [files]
 synth = "build/eco/cones/eco_synth.v"
 def = "build/eco/layout/6_final.def"
