@@ -143,7 +143,7 @@ Release 1.1
 The saturation flag and the new ID (the release 1.1 ECO, see the release 1.1
 ECO notes) were reviewed in the same way before any layout work, from the
 patched interface document, the patched model and RTL, and the ECO plan.
-The reviewer ran a harness of its own on the patched RTL (cases P1 to P6)
+The review ran a harness of its own on the patched RTL (cases P1 to P6)
 and worked the rest by hand.
 
 .. list-table::

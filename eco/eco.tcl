@@ -9,6 +9,9 @@ set db [ord::get_db]
 set reports $::env(LAYOUT_DIR)/reports
 file mkdir $reports
 
+# ROUTING LAYERS
+# The settings of the global route stage, so that the incremental router
+# sees the capacities the release was routed with.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {

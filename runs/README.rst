@@ -146,6 +146,15 @@ or report lines, the diagnosis and the fix.
      - 0
      - 0
      - 4.531 mm2, 50.60% final; 60 cells added, 4 removed, 0 moved
+   * - sat-record
+     - ca5f1d7
+     - sign-off of the ECO with --record: SIGNOFF PASS, 32 checks
+     - +0.205
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - as sat-1
 
 Records: ``synth_first.rst`` (synth-1), ``place_first.rst`` (place-1 to
 place-3), ``route_first.rst`` (gds-1 to gds-3), ``signoff_first.rst``

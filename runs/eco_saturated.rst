@@ -27,7 +27,11 @@ something:
    * - sat-1
      - the whole sign-off of the ECO's configuration on the layout of
        commit a3eb74e
-   * - sat-record, release-1.1
+   * - sat-record
+     - the whole sign-off of the ECO's configuration with ``--record`` on the
+       same layout, after the fixes of sat-1: ``SIGNOFF PASS``, 32 checks
+       passed, and the ECO's rows of ``runs/signoff.csv``
+   * - release-1.1
      - see the end of this record
 
 Patch and targets
