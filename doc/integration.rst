@@ -32,10 +32,12 @@ the interface document of release 1.1 is the patched one that
 * Software can tell the revisions apart by ID: 0x5F12 for release 1.1 and
   0x5F02 for release 1.0, both at LANES = 2.
 
-The sections below give release 1.0's figures. Release 1.1's sign-off
-figures are in the release notes. In its first whole sign-off run (sat-1)
-worst setup and hold slack moved by 2 ps or less, power by 0.03 mW and the
-IR drop by 0.003 point, and port skew was 0.215 ns against 0.217 ns.
+Release 1.1 is signed off by the run release-1.1 (``make eco-signoff``
+with ``--release`` on a clean checkout of commit 9eca7d3, ``SIGNOFF
+PASS``). The sections below give release 1.0's figures; against them, worst
+setup and hold slack of release 1.1 moved by 2 ps or less, power by
+0.03 mW and the IR drop by 0.003 point, and port skew was 0.215 ns against
+0.217 ns.
 
 Views
 -----

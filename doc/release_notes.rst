@@ -26,7 +26,7 @@ configuration ``signoff/leucite_sfu_eco.toml``.
    :header-rows: 1
    :widths: 50 50
 
-   * - Figure (sat-1)
+   * - Figure (release-1.1)
      - Value
    * - Cells added, moved, removed
      - 60 (4 flops, 56 gates), 0, 4
@@ -50,6 +50,31 @@ configuration ``signoff/leucite_sfu_eco.toml``.
 The views of release 1.1 are in ``views/1.1``. The run record
 ``runs/eco_saturated.rst`` gives the ECO step by step, the figures before
 and after, and the frozen table.
+
+Release run
+~~~~~~~~~~~
+
+Release-1.1: ``make eco-signoff SIGNOFF_ARGS=--release`` on a clean
+checkout of commit 9eca7d3, 35 min 32 s on 8 cores. It built release 1.0
+and ran its own scripts, applied the ECO, ran the project's scripts on the
+ECO (TopMetal2 empty, scan shift through all eight chains, four-state
+reset on the patched RTL and the ECO netlist, the LEF and Liberty views,
+the pin order against release 1.0's, and the equivalence of the final
+netlist with the patched RTL's synthesis with its failing demo), then
+signed off the ECO's configuration::
+
+    PASS  rebuilt      4 of 4 items passed, 4 s
+    PASS  equiv        6 of 6 items passed, 262 s
+    PASS  slack        39 of 39 items passed, 279 s
+    PASS  frozen       5 of 5 items passed, 529 s
+    PASS  rtl          7 of 7 items passed, 823 s
+    PASS  gatesim      24 of 24 items passed, 905 s
+    PASS  lvs          11 of 11 items passed, 1326 s
+    PASS  drc          3 of 3 items passed, 1362 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 166 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS leucite_sfu_eco: 33 passed; not applicable: levels
 
 Release 1.0
 -----------

@@ -155,6 +155,25 @@ or report lines, the diagnosis and the fix.
      - 0
      - 0
      - as sat-1
+   * - release-1.1
+     - 9eca7d3
+     - make eco-signoff with --release from a clean checkout: SIGNOFF PASS
+     - +0.205
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - as sat-1
+   * - release-1.0-again
+     - 9eca7d3
+     - release 1.0's sign-off with --release on the same checkout: SIGNOFF
+       PASS, 31 checks
+     - +0.204
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - as release-1.0
 
 Records: ``synth_first.rst`` (synth-1), ``place_first.rst`` (place-1 to
 place-3), ``route_first.rst`` (gds-1 to gds-3), ``signoff_first.rst``

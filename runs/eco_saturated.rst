@@ -96,8 +96,11 @@ In the layout four gates were swept, not six: the two read-data cones of
 release 1.0 had been restructured by the routed repair into
 ``u_ring_ctrl._242_``, ``u_ring_ctrl._243_``, ``remap16385`` and
 ``remap16386``. The ECO script rerouted 131 nets (``eco_nets.rpt``); the
-frozen check counts 165, because the detailed router also moved the wires
-of neighbours where the new cells' pins landed.
+frozen check counts 165. A comparison of the two final DEFs gives the
+same: 60 new nets, 4 removed, and 101 existing nets with other wires, of
+which 71 are on the ECO's list and 30 are neighbours that the detailed
+router moved to make room, two of them leaves of gated clock trees in
+lane 0 and lane 1.
 
 Layout
 ------
@@ -349,3 +352,24 @@ Not checked
 
 * The four hand-run mutants were run on scratch copies and are not
   repeatable from the repository; the five faults are.
+
+Release run
+-----------
+
+release-1.1 is ``make eco-signoff SIGNOFF_ARGS=--release`` on a clean
+checkout of commit 9eca7d3: 35 min 32 s on 8 cores, ``SIGNOFF PASS``, 33
+checks passed and none open. The release 1.0 part built the same final
+DEF as the work folder, and the ECO the same DEF and views as sat-1 (equal
+checksums), so every figure above stands for the release. On the same checkout,
+``signoff run signoff/leucite_sfu.toml --release`` (release-1.0-again)
+passed 31 checks with release 1.0's recorded figures. ::
+
+    PASS  crossings    8 of 8 items passed, 230 s
+    PASS  equiv        6 of 6 items passed, 262 s
+    PASS  electrical   19 of 19 items passed, 273 s
+    PASS  frozen       5 of 5 items passed, 529 s
+    PASS  clocks       13 of 13 items passed, 918 s
+    PASS  mutants      2 of 2 items passed, 1060 s
+    PASS  faults       5 of 5 items passed, 166 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS leucite_sfu_eco: 33 passed; not applicable: levels
