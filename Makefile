@@ -234,8 +234,7 @@ clean-layout:
 	rm -rf $(LAYOUT_DIR)
 
 # CONTINUOUS INTEGRATION
-# The function checks of sign-off for release 1.0 and for the patched RTL of
-# release 1.1, the flow through the first global placement and the scan
+# The function checks of sign-off, the flow through the first global placement and the scan
 # stitch with its checks, equivalence of the stitched netlist with the RTL,
 # and the early sign-off on its DEF.
 .PHONY: ci model-test function-signoff equivalence-place
@@ -252,7 +251,6 @@ equivalence-place: $(LAYOUT_DIR)/3_2_scan_stitch.v
 	  EQUIVALENCE_STITCHED=1
 
 ci: model-test function-signoff
-	$(MAKE) eco-function-signoff
 	$(MAKE) synth
 	$(MAKE) ci-place
 	$(MAKE) check-pin-order-file PIN_ORDER_DEF=$(LAYOUT_DIR)/3_2_scan_stitch.def

@@ -347,6 +347,13 @@ The lane presents ``out`` on fus_pos, the slot number on fus_slot, and
 ``flag`` on fus_handover[s]. Only the output saturates, besides the 24-bit
 difference and the 18-bit ratio above.
 
+An output whose sum ``y + rnd(offset * w, k)`` lies outside the 40-bit range,
+so that ``sat`` changed it, sets the core's sticky saturation flag in the
+cycle in which fus_valid presents it. STATUS shows the flag as SATURATED
+after the synchronizer's lag. A sum that equals the largest or the
+smallest 40-bit value is not clipped and does not set the bit. Core reset
+clears SATURATED, and so does a commit with overrun_clear (see Commit).
+
 Configuration
 -------------
 
@@ -367,7 +374,7 @@ reset, so software writes every register before the first commit.
      - Strobes are accepted.
    * - overrun_clear
      - 1
-     - A commit with this bit set clears the overrun flag.
+     - A commit with this bit set clears the overrun flag and SATURATED.
    * - route
      - 56
      - Network setting bits.
@@ -413,6 +420,10 @@ processed with a mix of old and new settings:
 * run, overrun_clear and the routing table load as the token enters. A strobe
   that carries the token is accepted under the old run bit and routed with
   the new table.
+* With overrun_clear set, the overrun flag clears as the token enters, and
+  SATURATED clears as the token reaches stage O. Outputs of frames ahead of
+  the token can still set SATURATED, and so can the token's own frame and
+  every later one.
 * Each lane stage loads its own settings as the token passes it, so the frame
   that carries the token, and every later frame, use the new settings.
 * When run changes from 0 to 1, the history bits and ramps of all slots clear.
@@ -514,12 +525,12 @@ COMMIT is refused.
      - STATUS
      - r, w1c
      - 0 IDLE, 1 OVERRUN, 2 COMMIT_PENDING, 3 MAP_PENDING, 4 REFUSED (w1c),
-       5 MAP_REFUSED (w1c), 6 BIST_ACTIVE
+       5 MAP_REFUSED (w1c), 6 BIST_ACTIVE, 7 SATURATED
    * - 0
      - 0x003
      - ID
      - r
-     - 0x5F00 + LANES
+     - 0x5F10 + LANES (0x5F00 + LANES in release 1.0)
    * - 1
      - 0x000
      - ROUTE_LO
@@ -587,9 +598,15 @@ flight, BIST mode off). OVERRUN is the core's sticky overrun flag, cleared by
 core reset or a commit with overrun_clear. COMMIT_PENDING and MAP_PENDING
 are 1 while a request is outstanding. REFUSED records a refused write.
 MAP_REFUSED records a map access that the core declined because the unit was
-not idle. BIST_ACTIVE is the core's BIST mode. IDLE, OVERRUN and BIST_ACTIVE
-pass through two-flop synchronizers, so they lag the core by up to three
-ring_clk cycles.
+not idle. BIST_ACTIVE is the core's BIST mode. SATURATED is the core's
+sticky flag of clipped outputs (see Handover), cleared by core
+reset or a commit with overrun_clear. A write to bit 7 has no effect. IDLE,
+OVERRUN, BIST_ACTIVE and SATURATED pass through two-flop synchronizers, so
+they lag the core by up to three ring_clk cycles. A ring reset alone leaves
+OVERRUN and SATURATED set in the core. The synchronizers restart from 0, so
+STATUS reads taken at the fourth and fifth ring_clk edges after ring_rst_n
+rises show both as 0, and reads from the sixth edge on show the core's
+flags.
 
 A lane index above LANES-1 in MAP_ADDR addresses no map: the access is
 acknowledged at once without effect. MAP_RDATA holds the data of the last
@@ -642,7 +659,7 @@ may be asserted together or in any order. In scan_mode the port drives the
 domain's reset directly.
 
 A core reset clears the pipeline, the slot state, the active configuration,
-the overrun flag, BIST mode, and the core side of both handshakes. The shadow
+the overrun flag, SATURATED, BIST mode, and the core side of both handshakes. The shadow
 copy, the maps and the held map read data are kept. While the core domain is
 in reset, strobes are ignored, fus_valid and fus_handover are 0, act_out is
 0, bist_ready is 0 and no BIST access is taken.
@@ -686,6 +703,15 @@ Where requests meet
    * - Dropped strobe in the cycle in which a commit with overrun_clear
        enters
      - The clear wins, and the overrun flag is 0 after that cycle.
+   * - Clipped output of a frame ahead of a commit with overrun_clear,
+       presented after the token entered
+     - The flag is set until the token reaches stage O, which clears it. Once
+       COMMIT_PENDING has fallen, SATURATED reads 0 unless the token's frame
+       or a later one clipped.
+   * - Clipped output in the cycle in which the token of a commit with
+       overrun_clear reaches stage O (its own slot, or the other lane's)
+     - The output belongs to the token's frame, so SATURATED is 1 after that
+       cycle.
    * - Map access while running, draining or in BIST mode
      - Declined, MAP_REFUSED set, maps unchanged.
    * - Shadow write, COMMIT or MAP_CMD while a commit or map access is

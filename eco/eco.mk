@@ -1,16 +1,36 @@
-# RELEASE 1.1 ECO
-# The patch goes into a copy of the sources, which is synthesized as the
-# release was. The changed cones then go into release 1.0's final database,
-# which the release's own targets build first.
+# FUNCTIONAL ECO
+# A patch goes into a copy of the sources, which is synthesized as the
+# release was. The changed cones then go into a released final database.
+# The patch, the start database with its netlist, the configuration and the
+# views folder are settings, given on the command line:
+#   make eco-signoff ECO_PATCH=eco/NAME.patch ECO_SIGNOFF_CONFIG=signoff/NAME.toml \
+#     ECO_COMMITTED_VIEWS=views/X.Y
+# The start database is the release's own final database, built by the
+# release's targets first. eco/saturated.patch is kept as the record of
+# release 1.1, which was built so at commit 9eca7d3; its RTL is folded into
+# the sources since, so it no longer applies at this commit.
 ECO_DIR = build/eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
 ECO_CONES_DIR = $(ECO_DIR)/cones
 ECO_LAYOUT_DIR = $(ECO_DIR)/layout
 ECO_VIEWS_DIR = $(ECO_DIR)/views
-ECO_PATCH = eco/saturated.patch
-ECO_SIGNOFF_CONFIG = signoff/leucite_sfu_eco.toml
-ECO_COMMITTED_VIEWS = views/1.1
+ECO_PATCH ?=
+ECO_SIGNOFF_CONFIG ?=
+ECO_COMMITTED_VIEWS ?=
+ECO_START_DB ?= $(LAYOUT_DIR)/6_final.odb
+ECO_START_NETLIST ?= $(SYNTH_NETLIST)
+
+ECO_TARGETS = eco-source eco-synth eco-cones eco-layout eco-gds eco-views eco-views-commit eco-checks \
+  eco-signoff eco-function-signoff eco-equivalence test-eco-equivalence
+ifneq ($(filter $(ECO_TARGETS),$(MAKECMDGOALS)),)
+ifeq ($(ECO_PATCH),)
+$(error the ECO targets need ECO_PATCH, the patch to apply)
+endif
+ifeq ($(wildcard $(ECO_PATCH)),)
+$(error ECO_PATCH $(ECO_PATCH) does not exist)
+endif
+endif
 
 # A new cell takes free sites within this distance of its first place.
 # The rows around the west port buffers are full for 40 um.
@@ -38,9 +58,9 @@ eco-synth: $(ECO_SRC)/design.json
 ECO_CONE_OPTIONS = --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   --lef $(SC_LEF) $(foreach lef,$(ADDITIONAL_LEFS),--lef $(lef))
 
-$(ECO_CONES_DIR)/cones.tcl: $(SYNTH_NETLIST) $(ECO_SRC)/design.json eco/cones.py tools/eco_cones.sh
+$(ECO_CONES_DIR)/cones.tcl: $(ECO_START_NETLIST) $(ECO_SRC)/design.json eco/cones.py tools/eco_cones.sh
 	$(MAKE) eco-synth
-	CONE_CHECK_THREADS=$(NUM_CORES) tools/eco_cones.sh $(SYNTH_NETLIST) $(ECO_SYNTH_DIR)/leucite_sfu.v \
+	CONE_CHECK_THREADS=$(NUM_CORES) tools/eco_cones.sh $(ECO_START_NETLIST) $(ECO_SYNTH_DIR)/leucite_sfu.v \
 	  $(ECO_CONES_DIR) $(ECO_CONE_OPTIONS)
 
 eco-cones: $(ECO_CONES_DIR)/cones.tcl
@@ -48,7 +68,7 @@ eco-cones: $(ECO_CONES_DIR)/cones.tcl
 # LAYOUT
 # The ECO writes its database under the name of the fill stage, and the
 # release's final stage, GDS and views run on the ECO's folder from there.
-ECO_LAYOUT_INPUTS = $(LAYOUT_DIR)/6_final.odb $(ECO_CONES_DIR)/cones.tcl eco/eco.tcl $(COMMON_TCL) \
+ECO_LAYOUT_INPUTS = $(ECO_START_DB) $(ECO_CONES_DIR)/cones.tcl eco/eco.tcl $(COMMON_TCL) \
   $(wildcard tools/hooks/eco_repair*.tcl)
 
 # The release targets that run on the ECO's folder see the release's rule
@@ -56,7 +76,7 @@ ECO_LAYOUT_INPUTS = $(LAYOUT_DIR)/6_final.odb $(ECO_CONES_DIR)/cones.tcl eco/eco
 ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT_DIR))
 $(ECO_LAYOUT_DIR)/5_4_fill.odb: $(ECO_LAYOUT_INPUTS)
 	@mkdir -p $(ECO_LAYOUT_DIR)/logs $(ECO_LAYOUT_DIR)/reports
-	set -o pipefail; LAYOUT_DIR=$(ECO_LAYOUT_DIR) ECO_START_DB=$(LAYOUT_DIR)/6_final.odb \
+	set -o pipefail; LAYOUT_DIR=$(ECO_LAYOUT_DIR) ECO_START_DB=$(ECO_START_DB) \
 	  ECO_CONES=$(ECO_CONES_DIR)/cones.tcl $(ECO_RUN) eco/eco.tcl 2>&1 | tee $(ECO_LAYOUT_DIR)/logs/eco.log
 endif
 
@@ -68,7 +88,7 @@ ECO_MAKE = $(MAKE) LAYOUT_DIR=$(ECO_LAYOUT_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) \
 eco-gds: eco-layout
 	$(ECO_MAKE) $(ECO_LAYOUT_DIR)/6_final.gds $(ECO_LAYOUT_DIR)/reports/6_final_sram_slew.rpt \
 	  $(ECO_LAYOUT_DIR)/reports/clocks_shift.rpt
-	python3 scripts/track_use.py --lef $(TECH_LEF) --def $(LAYOUT_DIR)/6_final.def \
+	python3 scripts/track_use.py --lef $(TECH_LEF) --def $(ECO_START_DB:.odb=.def) \
 	  --guides $(ECO_LAYOUT_DIR)/eco_start.guide --layers Metal2 Metal3 Metal4 Metal5 \
 	  --adjustments $(ROUTING_LAYER_ADJUSTMENTS) --output $(ECO_LAYOUT_DIR)/reports/eco_start_track_use.rpt
 	python3 scripts/track_use.py --lef $(TECH_LEF) --def $(ECO_LAYOUT_DIR)/5_4_fill.def \
@@ -79,6 +99,7 @@ eco-views: eco-gds
 	$(ECO_MAKE) views
 
 eco-views-commit:
+	@test -n "$(ECO_COMMITTED_VIEWS)" || { echo "FAIL: ECO_COMMITTED_VIEWS names no folder"; exit 1; }
 	$(MAKE) views-commit VIEWS_DIR=$(ECO_VIEWS_DIR) VIEWS_TARGET=$(ECO_COMMITTED_VIEWS)
 
 # EQUIVALENCE WITH THE NEW SYNTHESIS
@@ -122,6 +143,7 @@ eco-checks: eco-views
 # database, the ECO's own checks and the sign-off command on the ECO's
 # configuration.
 eco-signoff:
+	@test -n "$(ECO_SIGNOFF_CONFIG)" || { echo "FAIL: ECO_SIGNOFF_CONFIG names no configuration"; exit 1; }
 	$(MAKE) synth
 	$(MAKE) gds
 	$(MAKE) views
@@ -135,5 +157,6 @@ eco-signoff:
 
 # The function checks of the ECO's configuration, for CI
 eco-function-signoff: $(ECO_SRC)/design.json
+	@test -n "$(ECO_SIGNOFF_CONFIG)" || { echo "FAIL: ECO_SIGNOFF_CONFIG names no configuration"; exit 1; }
 	python3 $(ECO_SRC)/model/test_model.py
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/eco_function

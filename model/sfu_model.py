@@ -8,7 +8,7 @@ PAIRS = CHANNELS // 2
 FRAME = CHANNELS // LANES
 COLUMNS = 7
 ROWS = 8
-ID_VALUE = 0x5F00 + LANES
+ID_VALUE = 0x5F10 + LANES
 
 # OPCODES
 OP_END = 0
@@ -192,6 +192,10 @@ def ramp(y, offset, weight, k):
     return sat(y + rnd(offset * weight, k), 40)
 
 
+def ramp_clips(y, offset, weight, k):
+    return not fits(y + rnd(offset * weight, k), 40)
+
+
 # CONFIGURATION
 
 @dataclass
@@ -295,7 +299,7 @@ MAP_ADDR, MAP_WDATA_LO, MAP_WDATA_HI, MAP_CMD, MAP_RDATA_LO, MAP_RDATA_HI = rang
 NODE_CONTROL, NODE_ROUTE, NODE_MAP = 0, 1, 2 + LANES
 
 STATUS_IDLE, STATUS_OVERRUN, STATUS_COMMIT_PENDING, STATUS_MAP_PENDING = 1, 2, 4, 8
-STATUS_REFUSED, STATUS_MAP_REFUSED, STATUS_BIST_ACTIVE = 16, 32, 64
+STATUS_REFUSED, STATUS_MAP_REFUSED, STATUS_BIST_ACTIVE, STATUS_SATURATED = 16, 32, 64, 128
 
 
 def register_mask(node, address):
@@ -384,6 +388,7 @@ class Unit:
     def core_reset(self):
         self.active = Config()
         self.overrun = False
+        self.saturated = False
         self.slot_state = [SlotState() for _ in range(CHANNELS)]
         self.pair_state = [PairState() for _ in range(PAIRS)]
 
@@ -421,7 +426,8 @@ class Unit:
     def _read(self, node, address):
         if node == NODE_CONTROL and address == STATUS:
             return (STATUS_IDLE * self.idle | STATUS_OVERRUN * self.overrun
-                    | STATUS_REFUSED * self.refused | STATUS_MAP_REFUSED * self.map_refused)
+                    | STATUS_REFUSED * self.refused | STATUS_MAP_REFUSED * self.map_refused
+                    | STATUS_SATURATED * self.saturated)
         if node == NODE_CONTROL and address == ID:
             return ID_VALUE
         if node == NODE_MAP and address in (MAP_RDATA_LO, MAP_RDATA_HI):
@@ -476,6 +482,7 @@ class Unit:
         self.active = Config.from_registers(self.shadow)
         if self.active.overrun_clear:
             self.overrun = False
+            self.saturated = False
         if self.active.run and not old_run:
             for slot in self.slot_state:
                 slot.history = False
@@ -551,6 +558,8 @@ class Unit:
                 state.k = slot.k
                 state.weight = 1 << slot.k
             out = ramp(y, state.offset, state.weight, state.k)
+            if ramp_clips(y, state.offset, state.weight, state.k):
+                self.saturated = True
             flag = int(state.weight != 0)
             if state.weight:
                 state.weight -= 1

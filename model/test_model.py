@@ -5,8 +5,9 @@ import sys
 import traceback
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from sfu_model import (CHANNELS, COMMIT, NODE_CONTROL, PAIRS, Config, PairConfig, SlotConfig, Unit, filter_step,
-                       lerp, permutation, replay, ring_write, rnd, route_for)
+from sfu_model import (CHANNELS, COMMIT, ID, ID_VALUE, LANES, NODE_CONTROL, PAIRS, STATUS, STATUS_SATURATED, Config,
+                       PairConfig, SlotConfig, Unit, decode_ring_word, filter_step, lerp, permutation, replay,
+                       ring_read, ring_write, rnd, route_for)
 
 CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
@@ -158,6 +159,54 @@ def test_k_change_mid_ramp():
     outputs = [unit.frame(still(positions))[0] for _ in range(2)]
     assert [o.flag for o in outputs] == [1, 0]
     assert outputs[1].pos == positions[0]
+
+
+def saturated(unit):
+    return bool(decode_ring_word(unit.ring(ring_read(NODE_CONTROL, STATUS)))[4] & STATUS_SATURATED)
+
+
+def test_saturated_flag():
+    top, bottom = (1 << 39) - 1, -(1 << 39)
+    unit = Unit()
+    for lane in range(LANES):
+        unit.map_write(lane << 16 | 0, 0x7FFF << 48 | 0x7FFF << 32 | 0x7FFF << 16 | 0x7FFF)
+        unit.map_write(lane << 16 | 1, 0x8000 << 48 | 0x8000 << 32 | 0x8000 << 16 | 0x8000)
+    config = Config(run=1, route=route_for(list(range(CHANNELS))))
+
+    def commit(g_en=0, g_base=0, overrun_clear=0):
+        config.slots = [SlotConfig(g_en=g_en, g_base=g_base) for _ in range(CHANNELS)]
+        config.overrun_clear = overrun_clear
+        unit.shadow.update(config.registers())
+        unit.commit()
+
+    commit()
+    assert decode_ring_word(unit.ring(ring_read(NODE_CONTROL, ID)))[4] == ID_VALUE == 0x5F10 + LANES
+
+    # exact limits do not set it
+    for limit in (top, bottom, top):
+        outputs = unit.frame([(limit, 0)] * CHANNELS)
+        assert [o.pos for o in outputs] == [limit] * CHANNELS, limit
+        assert not saturated(unit), limit
+
+    # clipped at each sign, held over later frames
+    for g_base, position in ((0, top - 10), (1, bottom + 10)):
+        commit(g_en=1, g_base=g_base)
+        outputs = unit.frame([(position, 0)] * CHANNELS)
+        assert {o.pos for o in outputs} == {top if g_base == 0 else bottom}
+        assert saturated(unit), g_base
+        commit()
+        unit.frame([(0, 0)] * CHANNELS)
+        assert saturated(unit), g_base
+        commit(overrun_clear=1)
+        assert not saturated(unit), g_base
+
+    # a commit without overrun_clear keeps it, core reset clears it
+    commit(g_en=1, g_base=0)
+    unit.frame([(top - 10, 0)] * CHANNELS)
+    commit()
+    assert saturated(unit)
+    unit.core_reset()
+    assert not saturated(unit)
 
 
 def test_case_files():

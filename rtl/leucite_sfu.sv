@@ -89,6 +89,9 @@ module leucite_sfu #(
   logic [55:0]                 shadow_route;
   logic [LANES-1:0]            token_done;
   logic [LANES-1:0]            lane_busy;
+  logic [LANES-1:0]            lane_clip;
+  logic [LANES-1:0]            lane_token;
+  logic                        saturated;
   logic                        bist_active;
   logic                        bist_block;
 
@@ -128,6 +131,8 @@ module leucite_sfu #(
     .shadow_route        (shadow_route),
     .token_done          (token_done),
     .lane_busy           (lane_busy),
+    .output_clip         (lane_clip),
+    .output_token        (lane_token),
     .capture_load        (capture_load),
     .slot_load           (slot_load),
     .slot_valid          (slot_valid),
@@ -138,7 +143,8 @@ module leucite_sfu #(
     .commit_ack          (commit_ack),
     .commit_busy         (commit_busy),
     .core_idle           (core_idle),
-    .overrun             (overrun)
+    .overrun             (overrun),
+    .saturated           (saturated)
   );
 
   // ACTUATOR STAGE
@@ -192,6 +198,7 @@ module leucite_sfu #(
     .commit_busy         (commit_busy),
     .core_idle           (core_idle),
     .overrun             (overrun),
+    .saturated           (saturated),
     .bist_active         (bist_active),
     .map_outstanding     (map_outstanding),
     .map_refused_event   (map_refused_event),
@@ -341,6 +348,8 @@ module leucite_sfu #(
       .out_slot      (fus_slot[4*l+:4]),
       .out_pos       (fus_pos[40*l+:40]),
       .handover      (fus_handover[SLOTS*l+:SLOTS]),
+      .out_clip      (lane_clip[l]),
+      .out_token     (lane_token[l]),
       .token_done    (token_done[l]),
       .busy          (lane_busy[l])
     );

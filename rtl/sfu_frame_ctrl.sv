@@ -13,6 +13,8 @@ module sfu_frame_ctrl #(
   input  logic [55:0]                   shadow_route,
   input  logic [LANES-1:0]              token_done,
   input  logic [LANES-1:0]              lane_busy,
+  input  logic [LANES-1:0]              output_clip,           // stage O, this cycle
+  input  logic [LANES-1:0]              output_token,          // stage O, this cycle
   output logic                          capture_load,
   output logic                          slot_load,
   output logic                          slot_valid,
@@ -23,7 +25,8 @@ module sfu_frame_ctrl #(
   output logic                          commit_ack,
   output logic                          commit_busy,
   output logic                          core_idle,
-  output logic                          overrun
+  output logic                          overrun,
+  output logic                          saturated
 );
 
   localparam int FRAME      = 16 / LANES;
@@ -58,6 +61,7 @@ module sfu_frame_ctrl #(
   logic                  token_load_q;        // token one cycle behind its entry
   logic                  clear_load_q;
   logic                  frame_busy;
+  logic                  saturated_clear_q;   // commit with overrun_clear on its way to stage O
 
   // COMMIT REQUEST
   // The synchronizer output opens the waiting window through the state
@@ -104,6 +108,30 @@ module sfu_frame_ctrl #(
       overrun <= 1'b0;
     end else if (drop) begin
       overrun <= 1'b1;
+    end
+  end
+
+  // OUTPUT SATURATION
+  // The clear of a commit with overrun_clear travels with the token and acts
+  // at stage O, so outputs of frames ahead of the token can still set the
+  // flag, and a clip of the token's own slot sets it again.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      saturated_clear_q <= 1'b0;
+    end else if (token_enter) begin
+      saturated_clear_q <= shadow_overrun_clear;
+    end else if (|output_token) begin
+      saturated_clear_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      saturated <= 1'b0;
+    end else if (saturated_clear_q & (|output_token)) begin
+      saturated <= |output_clip;
+    end else if (|output_clip) begin
+      saturated <= 1'b1;
     end
   end
 

@@ -25,6 +25,8 @@ module sfu_lane #(
   output logic [3:0]                   out_slot,
   output logic [39:0]                  out_pos,
   output logic [16/LANES-1:0]          handover,
+  output logic                         out_clip,
+  output logic                         out_token,
   output logic                         token_done,
   output logic                         busy
 );
@@ -105,6 +107,7 @@ module sfu_lane #(
   end
 
   assign busy = (|valid_q) || (|token_q) || out_valid || token_done;
+  assign out_token = token_q[LAST];
 
   // SLOT INDEX AND PAIR FLAGS
   // The odd slot of a pair takes the even slot's flags from register 0,
@@ -270,7 +273,8 @@ module sfu_lane #(
     .out_valid      (out_valid),
     .out_slot       (out_slot),
     .out_pos        (out_pos),
-    .handover       (handover)
+    .handover       (handover),
+    .out_clip       (out_clip)
   );
 
 endmodule

@@ -31,7 +31,8 @@ module sfu_lane_handover #(
   output logic                        out_valid,
   output logic [3:0]                  out_slot,
   output logic [39:0]                 out_pos,
-  output logic [16/LANES-1:0]         handover
+  output logic [16/LANES-1:0]         handover,
+  output logic                        out_clip      // stage O value leaves the 40-bit range
 );
 
   localparam int SLOTS = 16 / LANES;
@@ -300,6 +301,7 @@ module sfu_lane_handover #(
   // O REGISTER
   assign sum_fits = (h3_sum[46:39] == 8'd0) || (h3_sum[46:39] == 8'hff);
   assign saturated = sum_fits ? h3_sum[39:0] : (h3_sum[46] ? 40'h80_0000_0000 : 40'h7f_ffff_ffff);
+  assign out_clip  = o_valid & ~sum_fits;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

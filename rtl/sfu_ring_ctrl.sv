@@ -18,6 +18,7 @@ module sfu_ring_ctrl #(
   input  logic               commit_busy,       // core_clk
   input  logic               core_idle,         // core_clk
   input  logic               overrun,           // core_clk
+  input  logic               saturated,         // core_clk
   input  logic               bist_active,       // core_clk
 
   input  logic               map_outstanding,
@@ -27,7 +28,7 @@ module sfu_ring_ctrl #(
 );
 
   localparam logic [2:0]  Node = 3'd0;
-  localparam logic [31:0] Id   = 32'h5F00 + 32'(LANES);
+  localparam logic [31:0] Id   = 32'h5F10 + 32'(LANES);
 
   logic        hit;
   logic        write;
@@ -43,13 +44,14 @@ module sfu_ring_ctrl #(
   logic        idle_seen;
   logic        overrun_seen;
   logic        bist_seen;
+  logic        saturated_seen;
   logic        commit_outstanding;
   logic        own_refused;
   logic        refused_clear;
   logic        map_refused_clear;
   logic        refused_q;
   logic        map_refused_q;
-  logic [6:0]  status;
+  logic [7:0]  status;
 
   // WORD DECODE
   assign hit     = ring_valid_in & ~ring_data_in[47] & (ring_data_in[46:44] == Node);
@@ -75,12 +77,12 @@ module sfu_ring_ctrl #(
   );
 
   sfu_sync #(
-    .WIDTH(3)
+    .WIDTH(4)
   ) u_status_sync (
     .clk  (clk),
     .rst_n(rst_n),
-    .d    ({bist_active, overrun, core_idle}),
-    .q    ({bist_seen, overrun_seen, idle_seen})
+    .d    ({saturated, bist_active, overrun, core_idle}),
+    .q    ({saturated_seen, bist_seen, overrun_seen, idle_seen})
   );
 
   // COMMIT HANDSHAKE
@@ -123,6 +125,7 @@ module sfu_ring_ctrl #(
   end
 
   assign status = {
+    saturated_seen,
     bist_seen,
     map_refused_q,
     refused_q,
@@ -139,7 +142,7 @@ module sfu_ring_ctrl #(
       read_value = {30'b0, shadow_overrun_clear, shadow_run};
     end
     if (status_hit) begin
-      read_value = {25'b0, status};
+      read_value = {24'b0, status};
     end
     if (id_hit) begin
       read_value = Id;

@@ -65,7 +65,7 @@ reason = "in scan_mode the reset synchronizers are bypassed and the ports drive 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_ctrl.commit_req", "u_ring_map.map_req", "u_frame.commit_ack", "u_frame.commit_busy", "u_frame.core_idle", "u_frame.overrun", "u_bist.mode_q", "g_lane[*].u_map.map_ack", "g_lane[*].u_map.map_busy"]
+from = ["u_ring_ctrl.commit_req", "u_ring_map.map_req", "u_frame.commit_ack", "u_frame.commit_busy", "u_frame.core_idle", "u_frame.overrun", "u_frame.saturated", "u_bist.mode_q", "g_lane[*].u_map.map_ack", "g_lane[*].u_map.map_busy"]
 reason = "four-phase request and acknowledge lines and status flags, each into a two-flop sfu_sync"
 
 [[crossing]]
@@ -94,3 +94,30 @@ reason = "scan flops and chains are inserted after the floorplan; the functional
 # 10,000 cells; with them the deck took an hour on this die.
 [decks]
 extra_rules = false
+
+# FAULTS OF THE SATURATION FLAG (release 1.1)
+# Each damages the RTL in sign-off's copy of the project, and the bench must fail.
+[[fault]]
+name = "saturated_cleared_by_any_commit"
+build = "sed -i 's/saturated_clear_q & (|output_token)/(|output_token)/' rtl/sfu_frame_ctrl.sv"
+fails = "bench"
+
+[[fault]]
+name = "saturated_set_at_the_upper_limit"
+build = "sed -i 's/assign out_clip  = o_valid & ~sum_fits;/assign out_clip  = o_valid \\& (~sum_fits | (h3_sum[39:0] == 40'\\''h7f_ffff_ffff));/' rtl/sfu_lane_handover.sv"
+fails = "bench"
+
+[[fault]]
+name = "saturated_not_set_by_lane_1"
+build = "sed -i 's/end else if (|output_clip) begin/end else if (output_clip[0]) begin/' rtl/sfu_frame_ctrl.sv"
+fails = "bench"
+
+[[fault]]
+name = "saturated_kept_through_core_reset"
+build = "sed -i 's/^      saturated <= 1.b0;/      saturated <= saturated;/' rtl/sfu_frame_ctrl.sv"
+fails = "bench"
+
+[[fault]]
+name = "release_1_0_id"
+build = "sed -i 's/32.h5F10 + 32/32'\\''h5F00 + 32/' rtl/sfu_ring_ctrl.sv"
+fails = "bench"

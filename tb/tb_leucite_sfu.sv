@@ -15,6 +15,7 @@ module tb_leucite_sfu;
   localparam real DRIVE_SKEW   = 1.0;
   localparam int  OPS_DEPTH    = 16384;
   localparam int  EXP_DEPTH    = 65536;
+  localparam logic [31:0] ID_VALUE = 32'h5F10 + LANES;
 
   // STATUS bits
   localparam int ST_IDLE        = 0;
@@ -24,6 +25,7 @@ module tb_leucite_sfu;
   localparam int ST_REFUSED     = 4;
   localparam int ST_MAP_REFUSED = 5;
   localparam int ST_BIST        = 6;
+  localparam int ST_SATURATED   = 7;
 
   // CASE OPCODES
   localparam int OP_END        = 0;
@@ -169,9 +171,14 @@ module tb_leucite_sfu;
   longint       core_reset_count = 0;
   longint       ring_reset_count = 0;
 
+  real          core_last_edge = 0.0;
+  real          ring_edge_time [0:1023];  // ring edge n at n % 1024
+  bit           ring_edge_live [0:1023];  // the ring domain was out of reset before edge n
+
   always @(posedge core_clk) begin
     bit was_reset;
     core_cycle++;
+    core_last_edge = $realtime;
     was_reset = core_rst_sync;
     if (core_rst_n !== 1'b1) begin
       if (!core_rst_sync) begin
@@ -193,6 +200,8 @@ module tb_leucite_sfu;
     ring_cycle++;
     ring_last_edge = $realtime;
     was_reset = ring_rst_sync;
+    ring_edge_time[int'(ring_cycle % 1024)] = $realtime;
+    ring_edge_live[int'(ring_cycle % 1024)] = !was_reset;
     if (ring_rst_n !== 1'b1) begin
       if (!ring_rst_sync) ring_reset_count++;
       ring_rst_sync = 1'b1;
@@ -280,6 +289,96 @@ module tb_leucite_sfu;
   bit     m_bist = 1'b0;
   bit     m_commit_pending = 1'b0;
   real    m_commit_edge = 1.0e30;
+
+  // SATURATED MODEL
+  // The core flag as seen from the ports: 0, 1, or 2 while the bench cannot
+  // tell (a clear of a lone token somewhere in its window). Each change is
+  // logged with the core edge that makes it, so a STATUS read can be checked
+  // against the value its synchronizer sampled two ring edges earlier.
+  localparam int SAT_SPAN = 6 + FRAME + LATENCY_GOAL;  // COMMIT edge to a lone token at stage O, at most
+
+  typedef struct {
+    real t;
+    int  v;
+  } sat_event_t;
+
+  sat_event_t  sat_log [$];
+  int          m_sat = 0;
+  int          sat_clear = 0;            // commit with overrun_clear: 0 none, 1 staged, 2 on a frame, 3 token alone
+  bit          sat_window = 1'b0;        // the core may have seen the staged commit
+  bit          sat_window_clip = 1'b0;   // a clipped output came while the clear was unplaced
+  real         sat_deadline = 0.0;
+  real         sat_change_time = 0.0;
+  longint      sat_change_ring = 0;      // ring edges before the last change
+  int          sat_reads_high = 0;       // checked STATUS reads with SATURATED set
+  int          sat_errors = 0;
+  logic [15:0] last_clip_mask = '0;      // slots of the last modelled frame that clip
+  longint      last_model_out [16];
+
+  function automatic void sat_note(input real t, input int v);
+    if (v == m_sat) return;
+    m_sat = v;
+    sat_log.push_back('{t, v});
+    if (sat_log.size() > 512) void'(sat_log.pop_front());
+    sat_change_time = t;
+    sat_change_ring = ring_cycle - ((ring_last_edge > t) ? 1 : 0);
+  endfunction
+
+  function automatic int sat_at(input real t);
+    for (int i = sat_log.size() - 1; i >= 0; i--)
+      if (sat_log[i].t < t) return sat_log[i].v;
+    return 2;
+  endfunction
+
+  // SATURATED in a STATUS read taken at ring edge n: the core flag before edge
+  // n - 2, or 0 while the synchronizer refills after a ring reset
+  function automatic int sat_expected(input longint n);
+    if (n < 3) return 2;
+    if (!ring_edge_live[int'((n - 1) % 1024)] || !ring_edge_live[int'((n - 2) % 1024)]) return 0;
+    return sat_at(ring_edge_time[int'((n - 2) % 1024)]);
+  endfunction
+
+  // Once a core cycle: opens and closes the window of an unplaced clear. By
+  // the timing rules the token is at stage O within SAT_SPAN cycles of the
+  // COMMIT edge, alone or on a frame.
+  function automatic void sat_tick();
+    if (sat_clear == 1 && !sat_window && m_commit_edge < $realtime) begin
+      sat_window      = 1'b1;
+      sat_window_clip = 1'b0;
+      sat_deadline    = m_commit_edge + real'(SAT_SPAN) * core_period;
+      if (m_sat == 1) sat_note(m_commit_edge, 2);
+    end
+    if (sat_clear == 1 && !m_commit_pending) begin
+      // dropped without reaching the core's model
+      if (sat_window_clip) sat_note($realtime, 2);
+      sat_clear  = 0;
+      sat_window = 1'b0;
+    end
+    if (((sat_clear == 1 && sat_window) || sat_clear == 3) && $realtime >= sat_deadline) begin
+      real t;
+      t = sat_deadline;
+      if (sat_log.size() > 0 && sat_log[sat_log.size() - 1].t > t) t = sat_log[sat_log.size() - 1].t;
+      sat_note(t, sat_window_clip ? 2 : 0);
+      sat_clear  = 0;
+      sat_window = 1'b0;
+    end
+  endfunction
+
+  // Outputs presented in the cycle that began at core_last_edge
+  function automatic void sat_output(input bit clip, input bit clear);
+    if (clear) begin
+      sat_clear  = 0;
+      sat_window = 1'b0;
+      sat_note(core_last_edge, int'(clip));
+    end else if (clip) begin
+      if ((sat_clear == 1 && sat_window) || sat_clear == 3) begin
+        sat_window_clip = 1'b1;
+        sat_note(core_last_edge, 2);
+      end else begin
+        sat_note(core_last_edge, 1);
+      end
+    end
+  endfunction
 
   function automatic longint sext(input logic [63:0] v, input int width);
     longint t;
@@ -401,9 +500,15 @@ module tb_leucite_sfu;
     m_overrun        = 1'b0;
     m_bist           = 1'b0;
     m_commit_pending = 1'b0;
+    sat_clear        = 0;
+    sat_window       = 1'b0;
+    sat_window_clip  = 1'b0;
+    sat_note($realtime, 0);
   endfunction
 
-  function automatic void model_apply_commit();
+  // A carrier frame places the clear of overrun_clear on its first outputs;
+  // a lone token clears SATURATED by SAT_SPAN cycles after the COMMIT edge.
+  function automatic void model_apply_commit(input bit carrier = 1'b0);
     bit old_run, new_run;
     old_run = active_reg[0][0][0];
     new_run = staged_reg[0][0][0];
@@ -416,7 +521,17 @@ module tb_leucite_sfu;
       end
       m_last_accept = -100;
     end
-    if (staged_reg[0][0][1]) m_overrun = 1'b0;
+    if (staged_reg[0][0][1]) begin
+      m_overrun = 1'b0;
+      if (!carrier && sat_clear == 1) begin
+        sat_clear = 3;
+        if (!sat_window) begin
+          sat_window      = 1'b1;
+          sat_window_clip = 1'b0;
+          sat_deadline    = $realtime;
+        end
+      end
+    end
     m_commit_pending = 1'b0;
   endfunction
 
@@ -425,11 +540,16 @@ module tb_leucite_sfu;
       for (int a = 0; a < 32; a++) staged_reg[n][a] = shadow_reg[n][a];
     m_commit_pending = 1'b1;
     m_commit_edge    = 1.0e30;
+    if (staged_reg[0][0][1]) begin
+      sat_clear       = 1;
+      sat_window      = 1'b0;
+      sat_window_clip = 1'b0;
+    end
   endfunction
 
   // One frame of the lane arithmetic with the active settings
   function automatic void model_frame(input logic [767:0] data, output longint result [16],
-                                      output bit flag [16]);
+                                      output bit flag [16], output bit clip [16]);
     int     chan [16];
     longint pos [16], tau [16], x [16], xc [16], y [16];
     bit     change [16], pair_change [8], reseed [8];
@@ -507,6 +627,7 @@ module tb_leucite_sfu;
         m_weight[s] = longint'(1) <<< mirror[3:0];
       end
       result[s] = sat(y[s] + rnd(m_offset[s] * m_weight[s], m_ramp_k[s]), 40);
+      clip[s]   = (result[s] != y[s] + rnd(m_offset[s] * m_weight[s], m_ramp_k[s]));
       flag[s]   = (m_weight[s] != 0);
       if (m_weight[s] > 0) m_weight[s]--;
       m_last_out[s] = result[s];
@@ -526,6 +647,8 @@ module tb_leucite_sfu;
     longint     strobe_cycle;
     bit         full_rate;
     int         frame;
+    bit         clip;
+    bit         clear;        // first output of a frame that carries overrun_clear
   } expect_t;
 
   expect_t     lane_q [LANES][$];
@@ -587,6 +710,9 @@ module tb_leucite_sfu;
       return;
     end
     if (fus_valid == '1) begin
+      bit clip_any, clear_any;
+      clip_any  = 1'b0;
+      clear_any = 1'b0;
       for (int l = 0; l < LANES; l++) begin
         if (lane_q[l].size() == 0) begin
           fail($sformatf("lane %0d output slot %0d pos %h with no frame expected",
@@ -594,6 +720,8 @@ module tb_leucite_sfu;
           continue;
         end
         e = lane_q[l].pop_front();
+        clip_any  |= e.clip;
+        clear_any |= e.clear;
         if (fus_slot[4*l +: 4] !== 4'(e.slot) || fus_pos[40*l +: 40] !== e.pos)
           fail($sformatf("frame %0d lane %0d: slot %0d pos %h, expected slot %0d pos %h",
                          e.frame, l, fus_slot[4*l +: 4], fus_pos[40*l +: 40], e.slot, e.pos));
@@ -616,6 +744,7 @@ module tb_leucite_sfu;
         end
       end
       if (burst_left > 0) burst_left--;
+      sat_output(clip_any, clear_any);
     end else if (fus_valid != '0) begin
       fail($sformatf("lanes out of step: fus_valid %b", fus_valid));
     end else if (burst_left != 0) begin
@@ -627,6 +756,7 @@ module tb_leucite_sfu;
   endtask
 
   always @(negedge core_clk) begin
+    sat_tick();
     if (core_monitor_on) monitor_core();
     if (bist_check_on) begin
       while (bist_q.size() > 0 && bist_q[0].due <= core_cycle) bist_dout_model = bist_q.pop_front().data;
@@ -646,6 +776,7 @@ module tb_leucite_sfu;
   ring_item_t  ring_rx [$];
   logic [47:0] tx_word [0:127];
   logic [47:0] rx_word [0:127];
+  longint      rx_take [0:127];         // ring edge at which node 0 took each word
   int          tx_count = 0;
   real         commit_write_edge = 0.0;
   real         word_edge [0:127];       // ring edge that takes each word of the last burst
@@ -738,6 +869,7 @@ module tb_leucite_sfu;
         continue;
       end
       check_return(words[i], sent[i], ring_rx[0]);
+      rx_take[i] = sent[i] + 1;
       rx_word[i] = ring_rx.pop_front().word;
     end
     flush_busy = 1'b0;
@@ -761,6 +893,7 @@ module tb_leucite_sfu;
   bit          poll_value = 1'b0;
   int          poll_limit = 0;
   logic [31:0] poll_status;
+  longint      poll_take;               // ring edge that took the matching read, -1 if none did
 
   initial forever begin
     wait (ring_job != ring_job_done);
@@ -825,9 +958,20 @@ module tb_leucite_sfu;
     ring_push(node, 1'b1, addr, data);
   endtask
 
-  task automatic check_status_word(input logic [31:0] status);
-    if ($isunknown(status) || status[31:7] != '0)
+  // Also the scoreboard of SATURATED, for a read taken at ring edge 'take'
+  task automatic check_status_word(input logic [31:0] status, input longint take);
+    int sat;
+    if ($isunknown(status) || status[31:8] != '0)
       fail($sformatf("STATUS reads %h, unlisted bits set", status));
+    sat = sat_expected(take);
+    if (sat != 2 && status[ST_SATURATED] !== sat[0]) begin
+      sat_errors++;
+      if (sat_errors <= 5)
+        fail($sformatf("STATUS %h taken at ring edge %0d: SATURATED %0b, but the core flag was %0b two ring edges earlier (last change at %0.2f ns)",
+                       status, take, status[ST_SATURATED], sat[0], sat_change_time));
+      else errors++;
+    end
+    if (status[ST_SATURATED] === 1'b1) sat_reads_high++;
   endtask
 
   // Reads STATUS every ring cycle until the chosen bit has the chosen value.
@@ -851,9 +995,11 @@ module tb_leucite_sfu;
     bit         done = 1'b0;
     ring_item_t item;
     logic [47:0] w;
+    longint     take;
     bit_index = poll_bit;
     value     = poll_value;
     limit     = poll_limit;
+    poll_take = -1;
     status = 'x;
     ring_sync();
     forever begin
@@ -864,11 +1010,14 @@ module tb_leucite_sfu;
           fail($sformatf("unexpected ring word %h", item.word));
           continue;
         end
-        check_return(ring_word(1'b0, 0, 1'b0, 2, '0), sent.pop_front(), '{item.cycle, {item.word[47:32], 32'h0}});
-        check_status_word(item.word[31:0]);
+        take = sent.pop_front();
+        check_return(ring_word(1'b0, 0, 1'b0, 2, '0), take, '{item.cycle, {item.word[47:32], 32'h0}});
+        take++;
+        check_status_word(item.word[31:0], take);
         if (!done && item.word[bit_index] === value) begin
-          done   = 1'b1;
-          status = item.word[31:0];
+          done      = 1'b1;
+          status    = item.word[31:0];
+          poll_take = take;
         end
       end
       if (done && sent.size() == 0) break;
@@ -899,7 +1048,7 @@ module tb_leucite_sfu;
 
   task automatic status_read_body(output logic [31:0] status);
     reg_read_body(0, 2, status);
-    check_status_word(status);
+    check_status_word(status, rx_take[0]);
   endtask
 
   task automatic write_all_config_body();
@@ -920,6 +1069,7 @@ module tb_leucite_sfu;
     ring_push(0, 1'b1, 1, $urandom);
     ring_push(0, 1'b0, 2, $urandom);
     ring_flush();
+    check_status_word(rx_word[1][31:0], rx_take[1]);
     if (rx_word[1][ST_COMMIT] !== 1'b1) fail($sformatf("STATUS %h right after COMMIT", rx_word[1][31:0]));
     ring_poll(ST_COMMIT, 1'b0, 400, status);
     if (m_commit_pending) model_apply_commit();
@@ -1029,10 +1179,11 @@ module tb_leucite_sfu;
   // Drives one strobe in the current cycle and queues what it must produce
   task automatic strobe_body();
     real          strobe_edge;
-    bit           carrier, accepted, full_rate;
+    bit           carrier, accepted, full_rate, clear_here;
     longint       cycle;
     longint       result [16];
     bit           flag [16];
+    bit           clip [16];
     logic [767:0] data;
     data        = strobe_request;
     // A caller that last waited on ring_clk is off the core grid, and a strobe driven from there can miss every
@@ -1045,6 +1196,7 @@ module tb_leucite_sfu;
     carrier     = m_commit_pending && strobe_edge > m_commit_edge;
     accepted    = 1'b0;
     full_rate   = 1'b0;
+    clear_here  = 1'b0;
     if (core_rst_sync || core_rst_n !== 1'b1 || m_bist || !active_reg[0][0][0]) begin
       accepted = 1'b0;
     end else if (core_cycle - m_last_accept < FRAME) begin
@@ -1052,13 +1204,18 @@ module tb_leucite_sfu;
     end else begin
       accepted  = 1'b1;
       full_rate = (core_cycle - m_last_accept == FRAME);
-      if (carrier) model_apply_commit();
+      if (carrier) begin
+        clear_here = staged_reg[0][0][1] && sat_clear == 1;
+        model_apply_commit(1'b1);
+      end
       m_last_accept = core_cycle;
     end
     if (accepted && strobe_mode != 0) begin
-      model_frame(data, result, flag);
+      model_frame(data, result, flag, clip);
       for (int s = 0; s < 16; s++) begin
         logic [47:0] line;
+        last_clip_mask[s] = clip[s];
+        last_model_out[s] = result[s];
         line = {3'b000, flag[s], 4'(s), result[s][39:0]};
         if (strobe_mode == 2) begin
           line = exps[strobe_exp_base + s];
@@ -1068,8 +1225,12 @@ module tb_leucite_sfu;
             fail($sformatf("crosscheck op %0d slot %0d: case %h flag %0b, bench model %h flag %0b",
                            strobe_pc, s, line[39:0], line[44], result[s][39:0], flag[s]));
         end
-        lane_q[s / SLOTS].push_back('{s, line[39:0], line[44], cycle, full_rate, frames_queued});
+        lane_q[s / SLOTS].push_back('{s, line[39:0], line[44], cycle, full_rate, frames_queued, clip[s],
+                                      clear_here && (s % SLOTS == 0)});
       end
+      if (clear_here) sat_clear = 2;
+    end else if (clear_here) begin
+      sat_clear = 3;
     end
     if (accepted) frames_queued++;
     strobe_accepted  = accepted;
@@ -1568,6 +1729,165 @@ module tb_leucite_sfu;
   endtask
 
   // ---------------------------------------------------------------------------
+  // SATURATION HELPERS
+  // Grating word 0 of each lane adds 0x7FFF and word 1 adds -0x8000, so a
+  // position within that distance of a 40-bit limit clips in a slot that
+  // reads it. Identity route, no other correction, alpha and gain 0.
+  // ---------------------------------------------------------------------------
+  localparam longint TOP40    = 64'sd549_755_813_887;
+  localparam longint BOTTOM40 = -64'sd549_755_813_888;
+  localparam logic [63:0] WORD_HIGH = {4{16'h7FFF}};
+  localparam logic [63:0] WORD_LOW  = {4{16'h8000}};
+
+  function automatic void sat_settings(input logic [15:0] g_mask, input int word, input bit clear);
+    shadow_reg[0][0] = {30'h0, clear, 1'b1};
+    shadow_reg[1][0] = 32'h0;
+    shadow_reg[1][1] = 32'h0;
+    for (int l = 0; l < LANES; l++) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        shadow_reg[2 + l][2*i]     = {4'h0, g_mask[l*SLOTS + i], 9'(word), 18'h0};
+        shadow_reg[2 + l][2*i + 1] = 32'h0;
+      end
+      for (int a = 16; a < 24; a++) shadow_reg[2 + l][a] = 32'h0;
+    end
+  endfunction
+
+  function automatic logic [767:0] sat_data(input longint cold, input longint hot, input logic [15:0] hot_mask);
+    logic [767:0] data;
+    data = '0;
+    for (int c = 0; c < 16; c++) data[48*c +: 40] = hot_mask[c] ? hot[39:0] : cold[39:0];
+    return data;
+  endfunction
+
+  task automatic sat_commit(input logic [15:0] g_mask, input int word, input bit clear);
+    sat_settings(g_mask, word, clear);
+    write_all_config();
+    commit_run(1'b1);
+  endtask
+
+  // Run off, the two map words written in each lane, then run on with no
+  // correction and the flag cleared
+  task automatic sat_start();
+    logic [31:0] status;
+    drain();
+    shadow_reg[0][0] = 32'h0;
+    write_all_config();
+    commit_run(1'b1);
+    wait_status(ST_IDLE, 1'b1);
+    for (int l = 0; l < LANES; l++) begin
+      map_write(l, 1'b0, 0, WORD_HIGH, status);
+      if (status[ST_MAP_REFUSED]) fail($sformatf("saturation set-up: map write refused, STATUS %h", status));
+      map_write(l, 1'b0, 1, WORD_LOW, status);
+      if (status[ST_MAP_REFUSED]) fail($sformatf("saturation set-up: map write refused, STATUS %h", status));
+      map_grating[l][0] = WORD_HIGH;
+      map_grating[l][1] = WORD_LOW;
+    end
+    sat_commit(16'h0, 0, 1'b1);
+  endtask
+
+  // One frame: channels in hot_mask at 'hot', the others at 'cold'. The bench
+  // model must clip exactly the slots in clip_mask, or the set-up is wrong.
+  task automatic sat_frame(input longint cold, input longint hot, input logic [15:0] hot_mask,
+                           input logic [15:0] clip_mask, input string what);
+    wait_strobe_slot(FRAME);
+    model_strobe(sat_data(cold, hot, hot_mask));
+    if (!strobe_accepted) fail($sformatf("%s: bench model refused the frame", what));
+    else if (last_clip_mask !== clip_mask)
+      fail($sformatf("%s: bench set-up clips slots %h, meant %h", what, last_clip_mask, clip_mask));
+  endtask
+
+  task automatic sat_traffic(input int frames, input longint hot);
+    repeat (frames) begin
+      wait_strobe_slot(FRAME);
+      model_strobe(sat_data(0, hot, 16'hFFFF));
+    end
+  endtask
+
+  // STATUS once every output is out and the synchronizer has passed the flag
+  task automatic sat_check(input bit expected, input string what);
+    logic [31:0] status;
+    drain();
+    ring_wait(4);
+    status_read(status);
+    if (status[ST_SATURATED] !== expected)
+      fail($sformatf("%s: STATUS %h, SATURATED should be %0b", what, status, expected));
+  endtask
+
+  // Ring edges from the core edge that changed the flag to the first STATUS
+  // read showing it: two synchronizer flops, then the read edge
+  task automatic sat_lag_check(input string what);
+    longint lag;
+    lag = poll_take - sat_change_ring;
+    $display("%s: STATUS followed the core flag at ring edge %0d after its change", what, lag);
+    if (lag != 3)
+      fail($sformatf("%s: STATUS showed the change of SATURATED at ring edge %0d after the core edge of the change, expected 3 (two synchronizer flops and the read)",
+                     what, lag));
+  endtask
+
+  // A clipped frame in one lane at one sign sets the flag; the other lane
+  // sits just inside the same limit uncorrected.
+  task automatic sat_set_case(input int lane, input bit low);
+    logic [15:0] lane_mask;
+    logic [31:0] status;
+    string       what;
+    if (low) what = $sformatf("lane %0d clipped low", lane);
+    else what = $sformatf("lane %0d clipped high", lane);
+    lane_mask = 16'h00FF << (SLOTS * lane);
+    sat_commit(lane_mask, int'(low), 1'b1);
+    sat_check(1'b0, {what, ": SATURATED not cleared by a commit with overrun_clear"});
+    fork
+      ring_poll(ST_SATURATED, 1'b1, 40, status);
+      sat_frame(0, low ? BOTTOM40 + 32767 : TOP40 - 32766, 16'hFFFF, lane_mask, what);
+    join
+    if (poll_take < 0 || status[ST_SATURATED] !== 1'b1)
+      fail($sformatf("%s: SATURATED not set by the clipped outputs", what));
+    else sat_lag_check(what);
+    sat_check(1'b1, what);
+  endtask
+
+  // A frame whose outputs land exactly on a limit without clipping
+  task automatic sat_limit_frame(input longint position, input longint limit, input string what);
+    sat_frame(0, position, 16'hFFFF, 16'h0, what);
+    for (int s = 0; s < 16; s++)
+      if (last_model_out[s] != limit)
+        fail($sformatf("%s: bench set-up gives slot %0d output %0d, meant %0d", what, s, last_model_out[s], limit));
+  endtask
+
+  // Commit with overrun_clear whose COMMIT edge falls between two frames at
+  // full rate: the first is ahead of the token, the second carries it.
+  // STATUS is read at every ring edge from the COMMIT on.
+  task automatic sat_token_case(input logic [15:0] ahead, input logic [15:0] own, input bit final_value,
+                                input string what);
+    real         commit_edge;
+    logic [31:0] status;
+    int          high;
+    sat_settings(16'hFFFF, 0, 1'b1);
+    write_all_config();
+    drain();
+    model_stage_commit();
+    ring_push(0, 1'b0, 3, $urandom);
+    ring_push(0, 1'b1, 1, $urandom);
+    for (int k = 0; k < 14; k++) ring_push(0, 1'b0, 2, $urandom);
+    ring_flush_background();
+    commit_edge = word_edge[0] + RING_PERIOD;
+    wait_until(commit_edge - 2.5 * core_period + DRIVE_SKEW);
+    sat_frame(0, TOP40 - 10, ahead, ahead, {what, ", frame ahead of the token"});
+    if (!m_commit_pending) fail($sformatf("%s: bench placed the token on the frame ahead", what));
+    sat_frame(0, TOP40 - 10, own, own, {what, ", frame with the token"});
+    if (m_commit_pending) fail($sformatf("%s: bench did not place the token on the second frame", what));
+    wait_ring_free();
+    sat_reads_high = 0;
+    for (int k = 2; k < 16; k++) check_status_word(rx_word[k][31:0], rx_take[k]);
+    high = sat_reads_high;
+    $display("%s: %0d of 14 STATUS reads from the COMMIT on showed SATURATED", what, high);
+    ring_poll(ST_COMMIT, 1'b0, 400, status);
+    if (ahead != '0 && high == 0)
+      fail($sformatf("%s: no STATUS read showed SATURATED between the clipped outputs of the frame ahead and the token at stage O",
+                     what));
+    sat_check(final_value, what);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // TESTS
   // ---------------------------------------------------------------------------
   task automatic report_figures();
@@ -1818,6 +2138,26 @@ module tb_leucite_sfu;
 
     // strobes 12 cycles apart across an empty frame
     empty_frame_between_strobes();
+
+    // SATURATED THROUGH COMMITS
+    sat_start();
+    sat_commit(16'hFFFF, 0, 1'b0);
+    sat_frame(0, TOP40 - 10, 16'h00FF, 16'h00FF, "lane 0 clipped high");
+    sat_check(1'b1, "lane 0 clipped high");
+    sat_commit(16'hFFFF, 0, 1'b0);
+    sat_check(1'b1, "SATURATED cleared by a commit without overrun_clear, token alone");
+    commit_with_traffic(6, 3);
+    sat_check(1'b1, "SATURATED cleared by a commit without overrun_clear under traffic");
+    sat_commit(16'hFFFF, 0, 1'b1);
+    sat_check(1'b0, "SATURATED not cleared by a commit with overrun_clear, token alone");
+
+    // CLIPS AGAINST THE TOKEN OF A COMMIT WITH OVERRUN_CLEAR
+    sat_token_case(16'h00FF, 16'h0000, 1'b0, "lane 0 clipped in the frame ahead of the token");
+    sat_token_case(16'hFF00, 16'h0000, 1'b0, "lane 1 clipped in the frame ahead of the token");
+    sat_token_case(16'h0000, 16'h0001, 1'b1, "slot 0 clipped in the cycle of the token at stage O");
+    sat_commit(16'hFFFF, 0, 1'b1);
+    sat_check(1'b0, "SATURATED not cleared by a commit with overrun_clear, token alone");
+    sat_token_case(16'h0000, 16'h0100, 1'b1, "slot 8 clipped in the cycle of the token at stage O");
   endtask
 
   task automatic overrun_checks();
@@ -1853,6 +2193,38 @@ module tb_leucite_sfu;
     if (status[ST_OVERRUN]) fail("OVERRUN set again without an early strobe");
   endtask
 
+  task automatic saturated_checks();
+    // NOT SET AT THE EXACT LIMITS
+    sat_start();
+    sat_limit_frame(TOP40, TOP40, "position 2^39-1 uncorrected");
+    sat_limit_frame(BOTTOM40, BOTTOM40, "position -2^39 uncorrected");
+    sat_commit(16'hFFFF, 0, 1'b0);
+    sat_limit_frame(TOP40 - 32767, TOP40, "2^39-1 reached through +0x7FFF");
+    sat_commit(16'hFFFF, 1, 1'b0);
+    sat_limit_frame(BOTTOM40 + 32768, BOTTOM40, "-2^39 reached through -0x8000");
+    sat_check(1'b0, "outputs exactly at 2^39-1 and -2^39, not clipped, set SATURATED");
+
+    // SET BY EACH LANE AT EACH SIGN, ONE STEP BEYOND THE LIMIT
+    for (int lane = 0; lane < LANES; lane++)
+      for (int low = 0; low < 2; low++) sat_set_case(lane, low[0]);
+
+    // HELD OVER LATER FRAMES
+    repeat (6) sat_frame(0, 0, 16'h0, 16'h0, "frame without clipping");
+    sat_check(1'b1, "SATURATED lost over 6 frames without clipping");
+
+    // STATUS WRITES
+    reg_write(0, 2, 32'h1 << ST_SATURATED);
+    sat_check(1'b1, "a write of 1 to STATUS bit 7 cleared SATURATED");
+    reg_write(0, 2, 32'h0);
+    sat_check(1'b1, "a write of 0 to STATUS bit 7 cleared SATURATED");
+    reg_write(0, 2, 32'hFF);
+    sat_check(1'b1, "a write of FF to STATUS cleared SATURATED");
+    sat_commit(16'h0, 0, 1'b1);
+    sat_check(1'b0, "SATURATED not cleared by a commit with overrun_clear");
+    reg_write(0, 2, 32'h1 << ST_SATURATED);
+    sat_check(1'b0, "a write of 1 to STATUS bit 7 set SATURATED");
+  endtask
+
   task automatic test_saturation();
     play_case("saturation");
 
@@ -1860,6 +2232,7 @@ module tb_leucite_sfu;
     core_reset_pulse(3);
     play_case("overrun");
     overrun_checks();
+    saturated_checks();
   endtask
 
   task automatic test_ring();
@@ -1870,7 +2243,7 @@ module tb_leucite_sfu;
 
     // identity
     reg_read(0, 3, value);
-    if (value !== 32'h5F00 + LANES) fail($sformatf("ID reads %h", value));
+    if (value !== ID_VALUE) fail($sformatf("ID reads %h, expected %h (0x5F10 + LANES since release 1.1)", value, ID_VALUE));
 
     // every register written with random data and read back
     for (int n = 0; n <= MAP_NODE; n++)
@@ -2516,6 +2889,44 @@ module tb_leucite_sfu;
     commit_run(1'b1);
     core_reset_in_commit();
     core_reset_in_map();
+
+    // SATURATED CLEARED BY CORE RESET, IDLE
+    sat_start();
+    sat_commit(16'hFFFF, 1, 1'b0);
+    sat_frame(0, BOTTOM40 + 10, 16'hFFFF, 16'hFFFF, "clipped low before core reset");
+    sat_check(1'b1, "clipped low before core reset");
+    fork
+      ring_poll(ST_SATURATED, 1'b0, 20, status);
+      begin
+        ring_wait(3);
+        core_reset_pulse(2);
+      end
+    join
+    if (poll_take < 0 || status[ST_SATURATED] !== 1'b0) fail("SATURATED not cleared by core reset");
+    else sat_lag_check("core reset clearing SATURATED");
+    sat_check(1'b0, "SATURATED after core reset");
+    commit_run(1'b1);
+    sat_frame(0, BOTTOM40 + 10, 16'hFFFF, 16'hFFFF, "clipped low after core reset");
+    sat_check(1'b1, "clipped output after core reset did not set SATURATED");
+
+    // CORE RESET ALONE IN MID-TRAFFIC WITH CLIPPING FRAMES
+    fork
+      sat_traffic(10, BOTTOM40 + 10);
+      begin
+        core_wait(45);
+        #(0.61);
+        if (expected_pending() == 0) fail("bench: the core reset meant for mid-traffic found no output in flight");
+        core_rst_n = 1'b0;
+        core_wait(2);
+        #(1.3);
+        core_rst_n = 1'b1;
+      end
+    join
+    core_wait(6);
+    sat_check(1'b0, "SATURATED survived a core reset in mid-traffic");
+    commit_run(1'b1);
+    sat_traffic(3, BOTTOM40 + 10);
+    sat_check(1'b1, "clipped outputs after a core reset in mid-traffic did not set SATURATED");
   endtask
 
   // Ring reset while a commit is in flight: the core either completes it or
@@ -2694,7 +3105,7 @@ module tb_leucite_sfu;
         fail($sformatf("word at the third edge after ring reset came back: %h", ring_rx[0].word));
       if (edge_taken == 4) begin
         if (ring_rx.size() != 1) fail("word at the fourth edge after ring reset was lost");
-        else if (ring_rx[0].word !== ring_word(1'b1, 0, 1'b0, 3, 32'h5F00 + LANES))
+        else if (ring_rx[0].word !== ring_word(1'b1, 0, 1'b0, 3, ID_VALUE))
           fail($sformatf("ID read at the fourth edge after ring reset: %h", ring_rx[0].word));
       end
       ring_rx.delete();
@@ -2708,6 +3119,25 @@ module tb_leucite_sfu;
     wait_status(ST_IDLE, 1'b1);
     ring_reset_in_commit();
     ring_reset_in_map();
+
+    // SATURATED KEPT IN THE CORE THROUGH A RING RESET
+    sat_start();
+    sat_commit(16'hFFFF, 0, 1'b0);
+    sat_frame(0, TOP40 - 10, 16'hFFFF, 16'hFFFF, "clipped high before ring reset");
+    sat_check(1'b1, "clipped high before ring reset");
+    ring_rst_n = 1'b0;
+    ring_wait(3);
+    ring_rst_n = 1'b1;
+    ring_wait(2);
+    ring_rx.delete();
+    for (int k = 0; k < 4; k++) ring_push(0, 1'b0, 2, $urandom);
+    ring_flush();
+    for (int k = 0; k < 4; k++) check_status_word(rx_word[k][31:0], rx_take[k]);
+    if (rx_word[2][ST_SATURATED] !== 1'b1 || rx_word[3][ST_SATURATED] !== 1'b1)
+      fail($sformatf("STATUS %h %h %h %h from the fourth ring edge after a ring reset: SATURATED not shown again once the synchronizer refilled",
+                     rx_word[0][31:0], rx_word[1][31:0], rx_word[2][31:0], rx_word[3][31:0]));
+    ring_settle();
+    sat_check(1'b1, "SATURATED lost through a ring reset alone");
   endtask
 
   // Minimum-length resets, alone and together
@@ -2779,7 +3209,7 @@ module tb_leucite_sfu;
     for (int n = 1; n <= 3 * RING_LATENCY; n++) begin
       if (ring_out_valid === 1'b1 && seen_at < 0) begin
         seen_at = n;
-        if (ring_out_data !== ring_word(1'b1, 0, 1'b0, 3, 32'h5F00 + LANES))
+        if (ring_out_data !== ring_word(1'b1, 0, 1'b0, 3, ID_VALUE))
           fail($sformatf("scan mode: ID read came back as %h", ring_out_data));
       end
       core_wait(1);
@@ -3056,6 +3486,7 @@ module tb_leucite_sfu;
       m_ramp_k[s]   = 0;
     end
     for (int p = 0; p < 8; p++) m_state[p] = 0;
+    sat_log.push_back('{-1.0, 0});
 
     $display("test %s, core_clk %0.3f ns, ring_clk %0.1f ns", test_name, core_period, RING_PERIOD);
     start_unit();
@@ -3069,6 +3500,7 @@ module tb_leucite_sfu;
     if (test_name != "ring" && test_name != "maps" && test_name != "bist" && test_name != "reset_ring")
       check_latency();
     if (act_errors > 0) $display("act_out mismatched in %0d cycles", act_errors);
+    if (sat_errors > 0) $display("SATURATED mismatched in %0d STATUS reads", sat_errors);
     finish_run();
   end
 

@@ -1,158 +1,0 @@
-include = "signoff/leucite_sfu.limits.toml"
-design = "build/eco/src/design.json"
-
-# The ECO's synthesized netlist is release 1.0's with the changed cones of
-# the patched RTL's synthesis copied in. It was built from that netlist,
-# and make eco-cones proves it equal to the new synthesis register by
-# register; make eco-equivalence proves the final netlist equal to the new
-# synthesis too. Against the new synthesis itself this check left 100
-# registers of the lane filters undecided, whose logic synthesis had mapped
-# anew (run sat-1).
-[files]
-synth = "build/eco/cones/eco_synth.v"
-def = "build/eco/layout/6_final.def"
-gds = "build/eco/layout/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/leucite_sfu_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/leucite_sfu_shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-# HAND-OFF VIEWS
-# Written by make eco-views, copied to views/1.1 by make eco-views-commit
-
-[[rebuilt]]
-committed = "views/1.1/leucite_sfu.lef"
-built = "build/eco/views/leucite_sfu.lef"
-
-[[rebuilt]]
-committed = "views/1.1/leucite_sfu_*.lib"
-built = "build/eco/views/leucite_sfu_*.lib"
-
-[[rebuilt]]
-committed = "views/1.1/pin_order.csv"
-built = "build/eco/views/pin_order.csv"
-
-# SCAN PORTS IN FUNCTIONAL MODE
-# The chains end on scan_out and start at scan_in in every mode, so the
-# functional mode keeps the shift budgets against core_clk.
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_pct = [0.2, 50]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_pct = [0.0, 50]
-
-# CLOCK-DOMAIN CROSSINGS
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset ports, each synchronized in its own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in scan_mode the reset synchronizers are bypassed and the ports drive the resets directly"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring_ctrl.commit_req", "u_ring_map.map_req", "u_frame.commit_ack", "u_frame.commit_busy", "u_frame.core_idle", "u_frame.overrun", "u_frame.saturated", "u_bist.mode_q", "g_lane[*].u_map.map_ack", "g_lane[*].u_map.map_busy"]
-reason = "four-phase request and acknowledge lines and status flags, each into a two-flop sfu_sync; u_frame.saturated is the sticky flag of release 1.1"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_ctrl.shadow_run", "u_ring_ctrl.shadow_overrun_clear", "u_ring_route.route_low_q", "u_ring_route.route_high_q", "g_ring_lane[*].u_ring_lane.g_slot[*].grating_q", "g_ring_lane[*].u_ring_lane.g_slot[*].mirror_q", "g_ring_lane[*].u_ring_lane.g_pair[*].alpha_q", "g_ring_lane[*].u_ring_lane.g_pair[*].gain_q"]
-reason = "shadow configuration, held while the commit request is up; the core loads it as the commit token passes, and the token follows from the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_map.map_addr", "u_ring_map.map_mirror", "u_ring_map.map_write", "u_ring_map.wdata_low_q", "u_ring_map.wdata_high_q"]
-reason = "map address and data, held while the map request is up; the core's map access uses them only after it has seen the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["g_lane[*].u_map.map_rdata", "g_lane[*].u_map.map_refused"]
-reason = "map read data and the refused flag, held by the core while its acknowledge is up; the ring copies them after it has seen the synchronized acknowledge rise"
-
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are inserted after the floorplan; the functional mode is compared"
-
-# DECKS
-# The kit's extra rules are left out, as at a release of a block over
-# 10,000 cells; with them the deck took an hour on this die.
-[decks]
-extra_rules = false
-
-# FROZEN LAYOUT
-# Release 1.0's final layout is the start. Fillers under the new cells give
-# way, which the check does not count.
-[frozen]
-start = "build/layout/6_final.def"
-keep = ["pins", "pin_order", "outline", "placement"]
-except = ["u_ring_ctrl._242_", "u_ring_ctrl._243_", "remap16385", "remap16386"]
-reason = "the four gates of read-data bits 4 and 7 of the ring control node drive nothing once the new cones feed those bits, and are swept"
-
-# ECO TARGETS
-# From the patch: 4 flops and 56 cone gates are added. Repair may add
-# buffers, up to half as many again. Nets rerouted are the 60 new nets, the
-# 56 existing nets that the cones read, the clock, reset and scan enable of
-# each new flop, two chain links each, and the changed registers' old D
-# nets with the inputs of the swept gates, 140 in all, with the same half
-# again for the router's neighbours.
-[[goal]]
-figure = "cells_added"
-max = 90
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 210
-
-# FAULTS OF THE NEW FUNCTION
-# Each damages the patched RTL in the build's copy, and the bench must fail.
-[[fault]]
-name = "saturated_cleared_by_any_commit"
-build = "sed -i 's/saturated_clear_q & (|output_token)/(|output_token)/' build/eco/src/rtl/sfu_frame_ctrl.sv"
-fails = "bench"
-
-[[fault]]
-name = "saturated_set_at_the_upper_limit"
-build = "sed -i 's/assign out_clip  = o_valid & ~sum_fits;/assign out_clip  = o_valid \\& (~sum_fits | (h3_sum[39:0] == 40'\\''h7f_ffff_ffff));/' build/eco/src/rtl/sfu_lane_handover.sv"
-fails = "bench"
-
-[[fault]]
-name = "saturated_not_set_by_lane_1"
-build = "sed -i 's/end else if (|output_clip) begin/end else if (output_clip[0]) begin/' build/eco/src/rtl/sfu_frame_ctrl.sv"
-fails = "bench"
-
-[[fault]]
-name = "saturated_kept_through_core_reset"
-build = "sed -i 's/^      saturated <= 1.b0;/      saturated <= saturated;/' build/eco/src/rtl/sfu_frame_ctrl.sv"
-fails = "bench"
-
-[[fault]]
-name = "release_1_0_id"
-build = "sed -i 's/32.h5F10 + 32/32'\\''h5F00 + 32/' build/eco/src/rtl/sfu_ring_ctrl.sv"
-fails = "bench"
