@@ -317,7 +317,7 @@ views: $(LAYOUT_DIR)/6_final.gds flow/views.tcl
 
 # The committed views are copies of the built ones. Sign-off compares the
 # two, so they are never edited by hand.
-VIEWS_TARGET ?= views
+VIEWS_TARGET ?= views/1.2
 
 views-commit:
 	@for view in $(COMMITTED_VIEWS); do \

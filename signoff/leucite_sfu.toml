@@ -21,18 +21,18 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 # HAND-OFF VIEWS
-# Written by make views, copied to views/ by make views-commit
+# Written by make views, copied to views/1.2 by make views-commit
 
 [[rebuilt]]
-committed = "views/leucite_sfu.lef"
+committed = "views/1.2/leucite_sfu.lef"
 built = "build/views/leucite_sfu.lef"
 
 [[rebuilt]]
-committed = "views/leucite_sfu_*.lib"
+committed = "views/1.2/leucite_sfu_*.lib"
 built = "build/views/leucite_sfu_*.lib"
 
 [[rebuilt]]
-committed = "views/pin_order.csv"
+committed = "views/1.2/pin_order.csv"
 built = "build/views/pin_order.csv"
 
 # SCAN PORTS IN FUNCTIONAL MODE
