@@ -268,7 +268,8 @@ include eco/eco.mk
 
 # The checks of the views run once the views are built.
 OWN_SIGNOFF_CHECKS = check-floorplan check-top-metal $(LAYOUT_DIR)/reports/5_1_track_use.rpt scan-shift reset-x \
-  check-lef test-check-lef check-liberty test-check-liberty check-pin-order-file
+  check-lef test-check-lef check-lef-pins test-check-lef-pins check-sync-distance test-check-sync-distance \
+  check-liberty test-check-liberty check-pin-order-file
 
 .PHONY: signoff
 signoff:
@@ -296,7 +297,7 @@ COMMITTED_VIEWS = leucite_sfu.lef leucite_sfu_slow.lib leucite_sfu_fast.lib pin_
 PIN_ORDER_REPORT = python3 scripts/pin_order_report.py --order $(PIN_ORDER_FILE)
 
 .PHONY: views views-commit pin-order-file check-pin-order-file check-lef test-check-lef \
-  check-liberty test-check-liberty
+  check-lef-pins test-check-lef-pins check-sync-distance test-check-sync-distance check-liberty test-check-liberty
 views: $(LAYOUT_DIR)/6_final.gds flow/views.tcl
 	@mkdir -p $(VIEWS_DIR) $(LAYOUT_DIR)/logs
 	rm -f $(addprefix $(VIEWS_DIR)/,$(TOOL_VIEWS) pin_order.csv)
@@ -361,6 +362,50 @@ test-check-lef:
 	grep -q '^FAIL  no signal pin on TopMetal2: .*fus_valid\[0\]' $(LAYOUT_DIR)/tests/bad_abstract.txt || \
 	  { echo "FAIL: the bad abstract was not rejected for its known faults"; exit 1; }
 	@echo "check_lef.py rejected the bad abstract"
+
+# LEF PINS AGAINST THE RELEASE
+# The pins have not moved since release 1.0, so every new abstract must
+# have exactly the pins of the committed one.
+LEF_PIN_REFERENCE ?= views/1.1/leucite_sfu.lef
+
+check-lef-pins:
+	python3 scripts/compare_lef_pins.py $(VIEWS_DIR)/leucite_sfu.lef $(LEF_PIN_REFERENCE)
+
+# The comparison must reject the committed bad abstract with exit code 1,
+# for its moved act_out[0] among others.
+test-check-lef-pins:
+	@mkdir -p $(LAYOUT_DIR)/tests
+	@python3 scripts/compare_lef_pins.py tests/cases/bad_abstract.lef $(LEF_PIN_REFERENCE) \
+	  > $(LAYOUT_DIR)/tests/bad_abstract_pins.txt; status=$$?; \
+	grep -v '^FAIL  missing pin' $(LAYOUT_DIR)/tests/bad_abstract_pins.txt; \
+	if [ $$status -ne 1 ]; then echo "FAIL: exit code $$status on the bad abstract"; exit 1; fi; \
+	grep -q '^FAIL  pin act_out\[0\]: box changed, reference Metal3 2693.04 800.84 2693.76 801.04, new Metal3 99.28 34.9 100 35.1$$' \
+	  $(LAYOUT_DIR)/tests/bad_abstract_pins.txt || \
+	  { echo "FAIL: the bad abstract was not rejected for its moved act_out[0]"; exit 1; }
+	@echo "compare_lef_pins.py rejected the bad abstract"
+
+# SYNCHRONIZER DISTANCE
+# Each stage of a synchronizer must lie within SYNC_MAX_DISTANCE um of the
+# stage before it. The count is thirteen synchronized bits and the two
+# later stages of each reset synchronizer.
+SYNC_MAX_DISTANCE ?= 20
+SYNC_PAIRS ?= 17
+SYNC_CHECK = python3 scripts/check_sync_distance.py $(PLACEMENT_LEFS) --max-distance $(SYNC_MAX_DISTANCE)
+
+check-sync-distance: $(LAYOUT_DIR)/6_final.def
+	$(SYNC_CHECK) $(if $(SYNC_PAIRS),--pairs $(SYNC_PAIRS)) $<
+
+# The check must reject the committed bad layout with exit code 1, for
+# bit 3 of the status synchronizer alone, whose stages lie 600 um apart.
+test-check-sync-distance:
+	@mkdir -p $(LAYOUT_DIR)/tests
+	@$(SYNC_CHECK) tests/cases/bad_sync_distance.def > $(LAYOUT_DIR)/tests/bad_sync_distance.txt; status=$$?; \
+	cat $(LAYOUT_DIR)/tests/bad_sync_distance.txt; \
+	if [ $$status -ne 1 ]; then echo "FAIL: exit code $$status on the bad layout"; exit 1; fi; \
+	grep -q '^FAIL  u_ring_ctrl\.u_status_sync bit 3: stage 1 to 2 600\.00 um' $(LAYOUT_DIR)/tests/bad_sync_distance.txt && \
+	grep -q '^PASS  u_ring_ctrl\.u_status_sync bit 2: ' $(LAYOUT_DIR)/tests/bad_sync_distance.txt || \
+	  { echo "FAIL: the bad layout was not rejected for bit 3 of the status synchronizer alone"; exit 1; }
+	@echo "check_sync_distance.py rejected the bad layout"
 
 # LIBERTY AGAINST THE BLOCK
 # The block is timed in one session and the view in another, at each
