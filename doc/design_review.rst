@@ -209,3 +209,150 @@ and worked the rest by hand.
      - low
      - The text names the core flag and the synchronizer lag.
      - the directed case of the synchronizer lag
+
+Release 1.2
+-----------
+
+Before layout we reviewed the new clock plan (section Clock tree of the
+plan), the clock gate on the BIST port's boundary and read-back registers
+(``sfu_bist_port``, ``leucite_sfu``) and the fold of the release 1.1 patch
+into the sources. We read the plan against the kit's slow and fast Liberty,
+the constraints of both modes, the current clock-tree and scan-stitch
+scripts and release 1.0's layout logs. The BIST port was proved equivalent to
+release 1.1's, register by register, with the equivalence checker, and the
+release 1.1 and 1.2 tops were simulated side by side on the same inputs.
+The testbench's bist, reset and maps runs and the four-state reset check
+pass on the new RTL. Every folded file was compared with the patched copy of the release 1.1 run.
+We also worked four cases without finding a fault. A scan_mode change
+glitches the ring clock mux no differently than before and stays covered by
+the rule in the integration notes. Capture needs no mode of its own, because
+the shift timing already checks hold on the functional paths between the
+domains (release 1.0's shift report holds such a path, from a ring lane flop
+into a lane 0 flop). Hold into the SRAMs only gains from their early clock,
+and the gated boundary registers launch later still.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The ring clock mux is counted as a tree level, but it is a
+       sg13g2_mux2_1 by the pins driving about 1,300 um of wire to the ring
+       root at the centre of the ring taps (about 0.27 pF). The slow Liberty
+       gives 1.36 ns and 1.71 ns of slew there, against 0.23 ns and 0.13 ns
+       for the sg13g2_buf_16 that it stands in for. The fast Liberty gives
+       0.57 ns against 0.12 ns. In shift and capture the ring registers are
+       therefore clocked about 1.3 ns (slow) and 0.5 ns (fast) after the
+       core registers, although both paths have five cells. Shift timing
+       checks hold on the D pins as well as the scan inputs, so the chain's
+       step from core to ring flops and every functional path from a core
+       flop into a ring flop then need about 0.5 ns of added delay at the
+       fast corner. The mux net also breaks the 0.12 ns slew target in func.
+     - high
+     - A sg13g2_buf_16 beside the mux drives the wire to the ring root, and
+       the mux takes core_clk from the pin's net, so both domains pass four
+       cells to their taps. After the builder's run the ring root is padded
+       until the ring registers' mean arrival is within 0.08 ns of
+       core_clk's. No lockup latch is added: with the trees balanced, hold
+       repair in shift mode covers the chain's step between the domains.
+     - make clock-tree in shift at the slow and fast corners (ring mean
+       against core mean), sign-off's shift-mode hold at the fast corner,
+       scan shift on the final netlist
+   * - C2
+     - The plan hangs each SRAM tap on the tree net whose arrival fits, as in
+       release 1.0, but no net of the upper tree fits any more. The upper
+       tree ends at the distributors (about 1.1 ns in the plan), so A_CLK on
+       any of them arrives at about 1.4 ns with the tap buffer (0.28 ns at
+       100 fF), 0.6 to 0.8 ns ahead of the planned mean of 2.0 to 2.2 ns and
+       outside the 0.5 ns window. Only nets inside the free branches' local
+       trees, one or two levels above the registers, land in the window.
+       Release 1.0's rule (a buf_4, buf_8 or buf_16 driver on the ungated
+       tree) rejects them, because they hang below the free-branch
+       sg13g2_buf_1, and the step then stops with "no tap on the tree
+       clocks". Taking a gate's output instead would clock an SRAM behind a
+       gate, as happened once with the ring map's gate.
+     - medium
+     - The plan states that a tap may hang on any buffer of the ungated
+       core_clk tree, the free branches' local trees included, after the
+       padding, but never behind a gate or the ring clock mux. A free branch
+       of its own for an SRAM is not built; if no net fits, the step stops.
+     - the SRAM lines of the clock-tree step (0.05 to 0.5 ns early at the
+       slow corner), make clock-tree at the fast corner, sign-off's setup on
+       the SRAM read path at the slow corner
+   * - C3
+     - Gate copies at one tap differ widely in size. A copy of a 16-register
+       weight gate (u_weight_gate) that holds at most 8 registers drives
+       them directly, while u_address.u_config_gate (376 registers) or
+       g_stage[17] (328) in one tap needs three buffer levels below the gate
+       (0.6 to 0.75 ns). One sg13g2_buf_1 ahead of the small copy adds only
+       0.13 ns at the slow corner when it drives one gate clock pin. About
+       0.4 to 0.55 ns of spread stays, against the 0.35 ns target and close
+       to sign-off's limit of 500 ps from the mean for port registers.
+     - medium
+     - A gate copy or free branch takes at most 64 registers, so no local
+       tree has more than two levels; larger sets at a tap are split by
+       place into several copies. Up to three rounds of padding then put an
+       sg13g2_buf_1 ahead of every branch still early by more than 0.08 ns.
+     - make clock-tree at the slow and fast corners (spread per tap, free
+       and gated), sign-off's clocks check at every corner, hold in func and
+       shift at the fast corner
+   * - C4
+     - The plan takes one sg13g2_buf_16 over the 1,347 um from the pin to
+       the root at under 0.15 ns of slew, from the delay slope. The slow
+       Liberty gives 0.13 ns of slew at the driver for 290 fF, and the wire
+       (431 Ohm, 270 fF) adds about 0.1 ns, so the root sees about 0.17 ns,
+       above the 0.12 ns build target. A repair buffer on this net alone
+       would add a cell to the core path only.
+     - low
+     - The plan now takes the slew from the transition table and the wire,
+       about 0.17 ns at the root's input at the slow corner. That node drives
+       the root alone, so the span stays one buffer; a buffer halfway would
+       add a level to core_clk only.
+     - slew report of the clock-tree step at the slow corner, sign-off's
+       clock-pin slew at the typical corner
+   * - C5
+     - None found for the gate enables. bist_en now reaches the enable of
+       u_boundary_gate, whose clock pin is 0.8 to 0.9 ns ahead of the mean
+       because 216 registers hang below it, so that path has about 3.1 ns
+       instead of the 4.0 ns that the budget table gives the bist inputs.
+       The pin (west edge, y = 792 um) is about 750 um from the BIST tap,
+       which fits. A copy of any other gate far from its enable logic still
+       has about 7 ns.
+     - low
+     - The budget table names the gate's enable as an end of the bist_en
+       path with about 3 ns.
+     - sign-off's gating check at the slow corner in func
+   * - C6
+     - None found for the BIST gate. The enable covers every cycle that can
+       load a gated register, and the gate adds nothing at the ports. The
+       equivalence checker proved release 1.1's port against release 1.2's
+       register by register (scan_en held at 0, the gate read as an enable,
+       pulse rule off). With scan_en at 1 the gate is open. Dropping
+       bist_en, macro_men, read_stage2_q or show_live_q from the enable is
+       refuted. Dropping read_stage1_q is not, because that flag implies a
+       macro_men bit, so the term is redundant. Side by side, the two tops
+       agreed at 84,490 compares over five seeds, with 627 bist_en falls in
+       an access cycle, 707 with a read in flight, 348 single-cycle pulses,
+       230 core resets during an access and 197 resets through the scan_mode
+       bypass. The same run fails on the gate without show_live_q.
+     - low
+     - none
+     - the proof and simulation above, +test=bist, +test=reset_core,
+       +test=reset_min (two- and four-state), make reset-x, equivalence of
+       the final netlist with cloned gates
+   * - C7
+     - None found for the fold. Each folded file of rtl/, tb/, model/ and
+       the interface document equals the release 1.1 patched copy. The
+       file list and design.json differ only by the copy's folder prefix,
+       and the patch applied to 9eca7d3 gives the same files. The model's
+       self-test passes, and each of the five fault edits matches exactly
+       one line of the folded RTL.
+     - low
+     - none
+     - the file comparison, the model self-test and the five faults of
+       sign-off's bench

@@ -108,7 +108,11 @@ scan runs on one clock and chains can mix the domains.
 
 Clock gates (``sfu_clock_gate``, test enable on scan_en) cover the capture
 register, the slot register, lane stage registers, per-slot state, the active
-configuration and the shadow configuration.
+configuration, the shadow configuration and, from release 1.2, the BIST
+port's boundary and read-back registers. That gate is open while bist_en is
+1 or a request or read is still in the port's pipeline. Outside those cycles
+none of the 216 registers can change, so the port behaves exactly as before,
+and only its mode control (7 registers) runs free.
 
 Port budgets
 ------------
@@ -225,10 +229,174 @@ equation from any netlist.
 * The grid is Metal1 rails, Metal5 straps (a macro grid crosses the SRAMs'
   Metal4 supply pins) and TopMetal1 straps with the block's supply pins.
   TopMetal2 stays empty for the chip. Signals route on Metal2 to Metal5.
-* core_clk and ring_clk enter on the west edge near mid-height. A trunk of
-  buffers every 180 um carries core_clk to the die centre, where the tree
-  starts; its long branches get a buffer every 240 um, and leaf clusters hold
-  at most 8 sinks because of the kit's fanout limit of 8.
+* core_clk and ring_clk enter on the west edge near mid-height. The clock
+  tree is planned in its own section below.
+
+Clock tree
+----------
+
+Releases 1.0 and 1.1 used the tree builder's stock tree below a trunk of 8
+buffers: 26 to 27 levels, 3.83 ns of mean insertion at the slow corner and
+3,214 tree buffers, 539 of them sg13g2_buf_16, which drew 9.6 mW. Release
+1.2 builds the upper tree by script from the floorplan and the placed
+registers, and leaves only the local trees to the builder.
+
+Kit figures
+~~~~~~~~~~~
+
+From the slow Liberty (1.08 V, 125 C) and the platform's wire RC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - sg13g2_buf_16, delay at 0.1 ns input slew, 1 fF and 374 fF
+     - 0.127 and 0.242 ns, so about 0.31 kOhm of drive
+   * - sg13g2_buf_2 and sg13g2_buf_4 at 47 and 94 fF
+     - 0.24 and 0.27 ns
+   * - sg13g2_slgcp_1, CLK to GCLK at 1 and 23 fF
+     - 0.15 and 0.26 ns (the kit has no stronger gating cell)
+   * - Register clock pin (sg13g2_sdfrbpq_1)
+     - 2.75 fF
+   * - Metal4, Metal5 resistance and capacitance
+     - 0.63 and 0.68 Ohm/um, 0.17 and 0.09 fF/um
+   * - Clock pin slew at the typical corner (sign-off)
+     - at most 150 ps
+   * - Fanout of any cell, clock nets too
+     - at most 8
+
+Slew and buffer spacing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The local trees are built to 0.12 ns of slew at the slow corner in the
+builder's estimate, which leaves the typical corner well under 150 ps. The upper tree
+runs on Metal4 and Metal5 at twice the minimum width and spacing (0.32 Ohm/um,
+about 0.2 fF/um). A wire of length L driven by a buf_16 then adds
+0.5 r c L\ :sup:`2` of wire delay, 0.03 ns at 1,000 um and 0.06 ns at
+1,350 um, and about 0.31 kOhm x 0.2 fF/um x L of driver delay. By the
+transition table, the slew at the far end of 1,347 um, from the west pin to
+the die centre, is about 0.17 ns at the slow corner. That node drives only
+the root buffer, whose output is sharp again, so one buf_16 spans it. The
+upper tree therefore places a buffer at each branch point and none between,
+and has no branch longer than 1,350 um. Below the taps, wires are short and
+the builder's spacing of 240 um stands.
+
+Structure
+~~~~~~~~~
+
+Every register of core_clk sees the same sequence of cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Placed
+   * - pin buffer
+     - sg13g2_buf_16
+     - at the core_clk pin on the west edge
+   * - root
+     - sg13g2_buf_16
+     - at the die centre (1,347, 841 um)
+   * - branch
+     - sg13g2_buf_16
+     - at the centre of the taps of the west and east halves
+   * - tap
+     - sg13g2_buf_16
+     - at the centre of a group of registers
+   * - distributor
+     - sg13g2_buf_8, up to 8 a tap
+     - at the tap
+   * - gate, or free-branch buffer
+     - sg13g2_slgcp_1, or sg13g2_buf_1 for registers without a gate
+     - at the tap; one copy of each clock gate for every tap that holds its
+       registers
+   * - local tree
+     - the builder's, sg13g2_buf_2 to sg13g2_buf_8, clusters of at most 8
+     - among the registers
+
+With 0.2 to 0.25 ns a level, the pin buffer to the distributor take about
+1.1 ns, the gate 0.2 ns and a local tree of one or two levels 0.2 to
+0.5 ns, so the mean insertion is planned at about 1.8 to 2.2 ns against the
+2.8 ns target. A gate copy or free branch takes at most 64 registers, so
+that its local tree has at most two levels of clusters of 8; a larger set
+at one tap is split by place into several copies. Small sets still have
+one level fewer, so after the builder's run each gate or free branch whose
+registers are clocked early by more than 0.08 ns against the latest local
+tree gets an sg13g2_buf_1 ahead of it, in up to three rounds. That bounds
+the spread among registers by the builder's own skew and the wires, within
+the 0.35 ns target.
+
+The groups and their taps follow the register placement. From release 1.0's
+placement (14,053 flops):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Centre (um)
+     - Taps
+   * - Lane 0 (``g_lane[0]``)
+     - 5,155
+     - 750, 838
+     - 4
+   * - Lane 1 (``g_lane[1]``)
+     - 5,155
+     - 1,927, 870
+     - 4
+   * - Network (``u_slots``, ``u_frame``)
+     - 914
+     - 1,410, 380
+     - 1
+   * - Capture (``u_capture``)
+     - 768
+     - 1,341, 54 (804 to 1,921 wide)
+     - 2
+   * - Actuator (``u_act``)
+     - 192
+     - 1,380, 832
+     - 1
+   * - BIST port (``u_bist``)
+     - 223
+     - 412, 1,131
+     - 1
+   * - Ring (ring_clk: ``g_ring_lane[*]``, ``u_ring_*``)
+     - 1,643
+     - lane 0 682, 529; lane 1 1,960, 608; map 1,191, 1,287
+     - 3
+
+The script splits each group into its taps by k-means on the new
+placement, and every register then joins its nearest tap of its clock
+domain, so that small blocks such as the reset synchronizers are served by
+the tap beside them. The tap count of a group is set so that no tap holds
+more than about 1,400 registers or more than 64 gates and free branches.
+
+The ring domain has the same structure below the ring clock mux
+(``u_ring_clock_mux``), which stands by the pins. The mux is a small cell,
+so a buf_16 beside it drives the wire to the ring root at the centre of the
+ring taps. In shift mode, scan_mode selects core_clk from the pin's net, so
+both domains pass four cells on their way to the taps (pin buffer, root,
+branch, tap against mux, mux buffer, ring root, tap). Cell counts do not
+make equal delays, so the script then compares the mean arrival of the ring
+registers with that of core_clk's, both counted from their pins, and pads
+the ring root until the ring is within 0.08 ns. Chains that pass between
+the domains, and the functional paths that shift timing checks between
+them, then see the skew of two balanced trees, and hold repair in shift
+mode covers the rest. No lockup latch is added.
+
+The SRAM clock pins hang on the register tree through one sg13g2_buf_4 an
+SRAM, fed from the tree net whose arrival puts A_CLK 0.05 to 0.5 ns ahead of
+the registers' mean (target 0.42 ns), as in release 1.0. Their read path
+binds, which is why they are clocked early. The upper tree's nets arrive
+too early for that window, so a tap may hang on any buffer of the ungated
+core_clk tree, the free branches' local trees included, but never behind a
+gate or the ring clock mux.
+
+Every clock gate takes scan_en as its test enable, so every gate is open
+while shifting. The copies of a gate share its enable and test enable
+nets.
 
 Size
 ----

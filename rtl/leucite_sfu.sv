@@ -284,6 +284,7 @@ module leucite_sfu #(
   ) u_bist (
     .clk         (core_clk),
     .rst_n       (core_rst_sync_n),
+    .scan_en     (scan_en),
     .bist_en     (bist_en),
     .bist_sel    (bist_sel),
     .bist_men    (bist_men),

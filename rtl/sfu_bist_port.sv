@@ -4,6 +4,7 @@ module sfu_bist_port #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic                  bist_en,
   input  logic [1:0]            bist_sel,
@@ -50,6 +51,8 @@ module sfu_bist_port #(
   logic [1:0]  select_live_q;
   logic [63:0] live_data;
   logic [63:0] held_data_q;
+  logic        boundary_enable;
+  logic        boundary_clk;
 
   // MODE CONTROL
   always_ff @(posedge clk or negedge rst_n) begin
@@ -96,7 +99,18 @@ module sfu_bist_port #(
   assign access     = bist_en & bist_ready & bist_men;
   assign read_taken = access & bist_ren;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // With bist_en low and the read pipeline empty, no register below can
+  // change, so their clock stops. Every cycle that may load one is enabled.
+  assign boundary_enable = bist_en | (|macro_men) | read_stage1_q | read_stage2_q | show_live_q;
+
+  sfu_clock_gate u_boundary_gate (
+    .clk        (clk),
+    .enable     (boundary_enable),
+    .test_enable(scan_en),
+    .gated_clk  (boundary_clk)
+  );
+
+  always_ff @(posedge boundary_clk or negedge rst_n) begin
     if (!rst_n) begin
       macro_men  <= '0;
       macro_wen  <= 1'b0;
@@ -121,7 +135,7 @@ module sfu_bist_port #(
   // READ-BACK
   // The select follows the read through the macro, so bist_dout changes
   // exactly when the new word is in the wrapper's read register.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge boundary_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_stage1_q <= 1'b0;
       read_stage2_q <= 1'b0;
@@ -133,7 +147,7 @@ module sfu_bist_port #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge boundary_clk) begin
     if (read_taken) begin
       select_stage1_q <= bist_sel;
     end
@@ -157,7 +171,7 @@ module sfu_bist_port #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge boundary_clk) begin
     if (show_live_q) begin
       held_data_q <= live_data;
     end
