@@ -29,8 +29,9 @@ SCAN_SWAP_INPUTS = $(LAYOUT_DIR)/2_1_floorplan.odb $(SDC_FILE) $(COMMON_TCL) flo
 SCAN_SWAP_SETTINGS =
 PDN_INPUTS = $(LAYOUT_DIR)/2_2_scan_swap.odb $(COMMON_TCL) $(PDN_TCL)
 PDN_SETTINGS =
-GLOBAL_PLACE_INPUTS = $(LAYOUT_DIR)/2_3_pdn.odb $(SDC_FILE) $(COMMON_TCL) flow/global_place.tcl
-GLOBAL_PLACE_SETTINGS = PLACE_DENSITY NETWORK_CELLS NETWORK_PADDING
+GLOBAL_PLACE_INPUTS = $(LAYOUT_DIR)/2_3_pdn.odb $(SDC_FILE) $(COMMON_TCL) flow/global_place.tcl \
+  $(wildcard tools/hooks/global_place.tcl)
+GLOBAL_PLACE_SETTINGS = PLACE_DENSITY PLACE_SEED NETWORK_CELLS NETWORK_PADDING
 SCAN_STITCH_INPUTS = $(LAYOUT_DIR)/3_1_global_place.odb $(SDC_FILE) $(COMMON_TCL) flow/scan_stitch.tcl
 SCAN_STITCH_SETTINGS = SCAN_CHAINS SCAN_SYNC_PATTERN RING_CLOCK_MUX
 DETAIL_PLACE_INPUTS = $(LAYOUT_DIR)/3_2_scan_stitch.odb $(SDC_FILE) $(COMMON_TCL) flow/detail_place.tcl
@@ -39,20 +40,20 @@ TIMING_INPUTS = $(LAYOUT_DIR)/3_3_detail_place.odb $(SDC_FILE) $(COMMON_TCL) flo
 TIMING_SETTINGS = OCV_DERATE
 CTS_INPUTS = $(LAYOUT_DIR)/3_3_detail_place.odb $(SDC_FILE) $(FAST_LIB_FILES) $(COMMON_TCL) flow/cts.tcl \
   $(wildcard tools/hooks/cts.tcl)
-CTS_SETTINGS = CTS_TRUNK_BUFFER CTS_TRUNK_SPACING CTS_BUFFERS CTS_CLUSTER_SIZE CTS_BUF_DISTANCE \
-  CTS_MAX_SLEW CTS_MAX_SKEW CTS_GATE_CELL CTS_GATE_REACH SRAM_CLOCK_BUFFER SRAM_CLOCK_EARLY \
+CTS_SETTINGS = CTS_TOP_BUFFER CTS_DISTRIBUTOR_BUFFER CTS_FREE_BUFFER CTS_PAD_BUFFER CTS_LOCAL_BUFFER CTS_LEAF_BUFFER \
+  CTS_CLUSTER_SIZE CTS_GATE_CELL CTS_PAD_THRESHOLD CTS_PAD_REFERENCE CTS_PAD_ROUNDS CTS_LOCAL_REGISTERS CTS_LOCAL_SPAN CTS_TAP_GROUPS SRAM_CLOCK_BUFFER SRAM_CLOCK_TAP_DRIVERS SRAM_CLOCK_EARLY \
   SRAM_CLOCK_EARLY_MIN SRAM_CLOCK_EARLY_MAX SRAM_CLOCK_TAP_DELAY SRAM_CLOCK_TAP_REACH RING_CLOCK_MUX
 CTS_REPAIR_INPUTS = $(LAYOUT_DIR)/4_1_cts.odb $(SDC_FILE) $(FAST_LIB_FILES) $(COMMON_TCL) flow/cts_repair.tcl \
   $(wildcard tools/hooks/cts_repair.tcl)
 CTS_REPAIR_SETTINGS = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN CORE_HOLD_UNCERTAINTY SRAM_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN
 GRT_INPUTS = $(LAYOUT_DIR)/4_2_cts_repair.odb $(SDC_FILE) $(FAST_LIB_FILES) $(COMMON_TCL) flow/global_route.tcl \
   $(wildcard tools/hooks/global_route.tcl)
-GRT_SETTINGS = GRT_CONGESTION_ITERATIONS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENTS \
+GRT_SETTINGS = GRT_CONGESTION_ITERATIONS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MIN_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENTS \
   DIODE_CELL ANTENNA_RATIO_MARGIN
 ROUTE_INPUTS = $(LAYOUT_DIR)/5_1_grt.odb $(LAYOUT_DIR)/5_1_grt.guide $(LAYOUT_DIR)/reports/5_1_overflow.rpt \
-  $(SDC_FILE) $(SHIFT_SDC_FILE) $(FAST_LIB_FILES) $(RCX_MAX_RULES) $(RCX_MIN_RULES) $(COMMON_TCL) flow/detail_route.tcl \
+  $(SDC_FILE) $(SHIFT_SDC_FILE) $(FAST_LIB_FILES) $(RCX_MAX_RULES) $(RCX_MIN_RULES) $(COMMON_TCL) flow/detail_route.tcl flow/clock_balance.tcl \
   $(wildcard tools/hooks/detail_route.tcl tools/hooks/routed.tcl tools/hooks/routed_shift.tcl)
-ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORE_HOLD_UNCERTAINTY SRAM_HOLD_MARGIN HOLD_SLACK_MARGIN
+ROUTE_SETTINGS = CTS_PAD_BUFFER CTS_PAD_ROUNDS CLOCK_TRIM_REFERENCE CLOCK_TRIM_THRESHOLD MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORE_HOLD_UNCERTAINTY SRAM_HOLD_MARGIN HOLD_SLACK_MARGIN
 ECO_INPUTS = $(LAYOUT_DIR)/5_2_route.odb $(SDC_FILE) $(FAST_LIB_FILES) $(RCX_MAX_RULES) $(RCX_MIN_RULES) \
   $(COMMON_TCL) flow/sram_pins.tcl flow/eco.tcl $(wildcard tools/hooks/eco.tcl)
 ECO_SETTINGS = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN CORE_HOLD_UNCERTAINTY SRAM_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN SRAM_SLEW_TARGET_SLOW SRAM_SLEW_TARGET_FAST SRAM_ECO_SEARCH SRAM_PIN_BUFFER MACRO_PLACE_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER
@@ -176,6 +177,35 @@ $(LAYOUT_DIR)/reports/5_1_track_use.rpt: $(LAYOUT_DIR)/5_1_grt.def $(LAYOUT_DIR)
 	python3 scripts/track_use.py --lef $(TECH_LEF) --def $(LAYOUT_DIR)/5_1_grt.def \
 	  --guides $(LAYOUT_DIR)/5_1_grt.guide --layers Metal2 Metal3 Metal4 Metal5 \
 	  --adjustments $(ROUTING_LAYER_ADJUSTMENTS) --output $@
+
+# PLACEMENT SEEDS
+# The route margin is judged over several placement seeds. Each seed runs
+# the flow through the global route in a folder of its own, and any seed
+# that overflows fails the target, after every seed has run.
+ROUTE_SEEDS ?= 2 3 4 5 6
+SEEDS_DIR ?= build/seeds
+
+.PHONY: route-seeds test-route-seeds
+route-seeds:
+	@mkdir -p $(SEEDS_DIR)
+	@for seed in $(ROUTE_SEEDS); do \
+	  $(MAKE) LAYOUT_DIR=$(SEEDS_DIR)/$$seed PLACE_SEED=$$seed $(SEEDS_DIR)/$$seed/5_1_grt.odb \
+	    $(SEEDS_DIR)/$$seed/reports/5_1_track_use.rpt > $(SEEDS_DIR)/$$seed.log 2>&1 || \
+	    { mkdir -p $(SEEDS_DIR); tail -5 $(SEEDS_DIR)/$$seed.log; echo "FAIL: seed $$seed did not reach the global route"; }; \
+	done
+	set -o pipefail; python3 scripts/seed_table.py $(foreach seed,$(ROUTE_SEEDS),$(seed)=$(SEEDS_DIR)/$(seed)) | \
+	  tee $(SEEDS_DIR)/route_seeds.rpt
+
+# The table must fail on the committed global route with 3 cells of
+# overflow, and name its seed.
+test-route-seeds:
+	@mkdir -p $(LAYOUT_DIR)/tests
+	@python3 scripts/seed_table.py 1=$(LAYOUT_DIR) 9=tests/cases/seed_overflow > $(LAYOUT_DIR)/tests/seed_overflow.txt; \
+	status=$$?; cat $(LAYOUT_DIR)/tests/seed_overflow.txt; \
+	if [ $$status -ne 1 ]; then echo "FAIL: exit code $$status on the global route with overflow"; exit 1; fi; \
+	grep -q '^FAIL  global route overflows with seed 9$$' $(LAYOUT_DIR)/tests/seed_overflow.txt || \
+	  { echo "FAIL: the seed table did not reject the global route with overflow"; exit 1; }
+	@echo "seed_table.py rejected the global route with overflow"
 
 # GDS
 $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.def scripts/gds_merge.py $(GDS_FILES)

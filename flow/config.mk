@@ -63,6 +63,7 @@ export RING_CLOCK_MUX = u_ring_clock_mux
 
 # PLACEMENT
 export PLACE_DENSITY = 0.65
+export PLACE_SEED ?= 1
 export NETWORK_CELLS = u_benes.*
 export NETWORK_PADDING = 1
 
@@ -75,23 +76,39 @@ export RC_SCALE_MAX = 1.12
 export RC_SCALE_MIN = 0.88
 
 # CLOCK TREE
-# The library's fanout limit of 8 holds on clock nets too. The builder takes
-# no buffer distance under 40 rows (151 um).
-export CTS_TRUNK_BUFFER = sg13g2_buf_16
-export CTS_TRUNK_SPACING = 180
-export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# The upper tree is built by script and the local trees below the gates by
+# the tree builder; the plan's section Clock tree derives the levels. The
+# library's fanout limit of 8 holds on clock nets too.
+export CTS_TOP_BUFFER = sg13g2_buf_16
+export CTS_DISTRIBUTOR_BUFFER = sg13g2_buf_4
+export CTS_FREE_BUFFER = sg13g2_buf_1
+export CTS_PAD_BUFFER = sg13g2_buf_2
+export CTS_LOCAL_BUFFER = sg13g2_buf_8
+export CTS_LEAF_BUFFER = sg13g2_buf_2
 export CTS_CLUSTER_SIZE = 8
-# The builder puts a buffer on its long branches every CTS_BUF_DISTANCE; at
-# 160 um that gave 32 to 36 levels and 4.9 ns of insertion at the slow
-# corner, and 240 um gives about ten levels fewer.
-export CTS_BUF_DISTANCE = 240
-export CTS_MAX_SLEW = 0.12
-export CTS_MAX_SKEW = 0.10
 export CTS_GATE_CELL = sg13g2_slgcp_1
-export CTS_GATE_REACH = 400
+export CTS_PAD_THRESHOLD = 0.08
+export CTS_PAD_REFERENCE = 0.9
+export CTS_PAD_ROUNDS = 3
+export CTS_LOCAL_REGISTERS = 64
+export CTS_LOCAL_SPAN = 250
+# Taps: clock, group, top-level instances, number of taps
+export CTS_TAP_GROUPS = core lane0 {g_lane[0]} 8 core lane1 {g_lane[1]} 8 core network {u_slots u_frame} 1 \
+  core capture {u_capture} 2 core actuator {u_act} 1 core bist {u_bist} 1 \
+  ring ring_lane0 {g_ring_lane[0]} 2 ring ring_lane1 {g_ring_lane[1]} 2 ring ring_map {u_ring_map} 1
+# Trim of the routed tree: leaves early against the reference quantile of
+# their clock get pads.
+export CLOCK_TRIM_REFERENCE = 0.75
+export CLOCK_TRIM_THRESHOLD = 0.08
+# Targets of make clock-tree, func mode at the slow corner
+export CLOCK_INSERTION_TARGET = 2.8
+export CLOCK_SPREAD_TARGET = 0.35
+# Clock nets above the registers route on the top signal layers.
+export CLOCK_MIN_ROUTING_LAYER = Metal4
 
 # SRAM clock pins are clocked ahead of the registers, within this window
 export SRAM_CLOCK_BUFFER = sg13g2_buf_4
+export SRAM_CLOCK_TAP_DRIVERS = sg13g2_buf_16
 export SRAM_CLOCK_EARLY = 0.42
 export SRAM_CLOCK_EARLY_MIN = 0.05
 export SRAM_CLOCK_EARLY_MAX = 0.50
@@ -101,7 +118,7 @@ export SRAM_CLOCK_TAP_REACH = 700
 # TIMING REPAIR
 # The SRAMs' own hold margin is added to the hold uncertainty of core_clk at
 # their clock pins.
-export SETUP_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.15
 export HOLD_SLACK_MARGIN = 0.05
 export CORE_HOLD_UNCERTAINTY = 0.05
 export SRAM_HOLD_MARGIN = 0.1

@@ -5,6 +5,12 @@ source_hooks cts
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+set fanout_limit $::env(CTS_CLUSTER_SIZE)
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
 
 proc pin_centre {iterm} {
   set box [$iterm getBBox]
@@ -16,17 +22,106 @@ proc place_cell {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+# A clock cell and its output net. Net names take a suffix, because Yosys
+# refuses a cell and a net of one name.
+proc clock_cell {master_name name x y input_net} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master_name] $name]
+  place_cell $inst $x $y
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  $net setSigType CLOCK
+  if {$input_net ne ""} {
+    [$inst findITerm A] connect $input_net
+  }
+  [$inst findITerm X] connect $net
+  lappend ::tree_cells $inst
+  return $inst
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  error "[$inst getName] has no output"
+}
+
+proc top_name {inst} {
+  return [lindex [split [string map {\\ {}} [$inst getName]] .] 0]
+}
+
+proc mean_point {points} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach point $points {
+    set sum_x [expr {$sum_x + [lindex $point 0]}]
+    set sum_y [expr {$sum_y + [lindex $point 1]}]
+  }
+  return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+# K-means on points, started from quantiles along the longer side, so that
+# the result repeats exactly.
+proc split_points {points count} {
+  set xs [lsort -real [lmap point $points {lindex $point 0}]]
+  set ys [lsort -real [lmap point $points {lindex $point 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lsort -real -index $axis $points]
+  set centres {}
+  for {set index 0} {$index < $count} {incr index} {
+    set members [lrange $sorted [expr {$index * [llength $sorted] / $count}] [expr {($index + 1) * [llength $sorted] / $count - 1}]]
+    lappend centres [mean_point $members]
+  }
+  for {set round 0} {$round < 30} {incr round} {
+    array unset cluster
+    foreach point $points {
+      set best 0
+      set best_distance inf
+      for {set index 0} {$index < $count} {incr index} {
+        lassign [lindex $centres $index] x y
+        set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      lappend cluster($best) $point
+    }
+    set next {}
+    for {set index 0} {$index < $count} {incr index} {
+      lappend next [expr {[info exists cluster($index)] ? [mean_point $cluster($index)] : [lindex $centres $index]}]
+    }
+    set centres $next
+  }
+  return $centres
+}
+
+proc halve {items limit {span inf}} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $limit && ([llength $items] == 1 || max($width, $height) <= $span)} {
+    return [list $items]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [halve [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [halve [lrange $sorted $half end] $limit $span]]
+}
+
+set ::tree_cells {}
+set ::tree_nets {}
+
 # SRAM CLOCK PINS
-# The builder would give the SRAMs a macro tree of their own, clocked well
-# before the registers. Their clock pins leave the net now and are hung on
-# the register tree once it stands.
+# The SRAMs leave the tree now and get their early taps once it stands.
 set clock_port [$block findBTerm core_clk]
-set root_net [$clock_port getNet]
+set core_net [$clock_port getNet]
 set sram_pins {}
 foreach inst [macro_instances] {
   foreach pin {A_CLK A_BIST_CLK} {
     set iterm [$inst findITerm $pin]
-    if {[$iterm getNet] ne $root_net} {
+    if {[$iterm getNet] ne $core_net} {
       error "[$inst getName]/$pin is not on core_clk"
     }
     $iterm disconnect
@@ -34,139 +129,462 @@ foreach inst [macro_instances] {
   }
 }
 
-# CLOCK GATE COPIES
-# The registers behind one gate, a pipeline stage of a lane, spread over up
-# to 2 mm, and such branches set the depth of the whole tree (5.7 ns with
-# one cell a gate on the first netlist). Every gate gets a copy for each
-# square of CTS_GATE_REACH that holds its registers; a copy shares the
-# gate's inputs.
-set gate_copies 0
-foreach gate [$block getInsts] {
-  if {[[$gate getMaster] getName] ne $::env(CTS_GATE_CELL)} {
-    continue
-  }
-  set gated_net [[$gate findITerm GCLK] getNet]
-  set squares [dict create]
-  foreach iterm [$gated_net getITerms] {
-    if {[$iterm isOutputSignal]} {
+# RING CLOCK MUX
+set mux [$block findInst $::env(RING_CLOCK_MUX).u_cell]
+if {$mux eq "NULL"} {
+  error "no ring clock mux $::env(RING_CLOCK_MUX).u_cell"
+}
+set mux_test_pin [$mux findITerm A1]
+if {[$mux_test_pin getNet] ne $core_net} {
+  error "the ring clock mux does not take core_clk on A1"
+}
+set ring_net [[$mux findITerm X] getNet]
+
+# SINKS
+# Each clock net drives registers and clock gates. A gate's output must
+# drive registers only.
+proc is_register {inst} {
+  return [[$inst getMaster] isSequential]
+}
+
+set sinks {core {} ring {}}
+set gates {core {} ring {}}
+foreach {domain net} [list core $core_net ring $ring_net] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || $inst eq $mux} {
       continue
     }
-    lassign [[$iterm getInst] getLocation] x y
-    set key [list [expr {int([to_um $x] / $::env(CTS_GATE_REACH))}] [expr {int([to_um $y] / $::env(CTS_GATE_REACH))}]]
-    dict lappend squares $key $iterm
+    if {[[$inst getMaster] getName] eq $::env(CTS_GATE_CELL)} {
+      set gated_net [[$inst findITerm GCLK] getNet]
+      foreach load [$gated_net getITerms] {
+        if {[$load isOutputSignal]} {
+          continue
+        }
+        if {![is_register [$load getInst]]} {
+          error "[[$load getInst] getName] behind [$inst getName] is not a register"
+        }
+        dict lappend sinks $domain [list $load $inst]
+      }
+      dict lappend gates $domain $inst
+    } elseif {[is_register $inst]} {
+      dict lappend sinks $domain [list $iterm ""]
+    } else {
+      error "[$inst getName] on the $domain clock is neither a register nor a clock gate"
+    }
   }
-  if {[dict size $squares] < 2} {
-    continue
+  puts [format "%s clock: %d register pins, %d gates" $domain [llength [dict get $sinks $domain]] [llength [dict get $gates $domain]]]
+}
+
+# TAPS
+# Each group of registers gets its taps at the centres of a k-means split
+# of its registers; every register then joins the nearest tap of its clock.
+set groups $::env(CTS_TAP_GROUPS)
+set taps {core {} ring {}}
+foreach {domain name tops count} $groups {
+  set points {}
+  foreach sink [dict get $sinks $domain] {
+    set inst [[lindex $sink 0] getInst]
+    if {[top_name $inst] in $tops} {
+      lappend points [inst_centre $inst]
+    }
+  }
+  if {[llength $points] < $count} {
+    error "group $name has [llength $points] registers for $count taps"
   }
   set index 0
-  foreach key [lsort [dict keys $squares]] {
-    set members [dict get $squares $key]
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $members {
-      lassign [[$iterm getInst] getLocation] x y
-      set sum_x [expr {$sum_x + [to_um $x]}]
-      set sum_y [expr {$sum_y + [to_um $y]}]
-    }
-    set x [expr {$sum_x / [llength $members]}]
-    set y [expr {$sum_y / [llength $members]}]
-    if {$index == 0} {
-      # the gate itself keeps the first square
-      place_cell $gate $x $y
-    } else {
-      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
-      foreach pin {CLK GATE SCE} {
-        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-      }
-      set copy_net [odb::dbNet_create $block "[$gated_net getName]_copy$index"]
-      $copy_net setSigType CLOCK
-      [$copy findITerm GCLK] connect $copy_net
-      foreach iterm $members {
-        $iterm disconnect
-        $iterm connect $copy_net
-      }
-      place_cell $copy $x $y
-      incr gate_copies
-    }
+  foreach centre [split_points $points $count] {
+    dict lappend taps $domain [list $name$index {*}$centre]
     incr index
   }
 }
-global_connect
-puts "clock gates: $gate_copies copies"
 
-# TRUNK
-# core_clk enters on the west edge. A row of strong buffers carries it to
-# the die centre, where the tree starts. The trunk is dont_touch, so the
-# builder takes its last net as the root of the register tree and leaves the
-# trunk as placed. The ring clock mux stays on the port net. Trunk nets take
-# a suffix, because Yosys refuses a cell and a net of one name and the SPEF
-# reader leaves such nets without parasitics.
+set members {}
+foreach domain {core ring} {
+  foreach sink [dict get $sinks $domain] {
+    lassign $sink iterm gate
+    lassign [inst_centre [$iterm getInst]] x y
+    set best ""
+    set best_distance inf
+    foreach tap [dict get $taps $domain] {
+      lassign $tap name tap_x tap_y
+      set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+      if {$distance < $best_distance} {
+        set best $name
+        set best_distance $distance
+      }
+    }
+    dict lappend members $best [list $iterm $gate]
+  }
+}
+
+# GATES AND FREE BRANCHES AT THE TAPS
+# A gate gets a copy at each tap that holds its registers; the copy shares
+# its enable and test enable. Registers without a gate hang on a buffer
+# that stands for a gate's delay. Each of these roots a local tree of at
+# most CTS_LOCAL_REGISTERS registers within CTS_LOCAL_SPAN, so that no local
+# tree is more than two levels deep or reaches far; larger sets are split by
+# place into several copies.
+set local_roots {}
+set copies 0
+set first_tap {}
+set copy_count {}
+foreach domain {core ring} {
+  foreach tap [dict get $taps $domain] {
+    lassign $tap name tap_x tap_y
+    if {![dict exists $members $name]} {
+      error "tap $name has no registers"
+    }
+    set by_gate {}
+    foreach member [dict get $members $name] {
+      lassign $member iterm gate
+      dict lappend by_gate [expr {$gate eq "" ? "" : [$gate getName]}] $iterm
+    }
+    set roots {}
+    set parts {}
+    foreach gate_name [lsort [dict keys $by_gate]] {
+      set loads [dict get $by_gate $gate_name]
+      set items [lmap iterm $loads {list $iterm {*}[inst_centre [$iterm getInst]]}]
+      foreach part [halve $items $::env(CTS_LOCAL_REGISTERS) $::env(CTS_LOCAL_SPAN)] {
+        lappend parts [list $gate_name [lmap item $part {lindex $item 0}]]
+      }
+    }
+    set free_index 0
+    foreach entry $parts {
+      lassign $entry gate_name loads
+      set gate [expr {$gate_name eq "" ? "" : [$block findInst $gate_name]}]
+      if {$gate eq ""} {
+        set root [clock_cell $::env(CTS_FREE_BUFFER) clock_free_${name}_$free_index $tap_x $tap_y ""]
+        incr free_index
+        set root_net [output_net $root]
+        set input [$root findITerm A]
+      } elseif {![dict exists $first_tap $gate_name]} {
+        dict set first_tap $gate_name $name
+        set root $gate
+        place_cell $root $tap_x $tap_y
+        set root_net [[$gate findITerm GCLK] getNet]
+        set input [$gate findITerm CLK]
+        $input disconnect
+      } else {
+        dict incr copy_count $gate_name
+        set suffix ${name}_[dict get $copy_count $gate_name]
+        set root [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$suffix"]
+        place_cell $root $tap_x $tap_y
+        foreach pin {GATE SCE} {
+          [$root findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set root_net [odb::dbNet_create $block "[[[$gate findITerm GCLK] getNet] getName]_$suffix"]
+        $root_net setSigType CLOCK
+        [$root findITerm GCLK] connect $root_net
+        set input [$root findITerm CLK]
+        incr copies
+      }
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $root_net
+      }
+      lappend roots $input
+      lappend local_roots [list $domain $root $root_net]
+    }
+    dict set tap_roots $name $roots
+  }
+}
+puts "clock gates: $copies copies at the taps"
+
+# UPPER TREE
+# Pin buffer at the core_clk pin, root at the die centre, a branch buffer at
+# the centre of each quarter's taps, then taps and distributors. The ring clock
+# mux stays on the core_clk pin's net, and a buffer beside it drives the ring
+# root at the centre of the ring taps, so that in shift mode both domains
+# pass four cells to their taps.
 set port_box [[lindex [$clock_port getBPins] 0] getBBox]
-set start_x [to_um [$port_box xMax]]
-set start_y [to_um [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+set pin_x [expr {[to_um [$port_box xMax]] + 4}]
+set pin_y [to_um [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
 set die [$block getDieArea]
 set centre_x [to_um [expr {([$die xMin] + [$die xMax]) / 2}]]
 set centre_y [to_um [expr {([$die yMin] + [$die yMax]) / 2}]]
-set length [expr {abs($centre_x - $start_x) + abs($centre_y - $start_y)}]
-set trunk_count [expr {int(ceil($length / $::env(CTS_TRUNK_SPACING)))}]
-set trunk_master [$db findMaster $::env(CTS_TRUNK_BUFFER)]
 
-set sinks {}
-foreach iterm [$root_net getITerms] {
-  if {![string match $::env(RING_CLOCK_MUX)* [[$iterm getInst] getName]]} {
-    lappend sinks $iterm
+set pin_buffer [clock_cell $::env(CTS_TOP_BUFFER) clock_pin_buffer $pin_x $pin_y $core_net]
+set pin_net [output_net $pin_buffer]
+set root [clock_cell $::env(CTS_TOP_BUFFER) clock_root $centre_x $centre_y $pin_net]
+set root_net [output_net $root]
+
+set halves {south_west {} north_west {} south_east {} north_east {}}
+foreach tap [dict get $taps core] {
+  lassign $tap name x y
+  dict lappend halves [expr {$y < $centre_y ? "south" : "north"}]_[expr {$x < $centre_x ? "west" : "east"}] $tap
+}
+set tap_inputs {}
+dict for {half half_taps} $halves {
+  if {[llength $half_taps] == 0} {
+    continue
+  }
+  if {[llength $half_taps] > $fanout_limit} {
+    error "the $half branch would drive [llength $half_taps] taps"
+  }
+  set branch [clock_cell $::env(CTS_TOP_BUFFER) clock_branch_$half \
+    {*}[mean_point [lmap tap $half_taps {lrange $tap 1 2}]] $root_net]
+  foreach tap $half_taps {
+    dict set tap_inputs [lindex $tap 0] [output_net $branch]
   }
 }
-set net $root_net
-set trunk {}
-for {set index 1} {$index <= $trunk_count} {incr index} {
-  set buffer [odb::dbInst_create $block $trunk_master clock_trunk_$index]
-  place_cell $buffer \
-    [expr {$start_x + ($centre_x - $start_x) * $index / $trunk_count}] \
-    [expr {$start_y + ($centre_y - $start_y) * $index / $trunk_count}]
-  [$buffer findITerm A] connect $net
-  set net [odb::dbNet_create $block clock_trunk_${index}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm X] connect $net
-  lappend trunk $buffer
+
+set ring_taps [dict get $taps ring]
+if {[llength $ring_taps] > $fanout_limit} {
+  error "the ring root would drive [llength $ring_taps] taps"
 }
-foreach iterm $sinks {
-  $iterm disconnect
-  $iterm connect $net
+set mux_buffer [clock_cell $::env(CTS_TOP_BUFFER) ring_clock_mux_buffer {*}[inst_centre $mux] $ring_net]
+set ring_root [clock_cell $::env(CTS_TOP_BUFFER) ring_clock_root \
+  {*}[mean_point [lmap tap $ring_taps {lrange $tap 1 2}]] [output_net $mux_buffer]]
+foreach tap $ring_taps {
+  dict set tap_inputs [lindex $tap 0] [output_net $ring_root]
+}
+
+# Each tap drives up to 8 distributors and each distributor up to 8 local
+# roots, shared out evenly.
+set tap_report {}
+foreach domain {core ring} {
+  foreach tap [dict get $taps $domain] {
+    lassign $tap name tap_x tap_y
+    set roots [dict get $tap_roots $name]
+    set count [llength $roots]
+    if {$count > $fanout_limit * $fanout_limit} {
+      error "tap $name has $count gates and free branches, more than [expr {$fanout_limit * $fanout_limit}]"
+    }
+    set tap_cell [clock_cell $::env(CTS_TOP_BUFFER) clock_tap_$name $tap_x $tap_y [dict get $tap_inputs $name]]
+    set distributors [expr {($count + $fanout_limit - 1) / $fanout_limit}]
+    for {set index 0} {$index < $distributors} {incr index} {
+      set distributor [clock_cell $::env(CTS_DISTRIBUTOR_BUFFER) clock_distributor_${name}_$index \
+        $tap_x $tap_y [output_net $tap_cell]]
+      foreach input [lrange $roots [expr {$index * $count / $distributors}] [expr {($index + 1) * $count / $distributors - 1}]] {
+        $input connect [output_net $distributor]
+      }
+    }
+    lappend tap_report [format "%-10s %-5s at %7.1f %7.1f: %5d registers, %3d gates and free branches, %d distributors" \
+      $name $domain $tap_x $tap_y [llength [dict get $members $name]] $count $distributors]
+  }
+}
+puts [join $tap_report \n]
+
+# Upper nets run wide on the top signal layers.
+create_ndr -name clock_upper -width *2 -spacing *2
+foreach inst $::tree_cells {
+  set net [output_net $inst]
+  if {[[$inst getMaster] getName] eq $::env(CTS_TOP_BUFFER)} {
+    assign_ndr -ndr clock_upper -net [$net getName]
+  }
+}
+assign_ndr -ndr clock_upper -net [$ring_net getName]
+
+detailed_placement
+foreach inst $::tree_cells {
+  $inst setDoNotTouch 1
+  set_dont_touch [get_cells [$inst getName]]
+}
+foreach entry $local_roots {
+  [lindex $entry 1] setDoNotTouch 1
+  set_dont_touch [get_cells [[lindex $entry 1] getName]]
+}
+
+# LOCAL TREES
+# Every local root drives one buffer beside it, which drives up to 8 leaf
+# buffers, each at the centre of up to 8 registers. Halving the registers
+# along the longer side until each part holds 8 or fewer keeps the parts
+# compact. All registers thus sit two buffers below their gate, whatever
+# the size of its set.
+
+set leaves 0
+set index 0
+set ::local_buffer {}
+foreach entry $local_roots {
+  lassign $entry domain inst net
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend items [list $iterm {*}[inst_centre [$iterm getInst]]]
+    }
+  }
+  set parts [halve $items $fanout_limit]
+  if {[llength $parts] > $fanout_limit} {
+    error "[$inst getName] has [llength $items] registers, more than two levels of $fanout_limit take"
+  }
+  foreach item $items {
+    [lindex $item 0] disconnect
+  }
+  set local [clock_cell $::env(CTS_LOCAL_BUFFER) clock_local_$index {*}[inst_centre $inst] $net]
+  dict set ::local_buffer [$inst getName] $local
+  set part_index 0
+  foreach cluster $parts {
+    set leaf [clock_cell $::env(CTS_LEAF_BUFFER) clock_leaf_${index}_$part_index \
+      {*}[mean_point [lmap item $cluster {lrange $item 1 2}]] [output_net $local]]
+    foreach item $cluster {
+      [lindex $item 0] connect [output_net $leaf]
+    }
+    incr part_index
+    incr leaves
+  }
+  incr index
 }
 detailed_placement
-foreach buffer $trunk {
-  set_dont_touch [get_cells [$buffer getName]]
-}
-foreach buffer [lrange $trunk 0 end-1] {
-  set_dont_touch [get_nets [[[$buffer findITerm X] getNet] getName]]
-}
-puts [format "trunk: %d x %s over %.0f um, from %.1f %.1f to %.1f %.1f" \
-  $trunk_count $::env(CTS_TRUNK_BUFFER) $length $start_x $start_y $centre_x $centre_y]
-
-# TREE
-# Clock gates and the ring clock mux are built from core_clk in one tree, so
-# gated branches and the ring branch (core_clk reaches it in shift mode) are
-# balanced against the registers. Leaf clusters stay within the fanout
-# limit of the library.
-clock_tree_synthesis \
-  -buf_list $::env(CTS_BUFFERS) \
-  -root_buf $::env(CTS_TRUNK_BUFFER) \
-  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-  -max_slew $::env(CTS_MAX_SLEW) \
-  -max_skew $::env(CTS_MAX_SKEW) \
-  -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+puts "local trees: $index local buffers, $leaves leaf buffers"
+foreach inst $::tree_cells {
+  $inst setDoNotTouch 1
+}
+
+# PADDING
+# Local trees with short wires clock their registers early. Each round puts
+# one pad buffer into every local tree whose registers are early by more
+# than CTS_PAD_THRESHOLD against the reference of its clock, the local
+# trees' mean arrivals at the quantile CTS_PAD_REFERENCE. The pad goes below
+# the gate, ahead of the local buffer, so that it runs only when the gate is
+# open.
+proc register_pins {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach current $nets {
+      foreach iterm [$current getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[is_register $inst]} {
+          lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+        } else {
+          lappend next [output_net $inst]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+set ::local_roots $local_roots
+set ::root_pins {}
+foreach entry $local_roots {
+  dict set ::root_pins [[lindex $entry 1] getName] [register_pins [lindex $entry 2]]
+}
+
+# The root keeps dont_touch, which the insertion would refuse, so it is
+# lifted for the moment.
+proc pad_ahead {inst input x y} {
+  set cell [get_cells [$inst getName]]
+  unset_dont_touch $cell
+  $inst setDoNotTouch 0
+  insert_buffer -buffer_cell $::env(CTS_PAD_BUFFER) -load_pins [get_pins [$inst getName]/$input] \
+    -location [list $x $y] -buffer_name clock_pad -net_name clock_pad_net
+  $inst setDoNotTouch 1
+  set_dont_touch $cell
+}
+
+proc write_local_report {file} {
+  set out [open $file w]
+  puts $out [format "%-5s %-64s %5s %8s %8s %8s" clock root sinks mean_ns min_ns max_ns]
+  foreach entry $::local_roots {
+    lassign $entry domain inst net
+    set times {}
+    foreach pin [dict get $::root_pins [$inst getName]] {
+      lappend times [get_property [get_pins $pin] arrival_max_rise]
+    }
+    puts $out [format "%-5s %-64s %5d %8.3f %8.3f %8.3f" $domain [$inst getName] [llength $times] \
+      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  }
+  close $out
+}
+write_local_report $::env(LAYOUT_DIR)/reports/4_1_cts_local_before.rpt
+
+set pads 0
+for {set round 1} {$round <= $::env(CTS_PAD_ROUNDS)} {incr round} {
+  set arrivals {}
+  set by_domain {core {} ring {}}
+  foreach entry $local_roots {
+    lassign $entry domain inst net
+    set arrival [mean_arrival [dict get $::root_pins [$inst getName]]]
+    dict set arrivals [$inst getName] $arrival
+    dict lappend by_domain $domain $arrival
+  }
+  set latest {}
+  dict for {domain values} $by_domain {
+    set sorted [lsort -real $values]
+    dict set latest $domain [lindex $sorted [expr {int($::env(CTS_PAD_REFERENCE) * ([llength $sorted] - 1))}]]
+  }
+  set added 0
+  foreach entry $local_roots {
+    lassign $entry domain inst net
+    set early [expr {[dict get $latest $domain] - [dict get $arrivals [$inst getName]]}]
+    if {$early <= $::env(CTS_PAD_THRESHOLD)} {
+      continue
+    }
+    set local [dict get $::local_buffer [$inst getName]]
+    pad_ahead $local A {*}[inst_centre $local]
+    incr added
+  }
+  puts "padding round $round: [format %.3f [dict get $latest core]] ns core reference, $added pads"
+  incr pads $added
+  if {$added == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+# DOMAINS IN SHIFT MODE
+# In shift mode the ring domain runs on core_clk through the mux. Both
+# clocks enter by like pins, so the ring tree is padded at its root until
+# its registers' mean arrival is within CTS_PAD_THRESHOLD of core_clk's.
+proc domain_mean {domain} {
+  set pins {}
+  foreach entry $::local_roots {
+    if {[lindex $entry 0] eq $domain} {
+      lappend pins {*}[dict get $::root_pins [[lindex $entry 1] getName]]
+    }
+  }
+  return [mean_arrival $pins]
+}
+
+for {set round 1} {$round <= $::env(CTS_PAD_ROUNDS)} {incr round} {
+  set core_mean [domain_mean core]
+  set ring_mean [domain_mean ring]
+  puts [format "shift balance: core_clk mean %.3f ns, ring tree mean %.3f ns" $core_mean $ring_mean]
+  if {$core_mean - $ring_mean <= $::env(CTS_PAD_THRESHOLD)} {
+    break
+  }
+  lassign [inst_centre $ring_root] x y
+  pad_ahead $ring_root A $x $y
+  incr pads
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+foreach inst [$block getInsts] {
+  if {[string match clock_pad* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+puts "pad buffers: $pads"
+write_local_report $::env(LAYOUT_DIR)/reports/4_1_cts_local.rpt
 
 # SRAM CLOCK TAPS
 # The read path from the SRAM clock to A_DOUT binds, so each SRAM is clocked
 # up to SRAM_CLOCK_EARLY_MAX before the mean of the registers. Each SRAM
 # gets one buffer at its clock pins, fed from the tree net that gives an
-# arrival nearest to SRAM_CLOCK_EARLY before the mean.
-# A tap may hang only on the ungated core_clk tree: neither behind a clock
-# gate nor behind the ring clock mux.
+# arrival nearest to SRAM_CLOCK_EARLY before the mean, through a feed
+# buffer beside the net's driver. A tap hangs only on
+# buffers of the core_clk tree, never behind a gate or the ring clock mux,
+# and on a net whose own driver is one of SRAM_CLOCK_TAP_DRIVERS. On a
+# distributor or a pad buffer, the SRAM's wire slowed every register
+# behind it by up to 0.3 ns.
 proc on_core_tree {net} {
   while {1} {
     set driver NULL
@@ -179,7 +597,7 @@ proc on_core_tree {net} {
       return [expr {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] core_clk] >= 0}]
     }
     set inst [$driver getInst]
-    if {[[$inst getMaster] getName] ni $::env(CTS_BUFFERS)} {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
       return 0
     }
     set net [[$inst findITerm A] getNet]
@@ -208,7 +626,7 @@ set target [expr {$mean - $::env(SRAM_CLOCK_EARLY)}]
 puts [format "core_clk: mean arrival %.3f ns over %d registers, SRAM target %.3f ns" $mean $registers $target]
 
 set tap_master [$db findMaster $::env(SRAM_CLOCK_BUFFER)]
-set fanout_limit $::env(CTS_CLUSTER_SIZE)
+set feed_master [$db findMaster $::env(CTS_DISTRIBUTOR_BUFFER)]
 set sram_report {}
 dict for {name iterms} $sram_pins {
   lassign [pin_centre [lindex $iterms 0]] pin_x pin_y
@@ -228,12 +646,18 @@ dict for {name iterms} $sram_pins {
   foreach iterm $iterms {
     $iterm connect $tap_net
   }
+  # a feed buffer at the tree net carries the SRAM's wire
+  set feed [odb::dbInst_create $block $feed_master "[string map {\\ {} [ _ ] _ . _} $name]_clock_feed"]
+  set feed_net [odb::dbNet_create $block "[$feed getName]_net"]
+  $feed_net setSigType CLOCK
+  [$feed findITerm X] connect $feed_net
+  [$tap findITerm A] connect $feed_net
 
   # candidate nets: clock nets with room for one more load, by the arrival
   # that their driver, the wire to the SRAM and the tap buffer would give
   set candidates {}
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || $net eq $tap_net} {
+    if {[$net getSigType] ne "CLOCK" || $net eq $tap_net || $net eq $feed_net} {
       continue
     }
     set driver NULL
@@ -245,7 +669,7 @@ dict for {name iterms} $sram_pins {
         incr loads
       }
     }
-    if {$driver eq "NULL" || $loads >= $fanout_limit || [[[$driver getInst] getMaster] getName] ni $::env(CTS_BUFFERS)
+    if {$driver eq "NULL" || $loads >= $fanout_limit || [[[$driver getInst] getMaster] getName] ni $::env(SRAM_CLOCK_TAP_DRIVERS)
         || ![on_core_tree $net]} {
       continue
     }
@@ -254,7 +678,7 @@ dict for {name iterms} $sram_pins {
     if {$distance > $::env(SRAM_CLOCK_TAP_REACH)} {
       continue
     }
-    set guess [expr {[arrival [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"]] + $::env(SRAM_CLOCK_TAP_DELAY) + 0.0005 * $distance}]
+    set guess [expr {[arrival [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"]] + 2 * $::env(SRAM_CLOCK_TAP_DELAY) + 0.0005 * $distance}]
     lappend candidates [list [expr {abs($guess - $target)}] $net $distance]
   }
   if {[llength $candidates] == 0} {
@@ -265,7 +689,12 @@ dict for {name iterms} $sram_pins {
   set placed 0
   foreach candidate [lrange [lsort -real -index 0 $candidates] 0 19] {
     lassign $candidate guess net distance
-    [$tap findITerm A] connect $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        place_cell $feed {*}[pin_centre $iterm]
+      }
+    }
+    [$feed findITerm A] connect $net
     estimate_parasitics -placement
     set at [arrival [get_pins -of_objects [get_nets [$tap_net getName]] -filter "direction == input"]]
     set early [expr {$mean - $at}]
@@ -274,12 +703,13 @@ dict for {name iterms} $sram_pins {
       set placed 1
       break
     }
-    [$tap findITerm A] disconnect
+    [$feed findITerm A] disconnect
   }
   if {!$placed} {
     error "no tap on the tree clocks $name between $::env(SRAM_CLOCK_EARLY_MIN) and $::env(SRAM_CLOCK_EARLY_MAX) ns early"
   }
-  set_dont_touch [get_cells [$tap getName]]
+  $tap setDoNotTouch 1
+  $feed setDoNotTouch 1
   lappend sram_report [format "%-36s on %-28s %4.0f um, A_CLK at %.3f ns, %.3f ns early" $name [$net getName] $distance $at $early]
 }
 detailed_placement
@@ -291,12 +721,22 @@ report_clock_latency -corner slow
 report_clock_skew -corner slow
 report_clock_skew -hold -corner fast
 set clock_fanout 0
+set clock_buffers 0
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [llength [$net getITerms]] - 1 > $fanout_limit} {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  if {[llength [$net getITerms]] - 1 > $fanout_limit} {
     puts "clock net [$net getName] drives [expr {[llength [$net getITerms]] - 1}] pins"
     incr clock_fanout
   }
 }
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [[output_net $inst] getSigType] eq "CLOCK"} {
+    incr clock_buffers
+  }
+}
+puts "clock tree buffers: $clock_buffers"
 if {$clock_fanout > 0} {
   error "$clock_fanout clock nets drive more than $fanout_limit pins"
 }

@@ -13,6 +13,7 @@ detailed_route -output_drc $reports/5_2_route_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -verbose 1
+source flow/clock_balance.tcl
 
 # REPAIR ON EXTRACTED WIRES
 # The SRAMs ask for about 1 ns of hold at the slow corner, and the repair

@@ -81,6 +81,9 @@ foreach sram [macro_instances] {
 }
 
 # GLOBAL PLACEMENT
-global_placement -density $::env(PLACE_DENSITY)
+# The placement seed, where the tool has one, comes from the hook.
+set ::global_place_options {}
+source_hooks global_place
+global_placement -density $::env(PLACE_DENSITY) {*}$::global_place_options
 
 save_stage 3_1_global_place

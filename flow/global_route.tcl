@@ -6,10 +6,11 @@ source_hooks global_route
 set reports $::env(LAYOUT_DIR)/reports
 
 # LAYERS
-# Signals and clocks route on Metal2 to Metal5. Metal1 serves the cell pins,
-# TopMetal1 carries the grid and TopMetal2 stays empty.
+# Signals route on Metal2 to Metal5, and clock nets that reach no register
+# on Metal4 and Metal5. Metal1 serves the cell pins, TopMetal1 carries the
+# grid and TopMetal2 stays empty.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -131,6 +131,26 @@ foreach clock [lmap c [all_clocks] {get_name $c}] {
   set high [tcl::mathfunc::max {*}$all]
   puts $out [format "%-8s %-20s %6d %8.3f %8.3f %8.3f %8.3f" $clock "all sinks" [llength $all] \
     $low [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] $high [expr {$high - $low}]]
+  set registers {}
+  dict for {branch entries} $groups {
+    if {![string match "*SRAM" $branch]} {
+      lappend registers {*}[lmap e $entries {lindex $e 0}]
+    }
+  }
+  set low [tcl::mathfunc::min {*}$registers]
+  set high [tcl::mathfunc::max {*}$registers]
+  set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+  puts $out [format "%-8s %-20s %6d %8.3f %8.3f %8.3f %8.3f" $clock "registers" [llength $registers] \
+    $low $mean $high [expr {$high - $low}]]
+  if {$mode eq "func" && $corner eq "slow" && $clock eq "core_clk"} {
+    set targets [list [list "mean insertion" $mean $::env(CLOCK_INSERTION_TARGET)] \
+      [list "spread among registers" [expr {$high - $low}] $::env(CLOCK_SPREAD_TARGET)]]
+    foreach target $targets {
+      lassign $target name value limit
+      puts $out [format "target %-24s %6.3f ns, at most %5.3f ns: %s" $name $value $limit \
+        [expr {$value <= $limit ? "met" : "missed"}]]
+    }
+  }
   puts $out "deepest sink of $clock: [lindex $deepest 0]"
   foreach step [lindex $deepest 1] {
     puts $out "  [lindex $step 1]  [lindex $step 0]"
@@ -142,6 +162,28 @@ foreach clock [lmap c [all_clocks] {get_name $c}] {
     puts $gates [format "%-8s %-60s %6d %8.3f %8.3f %8.3f" $clock $gate [llength $times] $low $high [expr {$high - $low}]]
   }
 }
+# TREE CELLS
+# Buffers and gates whose output is a clock net, by cell
+set cells [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^sg13g2_(buf_|slgcp_|mux2_)} $master]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      dict incr cells $master
+    }
+  }
+}
+set buffers 0
+foreach master [lsort [dict keys $cells]] {
+  puts $out [format "tree cells %-16s %6d" $master [dict get $cells $master]]
+  if {[string match sg13g2_buf_* $master]} {
+    incr buffers [dict get $cells $master]
+  }
+}
+puts $out [format "tree cells %-16s %6d" "buffers in all" $buffers]
 puts $out ""
 close $out
 close $gates

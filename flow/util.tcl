@@ -37,9 +37,12 @@ proc load_stage {name {corners single}} {
   read_db $::env(LAYOUT_DIR)/$name.odb
 }
 
+# Clock nets above the registers route on Metal4 and Metal5, so clock
+# wires are estimated as Metal4 rather than by the platform's mix of layers.
 proc read_constraints {} {
   read_sdc $::env(SDC_FILE)
   source $::env(SETRC_FILE)
+  set_wire_rc -clock -layer $::env(CLOCK_MIN_ROUTING_LAYER)
   set_dont_use $::env(DONT_USE_CELLS)
 }
 

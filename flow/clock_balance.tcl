@@ -1,0 +1,115 @@
+# CLOCK BALANCE ON EXTRACTED WIRES
+# The tree was padded on placement estimates, which leave its leaves up to
+# 0.2 ns apart once routed. Each leaf buffer whose registers are early by
+# more than CLOCK_TRIM_THRESHOLD against its clock's reference, at the slow
+# corner on extracted wires, gets pad buffers ahead of it, as many as its
+# lag takes at the pads' own measured delay. The reference is the leaves'
+# mean arrival at the quantile CLOCK_TRIM_REFERENCE; leaves later than that
+# stay as they are.
+set block [ord::get_db_block]
+extract_corners 5_2_balance
+
+proc register_mean {leaf} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $leaf/X]] -filter "direction == input"] {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [list [expr {$total / $count}] $pin]
+}
+
+# leaves by clock
+set arrivals {}
+set by_clock {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match clock_leaf_* $name]} {
+    continue
+  }
+  lassign [register_mean $name] mean pin
+  set clock [get_name [lindex [get_property $pin clocks] 0]]
+  dict set arrivals $name [list $clock $mean]
+  dict lappend by_clock $clock $mean
+}
+
+# the pads' own delay, as placed
+set total 0.0
+set count 0
+foreach inst [$block getInsts] {
+  if {[string match clock_pad* [$inst getName]]} {
+    set total [expr {$total + [get_property [get_pins [$inst getName]/X] arrival_max_rise] - [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
+    incr count
+  }
+}
+if {$count == 0} {
+  error "no pad buffer to measure"
+}
+set pad_delay [expr {$total / $count}]
+
+set reference {}
+dict for {clock values} $by_clock {
+  set sorted [lsort -real $values]
+  dict set reference $clock [lindex $sorted [expr {int($::env(CLOCK_TRIM_REFERENCE) * ([llength $sorted] - 1))}]]
+  puts [format "%s: %d leaves from %.3f to %.3f ns, reference %.3f ns" $clock [llength $sorted] \
+    [lindex $sorted 0] [lindex $sorted end] [dict get $reference $clock]]
+}
+puts [format "pad delay %.3f ns over %d pads" $pad_delay $count]
+
+# PADS
+global_route -start_incremental
+set touched {}
+set added {}
+dict for {name entry} $arrivals {
+  lassign $entry clock mean
+  set early [expr {[dict get $reference $clock] - $mean}]
+  if {$early <= $::env(CLOCK_TRIM_THRESHOLD)} {
+    continue
+  }
+  set pads [expr {min($::env(CTS_PAD_ROUNDS), max(1, round($early / $pad_delay)))}]
+  set leaf [$block findInst $name]
+  lassign [$leaf getLocation] x y
+  for {set index 0} {$index < $pads} {incr index} {
+    lappend touched [get_full_name [get_nets -of_objects [get_pins $name/A]]]
+    unset_dont_touch [get_cells $name]
+    $leaf setDoNotTouch 0
+    insert_buffer -buffer_cell $::env(CTS_PAD_BUFFER) -load_pins [get_pins $name/A] \
+      -location [list [to_um $x] [to_um $y]] -buffer_name clock_trim -net_name clock_trim_net
+    $leaf setDoNotTouch 1
+    set_dont_touch [get_cells $name]
+    lappend added [get_full_name [get_property [get_pins -of_objects [get_nets -of_objects [get_pins $name/A]] -filter "direction == output"] instance]]
+  }
+}
+puts "trim pads after routing: [llength $added]"
+
+# Every other cell stays where it is.
+if {[llength $added] > 0} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added [$inst getName]] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  check_placement -verbose
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach name $added {
+    [$block findInst $name] setDoNotTouch 1
+  }
+}
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+if {[llength $added] > 0} {
+  detailed_route -output_drc $::env(LAYOUT_DIR)/reports/5_2_trim_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -verbose 1
+}
