@@ -245,6 +245,42 @@ $(LAYOUT_DIR)/reports/6_final_sram_slew.rpt: $(LAYOUT_DIR)/6_final.odb scripts/s
 	set -o pipefail; python3 scripts/sram_slew_report.py $(SRAM_LIBS) --masters $(LAYOUT_DIR)/reports/6_final.srams \
 	  $(LAYOUT_DIR)/reports/6_final.slews | tee $@
 
+# POWER BY GROUP
+# Power of the final layout at the typical corner, on the parasitics and
+# the switching activity of a sign-off run, by cell group and by unit, with
+# that run's own total beside it.
+POWER_SIGNOFF_DIR ?= build/signoff/leucite_sfu
+export POWER_SIGNOFF_DIR
+POWER_GROUPS = python3 scripts/power_groups.py --clock-cells $(LAYOUT_DIR)/reports/6_final_clock_cells.tsv \
+  --signoff $(POWER_SIGNOFF_DIR)/report.json --signoff-instances $(POWER_SIGNOFF_DIR)/power/instances.tsv
+
+.PHONY: power-report test-power-report
+power-report: $(LAYOUT_DIR)/6_final.odb
+	@mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
+	set -o pipefail; $(VIEW_RUN) flow/report_power.tcl 2>&1 | tee $(LAYOUT_DIR)/logs/6_power.log
+	set -o pipefail; $(POWER_GROUPS) --instances $(LAYOUT_DIR)/reports/6_final_power.tsv | \
+	  tee $(LAYOUT_DIR)/reports/power_groups.rpt.new
+	@mv $(LAYOUT_DIR)/reports/power_groups.rpt.new $(LAYOUT_DIR)/reports/power_groups.rpt
+
+# The report must stop on an activity file that covers few of the nets,
+# and the grouping on a listing with a line it cannot read.
+test-power-report: power-report
+	@mkdir -p $(LAYOUT_DIR)/tests/power_signoff/activity $(LAYOUT_DIR)/tests/power_signoff/parasitics
+	@cp tests/cases/bad_activity.tcl $(LAYOUT_DIR)/tests/power_signoff/activity/activity.tcl
+	@ln -sf $(abspath $(POWER_SIGNOFF_DIR))/parasitics/typ_1p20V_25C.spef $(LAYOUT_DIR)/tests/power_signoff/parasitics/
+	@POWER_SIGNOFF_DIR=$(LAYOUT_DIR)/tests/power_signoff $(VIEW_RUN) flow/report_power.tcl \
+	  > $(LAYOUT_DIR)/tests/bad_activity.log 2>&1; status=$$?; \
+	grep '^FAIL' $(LAYOUT_DIR)/tests/bad_activity.log; \
+	if [ $$status -eq 0 ]; then echo "FAIL: the power report passed an activity file of a few pins"; exit 1; fi; \
+	grep -q '^FAIL: [0-9]* of [0-9]* nets have no activity' $(LAYOUT_DIR)/tests/bad_activity.log || \
+	  { echo "FAIL: the power report did not stop for the nets without activity"; exit 1; }
+	@$(POWER_GROUPS) --instances tests/cases/bad_power_instances.tsv > $(LAYOUT_DIR)/tests/bad_power_instances.txt 2>&1; \
+	status=$$?; cat $(LAYOUT_DIR)/tests/bad_power_instances.txt; \
+	if [ $$status -ne 1 ]; then echo "FAIL: exit code $$status on the bad power listing"; exit 1; fi; \
+	grep -q '^FAIL: tests/cases/bad_power_instances.tsv:4: unparsed line' $(LAYOUT_DIR)/tests/bad_power_instances.txt || \
+	  { echo "FAIL: the grouping did not stop at the unreadable line of the bad power listing"; exit 1; }
+	@echo "report_power.tcl and power_groups.py rejected their bad inputs"
+
 # PLACEMENT PICTURE AND DENSITY
 PLACEMENT_LEFS = $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef))
 
@@ -289,7 +325,8 @@ ci: model-test function-signoff
 
 # SIGN-OFF
 # The block from its sources to GDS and its views, then the project's own
-# checks and the sign-off command. Every step runs, and any failure fails the target.
+# checks, the sign-off command and the power report on its activity. Every
+# step runs, and any failure fails the target.
 # Magic's extraction for LVS overran the default 8 MB stack on this die and
 # stopped with a segmentation fault, so the stack limit is lifted for the
 # sign-off command.
@@ -312,6 +349,7 @@ signoff:
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	ulimit -s unlimited; signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	$(MAKE) power-report test-power-report || failed="$$failed power-report"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 # HAND-OFF VIEWS
