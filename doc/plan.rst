@@ -301,32 +301,50 @@ Every register of core_clk sees the same sequence of cells:
      - at the die centre (1,347, 841 um)
    * - branch
      - sg13g2_buf_16
-     - at the centre of the taps of the west and east halves
+     - at the centre of the taps of each quarter of the die
    * - tap
      - sg13g2_buf_16
      - at the centre of a group of registers
    * - distributor
-     - sg13g2_buf_8, up to 8 a tap
+     - sg13g2_buf_4, up to 8 a tap, each driving up to 8 gates
      - at the tap
    * - gate, or free-branch buffer
      - sg13g2_slgcp_1, or sg13g2_buf_1 for registers without a gate
-     - at the tap; one copy of each clock gate for every tap that holds its
+     - at the tap; a copy of each clock gate for every tap that holds its
        registers
-   * - local tree
-     - the builder's, sg13g2_buf_2 to sg13g2_buf_8, clusters of at most 8
-     - among the registers
+   * - local buffer
+     - sg13g2_buf_8
+     - beside the gate
+   * - leaf
+     - sg13g2_buf_2, up to 8 a local buffer
+     - at the centre of up to 8 registers
 
 With 0.2 to 0.25 ns a level, the pin buffer to the distributor take about
-1.1 ns, the gate 0.2 ns and a local tree of one or two levels 0.2 to
-0.5 ns, so the mean insertion is planned at about 1.8 to 2.2 ns against the
-2.8 ns target. A gate copy or free branch takes at most 64 registers, so
-that its local tree has at most two levels of clusters of 8; a larger set
-at one tap is split by place into several copies. Small sets still have
-one level fewer, so after the builder's run each gate or free branch whose
-registers are clocked early by more than 0.08 ns against the latest local
-tree gets an sg13g2_buf_1 ahead of it, in up to three rounds. That bounds
-the spread among registers by the builder's own skew and the wires, within
-the 0.35 ns target.
+1.1 ns, the gate 0.2 ns and the local buffer and leaf 0.4 ns, so the mean
+insertion is planned at about 1.8 to 2.0 ns against the 2.8 ns target. A
+gate copy or free branch takes at most 64 registers within 250 um, so its
+local tree is exactly two levels deep; a larger or wider set at one tap is
+split by place, along its longer side, into several copies. The leaves
+are found the same way, by halving the set until each part holds 8 or
+fewer registers. The kit's fanout limit of 8 thus holds on every clock net
+by construction.
+
+Sets of different sizes and spans still arrive differently. Two trims even
+them out:
+
+* After the tree is built, every local tree whose registers are early by
+  more than 0.08 ns against the 90th percentile of its clock's local trees
+  gets an sg13g2_buf_2 pad ahead of its local buffer, in up to three
+  rounds, on placement estimates. The pad stands below the gate, so it
+  runs only when the gate is open.
+* After detailed routing, on extracted wires at the slow corner, every
+  leaf whose registers are early by more than 0.08 ns against the 75th
+  percentile of its clock's leaves gets as many pads ahead of it as its lag
+  takes at the pads' measured delay (at most three), and the new nets are
+  routed incrementally. Repair on extracted wires then follows.
+
+Later leaves are left as they are, so the spread is set by the latest
+leaves and the trim threshold.
 
 The groups and their taps follow the register placement. From release 1.0's
 placement (14,053 flops):
@@ -341,11 +359,11 @@ placement (14,053 flops):
    * - Lane 0 (``g_lane[0]``)
      - 5,155
      - 750, 838
-     - 4
+     - 8
    * - Lane 1 (``g_lane[1]``)
      - 5,155
      - 1,927, 870
-     - 4
+     - 8
    * - Network (``u_slots``, ``u_frame``)
      - 914
      - 1,410, 380
@@ -362,16 +380,24 @@ placement (14,053 flops):
      - 223
      - 412, 1,131
      - 1
-   * - Ring (ring_clk: ``g_ring_lane[*]``, ``u_ring_*``)
-     - 1,643
-     - lane 0 682, 529; lane 1 1,960, 608; map 1,191, 1,287
-     - 3
+   * - Ring lanes (ring_clk: ``g_ring_lane[*]``)
+     - 1,268
+     - lane 0 682, 529; lane 1 1,960, 608
+     - 2 each
+   * - Ring map (ring_clk: ``u_ring_map``)
+     - 202
+     - 1,191, 1,287
+     - 1
 
 The script splits each group into its taps by k-means on the new
 placement, and every register then joins its nearest tap of its clock
-domain, so that small blocks such as the reset synchronizers are served by
-the tap beside them. The tap count of a group is set so that no tap holds
-more than about 1,400 registers or more than 64 gates and free branches.
+domain, so that small blocks such as the reset synchronizers and the ring
+control are served by the tap beside them. A tap holds at most 64 gates
+and free branches under its 8 distributors; where the split of a group
+would give a tap more, the group takes one tap more and the split is made
+again. The counts above are the starting ones, and a placement seed may
+add a tap to a group. With 21 core taps, each quarter's branch drives 4 to
+7 of them.
 
 The ring domain has the same structure below the ring clock mux
 (``u_ring_clock_mux``), which stands by the pins. The mux is a small cell,
@@ -386,13 +412,20 @@ the domains, and the functional paths that shift timing checks between
 them, then see the skew of two balanced trees, and hold repair in shift
 mode covers the rest. No lockup latch is added.
 
+The nets of the upper tree (pin buffer to taps, the mux buffer, the ring
+root and the SRAM feeds) carry a rule of twice the width and spacing and
+route on Metal4 and Metal5. Every other clock net routes on Metal2 to
+Metal5. Clock wires are estimated as Metal4 before routing.
+
 The SRAM clock pins hang on the register tree through one sg13g2_buf_4 an
-SRAM, fed from the tree net whose arrival puts A_CLK 0.05 to 0.5 ns ahead of
-the registers' mean (target 0.42 ns), as in release 1.0. Their read path
-binds, which is why they are clocked early. The upper tree's nets arrive
-too early for that window, so a tap may hang on any buffer of the ungated
-core_clk tree, the free branches' local trees included, but never behind a
-gate or the ring clock mux.
+SRAM at its pins, fed from the tree net whose arrival puts A_CLK 0.05 to
+0.5 ns ahead of the registers' mean (target 0.42 ns), as in release 1.0.
+Their read path binds, which is why they are clocked early. The tap hangs
+on a net driven by a buf_16 of the ungated core_clk tree (a tap, a branch
+or the root), never behind a gate or the ring clock mux, through a feed
+buffer (sg13g2_buf_4) beside that net's driver. Hung straight on a
+distributor, the SRAM's few hundred microns of wire made every register
+behind that distributor up to 0.3 ns late.
 
 Every clock gate takes scan_en as its test enable, so every gate is open
 while shifting. The copies of a gate share its enable and test enable

@@ -50,6 +50,20 @@ foreach lane {0 1} {
   create_blockage -max_density $::env(MAP_CHANNEL_DENSITY) -region [list \
     $mouth_left [expr {[to_um [$mirror_box yMax]] - $::env(MAP_MOUTH_HEIGHT)}] \
     $mouth_right [expr {[to_um [$mirror_box yMax]] + $halo}]]
+
+  # The grating's read rows end at its inner edge, where their wires turn
+  # into the lane on Metal3. One placement seed of five overflowed there by
+  # a track, so the rows' end is kept as sparse as the channel.
+  if {$lane == 0} {
+    set exit_left [to_um [$grating_box xMax]]
+    set exit_right [expr {$exit_left + $::env(MAP_EXIT_WIDTH)}]
+  } else {
+    set exit_right [to_um [$grating_box xMin]]
+    set exit_left [expr {$exit_right - $::env(MAP_EXIT_WIDTH)}]
+  }
+  create_blockage -max_density $::env(MAP_CHANNEL_DENSITY) -region [list \
+    $exit_left [expr {[to_um [$mirror_box yMax]] + $halo}] \
+    $exit_right [expr {[to_um [$grating_box yMin]] - $halo}]]
 }
 
 # ACTUATOR CHANNEL

@@ -179,42 +179,95 @@ foreach {domain net} [list core $core_net ring $ring_net] {
 # TAPS
 # Each group of registers gets its taps at the centres of a k-means split
 # of its registers; every register then joins the nearest tap of its clock.
-set groups $::env(CTS_TAP_GROUPS)
-set taps {core {} ring {}}
-foreach {domain name tops count} $groups {
-  set points {}
-  foreach sink [dict get $sinks $domain] {
-    set inst [[lindex $sink 0] getInst]
-    if {[top_name $inst] in $tops} {
-      lappend points [inst_centre $inst]
-    }
-  }
-  if {[llength $points] < $count} {
-    error "group $name has [llength $points] registers for $count taps"
-  }
-  set index 0
-  foreach centre [split_points $points $count] {
-    dict lappend taps $domain [list $name$index {*}$centre]
-    incr index
-  }
-}
-
-set members {}
-foreach domain {core ring} {
-  foreach sink [dict get $sinks $domain] {
-    lassign $sink iterm gate
-    lassign [inst_centre [$iterm getInst]] x y
-    set best ""
-    set best_distance inf
-    foreach tap [dict get $taps $domain] {
-      lassign $tap name tap_x tap_y
-      set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
-      if {$distance < $best_distance} {
-        set best $name
-        set best_distance $distance
+# A tap takes at most 64 gates and free branches under its 8 distributors,
+# so a group whose tap would hold more gets one tap more, and the split is
+# made again.
+proc place_taps {counts} {
+  set taps {core {} ring {}}
+  foreach {domain name tops count} $::env(CTS_TAP_GROUPS) {
+    set count [dict get $counts $name]
+    set points {}
+    foreach sink [dict get $::sinks $domain] {
+      set inst [[lindex $sink 0] getInst]
+      if {[top_name $inst] in $tops} {
+        lappend points [inst_centre $inst]
       }
     }
-    dict lappend members $best [list $iterm $gate]
+    if {[llength $points] < $count} {
+      error "group $name has [llength $points] registers for $count taps"
+    }
+    set index 0
+    foreach centre [split_points $points $count] {
+      dict lappend taps $domain [list $name$index {*}$centre $name]
+      incr index
+    }
+  }
+  return $taps
+}
+
+proc assign_members {taps} {
+  set members {}
+  foreach domain {core ring} {
+    foreach sink [dict get $::sinks $domain] {
+      lassign $sink iterm gate
+      lassign [inst_centre [$iterm getInst]] x y
+      set best ""
+      set best_distance inf
+      foreach tap [dict get $taps $domain] {
+        lassign $tap name tap_x tap_y
+        set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+        if {$distance < $best_distance} {
+          set best $name
+          set best_distance $distance
+        }
+      }
+      dict lappend members $best [list $iterm $gate]
+    }
+  }
+  return $members
+}
+
+# The registers of a tap by gate, split into local sets
+proc local_sets {loads} {
+  set by_gate {}
+  foreach member $loads {
+    lassign $member iterm gate
+    dict lappend by_gate [expr {$gate eq "" ? "" : [$gate getName]}] $iterm
+  }
+  set parts {}
+  foreach gate_name [lsort [dict keys $by_gate]] {
+    set items [lmap iterm [dict get $by_gate $gate_name] {list $iterm {*}[inst_centre [$iterm getInst]]}]
+    foreach part [halve $items $::env(CTS_LOCAL_REGISTERS) $::env(CTS_LOCAL_SPAN)] {
+      lappend parts [list $gate_name [lmap item $part {lindex $item 0}]]
+    }
+  }
+  return $parts
+}
+
+set ::sinks $sinks
+set counts {}
+foreach {domain name tops count} $::env(CTS_TAP_GROUPS) {
+  dict set counts $name $count
+}
+for {set attempt 0} {1} {incr attempt} {
+  set taps [place_taps $counts]
+  set members [assign_members $taps]
+  set full {}
+  foreach tap [concat [dict get $taps core] [dict get $taps ring]] {
+    lassign $tap name x y group
+    if {[dict exists $members $name] && [llength [local_sets [dict get $members $name]]] > $fanout_limit * $fanout_limit} {
+      lappend full $group
+    }
+  }
+  if {[llength $full] == 0} {
+    break
+  }
+  if {$attempt == 10} {
+    error "taps of [lsort -unique $full] still hold more than [expr {$fanout_limit * $fanout_limit}] gates and free branches"
+  }
+  foreach group [lsort -unique $full] {
+    dict incr counts $group
+    puts "group $group takes [dict get $counts $group] taps"
   }
 }
 
@@ -235,20 +288,8 @@ foreach domain {core ring} {
     if {![dict exists $members $name]} {
       error "tap $name has no registers"
     }
-    set by_gate {}
-    foreach member [dict get $members $name] {
-      lassign $member iterm gate
-      dict lappend by_gate [expr {$gate eq "" ? "" : [$gate getName]}] $iterm
-    }
+    set parts [local_sets [dict get $members $name]]
     set roots {}
-    set parts {}
-    foreach gate_name [lsort [dict keys $by_gate]] {
-      set loads [dict get $by_gate $gate_name]
-      set items [lmap iterm $loads {list $iterm {*}[inst_centre [$iterm getInst]]}]
-      foreach part [halve $items $::env(CTS_LOCAL_REGISTERS) $::env(CTS_LOCAL_SPAN)] {
-        lappend parts [list $gate_name [lmap item $part {lindex $item 0}]]
-      }
-    }
     set free_index 0
     foreach entry $parts {
       lassign $entry gate_name loads

@@ -6,11 +6,21 @@ source_hooks global_route
 set reports $::env(LAYOUT_DIR)/reports
 
 # LAYERS
-# Signals route on Metal2 to Metal5, and clock nets that reach no register
-# on Metal4 and Metal5. Metal1 serves the cell pins, TopMetal1 carries the
-# grid and TopMetal2 stays empty.
+# Signals and clocks route on Metal2 to Metal5, and the upper clock tree's
+# nets, those with the wide rule, on Metal4 and Metal5 (the hook). Metal1
+# serves the cell pins, TopMetal1 carries the grid and TopMetal2 stays
+# empty. With every clock net that reaches no register held to Metal4 and
+# Metal5, one placement seed of five overflowed Metal3 by a track at the
+# lane 0 grating SRAM's inner corner.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set upper_clock_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend upper_clock_nets [$net getName]
+  }
+}
+source_hooks global_route_layers
 foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -143,11 +143,11 @@ set total [llength $order]
 if {$total < $chain_count} {
   error "only $total scan flops for $chain_count chains"
 }
-set start 0
+set remaining $order
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set end [expr {($chain + 1) * $total / $chain_count}]
-  set members [lrange $order $start [expr {$end - 1}]]
-  set start $end
+  set size [expr {($chain + 1) * $total / $chain_count - $chain * $total / $chain_count}]
+  set members [lrange $remaining 0 [expr {$size - 1}]]
+  set remaining [lrange $remaining $size end]
 
   # move the last flop that may end the chain to its end
   set last [expr {[llength $members] - 1}]
@@ -156,12 +156,24 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       break
     }
   }
-  if {$index < 0} {
-    error "scan chain $chain has no flop that may end it"
-  }
-  if {$index != $last} {
+  if {$index >= 0 && $index != $last} {
     set safe [lindex $members $index]
     set members [linsert [lreplace $members $index $index] end $safe]
+  }
+
+  # A chain of resetless data flops alone, such as the capture band, takes
+  # the next flop that may end it from the flops still to come.
+  if {$index < 0} {
+    for {set index 0} {$index < [llength $remaining]} {incr index} {
+      if {[is_chain_end_safe [lindex $remaining $index]]} {
+        break
+      }
+    }
+    if {$index == [llength $remaining]} {
+      error "scan chain $chain has no flop that may end it"
+    }
+    lappend members [lindex $remaining $index]
+    set remaining [lreplace $remaining $index $index]
   }
   set chains($chain) $members
 }

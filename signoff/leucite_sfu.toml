@@ -20,6 +20,13 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# POWER
+# Release 1.2 recovers clock-tree and register power from release 1.1's
+# 33.73 mW on the bench workload.
+[[goal]]
+figure = "power_mw"
+max = 30.0
+
 # HAND-OFF VIEWS
 # Written by make views, copied to views/1.2 by make views-commit
 
