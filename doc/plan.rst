@@ -340,11 +340,14 @@ them out:
 * After detailed routing, on extracted wires at the slow corner, every
   leaf whose registers are early by more than 0.08 ns against the 75th
   percentile of its clock's leaves gets as many pads ahead of it as its lag
-  takes at the pads' measured delay (at most three), and the new nets are
+  takes at the pads' measured delay (at most three), and every leaf later
+  than that percentile by more than 0.15 ns takes an sg13g2_buf_8. The new
+  cells are placed with every other cell held, and the touched nets are
   routed incrementally. Repair on extracted wires then follows.
 
-Later leaves are left as they are, so the spread is set by the latest
-leaves and the trim threshold.
+A leaf is late where its registers lie far apart, so the leaves are also
+kept within 150 um where 8 leaves allow it, and a part that is too wide
+splits at its widest gap.
 
 The groups and their taps follow the register placement. From release 1.0's
 placement (14,053 flops):

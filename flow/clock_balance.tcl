@@ -4,8 +4,7 @@
 # more than CLOCK_TRIM_THRESHOLD against its clock's reference, at the slow
 # corner on extracted wires, gets pad buffers ahead of it, as many as its
 # lag takes at the pads' own measured delay. The reference is the leaves'
-# mean arrival at the quantile CLOCK_TRIM_REFERENCE; leaves later than that
-# stay as they are.
+# mean arrival at the quantile CLOCK_TRIM_REFERENCE.
 set block [ord::get_db_block]
 extract_corners 5_2_balance
 
@@ -56,10 +55,33 @@ dict for {clock values} $by_clock {
 }
 puts [format "pad delay %.3f ns over %d pads" $pad_delay $count]
 
-# PADS
+# LATE LEAVES
+# A leaf later than the reference by more than CLOCK_TRIM_LATE drives a
+# long wire; it takes the local buffer's stronger cell.
 global_route -start_incremental
 set touched {}
 set added {}
+set stronger [[ord::get_db] findMaster $::env(CTS_LOCAL_BUFFER)]
+dict for {name entry} $arrivals {
+  lassign $entry clock mean
+  if {$mean - [dict get $reference $clock] <= $::env(CLOCK_TRIM_LATE)} {
+    continue
+  }
+  set leaf [$block findInst $name]
+  $leaf setDoNotTouch 0
+  $leaf swapMaster $stronger
+  $leaf setDoNotTouch 1
+  lappend added $name
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      lappend touched [[$iterm getNet] getName]
+    }
+  }
+  dict unset arrivals $name
+}
+puts "late leaves given a stronger cell: [llength $added]"
+
+# PADS
 dict for {name entry} $arrivals {
   lassign $entry clock mean
   set early [expr {[dict get $reference $clock] - $mean}]
@@ -80,7 +102,7 @@ dict for {name entry} $arrivals {
     lappend added [get_full_name [get_property [get_pins -of_objects [get_nets -of_objects [get_pins $name/A]] -filter "direction == output"] instance]]
   }
 }
-puts "trim pads after routing: [llength $added]"
+puts "trim pads and stronger leaves after routing: [llength $added]"
 
 # Every other cell stays where it is.
 if {[llength $added] > 0} {

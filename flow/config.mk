@@ -43,7 +43,7 @@ export MAP_CHANNEL_HEIGHT = 100
 export MAP_CHANNEL_DENSITY = 30
 export READ_REGISTER_ROWS = 3
 export MAP_MOUTH_HEIGHT = 220
-export MAP_EXIT_WIDTH = 40
+export MAP_EXIT_WIDTH = 80
 export ACT_CHANNEL_HEIGHT = 120
 export ACT_CHANNEL_DENSITY = 30
 
@@ -93,14 +93,16 @@ export CTS_PAD_REFERENCE = 0.9
 export CTS_PAD_ROUNDS = 3
 export CTS_LOCAL_REGISTERS = 64
 export CTS_LOCAL_SPAN = 250
+export CTS_LEAF_SPAN = 150
 # Taps: clock, group, top-level instances, number of taps
 export CTS_TAP_GROUPS = core lane0 {g_lane[0]} 8 core lane1 {g_lane[1]} 8 core network {u_slots u_frame} 1 \
   core capture {u_capture} 2 core actuator {u_act} 1 core bist {u_bist} 1 \
   ring ring_lane0 {g_ring_lane[0]} 2 ring ring_lane1 {g_ring_lane[1]} 2 ring ring_map {u_ring_map} 1
 # Trim of the routed tree: leaves early against the reference quantile of
-# their clock get pads.
+# their clock get pads, and late ones a stronger cell.
 export CLOCK_TRIM_REFERENCE = 0.75
 export CLOCK_TRIM_THRESHOLD = 0.08
+export CLOCK_TRIM_LATE = 0.15
 # Targets of make clock-tree, func mode at the slow corner
 export CLOCK_INSERTION_TARGET = 2.8
 export CLOCK_SPREAD_TARGET = 0.35
@@ -119,7 +121,7 @@ export SRAM_CLOCK_TAP_REACH = 700
 # TIMING REPAIR
 # The SRAMs' own hold margin is added to the hold uncertainty of core_clk at
 # their clock pins.
-export SETUP_SLACK_MARGIN = 0.15
+export SETUP_SLACK_MARGIN = 0.25
 export HOLD_SLACK_MARGIN = 0.05
 export CORE_HOLD_UNCERTAINTY = 0.05
 export SRAM_HOLD_MARGIN = 0.1

@@ -101,11 +101,25 @@ proc halve {items limit {span inf}} {
   set ys [lmap item $items {lindex $item 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $items] <= $limit && ([llength $items] == 1 || max($width, $height) <= $span)} {
+  set wide [expr {[llength $items] > 1 && max($width, $height) > $span}]
+  if {[llength $items] <= $limit && !$wide} {
     return [list $items]
   }
-  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $items]
+  # a part that is too wide splits at its widest gap, one that is only too
+  # large at its middle
   set half [expr {[llength $sorted] / 2}]
+  if {$wide} {
+    set widest 0.0
+    for {set index 1} {$index < [llength $sorted]} {incr index} {
+      set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set half $index
+      }
+    }
+  }
   return [concat [halve [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
     [halve [lrange $sorted $half end] $limit $span]]
 }
@@ -430,8 +444,10 @@ foreach entry $local_roots {
 # LOCAL TREES
 # Every local root drives one buffer beside it, which drives up to 8 leaf
 # buffers, each at the centre of up to 8 registers. Halving the registers
-# along the longer side until each part holds 8 or fewer keeps the parts
-# compact. All registers thus sit two buffers below their gate, whatever
+# along the longer side until each part holds 8 or fewer and spans at most
+# CTS_LEAF_SPAN, where 8 parts allow it, keeps the parts compact. A leaf
+# that drove 230 um of wire to registers on both sides of a gap came out
+# 0.3 ns late. All registers thus sit two buffers below their gate, whatever
 # the size of its set.
 
 set leaves 0
@@ -445,7 +461,10 @@ foreach entry $local_roots {
       lappend items [list $iterm {*}[inst_centre [$iterm getInst]]]
     }
   }
-  set parts [halve $items $fanout_limit]
+  set parts [halve $items $fanout_limit $::env(CTS_LEAF_SPAN)]
+  if {[llength $parts] > $fanout_limit} {
+    set parts [halve $items $fanout_limit]
+  }
   if {[llength $parts] > $fanout_limit} {
     error "[$inst getName] has [llength $items] registers, more than two levels of $fanout_limit take"
   }
