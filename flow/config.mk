@@ -65,6 +65,9 @@ export RING_CLOCK_MUX = u_ring_clock_mux
 # PLACEMENT
 export PLACE_DENSITY = 0.65
 export PLACE_SEED ?= 1
+# Synchronizer stages are placed this close, centre to centre; two abutted
+# flops stand 16.8 um apart.
+export SYNC_STAGE_DISTANCE = 18
 export NETWORK_CELLS = u_benes.*
 export NETWORK_PADDING = 1
 

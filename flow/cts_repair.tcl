@@ -25,6 +25,7 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # DETAILED PLACEMENT
 detailed_placement
+puts "synchronizer stages placed together: [place_synchronizers] synchronizer bits"
 check_placement -verbose
 estimate_parasitics -placement
 

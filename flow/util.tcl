@@ -104,3 +104,79 @@ proc macro_instances {} {
   }
   return $macros
 }
+
+# SYNCHRONIZER STAGES
+# Placement and repair can pull the stages of a synchronizer apart, which
+# eats into the settling time of the first. Each later stage is set beside
+# the stage before it, and only these flops are legalized, every other cell
+# held. Where the legalizer finds no site close by, the next round moves the
+# earlier stage beside the later one instead. Returns the number of
+# synchronizer bits.
+proc stage_distance {first second} {
+  set box_a [$first getBBox]
+  set box_b [$second getBBox]
+  set dx [expr {([$box_a xMin] + [$box_a xMax] - [$box_b xMin] - [$box_b xMax]) / 2.0}]
+  set dy [expr {([$box_a yMin] + [$box_a yMax] - [$box_b yMin] - [$box_b yMax]) / 2.0}]
+  return [to_um [expr {sqrt($dx * $dx + $dy * $dy)}]]
+}
+
+proc place_synchronizers {} {
+  set block [ord::get_db_block]
+  set stages {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^(.*(sync|reset)\.)stage([0-9])_q([^$]*)} [$inst getName] -> prefix - stage bit]} {
+      dict set stages "$prefix $bit" $stage $inst
+    }
+  }
+  set pairs {}
+  dict for {key by_stage} $stages {
+    foreach stage [lsort -integer [dict keys $by_stage]] {
+      if {$stage == 1} {
+        continue
+      }
+      if {![dict exists $by_stage [expr {$stage - 1}]]} {
+        error "$key has no stage [expr {$stage - 1}]"
+      }
+      lappend pairs [list [dict get $by_stage [expr {$stage - 1}]] [dict get $by_stage $stage]]
+    }
+  }
+  for {set round 0} {$round < 4} {incr round} {
+    set moved {}
+    foreach pair $pairs {
+      lassign $pair before later
+      if {$round > 0 && [stage_distance $before $later] <= $::env(SYNC_STAGE_DISTANCE)} {
+        continue
+      }
+      if {$round % 2 == 0} {
+        lassign [$before getLocation] x y
+        $later setLocation [expr {$x + [[$before getMaster] getWidth]}] $y
+        lappend moved [$later getName]
+      } else {
+        lassign [$later getLocation] x y
+        $before setLocation [expr {$x - [[$before getMaster] getWidth]}] $y
+        lappend moved [$before getName]
+      }
+    }
+    if {[llength $moved] == 0} {
+      break
+    }
+    set held {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved [$inst getName]] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+    detailed_placement
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  foreach pair $pairs {
+    lassign $pair before later
+    if {[stage_distance $before $later] > $::env(SYNC_STAGE_DISTANCE)} {
+      puts [format "synchronizer stages %s and %s lie %.2f um apart" [$before getName] [$later getName] [stage_distance $before $later]]
+    }
+  }
+  return [dict size $stages]
+}
