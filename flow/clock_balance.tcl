@@ -11,11 +11,13 @@ extract_corners 5_2_balance
 proc register_mean {leaf} {
   set total 0.0
   set count 0
+  set slew 0.0
   foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $leaf/X]] -filter "direction == input"] {
     set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
     incr count
   }
-  return [list [expr {$total / $count}] $pin]
+  return [list [expr {$total / $count}] $pin $slew]
 }
 
 # leaves by clock
@@ -26,9 +28,9 @@ foreach inst [$block getInsts] {
   if {![string match clock_leaf_* $name]} {
     continue
   }
-  lassign [register_mean $name] mean pin
+  lassign [register_mean $name] mean pin slew
   set clock [get_name [lindex [get_property $pin clocks] 0]]
-  dict set arrivals $name [list $clock $mean]
+  dict set arrivals $name [list $clock $mean $slew]
   dict lappend by_clock $clock $mean
 }
 
@@ -56,15 +58,17 @@ dict for {clock values} $by_clock {
 puts [format "pad delay %.3f ns over %d pads" $pad_delay $count]
 
 # LATE LEAVES
-# A leaf later than the reference by more than CLOCK_TRIM_LATE drives a
-# long wire; it takes the local buffer's stronger cell.
+# A leaf later than the reference by more than CLOCK_TRIM_LATE, or whose
+# registers see more than CLOCK_LEAF_SLEW of slew at the slow corner, drives
+# a long wire; it takes the local buffer's stronger cell. 0.2 ns at the slow
+# corner is about 0.12 ns at the typical one, where sign-off allows 0.15.
 global_route -start_incremental
 set touched {}
 set added {}
 set stronger [[ord::get_db] findMaster $::env(CTS_LOCAL_BUFFER)]
 dict for {name entry} $arrivals {
-  lassign $entry clock mean
-  if {$mean - [dict get $reference $clock] <= $::env(CLOCK_TRIM_LATE)} {
+  lassign $entry clock mean slew
+  if {$mean - [dict get $reference $clock] <= $::env(CLOCK_TRIM_LATE) && $slew <= $::env(CLOCK_LEAF_SLEW)} {
     continue
   }
   set leaf [$block findInst $name]
@@ -79,11 +83,11 @@ dict for {name entry} $arrivals {
   }
   dict unset arrivals $name
 }
-puts "late leaves given a stronger cell: [llength $added]"
+puts "late or slow leaves given a stronger cell: [llength $added]"
 
 # PADS
 dict for {name entry} $arrivals {
-  lassign $entry clock mean
+  lassign $entry clock mean slew
   set early [expr {[dict get $reference $clock] - $mean}]
   if {$early <= $::env(CLOCK_TRIM_THRESHOLD)} {
     continue

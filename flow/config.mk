@@ -106,6 +106,7 @@ export CTS_TAP_GROUPS = core lane0 {g_lane[0]} 8 core lane1 {g_lane[1]} 8 core n
 export CLOCK_TRIM_REFERENCE = 0.75
 export CLOCK_TRIM_THRESHOLD = 0.08
 export CLOCK_TRIM_LATE = 0.15
+export CLOCK_LEAF_SLEW = 0.20
 # Targets of make clock-tree, func mode at the slow corner
 export CLOCK_INSERTION_TARGET = 2.8
 export CLOCK_SPREAD_TARGET = 0.35
