@@ -222,7 +222,8 @@ scripts and release 1.0's layout logs. The BIST port was proved equivalent to
 release 1.1's, register by register, with the equivalence checker, and the
 release 1.1 and 1.2 tops were simulated side by side on the same inputs.
 The testbench's bist, reset and maps runs and the four-state reset check
-pass on the new RTL. Every folded file was compared with the patched copy of the release 1.1 run.
+pass on the new RTL. Every folded file was compared with the patched copy
+of the release 1.1 run.
 We also worked four cases without finding a fault. A scan_mode change
 glitches the ring clock mux no differently than before and stays covered by
 the rule in the integration notes. Capture needs no mode of its own, because

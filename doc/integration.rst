@@ -4,10 +4,96 @@ leucite-SFU integration notes
 leucite-SFU is delivered as a hard block with its own supply pins, to be
 placed flat in the wafer-stage controller ASIC between the sensor-interface
 block (south) and the servo controller (north). These notes give what the
-chip needs beyond the interface specification. Figures are from the release run
-release-1.0 (``make signoff`` with ``--release`` on a clean checkout of
-commit 902d1ef, ``SIGNOFF PASS``), which repeated those of release-6
-(commit 78f22e4), unless a line names another run.
+chip needs beyond the interface specification. The current release is 1.2,
+in the section below. The sections after the release notes give release
+1.0's figures from the release run release-1.0 (``make signoff`` with
+``--release`` on a clean checkout of commit 902d1ef, ``SIGNOFF PASS``),
+which repeated those of release-6 (commit 78f22e4), unless a line names
+another run; where release 1.2 changed a figure, its section says so.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new implementation of release 1.1's function: new
+placement, a new clock tree and a new route. For the chip:
+
+* No pin changed. The abstract's pins equal release 1.1's by name, layer
+  and box, and the die size is the same (``make check-lef-pins``), and
+  ``views/1.2/pin_order.csv`` equals ``views/pin_order.csv``
+  (``make check-pin-order-file``). Port budgets, clocks, resets and the
+  supply pins are unchanged.
+* The function is release 1.1's: STATUS bit 7 SATURATED and ID 0x5F12 at
+  LANES = 2. The BIST port's boundary and read-back registers now sit
+  behind a clock gate that is open while bist_en is 1 or a request or read
+  is in the port's pipeline; nothing changes at the ports.
+* The GDS, netlists, parasitics, LEF and Liberty views must be taken from
+  release 1.2 (``views/1.2``, and ``make views`` for the rest).
+* The eight scan chains hold 1,757 to 1,758 flops (14,057 in all), so one
+  load takes 1,758 shift cycles, 87.9 us at 50 ns. The chains are stitched
+  anew by place, so the scan patterns must be generated again for release
+  1.2's netlist.
+
+The clock insertion is about half of release 1.1's, so the chip's tree must
+deliver core_clk to the block's pin later than before relative to its own
+registers, or time the ports on the release 1.2 Liberty views. The table
+gives the insertion at the registers (SRAM clock pins apart) on the routed
+layout, one corner a session (``make clock-tree`` in run rec-2, on the
+layout of commit aca8ee3, which later commits rebuild unchanged).
+
+.. list-table:: Insertion and spread at the registers, release 1.2
+   :header-rows: 1
+   :widths: 24 12 16 16 16 16
+
+   * - Clock, mode
+     - Corner
+     - Mean
+     - Earliest
+     - Latest
+     - Spread
+   * - core_clk, func
+     - slow
+     - 1.817 ns
+     - 1.754 ns
+     - 1.957 ns
+     - 0.203 ns
+   * - core_clk, func
+     - fast
+     - 0.734 ns
+     - 0.700 ns
+     - 0.784 ns
+     - 0.084 ns
+   * - ring_clk, func
+     - slow
+     - 1.915 ns
+     - 1.796 ns
+     - 2.026 ns
+     - 0.230 ns
+   * - ring_clk, func
+     - fast
+     - 0.776 ns
+     - 0.728 ns
+     - 0.817 ns
+     - 0.089 ns
+   * - core_clk, shift (both domains)
+     - slow
+     - 1.837 ns
+     - 1.754 ns
+     - 2.095 ns
+     - 0.341 ns
+   * - core_clk, shift (both domains)
+     - fast
+     - 0.742 ns
+     - 0.700 ns
+     - 0.844 ns
+     - 0.144 ns
+
+The four SRAM clock pins are clocked on purpose ahead of the registers,
+1.444 to 1.557 ns at the slow corner, 0.26 to 0.37 ns before the mean. A
+core_clk register passes 8 to 10 cells from the pin (pin buffer, root,
+branch, tap, distributor, gate, local buffer and leaf, and the pads of the
+trims), against 26 to 27 in release 1.1. In shift mode the ring domain,
+through the ring clock mux, arrives 0.17 ns (slow) later than core_clk on
+average.
 
 Release 1.1
 -----------

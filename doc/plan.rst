@@ -238,8 +238,8 @@ Clock tree
 Releases 1.0 and 1.1 used the tree builder's stock tree below a trunk of 8
 buffers: 26 to 27 levels, 3.83 ns of mean insertion at the slow corner and
 3,214 tree buffers, 539 of them sg13g2_buf_16, which drew 9.6 mW. Release
-1.2 builds the upper tree by script from the floorplan and the placed
-registers, and leaves only the local trees to the builder.
+1.2 builds the whole tree by script from the floorplan and the placed
+registers.
 
 Kit figures
 ~~~~~~~~~~~
@@ -269,18 +269,21 @@ From the slow Liberty (1.08 V, 125 C) and the platform's wire RC:
 Slew and buffer spacing
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The local trees are built to 0.12 ns of slew at the slow corner in the
-builder's estimate, which leaves the typical corner well under 150 ps. The upper tree
-runs on Metal4 and Metal5 at twice the minimum width and spacing (0.32 Ohm/um,
-about 0.2 fF/um). A wire of length L driven by a buf_16 then adds
-0.5 r c L\ :sup:`2` of wire delay, 0.03 ns at 1,000 um and 0.06 ns at
-1,350 um, and about 0.31 kOhm x 0.2 fF/um x L of driver delay. By the
+Sign-off allows 150 ps of clock slew at the registers at the typical
+corner, about 0.24 ns at the slow one (the tables' ratio is about 0.61).
+The leaves are sized and placed for well under that, and after routing any
+leaf whose registers see more than 0.20 ns at the slow corner is made
+stronger (below). The upper tree runs on Metal4 and Metal5 at twice the
+minimum width and spacing (0.32 Ohm/um, about 0.2 fF/um). A wire of length
+L driven by a buf_16 then adds 0.5 r c L\ :sup:`2` of wire delay, 0.03 ns
+at 1,000 um and 0.06 ns at 1,350 um, and about 0.31 kOhm x 0.2 fF/um x L of
+driver delay. By the
 transition table, the slew at the far end of 1,347 um, from the west pin to
 the die centre, is about 0.17 ns at the slow corner. That node drives only
 the root buffer, whose output is sharp again, so one buf_16 spans it. The
 upper tree therefore places a buffer at each branch point and none between,
-and has no branch longer than 1,350 um. Below the taps, wires are short and
-the builder's spacing of 240 um stands.
+and has no branch longer than 1,350 um. Below the taps a local tree spans
+at most 250 um and needs no repeater.
 
 Structure
 ~~~~~~~~~
@@ -341,7 +344,8 @@ them out:
   leaf whose registers are early by more than 0.08 ns against the 75th
   percentile of its clock's leaves gets as many pads ahead of it as its lag
   takes at the pads' measured delay (at most three), and every leaf later
-  than that percentile by more than 0.15 ns takes an sg13g2_buf_8. The new
+  than that percentile by more than 0.15 ns, or whose registers see more
+  than 0.20 ns of slew, takes an sg13g2_buf_8. The new
   cells are placed with every other cell held, and the touched nets are
   routed incrementally. Repair on extracted wires then follows.
 

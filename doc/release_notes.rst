@@ -1,6 +1,71 @@
 leucite-SFU release notes
 =========================
 
+Release 1.2
+-----------
+
+Release 1.2 is a new implementation of release 1.1's function, with release
+1.0's outline, pins and pin order, which the chip already holds. It has a
+new placement, clock tree and route, and draws less power.
+
+* The function is release 1.1's. The release 1.1 patch is folded into the
+  sources (RTL, testbench, model and the interface document), so
+  ``make signoff`` builds it directly.
+* One RTL power change: the BIST port's 216 boundary and read-back
+  registers sit behind a clock gate that is open while bist_en is 1 or a
+  request or read is in the port's pipeline. Outside those cycles none of
+  them can change, so nothing changes at the ports (proved against release
+  1.1's port with the equivalence checker, design review row C6).
+* The clock tree is built by script from the floorplan: a buffer at the
+  pin, a root at the die centre, four branches, 21 core and 5 ring taps at
+  the centres of the register groups, copies of each clock gate at its
+  taps, and two-level local trees below them, trimmed on extracted wires
+  after routing. The plan's section Clock tree derives it.
+* Synchronizer stages lie beside each other (within 20 um).
+
+Figures are from the record run rec-2 (``make signoff`` with ``--record``
+on a clean checkout of commit aca8ee3); the release run below rebuilt the
+same layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Power on the workload (goal at most 30.0 mW)
+     - 33.73 mW
+     - 28.96 mW
+   * - core_clk mean insertion, func, slow (target at most 2.8 ns)
+     - 3.83 ns
+     - 1.817 ns
+   * - Spread among registers, func, slow (target at most 0.35 ns)
+     - 0.35 ns
+     - 0.203 ns
+   * - Setup slack, worst (target at least +0.20 ns)
+     - +0.205 ns
+     - +0.517 ns
+   * - Hold slack, worst
+     - +0.052 ns
+     - +0.028 ns (shift, fast)
+   * - Hold-repair cells
+     - 3,973
+     - 526
+   * - Global-route overflow, committed seed and seeds 2 to 6
+     - 0 (2 of 5 seeds overflowed in release 1.0's experiment)
+     - 0 on all six
+   * - Synchronizer stages, farthest pair
+     - 446 um
+     - 19.57 um
+   * - Scan chains
+     - 1,756 to 1,759 flops
+     - 1,757 to 1,758 flops
+
+The views of release 1.2 are in ``views/1.2``; pins and pin order equal
+release 1.1's. The run record ``runs/power_recovery.rst`` gives the
+baseline, the plan, each attempt and the figures before and after.
+
 Release 1.1
 -----------
 
@@ -20,7 +85,9 @@ the change is the patch ``eco/saturated.patch`` to the interface document,
 model, RTL and testbench, and the ECO script ``eco/eco.tcl`` on release
 1.0's final database. ``make eco-signoff`` rebuilds release 1.0, applies
 the ECO, runs the project's checks on both and signs off the ECO's
-configuration ``signoff/leucite_sfu_eco.toml``.
+configuration ``signoff/leucite_sfu_eco.toml``. That was at commit
+9eca7d3; the configuration and the patch's targets are not at later
+commits, where the patch is folded into the sources.
 
 .. list-table::
    :header-rows: 1

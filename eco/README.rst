@@ -1,11 +1,25 @@
 Release 1.1 functional ECO: output saturation flag
 ===================================================
 
-Release 1.1 adds a sticky SATURATED bit to STATUS (bit 7) and a new ID
-(0x5F10 + LANES). The change goes in as a functional ECO on the routed
+Release 1.1 added a sticky SATURATED bit to STATUS (bit 7) and a new ID
+(0x5F10 + LANES). The change went in as a functional ECO on the routed
 database of release 1.0, whose pins, outline and placement chip integration
-already holds. The release 1.0 sources, constraints and flow scripts stay as
-they are, and ``make signoff`` still builds and signs off release 1.0.
+already held. It was built and signed off at commit 9eca7d3 with
+``make eco-signoff``; that commit's sources and scripts were release 1.0's.
+
+From release 1.2 on, the patch is folded into the sources (rtl/, tb/,
+model/ and the interface document), so it no longer applies at later
+commits. ``saturated.patch`` stays as the record of release 1.1. The ECO
+flow stays for the next ECO and takes the patch, the start database and
+netlist, the sign-off configuration and the views folder as settings::
+
+    make eco-signoff ECO_PATCH=eco/NAME.patch ECO_SIGNOFF_CONFIG=signoff/NAME.toml \
+      ECO_COMMITTED_VIEWS=views/X.Y [ECO_START_DB=... ECO_START_NETLIST=...]
+
+The start database defaults to the release's own ``6_final.odb`` and the
+start netlist to its synthesis, which the release's targets build first.
+Every ECO target stops without ``ECO_PATCH``. The sections below describe
+release 1.1 as it was built.
 
 Function
 --------

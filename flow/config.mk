@@ -80,9 +80,9 @@ export RC_SCALE_MAX = 1.12
 export RC_SCALE_MIN = 0.88
 
 # CLOCK TREE
-# The upper tree is built by script and the local trees below the gates by
-# the tree builder; the plan's section Clock tree derives the levels. The
-# library's fanout limit of 8 holds on clock nets too.
+# The tree is built by script, from the pin through group taps and gate
+# copies to two-level local trees; the plan's section Clock tree derives the
+# levels. The library's fanout limit of 8 holds on clock nets too.
 export CTS_TOP_BUFFER = sg13g2_buf_16
 export CTS_DISTRIBUTOR_BUFFER = sg13g2_buf_4
 export CTS_FREE_BUFFER = sg13g2_buf_1

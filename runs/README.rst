@@ -175,11 +175,73 @@ or report lines, the diagnosis and the fix.
      - 0
      - as release-1.0
 
+   * - fn-1.2
+     - 51ed6bf
+     - sign-off's lock, design, bench, coverage and mutants on the folded
+       RTL with the BIST gate: all pass, mutants 28 of 30 and 19 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+   * - tree-3
+     - (working tree)
+     - own local trees, pads to the 90th percentile; power check p3
+     - +0.122 (flow)
+     - 0
+     - +0.092 (flow)
+     - 0
+     -
+     - 28.99 mW; spread 0.746 ns
+   * - tree-10
+     - 6356775
+     - leaf trim on extracted wires; power check p11
+     - +0.384 (flow)
+     - 0
+     - +0.105 (flow)
+     - 0
+     -
+     - 28.94 mW; spread 0.302 ns
+   * - seeds-4
+     - 0671d92
+     - make route-seeds, seeds 2 to 6, global route
+     - +0.173 to +1.001 (global route)
+     -
+     -
+     - 0 on each
+     -
+     -
+   * - rec-1
+     - 0671d92
+     - make signoff with --record: SIGNOFF FAIL, 30 passed, clocks failed
+       (clock slew 160.9 ps at typical)
+     - +0.517
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 28.91 mW
+REC2_ROW
+RELEASE_ROW
+   * - lock-1.1
+     - 9eca7d3
+     - signoff lock on release 1.1's clean checkout: LOCK FAIL, its
+       testbench differs from today's locked one
+     -
+     -
+     -
+     -
+     -
+     -
+
 Records: ``synth_first.rst`` (synth-1), ``place_first.rst`` (place-1 to
 place-3), ``route_first.rst`` (gds-1 to gds-3), ``signoff_first.rst``
 (signoff-1), ``signoff_release.rst`` (release-2 to release-6 and the LVS
 run with the stack limit lifted), ``eco_sram_slew.rst`` (eco-1 to eco-3,
 cts-pins-1), ``placement_regions.rst`` (region runs), ``clock_tree.rst``
-(gds-160 and gds-240), ``mutants.rst`` (the two surviving mutants), ``eco_saturated.rst``
+(gds-160 and gds-240), ``mutants.rst`` (the surviving mutants, with release 1.2's survivor 107), ``eco_saturated.rst``
 (release 1.1: sat-cones, sat-layout-1 to -3, sat-function, sat-faults,
-sat-1, sat-record and release-1.1).
+sat-1, sat-record and release-1.1), ``power_recovery.rst`` (release 1.2:
+fn-1.2, tree-1 to tree-15, seeds-1 to seeds-4, rec-1, rec-2 and
+release-1.2).

@@ -71,3 +71,30 @@ real ones in up to 94,514 cycles (survivor 2) and 933 cycles (survivor 11).
 A third, non-equivalent mutant that blocks pair 0's state write was caught
 at once, which shows the comparison works. The harness was a scratch build
 and is not part of the project.
+
+Release 1.2: survivor 107, show_live_q stuck at 1 in the BIST read-back
+-----------------------------------------------------------------------
+
+Sign-off's mutation check on the folded RTL with the BIST port's clock gate
+(run fn-1.2, ``make function-signoff`` on the sources of commit 51ed6bf)
+caught 28 of 30 mutants and 19 of 20 control mutants. Survivors 2 and 10
+are the two above (the draw numbers the second one 10 now). Survivor 107
+is new, because the gate changed the text of the read-back block and the
+draw moved there.
+
+The mutant loads ``u_bist.held_data_q`` on every edge of the port's gated
+clock instead of only while ``show_live_q`` is 1
+(``rtl/sfu_bist_port.sv``, the read-back register). bist_dout shows
+``held_data_q`` only outside the live cycle, and ``live_data`` is the
+selected SRAM's read data, which changes only when that SRAM is read. In
+BIST mode no other read reaches the SRAM, so the held word equals the live
+one, and once the gate closes the register stops in both designs. By
+reading the RTL and the SRAM model, a difference needs a functional map
+read of the selected SRAM while bist_en is 1 and BIST mode has not yet
+started, or has just ended, with bist_dout checked in that window. The
+locked testbench does not catch it. This was worked out by reading; no
+differential run was made.
+
+A test for the next function job: after a BIST read, keep bist_en at 1,
+let frames read the maps before the unit is idle, and check that bist_dout
+still shows the word of the BIST read.
