@@ -222,8 +222,26 @@ or report lines, the diagnosis and the fix.
      - 0
      - 0
      - 28.91 mW
-REC2_ROW
-RELEASE_ROW
+   * - rec-2
+     - aca8ee3
+     - make signoff with --record from a clean checkout: SIGNOFF PASS, 31
+       checks; own checks and power report pass
+     - +0.517
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 28.96 mW; 4.531 mm2; insertion 1.817 ns, spread 0.203 ns
+   * - release-1.2
+     - 1786753
+     - make signoff with --release from a clean checkout: SIGNOFF PASS, 32
+       checks; own checks and power report pass; 27 min
+     - +0.517
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - as rec-2
    * - lock-1.1
      - 9eca7d3
      - signoff lock on release 1.1's clean checkout: LOCK FAIL, its

@@ -27,6 +27,20 @@ that decided something:
    * - rec-1.2
      - see the end of this record
 
+Fold
+----
+
+``eco/saturated.patch`` was applied to rtl/, tb/, model/ and the interface
+document at commit f409dfc. Each folded file was compared with the patched
+copy that the release 1.1 run (release-1.1, clean checkout of 9eca7d3)
+wrote into ``build/eco/src``: all 51 files of rtl/, tb/, model/,
+tests/cases/ and the interface document are byte for byte equal, and
+``rtl/files.f`` differs only by that copy's folder prefix
+(``build/eco/src/``), as the copy's relocation step writes it.
+``signoff lock`` then passed: 0 of 21 locked files missing or changed. The
+design review (row C7) repeated the comparison and applied the patch to
+9eca7d3 again with the same result.
+
 Baseline
 --------
 
@@ -418,10 +432,37 @@ The IR drop rose from 0.23% to 0.40%, its worst point at a west port
 buffer; the block grid is unchanged and the limit is 3%. The worst hold
 is a ring to lane path that shift mode times at the fast corner, 0.028 ns.
 
+Sign-off excerpts
+-----------------
+
+From rec-2's sign-off (``build/signoff/leucite_sfu/report.json`` of that
+run)::
+
+    PASS  slack        39 of 39 items passed
+          setup/func/slow_1p08V_125C: 0.51651 ns, u_frame.route_q[6] to u_slots.g_slot[8].word_q[27]
+          hold/shift/fast_1p32V_m40C: 0.02849 ns, g_ring_lane[0]...grating_q[24] to g_lane[0]...grating_active[108]
+    PASS  clocks       13 of 13 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           drop/VDD 0.39608 %, drop/VSS 0.29858 % (at most 3)
+    PASS  drc          3 of 3 items passed (590 KLayout rules)
+    PASS  lvs          compared 277961 instances, 99137 nets and 1589 ports
+    PASS  goals        4 of 4 items passed
+    figures: power_mw=28.959 setup_slack_ns=0.51651 hold_slack_ns=0.02849 die_area_um2=4.5312e+06
+    SIGNOFF PASS leucite_sfu: 31 passed; not applicable: frozen, levels, record
+
 Release run
 -----------
 
-RELEASE_RUN
+Release-1.2: ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout
+of commit 1786753 (rec-2's commit with its rows of ``runs/signoff.csv``),
+1,619 s on 8 cores. It synthesized the folded RTL, built the layout, the
+views and the reports, ran the project's own checks (all passed, and each
+failing demo failed as it should) and ended with::
+
+    SIGNOFF PASS leucite_sfu: 32 passed; not applicable: frozen, levels
+
+The record check passed 17 of 17 figures against rec-2's rows, and the
+power report after it passed with its demo.
 
 What stays open
 ---------------
