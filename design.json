@@ -5,6 +5,7 @@
     "rtl/sfu_clock_mux.sv",
     "rtl/sfu_sync.sv",
     "rtl/sfu_reset_sync.sv",
+    "rtl/sfu_id_tie.sv",
     "rtl/sfu_sram_512x64.sv",
     "rtl/sfu_sram_512x32.sv",
     "rtl/sfu_exchange_cell.sv",

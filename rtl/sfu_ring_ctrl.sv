@@ -28,7 +28,7 @@ module sfu_ring_ctrl #(
 );
 
   localparam logic [2:0]  Node = 3'd0;
-  localparam logic [31:0] Id   = 32'h5F10 + 32'(LANES);
+  localparam logic [15:0] Id   = 16'h5F10 + 16'(LANES);
 
   logic        hit;
   logic        write;
@@ -38,6 +38,7 @@ module sfu_ring_ctrl #(
   logic        commit_hit;
   logic        status_hit;
   logic        id_hit;
+  logic [15:0] id_value;
 
   logic        ack_seen;
   logic        busy_seen;
@@ -135,6 +136,15 @@ module sfu_ring_ctrl #(
     idle_seen & ~bist_seen
   };
 
+  // IDENTIFICATION
+  // Each bit is its own tie cell, so a metal change can set another value.
+  sfu_id_tie #(
+    .WIDTH(16),
+    .VALUE(Id)
+  ) u_id (
+    .value(id_value)
+  );
+
   // READ
   always_comb begin
     read_value = '0;
@@ -145,7 +155,7 @@ module sfu_ring_ctrl #(
       read_value = {24'b0, status};
     end
     if (id_hit) begin
-      read_value = Id;
+      read_value = {16'b0, id_value};
     end
   end
 

@@ -126,5 +126,5 @@ fails = "bench"
 
 [[fault]]
 name = "release_1_0_id"
-build = "sed -i 's/32.h5F10 + 32/32'\\''h5F00 + 32/' rtl/sfu_ring_ctrl.sv"
+build = "sed -i 's/16.h5F10 + 16/16'\\''h5F00 + 16/' rtl/sfu_ring_ctrl.sv"
 fails = "bench"
