@@ -17,6 +17,7 @@ endef
 $(eval $(call layout_stage,2_1_floorplan,flow/floorplan.tcl))
 $(eval $(call layout_stage,2_2_scan_swap,flow/scan_swap.tcl))
 $(eval $(call layout_stage,2_3_pdn,$(PDN_TCL)))
+$(eval $(call layout_stage,2_4_spares,flow/spare_cells.tcl))
 $(eval $(call layout_stage,3_1_global_place,flow/global_place.tcl))
 $(eval $(call layout_stage,3_2_scan_stitch,flow/scan_stitch.tcl))
 $(eval $(call layout_stage,3_3_detail_place,flow/detail_place.tcl))

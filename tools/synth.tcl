@@ -71,6 +71,16 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
+# The ID word's tie cells are the bits that a metal change sets, so each one stays, with its own net.
+set id_ties [get_cells -hierarchical -filter "ref_name =~ sg13g2_tie*" *]
+foreach cell $id_ties {
+    puts "ID tie [get_property $cell full_name]"
+}
+if {[llength $id_ties] != 16} {
+    error "expected 16 ID tie cells, found [llength $id_ties]"
+}
+set_dont_touch $id_ties
+
 # SYNTHESIS
 synthesize -effort high -stages $out_dir/stages
 
