@@ -24,18 +24,20 @@ FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILE) $(LIBRARY_FILES) $(COMMON_TCL) \
   flow/floorplan.tcl flow/macro_place.tcl flow/blockages.tcl flow/pins.tcl $(PIN_ORDER_FILE)
 FLOORPLAN_SETTINGS = DIE_WIDTH DIE_ASPECT CORE_MARGIN PLACE_SITE MACRO_PLACE_HALO SRAM_EDGE_GAP \
   MAP_CHANNEL_HEIGHT MAP_CHANNEL_DENSITY READ_REGISTER_ROWS MAP_MOUTH_HEIGHT MAP_EXIT_WIDTH ACT_CHANNEL_HEIGHT ACT_CHANNEL_DENSITY \
-  PIN_LAYERS_HORIZONTAL PIN_LAYERS_VERTICAL DONT_USE_CELLS
+  PIN_LAYERS_HORIZONTAL PIN_LAYERS_VERTICAL DONT_USE_CELLS ID_TIE_PATTERN
 SCAN_SWAP_INPUTS = $(LAYOUT_DIR)/2_1_floorplan.odb $(SDC_FILE) $(COMMON_TCL) flow/scan_swap.tcl
 SCAN_SWAP_SETTINGS =
 PDN_INPUTS = $(LAYOUT_DIR)/2_2_scan_swap.odb $(COMMON_TCL) $(PDN_TCL)
 PDN_SETTINGS =
-GLOBAL_PLACE_INPUTS = $(LAYOUT_DIR)/2_3_pdn.odb $(SDC_FILE) $(COMMON_TCL) flow/global_place.tcl \
+SPARE_INPUTS = $(LAYOUT_DIR)/2_3_pdn.odb $(COMMON_TCL) flow/spare_cells.tcl
+SPARE_SETTINGS = SPARE_MIX SPARE_HIGH_MASTERS SPARE_TIE_FANOUT SPARE_PITCH SPARE_REACH SPARE_REACH_MARGIN MACRO_PLACE_HALO ACT_CHANNEL_HEIGHT READ_REGISTER_ROWS
+GLOBAL_PLACE_INPUTS = $(LAYOUT_DIR)/2_4_spares.odb $(SDC_FILE) $(COMMON_TCL) flow/global_place.tcl \
   $(wildcard tools/hooks/global_place.tcl)
 GLOBAL_PLACE_SETTINGS = PLACE_DENSITY PLACE_SEED NETWORK_CELLS NETWORK_PADDING
 SCAN_STITCH_INPUTS = $(LAYOUT_DIR)/3_1_global_place.odb $(SDC_FILE) $(COMMON_TCL) flow/scan_stitch.tcl
 SCAN_STITCH_SETTINGS = SCAN_CHAINS SCAN_SYNC_PATTERN RING_CLOCK_MUX
 DETAIL_PLACE_INPUTS = $(LAYOUT_DIR)/3_2_scan_stitch.odb $(SDC_FILE) $(COMMON_TCL) flow/detail_place.tcl
-DETAIL_PLACE_SETTINGS = PLACE_DENSITY SYNC_STAGE_DISTANCE
+DETAIL_PLACE_SETTINGS = PLACE_DENSITY SYNC_STAGE_DISTANCE ID_TIE_PATTERN
 TIMING_INPUTS = $(LAYOUT_DIR)/3_3_detail_place.odb $(SDC_FILE) $(COMMON_TCL) flow/report_timing.tcl
 TIMING_SETTINGS = OCV_DERATE
 CTS_INPUTS = $(LAYOUT_DIR)/3_3_detail_place.odb $(SDC_FILE) $(FAST_LIB_FILES) $(COMMON_TCL) flow/cts.tcl \
@@ -76,6 +78,7 @@ endef
 $(eval $(call stage_sum,2_1_floorplan,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS)))
 $(eval $(call stage_sum,2_2_scan_swap,$(SCAN_SWAP_INPUTS),$(SCAN_SWAP_SETTINGS)))
 $(eval $(call stage_sum,2_3_pdn,$(PDN_INPUTS),$(PDN_SETTINGS)))
+$(eval $(call stage_sum,2_4_spares,$(SPARE_INPUTS),$(SPARE_SETTINGS)))
 $(eval $(call stage_sum,3_1_global_place,$(GLOBAL_PLACE_INPUTS),$(GLOBAL_PLACE_SETTINGS)))
 $(eval $(call stage_sum,3_2_scan_stitch,$(SCAN_STITCH_INPUTS),$(SCAN_STITCH_SETTINGS)))
 $(eval $(call stage_sum,3_3_detail_place,$(DETAIL_PLACE_INPUTS),$(DETAIL_PLACE_SETTINGS)))
@@ -108,7 +111,7 @@ $(LAYOUT_DIR)/5_1_grt.guide: $(LAYOUT_DIR)/5_1_grt.odb ;
   test-check-floorplan pin-order die-size clean-layout placement-picture placement-density FORCE
 FORCE:
 
-floorplan: $(LAYOUT_DIR)/2_3_pdn.odb
+floorplan: $(LAYOUT_DIR)/2_4_spares.odb
 global-place: $(LAYOUT_DIR)/3_1_global_place.odb
 place: $(LAYOUT_DIR)/3_3_detail_place.odb
 cts: $(LAYOUT_DIR)/4_2_cts_repair.odb
@@ -336,7 +339,7 @@ include eco/eco.mk
 # The checks of the views run once the views are built.
 OWN_SIGNOFF_CHECKS = check-floorplan check-top-metal $(LAYOUT_DIR)/reports/5_1_track_use.rpt scan-shift reset-x \
   check-lef test-check-lef check-lef-pins test-check-lef-pins check-sync-distance test-check-sync-distance \
-  check-liberty test-check-liberty check-pin-order-file
+  check-spares test-check-spares check-liberty test-check-liberty check-pin-order-file
 
 .PHONY: signoff
 signoff:
@@ -365,7 +368,8 @@ COMMITTED_VIEWS = leucite_sfu.lef leucite_sfu_slow.lib leucite_sfu_fast.lib pin_
 PIN_ORDER_REPORT = python3 scripts/pin_order_report.py --order $(PIN_ORDER_FILE)
 
 .PHONY: views views-commit pin-order-file check-pin-order-file check-lef test-check-lef \
-  check-lef-pins test-check-lef-pins check-sync-distance test-check-sync-distance check-liberty test-check-liberty
+  check-lef-pins test-check-lef-pins check-sync-distance test-check-sync-distance check-spares test-check-spares \
+  check-liberty test-check-liberty
 views: $(LAYOUT_DIR)/6_final.gds flow/views.tcl
 	@mkdir -p $(VIEWS_DIR) $(LAYOUT_DIR)/logs
 	rm -f $(addprefix $(VIEWS_DIR)/,$(TOOL_VIEWS) pin_order.csv)
@@ -474,6 +478,57 @@ test-check-sync-distance:
 	grep -q '^PASS  u_ring_ctrl\.u_status_sync bit 2: ' $(LAYOUT_DIR)/tests/bad_sync_distance.txt || \
 	  { echo "FAIL: the bad layout was not rejected for bit 3 of the status synchronizer alone"; exit 1; }
 	@echo "check_sync_distance.py rejected the bad layout"
+
+# SPARE CELLS
+# Every cell must have a complete group of spares within SPARE_REACH um,
+# and every bit of the ID its partner tie of the other value within
+# SPARE_ID_DISTANCE um. SPARE_MIX may be given as MASTER COUNT pairs.
+SPARE_MIX_CHECK = $(SPARE_MIX)
+SPARE_MIN_FRACTION ?= 0.015
+SPARE_REACH ?= 150
+SPARE_TIE_FANOUT ?= 8
+SPARE_ID_BITS ?= 16
+SPARE_ID_DISTANCE ?= 10
+SPARE_CHECK = python3 scripts/check_spares.py $(PLACEMENT_LEFS) --mix "$(SPARE_MIX_CHECK)" \
+  --min-fraction $(SPARE_MIN_FRACTION) --reach $(SPARE_REACH) --tie-fanout $(SPARE_TIE_FANOUT) \
+  --id-bits $(SPARE_ID_BITS) --id-distance $(SPARE_ID_DISTANCE) $(if $(SPARE_ID_VALUE),--id-value $(SPARE_ID_VALUE))
+
+# The ID is 0x5F10 + LANES, at LANES = 2.
+check-spares: $(LAYOUT_DIR)/6_final.def
+	@mkdir -p $(LAYOUT_DIR)/reports
+	set -o pipefail; $(SPARE_CHECK) --id-value 0x5F12 $< | tee $(LAYOUT_DIR)/reports/spares.rpt
+
+# The cases hold 64 logic cells and five groups of ten spares, so they
+# are checked with a higher fraction, and with their own limits to stay
+# apart from the flow's settings. Each bad case must fail its own check
+# alone, with exit code 1. $(1) case, $(2) check, $(3) its line
+SPARE_CASES = tests/cases/spares
+spare_case = $(SPARE_CHECK) $(SPARE_CASES)/$(1).def > $(LAYOUT_DIR)/tests/spares_$(1).txt; status=$$?; \
+  cat $(LAYOUT_DIR)/tests/spares_$(1).txt; \
+  if [ $$status -ne 1 ]; then echo "FAIL: exit code $$status on $(1).def"; exit 1; fi; \
+  grep -q '^FAIL  $(3)' $(LAYOUT_DIR)/tests/spares_$(1).txt && \
+  grep -qx 'FAIL  spare cells: $(2) failed' $(LAYOUT_DIR)/tests/spares_$(1).txt || \
+  { echo "FAIL: $(1).def was not rejected for its $(2) alone"; exit 1; }
+
+test-check-spares: SPARE_MIX_CHECK = sg13g2_sdfrbpq_1 1 sg13g2_inv_1 2 sg13g2_nand2_1 1 sg13g2_nor2_1 1 \
+  sg13g2_and2_1 1 sg13g2_and4_1 1 sg13g2_a22oi_1 1 sg13g2_o21ai_1 1 sg13g2_mux2_1 1
+test-check-spares: SPARE_MIN_FRACTION = 0.6
+test-check-spares: SPARE_REACH = 150
+test-check-spares: SPARE_TIE_FANOUT = 8
+test-check-spares: SPARE_ID_BITS = 16
+test-check-spares: SPARE_ID_DISTANCE = 10
+test-check-spares: SPARE_ID_VALUE = 0x5F12
+test-check-spares:
+	@mkdir -p $(LAYOUT_DIR)/tests
+	@$(SPARE_CHECK) $(SPARE_CASES)/good.def > $(LAYOUT_DIR)/tests/spares_good.txt; status=$$?; \
+	cat $(LAYOUT_DIR)/tests/spares_good.txt; \
+	if [ $$status -ne 0 ]; then echo "FAIL: exit code $$status on good.def"; exit 1; fi
+	@$(call spare_case,bad_count,count,count: 50 spare cells for 96 logic cells)
+	@$(call spare_case,bad_mix,mix,mix: group spare_02_02 lacks sg13g2_mux2_1 x1$$)
+	@$(call spare_case,bad_reach,reach,reach: u_core\._999_ is 200\.34 um from the nearest complete group)
+	@$(call spare_case,bad_id,id,id: spare_id_3 is 14\.40 um from u_ring_ctrl\.u_id\.g_bit\[3\]\.u_cell)
+	@$(call spare_case,bad_tie,connection,connection: spare_01_01_9 pin S is floating)
+	@echo "check_spares.py passed the good layout and rejected each bad one"
 
 # LIBERTY AGAINST THE BLOCK
 # The block is timed in one session and the view in another, at each

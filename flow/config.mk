@@ -62,12 +62,26 @@ export SCAN_BALANCE_LIMIT = 1.10
 export SCAN_SYNC_PATTERN = sync|stage1_q
 export RING_CLOCK_MUX = u_ring_clock_mux
 
+# SPARE CELLS
+# Groups of spare cells stand on a grid of this pitch, each with its own
+# ties; the plan's section Spare cells derives the mix and the pitch.
+export SPARE_MIX = sg13g2_sdfrbpq_1 1 sg13g2_mux2_1 1 sg13g2_a22oi_1 1 sg13g2_o21ai_1 1 sg13g2_and4_1 1 \
+  sg13g2_and2_1 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_inv_1 2
+export SPARE_HIGH_MASTERS = sg13g2_and4_1 sg13g2_and2_1 sg13g2_nand2_1
+export SPARE_TIE_FANOUT = 8
+export SPARE_PITCH = 125
+export SPARE_REACH = 150
+export SPARE_REACH_MARGIN = 15
+
+# The ID word's tie cells, one a bit, by name
+export ID_TIE_PATTERN = ^u_ring_ctrl\.u_id\.g_bit\\?\[([0-9]+)\\?\]\.g_(high|low)\.u_cell
+
 # PLACEMENT
 export PLACE_DENSITY = 0.65
 export PLACE_SEED ?= 1
-# Synchronizer stages are placed this close, centre to centre; two abutted
-# flops stand 16.8 um apart.
-export SYNC_STAGE_DISTANCE = 18
+# Synchronizer stages stand one above the other, a row (3.78 um) apart;
+# the flow stops where repair has put them farther apart than this.
+export SYNC_STAGE_DISTANCE = 4
 export NETWORK_CELLS = u_benes.*
 export NETWORK_PADDING = 1
 

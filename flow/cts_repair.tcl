@@ -25,8 +25,8 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # DETAILED PLACEMENT
 detailed_placement
-puts "synchronizer stages placed together: [place_synchronizers] synchronizer bits"
 check_placement -verbose
+check_synchronizers
 estimate_parasitics -placement
 
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew capacitance fanout} > $reports/4_2_cts_repair.paths

@@ -19,9 +19,37 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design -case_ports
 
+# SYNCHRONIZERS
+place_synchronizers
+
+# ID TIE PAIRS
+# Each ID bit's tie cell gets a tie of the other value beside it, with its
+# output open, so that a metal change can set the bit either way. Both are
+# locked; the ID ties are kept from repair since the floorplan.
+set block [ord::get_db_block]
+set other(sg13g2_tiehi) [[ord::get_db] findMaster sg13g2_tielo]
+set other(sg13g2_tielo) [[ord::get_db] findMaster sg13g2_tiehi]
+set taken [occupied_rows]
+set pairs {}
+foreach inst [$block getInsts] {
+  if {![regexp $::env(ID_TIE_PATTERN) [$inst getName] -> bit]} {
+    continue
+  }
+  set partner [odb::dbInst_create $block $other([[$inst getMaster] getName]) spare_id_$bit]
+  place_set [list $inst $partner] [list {0 0} [list [to_um [[$inst getMaster] getWidth]] 0]] taken
+  lappend pairs $inst $partner
+}
+if {[llength $pairs] != 32} {
+  error "found [expr {[llength $pairs] / 2}] ID tie cells, not 16"
+}
+global_connect
+foreach inst $pairs {
+  $inst setDoNotTouch 1
+}
+
 # DETAILED PLACEMENT
 detailed_placement
-puts "synchronizer stages placed together: [place_synchronizers] synchronizer bits"
 check_placement -verbose
+check_synchronizers
 
 save_stage 3_3_detail_place

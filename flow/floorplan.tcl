@@ -4,6 +4,25 @@ read_verilog $::env(NETLIST)
 link_design $::env(DESIGN_NAME)
 read_constraints
 
+# ID TIE CELLS
+# Repair merges and adds tie cells as it likes, and the ID's sixteen must
+# stay as they are, each on its own net.
+set id_ties 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp $::env(ID_TIE_PATTERN) [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+    $inst setDoNotTouch 1
+    incr id_ties
+  }
+}
+if {$id_ties != 16} {
+  error "found $id_ties ID tie cells, not 16"
+}
+
 # OUTLINE
 set site_width 0.48
 set row_height 3.78

@@ -1,5 +1,5 @@
 source flow/util.tcl
-load_stage 2_3_pdn
+load_stage 2_4_spares
 read_constraints
 
 # NETWORK PADDING

@@ -117,11 +117,12 @@ proc is_chain_end_safe {flop} {
 # ORDER BY PLACE
 # Flops are read in bands 40 um high, west to east and back, core domain
 # first and ring domain after, and the whole string is cut into equal
-# chains. Each chain then holds at most one change of domain.
+# chains. Each chain then holds at most one change of domain. Spare
+# registers stay off the chains.
 set band_height 40.0
 set flops {core {} ring {}}
 foreach inst [$block getInsts] {
-  if {![regexp {^sg13g2_sdf} [[$inst getMaster] getName]]} {
+  if {![regexp {^sg13g2_sdf} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set domain($inst) [clock_domain $inst]

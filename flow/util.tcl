@@ -106,12 +106,28 @@ proc macro_instances {} {
 }
 
 # SYNCHRONIZER STAGES
-# Placement and repair can pull the stages of a synchronizer apart, which
-# eats into the settling time of the first. Each later stage is set beside
-# the stage before it, and only these flops are legalized, every other cell
-# held. Where the legalizer finds no site close by, the next round moves the
-# earlier stage beside the later one instead. Returns the number of
-# synchronizer bits.
+# The stages of each synchronizer are found by name, in order.
+proc synchronizer_stacks {} {
+  set stages {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(.*(sync|reset)\.)stage([0-9])_q([^$]*)} [$inst getName] -> prefix - stage bit]} {
+      dict set stages "$prefix $bit" $stage $inst
+    }
+  }
+  set stacks {}
+  dict for {key by_stage} $stages {
+    set stack {}
+    foreach stage [lsort -integer [dict keys $by_stage]] {
+      if {$stage != [llength $stack] + 1} {
+        error "$key has no stage [expr {[llength $stack] + 1}]"
+      }
+      lappend stack [dict get $by_stage $stage]
+    }
+    lappend stacks $stack
+  }
+  return $stacks
+}
+
 proc stage_distance {first second} {
   set box_a [$first getBBox]
   set box_b [$second getBBox]
@@ -120,63 +136,140 @@ proc stage_distance {first second} {
   return [to_um [expr {sqrt($dx * $dx + $dy * $dy)}]]
 }
 
-proc place_synchronizers {} {
+# PLACED SETS
+# A set of cells that must stand together (the stages of a synchronizer
+# one above the other, a tie cell and its partner side by side) is placed
+# whole on free sites near where global placement put its first cell, and
+# locked, ahead of legalization. Free means inside a row, clear of every
+# blockage and of cells already fixed or locked. Offsets give each cell's
+# place against the first, in um across and in rows up.
+proc occupied_rows {} {
   set block [ord::get_db_block]
-  set stages {}
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set taken [dict create]
+  set boxes {}
   foreach inst [$block getInsts] {
-    if {[regexp {^(.*(sync|reset)\.)stage([0-9])_q([^$]*)} [$inst getName] -> prefix - stage bit]} {
-      dict set stages "$prefix $bit" $stage $inst
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+      lappend boxes [$inst getBBox]
     }
   }
-  set pairs {}
-  dict for {key by_stage} $stages {
-    foreach stage [lsort -integer [dict keys $by_stage]] {
-      if {$stage == 1} {
-        continue
+  foreach blockage [$block getBlockages] {
+    lappend boxes [$blockage getBBox]
+  }
+  set core_bottom [[$block getCoreArea] yMin]
+  foreach row [$block getRows] {
+    dict set taken [[$row getBBox] yMin] {}
+  }
+  foreach box $boxes {
+    set first [expr {max(0, ([$box yMin] - $core_bottom) / $row_height)}]
+    for {set y [expr {$core_bottom + $first * $row_height}]} {$y < [$box yMax]} {incr y $row_height} {
+      if {[dict exists $taken $y] && $y + $row_height > [$box yMin]} {
+        dict lappend taken $y [list [$box xMin] [$box xMax]]
       }
-      if {![dict exists $by_stage [expr {$stage - 1}]]} {
-        error "$key has no stage [expr {$stage - 1}]"
-      }
-      lappend pairs [list [dict get $by_stage [expr {$stage - 1}]] [dict get $by_stage $stage]]
     }
   }
-  for {set round 0} {$round < 4} {incr round} {
-    set moved {}
-    foreach pair $pairs {
-      lassign $pair before later
-      if {$round > 0 && [stage_distance $before $later] <= $::env(SYNC_STAGE_DISTANCE)} {
-        continue
+  return $taken
+}
+
+proc place_set {insts offsets taken_name} {
+  upvar $taken_name taken
+  set block [ord::get_db_block]
+  set row_site [[lindex [$block getRows] 0] getSite]
+  set site_width [$row_site getWidth]
+  set row_height [$row_site getHeight]
+  set segments [dict create]
+  set orient [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend segments [$box yMin] [list [$box xMin] [$box xMax]]
+    dict set orient [$box yMin] [$row getOrient]
+  }
+  set core [$block getCoreArea]
+  lassign [[lindex $insts 0] getLocation] x y
+  set x [expr {[$core xMin] + round(double($x - [$core xMin]) / $site_width) * $site_width}]
+  set y [expr {[$core yMin] + round(double($y - [$core yMin]) / $row_height) * $row_height}]
+  for {set reach 0} {$reach < 400} {incr reach} {
+    for {set rows 0} {$rows <= $reach} {incr rows} {
+      set sites [expr {($reach - $rows) * 4}]
+      foreach row_sign {1 -1} {
+        foreach site_sign {1 -1} {
+          set try_x [expr {$x + $site_sign * $sites * $site_width}]
+          set try_y [expr {$y + $row_sign * $rows * $row_height}]
+          set boxes {}
+          foreach inst $insts offset $offsets {
+            lassign $offset dx drow
+            set left [expr {$try_x + [to_dbu $dx]}]
+            set bottom [expr {$try_y + $drow * $row_height}]
+            lappend boxes [list $inst $left $bottom [expr {$left + [[$inst getMaster] getWidth]}]]
+          }
+          set free 1
+          foreach box $boxes {
+            lassign $box inst left bottom right
+            if {![dict exists $segments $bottom]} {
+              set free 0
+              break
+            }
+            set held 0
+            foreach segment [dict get $segments $bottom] {
+              if {$left >= [lindex $segment 0] && $right <= [lindex $segment 1]} {
+                set held 1
+              }
+            }
+            foreach interval [dict get $taken $bottom] {
+              if {$left < [lindex $interval 1] && [lindex $interval 0] < $right} {
+                set held 0
+              }
+            }
+            if {!$held} {
+              set free 0
+              break
+            }
+          }
+          if {$free} {
+            foreach box $boxes {
+              lassign $box inst left bottom right
+              $inst setOrient [dict get $orient $bottom]
+              $inst setLocation $left $bottom
+              $inst setPlacementStatus LOCKED
+              dict lappend taken $bottom [list $left $right]
+            }
+            return [to_um [expr {abs($try_x - $x) + abs($try_y - $y)}]]
+          }
+        }
       }
-      if {$round % 2 == 0} {
-        lassign [$before getLocation] x y
-        $later setLocation [expr {$x + [[$before getMaster] getWidth]}] $y
-        lappend moved [$later getName]
-      } else {
-        lassign [$later getLocation] x y
-        $before setLocation [expr {$x - [[$before getMaster] getWidth]}] $y
-        lappend moved [$before getName]
-      }
-    }
-    if {[llength $moved] == 0} {
-      break
-    }
-    set held {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved [$inst getName]] < 0} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-      }
-    }
-    detailed_placement
-    foreach inst $held {
-      $inst setPlacementStatus PLACED
     }
   }
-  foreach pair $pairs {
-    lassign $pair before later
-    if {[stage_distance $before $later] > $::env(SYNC_STAGE_DISTANCE)} {
-      puts [format "synchronizer stages %s and %s lie %.2f um apart" [$before getName] [$later getName] [stage_distance $before $later]]
+  error "no free place for [[lindex $insts 0] getName] and the cells that stand with it"
+}
+
+# Each synchronizer stands in one column, stage above stage.
+proc place_synchronizers {} {
+  set taken [occupied_rows]
+  set count 0
+  set moved 0
+  foreach stack [synchronizer_stacks] {
+    set offsets {}
+    for {set index 0} {$index < [llength $stack]} {incr index} {
+      lappend offsets [list 0 $index]
+    }
+    set moved [expr {max($moved, [place_set $stack $offsets taken])}]
+    incr count
+  }
+  puts [format "synchronizers placed as columns: %d, farthest from the global place %.1f um" $count $moved]
+  return $count
+}
+
+# Stages must stay within SYNC_STAGE_DISTANCE; the flow stops otherwise.
+proc check_synchronizers {} {
+  set worst 0
+  foreach stack [synchronizer_stacks] {
+    foreach before [lrange $stack 0 end-1] later [lrange $stack 1 end] {
+      set distance [stage_distance $before $later]
+      if {$distance > $::env(SYNC_STAGE_DISTANCE)} {
+        error [format "synchronizer stages %s and %s lie %.2f um apart" [$before getName] [$later getName] $distance]
+      }
+      set worst [expr {max($worst, $distance)}]
     }
   }
-  return [dict size $stages]
+  puts [format "synchronizer stages at most %.2f um apart" $worst]
 }

@@ -6,6 +6,9 @@ import sys
 from netlist import Netlist, NetlistError, cell_outputs
 
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
+# Spare registers are scan flops that stand outside the chains until a
+# metal change uses them.
+SPARE = re.compile(r"^\\?spare_")
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate4sd\d)_\d+$")
 INVERTER = re.compile(r"^sg13g2_inv_\d+$")
 
@@ -115,7 +118,8 @@ def trace_chain(netlist, outputs, chain):
 def trace_all(netlist, outputs, count):
     chains = [trace_chain(netlist, outputs, chain) for chain in range(count)]
     chained = sum(len(members) for members, _ in chains)
-    flops = [name for name, instance in netlist.instances.items() if SCAN_FLOP.match(instance.cell)]
+    flops = [name for name, instance in netlist.instances.items()
+             if SCAN_FLOP.match(instance.cell) and not SPARE.match(name)]
     if chained != len(flops):
         on_chains = {name for members, _ in chains for name, _ in members}
         left = [plain(name) for name in flops if name not in on_chains]
