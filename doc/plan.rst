@@ -463,3 +463,171 @@ swapped to scan flops after the floorplan and stitched by location after the
 first global placement, each clock domain's flops in contiguous segments. In
 ``scan_mode`` the reset ports drive the resets directly. No chain ends on a
 synchronizer's first stage.
+
+Spare cells and ID
+------------------
+
+From release 1.3 the block carries groups of spare cells and an ID word
+built from tie cells, so that a later function change can keep the base
+layers and change only metal and vias. Release 1.1's change added 60 cells
+and so needed every mask again.
+
+Mix
+~~~
+
+The 60 cells that release 1.1 added, by kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Share
+   * - Inverters (sg13g2_inv_1, inv_2)
+     - 14
+     - 23 %
+   * - Two-input gates (nor2, and2, nand2, nor2b, nand2b, or2)
+     - 20
+     - 33 %
+   * - Three- and four-input gates (nor4, and4, nand3, and3, or3, or4, nor3)
+     - 15
+     - 25 %
+   * - AND-OR and OR-AND gates (a22oi, a21o, o21ai)
+     - 7
+     - 12 %
+   * - Registers (sg13g2_sdfrbpq_1)
+     - 4
+     - 7 %
+
+A status or control bit takes a register with reset, a few gates of
+next-state logic (set, clear, hold) and one bit of the read-back mux. Each
+group therefore holds ten cells that cover one such bit, in the proportions
+above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Serves as
+   * - sg13g2_sdfrbpq_1
+     - 1
+     - register with reset; a scan flop, so that a change can also stitch it
+   * - sg13g2_mux2_1, sg13g2_a22oi_1
+     - 1 each
+     - read-back mux bit
+   * - sg13g2_o21ai_1
+     - 1
+     - set and clear term of the next state
+   * - sg13g2_and4_1
+     - 1
+     - address or condition decode
+   * - sg13g2_and2_1, sg13g2_nand2_1, sg13g2_nor2_1
+     - 1 each
+     - two-input logic
+   * - sg13g2_inv_1
+     - 2
+     - inversion
+
+The 27 inputs are tied through the group's own ties, at most 8 pins a tie:
+the AND and NAND gates' 8 inputs to one sg13g2_tiehi, the other 19 to three
+sg13g2_tielo. So every group also holds a tie of each value for the change
+that uses it. A group stands on two rows, 27.84 um by 7.56 um.
+
+Count and pitch
+~~~~~~~~~~~~~~~
+
+The count must be at least 1.5 % of the block's logic cells, 1,164 cells
+against the 77,542 of sign-off's size check, or 117 groups. The reach sets
+more: every cell must have a complete group within 150 um, Manhattan,
+centre to centre. On a square grid of pitch p the point farthest from any
+group is the centre of a grid square, p/2 + p/2 = p from its corners, so
+p must stay below 150 um less the shift of groups that move off their grid
+point. We take a pitch of at most 125 um, which gives 22 columns 120.6 um
+apart and 14 rows at most 116.1 um apart, and about 30 um of margin in the
+open area.
+
+The rows start at the edges of the actuator channel, above and below it,
+so that the channel's own cells (at most 60 um from an edge) are reached
+from both sides, and end within half a step of the core's edge.
+
+Placement
+~~~~~~~~~
+
+The stage after the power grid (``flow/spare_cells.tcl``) reads the free
+rows, the blockages and the SRAMs from the database. A grid point that
+falls on an SRAM, its halo, a map channel (from SRAM to SRAM, read
+register rows included), a channel's mouth or exit, or the actuator channel
+moves to the nearest free place within one pitch, or is dropped when there
+is none. The groups are fixed before global placement, so that placement
+and the clock tree work around them.
+
+The cells inside the map channels and their mouths can then lie beyond the
+reach of every grid group, up to 362 um at the inner corner of a grating
+SRAM. The stage samples every third row every 15 um, finds the farthest
+point from a group centre, and adds a group at the nearest free place in
+the sparse area, clear of the read register rows, until no sample lies
+farther than 135 um (the reach less 15 um for the sampling). The partial
+blockages that hold an added group are cut into pieces around it at the
+same density, since the legalizer takes a fixed cell under a blockage as
+misplaced. Added groups are numbered from row 14 on.
+
+The first layout with spares (run spare-1, commit 2e66969) placed 276 grid
+groups, 24 of them moved off their point and 32 dropped, and added 15, all
+in the map channels and their mouths: 291 groups, 2,910 spare cells (3.6 %
+of the final layout's logic cells) and 1,164 ties, 61,250 um2 or 1.4 % of
+the core. Its farthest cell was 129.1 um from a complete group.
+
+Connection
+~~~~~~~~~~
+
+Every spare input is tied, outputs are left open, and no spare shares a
+net with the logic. The register's D, SCD, SCE, CLK and RESET_B are tied
+low, so it sits in reset with Q at 0, also in a four-state simulation, and
+stands outside the scan chains, which the stitch builds without cells
+named ``spare_*``. Spare logic cells, ties and tie nets are dont_touch, so
+repair leaves them as they are. The register is not, since the clock tree
+step refuses a dont_touch register.
+
+A change clocks a spare register from a leaf buffer of the tree that
+drives seven loads or fewer, so the fanout limit of 8 holds, and the new
+register sees the same arrival as the leaf's other registers, within the
+spread target. In spare-1, 2,310 of the 2,590 leaves had a free load; the
+median group was 27 um from one, and 273 of 291 groups were within 150 um.
+The 18 others lie in the south corners, where there are few registers; a
+change there takes the register of a nearer group.
+
+ID
+~~
+
+The ID read by the ring (0x5F10 + LANES) comes from ``sfu_id_tie``, one kit
+tie cell a bit, behind a wrapper as the SRAMs, clock gates and
+synchronizers are. Synthesis keeps the sixteen cells with dont_touch, the
+floorplan sets dont_touch on them and their nets before any repair (which
+otherwise merges and adds tie cells), and after global placement each gets
+a tie of the other value beside it (``spare_id_N``, output open), both
+locked. Any bit can then be changed by moving its read net from one tie to
+the other, in Metal1 and Via1.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+The base layers, everything drawn inside the cells and the fill (active,
+poly, implants, contacts and the cells' own Metal1), stay frozen, as do the
+pins, the outline and the grid on Metal5 over the SRAMs and on TopMetal1.
+A change is made on the routed database of the release:
+
+#. Synthesize the new RTL and take the changed registers' fan-in cones.
+#. Map each new cell to a spare of the same kind in the nearest complete
+   group, a register to a group with a free leaf load within 150 um.
+#. Disconnect the spares' inputs from their ties, connect them to the
+   change's nets, and hang each new register on its leaf; remove the
+   replaced logic's connections.
+#. Route incrementally on Metal1 to Metal5 the nets that changed, and
+   extract, time and sign off as usual.
+
+The change's own sign-off configuration has a ``[frozen]`` table whose
+``start`` is the release's final layout and whose ``keep`` holds
+``base_layers``, ``pins``, ``outline`` and ``ports``. The spares that the
+change uses, and the ties and cells whose connections it moves, are listed
+under ``except`` with the reason, since their nets differ from the start.
