@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import re
 import struct
 import sys
 import zlib
@@ -21,6 +22,9 @@ SRAM = (70, 70, 96)
 SRAM_EDGE = (225, 225, 235)
 CHANNEL_EDGE = (255, 255, 255)
 CORE_EDGE = (96, 96, 96)
+SPARE = (255, 255, 255)
+
+SPARE_GROUP = re.compile(r"^\\?(spare_\d+_\d+)_")
 
 # Coverage at or above this fraction of a pixel shows at full colour, so
 # rows planned at 65% look solid and sparse regions look dim.
@@ -163,12 +167,28 @@ def main():
     for channel in design["channels"]:
         outline_box(pixels, width, height, to_pixels(design, channel["box"], height, scale), CHANNEL_EDGE, dash=3)
 
+    # SPARE GROUPS
+    # Each group of spare cells is marked by a square of 3 x 3 pixels at
+    # its centre.
+    groups = {}
+    for cell in design["cells"]:
+        match = SPARE_GROUP.match(cell["name"])
+        if match:
+            box = groups.setdefault(match.group(1), list(cell["box"]))
+            box[0:4] = [min(box[0], cell["box"][0]), min(box[1], cell["box"][1]),
+                        max(box[2], cell["box"][2]), max(box[3], cell["box"][3])]
+    for box in groups.values():
+        left, top, right, bottom = to_pixels(design, box, height, scale)
+        x = (left + right) // 2
+        y = (top + bottom) // 2
+        fill_box(pixels, width, height, (x - 1, y - 1, x + 1, y + 1), SPARE)
+
     write_png(args.output, pixels, width, height)
     counts = {}
     for cell in design["cells"]:
         counts[cell["unit"]] = counts.get(cell["unit"], 0) + 1
     print(f"{args.output}: {width} x {height} px, " +
-          ", ".join(f"{unit} {counts.get(unit, 0)}" for unit in COLOURS))
+          ", ".join(f"{unit} {counts.get(unit, 0)}" for unit in COLOURS) + f", spare groups {len(groups)}")
     return 0
 
 

@@ -8,7 +8,7 @@ from collections import defaultdict
 GATE = re.compile(r"^sg13g2_s?lgcp_")
 TREE_BUFFER = re.compile(r"^sg13g2_(buf|inv)_")
 DATA_BUFFER = re.compile(r"^sg13g2_(buf_|dlygate|dlyb)")
-GROUPS = ["Registers", "Clock-tree buffers", "Data buffers", "Logic", "Clock gates", "SRAMs"]
+GROUPS = ["Registers", "Clock-tree buffers", "Data buffers", "Logic", "Clock gates", "SRAMs", "Spare cells"]
 INSTANCE_HEADER = ["instance", "master", "internal_w", "switching_w", "leakage_w", "total_w"]
 SIGNOFF_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 CELL_HEADER = ["instance", "master", "register", "macro", "clock_out", "clock_in"]
@@ -70,6 +70,8 @@ def read_figures(path):
 
 
 def group_of(name, master, total, cell):
+    if name.lstrip("\\").startswith("spare_"):
+        return "Spare cells"
     if cell and cell["macro"]:
         return "SRAMs"
     if GATE.match(master):
