@@ -139,7 +139,7 @@ export SRAM_CLOCK_TAP_REACH = 700
 # TIMING REPAIR
 # The SRAMs' own hold margin is added to the hold uncertainty of core_clk at
 # their clock pins.
-export SETUP_SLACK_MARGIN = 0.25
+export SETUP_SLACK_MARGIN = 0.35
 export HOLD_SLACK_MARGIN = 0.05
 export CORE_HOLD_UNCERTAINTY = 0.05
 export SRAM_HOLD_MARGIN = 0.1

@@ -747,6 +747,7 @@ dict for {name iterms} $sram_pins {
 
   # each try is timed; the first whose arrival falls in the window stays
   set placed 0
+  set too_early {}
   foreach candidate [lrange [lsort -real -index 0 $candidates] 0 19] {
     lassign $candidate guess net distance
     foreach iterm [$net getITerms] {
@@ -763,7 +764,42 @@ dict for {name iterms} $sram_pins {
       set placed 1
       break
     }
+    if {$early > $::env(SRAM_CLOCK_EARLY_MAX)} {
+      lappend too_early [list $early $net $distance]
+    }
     [$feed findITerm A] disconnect
+  }
+
+  # Where every net with room clocks the SRAM too early, the nearest to the
+  # window is tried again with a pad buffer ahead of the tap.
+  if {!$placed && [llength $too_early] > 0} {
+    set pad [odb::dbInst_create $block [$db findMaster $::env(CTS_PAD_BUFFER)] "[$tap getName]_pad"]
+    place_cell $pad $pin_x $tap_y
+    set pad_net [odb::dbNet_create $block "[$pad getName]_net"]
+    $pad_net setSigType CLOCK
+    [$tap findITerm A] disconnect
+    [$pad findITerm A] connect $feed_net
+    [$pad findITerm X] connect $pad_net
+    [$tap findITerm A] connect $pad_net
+    foreach candidate [lsort -real -index 0 $too_early] {
+      lassign $candidate - net distance
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          place_cell $feed {*}[pin_centre $iterm]
+        }
+      }
+      [$feed findITerm A] connect $net
+      estimate_parasitics -placement
+      set at [arrival [get_pins -of_objects [get_nets [$tap_net getName]] -filter "direction == input"]]
+      set early [expr {$mean - $at}]
+      puts [format "  try %-30s %4.0f um with a pad: %.3f ns early" [$net getName] $distance $early]
+      if {$early >= $::env(SRAM_CLOCK_EARLY_MIN) && $early <= $::env(SRAM_CLOCK_EARLY_MAX)} {
+        set placed 1
+        $pad setDoNotTouch 1
+        break
+      }
+      [$feed findITerm A] disconnect
+    }
   }
   if {!$placed} {
     error "no tap on the tree clocks $name between $::env(SRAM_CLOCK_EARLY_MIN) and $::env(SRAM_CLOCK_EARLY_MAX) ns early"

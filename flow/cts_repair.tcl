@@ -18,10 +18,22 @@ set_clock_uncertainty -hold [expr {$::env(CORE_HOLD_UNCERTAINTY) + $::env(SRAM_H
 
 # REPAIR
 # The SRAMs' data outputs may drive 0.06 pF and their inputs take 0.6 ns of
-# slew; margins leave room for the routed wires.
+# slew; margins leave room for the routed wires. Registers stay where the
+# tree reached them: moved by repair, one went 270 um round an SRAM from
+# its leaf, whose slew then broke the limit at its clock pin.
+set registers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isSequential] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend registers $inst
+  }
+}
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+foreach inst $registers {
+  $inst setPlacementStatus PLACED
+}
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -41,11 +41,21 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-set drivers [llength [get_pins -hierarchical * -filter "direction == output"]]
+# Outputs of spare cells are open and have no wire to annotate.
+set open_outputs 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+      incr open_outputs
+    }
+  }
+}
+set drivers [expr {[llength [get_pins -hierarchical * -filter "direction == output"]] - $open_outputs}]
 with_output_to_variable parasitics {report_parasitic_annotation}
 if {![regexp {Found (\d+) unannotated drivers} $parasitics -> unannotated]} {
   fail "no count of unannotated drivers in the parasitic annotation report"
 }
+set unannotated [expr {$unannotated - $open_outputs}]
 if {$unannotated > 0.01 * $drivers} {
   fail "$unannotated of $drivers drivers have no parasitics in $spef_file"
 }
