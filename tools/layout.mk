@@ -59,6 +59,9 @@ ECO_RUN = $(LAYPNR_RUN)
 
 # Views are written by the same tool
 VIEW_RUN = $(LAYPNR_RUN)
+
+# Reports on the routed layout run in the same tool
+REPORT_RUN = $(LAYPNR_RUN)
 # laypnr heads each file it writes with its name and version, and puts a
 # note of its own into each Liberty view. Both are taken off the views,
 # whose committed copies must equal the built ones whatever tool wrote them.
