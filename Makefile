@@ -55,7 +55,7 @@ GRT_SETTINGS = GRT_CONGESTION_ITERATIONS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLO
 ROUTE_INPUTS = $(LAYOUT_DIR)/5_1_grt.odb $(LAYOUT_DIR)/5_1_grt.guide $(LAYOUT_DIR)/reports/5_1_overflow.rpt \
   $(SDC_FILE) $(SHIFT_SDC_FILE) $(FAST_LIB_FILES) $(RCX_MAX_RULES) $(RCX_MIN_RULES) $(COMMON_TCL) flow/detail_route.tcl flow/clock_balance.tcl \
   $(wildcard tools/hooks/detail_route.tcl tools/hooks/routed.tcl tools/hooks/routed_shift.tcl)
-ROUTE_SETTINGS = CTS_PAD_BUFFER CTS_PAD_ROUNDS CLOCK_TRIM_REFERENCE CLOCK_TRIM_THRESHOLD CLOCK_TRIM_LATE CLOCK_LEAF_SLEW CTS_LOCAL_BUFFER MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORE_HOLD_UNCERTAINTY SRAM_HOLD_MARGIN HOLD_SLACK_MARGIN
+ROUTE_SETTINGS = CTS_PAD_BUFFER CTS_PAD_ROUNDS CLOCK_TRIM_REFERENCE CLOCK_TRIM_THRESHOLD CLOCK_TRIM_LATE CLOCK_LEAF_SLEW CLOCK_TRIM_MAX_MOVE CTS_LOCAL_BUFFER MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORE_HOLD_UNCERTAINTY SRAM_HOLD_MARGIN HOLD_SLACK_MARGIN
 ECO_INPUTS = $(LAYOUT_DIR)/5_2_route.odb $(SDC_FILE) $(FAST_LIB_FILES) $(RCX_MAX_RULES) $(RCX_MIN_RULES) \
   $(COMMON_TCL) flow/sram_pins.tcl flow/eco.tcl $(wildcard tools/hooks/eco.tcl)
 ECO_SETTINGS = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN CORE_HOLD_UNCERTAINTY SRAM_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN SRAM_SLEW_TARGET_SLOW SRAM_SLEW_TARGET_FAST SRAM_ECO_SEARCH SRAM_PIN_BUFFER MACRO_PLACE_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER
@@ -209,6 +209,24 @@ test-route-seeds:
 	grep -q '^FAIL  global route overflows with seed 9$$' $(LAYOUT_DIR)/tests/seed_overflow.txt || \
 	  { echo "FAIL: the seed table did not reject the global route with overflow"; exit 1; }
 	@echo "seed_table.py rejected the global route with overflow"
+
+# OVERFLOW AFTER ROUTING
+# Each routed stage is routed again globally from its cells, against the
+# full tracks and against the reserve of the global route, and the repairs'
+# own overflow messages are listed beside.
+ROUTED_STAGES = 5_2_route 5_3_eco
+.PHONY: routed-overflow
+routed-overflow: $(LAYOUT_DIR)/6_final.odb flow/report_routed_overflow.tcl
+	@mkdir -p $(LAYOUT_DIR)/reports
+	@set -e; for stage in $(ROUTED_STAGES); do for reserve in 0 1; do \
+	  OVERFLOW_STAGE=$$stage OVERFLOW_RESERVE=$$reserve $(REPORT_RUN) flow/report_routed_overflow.tcl \
+	    > $(LAYOUT_DIR)/logs/overflow_$${stage}_$$reserve.log 2>&1 || \
+	    { tail -5 $(LAYOUT_DIR)/logs/overflow_$${stage}_$$reserve.log; exit 1; }; done; done
+	@{ cat $(foreach stage,$(ROUTED_STAGES),$(LAYOUT_DIR)/reports/$(stage)_overflow_tracks.rpt \
+	    $(LAYOUT_DIR)/reports/$(stage)_overflow_reserve.rpt); \
+	  echo "messages of the incremental routes:"; \
+	  grep -H -E 'GRT-(1276|0752|9010|1288|0232)' $(LAYOUT_DIR)/logs/5_2_route.log $(LAYOUT_DIR)/logs/5_3_eco.log || echo "  none"; \
+	} | tee $(LAYOUT_DIR)/reports/routed_overflow.rpt
 
 # GDS
 $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.def scripts/gds_merge.py $(GDS_FILES)

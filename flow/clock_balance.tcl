@@ -57,14 +57,25 @@ dict for {clock values} $by_clock {
 }
 puts [format "pad delay %.3f ns over %d pads" $pad_delay $count]
 
+# ROUTING FROM THE GLOBAL ROUTES
+# Every wire is taken off before the trim and the block is routed again in
+# detail. Among the wires the incremental route left 4 tracks of overflow
+# beside the lane 1 SRAMs, because it works around the wires while the
+# overflow is counted on the global routes, which the wires leave there.
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
 # LATE LEAVES
 # A leaf later than the reference by more than CLOCK_TRIM_LATE, or whose
 # registers see more than CLOCK_LEAF_SLEW of slew at the slow corner, drives
 # a long wire; it takes the local buffer's stronger cell. 0.2 ns at the slow
 # corner is about 0.12 ns at the typical one, where sign-off allows 0.15.
 global_route -start_incremental
-set touched {}
 set added {}
+set upsized [dict create]
 set stronger [[ord::get_db] findMaster $::env(CTS_LOCAL_BUFFER)]
 dict for {name entry} $arrivals {
   lassign $entry clock mean slew
@@ -72,15 +83,11 @@ dict for {name entry} $arrivals {
     continue
   }
   set leaf [$block findInst $name]
+  dict set upsized $name [list [$leaf getLocation] [$leaf getMaster]]
   $leaf setDoNotTouch 0
   $leaf swapMaster $stronger
   $leaf setDoNotTouch 1
   lappend added $name
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      lappend touched [[$iterm getNet] getName]
-    }
-  }
   dict unset arrivals $name
 }
 puts "late or slow leaves given a stronger cell: [llength $added]"
@@ -96,7 +103,6 @@ dict for {name entry} $arrivals {
   set leaf [$block findInst $name]
   lassign [$leaf getLocation] x y
   for {set index 0} {$index < $pads} {incr index} {
-    lappend touched [get_full_name [get_nets -of_objects [get_pins $name/A]]]
     unset_dont_touch [get_cells $name]
     $leaf setDoNotTouch 0
     insert_buffer -buffer_cell $::env(CTS_PAD_BUFFER) -load_pins [get_pins $name/A] \
@@ -118,6 +124,25 @@ if {[llength $added] > 0} {
     }
   }
   detailed_placement
+
+  # A stronger leaf that found no room near its place goes back to its
+  # own cell and place: one moved 259 um from its registers.
+  set reverted 0
+  dict for {name entry} $upsized {
+    lassign $entry location master
+    set leaf [$block findInst $name]
+    lassign [$leaf getLocation] x y
+    if {abs($x - [lindex $location 0]) + abs($y - [lindex $location 1]) > [to_dbu $::env(CLOCK_TRIM_MAX_MOVE)]} {
+      $leaf setDoNotTouch 0
+      $leaf swapMaster $master
+      $leaf setLocation {*}$location
+      incr reverted
+    }
+  }
+  puts "stronger leaves taken back for want of room: $reverted"
+  if {$reverted > 0} {
+    detailed_placement
+  }
   check_placement -verbose
   foreach inst $held {
     $inst setPlacementStatus PLACED
@@ -126,16 +151,8 @@ if {[llength $added] > 0} {
     [$block findInst $name] setDoNotTouch 1
   }
 }
-foreach name [lsort -unique $touched] {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
 global_route -end_incremental
-if {[llength $added] > 0} {
-  detailed_route -output_drc $::env(LAYOUT_DIR)/reports/5_2_trim_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -verbose 1
-}
+detailed_route -output_drc $::env(LAYOUT_DIR)/reports/5_2_trim_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -verbose 1

@@ -121,6 +121,7 @@ export CLOCK_TRIM_REFERENCE = 0.75
 export CLOCK_TRIM_THRESHOLD = 0.08
 export CLOCK_TRIM_LATE = 0.15
 export CLOCK_LEAF_SLEW = 0.20
+export CLOCK_TRIM_MAX_MOVE = 20
 # Targets of make clock-tree, func mode at the slow corner
 export CLOCK_INSERTION_TARGET = 2.8
 export CLOCK_SPREAD_TARGET = 0.35

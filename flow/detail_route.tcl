@@ -15,6 +15,12 @@ detailed_route -output_drc $reports/5_2_route_drc.rpt \
   -verbose 1
 source flow/clock_balance.tcl
 
+# ROUTED CAPACITY
+# The layer adjustments of the global route stay in the database. The router
+# places every later change among the detailed wires, which already use the
+# tracks they hold back, so its routes are counted against the full tracks.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0
+
 # REPAIR ON EXTRACTED WIRES
 # The SRAMs ask for about 1 ns of hold at the slow corner, and the repair
 # after routing keeps their extra margin too. Wires are extracted with the

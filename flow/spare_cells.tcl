@@ -95,11 +95,14 @@ foreach inst [macro_instances] {
 }
 set keep_out $macro_boxes
 set hard_boxes $macro_boxes
+set partial_boxes {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   lappend keep_out [list [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]]
   if {[$blockage getMaxDensity] == 0} {
     lappend hard_boxes [lindex $keep_out end]
+  } else {
+    lappend partial_boxes [lindex $keep_out end]
   }
 }
 set channels {}
@@ -232,10 +235,11 @@ puts "spare grid: $columns columns, [llength $grid_rows] rows, [llength $groups]
 
 # REACH
 # Every third row is sampled every 15 um outside the SRAMs, their halos
-# and other hard blockages. The farthest sample from a group centre is
-# returned with its distance.
+# and all other blockages. The legalizer keeps cells out of the partial
+# blockages too, so no cell needs a group there. The farthest sample from a
+# group centre is returned with its distance.
 proc farthest_point {groups} {
-  global group_width group_height segments hard_boxes row_height
+  global group_width group_height segments hard_boxes partial_boxes row_height
   set bin 150.0
   set bins [dict create]
   foreach group $groups {
@@ -254,7 +258,7 @@ proc farthest_point {groups} {
     foreach segment [dict get $segments $key] {
       for {set x [expr {[lindex $segment 0] + 1}]} {$x < [lindex $segment 1]} {set x [expr {$x + 15}]} {
         set inside 0
-        foreach box $hard_boxes {
+        foreach box [concat $hard_boxes $partial_boxes] {
           lassign $box x0 y0 x1 y1
           if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
             set inside 1
@@ -291,10 +295,11 @@ proc farthest_point {groups} {
 }
 
 # ADDED GROUPS
-# Cells in the sparse map channels and their mouths can lie beyond the
-# reach of every grid group, since the grid keeps out of them. Such a spot
-# gets a group of its own in the sparse area, clear of the read register
-# rows, until the farthest sample is within the plan's margin.
+# The read registers in the rows along each map channel's SRAM edges can
+# lie beyond the reach of every grid group, since the grid keeps out of the
+# channel. Such a spot gets a group of its own in the channel, clear of the
+# read register rows, until the farthest sample is within the plan's
+# margin.
 set read_rows [expr {$::env(READ_REGISTER_ROWS) * $row_height}]
 set added_boxes [concat $hard_boxes $group_boxes]
 foreach channel $channels {
