@@ -210,6 +210,15 @@ test-route-seeds:
 	  { echo "FAIL: the seed table did not reject the global route with overflow"; exit 1; }
 	@echo "seed_table.py rejected the global route with overflow"
 
+# CLOCK LEAVES NEAR THE SPARES
+# How far each spare group lies from a leaf of the clock tree that can take
+# one more register.
+.PHONY: spare-leaves
+spare-leaves: $(LAYOUT_DIR)/6_final.def scripts/spare_clock_leaves.py
+	@mkdir -p $(LAYOUT_DIR)/reports
+	set -o pipefail; python3 scripts/spare_clock_leaves.py $(PLACEMENT_LEFS) --reach $(SPARE_REACH) $< | \
+	  tee $(LAYOUT_DIR)/reports/spare_leaves.rpt
+
 # OVERFLOW AFTER ROUTING
 # Each routed stage is routed again globally from its cells, against the
 # full tracks and against the reserve of the global route, and the repairs'
@@ -364,7 +373,7 @@ signoff:
 	$(MAKE) synth
 	$(MAKE) gds
 	$(MAKE) views
-	$(MAKE) clock-tree placement-picture placement-density
+	$(MAKE) clock-tree placement-picture placement-density routed-overflow spare-leaves
 	@failed=""; \
 	for check in $(OWN_SIGNOFF_CHECKS); do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \

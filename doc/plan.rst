@@ -562,21 +562,27 @@ moves to the nearest free place within one pitch, or is dropped when there
 is none. The groups are fixed before global placement, so that placement
 and the clock tree work around them.
 
-The cells inside the map channels and their mouths can then lie beyond the
-reach of every grid group, up to 362 um at the inner corner of a grating
-SRAM. The stage samples every third row every 15 um, finds the farthest
-point from a group centre, and adds a group at the nearest free place in
-the sparse area, clear of the read register rows, until no sample lies
-farther than 135 um (the reach less 15 um for the sampling). The partial
-blockages that hold an added group are cut into pieces around it at the
-same density, since the legalizer takes a fixed cell under a blockage as
-misplaced. Added groups are numbered from row 14 on.
+The legalizer keeps cells out of every partial blockage, so the channels'
+own cells are the read registers in the rows along each SRAM's pin edge.
+Those at the west and east ends of a channel lie beyond the reach of every
+grid group, up to 362 um at the inner corner of a grating SRAM. The stage
+samples every third free row every 15 um, outside all blockages, finds the
+farthest point from a group centre, and adds a group at the nearest free
+place, inside the channel but clear of the read register rows, until no
+sample lies farther than 135 um (the reach less 15 um for the sampling). A
+partial blockage that holds an added group is cut into pieces around it at
+the same density, since the legalizer takes a fixed cell under a blockage
+as misplaced. Added groups are numbered from row 14 on.
 
-The first layout with spares (run spare-1, commit 2e66969) placed 276 grid
-groups, 24 of them moved off their point and 32 dropped, and added 15, all
-in the map channels and their mouths: 291 groups, 2,910 spare cells (3.6 %
-of the final layout's logic cells) and 1,164 ties, 61,250 um2 or 1.4 % of
-the core. Its farthest cell was 129.1 um from a complete group.
+The layout of run spare-5 (commit e9b2c91) has 276 grid groups, 24 of them
+moved off their point and 32 dropped, and 10 added groups, all inside the
+map channels: 286 groups, 2,860 spare cells (3.6 % of the final layout's
+79,793 logic cells) and 1,144 ties, about 60,200 um2 or 1.4 % of the core.
+Its farthest cell is 136.5 um from a complete group. A first version
+(spare-1) also sampled the partial blockages, added 15 groups, 6 of them in
+the mouths of the lane 0 and lane 1 channels, and two placement seeds of
+five then overflowed the global route by one to four tracks beside the
+lane 0 mouth.
 
 Connection
 ~~~~~~~~~~
@@ -592,9 +598,10 @@ step refuses a dont_touch register.
 A change clocks a spare register from a leaf buffer of the tree that
 drives seven loads or fewer, so the fanout limit of 8 holds, and the new
 register sees the same arrival as the leaf's other registers, within the
-spread target. In spare-1, 2,310 of the 2,590 leaves had a free load; the
-median group was 27 um from one, and 273 of 291 groups were within 150 um.
-The 18 others lie in the south corners, where there are few registers; a
+spread target. In spare-5, 2,325 of the 2,606 leaves have a free load;
+the median group is 28.7 um from one, and 264 of 286 groups are within
+150 um (``make spare-leaves``). Of the other 22, 16 lie in the south
+corners, where there are few registers, and the farthest is 466 um away; a
 change there takes the register of a nearer group.
 
 ID
