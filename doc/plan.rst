@@ -600,7 +600,7 @@ drives seven loads or fewer, so the fanout limit of 8 holds, and the new
 register sees the same arrival as the leaf's other registers, within the
 spread target. In spare-5, 2,325 of the 2,606 leaves have a free load;
 the median group is 28.7 um from one, and 264 of 286 groups are within
-150 um (``make spare-leaves``). Of the other 22, 16 lie in the south
+150 um (``make spare-leaves``). Of the other 22, 18 lie in the south
 corners, where there are few registers, and the farthest is 466 um away; a
 change there takes the register of a nearer group.
 
