@@ -595,14 +595,42 @@ named ``spare_*``. Spare logic cells, ties and tie nets are dont_touch, so
 repair leaves them as they are. The register is not, since the clock tree
 step refuses a dont_touch register.
 
-A change clocks a spare register from a leaf buffer of the tree that
-drives seven loads or fewer, so the fanout limit of 8 holds, and the new
-register sees the same arrival as the leaf's other registers, within the
-spread target. In spare-5, 2,325 of the 2,606 leaves have a free load;
-the median group is 28.7 um from one, and 264 of 286 groups are within
-150 um (``make spare-leaves``). Of the other 22, 18 lie in the south
-corners, where there are few registers, and the farthest is 466 um away; a
-change there takes the register of a nearer group.
+A change clocks a spare register from a leaf buffer of its own domain that
+drives seven loads or fewer, so the fanout limit of 8 holds and the new
+register sees the arrival of the leaf's other registers, within the spread
+target. A register of a gated unit takes a leaf behind that unit's gate;
+any other takes an ungated leaf of its clock and builds its enable from the
+group's mux2 as a hold mux. A register change therefore uses only a group
+with such a leaf within 150 um. ``make spare-leaves`` counts them for each
+kind of leaf. In spare-5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaves
+     - Free (of all)
+     - Groups within 150 um (of 286)
+     - Median distance
+   * - core_clk, ungated
+     - 195 of 231
+     - 154
+     - 139 um
+   * - core_clk, behind any gate
+     - 1,843 of 2,047
+     - 249
+     - 33 um
+   * - ring_clk, ungated
+     - 51 of 64
+     - 66
+     - 317 um
+   * - ring_clk, behind any gate
+     - 236 of 264
+     - 54
+     - 356 um
+
+Logic alone can use any group. The tree keeps no free load near every
+group by design, so a change that needs a register far from such a leaf
+pays for it in skew or takes a group farther away.
 
 ID
 ~~
@@ -614,7 +642,7 @@ floorplan sets dont_touch on them and their nets before any repair (which
 otherwise merges and adds tie cells), and after global placement each gets
 a tie of the other value beside it (``spare_id_N``, output open), both
 locked. Any bit can then be changed by moving its read net from one tie to
-the other, in Metal1 and Via1.
+the other, in Via1 and Metal2, where the read net lands on the tie.
 
 Metal-only change
 ~~~~~~~~~~~~~~~~~

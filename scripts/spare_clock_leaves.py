@@ -8,11 +8,13 @@ from placement import Unreadable, read_lef
 
 REGISTER = re.compile(r"^sg13g2_sdf")
 BUFFER = re.compile(r"^sg13g2_buf_")
+GATE = re.compile(r"^sg13g2_slgcp_")
 GROUP = re.compile(r"^\\?(spare_\d+_\d+)_")
 
 
 # DEF
-# Components with their centres, and the clock nets with their pins.
+# Components with their centres, and the nets with their pins, clock nets
+# marked.
 def read_layout(path, masters):
     centres = {}
     master_of = {}
@@ -55,7 +57,7 @@ def read_layout(path, masters):
                     net = None
     if not centres:
         raise Unreadable(f"{path}: no components")
-    return centres, master_of, [net for net in clock_nets if net["clock"]]
+    return centres, master_of, clock_nets
 
 
 def main():
@@ -65,6 +67,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--fanout", type=int, default=8, help="fanout limit of a leaf")
     parser.add_argument("--reach", type=float, default=150.0)
+    parser.add_argument("--ring-mux", default="u_ring_clock_mux", help="name of the ring clock mux's instance")
     args = parser.parse_args()
     try:
         lef_masters, _ = read_lef(args.lef)
@@ -75,15 +78,43 @@ def main():
         return 2
 
     # LEAVES
-    # A leaf is a buffer whose clock net reaches register clock pins.
+    # A leaf is a buffer whose clock net reaches register clock pins. Its
+    # kind follows the tree up: behind a clock gate it is gated, behind the
+    # ring clock mux it is on ring_clk, else on core_clk.
+    input_net = {}
+    for index, net in enumerate(clock_nets):
+        for name, pin in net["pins"]:
+            if pin in {"A", "CLK"} and not REGISTER.match(master_of.get(name, "")):
+                input_net[name] = index
+    driver_of = {}
+    for index, net in enumerate(clock_nets):
+        for name, pin in net["pins"]:
+            if pin in {"X", "GCLK"}:
+                driver_of[index] = name
+
+    def kind_of(leaf):
+        domain, gated = "core_clk", False
+        name = leaf
+        for _ in range(64):
+            if GATE.match(master_of.get(name, "")):
+                gated = True
+            if name.startswith(args.ring_mux):
+                domain = "ring_clk"
+                break
+            if name not in input_net or input_net[name] not in driver_of:
+                break
+            name = driver_of[input_net[name]]
+        return domain + (" gated" if gated else " ungated")
+
     leaves = []
     for net in clock_nets:
+        if not net["clock"]:
+            continue
         registers = [name for name, pin in net["pins"] if pin == "CLK" and REGISTER.match(master_of.get(name, ""))]
         drivers = [name for name, pin in net["pins"] if pin == "X" and BUFFER.match(master_of.get(name, ""))]
         if registers and drivers:
-            leaves.append((drivers[0], len(net["pins"]) - 1))
-    free = [centres[name] for name, loads in leaves if loads < args.fanout]
-    if not leaves or not free:
+            leaves.append((drivers[0], len(net["pins"]) - 1, kind_of(drivers[0])))
+    if not leaves:
         print("FAIL  cannot report: no clock leaf found")
         return 2
 
@@ -96,20 +127,23 @@ def main():
     if not members:
         print("FAIL  cannot report: no spare group found")
         return 2
-    distances = {}
-    for group, points in members.items():
-        x = sum(point[0] for point in points) / len(points)
-        y = sum(point[1] for point in points) / len(points)
-        distances[group] = min(abs(x - leaf[0]) + abs(y - leaf[1]) for leaf in free)
-    ordered = sorted(distances.values())
-    within = sum(1 for distance in ordered if distance <= args.reach)
-    print(f"clock leaves             {len(leaves)}, {len(free)} with fewer than {args.fanout} loads")
-    print(f"spare groups             {len(ordered)}")
-    print(f"nearest free leaf        median {statistics.median(ordered):.1f} um, "
-          f"90 % within {ordered[int(0.9 * (len(ordered) - 1))]:.1f} um, farthest {ordered[-1]:.1f} um")
-    print(f"groups within {args.reach:g} um     {within}")
-    for group in sorted(distances, key=distances.get, reverse=True)[:len(ordered) - within]:
-        print(f"  beyond: {group} {distances[group]:.1f} um")
+    centre = {group: (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
+              for group, points in members.items()}
+    print(f"spare groups             {len(members)}")
+    print(f"{'leaves':24} {'all':>6} {'free':>6} {'groups within':>14} {'median um':>10} {'farthest um':>12}")
+    kinds = ["any", "core_clk ungated", "core_clk gated", "ring_clk ungated", "ring_clk gated"]
+    for kind in kinds:
+        chosen = [leaf for leaf in leaves if kind == "any" or leaf[2] == kind]
+        free = [centres[leaf[0]] for leaf in chosen if leaf[1] < args.fanout]
+        if not free:
+            print(f"{kind:24} {len(chosen):6d} {0:6d} {'-':>14} {'-':>10} {'-':>12}")
+            continue
+        distances = sorted(min(abs(x - leaf[0]) + abs(y - leaf[1]) for leaf in free) for x, y in centre.values())
+        within = sum(1 for distance in distances if distance <= args.reach)
+        print(f"{kind:24} {len(chosen):6d} {len(free):6d} {within:14d} {statistics.median(distances):10.1f} "
+              f"{distances[-1]:12.1f}")
+    print(f"(a free leaf drives fewer than {args.fanout} loads; groups within {args.reach:g} um of one, "
+          "Manhattan, centre to centre)")
     return 0
 
 
