@@ -417,7 +417,7 @@ views: $(LAYOUT_DIR)/6_final.gds flow/views.tcl
 
 # The committed views are copies of the built ones. Sign-off compares the
 # two, so they are never edited by hand.
-VIEWS_TARGET ?= views/1.2
+VIEWS_TARGET ?= views/1.3
 
 views-commit:
 	@for view in $(COMMITTED_VIEWS); do \
@@ -518,7 +518,7 @@ SPARE_ID_BITS ?= 16
 SPARE_ID_DISTANCE ?= 10
 SPARE_CHECK = python3 scripts/check_spares.py $(PLACEMENT_LEFS) --mix "$(SPARE_MIX_CHECK)" \
   --min-fraction $(SPARE_MIN_FRACTION) --reach $(SPARE_REACH) --tie-fanout $(SPARE_TIE_FANOUT) \
-  --id-bits $(SPARE_ID_BITS) --id-distance $(SPARE_ID_DISTANCE) $(if $(SPARE_ID_VALUE),--id-value $(SPARE_ID_VALUE))
+  --id-bits $(SPARE_ID_BITS) --id-distance $(SPARE_ID_DISTANCE)
 
 # The ID is 0x5F10 + LANES, at LANES = 2.
 check-spares: $(LAYOUT_DIR)/6_final.def
@@ -528,9 +528,15 @@ check-spares: $(LAYOUT_DIR)/6_final.def
 # The cases hold 64 logic cells and five groups of ten spares, so they
 # are checked with a higher fraction, and with their own limits to stay
 # apart from the flow's settings. Each bad case must fail its own check
-# alone, with exit code 1. $(1) case, $(2) check, $(3) its line
+# alone, with exit code 1. The good cases pass with exit code 0.
+# spare_good: $(1) case, $(2) ID value
+# spare_case: $(1) case, $(2) check, $(3) its line
 SPARE_CASES = tests/cases/spares
-spare_case = $(SPARE_CHECK) $(SPARE_CASES)/$(1).def > $(LAYOUT_DIR)/tests/spares_$(1).txt; status=$$?; \
+SPARE_CASE_ID = 0x5F12
+spare_good = $(SPARE_CHECK) --id-value $(2) $(SPARE_CASES)/$(1).def > $(LAYOUT_DIR)/tests/spares_$(1).txt; status=$$?; \
+  cat $(LAYOUT_DIR)/tests/spares_$(1).txt; \
+  if [ $$status -ne 0 ]; then echo "FAIL: exit code $$status on $(1).def"; exit 1; fi
+spare_case = $(SPARE_CHECK) --id-value $(SPARE_CASE_ID) $(SPARE_CASES)/$(1).def > $(LAYOUT_DIR)/tests/spares_$(1).txt; status=$$?; \
   cat $(LAYOUT_DIR)/tests/spares_$(1).txt; \
   if [ $$status -ne 1 ]; then echo "FAIL: exit code $$status on $(1).def"; exit 1; fi; \
   grep -q '^FAIL  $(3)' $(LAYOUT_DIR)/tests/spares_$(1).txt && \
@@ -544,18 +550,17 @@ test-check-spares: SPARE_REACH = 150
 test-check-spares: SPARE_TIE_FANOUT = 8
 test-check-spares: SPARE_ID_BITS = 16
 test-check-spares: SPARE_ID_DISTANCE = 10
-test-check-spares: SPARE_ID_VALUE = 0x5F12
 test-check-spares:
 	@mkdir -p $(LAYOUT_DIR)/tests
-	@$(SPARE_CHECK) $(SPARE_CASES)/good.def > $(LAYOUT_DIR)/tests/spares_good.txt; status=$$?; \
-	cat $(LAYOUT_DIR)/tests/spares_good.txt; \
-	if [ $$status -ne 0 ]; then echo "FAIL: exit code $$status on good.def"; exit 1; fi
+	@$(call spare_good,good,$(SPARE_CASE_ID))
+	@$(call spare_good,good_moved_id,0x5F13)
 	@$(call spare_case,bad_count,count,count: 50 spare cells for 96 logic cells)
 	@$(call spare_case,bad_mix,mix,mix: group spare_02_02 lacks sg13g2_mux2_1 x1$$)
 	@$(call spare_case,bad_reach,reach,reach: u_core\._999_ is 200\.34 um from the nearest complete group)
 	@$(call spare_case,bad_id,id,id: spare_id_3 is 14\.40 um from u_ring_ctrl\.u_id\.g_bit\[3\]\.u_cell)
 	@$(call spare_case,bad_tie,connection,connection: spare_01_01_9 pin S is floating)
-	@echo "check_spares.py passed the good layout and rejected each bad one"
+	@$(call spare_case,bad_id_both,id,id: bit 5: both u_ring_ctrl\.u_id\.g_bit\[5\]\.u_cell and spare_id_5 drive u_ring_ctrl\.u_id\.id\[5\]$$)
+	@echo "check_spares.py passed the good layouts and rejected each bad one"
 
 # LIBERTY AGAINST THE BLOCK
 # The block is timed in one session and the view in another, at each

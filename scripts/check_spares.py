@@ -498,9 +498,10 @@ def check(args, layout, masters, mix, group_pattern, id_pattern):
                 faults.append(f"{tie} drives {len(pins)} pins, limit {args.tie_fanout}")
     for name in sorted(partners):
         for pin in signal_pins(masters, components[name]["master"], "OUTPUT"):
-            net = connection.get((name, pin))
-            if net is not None and len(nets[net]) > 1:
-                faults.append(f"{name} pin {pin} drives net {net} with {len(nets[net]) - 1} pin(s)")
+            spares = [f"{instance} {other}" for instance, other in nets.get(connection.get((name, pin)), [])
+                      if instance.startswith(args.spare_prefix) and (instance, other) != (name, pin)]
+            if spares:
+                faults.append(f"{name} pin {pin} drives {spares[0]}")
     report.detail([f"connection: {text}" for text in faults])
     most = max(load_count.values(), default=0)
     report.result("connection", not faults,
@@ -510,6 +511,7 @@ def check(args, layout, masters, mix, group_pattern, id_pattern):
     # ID
     faults = []
     value = 0
+    decoded = 0
     worst_pair = 0.0
     for bit in sorted(set(id_ties) | set(range(args.id_bits))):
         cells = id_ties.get(bit, [])
@@ -524,11 +526,6 @@ def check(args, layout, masters, mix, group_pattern, id_pattern):
         if master not in TIES:
             faults.append(f"{name} is a {master}, no tie cell")
             continue
-        value |= TIES[master] << bit
-        loads = [(instance, other) for pin in signal_pins(masters, master, "OUTPUT")
-                 for instance, other in nets.get(connection.get((name, pin)), []) if (instance, other) != (name, pin)]
-        if not any(instance == "PIN" or not instance.startswith(args.spare_prefix) for instance, _ in loads):
-            faults.append(f"{name} drives no load outside the spares")
         partner = args.id_partner.format(bit=bit)
         if partner not in components:
             faults.append(f"bit {bit} has no partner {partner}")
@@ -541,8 +538,27 @@ def check(args, layout, masters, mix, group_pattern, id_pattern):
         worst_pair = max(worst_pair, distance)
         if distance > args.id_distance:
             faults.append(f"{partner} is {distance:.2f} um from {name}, limit {args.id_distance:g} um")
-    complete_id = all(len(id_ties.get(bit, [])) == 1 and components[id_ties[bit][0]]["master"] in TIES
-                      for bit in range(args.id_bits))
+
+        # read net on exactly one tie of the pair
+        pair = (name, partner)
+        driving = []
+        for cell in pair:
+            for pin in signal_pins(masters, components[cell]["master"], "OUTPUT"):
+                net = connection.get((cell, pin))
+                others = [(instance, other) for instance, other in nets.get(net, []) if instance not in pair]
+                if any(instance == "PIN" or not instance.startswith(args.spare_prefix) for instance, _ in others):
+                    driving.append((cell, net))
+                elif others or len(nets.get(net, [])) > 1:
+                    faults.append(f"{cell} pin {pin} drives net {net} with no load outside the spares")
+        if not driving:
+            faults.append(f"bit {bit}: neither {name} nor {partner} drives a load")
+        elif len(driving) > 1:
+            read_nets = sorted({net for _, net in driving})
+            faults.append(f"bit {bit}: both {name} and {partner} drive {', '.join(read_nets)}")
+        elif components[driving[0][0]]["master"] in TIES:
+            value |= TIES[components[driving[0][0]]["master"]] << bit
+            decoded += 1
+    complete_id = decoded == args.id_bits
     digits = (args.id_bits + 3) // 4
     value_text = f"0x{value:0{digits}X}" if complete_id else "unknown"
     if args.id_value is not None and (not complete_id or value != args.id_value):

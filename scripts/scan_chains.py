@@ -6,9 +6,8 @@ import sys
 from netlist import Netlist, NetlistError, cell_outputs
 
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
-# Spare registers are scan flops that stand outside the chains until a
-# metal change uses them.
 SPARE = re.compile(r"^\\?spare_")
+TIE_CELLS = {"sg13g2_tielo", "sg13g2_tiehi"}
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate4sd\d)_\d+$")
 INVERTER = re.compile(r"^sg13g2_inv_\d+$")
 
@@ -115,14 +114,25 @@ def trace_chain(netlist, outputs, chain):
                 sinks += scan_sinks(netlist, outputs, instance.pins[pin], inverted ^ flip)
 
 
+# A spare register stays off the chains while its SCE and CLK are still on
+# tie cells. Once a metal change clocks or stitches it, it counts like any
+# other scan flop.
+def tied(netlist, net):
+    driver = netlist.driver.get(net) if net else None
+    return driver is not None and driver[0] == "cell" and netlist.instances[driver[1]].cell in TIE_CELLS
+
+
+def unused_spare(netlist, name):
+    instance = netlist.instances[name]
+    return SPARE.match(name) is not None and all(tied(netlist, instance.pins.get(pin)) for pin in ("SCE", "CLK"))
+
+
 def trace_all(netlist, outputs, count):
     chains = [trace_chain(netlist, outputs, chain) for chain in range(count)]
-    chained = sum(len(members) for members, _ in chains)
-    flops = [name for name, instance in netlist.instances.items()
-             if SCAN_FLOP.match(instance.cell) and not SPARE.match(name)]
-    if chained != len(flops):
-        on_chains = {name for members, _ in chains for name, _ in members}
-        left = [plain(name) for name in flops if name not in on_chains]
+    on_chains = {name for members, _ in chains for name, _ in members}
+    left = [plain(name) for name, instance in netlist.instances.items()
+            if SCAN_FLOP.match(instance.cell) and name not in on_chains and not unused_spare(netlist, name)]
+    if left:
         raise NetlistError(f"{len(left)} scan flops are on no chain, e.g. {', '.join(left[:4])}")
     return chains
 

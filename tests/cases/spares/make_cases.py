@@ -104,7 +104,8 @@ def spare_group(case, column, row, site, first_row, drop_mux=False, float_pin=No
         case.connect(f"{name}_out", [(name, pin)] + driven)
 
 
-def build(drop_mux=False, float_pin=None, extra_logic=False, far_cell=False, far_partner=None):
+def build(drop_mux=False, float_pin=None, extra_logic=False, far_cell=False, far_partner=None, moved_bit=None,
+          shorted_bit=None):
     case = Case()
     for column, row, site, first_row in GROUPS:
         spare_group(case, column, row, site, first_row,
@@ -147,7 +148,12 @@ def build(drop_mux=False, float_pin=None, extra_logic=False, far_cell=False, far
         offset = 30 if bit == far_partner else 4
         case.place(partner, "sg13g2_tielo" if high else "sg13g2_tiehi", x + offset * SITE, ID_ROW)
         case.place(load, "sg13g2_a22oi_1", x, ID_ROW + 1)
-        case.connect(f"u_ring_ctrl.u_id.id[{bit}]", [(tie, "L_HI" if high else "L_LO"), (load, "A1")])
+        drivers = [(tie, "L_HI" if high else "L_LO")]
+        if bit == moved_bit:
+            drivers = [(partner, "L_LO" if high else "L_HI")]
+        elif bit == shorted_bit:
+            drivers.append((partner, "L_LO" if high else "L_HI"))
+        case.connect(f"u_ring_ctrl.u_id.id[{bit}]", drivers + [(load, "A1")])
     return case
 
 
@@ -160,6 +166,8 @@ def main():
         "bad_reach": (build(far_cell=True), 600000),
         "bad_id": (build(far_partner=3), 400000),
         "bad_tie": (build(float_pin=("spare_01_01_9", "S")), 400000),
+        "good_moved_id": (build(moved_bit=0), 400000),
+        "bad_id_both": (build(shorted_bit=5), 400000),
     }
     for name, (case, width) in cases.items():
         case.write(os.path.join(folder, f"{name}.def"), width)
