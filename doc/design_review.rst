@@ -357,3 +357,205 @@ and the gated boundary registers launch later still.
      - none
      - the file comparison, the model self-test and the five faults of
        sign-off's bench
+
+Release 1.3
+-----------
+
+Before the release layout we reviewed the spare-cell groups and the ID word
+built from tie cells (section Spare cells and ID of the plan, read with its
+sections Floorplan, Clock tree and Scan). We read the RTL change of 3bede9e,
+the spare stage and the ID steps of the layout flow, the synthesis script,
+the spare and scan-chain checks, the sign-off configuration and the logs of
+run spare-1. Everything we ran used a clean checkout of a19bf3e with its own
+build folder and copies of spare-1's final DEF, GDS and netlist, and
+synthesis there gave spare-1's netlist byte for byte. On spare-1 we ran
+sign-off's structure, equiv, rtl, crossings, constrained, gatesim and lvs
+checks, its coverage and faults checks on the sources, the scan shift and
+four-state reset checks, ``check_spares.py``, both of the project's
+equivalence runs and measurements of our own on the final DEF. The timing,
+electrical, clocks, power, IR, placement, routing and DRC checks were not
+run. Commits 6e47320 to 8374cf3 (run spare-5) came in during the review.
+Of them we read only the spare group of the power report and the plan's new
+leaf figures, which still count any leaf with a free load (row D7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Resolution
+     - Test or run
+   * - D1
+     - None found for the ID word's RTL. Apart from ``rtl/files.f`` and
+       ``rtl/sfu_ring_ctrl.sv``, every file of release 1.2's ``rtl/`` is
+       byte-identical in a19bf3e, and ``rtl/sfu_id_tie.sv`` is new, so
+       ``sfu_ring_ctrl`` was compared alone. The equivalence checker proved
+       the reference of each release's module, written from its RTL, equal
+       to a synthesis of that module with every register kept and the ties
+       dont_touch (mode replace, exit 0). It then proved the two syntheses
+       equal register by register (66 registers and 53 outputs, exit 0).
+       Release 1.2's RTL against release 1.3's netlist, and the other way
+       round, also end with exit 0. The release 1.0 ID edit applied to
+       release 1.3 is refuted at ``ring_data_out[4]`` (exit 1). Each job
+       took under a second.
+     - low
+     - none
+     - the proof above, sign-off's faults check (the release 1.0 ID edit
+       reads 0x5F02 in +test=ring)
+   * - D2
+     - None found for the ties. On spare-1 every input of the 2,910 spare
+       cells is on a tie of its own group, no tie drives more than 8 pins,
+       no tie net reaches a cell outside its group, and all 1,164 tie nets
+       are routed (23 um each on average). Every spare stands where stage
+       2_4_spares put it. Each of the 16 ID ties drives one gate of the
+       read mux directly, on the net that synthesis gave it. A copy of the
+       DEF with pin B of ``spare_00_00_1`` left open fails both
+       ``check_spares.py`` (floating) and sign-off's structure check
+       (undriven).
+     - low
+     - none
+     - make check-spares, sign-off's structure check on spare-1 and on the
+       damaged copy, our comparison of the spare places between stages
+   * - D3
+     - None found for the spare registers in scan and reset. The stitch and
+       the chain trace leave them out by name, and the scan shift passes on
+       spare-1 (8 chains of 1,757 or 1,758, 14,057 flops). The reset check
+       passes on the RTL and the final netlist, but it reads the ports
+       only. A testbench of one group's cells on the kit models shows the
+       register's Q at 0 from the first picosecond with all inputs tied
+       low, and at X throughout with RESET_B tied high.
+     - low
+     - none
+     - make scan-shift, make reset-x, the group testbench in four states
+   * - D4
+     - None found in sign-off's handling of open outputs and tied inputs.
+       Its equiv and rtl checks count 14,057 registers on spare-1, and the
+       project's register-by-register equivalence run passes with the 291
+       spare registers unpaired, since nothing reads them. A spare wired
+       wrongly inside its group is therefore seen only by the structure
+       check (an open input, shown in D2) and by ``check_spares.py``. On
+       spare-1 structure, equiv, rtl, crossings and constrained pass, the
+       tied register clock pins counting as neither unclocked nor switching.
+       Gatesim passes all 24 runs on the synthesis and final netlists from
+       three random starts and from all ones. LVS compares all 279,493
+       instances with no open, short or port fault.
+     - low
+     - Keep ``check-spares`` and ``test-check-spares`` among the own checks
+       of ``make signoff``, as they are now.
+     - sign-off's structure, equiv, rtl, crossings, constrained, gatesim
+       and lvs checks on spare-1, the paired equivalence run of the final
+       netlist against the synthesis
+   * - D5
+     - The project's RTL equivalence run in mode replace (``make
+       equivalence`` with ``EQUIVALENCE_STITCHED=1``) gives no answer on
+       spare-1's final netlist (exit 2, no relation found between the
+       registers). It ends the same way on that netlist with all 4,090
+       spare cells and ties taken out, so the spares do not cause it. The
+       paired run of the same netlist against the synthesis passes.
+     - low
+     - The equivalence notes (section Equivalence of the tools' README) now
+       say that netlists after the clock tree are proved with the paired run
+       against the synthesis, and that the RTL run serves the synthesis and
+       the placed netlists.
+     - both runs on the final netlist, with and without the spares
+   * - D6
+     - None found for the reach. The farthest cell of spare-1 is 129.1 um
+       from a complete group (``g_lane[0].u_grating._389_``). The SRAMs
+       block Metal1 to Metal4 by their LEF, and Metal5 over them belongs to
+       their grid, so we also measured the path around them on a 1 um grid.
+       It is 129 um at worst, and none of the 97,239 cells lies beyond
+       150 um, the map channels and their mouths included.
+     - low
+     - none
+     - make check-spares, our path measurement on the final DEF
+   * - D7
+     - A changed register is to hang on any leaf with a free load within
+       150 um, and nothing asks for a leaf of its own clock. In spare-1,
+       1,817 of the 2,036 core_clk leaves with a free load stand behind a
+       clock gate, and a register there is clocked only while another
+       unit's enable is high. Only 173 of the 291 groups have a free load
+       on an ungated core_clk leaf within 150 um (median 126 um, worst
+       708 um), and only 73 on an ungated ring_clk leaf (median 318 um).
+       Counted on any leaf, as the plan does, we find 271 groups within
+       150 um and a median of 26 um.
+     - medium
+     - The plan now states that a new register takes a free leaf of its own
+       domain, behind its own unit's gate or ungated with its enable built
+       from the group's mux2 as a hold mux, and limits register changes to
+       the groups with such a leaf within 150 um. The tree is left as it
+       is. ``make spare-leaves`` counts the groups for each kind of leaf
+       (spare-5: 154 of 286 for ungated core_clk, 66 for ring_clk).
+     - our leaf count on spare-1's final DEF, ``make spare-leaves`` by
+       domain and gate
+   * - D8
+     - None found for the network region. Its 18 groups have tie nets like
+       all the others (23 um, mostly Metal3). In the 30 um square around
+       each the routed wire fills at most 69% of Metal3, 74% of Metal4 and 81% of
+       Metal5. Over the network the global route uses 49.5% of Metal3 and
+       52.0% of Metal5, against 48.0% and 50.1% in release 1.2, with no
+       overflow and no router violation.
+     - low
+     - none
+     - the track-use report, our wire density around each group on the
+       final DEF
+   * - D9
+     - None found for the ID ties in synthesis and layout. Synthesis keeps
+       all 16 on nets of their own, no buffer or second load joins them,
+       and each pair stands 1.92 um apart, unchanged from detailed
+       placement to the end through the tie moves that repair reports in
+       placement, clock tree and routing. We moved all 16 read nets to
+       their partners in the final netlist, and the equivalence checker
+       proved that netlist equal to a synthesis of the RTL with ID 0xA0ED,
+       while it refuted the unchanged one. Note that every read net lands
+       on its tie from Metal2 through Via1, so a bit changes in Via1 and
+       Metal2, not in Metal1 and Via1 as the plan says.
+     - low
+     - The plan now names Via1 and Metal2 for the change of a bit.
+     - the emulated change with the paired equivalence run, our comparison
+       of places and nets across the stages
+   * - D10
+     - After a metal change of the ID, ``check_spares.py`` still decodes
+       each bit from the master of ``u_id.g_bit[N]``. On a copy of spare-1
+       with bit 0 moved to ``spare_id_0`` (ID 0x5F13) it fails the
+       connection check (the partner drives a net), fails the id check
+       (the tie drives no load) and prints 0x5F12. The RTL also names the
+       cell ``g_high`` or ``g_low`` by its value, so the changed RTL names
+       a cell of the other kind.
+     - medium
+     - ``check_spares.py`` now decodes each bit from whichever tie of its
+       pair drives the read net, requires exactly one of the two to drive a
+       load, and lets a partner drive that net alone. The expected value
+       stays an option of the make target. The cases ``good_moved_id`` (bit
+       0 moved, 0x5F13, passes) and ``bad_id_both`` (both ties of bit 5 on
+       the read net, fails) join ``tests/cases/spares``.
+     - test-check-spares with the new case
+   * - D11
+     - ``scripts/scan_chains.py`` leaves every ``spare_*`` flop out of its
+       count. A change that stitches a spare register then stops the trace
+       with "0 scan flops are on no chain", and a used register left off
+       the chains goes unnoticed.
+     - low
+     - ``scan_chains.py`` now leaves out only the spare registers whose SCE
+       and CLK are driven by a tie, and counts all others. On spare-5's
+       final netlist the trace is unchanged; a copy with one spare register
+       clocked from a leaf and on no chain fails, naming it.
+     - test-scan-shift with a netlist copy that stitches one spare register
+   * - D12
+     - ``make power-report``, which ``make signoff`` runs, cannot pass on
+       spare-1 at a19bf3e. The outputs of the 2,910 spare cells and the 16 ID
+       partners have no net, and the timer's parasitic annotation report
+       on spare-1, with sign-off's typical SPEF, finds exactly these 2,926
+       unannotated drivers. That is 2.8% of the 103,057 output pins, and
+       ``flow/report_power.tcl`` allows 1%. At a19bf3e the grouping also
+       had no spare group, which 6e47320 adds. The spares leak 2.0 nW a
+       group by the typical Liberty, 0.6 uW in all, and switch nothing.
+     - medium
+     - ``flow/report_power.tcl`` now leaves the open outputs out of its
+       annotation count (commit 83842fb), and ``make power-report`` then
+       passed on spare-1 with sign-off's list, spare cells as a group of
+       their own (0.001 mW). Sign-off lists activity for every net, so the
+       activity count needs no change.
+     - our annotation count on spare-1, then make power-report and
+       test-power-report on the release layout
