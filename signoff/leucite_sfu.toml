@@ -28,18 +28,18 @@ figure = "power_mw"
 max = 30.0
 
 # HAND-OFF VIEWS
-# Written by make views, copied to views/1.2 by make views-commit
+# Written by make views, copied to views/1.3 by make views-commit
 
 [[rebuilt]]
-committed = "views/1.2/leucite_sfu.lef"
+committed = "views/1.3/leucite_sfu.lef"
 built = "build/views/leucite_sfu.lef"
 
 [[rebuilt]]
-committed = "views/1.2/leucite_sfu_*.lib"
+committed = "views/1.3/leucite_sfu_*.lib"
 built = "build/views/leucite_sfu_*.lib"
 
 [[rebuilt]]
-committed = "views/1.2/pin_order.csv"
+committed = "views/1.3/pin_order.csv"
 built = "build/views/pin_order.csv"
 
 # SCAN PORTS IN FUNCTIONAL MODE
