@@ -39,17 +39,22 @@ foreach lane {0 1} {
     [to_um [$grating_box xMax]] [expr {[to_um [$grating_box yMin]] - $halo - $read_rows}]]
 
   # the channel's wires turn down beside the mirror SRAM, so its mouth is
-  # kept as sparse as the channel
+  # kept as sparse as the channel. It reaches MAP_CORNER_MARGIN under the
+  # mirror's inner corner, where placement seeds overflowed by a track.
+  set corner $::env(MAP_CORNER_MARGIN)
   if {$lane == 0} {
-    set mouth_left [expr {[to_um [$mirror_box xMax]] + $halo}]
+    set mouth_left [expr {[to_um [$mirror_box xMax]] + $halo - $corner}]
     set mouth_right [to_um [$grating_box xMax]]
   } else {
     set mouth_left [to_um [$grating_box xMin]]
-    set mouth_right [expr {[to_um [$mirror_box xMin]] - $halo}]
+    set mouth_right [expr {[to_um [$mirror_box xMin]] - $halo + $corner}]
   }
   create_blockage -max_density $::env(MAP_CHANNEL_DENSITY) -region [list \
     $mouth_left [expr {[to_um [$mirror_box yMax]] - $::env(MAP_MOUTH_HEIGHT)}] \
-    $mouth_right [expr {[to_um [$mirror_box yMax]] + $halo}]]
+    $mouth_right [expr {[to_um [$mirror_box yMin]] - $halo}]]
+  create_blockage -max_density $::env(MAP_CHANNEL_DENSITY) -region [list \
+    [expr {$lane == 0 ? [to_um [$mirror_box xMax]] + $halo : $mouth_left}] [expr {[to_um [$mirror_box yMin]] - $halo}] \
+    [expr {$lane == 0 ? $mouth_right : [to_um [$mirror_box xMin]] - $halo}] [expr {[to_um [$mirror_box yMax]] + $halo}]]
 
   # The grating's read rows end at its inner edge, where their wires turn
   # into the lane on Metal3. One placement seed of five overflowed there by
@@ -63,7 +68,7 @@ foreach lane {0 1} {
   }
   create_blockage -max_density $::env(MAP_CHANNEL_DENSITY) -region [list \
     $exit_left [expr {[to_um [$mirror_box yMax]] + $halo}] \
-    $exit_right [expr {[to_um [$grating_box yMin]] - $halo}]]
+    $exit_right [expr {[to_um [$grating_box yMin]] - $halo + $corner}]]
 }
 
 # ACTUATOR CHANNEL

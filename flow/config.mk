@@ -42,7 +42,8 @@ export SRAM_EDGE_GAP = 60.48
 export MAP_CHANNEL_HEIGHT = 100
 export MAP_CHANNEL_DENSITY = 30
 export READ_REGISTER_ROWS = 3
-export MAP_MOUTH_HEIGHT = 220
+export MAP_MOUTH_HEIGHT = 260
+export MAP_CORNER_MARGIN = 40
 export MAP_EXIT_WIDTH = 80
 export ACT_CHANNEL_HEIGHT = 120
 export ACT_CHANNEL_DENSITY = 30
@@ -72,6 +73,7 @@ export SPARE_TIE_FANOUT = 8
 export SPARE_PITCH = 125
 export SPARE_REACH = 150
 export SPARE_REACH_MARGIN = 15
+export SPARE_CHANNEL_CLEARANCE = 40
 
 # The ID word's tie cells, one a bit, by name
 export ID_TIE_PATTERN = ^u_ring_ctrl\.u_id\.g_bit\\?\[([0-9]+)\\?\]\.g_(high|low)\.u_cell

@@ -28,9 +28,17 @@ read_corner_parasitics 5_3_eco_before
 # microns of wire into an SRAM input. Such a pin gets a buffer beside it.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Every wire is taken off and the block is routed again in detail, as after
+# the clock trim. Among the wires the SRAM pin buffers' nets, routed alone,
+# took tracks that the global routes in memory had already counted.
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 global_route -start_incremental
 set buffers {}
-set touched {}
 foreach pin [sram_input_pins] {
   set slow [corner_slew $pin slow]
   set fast [corner_slew $pin fast]
@@ -47,7 +55,6 @@ foreach pin [sram_input_pins] {
     -location [list [to_um $x] [to_um $y]] -buffer_name $name
   set buffer [$block findInst [get_full_name [get_property [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] instance]]]
   lappend buffers [list $buffer $pin $x $y]
-  lappend touched [get_full_name $net] [get_full_name [get_nets -of_objects $pin]]
   puts [format "%s for %s after %s, slow %.3f fast %.3f ns" [$buffer getName] [get_full_name $pin] \
     [$driver_inst getName] $slow $fast]
 }
@@ -89,19 +96,18 @@ if {[llength $buffers] > 0} {
 }
 
 # ROUTING
-foreach name $touched {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
 global_route -end_incremental
-if {[llength $buffers] > 0} {
-  detailed_route -output_drc $reports/5_3_eco_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -verbose 1
-}
+detailed_route -output_drc $reports/5_3_eco_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -verbose 1
+
+# LAST REPAIR
+# The full route moves wires that the first repair was made on, so the
+# functional repair runs once more on the new wires.
+set_clock_uncertainty -hold [expr {$::env(CORE_HOLD_UNCERTAINTY) + $::env(SRAM_HOLD_MARGIN)}] $sram_clock_pins
+source_hooks eco
+set_clock_uncertainty -hold $::env(CORE_HOLD_UNCERTAINTY) $sram_clock_pins
 check_antennas -report_file $reports/5_3_eco_antenna.rpt
 
 save_stage 5_3_eco

@@ -118,6 +118,31 @@ foreach lane {0 1} {
   lappend channels $channel
 }
 
+# The wires of each map channel leave through its mouth and its exit, the
+# sparse areas beside it. Groups keep SPARE_CHANNEL_CLEARANCE away from
+# them: placement seeds overflowed by a track beside the lane 0 mouth and
+# exit where a group stood at their edge.
+set clearance $::env(SPARE_CHANNEL_CLEARANCE)
+set clear_boxes {}
+foreach box $partial_boxes {
+  lassign $box x0 y0 x1 y1
+  if {$x1 - $x0 >= $core_right - $core_left - 1} {
+    continue
+  }
+  set inside 0
+  foreach channel $channels {
+    lassign $channel c0 d0 c1 d1
+    if {$x0 >= $c0 - 1e-3 && $x1 <= $c1 + 1e-3 && $y0 >= $d0 - 1e-3 && $y1 <= $d1 + 1e-3} {
+      set inside 1
+    }
+  }
+  if {!$inside} {
+    lappend clear_boxes [list [expr {$x0 - $clearance}] [expr {$y0 - $clearance}] \
+      [expr {$x1 + $clearance}] [expr {$y1 + $clearance}]]
+  }
+}
+set keep_out [concat $keep_out $clear_boxes]
+
 proc overlaps {a0 a1 b0 b1} {
   return [expr {$a0 < $b1 - 1e-6 && $b0 < $a1 - 1e-6}]
 }
@@ -190,20 +215,25 @@ proc find_place {x y limit boxes} {
 }
 
 # GRID
-# Columns at equal steps across the core. Above and below the actuator
-# channel the rows start at its edge, so that its own cells are reached
-# from both sides, and end half a step from the core edge.
+# The grid spans the core from edge to edge, the columns at equal steps and,
+# above and below the actuator channel, the rows from the channel's edge to
+# the core's. Groups take every other point, as on the dark squares of a
+# chessboard. A point without a group then lies one step from four that
+# have one, so the farthest spot is still the centre of a grid square, half
+# a step across and half a step up from a group, with half the groups of the
+# full grid. Along an edge of the core the groups of the outer row stand two
+# steps apart, so no spot there lies more than one step from one.
 set pitch $::env(SPARE_PITCH)
-set columns [expr {int(ceil(($core_right - $core_left) / $pitch))}]
-set step_x [expr {($core_right - $core_left) / $columns}]
+set columns [expr {int(ceil(($core_right - $core_left - $group_width) / $pitch)) + 1}]
+set step_x [expr {($core_right - $core_left - $group_width) / ($columns - 1)}]
 set middle [expr {($core_bottom + $core_top) / 2}]
 set act_bottom [expr {$middle - $::env(ACT_CHANNEL_HEIGHT) / 2.0}]
 set act_top [expr {$middle + $::env(ACT_CHANNEL_HEIGHT) / 2.0}]
 set grid_rows {}
 foreach {edge far direction} [list $act_bottom $core_bottom -1 $act_top $core_top 1] {
-  set span [expr {abs($far - $edge) - $group_height / 2}]
-  set count [expr {int(ceil($span / $pitch + 0.5))}]
-  set step_y [expr {$span / ($count - 0.5)}]
+  set span [expr {abs($far - $edge) - $group_height}]
+  set count [expr {int(ceil($span / $pitch)) + 1}]
+  set step_y [expr {$span / ($count - 1)}]
   for {set index 0} {$index < $count} {incr index} {
     lappend grid_rows [expr {$edge + $direction * ($group_height / 2 + $index * $step_y)}]
   }
@@ -216,7 +246,10 @@ set dropped 0
 set moved 0
 for {set row 0} {$row < [llength $grid_rows]} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
-    set x [expr {$core_left + ($column + 0.5) * $step_x}]
+    if {($row + $column) % 2} {
+      continue
+    }
+    set x [expr {$core_left + $group_width / 2 + $column * $step_x}]
     set y [lindex $grid_rows $row]
     set place [find_place $x $y $pitch [concat $keep_out $group_boxes]]
     if {$place eq ""} {
@@ -297,11 +330,11 @@ proc farthest_point {groups} {
 # ADDED GROUPS
 # The read registers in the rows along each map channel's SRAM edges can
 # lie beyond the reach of every grid group, since the grid keeps out of the
-# channel. Such a spot gets a group of its own in the channel, clear of the
-# read register rows, until the farthest sample is within the plan's
-# margin.
+# channel. Such a spot gets a group of its own on the channel's middle
+# rows, clear of the read register rows on both sides, until the farthest
+# sample is within the plan's margin.
 set read_rows [expr {$::env(READ_REGISTER_ROWS) * $row_height}]
-set added_boxes [concat $hard_boxes $group_boxes]
+set added_boxes [concat $hard_boxes $group_boxes $clear_boxes]
 foreach channel $channels {
   lassign $channel x0 y0 x1 y1
   lappend added_boxes [list $x0 $y0 $x1 [expr {$y0 + $halo + $read_rows}]]
@@ -318,7 +351,14 @@ while 1 {
   if {$added >= 40} {
     error [format "spare groups leave a row point %.1f um from the nearest at %.1f %.1f after %d added groups" $distance $x $y $added]
   }
-  set place [find_place $x $y $pitch $added_boxes]
+  set target_y $y
+  foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      set target_y [expr {($y0 + $y1) / 2}]
+    }
+  }
+  set place [find_place $x $target_y $pitch $added_boxes]
   if {$place eq ""} {
     error [format "no place for a spare group near %.1f %.1f" $x $y]
   }
