@@ -11,6 +11,51 @@ in the section below. The sections after the release notes give release
 which repeated those of release-6 (commit 78f22e4), unless a line names
 another run; where release 1.2 changed a figure, its section says so.
 
+Release 1.3
+-----------
+
+Release 1.3 is a new layout of release 1.2's function with spare cells and
+an ID word of tie cells, so that a later function change can be made in
+metal and vias alone. For the chip:
+
+* No pin changed. The abstract's pins equal release 1.1's by name, layer
+  and box, the die size is the same, and ``views/1.3/pin_order.csv`` equals
+  ``views/pin_order.csv``. Port budgets, clocks, resets and supply pins are
+  unchanged.
+* The function is release 1.2's: STATUS bit 7 SATURATED and ID 0x5F12 at
+  LANES = 2. The ID now comes from sixteen tie cells
+  (``u_ring_ctrl.u_id.g_bit[N]``), each with a tie of the other value
+  beside it (``spare_id_N``).
+* The GDS, netlists, parasitics, LEF and Liberty views must be taken from
+  release 1.3 (``views/1.3``, and ``make views`` for the rest). The scan
+  chains are stitched anew, so the scan patterns must be generated again;
+  the spare registers are on no chain.
+* The netlist holds 1,750 spare cells in 175 groups and 700 tie cells
+  that serve them, all named ``spare_*``. Their outputs are open and their
+  inputs tied; a chip-level check that flags unloaded cells should list
+  them.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A function change that fits the spares is ordered as a metal-only ECO on
+release 1.3's routed database, as the plan's section Spare cells and ID
+describes. The block owner then delivers a new GDS in which the base
+layers (active, poly, implants, contacts and the cells' own Metal1) equal
+release 1.3's, with the wiring on Metal1 to Metal5 and the vias changed.
+The chip team reuses the base masks and orders the metal and via masks.
+The ECO's own sign-off has a frozen table that keeps ``base_layers``, pins,
+outline and ports against release 1.3, so the views keep their pins and the
+die.
+
+* Logic can use any group; every cell of the block has a complete group
+  within 150 um.
+* A new register takes the register of a group with a free leaf of its own
+  clock within 150 um (103 of 175 groups for ungated core_clk, 33 for
+  ring_clk, in run spare-6), so the tree's fanout limit and spread hold.
+* Any bit of the ID changes by moving its read net to the partner tie, in
+  Via1 and Metal2.
+
 Release 1.2
 -----------
 

@@ -540,16 +540,23 @@ Count and pitch
 The count must be at least 1.5 % of the block's logic cells, 1,164 cells
 against the 77,542 of sign-off's size check, or 117 groups. The reach sets
 more: every cell must have a complete group within 150 um, Manhattan,
-centre to centre. On a square grid of pitch p the point farthest from any
-group is the centre of a grid square, p/2 + p/2 = p from its corners, so
-p must stay below 150 um less the shift of groups that move off their grid
-point. We take a pitch of at most 125 um, which gives 22 columns 120.6 um
-apart and 14 rows at most 116.1 um apart, and about 30 um of margin in the
-open area.
+centre to centre. On a grid of steps a across and b up, the point farthest
+from the grid points is the centre of a grid square, a/2 + b/2 from its
+corners. Groups on every other point, as on the dark squares of a
+chessboard, leave that distance as it is: the centre of a square still has
+groups at two of its corners, and a point without a group lies a or b from
+four that have one. So the chessboard covers the reach with half the groups
+of the full grid. We take steps of at most 125 um: 23 columns 120.6 um
+apart from the core's west edge to its east edge, and 8 rows on each side
+of the actuator channel, 107.3 um apart from the channel's edge to the
+core's. The farthest point in the open is then 114 um from a group, and
+along the core's edges, where the outer row's groups stand two steps
+apart, 121 um.
 
-The rows start at the edges of the actuator channel, above and below it,
-so that the channel's own cells (at most 60 um from an edge) are reached
-from both sides, and end within half a step of the core's edge.
+The spares add to the utilization at the first placement, which the
+floorplan holds at 46 % +- 1 within the fixed outline. The full grid (286
+groups, run spare-5) added 1.18 % and brought it to 47.36 %; the chessboard
+adds about 0.7 %.
 
 Placement
 ~~~~~~~~~
@@ -557,32 +564,32 @@ Placement
 The stage after the power grid (``flow/spare_cells.tcl``) reads the free
 rows, the blockages and the SRAMs from the database. A grid point that
 falls on an SRAM, its halo, a map channel (from SRAM to SRAM, read
-register rows included), a channel's mouth or exit, or the actuator channel
-moves to the nearest free place within one pitch, or is dropped when there
-is none. The groups are fixed before global placement, so that placement
-and the clock tree work around them.
+register rows included) or the actuator channel, or within 40 um of a
+channel's mouth or exit, moves to the nearest free place within one pitch,
+or is dropped when there is none. The wires of each map channel leave
+through its mouth and its exit, and placement seeds overflowed the global
+route by a track there where a group stood at their edge. The groups are
+fixed before global placement, so that placement and the clock tree work
+around them.
 
 The legalizer keeps cells out of every partial blockage, so the channels'
 own cells are the read registers in the rows along each SRAM's pin edge.
-Those at the west and east ends of a channel lie beyond the reach of every
-grid group, up to 362 um at the inner corner of a grating SRAM. The stage
-samples every third free row every 15 um, outside all blockages, finds the
+Those away from a channel's ends lie beyond the reach of every grid group,
+up to 482 um at the inner end of the lane 0 grating. The stage samples
+every third free row every 15 um, outside all blockages, finds the
 farthest point from a group centre, and adds a group at the nearest free
-place, inside the channel but clear of the read register rows, until no
-sample lies farther than 135 um (the reach less 15 um for the sampling). A
-partial blockage that holds an added group is cut into pieces around it at
-the same density, since the legalizer takes a fixed cell under a blockage
-as misplaced. Added groups are numbered from row 14 on.
+place, on the channel's middle rows where the point lies in a channel,
+until no sample lies farther than 135 um (the reach less 15 um for the
+sampling). A partial blockage that holds an added group is cut into pieces
+around it at the same density, since the legalizer takes a fixed cell
+under a blockage as misplaced. Added groups are numbered from row 16 on.
 
-The layout of run spare-5 (commit e9b2c91) has 276 grid groups, 24 of them
-moved off their point and 32 dropped, and 10 added groups, all inside the
-map channels: 286 groups, 2,860 spare cells (3.6 % of the final layout's
-79,793 logic cells) and 1,144 ties, about 60,200 um2 or 1.4 % of the core.
-Its farthest cell is 136.5 um from a complete group. A first version
-(spare-1) also sampled the partial blockages, added 15 groups, 6 of them in
-the mouths of the lane 0 and lane 1 channels, and two placement seeds of
-five then overflowed the global route by one to four tracks beside the
-lane 0 mouth.
+The layout of run spare-6 (commit 56ec900) has 158 grid groups of the
+chessboard's 184 points, 18 of them moved off their point and 26 dropped,
+and 17 added groups, 10 of them inside the map channels and 7 at the edges
+of the cleared zones beside the exits and mouths: 175 groups, 1,750 spare
+cells (2.2 % of the final layout's 79,751 logic cells) and 700 ties, 0.72 %
+of the core. The farthest cell is 141.4 um from a complete group.
 
 Connection
 ~~~~~~~~~~
@@ -602,31 +609,31 @@ target. A register of a gated unit takes a leaf behind that unit's gate;
 any other takes an ungated leaf of its clock and builds its enable from the
 group's mux2 as a hold mux. A register change therefore uses only a group
 with such a leaf within 150 um. ``make spare-leaves`` counts them for each
-kind of leaf. In spare-5:
+kind of leaf. In spare-6:
 
 .. list-table::
    :header-rows: 1
 
    * - Leaves
      - Free (of all)
-     - Groups within 150 um (of 286)
+     - Groups within 150 um (of 175)
      - Median distance
    * - core_clk, ungated
-     - 195 of 231
-     - 154
-     - 139 um
+     - 217 of 245
+     - 103
+     - 121 um
    * - core_clk, behind any gate
-     - 1,843 of 2,047
-     - 249
-     - 33 um
+     - 1,710 of 1,993
+     - 139
+     - 40 um
    * - ring_clk, ungated
-     - 51 of 64
-     - 66
-     - 317 um
+     - 39 of 58
+     - 33
+     - 337 um
    * - ring_clk, behind any gate
-     - 236 of 264
-     - 54
-     - 356 um
+     - 222 of 255
+     - 27
+     - 394 um
 
 Logic alone can use any group. The tree keeps no free load near every
 group by design, so a change that needs a register far from such a leaf

@@ -242,6 +242,65 @@ or report lines, the diagnosis and the fix.
      - 0
      - 0
      - as rec-2
+   * - spare-1
+     - 2e66969
+     - make gds, then sign-off without lock, bench, coverage, mutants, DRC
+       and LVS: clocks fail (one register clock pin at 159.87 ps against
+       150 ps)
+     - +0.220
+     - 0
+     - +0.006
+     - 0
+     -
+     - 29.73 mW; 291 spare groups, reach 129.1 um
+   * - spare-2
+     - 83842fb, margin 0.25
+     - registers locked through the repair after the tree: clocks pass,
+       setup short of +0.20 ns
+     - +0.171
+     - 0
+     - +0.043
+     - 0
+     -
+     - 29.57 mW; spread 0.325 ns
+   * - spare-3
+     - 83842fb
+     - setup margin 0.35 ns: clocks, slack and power pass
+     - +0.346
+     - 0
+     - +0.029
+     - 0
+     -
+     - 29.74 mW; spread 0.305 ns
+   * - spare-4
+     - e9b2c91, ECO stage rerouted in full
+     - make gds: flow's final setup +0.123 ns, dropped
+     - +0.123 (flow)
+     - 0
+     - +0.104 (flow)
+     - 0 after routing
+     -
+     -
+   * - spare-5
+     - e9b2c91
+     - make gds and routed-overflow, then sign-off's clocks, slack, power,
+       routing and electrical: pass
+     - +0.623
+     - 0
+     - +0.049
+     - 0; 0 after routing
+     - 0
+     - 29.25 mW; 286 groups, reach 136.5 um; spread 0.273 ns
+   * - spseeds-1 to -8
+     - a19bf3e to e9b2c91 and variants
+     - make route-seeds: seed 6 stopped in the tree step (spseeds-1); at
+       best seeds 4 and 6 over by one track (spseeds-3)
+     -
+     -
+     -
+     - 1 to 7 tracks on 2 to 4 seeds of 5
+     -
+     -
    * - lock-1.1
      - 9eca7d3
      - signoff lock on release 1.1's clean checkout: LOCK FAIL, its
@@ -262,4 +321,5 @@ cts-pins-1), ``placement_regions.rst`` (region runs), ``clock_tree.rst``
 (release 1.1: sat-cones, sat-layout-1 to -3, sat-function, sat-faults,
 sat-1, sat-record and release-1.1), ``power_recovery.rst`` (release 1.2:
 fn-1.2, tree-1 to tree-15, seeds-1 to seeds-4, rec-1, rec-2 and
-release-1.2).
+release-1.2), ``spare_cells.rst`` (release 1.3: spare-1 to spare-5,
+spseeds-1 to spseeds-8, rec-3 and release-1.3).
