@@ -35,6 +35,61 @@ metal and vias alone. For the chip:
   inputs tied; a chip-level check that flags unloaded cells should list
   them.
 
+The clock tree is built as in release 1.2, on the new placement. The
+insertion at the registers (SRAM clock pins apart) on the routed layout,
+one corner a session (``make clock-tree`` in run rec-3, on the layout of
+commit 3dcb019):
+
+.. list-table:: Insertion and spread at the registers, release 1.3
+   :header-rows: 1
+   :widths: 24 12 16 16 16 16
+
+   * - Clock, mode
+     - Corner
+     - Mean
+     - Earliest
+     - Latest
+     - Spread
+   * - core_clk, func
+     - slow
+     - 1.856 ns
+     - 1.786 ns
+     - 1.986 ns
+     - 0.200 ns
+   * - core_clk, func
+     - fast
+     - 0.749 ns
+     - 0.704 ns
+     - 0.800 ns
+     - 0.096 ns
+   * - ring_clk, func
+     - slow
+     - 1.951 ns
+     - 1.831 ns
+     - 2.051 ns
+     - 0.220 ns
+   * - ring_clk, func
+     - fast
+     - 0.790 ns
+     - 0.739 ns
+     - 0.828 ns
+     - 0.090 ns
+   * - core_clk, shift (both domains)
+     - slow
+     - 1.875 ns
+     - 1.786 ns
+     - 2.123 ns
+     - 0.337 ns
+   * - core_clk, shift (both domains)
+     - fast
+     - 0.757 ns
+     - 0.704 ns
+     - 0.856 ns
+     - 0.153 ns
+
+The four SRAM clock pins arrive at 1.437 to 1.577 ns at the slow corner,
+0.28 to 0.42 ns before the mean.
+
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 

@@ -546,12 +546,12 @@ corners. Groups on every other point, as on the dark squares of a
 chessboard, leave that distance as it is: the centre of a square still has
 groups at two of its corners, and a point without a group lies a or b from
 four that have one. So the chessboard covers the reach with half the groups
-of the full grid. We take steps of at most 125 um: 23 columns 120.6 um
+of the full grid. We take steps of at most 125 um: 23 columns 119.3 um
 apart from the core's west edge to its east edge, and 8 rows on each side
 of the actuator channel, 107.3 um apart from the channel's edge to the
-core's. The farthest point in the open is then 114 um from a group, and
+core's. The farthest point in the open is then 113 um from a group, and
 along the core's edges, where the outer row's groups stand two steps
-apart, 121 um.
+apart, 119 um.
 
 The spares add to the utilization at the first placement, which the
 floorplan holds at 46 % +- 1 within the fixed outline. The full grid (286

@@ -1,6 +1,71 @@
 leucite-SFU release notes
 =========================
 
+Release 1.3
+-----------
+
+Release 1.3 is a new layout of release 1.2's function with spare cells and
+a metal-programmable ID, with the outline, pins and pin order that the chip
+holds. The next function change that fits the spares can keep the base
+layers and change only metal and vias.
+
+* The function is release 1.2's. The one RTL change puts the ID word
+  (0x5F10 + LANES, 0x5F12 at LANES = 2) behind a wrapper of sixteen kit tie
+  cells, ``sfu_id_tie``; the equivalence checker proved ``sfu_ring_ctrl``
+  equal to release 1.2's at its ports and registers (design review D1).
+* 175 groups of ten spare cells (a scan register with reset, mux2, a22oi,
+  o21ai, and4, and2, nand2, nor2 and two inverters) with their own ties
+  stand on every other point of a 119.3 by 107.3 um grid and in the map
+  channels, fixed before placement. Every cell of the block has a complete
+  group within 150 um. The spare registers sit in reset and on no scan
+  chain.
+* Each ID tie has a tie of the other value beside it, so any ID value can
+  be set in Via1 and Metal2.
+* Synchronizer stages stand one above the other, a row apart (3.78 um).
+* After detailed routing the block is routed again in full after each
+  change, and no routed stage has a gcell edge over its tracks.
+
+Figures are from the record run rec-3 (``make signoff`` with ``--record``
+on a clean checkout of commit 3dcb019).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Spare cells (at least 1.5 % of the logic cells)
+     - none
+     - 1,750 in 175 groups (2.2 %)
+   * - Farthest cell from a complete group (at most 150 um)
+     -
+     - 141.4 um
+   * - Power on the workload (goal at most 30.0 mW)
+     - 28.96 mW
+     - 29.19 mW
+   * - core_clk mean insertion, func, slow (target at most 2.8 ns)
+     - 1.817 ns
+     - 1.856 ns
+   * - Spread among registers, func, slow (target at most 0.35 ns)
+     - 0.203 ns
+     - 0.200 ns
+   * - Setup slack, worst (target at least +0.20 ns)
+     - +0.517 ns
+     - +0.279 ns
+   * - Hold slack, worst
+     - +0.028 ns (shift, fast)
+     - +0.017 ns (shift, fast)
+   * - Global-route overflow, committed seed
+     - 0
+     - 0
+   * - Global-route overflow, seeds 2 to 6
+     - 0 on each
+     - 4 and 2 tracks on seeds 2 and 6 (open)
+   * - Synchronizer stages, farthest pair
+     - 19.57 um
+     - 3.78 um
+
 Release 1.2
 -----------
 
