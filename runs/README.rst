@@ -291,8 +291,8 @@ or report lines, the diagnosis and the fix.
      - 0; 0 after routing
      - 0
      - 29.25 mW; 286 groups, reach 136.5 um; spread 0.273 ns
-   * - spseeds-1 to -8
-     - a19bf3e to e9b2c91 and variants
+   * - spseeds-1 to -10
+     - a19bf3e to 56ec900 and variants
      - make route-seeds: seed 6 stopped in the tree step (spseeds-1); at
        best seeds 4 and 6 over by one track (spseeds-3)
      -
@@ -301,6 +301,45 @@ or report lines, the diagnosis and the fix.
      - 1 to 7 tracks on 2 to 4 seeds of 5
      -
      -
+   * - spare-6
+     - 56ec900
+     - make gds and routed-overflow: the release candidate
+     - +0.379 (flow)
+     - 0
+     - +0.093 (flow)
+     - 0; 0 after routing
+     -
+     - 175 spare groups, reach 141.4 um; 46.90 % at the first placement
+   * - ci-13a
+     - 739ba68
+     - .ci/run: floorplan check failed, utilization 47.36 % with the full
+       spare grid
+     -
+     -
+     -
+     -
+     -
+     -
+   * - rec-3
+     - 3dcb019
+     - make signoff with --record from a clean checkout: SIGNOFF PASS, 31
+       checks; own checks and power report pass
+     - +0.279
+     - 0
+     - +0.017
+     - 0; 0 after routing
+     - 0
+     - 29.19 mW; 4.531 mm2; insertion 1.856 ns, spread 0.200 ns
+   * - release-1.3
+     - 68b9342
+     - make signoff with --release from a clean checkout: SIGNOFF PASS, 32
+       checks; own checks and power report pass; 33 min
+     - +0.279
+     - 0
+     - +0.017
+     - 0
+     - 0
+     - as rec-3
    * - lock-1.1
      - 9eca7d3
      - signoff lock on release 1.1's clean checkout: LOCK FAIL, its

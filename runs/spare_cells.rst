@@ -385,7 +385,15 @@ must), sign-off and the power report, with exit 0. Sign-off's last lines:
    N/A   record       15 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS leucite_sfu: 31 passed; not applicable: frozen, levels, record
 
-The release run release-1.3 follows here.
+release-1.3 then ran ``make signoff SIGNOFF_ARGS=--release`` on a clean
+checkout of 68b9342, which adds rec-3's ``runs/signoff.csv`` to 3dcb019, in
+33 minutes on 8 cores, with exit 0 and the same figures:
+
+.. code-block:: none
+
+   PASS  faults       5 of 5 items passed, 176 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS leucite_sfu: 32 passed; not applicable: frozen, levels
 
 Open
 ----
