@@ -361,4 +361,4 @@ cts-pins-1), ``placement_regions.rst`` (region runs), ``clock_tree.rst``
 sat-1, sat-record and release-1.1), ``power_recovery.rst`` (release 1.2:
 fn-1.2, tree-1 to tree-15, seeds-1 to seeds-4, rec-1, rec-2 and
 release-1.2), ``spare_cells.rst`` (release 1.3: spare-1 to spare-5,
-spseeds-1 to spseeds-8, rec-3 and release-1.3).
+spseeds-1 to spseeds-10, ci-13a, rec-3 and release-1.3).
