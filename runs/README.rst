@@ -360,5 +360,5 @@ cts-pins-1), ``placement_regions.rst`` (region runs), ``clock_tree.rst``
 (release 1.1: sat-cones, sat-layout-1 to -3, sat-function, sat-faults,
 sat-1, sat-record and release-1.1), ``power_recovery.rst`` (release 1.2:
 fn-1.2, tree-1 to tree-15, seeds-1 to seeds-4, rec-1, rec-2 and
-release-1.2), ``spare_cells.rst`` (release 1.3: spare-1 to spare-5,
+release-1.2), ``spare_cells.rst`` (release 1.3: spare-1 to spare-6,
 spseeds-1 to spseeds-10, ci-13a, rec-3 and release-1.3).

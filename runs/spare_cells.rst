@@ -37,7 +37,7 @@ pitch. The runs that decided something:
        release candidate
    * - spseeds-1 to spseeds-10
      - ``make route-seeds`` on the flows named below
-   * - rec-3
+   * - rec-3, release-1.3
      - see the end of this record
 
 Placement
