@@ -26,12 +26,15 @@ NETLIST_SIM_OPTIONS = -nospecify
 
 # SCAN SHIFT
 # Chain lengths are traced in the netlist and must agree with the stitch
-# log. An empty SCAN_STITCH_LOG leaves that comparison out.
+# log. An empty SCAN_STITCH_LOG leaves that comparison out. SCAN_OFF_CHAIN
+# names registers that a metal change leaves off the chains.
 SCAN_DIR = $(OWN_CHECKS_DIR)/scan_shift
+SCAN_OFF_CHAIN ?=
+SCAN_TRACE_OPTIONS = --chains $(SCAN_CHAINS) $(foreach name,$(SCAN_OFF_CHAIN),--off-chain $(name))
 
 scan-shift: $(FINAL_NETLIST)
 	@mkdir -p $(SCAN_DIR)
-	$(SCAN_CHAINS_RUN) trace $(FINAL_NETLIST) --chains $(SCAN_CHAINS) $(if $(SCAN_STITCH_LOG),--stitch-log $(SCAN_STITCH_LOG)) \
+	$(SCAN_CHAINS_RUN) trace $(FINAL_NETLIST) $(SCAN_TRACE_OPTIONS) $(if $(SCAN_STITCH_LOG),--stitch-log $(SCAN_STITCH_LOG)) \
 	  --report $(SCAN_DIR)/chains.rpt --plusargs $(SCAN_DIR)/chains.args --order $(SCAN_DIR)/chain_order.txt
 	@printf '%s\n' $(KIT_MODEL_FILES) $(FINAL_NETLIST) tb/scan_shift_tb.sv > $(SCAN_DIR)/sources.f
 	$(OWN_SIM) scan_shift_tb $(SCAN_DIR)/sources.f $(SCAN_DIR)/final/sim.log "SCAN SHIFT PASS" \
@@ -44,8 +47,9 @@ SCAN_TEST_DIR = $(OWN_CHECKS_DIR)/test_scan_shift
 
 test-scan-shift: $(FINAL_NETLIST)
 	@mkdir -p $(SCAN_TEST_DIR)
-	$(SCAN_CHAINS_RUN) trace $(FINAL_NETLIST) --chains $(SCAN_CHAINS) \
-	  --report $(SCAN_TEST_DIR)/chains.rpt --plusargs $(SCAN_TEST_DIR)/chains.args > /dev/null
+	$(SCAN_CHAINS_RUN) trace $(FINAL_NETLIST) $(SCAN_TRACE_OPTIONS) \
+	  --report $(SCAN_TEST_DIR)/chains.rpt --plusargs $(SCAN_TEST_DIR)/chains.args \
+	  --order $(SCAN_TEST_DIR)/chain_order.txt > /dev/null
 	$(SCAN_CHAINS_RUN) cut $(FINAL_NETLIST) --chain $(SCAN_CUT_CHAIN) --output $(SCAN_TEST_DIR)/cut_chain.v
 	@printf '%s\n' $(KIT_MODEL_FILES) $(SCAN_TEST_DIR)/cut_chain.v tb/scan_shift_tb.sv > $(SCAN_TEST_DIR)/sources.f
 	@status=0; $(OWN_SIM) scan_shift_tb $(SCAN_TEST_DIR)/sources.f $(SCAN_TEST_DIR)/cut/sim.log "SCAN SHIFT PASS" \
@@ -55,6 +59,13 @@ test-scan-shift: $(FINAL_NETLIST)
 	  [ "$$(grep -c '^chain [0-9]*: .*FAIL$$' $(SCAN_TEST_DIR)/cut/sim.log)" -ne 1 ]; then \
 	  echo "FAIL: the cut was not found on chain $(SCAN_CUT_CHAIN) alone"; exit 1; fi
 	@echo "the scan shift rejected the netlist with chain $(SCAN_CUT_CHAIN) cut"
+	@first=$$(awk '$$1 == 0 && $$2 == 1 { print $$3; exit }' $(SCAN_TEST_DIR)/chain_order.txt); \
+	status=0; $(SCAN_CHAINS_RUN) trace $(FINAL_NETLIST) $(SCAN_TRACE_OPTIONS) --off-chain $$first \
+	  --report $(SCAN_TEST_DIR)/off_chain.rpt --plusargs $(SCAN_TEST_DIR)/off_chain.args \
+	  > $(SCAN_TEST_DIR)/off_chain.txt || status=$$?; cat $(SCAN_TEST_DIR)/off_chain.txt; \
+	if [ $$status -ne 1 ] || ! grep -q "off-chain register .* is on a chain" $(SCAN_TEST_DIR)/off_chain.txt; then \
+	  echo "FAIL: the trace took a chained flop as off the chains"; exit 1; fi
+	@echo "the chain trace rejected a chained flop named as off the chains"
 
 # RESET
 # One run on the RTL and one on the final netlist. Both are run, and
