@@ -520,19 +520,34 @@ SPARE_CHECK = python3 scripts/check_spares.py $(PLACEMENT_LEFS) --mix "$(SPARE_M
   --min-fraction $(SPARE_MIN_FRACTION) --reach $(SPARE_REACH) --tie-fanout $(SPARE_TIE_FANOUT) \
   --id-bits $(SPARE_ID_BITS) --id-distance $(SPARE_ID_DISTANCE)
 
-# The ID is 0x5F10 + LANES, at LANES = 2.
-check-spares: $(LAYOUT_DIR)/6_final.def
+# The ID is 0x5F10 + LANES, at LANES = 2. After a metal-only change,
+# SPARE_USED names its connection list, SPARE_KEPT_TIES the inputs of used
+# spares that stay tied (SPARE:PIN=0|1, comma separated) and SPARE_ID_VALUE
+# the new ID.
+SPARE_ID_VALUE ?= 0x5F12
+SPARE_USED ?=
+SPARE_KEPT_TIES ?=
+SPARE_CHANGE = $(if $(SPARE_USED),--used $(SPARE_USED)) $(if $(SPARE_KEPT_TIES),--kept-ties $(SPARE_KEPT_TIES))
+check-spares: $(LAYOUT_DIR)/6_final.def $(SPARE_USED)
 	@mkdir -p $(LAYOUT_DIR)/reports
-	set -o pipefail; $(SPARE_CHECK) --id-value 0x5F12 $< | tee $(LAYOUT_DIR)/reports/spares.rpt
+	set -o pipefail; $(SPARE_CHECK) --id-value $(SPARE_ID_VALUE) $(SPARE_CHANGE) $< | \
+	  tee $(LAYOUT_DIR)/reports/spares.rpt
 
 # The cases hold 64 logic cells and five groups of ten spares, so they
 # are checked with a higher fraction, and with their own limits to stay
 # apart from the flow's settings. Each bad case must fail its own check
 # alone, with exit code 1. The good cases pass with exit code 0.
+# The used_ cases carry the connection list of a change in group
+# spare_02_02 and the ID 0x5F22. used_unchanged is that list against
+# good.def, where no connection was made.
 # spare_good: $(1) case, $(2) ID value
 # spare_case: $(1) case, $(2) check, $(3) its line
+# spare_used_good: $(1) case with its connection list, $(2) ID value
+# spare_used_case: $(1) connection list, $(2) case, $(3) ID value, $(4) check, $(5) its line
 SPARE_CASES = tests/cases/spares
 SPARE_CASE_ID = 0x5F12
+SPARE_CASE_CHANGED_ID = 0x5F22
+SPARE_CASE_KEPT = spare_02_02_0:SCD=0,spare_02_02_0:SCE=0
 spare_good = $(SPARE_CHECK) --id-value $(2) $(SPARE_CASES)/$(1).def > $(LAYOUT_DIR)/tests/spares_$(1).txt; status=$$?; \
   cat $(LAYOUT_DIR)/tests/spares_$(1).txt; \
   if [ $$status -ne 0 ]; then echo "FAIL: exit code $$status on $(1).def"; exit 1; fi
@@ -542,6 +557,17 @@ spare_case = $(SPARE_CHECK) --id-value $(SPARE_CASE_ID) $(SPARE_CASES)/$(1).def 
   grep -q '^FAIL  $(3)' $(LAYOUT_DIR)/tests/spares_$(1).txt && \
   grep -qx 'FAIL  spare cells: $(2) failed' $(LAYOUT_DIR)/tests/spares_$(1).txt || \
   { echo "FAIL: $(1).def was not rejected for its $(2) alone"; exit 1; }
+spare_used_good = $(SPARE_CHECK) --id-value $(2) --used $(SPARE_CASES)/$(1).connections \
+  --kept-ties $(SPARE_CASE_KEPT) $(SPARE_CASES)/$(1).def > $(LAYOUT_DIR)/tests/spares_$(1).txt; status=$$?; \
+  cat $(LAYOUT_DIR)/tests/spares_$(1).txt; \
+  if [ $$status -ne 0 ]; then echo "FAIL: exit code $$status on $(1).def"; exit 1; fi
+spare_used_case = $(SPARE_CHECK) --id-value $(3) --used $(SPARE_CASES)/$(1).connections \
+  --kept-ties $(SPARE_CASE_KEPT) $(SPARE_CASES)/$(2).def > $(LAYOUT_DIR)/tests/spares_$(1).txt; status=$$?; \
+  cat $(LAYOUT_DIR)/tests/spares_$(1).txt; \
+  if [ $$status -ne 1 ]; then echo "FAIL: exit code $$status on $(2).def with $(1).connections"; exit 1; fi; \
+  grep -q '^FAIL  $(5)' $(LAYOUT_DIR)/tests/spares_$(1).txt && \
+  grep -qx 'FAIL  spare cells: $(4) failed' $(LAYOUT_DIR)/tests/spares_$(1).txt || \
+  { echo "FAIL: $(2).def with $(1).connections was not rejected for its $(4) alone"; exit 1; }
 
 test-check-spares: SPARE_MIX_CHECK = sg13g2_sdfrbpq_1 1 sg13g2_inv_1 2 sg13g2_nand2_1 1 sg13g2_nor2_1 1 \
   sg13g2_and2_1 1 sg13g2_and4_1 1 sg13g2_a22oi_1 1 sg13g2_o21ai_1 1 sg13g2_mux2_1 1
@@ -560,6 +586,11 @@ test-check-spares:
 	@$(call spare_case,bad_id,id,id: spare_id_3 is 14\.40 um from u_ring_ctrl\.u_id\.g_bit\[3\]\.u_cell)
 	@$(call spare_case,bad_tie,connection,connection: spare_01_01_9 pin S is floating)
 	@$(call spare_case,bad_id_both,id,id: bit 5: both u_ring_ctrl\.u_id\.g_bit\[5\]\.u_cell and spare_id_5 drive u_ring_ctrl\.u_id\.id\[5\]$$)
+	@$(call spare_used_good,used_good,$(SPARE_CASE_CHANGED_ID))
+	@$(call spare_used_case,used_bad_tie,used_bad_tie,$(SPARE_CASE_CHANGED_ID),connection,connection: used spare_02_02_9 pin S is still on tie net spare_02_02_tielo_2_out and is no kept tie$$)
+	@$(call spare_used_case,used_bad_load,used_bad_load,$(SPARE_CASE_CHANGED_ID),connection,connection: used spare_02_02_3 pin Y drives net u_core\.shadow_gate. which has no load$$)
+	@$(call spare_used_case,used_bad_id,used_bad_id,$(SPARE_CASE_CHANGED_ID),id,id: the ties encode 0x5F12. expected 0x5F22$$)
+	@$(call spare_used_case,used_unchanged,good,$(SPARE_CASE_ID),connection,connection: used spare_02_02_0 pin CLK is still on tie net spare_02_02_tielo_0_out and is no kept tie$$)
 	@echo "check_spares.py passed the good layouts and rejected each bad one"
 
 # LIBERTY AGAINST THE BLOCK

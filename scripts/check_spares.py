@@ -271,6 +271,40 @@ def parse_mix(text, masters):
     return mix
 
 
+# CONNECTION LIST OF A CHANGE
+def read_changes(path):
+    changes = []
+    with open_text(path, "connection list") as handle:
+        try:
+            for index, raw in enumerate(handle, 1):
+                words = raw.split("#", 1)[0].split()
+                if not words:
+                    continue
+                if words[0] == "connect" and len(words) == 4:
+                    changes.append(("connect", words[1], words[2], words[3]))
+                elif words[0] == "disconnect" and len(words) == 3:
+                    changes.append(("disconnect", words[1], words[2], None))
+                else:
+                    raise Unreadable(f"{path}:{index}: unparsed line: {' '.join(words)}")
+        except UnicodeDecodeError as error:
+            raise Unreadable(f"cannot read connection list {path}: {error}")
+    if not any(action == "connect" for action, _, _, _ in changes):
+        raise Unreadable(f"{path}: no connect line")
+    return changes
+
+
+def parse_kept(text):
+    kept = {}
+    for entry in filter(None, (word.strip() for word in text.split(","))):
+        match = re.fullmatch(r"([^:=\s]+):([^:=\s]+)=([01])", entry)
+        if not match:
+            raise Unreadable(f"unparsed --kept-ties entry '{entry}' (give SPARE:PIN=0 or SPARE:PIN=1)")
+        kept[match.group(1), match.group(2)] = int(match.group(3))
+    if not kept:
+        raise Unreadable("--kept-ties names no pin")
+    return kept
+
+
 class Report:
     def __init__(self):
         self.failed = []
@@ -311,7 +345,14 @@ def main():
     parser.add_argument("--id-distance", type=float, default=10.0,
                         help="Manhattan limit in um between an ID tie and its partner, centre to centre")
     parser.add_argument("--id-value", type=lambda text: int(text, 0), help="value the ID ties must encode")
+    parser.add_argument("--used", metavar="FILE",
+                        help="connection list of a metal-only change, whose connected spares count as used")
+    parser.add_argument("--kept-ties", metavar="SPARE:PIN=VALUE,...",
+                        help="inputs of used spares that stay on a tie of VALUE (0 or 1), comma separated")
     args = parser.parse_args()
+    if args.kept_ties is not None and args.used is None:
+        print("FAIL  cannot check: --kept-ties needs --used")
+        return 2
 
     try:
         group_pattern = re.compile(args.group_pattern)
@@ -320,11 +361,16 @@ def main():
         print(f"FAIL  cannot check: unparsed pattern: {error}")
         return 2
 
+    listed = set()
+
     def keep(name):
-        return name.startswith(args.spare_prefix) or id_pattern.match(name) is not None
+        return name.startswith(args.spare_prefix) or id_pattern.match(name) is not None or name in listed
 
     # A crash must not end with the exit code of a failed check.
     try:
+        changes = read_changes(args.used) if args.used else None
+        kept = parse_kept(args.kept_ties) if args.kept_ties is not None else {}
+        listed.update(instance for _, instance, _, _ in changes or [])
         masters = read_masters(args.lef)
         mix = parse_mix(args.mix, masters)
         layout = read_def(args.def_file, keep)
@@ -340,7 +386,7 @@ def main():
                 if pin not in masters[layout.components[instance]["master"]]["pins"]:
                     raise Unreadable(f"net {net} connects {instance} pin {pin}, which "
                                      f"{layout.components[instance]['master']} does not have")
-        status = check(args, layout, masters, mix, group_pattern, id_pattern)
+        status = check(args, layout, masters, mix, group_pattern, id_pattern, changes, kept)
     except (Unreadable, ValueError) as error:
         for text in str(error).splitlines():
             print(f"FAIL  cannot check: {text}")
@@ -352,7 +398,7 @@ def main():
     return status
 
 
-def check(args, layout, masters, mix, group_pattern, id_pattern):
+def check(args, layout, masters, mix, group_pattern, id_pattern, changes, kept):
     units = layout.units
     components = layout.components
     connection = layout.connection
@@ -407,16 +453,30 @@ def check(args, layout, masters, mix, group_pattern, id_pattern):
     if problems:
         raise Unreadable("\n".join(problems))
 
+    # used spares in the order of the list
+    used = []
+    for action, instance, _, _ in changes or []:
+        if action == "connect" and instance in group_of and instance not in used \
+                and components[instance]["master"] not in TIES:
+            used.append(instance)
+
     # COUNT
-    spare_count = sum(len(cells) for cells in groups.values())
+    spare_count = sum(len(cells) for cells in groups.values()) - len(used)
     fraction = spare_count / len(logic)
+    if changes is None:
+        count_text = f"{spare_count} spare cells"
+    else:
+        count_text = f"{spare_count} unused spare cells ({len(used)} used)"
     report.result("count", fraction >= args.min_fraction,
-                  f"{spare_count} spare cells for {len(logic)} logic cells, fraction {fraction:.4f}, "
+                  f"{count_text} for {len(logic)} logic cells, fraction {fraction:.4f}, "
                   f"limit {args.min_fraction:g}")
 
     # MIX
     complete = []
     lacking = []
+    used_groups = {}
+    for name in used:
+        used_groups.setdefault(group_of[name], []).append(name)
     for key in sorted(groups):
         held = {}
         for name in groups[key]:
@@ -425,11 +485,23 @@ def check(args, layout, masters, mix, group_pattern, id_pattern):
                    if held.get(master, 0) < count]
         if missing:
             lacking.append(f"mix: group {key} lacks {', '.join(missing)}")
-        else:
+        elif key not in used_groups:
             complete.append(key)
     for text in lacking:
         print(f"FAIL  {text}")
-    report.result("mix", not lacking, f"{len(groups)} groups, {len(complete)} complete")
+
+    def kind(name):
+        return components[name]["master"].replace("sg13g2_", "")
+
+    mix_text = f"{len(groups)} groups, {len(complete)} complete"
+    if changes is not None:
+        for key in sorted(used_groups):
+            print(f"USED  mix: group {key}: {', '.join(f'{name} ({kind(name)})' for name in used_groups[key])}")
+        mix_text += f", used {len(used_groups)}"
+        if used_groups:
+            mix_text += ": " + "; ".join(f"{key} ({', '.join(kind(name) for name in used_groups[key])})"
+                                         for key in sorted(used_groups))
+    report.result("mix", not lacking, mix_text)
 
     # REACH
     boxes = {}
@@ -456,13 +528,67 @@ def check(args, layout, masters, mix, group_pattern, id_pattern):
                       f"{complete[nearest_group[worst]]}")
     else:
         worst_text = "no complete group"
-    report.detail([f"reach: {reached[index]} is {nearest[index]:.2f} um from the nearest complete group"
-                   if complete else f"reach: {reached[index]} has no complete group" for index in beyond])
-    report.result("reach", not len(beyond),
-                  f"{len(reached)} cells, {len(beyond)} beyond {args.reach:g} um, {worst_text}")
+    # After a change the groups it used are no longer complete, so the
+    # reach is reported against the limit but does not fail; the limit
+    # holds for the layout as it was placed.
+    reach_text = f"{len(reached)} cells, {len(beyond)} beyond {args.reach:g} um, {worst_text}"
+    if changes is not None and complete:
+        print(f"NOTE  reach after the change: {reach_text}")
+    else:
+        report.detail([f"reach: {reached[index]} is {nearest[index]:.2f} um from the nearest complete group"
+                       if complete else f"reach: {reached[index]} has no complete group" for index in beyond])
+        report.result("reach", not len(beyond), reach_text)
 
     # CONNECTION
     faults = []
+    listed_net = {(instance, pin): net for action, instance, pin, net in changes or [] if action == "connect"}
+
+    def is_driver(instance, pin):
+        if instance == "PIN":
+            return True
+        return masters[components[instance]["master"]]["pins"][pin]["direction"] in {"OUTPUT", "INOUT"}
+
+    # A used spare input on a tie passes only as a kept tie of the right
+    # value, or where the list itself connects it to the tie net (the
+    # register's reset on the group's tiehi).
+    def used_faults(name):
+        found = []
+        master = components[name]["master"]
+        for pin in signal_pins(masters, master, "INPUT"):
+            net = connection.get((name, pin))
+            if net is None:
+                found.append(f"used {name} pin {pin} is floating")
+                continue
+            others = [(instance, other) for instance, other in nets[net] if (instance, other) != (name, pin)]
+            drivers = [(instance, other) for instance, other in others if is_driver(instance, other)]
+            ties = [TIES[components[instance]["master"]] for instance, _ in drivers
+                    if instance != "PIN" and components[instance]["master"] in TIES]
+            value = kept.get((name, pin))
+            if not drivers:
+                found.append(f"used {name} pin {pin} is on net {net}, which nothing drives")
+            elif value is not None:
+                if len(drivers) != 1 or ties != [value]:
+                    if not ties:
+                        held = "which no tie drives"
+                    elif len(drivers) == 1:
+                        held = f"tied to {ties[0]}"
+                    else:
+                        held = f"with {len(ties)} tie cell(s) among {len(drivers)} driver(s)"
+                    found.append(f"used {name} pin {pin} must stay tied to {value} but is on net {net} {held}")
+            elif ties and listed_net.get((name, pin)) != net:
+                found.append(f"used {name} pin {pin} is still on tie net {net} and is no kept tie")
+            elif ties and len(drivers) != 1:
+                found.append(f"used {name} pin {pin} is on tie net {net} with {len(drivers)} drivers")
+        for pin in signal_pins(masters, master, "OUTPUT"):
+            net = connection.get((name, pin))
+            loads = [instance for instance, other in nets.get(net, [])
+                     if (instance, other) != (name, pin) and (instance == "PIN" or not is_driver(instance, other))]
+            if net is None:
+                found.append(f"used {name} pin {pin} is open")
+            elif not loads:
+                found.append(f"used {name} pin {pin} drives net {net}, which has no load")
+        return found
+
     for name in strays:
         faults.append(f"{name} belongs to no group and is no ID partner")
     load_count = {}
@@ -470,6 +596,9 @@ def check(args, layout, masters, mix, group_pattern, id_pattern):
         ties = set(ties_of.get(key, []))
         for name in sorted(groups[key]):
             master = components[name]["master"]
+            if name in used:
+                faults += used_faults(name)
+                continue
             for pin in signal_pins(masters, master, "INPUT"):
                 net = connection.get((name, pin))
                 if net is None:
@@ -502,11 +631,35 @@ def check(args, layout, masters, mix, group_pattern, id_pattern):
                       if instance.startswith(args.spare_prefix) and (instance, other) != (name, pin)]
             if spares:
                 faults.append(f"{name} pin {pin} drives {spares[0]}")
+
+    # pins of the list against the layout
+    for action, instance, pin, net in changes or []:
+        if instance not in components:
+            faults.append(f"the list names {instance}, which is not in the layout")
+            continue
+        if pin not in masters[components[instance]["master"]]["pins"]:
+            faults.append(f"the list names pin {pin} of {instance}, which {components[instance]['master']} "
+                          f"does not have")
+            continue
+        actual = connection.get((instance, pin))
+        if action == "connect" and actual != net:
+            faults.append(f"{instance} pin {pin} is on {f'net {actual}' if actual else 'no net'}, "
+                          f"the list connects it to {net}")
+        elif action == "disconnect" and actual is not None and len(nets[actual]) > 1:
+            faults.append(f"{instance} pin {pin} is still on net {actual}, the list disconnects it")
+    for (name, pin), value in sorted(kept.items()):
+        if name not in used:
+            faults.append(f"kept tie {name}:{pin}={value} names no used spare")
+        elif pin not in signal_pins(masters, components[name]["master"], "INPUT"):
+            faults.append(f"kept tie {name}:{pin}={value} names no input of {components[name]['master']}")
+
     report.detail([f"connection: {text}" for text in faults])
     most = max(load_count.values(), default=0)
-    report.result("connection", not faults,
-                  f"{sum(len(ties) for ties in ties_of.values())} tie cells in the groups, at most {most} pins "
-                  f"per tie, limit {args.tie_fanout}, {len(faults)} fault(s)")
+    connection_text = (f"{sum(len(ties) for ties in ties_of.values())} tie cells in the groups, at most {most} "
+                       f"pins per tie, limit {args.tie_fanout}")
+    if changes is not None:
+        connection_text += f", {len(used)} used spares, {len(changes)} listed pins, {len(kept)} kept ties"
+    report.result("connection", not faults, f"{connection_text}, {len(faults)} fault(s)")
 
     # ID
     faults = []
@@ -572,8 +725,13 @@ def check(args, layout, masters, mix, group_pattern, id_pattern):
     print()
     print(f"  logic cells        {len(logic)}")
     print(f"  cells to reach     {len(reached)}")
-    print(f"  spare cells        {spare_count} ({100 * fraction:.2f} % of the logic cells)")
-    print(f"  groups             {len(groups)}, {len(complete)} complete")
+    if changes is None:
+        print(f"  spare cells        {spare_count} ({100 * fraction:.2f} % of the logic cells)")
+        print(f"  groups             {len(groups)}, {len(complete)} complete")
+    else:
+        print(f"  spare cells        {spare_count} unused ({100 * fraction:.2f} % of the logic cells), "
+              f"{len(used)} used")
+        print(f"  groups             {len(groups)}, {len(complete)} complete, {len(used_groups)} used")
     print(f"  worst reach        {nearest[worst]:.2f} um ({reached[worst]})")
     print(f"  ID value           {value_text}")
     print()
@@ -581,7 +739,10 @@ def check(args, layout, masters, mix, group_pattern, id_pattern):
     if report.failed:
         print(f"FAIL  spare cells: {', '.join(report.failed)} failed")
         return 1
-    print("PASS  spare cells: count, mix, reach, connection and id pass")
+    if changes is None:
+        print("PASS  spare cells: count, mix, reach, connection and id pass")
+    else:
+        print("PASS  spare cells: count, mix, connection and id pass, reach reported")
     return 0
 
 

@@ -23,6 +23,7 @@ SRAM_EDGE = (225, 225, 235)
 CHANNEL_EDGE = (255, 255, 255)
 CORE_EDGE = (96, 96, 96)
 SPARE = (255, 255, 255)
+USED_SPARE = (255, 40, 200)
 
 SPARE_GROUP = re.compile(r"^\\?(spare_\d+_\d+)_")
 
@@ -142,6 +143,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="LEF file, repeated")
     parser.add_argument("--width", type=int, default=560, help="picture width in pixels")
     parser.add_argument("--output", required=True, help="PNG to write")
+    parser.add_argument("--used", help="connection list of a metal-only change, whose spares are marked")
     args = parser.parse_args()
     try:
         masters, site_height = read_lef(args.lef)
@@ -182,6 +184,35 @@ def main():
         x = (left + right) // 2
         y = (top + bottom) // 2
         fill_box(pixels, width, height, (x - 1, y - 1, x + 1, y + 1), SPARE)
+
+    # SPARES OF A CHANGE
+    # Each spare that a change connects, ID partners included, is ringed.
+    used = set()
+    if args.used:
+        try:
+            with open(args.used, encoding="utf-8") as handle:
+                for line in handle:
+                    words = line.split("#", 1)[0].split()
+                    if len(words) >= 3 and words[0] == "connect" and words[1].startswith("spare_"):
+                        used.add(words[1])
+        except OSError as error:
+            print(f"placement_picture: {error}", file=sys.stderr)
+            return 1
+        if not used:
+            print(f"placement_picture: {args.used} connects no spare", file=sys.stderr)
+            return 1
+    marked = 0
+    for cell in design["cells"]:
+        if cell["name"].lstrip("\\") in used:
+            left, top, right, bottom = to_pixels(design, cell["box"], height, scale)
+            x = (left + right) // 2
+            y = (top + bottom) // 2
+            outline_box(pixels, width, height, (x - 5, y - 5, x + 5, y + 5), USED_SPARE)
+            outline_box(pixels, width, height, (x - 6, y - 6, x + 6, y + 6), USED_SPARE)
+            marked += 1
+    if marked != len(used):
+        print(f"placement_picture: {len(used) - marked} spares of {args.used} are not in the layout", file=sys.stderr)
+        return 1
 
     write_png(args.output, pixels, width, height)
     counts = {}

@@ -127,11 +127,22 @@ def unused_spare(netlist, name):
     return SPARE.match(name) is not None and all(tied(netlist, instance.pins.get(pin)) for pin in ("SCE", "CLK"))
 
 
-def trace_all(netlist, outputs, count):
+# A register that a metal change leaves off the chains is named with
+# --off-chain. It must hold SCE on a tie and be on no chain.
+def trace_all(netlist, outputs, count, off_chain=()):
     chains = [trace_chain(netlist, outputs, chain) for chain in range(count)]
     on_chains = {name for members, _ in chains for name, _ in members}
+    by_plain = {plain(name): name for name in netlist.instances}
+    for name in off_chain:
+        if name not in by_plain or not SCAN_FLOP.match(netlist.instances[by_plain[name]].cell):
+            raise NetlistError(f"off-chain register {name} is no scan flop of the netlist")
+        if by_plain[name] in on_chains:
+            raise NetlistError(f"off-chain register {name} is on a chain")
+        if not tied(netlist, netlist.instances[by_plain[name]].pins.get("SCE")):
+            raise NetlistError(f"off-chain register {name} has SCE on a net that no tie drives")
     left = [plain(name) for name, instance in netlist.instances.items()
-            if SCAN_FLOP.match(instance.cell) and name not in on_chains and not unused_spare(netlist, name)]
+            if SCAN_FLOP.match(instance.cell) and name not in on_chains and not unused_spare(netlist, name)
+            and plain(name) not in off_chain]
     if left:
         raise NetlistError(f"{len(left)} scan flops are on no chain, e.g. {', '.join(left[:4])}")
     return chains
@@ -155,7 +166,7 @@ def stitch_lengths(path):
 
 # COMMANDS
 def command_trace(arguments, netlist, outputs):
-    chains = trace_all(netlist, outputs, arguments.chains)
+    chains = trace_all(netlist, outputs, arguments.chains, arguments.off_chain)
     problems = []
     if arguments.stitch_log:
         logged = stitch_lengths(arguments.stitch_log)
@@ -218,6 +229,8 @@ def main():
     trace.add_argument("--report", required=True)
     trace.add_argument("--plusargs", required=True, help="chain lengths for the testbench")
     trace.add_argument("--order", help="every flop with its chain and position")
+    trace.add_argument("--off-chain", action="append", default=[],
+                       help="scan flop that a metal change leaves off the chains, repeated")
 
     cut = commands.add_parser("cut")
     cut.add_argument("netlist")
