@@ -19,6 +19,15 @@ def main():
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
     design["spec"] = moved(design["spec"])
     design["model"] = moved(design["model"])
+
+    # The bench runs from the project's root and opens its cases under
+    # +cases, so the copy's cases need the plusarg as well as the data entry.
+    bench = design["bench"]
+    bench["data"] = [moved(path) for path in bench.get("data") or []]
+    cases = moved("tests/cases")
+    if cases != "tests/cases":
+        bench["plusargs"] = [entry if "+cases=" in entry else f"{entry} +cases={cases}" for entry in bench["plusargs"]]
+
     with open(design_path, "w") as out:
         json.dump(design, out, indent=2)
         out.write("\n")
