@@ -223,6 +223,15 @@ eco-cells: eco-gds $(ECO_DIR)/start_manifest.txt
 	  echo "FAIL: the change's cells differ from the start's"; exit 1; fi
 	@echo "PASS  the change's cells equal the start's"
 
+# The new register's clock against its leaf's other sinks
+.PHONY: eco-register-clock
+eco-register-clock: eco-gds flow/report_sink_clock.tcl
+	@set -e; for corner in slow fast; do \
+	  LAYOUT_DIR=$(ECO_LAYOUT_DIR) CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_REGISTER=$(ECO_OFF_CHAIN) \
+	    $(REPORT_RUN) flow/report_sink_clock.tcl > $(ECO_LAYOUT_DIR)/logs/sink_clock_$$corner.log 2>&1 || \
+	    { tail -5 $(ECO_LAYOUT_DIR)/logs/sink_clock_$$corner.log; exit 1; }; \
+	  cat $(ECO_LAYOUT_DIR)/reports/sink_clock_$$corner.rpt; done
+
 # The incremental global route of the change must leave no gcell edge over
 # its tracks.
 eco-overflow: eco-layout
