@@ -136,8 +136,12 @@ endif
 
 eco-layout: $(ECO_LAYOUT_DIR)/5_4_fill.odb
 
-ECO_MAKE = $(MAKE) LAYOUT_DIR=$(ECO_LAYOUT_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) \
-  -o $(ECO_LAYOUT_DIR)/5_4_fill.odb -o $(ECO_LAYOUT_DIR)/5_4_fill.def
+# The release's own targets run on the ECO's folder. The start and the
+# change's inputs stay those of this make, so that none is taken from the
+# ECO's folder or built again there.
+ECO_MAKE = $(MAKE) LAYOUT_DIR=$(ECO_LAYOUT_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) ECO_START_DB=$(ECO_START_DB) \
+  -o $(ECO_LAYOUT_DIR)/5_4_fill.odb -o $(ECO_LAYOUT_DIR)/5_4_fill.def \
+  -o $(ECO_LAYOUT_DIR)/connections.txt -o $(ECO_DIR)/start_manifest.txt
 
 eco-gds: eco-layout
 	$(ECO_MAKE) $(ECO_LAYOUT_DIR)/6_final.gds $(ECO_LAYOUT_DIR)/reports/6_final_sram_slew.rpt \
