@@ -16,16 +16,16 @@ leucite_sfu,timed_endpoints,66822
 leucite_sfu,wire_length_um,7.33069e+06
 leucite_sfu_eco,bench_frame_cycles,8
 leucite_sfu_eco,bench_latency_cycles,31
-leucite_sfu_eco,cell_area_um2,1.73784e+06
+leucite_sfu_eco,cell_area_um2,1.71678e+06
 leucite_sfu_eco,core_area_um2,4.34299e+06
 leucite_sfu_eco,die_area_um2,4.53117e+06
-leucite_sfu_eco,excepted_endpoints,12166
+leucite_sfu_eco,excepted_endpoints,12192
 leucite_sfu_eco,exceptions,14
-leucite_sfu_eco,hold_slack_ns,0.051668
+leucite_sfu_eco,hold_slack_ns,0.016677
 leucite_sfu_eco,max_delays_ns,8.51
 leucite_sfu_eco,period_ns,8.51
-leucite_sfu_eco,power_mw,33.7276
-leucite_sfu_eco,setup_slack_ns,0.205083
-leucite_sfu_eco,synth_cells,82136
-leucite_sfu_eco,timed_endpoints,66542
-leucite_sfu_eco,wire_length_um,7.05367e+06
+leucite_sfu_eco,power_mw,29.1863
+leucite_sfu_eco,setup_slack_ns,0.278948
+leucite_sfu_eco,synth_cells,82051
+leucite_sfu_eco,timed_endpoints,66824
+leucite_sfu_eco,wire_length_um,7.33168e+06
