@@ -559,3 +559,138 @@ leaf figures, which still count any leaf with a free load (row D7).
        activity count needs no change.
      - our annotation count on spare-1, then make power-report and
        test-power-report on the release layout
+
+Release 1.4
+-----------
+
+Before the release's metal edit we reviewed the change separately from
+its making: the specification change, the RTL patch, the change as written
+for the mapping script (``eco/saturated_clear.change``), the mapping table
+and the connection list, the cones of the registers involved in release
+1.3's final netlist and in the new synthesis, the edit script and the
+draft sign-off configuration. The findings were then tested on trial
+meco-2 (a copy of release 1.3's final database with the change applied):
+``eco/spare_map.py`` on release 1.3's final DEF, a netlist comparison of
+the two layouts, ``scan_chains.py trace``, the spare-leaf and synchronizer
+scripts, ``mask_diff.py``, the four-state reset bench, release 1.4's bench
+(six runs) on both netlists, and sign-off's frozen check. Sign-off's
+equiv, rtl, structure and crossings on meco-2 were read, not run. Sign-off's
+slack, clocks, electrical, gatesim, bench, faults, DRC and LVS were not run
+in the review; the release run covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Resolution
+     - Test or run
+   * - E1
+     - The new register, clocked from a leaf but left off the chains, fails
+       the scan trace ("1 scan flops are on no chain, e.g.
+       spare_09_07_0"). Its state is unknown to a full-scan pattern set in
+       capture.
+     - high
+     - Left off the chains, with the reason in the plan (section Release
+       1.4 on the spares: a new shift link across ring_clk's leaf with no
+       cell to mend hold; about 20 stuck-at faults of about 720,000).
+       ``scan_chains.py --off-chain`` names it, and fails if it is on a
+       chain or its SCE is not tied. The chip's patterns must model it as a
+       non-scan cell (integration notes).
+     - scan-shift on release-1.4's netlist with ``SCAN_OFF_CHAIN``;
+       test-scan-shift fails the trace with a chained flop named off
+   * - E2
+     - Sign-off's equiv against a fresh synthesis of the patched RTL leaves
+       50 registers of lane 0's filter (``f5_gain_high``, ``f5_gain_low``)
+       undecided, far from the change. The new synthesis maps the lanes
+       anew (12,791 a22oi_1 against 13,191).
+     - high
+     - ``files.synth`` is release 1.3's synthesis with the new synthesis's
+       changed cones copied in (``make eco-cones``, release 1.1's method),
+       which the equivalence checker proves equal to the fresh synthesis
+       register by register; ``make eco-equivalence`` also proves the
+       final netlist equal to the fresh synthesis, and rtl compares with
+       the patched RTL.
+     - meco-logic-1 (50 undecided); equiv on meco-2 with the cone netlist,
+       6 of 6 items; eco-equivalence on meco-2, exit 0; release-1.4
+   * - E3
+     - The committed connection list's first line was edited by hand, so
+       the release's comparison with ``spare_map.py``'s output stops.
+     - medium
+     - The committed file is written by the script unchanged.
+     - release-1.4's mapping step (``diff`` empty)
+   * - E4
+     - Sign-off counts cells_added 2 and cells_removed 2 for the ID bits'
+       move to their partner ties, against goals of 0. base_layers and
+       placement report no change.
+     - medium
+     - The goals stay at 0, as release 1.4 asks. The count reads a netlist
+       that holds no cell without a connection, so the partner ties
+       (placed with open outputs in release 1.3 for this use) count as
+       added and the former ID ties as removed. Both goals stand in
+       signoff/pending with a 'tool:' reason; ``make eco-cells`` (the
+       cells, with masters, places and status, equal the start's manifest)
+       and ``make eco-masks`` stand in.
+     - eco-cells and eco-masks on release-1.4
+   * - E5
+     - The first patch held the RTL alone, so the ECO's copy kept release
+       1.3's bench, cases, model and interface.
+     - medium
+     - The patch carries the whole function change. ``eco/relocate.py``
+       points the copy's bench at the copy's cases (``+cases=``).
+     - fn-1.4: bench, coverage and mutants on the copy; a copy with one
+       byte of a new case changed fails the bench
+   * - E6
+     - The frozen netlist item names ``u_ring_ctrl._246_`` and ``_275_``,
+       the readers of ID bits 4 and 5, whose driver changes.
+     - low
+     - Both join ``except``, with the spares, the two gates that take new
+       terms and the four ID ties (13 names).
+     - frozen on release-1.4
+   * - E7
+     - ``eco_register.paths`` was appended on every run, so a reader saw
+       paths of an earlier mapping.
+     - low
+     - ``eco/spare_eco.tcl`` deletes it first.
+     - meco-3
+   * - E8
+     - No fault covers a CONTROL bit 2 write taken while a request is
+       outstanding.
+     - low
+     - Fault ``saturated_clear_write_not_refused`` loads the bit under
+       ``write & control_hit`` alone.
+     - faults on release-1.4
+   * - E9
+     - Release 1.3 software that writes CONTROL bit 2 as 1, which had no
+       effect then, now clears SATURATED at every commit (reasoning only).
+     - low
+     - The integration notes and release notes say that bit 2 must be
+       written 0 unless SATURATED is to be cleared.
+     - none; a documentation item
+   * - E10
+     - The configuration cited a plan section that did not exist.
+     - low
+     - The citation names the plan's section Release 1.4 on the spares.
+     - read
+   * - E11
+     - ``clock_leaf_679_2`` reaches its fanout limit of 8, and the new sink
+       hangs 103 um away (0.19 ns clock slew at the slow corner in the
+       trial, reasoning gives about 0.12 ns at the typical corner against
+       150 ps).
+     - low
+     - None needed if sign-off's clocks and electrical checks pass.
+     - clocks and electrical on release-1.4
+   * - E12 to E19
+     - None found for hold on the new register (0.31 ns at the fast corner
+       in the trial), crossings (the new bit is qualified by token_enter,
+       as overrun_clear), the clear against the token (the overrun cone is
+       unchanged), the nets picked and rewired, reset and clocking in both
+       modes, the ID bits (no merge, one driver each, 0x5F22), the
+       four-state reset (2,340 checks, every control output known) and the
+       masks (only Metal2 to Metal5 and Via1 to Via4 changed).
+     - none
+     - None needed.
+     - the trial's reports, the bench on both netlists, reset-x, mask
+       comparison; release-1.4 repeats them

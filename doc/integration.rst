@@ -4,12 +4,87 @@ leucite-SFU integration notes
 leucite-SFU is delivered as a hard block with its own supply pins, to be
 placed flat in the wafer-stage controller ASIC between the sensor-interface
 block (south) and the servo controller (north). These notes give what the
-chip needs beyond the interface specification. The current release is 1.2,
+chip needs beyond the interface specification. The current release is 1.4,
 in the section below. The sections after the release notes give release
 1.0's figures from the release run release-1.0 (``make signoff`` with
 ``--release`` on a clean checkout of commit 902d1ef, ``SIGNOFF PASS``),
 which repeated those of release-6 (commit 78f22e4), unless a line names
 another run; where release 1.2 changed a figure, its section says so.
+
+Release 1.4
+-----------
+
+Release 1.4 is a metal-only change on release 1.3's layout. It adds
+CONTROL bit 2, saturated_clear: a commit with it set clears SATURATED as
+the commit token reaches stage O, as overrun_clear does, and leaves the
+overrun flag as it is. ID reads 0x5F20 + LANES, 0x5F22 at LANES = 2. For
+the chip:
+
+* The base masks of release 1.3 are reused. Release 1.4's GDS differs from
+  release 1.3's on these layers alone (``make eco-masks``, run
+  release-1.4), and on no base layer, Metal1, TopVia1 or TopMetal1:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 30 20 30
+
+     * - Layer
+       - GDS
+       - Shapes in the XOR
+     * - Via1
+       - 19/0
+       - 17
+     * - Metal2
+       - 10/0
+       - 215
+     * - Via2
+       - 29/0
+       - 53
+     * - Metal3
+       - 30/0
+       - 208
+     * - Via3
+       - 49/0
+       - 33
+     * - Metal4
+       - 50/0
+       - 143
+     * - Via4
+       - 66/0
+       - 34
+     * - Metal5
+       - 67/0
+       - 62
+
+  The masks to order are therefore Via1, Metal2, Via2, Metal3, Via3,
+  Metal4, Via4 and Metal5.
+* No pin, port, outline or cell changed: the abstract and
+  ``views/1.4/pin_order.csv`` equal release 1.3's, and every cell keeps its
+  master, place and status (``make eco-cells``). Port budgets, clocks,
+  resets and supply pins are unchanged.
+* Software: CONTROL bit 2 had no function up to release 1.3 and read 0.
+  Software must now write it 0 unless the commit is to clear SATURATED;
+  software that wrote it 1 before now clears SATURATED at every commit.
+  Software written for release 1.3 that sets only overrun_clear keeps
+  working, since overrun_clear still clears both flags.
+* The new register (``spare_09_07_0``, the shadow of saturated_clear) is
+  on no scan chain and has no reset, like the other shadow settings. The
+  chip's test patterns must model it as a non-scan cell; about 20
+  stuck-at faults around it are lost, under 0.01 % of the block's (plan,
+  section Release 1.4 on the spares). The chains are release 1.3's, so
+  release 1.3's patterns hold otherwise.
+* The GDS, netlists, parasitics and Liberty views must be taken from
+  release 1.4 (``views/1.4``, and ``make eco-views`` for the rest). The
+  LEF abstract equals release 1.3's. The Liberty views are written again
+  from the changed layout, and ``make check-liberty`` compares them with
+  the block's own timing in the release run.
+* Spares left: 1,745 spare cells in 175 groups, 173 of them complete (all
+  ten kinds unused). Group spare_09_07 has lost its register, mux2, nand2
+  and and2, and spare_10_08 its o21ai. After the change, 278 cells lie
+  more than 150 um from a complete group, the farthest 215.6 um
+  (``make eco-spares``); a later change near spare_09_07 takes the next
+  group out. ID bits 4 and 5 now sit on their partner ties, so a later
+  change of these bits moves them back to the original ties.
 
 Release 1.3
 -----------

@@ -657,19 +657,213 @@ Metal-only change
 The base layers, everything drawn inside the cells and the fill (active,
 poly, implants, contacts and the cells' own Metal1), stay frozen, as do the
 pins, the outline and the grid on Metal5 over the SRAMs and on TopMetal1.
-A change is made on the routed database of the release:
+A change is made on the routed database of the release, rebuilt from the
+release's commit and held to the manifest of its final layout
+(``views/X.Y/manifest.txt``: cells and places, nets and wires, GDS shapes
+by layer):
 
-#. Synthesize the new RTL and take the changed registers' fan-in cones.
-#. Map each new cell to a spare of the same kind in the nearest complete
-   group, a register to a group with a free leaf load within 150 um.
-#. Disconnect the spares' inputs from their ties, connect them to the
-   change's nets, and hang each new register on its leaf; remove the
-   replaced logic's connections.
-#. Route incrementally on Metal1 to Metal5 the nets that changed, and
-   extract, time and sign off as usual.
+#. Synthesize the new RTL and take the changed registers' fan-in cones
+   (``make eco-cones``).
+#. Write the change in terms of the start's own nets (``eco/NAME.change``):
+   each new cell with its kind and its inputs taken from named pins of the
+   start, and each existing gate input that moves. A gate whose output also
+   feeds unchanged logic keeps its connections, and the new term gets a gate
+   of its own.
+#. Map it with ``eco/spare_map.py``. A register takes the group nearest its
+   anchor that has a free leaf of its clock within 150 um. A gate takes a
+   spare of a group that the change already uses, within 150 um of the gate
+   it serves, so that other groups stay complete, else the nearest group
+   with its kind. The connection list is committed and the release
+   rebuilds and compares it.
+#. ``eco/spare_eco.tcl`` lifts dont_touch from the cells and nets it edits,
+   connects the list's pins, routes the changed nets incrementally on
+   Metal1 to Metal5 against the full tracks, and stops if any cell was added
+   or removed. No repair runs, since it would add or resize cells: the
+   change must meet timing on the wires alone.
+#. Extract, time and sign off as usual, with the project's checks on the
+   change's layout and the mask comparison against the start.
 
 The change's own sign-off configuration has a ``[frozen]`` table whose
 ``start`` is the release's final layout and whose ``keep`` holds
-``base_layers``, ``pins``, ``outline`` and ``ports``. The spares that the
-change uses, and the ties and cells whose connections it moves, are listed
-under ``except`` with the reason, since their nets differ from the start.
+``base_layers``, ``placement``, ``pins``, ``pin_order``, ``outline``,
+``ports`` and ``netlist``. Only the cells whose connections change are
+listed under ``except``: the spares used, the gates whose inputs move, the
+ID ties and their partners, and the gates that read the moved ID bits.
+
+Two points of release 1.4's run correct the first plan. Synthesis of the
+new RTL maps unchanged logic anew, and sign-off's equiv left 50 lane filter
+registers undecided against it, so its ``files.synth`` is the release's
+synthesis with the changed cones copied in, as for release 1.1, and the
+project's own run compares the final netlist with the fresh synthesis.
+Sign-off counts cells in a netlist that holds no cell without a
+connection, so an ID bit's move counts its partner tie as added and the
+former ID tie as removed, although both stay where they were placed; the
+project's cell check (``make eco-cells``) and mask comparison show that no
+cell changed.
+
+Release 1.4 on the spares
+-------------------------
+
+Release 1.4 adds CONTROL bit 2, saturated_clear, on release 1.3's base
+layers (interface, sections Settings and Commit). The change is small, so
+we wrote it against the start's nets by hand and let synthesis and the
+equivalence checks confirm it.
+
+Derivation
+~~~~~~~~~~
+
+The new RTL's synthesis differs from release 1.3's in one new register and
+four changed ones (``make eco-cones``: simulation finds one, the
+equivalence checker refutes three more):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Register
+     - Change
+   * - u_ring_ctrl.shadow_saturated_clear
+     - new, ring_clk, no reset, loads ring_in_data[2] with the other
+       CONTROL bits
+   * - u_ring_ctrl.ring_data_out[2]
+     - a CONTROL read returns the new bit
+   * - u_ring_ctrl.ring_data_out[4], [5]
+     - the ID constant, 0x5F12 to 0x5F22
+   * - u_frame.saturated_clear_q
+     - loads overrun_clear or saturated_clear as the token enters
+
+Synthesis builds the new register's hold logic as an a22oi and an inverter
+on the decoded write enable, and saturated_clear_q's load term as an o21ai
+of both clears and token_enter. Copied whole, the cones hold 60 gates,
+since the copy re-creates the address decode that the start already has.
+The change needs only the terms that are new, on nets that the start
+holds:
+
+* the hold mux: ``u_ring_ctrl._128_`` (the CONTROL write enable, B2 of
+  shadow_overrun_clear's a22oi) selects ``net359`` (ring_in_data[2] behind
+  its port buffer) or the register's own output;
+* the read-back: a nand2 of ``u_ring_ctrl._121_`` (the CONTROL read term,
+  A1 of ring_data_out[1]'s a22oi) and the new bit, and an and2 that joins it
+  to B1 of ring_data_out[2]'s o21ai (``u_ring_ctrl._277_``);
+* the load term: an o21ai of shadow_overrun_clear, the new bit and
+  token_enter (``net6374``), in place of the nand2 ``u_frame._164_`` at B1
+  of saturated_clear_q's o21ai (``u_frame._168_``). ``u_frame._164_`` also
+  drives the overrun flag's clear, so it stays as it is. The first trial
+  (run meco-1) moved its input instead, and its timing report showed a path
+  from the new register to ``u_frame.overrun``: saturated_clear would have
+  cleared the overrun flag too;
+* ID bits 4 and 5 move to their partner ties.
+
+Mapping
+~~~~~~~
+
+``eco/spare_map.py`` on release 1.3's final DEF (``eco/saturated_clear.change``
+to ``eco/saturated_clear.connections``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 12 24 18
+
+   * - Function
+     - Kind
+     - Spare
+     - Group
+     - Place
+     - Clock leaf
+   * - register
+     - sdfrbpq_1
+     - spare_09_07_0
+     - spare_09_07
+     - 100.7 um from shadow_overrun_clear
+     - clock_leaf_679_2, 7 loads + 1, 103.1 um
+   * - hold mux
+     - mux2_1
+     - spare_09_07_3
+     - spare_09_07
+     - with the register
+     - \-
+   * - read term
+     - nand2_1
+     - spare_09_07_8
+     - spare_09_07
+     - 66.7 um from u_ring_ctrl._277_
+     - \-
+   * - read join
+     - and2_1
+     - spare_09_07_7
+     - spare_09_07
+     - 66.7 um from u_ring_ctrl._277_
+     - \-
+   * - load term
+     - o21ai_1
+     - spare_10_08_6
+     - spare_10_08
+     - 66.5 um from u_frame._168_
+     - \-
+   * - ID bit 4 (1 to 0)
+     - tielo
+     - spare_id_4
+     - \-
+     - 1.9 um from its ID tie
+     - \-
+   * - ID bit 5 (0 to 1)
+     - tiehi
+     - spare_id_5
+     - \-
+     - 1.9 um from its ID tie
+     - \-
+
+The register's RESET_B moves from the group's tielo to its tiehi, since the
+setting has no reset. Its CLK goes to ``clock_leaf_679_2``, an ungated
+ring_clk leaf of seven loads, 103.1 um away. Of the 33 groups with a free
+ring_clk leaf within 150 um, three lie within 140 um of shadow_overrun_clear:
+spare_09_07 (100.7 um, leaf 103.1 um), spare_08_06 (115 um) and
+spare_07_07 (136 um, leaf 36 um). The rule takes the nearest group, and
+the leaf's distance is paid in the register's clock wire. The load term's
+o21ai is 199 um from spare_09_07 and takes group spare_10_08. Two groups
+are used and 173 stay complete. The change connects 24 pins on 20 nets.
+
+The new register stays off the scan chains, with SCD and SCE on the group's
+tielo. Stitching it would cut a chain in shift mode across ring_clk's
+leaf, with no cell to mend a hold miss, and the block's worst shift hold
+slack is 17 ps at the fast corner. Left off, the register captures its hold mux in shift mode and
+is clocked from the ring clock mux like the other ring registers. The
+stuck-at faults that need it as a scan cell (its own pins, the hold mux,
+and the branches of its output into the read term and the load term, about
+20) are lost to a full-scan pattern set, against about 720,000 at the pins
+of the 98,085 connected logic cells: under 0.01 % of fault coverage. The
+chip's patterns must treat it as a non-scan cell. The scan check lists it
+by name and fails if it appears on a chain or its SCE is not tied.
+
+Next base release
+~~~~~~~~~~~~~~~~~
+
+Three findings of releases 1.3 and 1.4 bear on the next base-layer release.
+
+* Placement seeds 2 and 6 overflow where the lane 0 map channel's wires
+  leave through its exit, at the horizontal gcell edges on x = 864 um
+  between y = 1375 and 1455 um. Each of these edges holds 27 tracks (29
+  in two rows) on Metal3 and Metal5, after the TopMetal1 strap at
+  x = 865.36 um has dropped a via stack in every row there, which takes
+  1 Metal3 and 3 Metal5 tracks. Every seed fills at least two of the 11
+  rows to the last track, and seeds 2 and 6 need one more (28 of 27) in
+  three and two rows. On seed 2, 302 nets cross these rows: 63 carry read
+  data out of the channel, 99 go into it, and 126 pass through with
+  neither end in it, 77 of them BIST write-data and bit-mask chains from
+  ``u_bist`` to lane 1's SRAMs whose repeaters the repair placed in lane
+  0's channel. The next base release should keep the exit clear of the
+  strap's via stacks, which gives back 4 tracks a row (31 against the
+  highest use of 30 on any seed), and keep the BIST write-data chains to
+  lane 1 out of lane 0's channel. The figures are from the global routes
+  of seeds 2 to 6 on release 1.3's sources (runs spseeds-11 and exit-1,
+  record ``runs/saturated_clear.rst``, section Exit of the lane 0 channel).
+* Only 33 of the 175 groups have a free ungated ring_clk leaf within
+  150 um, and release 1.4's register hangs 103 um from its leaf, which
+  moved the leaf's eight sinks 36 ps later and their slew from 0.148 to
+  0.191 ns at the slow corner (make eco-register-clock). The next base
+  release should leave a free load on each ring_clk leaf near the ring
+  units, or give each spare group near them a leaf of its own.
+* Sign-off counts the ID partner ties, whose outputs release 1.3 left
+  open, as cells added once they drive, and the ties they replace as
+  removed. The next base release should give every partner tie's output a
+  net of its own, so that a bit's move changes only connections.

@@ -1,6 +1,72 @@
 leucite-SFU release notes
 =========================
 
+Release 1.4
+-----------
+
+Release 1.4 lets software acknowledge a saturation without losing the
+overrun history. It is a metal-only change on release 1.3's layout, made
+on the spare cells and the ID's partner ties, so the chip keeps release
+1.3's base masks.
+
+* CONTROL bit 2, saturated_clear, is a shadow setting like overrun_clear
+  (no reset, refused while a commit or a map access is outstanding, read
+  back in bit 2). A commit with it set clears SATURATED as the token
+  reaches stage O and leaves the overrun flag. A commit with
+  overrun_clear still clears both, and with both bits set both clear.
+* ID reads 0x5F20 + LANES, 0x5F22 at LANES = 2.
+* Five spare cells (register, mux2, nand2 and and2 of group spare_09_07,
+  o21ai of spare_10_08) and the partner ties of ID bits 4 and 5 are
+  connected on Via1 to Metal5; 20 nets are routed again. No cell is added,
+  moved or resized, and the base layers are release 1.3's.
+* The new register stays off the scan chains.
+* The testbench gains five cases (one for each new row of the interface's
+  Where requests meet) and a test that kills mutant 107 of the BIST
+  read-back. Software must write CONTROL bit 2 as 0 unless it means to
+  clear SATURATED.
+
+Figures are from the release run release-1.4 (``make eco-signoff
+SIGNOFF_ARGS=--release`` on a clean checkout of commit fb30405).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - Spare cells unused, complete groups
+     - 1,750, 175 of 175
+     - 1,745, 173 of 175
+   * - Farthest cell from a complete group
+     - 141.4 um
+     - 215.6 um (278 cells beyond 150 um)
+   * - Power on the workload (goal at most 30.0 mW)
+     - 29.19 mW
+     - 29.19 mW
+   * - core_clk mean insertion and spread, func, slow
+     - 1.856 ns, 0.200 ns
+     - 1.856 ns, 0.200 ns
+   * - Setup slack, worst
+     - +0.279 ns
+     - +0.279 ns
+   * - Hold slack, worst
+     - +0.017 ns (shift, fast)
+     - +0.017 ns (shift, fast)
+   * - Nets routed again, cells moved
+     - \-
+     - 20, 0
+   * - Mask layers changed
+     - \-
+     - Via1 to Via4, Metal2 to Metal5
+
+The release run ended with ``SIGNOFF FAIL`` on the goals check alone: sign-off
+counts the move of ID bits 4 and 5 to their partner ties as two cells added
+and two removed, since its netlist holds no cell without a connection. Both
+goals stand open with 'tool:' rows; the project's cell and mask checks show
+that no cell and no base layer changed. Release 1.4 is therefore not signed
+off by the sign-off command.
+
 Release 1.3
 -----------
 

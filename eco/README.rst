@@ -1,28 +1,60 @@
-Release 1.1 functional ECO: output saturation flag
-===================================================
+ECO flow
+========
 
-Release 1.1 added a sticky SATURATED bit to STATUS (bit 7) and a new ID
-(0x5F10 + LANES). The change went in as a functional ECO on the routed
-database of release 1.0, whose pins, outline and placement chip integration
-already held. It was built and signed off at commit 9eca7d3 with
-``make eco-signoff``; that commit's sources and scripts were release 1.0's.
+A change after a release goes into the release's routed database, with the
+function change as a patch in this folder applied to a copy of the sources
+(``build/eco/src``). The release's own sources stay as they were, so the
+start is rebuilt by the release's targets.
 
-From release 1.2 on, the patch is folded into the sources (rtl/, tb/,
-model/ and the interface document), so it no longer applies at later
-commits. ``saturated.patch`` stays as the record of release 1.1. The ECO
-flow stays for the next ECO and takes the patch, the start database and
-netlist, the sign-off configuration and the views folder as settings::
+Release 1.4: saturated_clear on the spares
+------------------------------------------
 
-    make eco-signoff ECO_PATCH=eco/NAME.patch ECO_SIGNOFF_CONFIG=signoff/NAME.toml \
-      ECO_COMMITTED_VIEWS=views/X.Y [ECO_START_DB=... ECO_START_NETLIST=...]
+Release 1.4 is a metal-only change on release 1.3 (``ECO_METHOD=spares``,
+the default), signed off by::
 
-The start database defaults to the release's own ``6_final.odb`` and the
-start netlist to its synthesis, which the release's targets build first.
-Every ECO target stops without ``ECO_PATCH``. The sections below describe
-release 1.1 as it was built.
+    make eco-signoff SIGNOFF_ARGS=--release
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Use
+   * - ``saturated_clear.patch``
+     - the interface document, model, cases, RTL and testbench of release
+       1.4, applied to the copy
+   * - ``saturated_clear.change``
+     - the change on the start's nets: new cells with their kinds and
+       inputs, gate inputs that move, ID bits that move
+   * - ``spare_map.py``
+     - maps the change onto the spares of the start's DEF and writes the
+       connection list and its table
+   * - ``saturated_clear.connections``
+     - the committed connection list, written by ``spare_map.py``; the
+       release writes it again and stops if it differs
+   * - ``spare_eco.tcl``
+     - the metal edit: connects the list's pins, routes the changed nets
+       incrementally on Metal1 to Metal5, adds and moves no cell, no
+       repair
+   * - ``relocate.py``
+     - points the copy's design.json, file list and bench cases at the copy
+
+``make eco-signoff`` builds release 1.3 (``make synth gds views``), checks
+its final layout against ``views/1.3/manifest.txt``, synthesizes the
+patched copy and copies its changed cones into release 1.3's synthesis
+(``make eco-cones``, the netlist that sign-off's equiv reads), maps and
+applies the change, runs the final stage, GDS and views on
+``build/eco/layout``, the project's checks (``ECO_OWN_CHECKS`` and
+``ECO_OWN_TARGETS`` in ``eco.mk``), the sign-off command on
+``signoff/leucite_sfu_eco.toml`` and the power report. The plan's section
+Release 1.4 on the spares derives the change and its mapping, and
+``runs/saturated_clear.rst`` records the runs.
+
+Release 1.1: output saturation flag
+-----------------------------------
 
 Function
---------
+~~~~~~~~
 
 The interface document's sections on Handover, Settings, Commit, Registers,
 STATUS bits, Resets and Where requests meet carry the change, in the patch.
@@ -41,7 +73,7 @@ STATUS bits, Resets and Where requests meet carry the change, in the patch.
 * STATUS reads 8 bits, and ID reads 0x5F10 + LANES.
 
 Registers that change
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +103,7 @@ of the ECO's netlist against the synthesis of the patched RTL proves that,
 register by register.
 
 Files
------
+~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +124,7 @@ Files
      - the make targets, included by the Makefile
 
 Steps
------
+~~~~~
 
 ``make eco-signoff`` runs every step from a clean checkout:
 
@@ -141,7 +173,7 @@ Steps
 #. ``signoff run signoff/leucite_sfu_eco.toml``.
 
 Targets
--------
+~~~~~~~
 
 The goals in the ECO's sign-off configuration were derived from the patch
 before the first layout run. The patch's synthesis gives 4 flops and 56

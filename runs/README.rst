@@ -340,6 +340,117 @@ or report lines, the diagnosis and the fix.
      - 0
      - 0
      - as rec-3
+   * - fn-1.4
+     - 1437155
+     - make eco-function-signoff: the patched copy's lock, design, bench,
+       coverage and mutants pass; 28 of 30 and 20 of 20 mutants
+     -
+     -
+     -
+     -
+     -
+     - coverage 99.76 % and 99.68 %
+   * - meco-1
+     - (not committed)
+     - metal edit on release 1.3's database: the load term also cleared the
+       overrun flag
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+   * - meco-2, meco-logic-1
+     - (not committed)
+     - load term on its own o21ai; equiv against the fresh synthesis
+       undecided on 50 registers, structure, crossings, rtl pass; frozen
+       counts 2 cells added and 2 removed
+     - +0.379 (flow)
+     - 0
+     - +0.093 (flow)
+     - 0
+     - 0
+     - 20 nets routed again
+   * - meco-cones-2
+     - (not committed)
+     - make eco-cones with the job file: round 2 proved
+     -
+     -
+     -
+     -
+     -
+     - 1 register added, 4 changed, 60 cone gates
+   * - meco-3
+     - 1437155
+     - the release's edit on release 1.3's database; sign-off's timing and
+       layout groups pass (15 checks); views/1.4 written from it
+     - +0.279
+     - 0
+     - +0.017
+     - 0
+     -
+     - 29.19 mW; IR 0.392 %
+   * - release-1.4a
+     - 1437155
+     - make eco-signoff with --release from a clean checkout: the spare
+       check's sub-make took the ECO as its start; stopped by hand in the
+       ECO checks
+     -
+     -
+     -
+     - 0
+     -
+     -
+   * - release-1.4b
+     - 593b33c
+     - make eco-signoff with --release from a clean checkout: project
+       checks pass; SIGNOFF FAIL, 31 passed, failed goals (the 'tool:'
+       rows) and record (release 1.1's recorded figures); 57 min
+     - +0.279
+     - 0
+     - +0.017
+     - 0
+     - 0
+     - 29.19 mW; 20 nets routed again; cells 2 added, 2 removed (ID ties)
+   * - rec-4
+     - 593b33c
+     - signoff run --record on release-1.4b's build: SIGNOFF OPEN, 31
+       passed, goals open ('tool:' rows)
+     - +0.279
+     - 0
+     - +0.017
+     -
+     - 0
+     - as release-1.4b
+   * - release-1.4
+     - fb30405
+     - make eco-signoff with --release from a clean checkout: project
+       checks pass; SIGNOFF FAIL on goals alone ('tool:' rows), 32 passed
+     - +0.279
+     - 0
+     - +0.017
+     - 0
+     - 0
+     - as release-1.4b
+   * - spseeds-11, exit-1
+     - 68b9342
+     - make route-seeds (4 threads); the exit's edges read from the
+       router's grid and guides
+     - -0.230 to +0.688 (global route)
+     -
+     -
+     - 4 and 2 on seeds 2 and 6
+     -
+     - exit edges 27 to 29 tracks, full on every seed
+   * - timing-1.2
+     - 1786753
+     - release 1.2 rebuilt; sign-off's slack check alone
+     - +0.517
+     -
+     - +0.028
+     -
+     -
+     -
    * - lock-1.1
      - 9eca7d3
      - signoff lock on release 1.1's clean checkout: LOCK FAIL, its
@@ -361,4 +472,7 @@ cts-pins-1), ``placement_regions.rst`` (region runs), ``clock_tree.rst``
 sat-1, sat-record and release-1.1), ``power_recovery.rst`` (release 1.2:
 fn-1.2, tree-1 to tree-15, seeds-1 to seeds-4, rec-1, rec-2 and
 release-1.2), ``spare_cells.rst`` (release 1.3: spare-1 to spare-6,
-spseeds-1 to spseeds-10, ci-13a, rec-3 and release-1.3).
+spseeds-1 to spseeds-10, ci-13a, rec-3 and release-1.3),
+``saturated_clear.rst`` (release 1.4: fn-1.4, meco-1 to meco-3,
+meco-cones-2, release-1.4a, release-1.4b, rec-4, release-1.4, spseeds-11,
+exit-1 and timing-1.2).

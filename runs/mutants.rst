@@ -98,3 +98,20 @@ differential run was made.
 A test for the next function job: after a BIST read, keep bist_en at 1,
 let frames read the maps before the unit is idle, and check that bist_dout
 still shows the word of the BIST read.
+
+Release 1.4: survivor 107 killed
+--------------------------------
+
+Release 1.4's bench, in ``eco/saturated_clear.patch``, keeps checking
+bist_dout after a BIST read while bist_en stays at 1 and frames read the
+maps before BIST mode starts. Applied by hand to a scratch copy of
+``rtl/sfu_bist_port.sv`` (``if (1'b1)`` in the ``held_data_q`` block), the
+mutant fails the ``bist`` run (``bist_dout 00000000facb00cc, expected
+00000000fc12fe33``); release 1.3's bench passes it, and the new bench
+passes the unmutated RTL.
+
+Sign-off's mutation check on the patched copy (run fn-1.4, ``make
+eco-function-signoff`` on commit 1437155's patch) caught 28 of 30 mutants
+(93.3 %) and 20 of 20 control mutants (2 more proved equivalent, 3 set
+aside by rule). Mutant 107 was drawn again and caught by ``+test=bist``.
+Survivors 2 and 10 are the two explained above.
