@@ -340,6 +340,16 @@ or report lines, the diagnosis and the fix.
      - 0
      - 0
      - as rec-3
+   * - tb-1.3
+     - 3928293
+     - release 1.4's bench, model and cases on release 1.3's RTL: 4 of 12
+       runs fail (ring, saturation, reset_ring, reset_min)
+     -
+     -
+     -
+     -
+     -
+     -
    * - fn-1.4
      - 1437155
      - make eco-function-signoff: the patched copy's lock, design, bench,
@@ -473,6 +483,6 @@ sat-1, sat-record and release-1.1), ``power_recovery.rst`` (release 1.2:
 fn-1.2, tree-1 to tree-15, seeds-1 to seeds-4, rec-1, rec-2 and
 release-1.2), ``spare_cells.rst`` (release 1.3: spare-1 to spare-6,
 spseeds-1 to spseeds-10, ci-13a, rec-3 and release-1.3),
-``saturated_clear.rst`` (release 1.4: fn-1.4, meco-1 to meco-3,
+``saturated_clear.rst`` (release 1.4: tb-1.3, fn-1.4, meco-1 to meco-3,
 meco-cones-2, release-1.4a, release-1.4b, rec-4, release-1.4, spseeds-11,
 exit-1 and timing-1.2).

@@ -16,10 +16,12 @@ something:
 
    * - Run
      - What it was
+   * - tb-1.3
+     - release 1.4's bench, model and cases (``tb/run.sh``, the simulator)
+       on release 1.3's RTL, in a clone of 3928293: the failing control
    * - fn-1.4
      - the ECO configuration's lock, design, bench, coverage and mutants on
-       the patched copy (``make eco-function-signoff``); the new bench on
-       release 1.3's RTL as the failing control
+       the patched copy (``make eco-function-signoff``)
    * - meco-1
      - first trial of ``eco/spare_eco.tcl`` on a copy of release-1.3's final
        database, with the load term made by moving an input of
@@ -123,6 +125,38 @@ spare groups as white squares and the seven spares that the change uses
 ringed in magenta: the two ID partners at the ring control node, group
 spare_09_07 east of it, and spare_10_08_6 to the north east, beside
 saturated_clear_q.
+
+Bench on release 1.3's RTL
+--------------------------
+
+Release 1.4's bench fails on release 1.3's RTL (run tb-1.3): 4 of its 12
+runs fail, 8 pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - First messages
+   * - ring
+     - ``ID reads 00005f12, expected 00005f22``; ``CONTROL written 00000004
+       reads 00000000``
+   * - saturation
+     - ``case satclear_clip op 61: register 0:000 reads 00000001, expected
+       00000005``, then SATURATED mismatches; errors by case: satclear_clip
+       64, satclear_both 15, satclear_drop 100, satclear_refused 14,
+       satclear_ring_reset 22 (518 in the run)
+   * - reset_ring
+     - ``ID read at the fourth edge after ring reset: 800300005f12``;
+       ``CONTROL 00000001 after a ring reset, written 5``
+   * - reset_min
+     - ``scan mode: ID read came back as 800300005f12``
+
+On the patched RTL all 12 pass (fn-1.4 and release-1.4). The five new
+cases are one for each new row of the interface's Where requests meet. A
+dropped strobe cannot fall in the very cycle in which the token enters, so
+``satclear_drop`` drops strobes one cycle before and one cycle after the
+entry; the outcome is the same wherever the drop falls.
 
 Masks
 -----
@@ -449,6 +483,25 @@ release-1.4's, unless a row names another run.
    * - Mutants
      - 28 of 30, 19 of 20 control (survivor 107)
      - 28 of 30, 20 of 20 control (107 caught)
+
+Sign-off of release-1.4
+-----------------------
+
+``make eco-signoff SIGNOFF_ARGS=--release`` on a clean checkout of fb30405,
+53 min 33 s on 8 cores; every project check passed, and the sign-off
+command ended::
+
+    PASS  frozen       8 of 8 items passed, 484 s
+    FAIL  goals        7 of 9 items passed, 0 s
+            fail cells_added: 2 (at most 0) [open: tool: the count reads the netlist, ...]
+            fail cells_removed: 2 (at most 0) [open: tool: the count reads the netlist, ...]
+    PASS  faults       10 of 10 items passed, 289 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL leucite_sfu_eco (not signed off): 32 passed; failed: goals; not applicable: levels
+
+Its figures equal release-1.4b's and rec-4's: power 29.186 mW, setup
++0.279 ns, hold +0.017 ns, IR 0.392 %, nets rerouted 20, cells moved and
+resized 0.
 
 Open
 ----
