@@ -626,14 +626,21 @@ in the review; the release run covers them.
        move to their partner ties, against goals of 0. base_layers and
        placement report no change.
      - medium
-     - The goals stay at 0, as release 1.4 asks. The count reads a netlist
-       that holds no cell without a connection, so the partner ties
-       (placed with open outputs in release 1.3 for this use) count as
-       added and the former ID ties as removed. Both goals stand in
-       signoff/pending with a 'tool:' reason; ``make eco-cells`` (the
-       cells, with masters, places and status, equal the start's manifest)
-       and ``make eco-masks`` stand in.
-     - eco-cells and eco-masks on release-1.4
+     - First kept at 0, with two 'tool:' rows in signoff/pending; run
+       release-1.4 (commit fb30405) then failed goals on these two items
+       alone. The goal of 0 was mis-stated: the count reads a netlist that
+       holds no cell without a connection, so the partner ties (placed with
+       open outputs in release 1.3 for this use) come into it and the
+       former ID ties leave it, which is the designed swap. The goals now
+       state exactly that swap (cells_added and cells_removed at least 2
+       and at most 2, with the four cells named in the configuration), and
+       the 'tool:' rows are gone. The requirement that no base-layer cell
+       is added, removed, resized or moved is carried by the frozen
+       check's base_layers and placement items; the netlist item, with its
+       13 exceptions, fails any other cell that comes or goes, and
+       ``make eco-cells`` and ``make eco-masks`` agree.
+     - goals and frozen on release-1.4; the release run of the restated
+       goals (run record, section Release run)
    * - E5
      - The first patch held the RTL alone, so the ECO's copy kept release
        1.3's bench, cases, model and interface.

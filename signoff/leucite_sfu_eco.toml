@@ -136,17 +136,29 @@ except = ["spare_09_07_0", "spare_09_07_3", "spare_09_07_7", "spare_09_07_8", "s
 reason = "the spares that release 1.4 uses, the two gates that take its new terms and the ties of ID bits 4 and 5 with their partners connect anew on the metal layers; every cell keeps its master and place"
 
 # CHANGE TARGETS
-# A metal-only change adds, removes, resizes and moves no cell. The change
-# connects 24 pins on 20 nets (the plan, section Release 1.4 on the
-# spares); the router may move a neighbour's wires too, so half as many
-# again are allowed.
+# A metal-only change adds, removes, resizes and moves no cell of the base
+# layers; the frozen check's base_layers and placement items hold that.
+# cells_added and cells_removed count the netlist, which holds no cell
+# without a connection. Release 1.3 placed the ID partner ties with open
+# outputs, so moving ID bits 4 and 5 onto them is counted as exactly this
+# swap, and nothing else may be added or removed:
+#   added    spare_id_4, spare_id_5 (the partner ties, now driving the
+#            ID nets of bits 4 and 5)
+#   removed  u_ring_ctrl.u_id.g_bit[4].g_high.u_cell,
+#            u_ring_ctrl.u_id.g_bit[5].g_low.u_cell (the former ties, whose
+#            outputs are now open; both stay placed in the base layers)
+# The change connects 24 pins on 20 nets (the plan, section Release 1.4 on
+# the spares); the router may move a neighbour's wires too, so half as
+# many again are allowed.
 [[goal]]
 figure = "cells_added"
-max = 0
+min = 2
+max = 2
 
 [[goal]]
 figure = "cells_removed"
-max = 0
+min = 2
+max = 2
 
 [[goal]]
 figure = "cells_resized"
