@@ -352,7 +352,8 @@ so that ``sat`` changed it, sets the core's sticky saturation flag in the
 cycle in which fus_valid presents it. STATUS shows the flag as SATURATED
 after the synchronizer's lag. A sum that equals the largest or the
 smallest 40-bit value is not clipped and does not set the bit. Core reset
-clears SATURATED, and so does a commit with overrun_clear (see Commit).
+clears SATURATED, and so does a commit with overrun_clear or saturated_clear
+(see Commit).
 
 Configuration
 -------------
@@ -375,6 +376,10 @@ reset, so software writes every register before the first commit.
    * - overrun_clear
      - 1
      - A commit with this bit set clears the overrun flag and SATURATED.
+   * - saturated_clear
+     - 1
+     - A commit with this bit set clears SATURATED and leaves the overrun
+       flag as it is.
    * - route
      - 56
      - Network setting bits.
@@ -417,13 +422,16 @@ processed with a mix of old and new settings:
   takes one cycle at each stage, and does not count as a frame for overruns,
   ramps or the drift ratio. It reaches the lanes two cycles after it enters,
   where a real frame's first slot would be.
-* run, overrun_clear and the routing table load as the token enters. A strobe
-  that carries the token is accepted under the old run bit and routed with
-  the new table.
-* With overrun_clear set, the overrun flag clears as the token enters, and
-  SATURATED clears as the token reaches stage O. Outputs of frames ahead of
-  the token can still set SATURATED, and so can the token's own frame and
-  every later one.
+* run, overrun_clear, saturated_clear and the routing table load as the token
+  enters. A strobe that carries the token is accepted under the old run bit
+  and routed with the new table.
+* With overrun_clear set, the overrun flag clears as the token enters.
+* With overrun_clear or saturated_clear set, or both, SATURATED clears as the
+  token reaches stage O. Outputs of frames ahead of the token can still set
+  SATURATED, and so can the token's own frame and every later one.
+* saturated_clear alone leaves the overrun flag as it is, so software can
+  acknowledge a saturation and keep the overrun history. Software written
+  for release 1.3 sets only overrun_clear, which still clears both flags.
 * Each lane stage loads its own settings as the token passes it, so the frame
   that carries the token, and every later frame, use the new settings.
 * When run changes from 0 to 1, the history bits and ramps of all slots clear.
@@ -514,7 +522,7 @@ COMMIT is refused.
      - 0x000
      - CONTROL
      - rw
-     - 0 run, 1 overrun_clear
+     - 0 run, 1 overrun_clear, 2 saturated_clear
    * - 0
      - 0x001
      - COMMIT
@@ -530,7 +538,8 @@ COMMIT is refused.
      - 0x003
      - ID
      - r
-     - 0x5F10 + LANES (0x5F00 + LANES in release 1.0)
+     - 0x5F20 + LANES, 0x5F22 in this build (0x5F10 + LANES in releases
+       1.1 to 1.3, 0x5F00 + LANES in release 1.0)
    * - 1
      - 0x000
      - ROUTE_LO
@@ -599,14 +608,14 @@ core reset or a commit with overrun_clear. COMMIT_PENDING and MAP_PENDING
 are 1 while a request is outstanding. REFUSED records a refused write.
 MAP_REFUSED records a map access that the core declined because the unit was
 not idle. BIST_ACTIVE is the core's BIST mode. SATURATED is the core's
-sticky flag of clipped outputs (see Handover), cleared by core
-reset or a commit with overrun_clear. A write to bit 7 has no effect. IDLE,
-OVERRUN, BIST_ACTIVE and SATURATED pass through two-flop synchronizers, so
-they lag the core by up to three ring_clk cycles. A ring reset alone leaves
-OVERRUN and SATURATED set in the core. The synchronizers restart from 0, so
-STATUS reads taken at the fourth and fifth ring_clk edges after ring_rst_n
-rises show both as 0, and reads from the sixth edge on show the core's
-flags.
+sticky flag of clipped outputs (see Handover), cleared by core reset or a
+commit with overrun_clear or saturated_clear. A write to bit 7 has no
+effect. IDLE, OVERRUN, BIST_ACTIVE and SATURATED pass through two-flop
+synchronizers, so they lag the core by up to three ring_clk cycles. A ring
+reset alone leaves OVERRUN and SATURATED set in the core. The synchronizers
+restart from 0, so STATUS reads taken at the fourth and fifth ring_clk edges
+after ring_rst_n rises show both as 0, and reads from the sixth edge on show
+the core's flags.
 
 A lane index above LANES-1 in MAP_ADDR addresses no map: the access is
 acknowledged at once without effect. MAP_RDATA holds the data of the last
@@ -665,9 +674,11 @@ in reset, strobes are ignored, fus_valid and fus_handover are 0, act_out is
 0, bist_ready is 0 and no BIST access is taken.
 
 A ring reset clears the ring nodes' words in flight, STATUS sticky bits,
-MAP_RDATA and the ring side of both handshakes. The shadow registers and map
-address and data registers are kept, and the core runs on with its active
-copy. While the ring domain is in reset, ring_in is ignored and
+MAP_RDATA and the ring side of both handshakes. The shadow registers, CONTROL
+among them, and the map address and data registers are kept, and the core
+runs on with its active copy. A commit after a ring reset alone therefore
+carries the saturated_clear and overrun_clear bits that were written before
+it. While the ring domain is in reset, ring_in is ignored and
 ring_out_valid is 0. After a ring reset the ring waits until the core side
 of each handshake is idle before it takes a new request.
 
@@ -712,6 +723,26 @@ Where requests meet
        overrun_clear reaches stage O (its own slot, or the other lane's)
      - The output belongs to the token's frame, so SATURATED is 1 after that
        cycle.
+   * - Clipped output of the frame ahead of a commit with saturated_clear,
+       or of the token's own frame
+     - As with overrun_clear. A clip ahead of the token sets SATURATED until
+       the token reaches stage O, which clears it, and a clip of the token's
+       frame sets it again. The overrun flag keeps its value.
+   * - Commit with saturated_clear and overrun_clear both set
+     - Both flags clear, the overrun flag as the token enters and SATURATED
+       as the token reaches stage O.
+   * - Dropped strobe in the cycle in which a commit with saturated_clear
+       enters
+     - The overrun flag is set and stays set, because saturated_clear does
+       not clear it. SATURATED clears at stage O. A drop in an earlier or a
+       later cycle gives the same result.
+   * - CONTROL write of saturated_clear while a commit or map access is
+       outstanding
+     - Refused with the rest of the CONTROL write, REFUSED set, CONTROL
+       unchanged. A commit in flight uses the bit as it was.
+   * - Ring reset alone, with saturated_clear written
+     - The bit is kept, because the shadow copy has no reset. SATURATED stays
+       set in the core, and the next commit clears it.
    * - Map access while running, draining or in BIST mode
      - Declined, MAP_REFUSED set, maps unchanged.
    * - Shadow write, COMMIT or MAP_CMD while a commit or map access is

@@ -3,9 +3,11 @@ import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from sfu_model import (CHANNELS, LANES, PAIRS, SLOTS, OP_COMMIT, OP_CORE_RESET,
-                       OP_EARLY, OP_END, OP_FRAME, OP_MAPW, OP_RING, OP_WAIT_IDLE, Config, PairConfig,
-                       SlotConfig, Unit, encode_op, pack_channels, replay, ring_write, rnd, route_for)
+from sfu_model import (CHANNELS, CONTROL, ID, LANES, NODE_CONTROL, PAIRS, SLOTS, STATUS, STATUS_BIST_ACTIVE,
+                       STATUS_OVERRUN, STATUS_REFUSED, STATUS_SATURATED, OP_COMMIT, OP_CORE_RESET, OP_EARLY,
+                       OP_END, OP_FRAME, OP_MAPW, OP_READ, OP_RING, OP_RING_RESET, OP_WAIT_IDLE, Config,
+                       PairConfig, SlotConfig, Unit, decode_ring_word, encode_op, pack_channels, read_payload,
+                       replay, ring_read, ring_write, rnd, route_for)
 
 CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 TOP = (1 << 39) - 1
@@ -23,8 +25,14 @@ class Case:
         self.ops = []
         self.expected = []
         self.outputs = []
+        self.behind = False          # the last ring words went behind a COMMIT
+
+    def op(self, line):
+        self.ops.append(line)
+        self.behind = False
 
     def ring(self, word):
+        assert not self.behind, f"{self.name}: ring word right after words sent behind a COMMIT"
         returned = self.unit.ring(word)
         assert returned >> 47, f"{self.name}: ring word {word:#x} not served"
         self.ops.append(encode_op(OP_RING, 0, word))
@@ -35,40 +43,59 @@ class Case:
             if self.unit.shadow.get((node, address)) != value:
                 self.ring(ring_write(node, address, value))
 
-    def commit(self, strobing=False):
+    def commit(self, strobing=False, behind=()):
+        """A commit; the words in behind follow the COMMIT on the ring and reach their nodes while it is outstanding."""
         self.unit.commit()
-        self.ops.append(encode_op(OP_COMMIT, int(strobing)))
+        self.op(encode_op(OP_COMMIT, int(strobing) | 2 * bool(behind)))
+        for word in behind:
+            assert self.unit.ring(word, outstanding=True) >> 47
+            self.ops.append(encode_op(OP_RING, 0, word))
+        self.behind = bool(behind)
+
+    def read(self, node, address, mask=0xFFFFFFFF):
+        """A ring read whose bits in mask the testbench checks once every output is out."""
+        word = ring_read(node, address)
+        value = decode_ring_word(self.unit.ring(word))[4]
+        self.op(encode_op(OP_READ, 0, read_payload(word, value, mask)))
+        return value
+
+    def status(self):
+        return self.read(NODE_CONTROL, STATUS, 0xFF & ~STATUS_BIST_ACTIVE)
+
+    def ring_reset(self, cycles):
+        self.unit.ring_reset()
+        self.op(encode_op(OP_RING_RESET, cycles))
 
     def frame(self, channels, gap=8):
         outputs = self.unit.frame(channels)
-        self.ops.append(encode_op(OP_FRAME, gap, pack_channels(channels)))
+        self.op(encode_op(OP_FRAME, gap, pack_channels(channels)))
         self.expected.extend(o.line() for o in outputs)
         self.outputs.append(outputs)
         return outputs
 
     def map_write(self, address, value):
         self.unit.map_write(address, value)
-        self.ops.append(encode_op(OP_MAPW, address, value))
+        self.op(encode_op(OP_MAPW, address, value))
 
     def core_reset(self, cycles):
         self.unit.core_reset()
-        self.ops.append(encode_op(OP_CORE_RESET, cycles))
+        self.op(encode_op(OP_CORE_RESET, cycles))
 
     def early(self, gap):
         assert 1 <= gap <= 7
         self.unit.early()
-        self.ops.append(encode_op(OP_EARLY, gap))
+        self.op(encode_op(OP_EARLY, gap))
 
     def wait_idle(self):
         assert self.unit.idle
-        self.ops.append(encode_op(OP_WAIT_IDLE))
+        self.op(encode_op(OP_WAIT_IDLE))
 
     @property
     def frames(self):
         return len(self.outputs)
 
     def write(self, directory):
-        self.ops.append(encode_op(OP_END))
+        self.op(encode_op(OP_END))
         assert replay(self.ops) == self.expected, f"{self.name}: replay differs from recording"
         for suffix, lines in (("ops", self.ops), ("exp", self.expected)):
             with open(os.path.join(directory, f"{self.name}.{suffix}.hex"), "w") as handle:
@@ -554,7 +581,233 @@ def reset():
     return case
 
 
-CASES = [workload, handover, commit, drift, cross, saturation, overrun, reset]
+# SATURATED_CLEAR
+# Grating word 0 of each lane adds 0x7FFF to every slot. Both slots of a pair
+# see the same position, with tau 0, alpha 0 and gain 0, so each output is
+# its position plus 0x7FFF, and a pair within 0x7FFF of the top clips.
+
+HIGH_WORD = 0x7FFF << 48 | 0x7FFF << 32 | 0x7FFF << 16 | 0x7FFF
+LANE_PAIRS = [range(l * SLOTS // 2, (l + 1) * SLOTS // 2) for l in range(LANES)]
+ALL_PAIRS = range(PAIRS)
+FLAGS = STATUS_OVERRUN | STATUS_SATURATED
+
+
+def flag_start(case, **clears):
+    config = Config(run=1, route=route_for(list(range(CHANNELS))), **clears)
+    config.slots = [SlotConfig(g_en=1) for _ in range(CHANNELS)]
+    case.wait_idle()
+    for lane in range(LANES):
+        case.map_write(lane << 16, HIGH_WORD)
+    case.configure(config)
+    case.commit()
+    return config
+
+
+def flag_frame(case, clipping=()):
+    """One frame in which the pairs listed in clipping sit just below the top."""
+    rng = case.random
+    channels = []
+    for p in range(PAIRS):
+        if p in clipping:
+            level = TOP - rng.randint(0, 1 << 12)
+        else:
+            level = rng.randint(-(1 << 38), 1 << 38)
+        channels += [(level, 0), (level, 0)]
+    outputs = case.frame(channels)
+    assert case.unit.saturated or not clipping
+    return outputs
+
+
+def flags_set(case):
+    """Set both flags, then check them once every output is out."""
+    flag_frame(case, ALL_PAIRS)
+    case.early(case.random.randint(1, 7))
+    flag_frame(case)
+    assert case.status() & FLAGS == FLAGS
+
+
+def flags_clear(case, config):
+    """A lone commit with overrun_clear, then the settings of config back in the shadow copy."""
+    clearing = config.copy()
+    clearing.overrun_clear, clearing.saturated_clear = 1, 0
+    case.configure(clearing)
+    case.commit()
+    assert case.status() & FLAGS == 0
+    case.configure(config)
+
+
+def satclear_clip():
+    case = Case("satclear_clip", 109, "saturated_clear with clipped outputs in the frame ahead of the token and in the token's own frame")
+    config = flag_start(case)
+    flag_frame(case)
+    flags_set(case)
+
+    config = config.copy()
+    config.saturated_clear = 1
+    case.configure(config)
+    assert case.read(NODE_CONTROL, CONTROL) == 0x5
+
+    # clip ahead of the token in each lane, then the token's own frame clean
+    for pairs in LANE_PAIRS + [ALL_PAIRS]:
+        flag_frame(case, pairs)
+        case.commit(strobing=True)
+        flag_frame(case)
+        flag_frame(case)
+        assert case.status() & FLAGS == STATUS_OVERRUN
+
+    # clip in the token's own frame, with the frame ahead clean or clipped
+    for ahead, own in (((), LANE_PAIRS[0]), ((), LANE_PAIRS[1]), (LANE_PAIRS[1], LANE_PAIRS[0])):
+        flag_frame(case, ahead)
+        case.commit(strobing=True)
+        flag_frame(case, own)
+        flag_frame(case)
+        assert case.status() & FLAGS == FLAGS
+        case.commit()
+        assert case.status() & FLAGS == STATUS_OVERRUN
+
+    # token alone after a clipped frame
+    flag_frame(case, ALL_PAIRS)
+    case.commit()
+    flag_frame(case)
+    assert case.status() & FLAGS == STATUS_OVERRUN
+
+    # a commit without either bit keeps SATURATED
+    config = config.copy()
+    config.saturated_clear = 0
+    case.configure(config)
+    flag_frame(case, ALL_PAIRS)
+    case.commit(strobing=True)
+    flag_frame(case)
+    assert case.status() & FLAGS == FLAGS
+    return case
+
+
+def satclear_both():
+    case = Case("satclear_both", 110, "saturated_clear and overrun_clear together, and each alone")
+    config = flag_start(case)
+    flag_frame(case)
+
+    for overrun_clear, saturated_clear, left in ((1, 1, 0), (1, 0, 0), (0, 1, STATUS_OVERRUN), (1, 1, 0)):
+        flags_set(case)
+        config = config.copy()
+        config.overrun_clear, config.saturated_clear = overrun_clear, saturated_clear
+        case.configure(config)
+        assert case.read(NODE_CONTROL, CONTROL) == 1 | overrun_clear << 1 | saturated_clear << 2
+        flag_frame(case, LANE_PAIRS[overrun_clear])
+        case.commit(strobing=True)
+        flag_frame(case)
+        assert case.status() & FLAGS == left
+
+        # the token's own frame clips again
+        case.commit(strobing=True)
+        flag_frame(case, LANE_PAIRS[saturated_clear])
+        assert case.status() & FLAGS == STATUS_SATURATED | left
+    return case
+
+
+def satclear_drop():
+    case = Case("satclear_drop", 111, "dropped strobes on each side of the entry of a commit with saturated_clear")
+    rng = case.random
+    config = flag_start(case, saturated_clear=1)
+    flag_frame(case)
+    flags_set(case)
+
+    # a drop just ahead of the carrier, one just behind it, and a drop ahead of a lone token
+    for gap in (7, 1, 4, 6):
+        flags_clear(case, config)
+        flag_frame(case, ALL_PAIRS)
+        case.commit(strobing=True)
+        case.early(gap)
+        flag_frame(case)
+        assert case.status() & FLAGS == STATUS_OVERRUN
+
+        flags_clear(case, config)
+        flag_frame(case, ALL_PAIRS)
+        case.commit(strobing=True)
+        flag_frame(case)
+        case.early(gap)
+        flag_frame(case)
+        assert case.status() & FLAGS == STATUS_OVERRUN
+
+        flags_clear(case, config)
+        flag_frame(case, ALL_PAIRS)
+        case.early(rng.randint(1, 7))
+        case.commit()
+        flag_frame(case)
+        assert case.status() & FLAGS == STATUS_OVERRUN
+    return case
+
+
+def satclear_refused():
+    case = Case("satclear_refused", 112, "CONTROL writes of saturated_clear refused behind a COMMIT, and the ID")
+    assert case.read(NODE_CONTROL, ID) == 0x5F20 + LANES
+    config = flag_start(case)
+    flag_frame(case)
+    flags_set(case)
+
+    # setting the bit behind a COMMIT is refused, so neither commit clears the flag
+    set_bit = ring_write(NODE_CONTROL, CONTROL, 0x5)
+    case.commit(behind=[set_bit, ring_read(NODE_CONTROL, CONTROL)])
+    assert case.status() & (FLAGS | STATUS_REFUSED) == FLAGS | STATUS_REFUSED
+    assert case.read(NODE_CONTROL, CONTROL) == 0x1
+    case.ring(ring_write(NODE_CONTROL, STATUS, STATUS_REFUSED))
+    flag_frame(case)
+    case.commit(strobing=True, behind=[set_bit])
+    flag_frame(case)
+    assert case.status() & (FLAGS | STATUS_REFUSED) == FLAGS | STATUS_REFUSED
+    case.ring(ring_write(NODE_CONTROL, STATUS, STATUS_REFUSED))
+    case.commit()
+    assert case.status() & (FLAGS | STATUS_REFUSED) == FLAGS
+
+    # set, then cleared behind the COMMIT: the commit still carries the bit
+    case.ring(set_bit)
+    assert case.read(NODE_CONTROL, CONTROL) == 0x5
+    case.commit(behind=[ring_write(NODE_CONTROL, CONTROL, 0x1), ring_write(NODE_CONTROL, CONTROL, 0x7)])
+    assert case.status() & (FLAGS | STATUS_REFUSED) == STATUS_OVERRUN | STATUS_REFUSED
+    assert case.read(NODE_CONTROL, CONTROL) == 0x5
+    flag_frame(case, ALL_PAIRS)
+    case.commit(strobing=True, behind=[ring_write(NODE_CONTROL, CONTROL, 0x1)])
+    flag_frame(case, LANE_PAIRS[1])
+    assert case.status() & (FLAGS | STATUS_REFUSED) == FLAGS | STATUS_REFUSED
+    case.ring(ring_write(NODE_CONTROL, STATUS, STATUS_REFUSED))
+    assert case.read(NODE_CONTROL, CONTROL) == 0x5
+    assert case.read(NODE_CONTROL, ID) == 0x5F20 + LANES
+    return case
+
+
+def satclear_ring_reset():
+    case = Case("satclear_ring_reset", 113, "saturated_clear kept in the shadow copy through ring resets alone")
+    config = flag_start(case)
+    flag_frame(case)
+    flags_set(case)
+
+    # the bit written but not committed, then a ring reset
+    config = config.copy()
+    config.saturated_clear = 1
+    case.configure(config)
+    case.ring_reset(3)
+    assert case.read(NODE_CONTROL, CONTROL) == 0x5
+    assert case.status() & FLAGS == FLAGS
+    case.commit()
+    assert case.status() & FLAGS == STATUS_OVERRUN
+
+    # committed once, then a ring reset that also clears REFUSED
+    flag_frame(case, ALL_PAIRS)
+    case.commit(behind=[ring_write(NODE_CONTROL, CONTROL, 0x1)])
+    flag_frame(case, LANE_PAIRS[0])
+    assert case.status() & (FLAGS | STATUS_REFUSED) == FLAGS | STATUS_REFUSED
+    case.ring_reset(2)
+    assert case.read(NODE_CONTROL, CONTROL) == 0x5
+    assert case.status() & (FLAGS | STATUS_REFUSED) == FLAGS
+    flag_frame(case, LANE_PAIRS[1])
+    case.commit(strobing=True)
+    flag_frame(case)
+    assert case.status() & FLAGS == STATUS_OVERRUN
+    return case
+
+
+CASES = [workload, handover, commit, drift, cross, saturation, overrun, reset,
+         satclear_clip, satclear_both, satclear_drop, satclear_refused, satclear_ring_reset]
 
 
 def main():
@@ -565,14 +818,22 @@ def main():
         case = build()
         case.write(directory)
         lines.append(f"* ``{case.name}`` ({case.frames} frames): {case.summary}.")
-        print(f"{case.name:12s} {case.frames:4d} frames {len(case.ops):5d} operations")
+        print(f"{case.name:20s} {case.frames:4d} frames {len(case.ops):5d} operations")
 
-    with open(os.path.join(directory, "README.rst"), "w") as handle:
+    # the paragraphs after the case list are written by hand and kept
+    readme = os.path.join(directory, "README.rst")
+    kept = ""
+    if os.path.exists(readme):
+        with open(readme) as handle:
+            kept = "".join("\n\n" + block for block in handle.read().rstrip("\n").split("\n\n")[3:])
+    with open(readme, "w") as handle:
         handle.write("Test cases\n==========\n\n"
-                     "The files in this folder are generated by ``python3 model/gen_cases.py`` from the\n"
+                     "The testbench cases in this folder are generated by ``python3 model/gen_cases.py`` from the\n"
                      "reference model and must not be edited by hand. Each case is an operation list\n"
-                     "(``NAME.ops.hex``) and the expected outputs (``NAME.exp.hex``, 16 lines per frame).\n\n"
-                     + "\n".join(lines) + "\n")
+                     "(``NAME.ops.hex``) and the expected outputs (``NAME.exp.hex``, 16 lines per frame).\n"
+                     "A register read in the operation list carries the value that the model gives and\n"
+                     "the bits that the testbench checks.\n\n"
+                     + "\n".join(lines) + kept + "\n")
 
 
 if __name__ == "__main__":

@@ -8,7 +8,7 @@ PAIRS = CHANNELS // 2
 FRAME = CHANNELS // LANES
 COLUMNS = 7
 ROWS = 8
-ID_VALUE = 0x5F10 + LANES
+ID_VALUE = 0x5F20 + LANES
 
 # OPCODES
 OP_END = 0
@@ -19,6 +19,8 @@ OP_MAPW = 4
 OP_CORE_RESET = 5
 OP_EARLY = 6
 OP_WAIT_IDLE = 7
+OP_RING_RESET = 8
+OP_READ = 9
 
 
 # NUMBER FORMATS
@@ -242,6 +244,7 @@ class PairConfig:
 class Config:
     run: int = 0
     overrun_clear: int = 0
+    saturated_clear: int = 0
     route: int = 0
     slots: list = field(default_factory=lambda: [SlotConfig() for _ in range(CHANNELS)])
     pairs: list = field(default_factory=lambda: [PairConfig() for _ in range(PAIRS)])
@@ -253,7 +256,7 @@ class Config:
     def registers(self):
         """Shadow register contents, keyed by (node, address)."""
         values = {
-            (0, CONTROL): self.run | self.overrun_clear << 1,
+            (0, CONTROL): self.run | self.overrun_clear << 1 | self.saturated_clear << 2,
             (1, ROUTE_LO): self.route & 0xFFFFFFFF,
             (1, ROUTE_HI): self.route >> 32 & 0xFFFFFF,
         }
@@ -278,6 +281,7 @@ class Config:
     def from_registers(cls, values):
         config = cls(run=values[(0, CONTROL)] & 1,
                      overrun_clear=values[(0, CONTROL)] >> 1 & 1,
+                     saturated_clear=values[(0, CONTROL)] >> 2 & 1,
                      route=values[(1, ROUTE_LO)] | values[(1, ROUTE_HI)] << 32)
         for s in range(CHANNELS):
             node, i = 2 + s // SLOTS, s % SLOTS
@@ -305,7 +309,7 @@ STATUS_REFUSED, STATUS_MAP_REFUSED, STATUS_BIST_ACTIVE, STATUS_SATURATED = 16, 3
 def register_mask(node, address):
     """Implemented bits of a shadow or map register, or 0 for an unused address."""
     if node == NODE_CONTROL:
-        return {CONTROL: 0x3}.get(address, 0)
+        return {CONTROL: 0x7}.get(address, 0)
     if node == NODE_ROUTE:
         return {ROUTE_LO: 0xFFFFFFFF, ROUTE_HI: 0xFFFFFF}.get(address, 0)
     if 2 <= node < 2 + LANES:
@@ -317,6 +321,15 @@ def register_mask(node, address):
     if node == NODE_MAP:
         return {MAP_ADDR: 0x311FF, MAP_WDATA_LO: 0xFFFFFFFF, MAP_WDATA_HI: 0xFFFFFFFF}.get(address, 0)
     return 0
+
+
+def refusable(node, address):
+    """Writes that a node refuses while a commit or a map access is outstanding."""
+    if node == NODE_CONTROL:
+        return address in (CONTROL, COMMIT)
+    if node == NODE_MAP:
+        return address in (MAP_ADDR, MAP_WDATA_LO, MAP_WDATA_HI, MAP_CMD)
+    return register_mask(node, address) != 0
 
 
 def ring_word(node, address, data, write, served=0):
@@ -384,7 +397,12 @@ class Unit:
         self.map_refused = False
         self.core_reset()
 
-    # core reset
+    # resets
+    def ring_reset(self):
+        self.refused = False
+        self.map_refused = False
+        self.map_rdata = 0
+
     def core_reset(self):
         self.active = Config()
         self.overrun = False
@@ -397,11 +415,14 @@ class Unit:
         return not self.active.run
 
     # ring
-    def ring(self, word):
+    def ring(self, word, outstanding=False):
+        """One ring word; outstanding means that a commit or map access is in flight as it reaches its node."""
         served, node, write, address, data = decode_ring_word(word)
         if served or node > NODE_MAP:
             return word
-        if write:
+        if write and outstanding and refusable(node, address):
+            self.refused = True
+        elif write:
             self._write(node, address, data)
         else:
             data = self._read(node, address)
@@ -482,6 +503,7 @@ class Unit:
         self.active = Config.from_registers(self.shadow)
         if self.active.overrun_clear:
             self.overrun = False
+        if self.active.overrun_clear or self.active.saturated_clear:
             self.saturated = False
         if self.active.run and not old_run:
             for slot in self.slot_state:
@@ -606,20 +628,27 @@ def unpack_channels(data):
     return [(signed(data >> (48 * c), 40), data >> (48 * c + 40) & 255) for c in range(CHANNELS)]
 
 
+def read_payload(word, expected, mask):
+    return expected << 48 | mask << 80 | word
+
+
 def replay(op_lines):
     """Expected output lines of an operation list, from a fresh unit."""
     unit = Unit()
     expected = []
+    behind = False
     for line in op_lines:
         opcode, argument, payload = decode_op(line)
+        behind = behind and opcode == OP_RING
         if opcode == OP_END:
             return expected
         if opcode == OP_RING:
-            returned = unit.ring(payload & (1 << 48) - 1)
+            returned = unit.ring(payload & (1 << 48) - 1, outstanding=behind)
             if not returned >> 47:
                 raise ValueError(f"ring word {payload:#x} was not served")
         elif opcode == OP_COMMIT:
             unit.commit()
+            behind = bool(argument & 2)
         elif opcode == OP_FRAME:
             expected.extend(o.line() for o in unit.frame(unpack_channels(payload)))
         elif opcode == OP_MAPW:
@@ -631,6 +660,13 @@ def replay(op_lines):
         elif opcode == OP_WAIT_IDLE:
             if not unit.idle:
                 raise RuntimeError("WAIT_IDLE while the unit runs")
+        elif opcode == OP_RING_RESET:
+            unit.ring_reset()
+        elif opcode == OP_READ:
+            word, value, mask = payload & (1 << 48) - 1, payload >> 48 & 0xFFFFFFFF, payload >> 80 & 0xFFFFFFFF
+            returned = decode_ring_word(unit.ring(word))[4]
+            if decode_ring_word(word)[2] or returned != value or not mask:
+                raise ValueError(f"read {word:#x} expects {value:#x} under mask {mask:#x}, the model gives {returned:#x}")
         else:
             raise ValueError(f"unknown opcode {opcode}")
     raise ValueError("operation list without END")

@@ -5,9 +5,10 @@ import sys
 import traceback
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from sfu_model import (CHANNELS, COMMIT, ID, ID_VALUE, LANES, NODE_CONTROL, PAIRS, STATUS, STATUS_SATURATED, Config,
-                       PairConfig, SlotConfig, Unit, decode_ring_word, filter_step, lerp, permutation, replay,
-                       ring_read, ring_write, rnd, route_for)
+from sfu_model import (CHANNELS, COMMIT, CONTROL, ID, ID_VALUE, LANES, NODE_CONTROL, NODE_MAP, NODE_ROUTE, OP_COMMIT,
+                       OP_END, OP_READ, OP_RING, PAIRS, ROUTE_LO, STATUS, STATUS_OVERRUN, STATUS_REFUSED,
+                       STATUS_SATURATED, Config, PairConfig, SlotConfig, Unit, decode_ring_word, encode_op,
+                       filter_step, lerp, permutation, read_payload, replay, ring_read, ring_write, rnd, route_for)
 
 CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
@@ -59,12 +60,16 @@ def test_benes_round_trip():
 
 def test_register_round_trip():
     rng = random.Random(2)
-    config = Config(run=1, overrun_clear=1, route=rng.getrandbits(56))
+    config = Config(run=1, overrun_clear=1, saturated_clear=1, route=rng.getrandbits(56))
     config.slots = [SlotConfig(*(rng.randrange(1 << width) for width in (1, 9, 4, 4, 5, 5, 1, 9, 4, 5, 4, 4)))
                     for _ in range(CHANNELS)]
     config.pairs = [PairConfig(alpha=rng.randrange(1 << 18), gain=rng.randrange(-(1 << 17), 1 << 17))
                     for _ in range(PAIRS)]
     assert load(config).active == config
+    config.overrun_clear = 0
+    unit = load(config)
+    assert unit.active == config
+    assert decode_ring_word(unit.ring(ring_read(NODE_CONTROL, CONTROL)))[4] == 0x5
 
 
 def test_lerp_bounds():
@@ -180,7 +185,7 @@ def test_saturated_flag():
         unit.commit()
 
     commit()
-    assert decode_ring_word(unit.ring(ring_read(NODE_CONTROL, ID)))[4] == ID_VALUE == 0x5F10 + LANES
+    assert decode_ring_word(unit.ring(ring_read(NODE_CONTROL, ID)))[4] == ID_VALUE == 0x5F20 + LANES == 0x5F22
 
     # exact limits do not set it
     for limit in (top, bottom, top):
@@ -207,6 +212,102 @@ def test_saturated_flag():
     assert saturated(unit)
     unit.core_reset()
     assert not saturated(unit)
+
+
+def status(unit):
+    return decode_ring_word(unit.ring(ring_read(NODE_CONTROL, STATUS)))[4]
+
+
+def test_saturated_clear():
+    top = (1 << 39) - 1
+    unit = Unit()
+    for lane in range(LANES):
+        unit.map_write(lane << 16, 0x7FFF << 48 | 0x7FFF << 32 | 0x7FFF << 16 | 0x7FFF)
+    config = Config(run=1)
+    config.slots = [SlotConfig(g_en=1) for _ in range(CHANNELS)]
+    both = STATUS_OVERRUN | STATUS_SATURATED
+
+    def commit(overrun_clear, saturated_clear):
+        config.overrun_clear, config.saturated_clear = overrun_clear, saturated_clear
+        unit.shadow.update(config.registers())
+        assert decode_ring_word(unit.ring(ring_read(NODE_CONTROL, CONTROL)))[4] == 1 | overrun_clear << 1 | saturated_clear << 2
+        unit.commit()
+
+    def set_flags():
+        unit.frame([(top - 10, 0)] * CHANNELS)
+        unit.early()
+        assert status(unit) & both == both
+
+    # each bit alone, both, neither
+    commit(0, 0)
+    for clears, left in (((0, 1), STATUS_OVERRUN), ((1, 0), 0), ((1, 1), 0), ((0, 0), both)):
+        set_flags()
+        commit(*clears)
+        assert status(unit) & both == left, clears
+
+    # the token's own frame sets it again, an overrun after the entry stays
+    set_flags()
+    commit(0, 1)
+    unit.frame([(top - 10, 0)] * CHANNELS)
+    assert status(unit) & both == both
+    commit(1, 1)
+    unit.early()
+    assert status(unit) & both == STATUS_OVERRUN
+
+
+def test_refused_and_ring_reset():
+    unit = load(Config(run=0))
+    unit.ring(ring_write(NODE_CONTROL, CONTROL, 0x4))
+    unit.ring(ring_write(NODE_ROUTE, ROUTE_LO, 0x1234))
+    for node, address in ((NODE_CONTROL, CONTROL), (NODE_CONTROL, COMMIT), (NODE_ROUTE, ROUTE_LO), (NODE_MAP, 0), (NODE_MAP, 3)):
+        assert unit.ring(ring_write(node, address, 0x3), outstanding=True) >> 47
+        assert status(unit) & STATUS_REFUSED
+        unit.ring(ring_write(NODE_CONTROL, STATUS, STATUS_REFUSED))
+    assert decode_ring_word(unit.ring(ring_read(NODE_CONTROL, CONTROL)))[4] == 0x4
+    assert decode_ring_word(unit.ring(ring_read(NODE_ROUTE, ROUTE_LO)))[4] == 0x1234
+
+    # writes to unused addresses and to STATUS are taken
+    unit.ring(ring_write(NODE_CONTROL, 6, 1), outstanding=True)
+    assert not status(unit) & STATUS_REFUSED
+    unit.ring(ring_write(NODE_CONTROL, CONTROL, 0x1), outstanding=True)
+    unit.ring(ring_write(NODE_CONTROL, STATUS, STATUS_REFUSED), outstanding=True)
+    assert not status(unit) & STATUS_REFUSED
+
+    # a ring reset keeps the shadow copy and the core flags
+    unit.overrun = unit.saturated = True
+    unit.ring(ring_write(NODE_CONTROL, CONTROL, 0x9), outstanding=True)
+    unit.ring_reset()
+    assert status(unit) == STATUS_OVERRUN | STATUS_SATURATED | 1
+    assert decode_ring_word(unit.ring(ring_read(NODE_CONTROL, CONTROL)))[4] == 0x4
+    unit.commit()
+    assert status(unit) == STATUS_OVERRUN | 1
+
+
+def test_replay_checks_reads():
+    config = Config(run=0, saturated_clear=1)
+    ops = [encode_op(OP_RING, 0, word) for word in config.ring_words()]
+    ops.append(encode_op(OP_COMMIT, 2))
+    ops.append(encode_op(OP_RING, 0, ring_write(NODE_CONTROL, CONTROL, 0x1)))
+    good = read_payload(ring_read(NODE_CONTROL, CONTROL), 0x4, 0x7)
+    assert replay(ops + [encode_op(OP_READ, 0, good), encode_op(OP_END)]) == []
+
+    # a wrong value, an empty mask, and a write where a read belongs are refused
+    for payload in (read_payload(ring_read(NODE_CONTROL, CONTROL), 0x1, 0x7),
+                    read_payload(ring_read(NODE_CONTROL, CONTROL), 0x4, 0),
+                    read_payload(ring_write(NODE_CONTROL, CONTROL, 0), 0x4, 0x7)):
+        try:
+            replay(ops + [encode_op(OP_READ, 0, payload), encode_op(OP_END)])
+        except ValueError:
+            continue
+        raise AssertionError(f"replay took read payload {payload:#x}")
+
+    # without bit 1 of the COMMIT argument the CONTROL write is taken
+    ops[len(config.ring_words())] = encode_op(OP_COMMIT, 0)
+    try:
+        replay(ops + [encode_op(OP_READ, 0, good), encode_op(OP_END)])
+    except ValueError:
+        return
+    raise AssertionError("a CONTROL write after a plain commit was refused")
 
 
 def test_case_files():

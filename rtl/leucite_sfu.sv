@@ -86,6 +86,7 @@ module leucite_sfu #(
   logic                        overrun;
   logic                        shadow_run;
   logic                        shadow_overrun_clear;
+  logic                        shadow_saturated_clear;
   logic [55:0]                 shadow_route;
   logic [LANES-1:0]            token_done;
   logic [LANES-1:0]            lane_busy;
@@ -128,6 +129,7 @@ module leucite_sfu #(
     .commit_req          (commit_req),
     .shadow_run          (shadow_run),
     .shadow_overrun_clear(shadow_overrun_clear),
+    .shadow_saturated_clear(shadow_saturated_clear),
     .shadow_route        (shadow_route),
     .token_done          (token_done),
     .lane_busy           (lane_busy),
@@ -193,6 +195,7 @@ module leucite_sfu #(
     .ring_data_out       (ring_data[1]),
     .shadow_run          (shadow_run),
     .shadow_overrun_clear(shadow_overrun_clear),
+    .shadow_saturated_clear(shadow_saturated_clear),
     .commit_req          (commit_req),
     .commit_ack          (commit_ack),
     .commit_busy         (commit_busy),

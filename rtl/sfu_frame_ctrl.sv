@@ -10,6 +10,7 @@ module sfu_frame_ctrl #(
   input  logic                          commit_req,            // ring domain
   input  logic                          shadow_run,
   input  logic                          shadow_overrun_clear,
+  input  logic                          shadow_saturated_clear,
   input  logic [55:0]                   shadow_route,
   input  logic [LANES-1:0]              token_done,
   input  logic [LANES-1:0]              lane_busy,
@@ -61,7 +62,7 @@ module sfu_frame_ctrl #(
   logic                  token_load_q;        // token one cycle behind its entry
   logic                  clear_load_q;
   logic                  frame_busy;
-  logic                  saturated_clear_q;   // commit with overrun_clear on its way to stage O
+  logic                  saturated_clear_q;   // commit with either clear on its way to stage O
 
   // COMMIT REQUEST
   // The synchronizer output opens the waiting window through the state
@@ -112,14 +113,14 @@ module sfu_frame_ctrl #(
   end
 
   // OUTPUT SATURATION
-  // The clear of a commit with overrun_clear travels with the token and acts
-  // at stage O, so outputs of frames ahead of the token can still set the
-  // flag, and a clip of the token's own slot sets it again.
+  // The clear of a commit with overrun_clear or saturated_clear travels with
+  // the token and acts at stage O, so outputs of frames ahead of the token
+  // can still set the flag, and a clip of the token's own slot sets it again.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       saturated_clear_q <= 1'b0;
     end else if (token_enter) begin
-      saturated_clear_q <= shadow_overrun_clear;
+      saturated_clear_q <= shadow_overrun_clear | shadow_saturated_clear;
     end else if (|output_token) begin
       saturated_clear_q <= 1'b0;
     end

@@ -12,6 +12,7 @@ module sfu_ring_ctrl #(
 
   output logic               shadow_run,
   output logic               shadow_overrun_clear,
+  output logic               shadow_saturated_clear,
 
   output logic               commit_req,
   input  logic               commit_ack,        // core_clk
@@ -28,7 +29,7 @@ module sfu_ring_ctrl #(
 );
 
   localparam logic [2:0]  Node = 3'd0;
-  localparam logic [15:0] Id   = 16'h5F10 + 16'(LANES);
+  localparam logic [15:0] Id   = 16'h5F20 + 16'(LANES);
 
   logic        hit;
   logic        write;
@@ -105,8 +106,9 @@ module sfu_ring_ctrl #(
   // CONTROL SHADOW
   always_ff @(posedge clk) begin
     if (write & control_hit & ~outstanding) begin
-      shadow_run           <= ring_data_in[0];
-      shadow_overrun_clear <= ring_data_in[1];
+      shadow_run             <= ring_data_in[0];
+      shadow_overrun_clear   <= ring_data_in[1];
+      shadow_saturated_clear <= ring_data_in[2];
     end
   end
 
@@ -149,7 +151,7 @@ module sfu_ring_ctrl #(
   always_comb begin
     read_value = '0;
     if (control_hit) begin
-      read_value = {30'b0, shadow_overrun_clear, shadow_run};
+      read_value = {29'b0, shadow_saturated_clear, shadow_overrun_clear, shadow_run};
     end
     if (status_hit) begin
       read_value = {24'b0, status};

@@ -15,7 +15,7 @@ module tb_leucite_sfu;
   localparam real DRIVE_SKEW   = 1.0;
   localparam int  OPS_DEPTH    = 16384;
   localparam int  EXP_DEPTH    = 65536;
-  localparam logic [31:0] ID_VALUE = 32'h5F10 + LANES;
+  localparam logic [31:0] ID_VALUE = 32'h5F20 + LANES;
 
   // STATUS bits
   localparam int ST_IDLE        = 0;
@@ -36,6 +36,8 @@ module tb_leucite_sfu;
   localparam int OP_CORE_RESET = 5;
   localparam int OP_EARLY      = 6;
   localparam int OP_WAIT_IDLE  = 7;
+  localparam int OP_RING_RESET = 8;
+  localparam int OP_READ       = 9;
 
   // DUT PORTS
   logic                 core_clk = 1'b0;
@@ -104,6 +106,7 @@ module tb_leucite_sfu;
 
   // RUN CONTROL
   string test_name = "workload";
+  string case_dir = "tests/cases";       // +cases=DIR for a copy of the sources
   real   core_period = 8.51;
   int    errors = 0;
   real   watchdog_ns = 4.0e6;
@@ -304,7 +307,7 @@ module tb_leucite_sfu;
 
   sat_event_t  sat_log [$];
   int          m_sat = 0;
-  int          sat_clear = 0;            // commit with overrun_clear: 0 none, 1 staged, 2 on a frame, 3 token alone
+  int          sat_clear = 0;            // clearing commit: 0 none, 1 staged, 2 on a frame, 3 token alone
   bit          sat_window = 1'b0;        // the core may have seen the staged commit
   bit          sat_window_clip = 1'b0;   // a clipped output came while the clear was unplaced
   real         sat_deadline = 0.0;
@@ -406,7 +409,7 @@ module tb_leucite_sfu;
 
   function automatic logic [31:0] reg_mask(input int node, input int addr);
     case (node)
-      0: return (addr == 0) ? 32'h3 : 32'h0;
+      0: return (addr == 0) ? 32'h7 : 32'h0;
       1: return (addr == 0) ? 32'hFFFF_FFFF : (addr == 1) ? 32'h00FF_FFFF : 32'h0;
       2, 3: begin
         if (addr < 16) return addr[0] ? 32'h07FF_FFFF : 32'h0FFF_FFFF;
@@ -506,8 +509,13 @@ module tb_leucite_sfu;
     sat_note($realtime, 0);
   endfunction
 
-  // A carrier frame places the clear of overrun_clear on its first outputs;
-  // a lone token clears SATURATED by SAT_SPAN cycles after the COMMIT edge.
+  // CONTROL bits 1 and 2, overrun_clear and saturated_clear
+  function automatic bit clears_saturated(input logic [31:0] control);
+    return control[1] | control[2];
+  endfunction
+
+  // A carrier frame places the SATURATED clear on its first outputs; a lone
+  // token clears it by SAT_SPAN cycles after the COMMIT edge.
   function automatic void model_apply_commit(input bit carrier = 1'b0);
     bit old_run, new_run;
     old_run = active_reg[0][0][0];
@@ -521,15 +529,13 @@ module tb_leucite_sfu;
       end
       m_last_accept = -100;
     end
-    if (staged_reg[0][0][1]) begin
-      m_overrun = 1'b0;
-      if (!carrier && sat_clear == 1) begin
-        sat_clear = 3;
-        if (!sat_window) begin
-          sat_window      = 1'b1;
-          sat_window_clip = 1'b0;
-          sat_deadline    = $realtime;
-        end
+    if (staged_reg[0][0][1]) m_overrun = 1'b0;
+    if (clears_saturated(staged_reg[0][0]) && !carrier && sat_clear == 1) begin
+      sat_clear = 3;
+      if (!sat_window) begin
+        sat_window      = 1'b1;
+        sat_window_clip = 1'b0;
+        sat_deadline    = $realtime;
       end
     end
     m_commit_pending = 1'b0;
@@ -540,7 +546,7 @@ module tb_leucite_sfu;
       for (int a = 0; a < 32; a++) staged_reg[n][a] = shadow_reg[n][a];
     m_commit_pending = 1'b1;
     m_commit_edge    = 1.0e30;
-    if (staged_reg[0][0][1]) begin
+    if (clears_saturated(staged_reg[0][0])) begin
       sat_clear       = 1;
       sat_window      = 1'b0;
       sat_window_clip = 1'b0;
@@ -648,7 +654,7 @@ module tb_leucite_sfu;
     bit         full_rate;
     int         frame;
     bit         clip;
-    bit         clear;        // first output of a frame that carries overrun_clear
+    bit         clear;        // first output of a frame that carries a SATURATED clear
   } expect_t;
 
   expect_t     lane_q [LANES][$];
@@ -728,7 +734,7 @@ module tb_leucite_sfu;
         handover_model[e.slot] = e.flag;
         if (l == 0 && (e.slot % SLOTS) == 0) begin
           int latency;
-          if (burst_left != 0) fail("new frame started was_reset the previous one finished");
+          if (burst_left != 0) fail("new frame started before the previous one finished");
           burst_left = SLOTS;
           latency = int'(core_cycle - e.strobe_cycle);
           if (latency_first < 0) latency_first = latency;
@@ -1060,17 +1066,28 @@ module tb_leucite_sfu;
     ring_flush();
   endtask
 
+  // Words that the next commit sends right behind its COMMIT, so that each
+  // reaches its node while the commit is outstanding
+  logic [47:0] behind_word [0:15];
+  int          behind_count = 0;
+
   // Starts a commit and waits for it. Strobes may go on meanwhile: the model
   // takes the new settings with the first strobe after the COMMIT edge, or at
   // the end if none came.
   task automatic commit_run_body(input bit expect_clean);
     logic [31:0] status;
+    int          read_index;
     model_stage_commit();
     ring_push(0, 1'b1, 1, $urandom);
+    for (int k = 0; k < behind_count; k++) ring_push_word(behind_word[k]);
     ring_push(0, 1'b0, 2, $urandom);
+    read_index = behind_count + 1;
+    if (behind_count != 0) expect_clean = 1'b0;
+    behind_count = 0;
     ring_flush();
-    check_status_word(rx_word[1][31:0], rx_take[1]);
-    if (rx_word[1][ST_COMMIT] !== 1'b1) fail($sformatf("STATUS %h right after COMMIT", rx_word[1][31:0]));
+    check_status_word(rx_word[read_index][31:0], rx_take[read_index]);
+    if (rx_word[read_index][ST_COMMIT] !== 1'b1)
+      fail($sformatf("STATUS %h right after COMMIT", rx_word[read_index][31:0]));
     ring_poll(ST_COMMIT, 1'b0, 400, status);
     if (m_commit_pending) model_apply_commit();
     if (expect_clean && (status[ST_REFUSED] || status[ST_MAP_REFUSED]))
@@ -1205,7 +1222,7 @@ module tb_leucite_sfu;
       accepted  = 1'b1;
       full_rate = (core_cycle - m_last_accept == FRAME);
       if (carrier) begin
-        clear_here = staged_reg[0][0][1] && sat_clear == 1;
+        clear_here = clears_saturated(staged_reg[0][0]) && sat_clear == 1;
         model_apply_commit(1'b1);
       end
       m_last_accept = core_cycle;
@@ -1548,12 +1565,12 @@ module tb_leucite_sfu;
 
   task automatic play_case(input string name);
     string       ops_file, exp_file;
-    int          fd, pc, exp_index, frames;
+    int          fd, pc, exp_index, frames, errors_before;
     logic [3:0]  op;
     logic [27:0] arg;
     logic [31:0] status;
-    ops_file = {"tests/cases/", name, ".ops.hex"};
-    exp_file = {"tests/cases/", name, ".exp.hex"};
+    ops_file = {case_dir, "/", name, ".ops.hex"};
+    exp_file = {case_dir, "/", name, ".exp.hex"};
     fd = $fopen(ops_file, "r");
     if (fd == 0) begin
       fail($sformatf("case file %s is missing", ops_file));
@@ -1571,6 +1588,7 @@ module tb_leucite_sfu;
     $readmemh(ops_file, ops);
     $readmemh(exp_file, exps);
     $display("case %s", name);
+    errors_before = errors;
 
     exp_index = 0;
     frames    = 0;
@@ -1596,7 +1614,17 @@ module tb_leucite_sfu;
           ring_flush();
         end
 
-        OP_COMMIT: commit_background(arg[0]);
+        // with bit 1, the ring words that follow go behind the COMMIT
+        OP_COMMIT: begin
+          behind_count = 0;
+          while (arg[1] && pc + 1 < OPS_DEPTH && int'(ops[pc + 1][831:828]) == OP_RING && behind_count < 16) begin
+            pc++;
+            behind_word[behind_count] = ops[pc][47:0];
+            behind_count++;
+          end
+          if (arg[1] && behind_count == 0) fail($sformatf("case op %0d: COMMIT with no words behind it", pc));
+          commit_background(arg[0]);
+        end
 
         OP_FRAME: begin
           case_frame(ops[pc][767:0], exp_index, (arg < FRAME) ? FRAME : int'(arg), pc);
@@ -1639,6 +1667,32 @@ module tb_leucite_sfu;
 
         OP_WAIT_IDLE: wait_status(ST_IDLE, 1'b1);
 
+        OP_RING_RESET: begin
+          ring_reset_pulse((arg < 2) ? 2 : int'(arg));
+          ring_rx.delete();
+          ring_settle();
+        end
+
+        // Read once every output is out and the status synchronizer has
+        // caught up, so the value is the frame-level model's
+        OP_READ: begin
+          logic [47:0] word;
+          logic [31:0] expected, mask, value;
+          word     = ops[pc][47:0];
+          expected = ops[pc][79:48];
+          mask     = ops[pc][111:80];
+          if (word[47] || word[43] || mask == '0) fail($sformatf("case op %0d: malformed read %h", pc, ops[pc][111:0]));
+          drain();
+          ring_wait(4);
+          ring_push_word(word);
+          ring_flush();
+          value = rx_word[0][31:0];
+          if (word[46:44] == 3'd0 && word[42:32] == 11'd2) check_status_word(value, rx_take[0]);
+          if ((value & mask) !== (expected & mask))
+            fail($sformatf("case %s op %0d: register %0d:%h reads %h, expected %h in bits %h",
+                           name, pc, word[46:44], word[42:32], value, expected, mask));
+        end
+
         default: fail($sformatf("case %s op %0d: unknown opcode %0d", name, pc, op));
       endcase
       pc++;
@@ -1651,7 +1705,7 @@ module tb_leucite_sfu;
     status_read(status);
     if (status[ST_REFUSED] || status[ST_MAP_REFUSED])
       fail($sformatf("case %s: STATUS %h shows a refusal", name, status));
-    $display("case %s: %0d frames, %0d operations", name, frames, pc);
+    $display("case %s: %0d frames, %0d operations, %0d errors", name, frames, pc, errors - errors_before);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1739,8 +1793,9 @@ module tb_leucite_sfu;
   localparam logic [63:0] WORD_HIGH = {4{16'h7FFF}};
   localparam logic [63:0] WORD_LOW  = {4{16'h8000}};
 
-  function automatic void sat_settings(input logic [15:0] g_mask, input int word, input bit clear);
-    shadow_reg[0][0] = {30'h0, clear, 1'b1};
+  // clears: bit 0 overrun_clear, bit 1 saturated_clear
+  function automatic void sat_settings(input logic [15:0] g_mask, input int word, input logic [1:0] clears);
+    shadow_reg[0][0] = {29'h0, clears, 1'b1};
     shadow_reg[1][0] = 32'h0;
     shadow_reg[1][1] = 32'h0;
     for (int l = 0; l < LANES; l++) begin
@@ -1759,8 +1814,8 @@ module tb_leucite_sfu;
     return data;
   endfunction
 
-  task automatic sat_commit(input logic [15:0] g_mask, input int word, input bit clear);
-    sat_settings(g_mask, word, clear);
+  task automatic sat_commit(input logic [15:0] g_mask, input int word, input logic [1:0] clears);
+    sat_settings(g_mask, word, clears);
     write_all_config();
     commit_run(1'b1);
   endtask
@@ -1853,15 +1908,15 @@ module tb_leucite_sfu;
         fail($sformatf("%s: bench set-up gives slot %0d output %0d, meant %0d", what, s, last_model_out[s], limit));
   endtask
 
-  // Commit with overrun_clear whose COMMIT edge falls between two frames at
-  // full rate: the first is ahead of the token, the second carries it.
-  // STATUS is read at every ring edge from the COMMIT on.
+  // Clearing commit whose COMMIT edge falls between two frames at full rate:
+  // the first is ahead of the token, the second carries it. STATUS is read at
+  // every ring edge from the COMMIT on.
   task automatic sat_token_case(input logic [15:0] ahead, input logic [15:0] own, input bit final_value,
-                                input string what);
+                                input string what, input logic [1:0] clears = 2'b01);
     real         commit_edge;
     logic [31:0] status;
     int          high;
-    sat_settings(16'hFFFF, 0, 1'b1);
+    sat_settings(16'hFFFF, 0, clears);
     write_all_config();
     drain();
     model_stage_commit();
@@ -1885,6 +1940,64 @@ module tb_leucite_sfu;
       fail($sformatf("%s: no STATUS read showed SATURATED between the clipped outputs of the frame ahead and the token at stage O",
                      what));
     sat_check(final_value, what);
+  endtask
+
+  // A strobe 'gap' cycles after the one driven in cycle 'after', which the
+  // overrun interval drops
+  task automatic sat_drop(input longint after, input int gap, input string what);
+    bit accepted, full_rate;
+    while (core_cycle - after < gap) core_wait(1);
+    strobe(sat_data(0, 0, 16'h0), accepted, full_rate);
+    if (accepted) fail($sformatf("%s: bench placed the dropped strobe outside the overrun interval", what));
+  endtask
+
+  task automatic overrun_check(input bit expected, input string what);
+    logic [31:0] status;
+    ring_wait(4);
+    status_read(status);
+    if (status[ST_OVERRUN] !== expected)
+      fail($sformatf("%s: STATUS %h, OVERRUN should be %0b", what, status, expected));
+  endtask
+
+  // Commit with saturated_clear alone, with a clipped frame before its COMMIT
+  // edge and a strobe dropped 'gap' cycles after that frame or after the
+  // carrier. The carrier comes 6 or 7 cycles after the edge, or, for a lone
+  // token, only once the commit is done. OVERRUN must end set and SATURATED
+  // clear wherever the drop falls against the token's entry.
+  task automatic sat_drop_case(input int gap, input bit after, input bit alone);
+    logic [31:0] status;
+    real         commit_edge;
+    longint      first_cycle;
+    string       what;
+    if (alone) what = $sformatf("strobe dropped %0d cycles after the frame ahead of a lone saturated_clear token", gap);
+    else if (after) what = $sformatf("strobe dropped %0d cycles after the carrier of saturated_clear", gap);
+    else what = $sformatf("strobe dropped %0d cycles after the frame ahead of a saturated_clear carrier", gap);
+    sat_commit(16'hFFFF, 0, 2'b01);
+    sat_settings(16'hFFFF, 0, 2'b10);
+    write_all_config();
+    drain();
+    model_stage_commit();
+    ring_push(0, 1'b0, 3, $urandom);
+    ring_push(0, 1'b1, 1, $urandom);
+    ring_flush_background();
+    commit_edge = word_edge[0] + RING_PERIOD;
+    wait_until(commit_edge - 2.5 * core_period + DRIVE_SKEW);
+    sat_frame(0, TOP40 - 10, 16'hFFFF, 16'hFFFF, {what, ", frame ahead"});
+    first_cycle = last_strobe_cycle;
+    if (!m_commit_pending) fail($sformatf("%s: bench placed the token on the frame ahead", what));
+    if (!after) sat_drop(first_cycle, gap, what);
+    if (!alone) begin
+      while (core_cycle - first_cycle < FRAME) core_wait(1);
+      model_strobe(sat_data(0, 0, 16'h0));
+      if (m_commit_pending) fail($sformatf("%s: bench did not place the token on the carrier", what));
+      if (after) sat_drop(last_strobe_cycle, gap, what);
+    end
+    wait_ring_free();
+    ring_poll(ST_COMMIT, 1'b0, 400, status);
+    if (m_commit_pending) model_apply_commit();
+    if (alone) sat_frame(0, 0, 16'h0, 16'h0, {what, ", frame after the commit"});
+    sat_check(1'b0, what);
+    overrun_check(1'b1, what);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2225,6 +2338,39 @@ module tb_leucite_sfu;
     sat_check(1'b0, "a write of 1 to STATUS bit 7 set SATURATED");
   endtask
 
+  task automatic saturated_clear_checks();
+    string cases [5] = '{"satclear_clip", "satclear_both", "satclear_drop", "satclear_refused", "satclear_ring_reset"};
+    foreach (cases[k]) begin
+      core_reset_pulse(3);
+      play_case(cases[k]);
+    end
+
+    // CLIPS AGAINST THE TOKEN OF A COMMIT WITH SATURATED_CLEAR, OVERRUN KEPT
+    sat_start();
+    sat_commit(16'hFFFF, 0, 2'b00);
+    sat_frame(0, 0, 16'h0, 16'h0, "frame ahead of a dropped strobe");
+    sat_drop(last_strobe_cycle, 3, "OVERRUN set ahead of the saturated_clear commits");
+    overrun_check(1'b1, "OVERRUN set ahead of the saturated_clear commits");
+    sat_token_case(16'h00FF, 16'h0000, 1'b0, "saturated_clear, lane 0 clipped in the frame ahead of the token", 2'b10);
+    sat_token_case(16'hFF00, 16'h0000, 1'b0, "saturated_clear, lane 1 clipped in the frame ahead of the token", 2'b10);
+    sat_token_case(16'h0000, 16'h0001, 1'b1, "saturated_clear, slot 0 clipped in the cycle of the token at stage O", 2'b10);
+    sat_commit(16'hFFFF, 0, 2'b10);
+    sat_check(1'b0, "SATURATED not cleared by a commit with saturated_clear, token alone");
+    sat_token_case(16'h0000, 16'h0100, 1'b1, "saturated_clear, slot 8 clipped in the cycle of the token at stage O", 2'b10);
+    sat_token_case(16'hFFFF, 16'h8080, 1'b1, "saturated_clear, clipped ahead of the token and in its last slots", 2'b10);
+    overrun_check(1'b1, "OVERRUN cleared by commits with saturated_clear alone");
+    sat_token_case(16'h0F0F, 16'h0000, 1'b0, "both clear bits, clipped in the frame ahead of the token", 2'b11);
+    overrun_check(1'b0, "OVERRUN not cleared by a commit with both clear bits");
+
+    // DROPPED STROBES AROUND THE ENTRY OF A SATURATED_CLEAR TOKEN
+    for (int gap = 1; gap < FRAME; gap++) begin
+      sat_drop_case(gap, 1'b0, 1'b0);
+      sat_drop_case(gap, 1'b1, 1'b0);
+      sat_drop_case(gap, 1'b0, 1'b1);
+    end
+    $display("saturated_clear with dropped strobes: gaps 1 to %0d ahead of a carrier, behind it and ahead of a lone token", FRAME - 1);
+  endtask
+
   task automatic test_saturation();
     play_case("saturation");
 
@@ -2233,6 +2379,7 @@ module tb_leucite_sfu;
     play_case("overrun");
     overrun_checks();
     saturated_checks();
+    saturated_clear_checks();
   endtask
 
   task automatic test_ring();
@@ -2243,12 +2390,21 @@ module tb_leucite_sfu;
 
     // identity
     reg_read(0, 3, value);
-    if (value !== ID_VALUE) fail($sformatf("ID reads %h, expected %h (0x5F10 + LANES since release 1.1)", value, ID_VALUE));
+    if (value !== ID_VALUE) fail($sformatf("ID reads %h, expected %h (0x5F20 + LANES since release 1.4)", value, ID_VALUE));
+
+    // CONTROL bits read back alone, saturated_clear among them
+    for (int k = 0; k < 4; k++) begin
+      logic [31:0] control;
+      control = (k == 3) ? 32'hFFFF_FFF8 : (32'h4 >> k);
+      reg_write(0, 0, control);
+      reg_read(0, 0, value);
+      if (value !== (control & 32'h7)) fail($sformatf("CONTROL written %h reads %h", control, value));
+    end
 
     // every register written with random data and read back
     for (int n = 0; n <= MAP_NODE; n++)
       for (int a = 0; a < 32; a++) written[n][a] = '0;
-    written[0][0] = $urandom & 32'h2;
+    written[0][0] = $urandom & 32'h6;
     ring_push(0, 1'b1, 0, written[0][0]);
     for (int n = 1; n <= MAP_NODE; n++)
       for (int a = 0; a < 32; a++)
@@ -2309,7 +2465,7 @@ module tb_leucite_sfu;
     shadow_reg[2][17] = 32'h3_FFFF;
 
     // refusals right behind a COMMIT, ordered so each reaches its node
-    // well was_reset the fastest possible acknowledge
+    // well before the fastest possible acknowledge
     random_settings(1'b1, 2, 1'b0);
     write_all_config();
     model_stage_commit();
@@ -2318,7 +2474,7 @@ module tb_leucite_sfu;
     ring_push(3, 1'b1, 20, ~shadow_reg[3][20]);
     ring_push(2, 1'b1, 3, ~shadow_reg[2][3]);
     ring_push(1, 1'b1, 0, ~shadow_reg[1][0]);
-    ring_push(0, 1'b1, 0, 32'h2);
+    ring_push(0, 1'b1, 0, 32'h6);
     ring_push(0, 1'b0, 0, $urandom);
     ring_push(0, 1'b0, 2, $urandom);
     ring_flush();
@@ -2344,7 +2500,7 @@ module tb_leucite_sfu;
     ring_flush();
     if (rx_word[1][ST_COMMIT] !== 1'b1 || rx_word[1][ST_REFUSED] !== 1'b0)
       fail($sformatf("STATUS after COMMIT with the core in reset: %h", rx_word[1][31:0]));
-    ring_push(0, 1'b1, 0, 32'h2);
+    ring_push(0, 1'b1, 0, 32'h6);
     ring_push(1, 1'b1, 0, ~shadow_reg[1][0]);
     ring_push(1, 1'b1, 1, ~shadow_reg[1][1]);
     for (int l = 0; l < LANES; l++)
@@ -2446,7 +2602,7 @@ module tb_leucite_sfu;
     ring_push(MAP_NODE, 1'b1, 1, 32'h0);
     ring_push(MAP_NODE, 1'b1, 2, 32'h0);
     ring_push(MAP_NODE, 1'b1, 3, 32'h2);
-    ring_push(0, 1'b1, 0, 32'h1);
+    ring_push(0, 1'b1, 0, 32'h5);
     ring_push(0, 1'b1, 1, 32'h0);
     ring_push(1, 1'b1, 0, ~shadow_reg[1][0]);
     ring_push(3, 1'b1, 7, ~shadow_reg[3][7]);
@@ -2615,8 +2771,9 @@ module tb_leucite_sfu;
     reg_write(0, 2, 32'h20);
     if (status[ST_IDLE]) fail("IDLE set in BIST mode");
 
-    // commit while in BIST mode completes, strobes stay ignored
-    random_settings(1'b1, 2, 1'b0);
+    // commit while in BIST mode completes, strobes stay ignored; the maps
+    // are on for the frames after it
+    random_settings(1'b1, 2, 1'b1);
     write_all_config();
     commit_run(1'b1);
     for (int n = 0; n < 12; n++) begin
@@ -2636,9 +2793,10 @@ module tb_leucite_sfu;
     wait_status(ST_BIST, 1'b0);
     traffic(10, FRAME);
     drain();
-    bist_check_on = 1'b0;
 
-    // BIST request while running waits for idle
+    // BIST request while running waits for idle. Frames read the maps with
+    // bist_en up, and bist_dout must keep the word of the last BIST read
+    // until the next one.
     bist_junk = 1'b1;
     bist_en = 1'b1;
     fork
@@ -2668,9 +2826,7 @@ module tb_leucite_sfu;
     end
     m_bist = 1'b1;
 
-    // junk on the BIST port was_reset BIST mode wrote nothing
-    bist_dout_model = bist_dout;
-    bist_check_on = 1'b1;
+    // junk on the BIST port before BIST mode wrote nothing
     for (int sel = 0; sel < 4; sel++)
       for (int a = 0; a < 512; a++) bist_access(sel, 1'b0, a, '0, '0);
     core_wait(4);
@@ -3084,7 +3240,7 @@ module tb_leucite_sfu;
     ring_flush();
     ring_poll(ST_COMMIT, 1'b0, 400, status);
     model_apply_commit();
-    if (!status[ST_REFUSED] || !status[ST_MAP_REFUSED]) fail($sformatf("STATUS %h was_reset ring reset", status));
+    if (!status[ST_REFUSED] || !status[ST_MAP_REFUSED]) fail($sformatf("STATUS %h before ring reset", status));
     ring_reset_pulse(3);
     ring_settle();
     status_read(status);
@@ -3138,6 +3294,18 @@ module tb_leucite_sfu;
                      rx_word[0][31:0], rx_word[1][31:0], rx_word[2][31:0], rx_word[3][31:0]));
     ring_settle();
     sat_check(1'b1, "SATURATED lost through a ring reset alone");
+
+    // SATURATED_CLEAR KEPT IN THE SHADOW COPY THROUGH A RING RESET
+    sat_settings(16'hFFFF, 0, 2'b10);
+    write_all_config();
+    ring_reset_pulse(2);
+    ring_rx.delete();
+    ring_settle();
+    reg_read(0, 0, value);
+    if (value !== 32'h5) fail($sformatf("CONTROL %h after a ring reset, written 5", value));
+    sat_check(1'b1, "SATURATED lost through a ring reset with saturated_clear in the shadow copy");
+    commit_run(1'b1);
+    sat_check(1'b0, "a commit with saturated_clear kept through a ring reset left SATURATED set");
   endtask
 
   // Minimum-length resets, alone and together
@@ -3464,6 +3632,7 @@ module tb_leucite_sfu;
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_dir));
     crosscheck = $test$plusargs("crosscheck");
     void'($urandom(seed));
     for (int c = 0; c < 16; c++) channel_offset[c] = longint'($urandom_range(0, 1 << 22)) - (1 << 21);
