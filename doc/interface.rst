@@ -538,8 +538,9 @@ COMMIT is refused.
      - 0x003
      - ID
      - r
-     - 0x5F20 + LANES, 0x5F22 in this build (0x5F10 + LANES in releases
-       1.1 to 1.3, 0x5F00 + LANES in release 1.0)
+     - 0x5F30 + LANES, 0x5F32 in this build (0x5F20 + LANES in release
+       1.4, 0x5F10 + LANES in releases 1.1 to 1.3, 0x5F00 + LANES in
+       release 1.0)
    * - 1
      - 0x000
      - ROUTE_LO

@@ -740,7 +740,7 @@ def satclear_drop():
 
 def satclear_refused():
     case = Case("satclear_refused", 112, "CONTROL writes of saturated_clear refused behind a COMMIT, and the ID")
-    assert case.read(NODE_CONTROL, ID) == 0x5F20 + LANES
+    assert case.read(NODE_CONTROL, ID) == 0x5F30 + LANES
     config = flag_start(case)
     flag_frame(case)
     flags_set(case)
@@ -771,7 +771,7 @@ def satclear_refused():
     assert case.status() & (FLAGS | STATUS_REFUSED) == FLAGS | STATUS_REFUSED
     case.ring(ring_write(NODE_CONTROL, STATUS, STATUS_REFUSED))
     assert case.read(NODE_CONTROL, CONTROL) == 0x5
-    assert case.read(NODE_CONTROL, ID) == 0x5F20 + LANES
+    assert case.read(NODE_CONTROL, ID) == 0x5F30 + LANES
     return case
 
 

@@ -185,7 +185,7 @@ def test_saturated_flag():
         unit.commit()
 
     commit()
-    assert decode_ring_word(unit.ring(ring_read(NODE_CONTROL, ID)))[4] == ID_VALUE == 0x5F20 + LANES == 0x5F22
+    assert decode_ring_word(unit.ring(ring_read(NODE_CONTROL, ID)))[4] == ID_VALUE == 0x5F30 + LANES == 0x5F32
 
     # exact limits do not set it
     for limit in (top, bottom, top):

@@ -29,7 +29,7 @@ module sfu_ring_ctrl #(
 );
 
   localparam logic [2:0]  Node = 3'd0;
-  localparam logic [15:0] Id   = 16'h5F20 + 16'(LANES);
+  localparam logic [15:0] Id   = 16'h5F30 + 16'(LANES);
 
   logic        hit;
   logic        write;

@@ -27,6 +27,18 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 figure = "power_mw"
 max = 30.0
 
+# MARGINS
+# Release 1.5 restores the setup margin that the spares of release 1.3 took
+# (+0.517 ns in release 1.2, +0.279 ns in 1.3) and the hold margin of both
+# modes at the fast corner (+0.017 ns in shift mode in 1.3).
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.40
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05
+
 # HAND-OFF VIEWS
 # Written by make views, copied to views/1.3 by make views-commit
 
@@ -77,7 +89,7 @@ reason = "four-phase request and acknowledge lines and status flags, each into a
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_ctrl.shadow_run", "u_ring_ctrl.shadow_overrun_clear", "u_ring_route.route_low_q", "u_ring_route.route_high_q", "g_ring_lane[*].u_ring_lane.g_slot[*].grating_q", "g_ring_lane[*].u_ring_lane.g_slot[*].mirror_q", "g_ring_lane[*].u_ring_lane.g_pair[*].alpha_q", "g_ring_lane[*].u_ring_lane.g_pair[*].gain_q"]
+from = ["u_ring_ctrl.shadow_run", "u_ring_ctrl.shadow_overrun_clear", "u_ring_ctrl.shadow_saturated_clear", "u_ring_route.route_low_q", "u_ring_route.route_high_q", "g_ring_lane[*].u_ring_lane.g_slot[*].grating_q", "g_ring_lane[*].u_ring_lane.g_slot[*].mirror_q", "g_ring_lane[*].u_ring_lane.g_pair[*].alpha_q", "g_ring_lane[*].u_ring_lane.g_pair[*].gain_q"]
 reason = "shadow configuration, held while the commit request is up; the core loads it as the commit token passes, and the token follows from the synchronized request"
 
 [[crossing]]
@@ -124,7 +136,38 @@ name = "saturated_kept_through_core_reset"
 build = "sed -i 's/^      saturated <= 1.b0;/      saturated <= saturated;/' rtl/sfu_frame_ctrl.sv"
 fails = "bench"
 
+# FAULTS OF SATURATED_CLEAR (release 1.4)
 [[fault]]
-name = "release_1_0_id"
-build = "sed -i 's/16.h5F10 + 16/16'\\''h5F00 + 16/' rtl/sfu_ring_ctrl.sv"
+name = "saturated_clear_clears_overrun"
+build = "sed -i 's/end else if (token_enter & shadow_overrun_clear) begin/end else if (token_enter \\& (shadow_overrun_clear | shadow_saturated_clear)) begin/' rtl/sfu_frame_ctrl.sv"
+fails = "bench"
+
+[[fault]]
+name = "saturated_clear_ignored"
+build = "sed -i 's/saturated_clear_q <= shadow_overrun_clear | shadow_saturated_clear;/saturated_clear_q <= shadow_overrun_clear;/' rtl/sfu_frame_ctrl.sv"
+fails = "bench"
+
+[[fault]]
+name = "control_bit_2_not_read_back"
+build = "sed -i 's/read_value = {29.b0, shadow_saturated_clear, shadow_overrun_clear, shadow_run};/read_value = {30'\\''b0, shadow_overrun_clear, shadow_run};/' rtl/sfu_ring_ctrl.sv"
+fails = "bench"
+
+# The ID of release 1.4, one release back
+[[fault]]
+name = "release_1_4_id"
+build = "sed -i 's/16.h5F30 + 16/16'\\''h5F20 + 16/' rtl/sfu_ring_ctrl.sv"
+fails = "bench"
+
+# A CONTROL write of bit 2 is taken while a commit or a map access is
+# outstanding.
+[[fault]]
+name = "saturated_clear_write_not_refused"
+build = "sed -i 's/^      shadow_saturated_clear <= ring_data_in\\[2\\];/    end\\n    if (write \\& control_hit) begin\\n      shadow_saturated_clear <= ring_data_in[2];/' rtl/sfu_ring_ctrl.sv"
+fails = "bench"
+
+# saturated_clear alone clears the flag as the token enters, and no longer
+# travels with the token to stage O.
+[[fault]]
+name = "saturated_clear_at_token_entry"
+build = "sed -i -e 's/saturated_clear_q <= shadow_overrun_clear | shadow_saturated_clear;/saturated_clear_q <= shadow_overrun_clear;/' -e 's/end else if (saturated_clear_q & (|output_token)) begin/end else if (token_enter \\& shadow_saturated_clear) begin\\n      saturated <= 1'\\''b0;\\n    end else if (saturated_clear_q \\& (|output_token)) begin/' rtl/sfu_frame_ctrl.sv"
 fails = "bench"

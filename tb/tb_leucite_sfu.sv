@@ -15,7 +15,7 @@ module tb_leucite_sfu;
   localparam real DRIVE_SKEW   = 1.0;
   localparam int  OPS_DEPTH    = 16384;
   localparam int  EXP_DEPTH    = 65536;
-  localparam logic [31:0] ID_VALUE = 32'h5F20 + LANES;
+  localparam logic [31:0] ID_VALUE = 32'h5F30 + LANES;
 
   // STATUS bits
   localparam int ST_IDLE        = 0;
@@ -2390,7 +2390,7 @@ module tb_leucite_sfu;
 
     // identity
     reg_read(0, 3, value);
-    if (value !== ID_VALUE) fail($sformatf("ID reads %h, expected %h (0x5F20 + LANES since release 1.4)", value, ID_VALUE));
+    if (value !== ID_VALUE) fail($sformatf("ID reads %h, expected %h (0x5F30 + LANES since release 1.5)", value, ID_VALUE));
 
     // CONTROL bits read back alone, saturated_clear among them
     for (int k = 0; k < 4; k++) begin
