@@ -347,7 +347,6 @@ equivalence-place: $(LAYOUT_DIR)/3_2_scan_stitch.v
 	  EQUIVALENCE_STITCHED=1
 
 ci: model-test function-signoff
-	$(MAKE) eco-function-signoff
 	$(MAKE) synth
 	$(MAKE) ci-place
 	$(MAKE) check-pin-order-file PIN_ORDER_DEF=$(LAYOUT_DIR)/3_2_scan_stitch.def

@@ -2,29 +2,35 @@
 # A patch goes into a copy of the sources, which is synthesized as the
 # release was. The change then goes into the released final database, as
 # new cells (the cones of release 1.1) or on the metal layers alone, on the
-# spare cells (release 1.4). The settings below are release 1.4's, and any
-# of them can be given on the command line for another change.
-# eco/saturated.patch is kept as the record of release 1.1, which was built
-# at commit 9eca7d3; its RTL is folded into the sources since, so it no
-# longer applies.
+# spare cells (release 1.4). The patch, the change and its mapping onto the
+# spares, the configuration and the views folder are settings, given on the
+# command line for a change:
+#   make eco-signoff ECO_PATCH=eco/NAME.patch ECO_CHANGE=eco/NAME.change \
+#     ECO_MAPPING=eco/NAME.connections ECO_SIGNOFF_CONFIG=signoff/NAME.toml \
+#     ECO_COMMITTED_VIEWS=views/X.Y
+# eco/saturated.patch (release 1.1, commit 9eca7d3) and
+# eco/saturated_clear.patch with its change and mapping (release 1.4,
+# commit 2271be8) are kept as records. Both are folded into the sources
+# since, so they no longer apply; each release is built at its own commit.
+# The start of a change on release 1.5 must match views/1.5/manifest.txt.
 ECO_DIR = build/eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
 ECO_CONES_DIR = $(ECO_DIR)/cones
 ECO_LAYOUT_DIR = $(ECO_DIR)/layout
 ECO_VIEWS_DIR = $(ECO_DIR)/views
-ECO_PATCH ?= eco/saturated_clear.patch
-ECO_SIGNOFF_CONFIG ?= signoff/leucite_sfu_eco.toml
-ECO_COMMITTED_VIEWS ?= views/1.4
+ECO_PATCH ?=
+ECO_SIGNOFF_CONFIG ?=
+ECO_COMMITTED_VIEWS ?=
 ECO_START_DB ?= $(LAYOUT_DIR)/6_final.odb
 ECO_START_NETLIST ?= $(SYNTH_NETLIST)
 ECO_METHOD ?= spares
 
-# Release 1.4: the change, its committed mapping onto the spares, and the
-# manifest of release 1.3's final layout that the rebuilt start must match.
-ECO_CHANGE ?= eco/saturated_clear.change
-ECO_MAPPING ?= eco/saturated_clear.connections
-ECO_START_MANIFEST ?= views/1.3/manifest.txt
+# The change, its committed mapping onto the spares, and the manifest of
+# the start's final layout.
+ECO_CHANGE ?=
+ECO_MAPPING ?=
+ECO_START_MANIFEST ?= views/1.5/manifest.txt
 ECO_START_GDS ?= $(ECO_START_DB:.odb=.gds)
 ECO_START_DEF ?= $(ECO_START_DB:.odb=.def)
 
