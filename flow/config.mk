@@ -144,6 +144,15 @@ export SRAM_CLOCK_TAP_REACH = 700
 # their clock pins.
 export SETUP_SLACK_MARGIN = 0.35
 export HOLD_SLACK_MARGIN = 0.05
+# The routed repairs extract wires with less resistance than sign-off does
+# (vias and the double-width clock trunks), so they read paths better than
+# sign-off. On release 1.3 the worst setup path read 0.10 ns better at the
+# slow corner, and the worst hold path of shift mode, from a ring register
+# into a core register, 0.10 ns better at the fast corner. Setup after
+# routing aims higher by that gap, and the core registers that ring
+# registers feed get it as extra hold margin in shift mode.
+export ROUTED_SETUP_SLACK_MARGIN = 0.50
+export SHIFT_CROSSING_HOLD_MARGIN = 0.12
 export CORE_HOLD_UNCERTAINTY = 0.05
 export SRAM_HOLD_MARGIN = 0.1
 export SLEW_MARGIN = 20
