@@ -35,4 +35,48 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
+# EXIT WINDOWS
+# The map channel's wires leave each lane past the inner edge of its grating
+# SRAM, on Metal3 and Metal5. A strap's via stack there took 1 Metal3 and 3
+# Metal5 tracks in every row of that edge, which overflowed on two placement
+# seeds. The stacks within a halo of the edge, over the channel's height, are
+# taken out with the Metal5 patches that pdngen added to them for minimum
+# area; their rails keep the stacks of the straps to either side.
+foreach inst [macro_instances] {
+  if {![regexp {g_lane\\?\[(\d+)\\?\]\.u_(grating|mirror)\.} [$inst getName] -> lane role]} {
+    error "macro [$inst getName] belongs to no lane"
+  }
+  set sram_box($role,$lane) [$inst getBBox]
+}
+set halo [to_dbu $::env(MACRO_PLACE_HALO)]
+foreach lane {0 1} {
+  set grating $sram_box(grating,$lane)
+  set edge [expr {$lane == 0 ? [$grating xMax] : [$grating xMin]}]
+  set window [list [expr {$edge - $halo}] [$sram_box(mirror,$lane) yMax] [expr {$edge + $halo}] [$grating yMin]]
+  set stacks [dict create]
+  set vias 0
+  set patches 0
+  foreach net [list [[ord::get_db_block] findNet VDD] [[ord::get_db_block] findNet VSS]] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$x <= [lindex $window 0] || $x >= [lindex $window 2] || $y <= [lindex $window 1] || $y >= [lindex $window 3]} {
+          continue
+        }
+        if {[$box isVia]} {
+          dict incr stacks [$box getViaXY]
+          odb::dbSBox_destroy $box
+          incr vias
+        } elseif {[$box getWireShapeType] eq "DRCFILL"} {
+          odb::dbSBox_destroy $box
+          incr patches
+        }
+      }
+    }
+  }
+  puts [format "lane %d exit (%.2f %.2f) to (%.2f %.2f): %d vias of %d stacks and %d patches removed" $lane \
+    {*}[lmap value $window {to_um $value}] $vias [dict size $stacks] $patches]
+}
+
 save_stage 2_3_pdn
