@@ -86,6 +86,8 @@ export PLACE_SEED ?= 1
 export SYNC_STAGE_DISTANCE = 4
 export NETWORK_CELLS = u_benes.*
 export NETWORK_PADDING = 1
+# Buffer at each end of the BIST chains' own branch to lane 1
+export BIST_CHAIN_BUFFER = sg13g2_buf_4
 
 # TIMING
 export OCV_DERATE = 0.05

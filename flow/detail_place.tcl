@@ -16,6 +16,8 @@ catch {unset_case_analysis [get_ports scan_mode]}
 # port meets the logic behind it directly.
 buffer_ports -inputs -outputs
 
+source flow/bist_chains.tcl
+
 estimate_parasitics -placement
 repair_design -case_ports
 

@@ -1,0 +1,86 @@
+# BIST CHAINS TO LANE 1
+# Each BIST write-data, bit-mask, address and enable register at the west
+# edge drives the BIST pins of both lanes. Repair buffered each of these
+# nets as one tree whose trunk ran to lane 0's pins in its map channel and
+# on through the channel's exit to lane 1, which overflowed the exit. Lane
+# 1's pins therefore get a branch of their own before repair: a buffer
+# beside the register drives a second one south-east of lane 0's SRAMs, past
+# the exit, which drives lane 1's pins. Repair then buffers both parts of
+# the branch along paths that stay out of lane 0's channel. Both buffers
+# are kept from repair, so that the branch point stays where it is placed.
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster $::env(BIST_CHAIN_BUFFER)]
+if {$buffer_master eq "NULL"} {
+  error "no master $::env(BIST_CHAIN_BUFFER)"
+}
+
+foreach inst [macro_instances] {
+  if {![regexp {g_lane\\?\[(\d+)\\?\]\.u_(grating|mirror)\.} [$inst getName] -> lane role]} {
+    error "macro [$inst getName] belongs to no lane"
+  }
+  set sram_box($role,$lane) [$inst getBBox]
+}
+set halo [to_dbu $::env(MACRO_PLACE_HALO)]
+set far_x [expr {[$sram_box(grating,0) xMax] + [to_dbu $::env(MAP_EXIT_WIDTH)] + $halo}]
+set far_y [expr {[$sram_box(mirror,0) yMin] - $halo}]
+
+# lane 1's BIST pins, by the net that drives them
+set lane1_pins [dict create]
+foreach inst [macro_instances] {
+  if {![regexp {g_lane\\?\[1\\?\]} [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [string match A_BIST_* [[$iterm getMTerm] getName]]} {
+      dict lappend lane1_pins [$net getName] $iterm
+    }
+  }
+}
+
+proc new_buffer {name input x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] $::buffer_master $name]
+  set output [odb::dbNet_create [ord::get_db_block] ${name}_out]
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+  return $output
+}
+
+set branches 0
+dict for {net_name iterms} $lane1_pins {
+  set net [$block findNet $net_name]
+  set driver NULL
+  set lane0_loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[regexp {g_lane\\?\[0\\?\]} [[$iterm getInst] getName]]} {
+      incr lane0_loads
+    }
+  }
+  # Pins driven within lane 1, such as the enable sequence, stay as they are.
+  if {$driver eq "NULL" || ![[$driver getMaster] isSequential] || ![string match u_bist.* [$driver getName]]} {
+    continue
+  }
+  if {$lane0_loads == 0} {
+    error "$net_name reaches lane 1 alone"
+  }
+  regsub -all {[^a-z0-9]+} [string tolower [string range [[[lindex $iterms 0] getMTerm] getName] 7 end]] _ stem
+  set stem bist_lane1_[string trim $stem _]
+  lassign [$driver getLocation] x y
+  set trunk [new_buffer ${stem}_near $net $x $y]
+  set branch [new_buffer ${stem}_far $trunk $far_x $far_y]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  incr branches
+}
+global_connect
+puts [format "BIST chains to lane 1: %d branches, split at (%.1f %.1f)" $branches [to_um $far_x] [to_um $far_y]]
+if {$branches == 0} {
+  error "no BIST net reaches both lanes"
+}
