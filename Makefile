@@ -211,6 +211,33 @@ test-route-seeds:
 	  { echo "FAIL: the seed table did not reject the global route with overflow"; exit 1; }
 	@echo "seed_table.py rejected the global route with overflow"
 
+# CHANNEL EXITS
+# Use and capacity of the horizontal gcell edges where each map channel's
+# wires leave it, at the global route of the committed placement seed and of
+# those of make route-seeds. Overflow at an exit on any of them fails.
+EXIT_EDGE_LAYOUTS = $(PLACE_SEED)=$(LAYOUT_DIR) $(foreach seed,$(ROUTE_SEEDS),$(seed)=$(SEEDS_DIR)/$(seed))
+
+%/reports/5_1_exit_edges.tsv: %/5_1_grt.odb flow/report_exit_edges.tcl
+	@mkdir -p $(@D) $*/logs
+	@LAYOUT_DIR=$* $(REPORT_RUN) flow/report_exit_edges.tcl > $*/logs/5_1_exit_edges.log 2>&1 || \
+	  { tail -5 $*/logs/5_1_exit_edges.log; rm -f $@; echo "FAIL: no exit table for $*"; exit 1; }
+
+.PHONY: exit-edges test-exit-edges
+exit-edges: $(foreach layout,$(EXIT_EDGE_LAYOUTS),$(word 2,$(subst =, ,$(layout)))/reports/5_1_exit_edges.tsv)
+	@mkdir -p $(SEEDS_DIR)
+	set -o pipefail; python3 scripts/exit_edges.py $(EXIT_EDGE_LAYOUTS) | tee $(SEEDS_DIR)/exit_edges.rpt
+
+# The table must fail on the exit of release 1.3's placement seed 2, whose
+# lane 0 rows overflow by a track in each of three rows.
+test-exit-edges:
+	@mkdir -p $(LAYOUT_DIR)/tests
+	@python3 scripts/exit_edges.py 2=tests/cases/exit_overflow.tsv > $(LAYOUT_DIR)/tests/exit_overflow.txt; \
+	status=$$?; cat $(LAYOUT_DIR)/tests/exit_overflow.txt; \
+	if [ $$status -ne 1 ]; then echo "FAIL: exit code $$status on the exit with overflow"; exit 1; fi; \
+	grep -q '^FAIL  the channel exits overflow on 2 (lane 0 by 3)$$' $(LAYOUT_DIR)/tests/exit_overflow.txt || \
+	  { echo "FAIL: the exit table did not reject the exit with overflow"; exit 1; }
+	@echo "exit_edges.py rejected the exit with overflow"
+
 # CLOCK LEAVES NEAR THE SPARES
 # How far each spare group lies from a leaf of the clock tree that can take
 # one more register.
