@@ -452,6 +452,44 @@ or report lines, the diagnosis and the fix.
      - 4 and 2 on seeds 2 and 6
      -
      - exit edges 27 to 29 tracks, full on every seed
+   * - exit-2
+     - 04638f6
+     - make exit-edges on release 1.3's global routes (release-1.3,
+       spseeds-11): FAIL on seeds 2 and 6, as the router reports
+     -
+     -
+     -
+     - 3 and 2 at the lane 0 exit
+     -
+     - exit rows 27 to 29 tracks
+   * - exseeds-1
+     - 26b5925
+     - make route-seeds (4 threads) with the exit's via stacks and the
+       lane 1 BIST chains taken out; make exit-edges passes
+     - +0.373 to +0.721 (global route)
+     -
+     -
+     - 0 on seeds 2 to 6
+     -
+     - exit rows 31 to 33 tracks, at most 29 used
+   * - exit-3
+     - 04638f6
+     - make gds, committed seed (flow's final report)
+     - +0.536
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 101,081 placed cells
+   * - exit-so1
+     - 04638f6
+     - signoff --only grid,ir,routing,placement on exit-3: 4 passed
+     -
+     -
+     -
+     -
+     - 0 (router)
+     - IR drop 0.494 % VDD, 0.241 % VSS
    * - timing-1.2
      - 1786753
      - release 1.2 rebuilt; sign-off's slack check alone
@@ -485,4 +523,5 @@ release-1.2), ``spare_cells.rst`` (release 1.3: spare-1 to spare-6,
 spseeds-1 to spseeds-10, ci-13a, rec-3 and release-1.3),
 ``saturated_clear.rst`` (release 1.4: tb-1.3, fn-1.4, meco-1 to meco-3,
 meco-cones-2, release-1.4a, release-1.4b, rec-4, release-1.4, spseeds-11,
-exit-1 and timing-1.2).
+exit-1 and timing-1.2), ``channel_exit.rst`` (exit-2, exseeds-1, exit-3 and
+exit-so1).
