@@ -1,13 +1,10 @@
 # BIST CHAINS TO LANE 1
-# Each BIST write-data, bit-mask, address and enable register at the west
-# edge drives the BIST pins of both lanes. Repair buffered each of these
-# nets as one tree whose trunk ran to lane 0's pins in its map channel and
-# on through the channel's exit to lane 1, which overflowed the exit. Lane
-# 1's pins therefore get a branch of their own before repair: a buffer
-# beside the register drives a second one south-east of lane 0's SRAMs, past
-# the exit, which drives lane 1's pins. Repair then buffers both parts of
-# the branch along paths that stay out of lane 0's channel. Both buffers
-# are kept from repair, so that the branch point stays where it is placed.
+# The BIST registers at the west edge drive the BIST pins of both lanes, and
+# repair buffered each such net as one tree through lane 0's channel and out
+# of its exit, which overflowed there. Lane 1's pins get a branch of their
+# own first: a buffer beside the register drives a second one south-east of
+# lane 0's SRAMs, past the exit. Both are kept from repair, so that the
+# branch point stays where it is placed.
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster $::env(BIST_CHAIN_BUFFER)]
 if {$buffer_master eq "NULL"} {
