@@ -25,9 +25,12 @@ repair_design -case_ports
 place_synchronizers
 
 # ID TIE PAIRS
-# Each ID bit's tie cell gets a tie of the other value beside it, with its
-# output open, so that a metal change can set the bit either way. Both are
-# locked; the ID ties are kept from repair since the floorplan.
+# Each ID bit's tie cell gets a tie of the other value beside it, so that
+# a metal change can set the bit either way. The partner drives a net of
+# its own: the netlist drops a cell that has no connection, and moving a
+# bit onto an open partner would then count as a cell added and removed
+# rather than a change of connections. Both are locked; the ID ties are
+# kept from repair since the floorplan.
 set block [ord::get_db_block]
 set other(sg13g2_tiehi) [[ord::get_db] findMaster sg13g2_tielo]
 set other(sg13g2_tielo) [[ord::get_db] findMaster sg13g2_tiehi]
@@ -38,6 +41,14 @@ foreach inst [$block getInsts] {
     continue
   }
   set partner [odb::dbInst_create $block $other([[$inst getMaster] getName]) spare_id_$bit]
+  set net [odb::dbNet_create $block spare_id_${bit}_net]
+  $net setSigType SIGNAL
+  foreach iterm [$partner getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  $net setDoNotTouch 1
   place_set [list $inst $partner] [list {0 0} [list [to_um [[$inst getMaster] getWidth]] 0]] taken
   lappend pairs $inst $partner
 }
