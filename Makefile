@@ -44,7 +44,7 @@ CTS_INPUTS = $(LAYOUT_DIR)/3_3_detail_place.odb $(SDC_FILE) $(FAST_LIB_FILES) $(
   $(wildcard tools/hooks/cts.tcl)
 CTS_SETTINGS = CTS_TOP_BUFFER CTS_DISTRIBUTOR_BUFFER CTS_FREE_BUFFER CTS_PAD_BUFFER CTS_LOCAL_BUFFER CTS_LEAF_BUFFER \
   CTS_CLUSTER_SIZE CTS_GATE_CELL CTS_PAD_THRESHOLD CTS_PAD_REFERENCE CTS_PAD_ROUNDS CTS_LOCAL_REGISTERS CTS_LOCAL_SPAN CTS_LEAF_SPAN CTS_TAP_GROUPS SRAM_CLOCK_BUFFER SRAM_CLOCK_TAP_DRIVERS SRAM_CLOCK_EARLY \
-  SRAM_CLOCK_EARLY_MIN SRAM_CLOCK_EARLY_MAX SRAM_CLOCK_TAP_DELAY SRAM_CLOCK_TAP_REACH RING_CLOCK_MUX
+  SRAM_CLOCK_EARLY_MIN SRAM_CLOCK_EARLY_MAX SRAM_CLOCK_TAP_DELAY SRAM_CLOCK_TAP_REACH RING_CLOCK_MUX CTS_SPARE_RING_GROUPS
 CTS_REPAIR_INPUTS = $(LAYOUT_DIR)/4_1_cts.odb $(SDC_FILE) $(FAST_LIB_FILES) $(COMMON_TCL) flow/cts_repair.tcl \
   $(wildcard tools/hooks/cts_repair.tcl)
 CTS_REPAIR_SETTINGS = SYNC_STAGE_DISTANCE SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN CORE_HOLD_UNCERTAINTY SRAM_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN
@@ -627,6 +627,8 @@ test-check-spares:
 	@$(call spare_case,bad_id,id,id: spare_id_3 is 14\.40 um from u_ring_ctrl\.u_id\.g_bit\[3\]\.u_cell)
 	@$(call spare_case,bad_tie,connection,connection: spare_01_01_9 pin S is floating)
 	@$(call spare_case,bad_id_both,id,id: bit 5: both u_ring_ctrl\.u_id\.g_bit\[5\]\.u_cell and spare_id_5 drive u_ring_ctrl\.u_id\.id\[5\]$$)
+	@$(call spare_good,good_clocked,$(SPARE_CASE_ID))
+	@$(call spare_case,bad_clocked,connection,connection: spare_01_01_0 pin CLK shares net u_core\._998__net with u_core\._998_ Y$$)
 	@$(call spare_used_good,used_good,$(SPARE_CASE_CHANGED_ID))
 	@$(call spare_used_case,used_bad_tie,used_bad_tie,$(SPARE_CASE_CHANGED_ID),connection,connection: used spare_02_02_9 pin S is still on tie net spare_02_02_tielo_2_out and is no kept tie$$)
 	@$(call spare_used_case,used_bad_load,used_bad_load,$(SPARE_CASE_CHANGED_ID),connection,connection: used spare_02_02_3 pin Y drives net u_core\.shadow_gate. which has no load$$)

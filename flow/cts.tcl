@@ -190,6 +190,68 @@ foreach {domain net} [list core $core_net ring $ring_net] {
   puts [format "%s clock: %d register pins, %d gates" $domain [llength [dict get $sinks $domain]] [llength [dict get $gates $domain]]]
 }
 
+# SPARE REGISTERS ON RING_CLK
+# The spare groups nearest the ring units get their register onto a ring_clk
+# leaf of its own, beside the group, so that a metal change finds an ungated
+# ring_clk load there with seven more free. The register stays in reset with
+# its data and scan inputs tied. Its clock comes off the group's tielo, whose
+# net is dont_touch, so that is lifted for the change.
+set ring_tops {g_ring_lane u_ring_ctrl u_ring_map u_ring_route}
+set ring_points {}
+foreach inst [$block getInsts] {
+  if {[regsub {\[.*} [top_name $inst] {}] in $ring_tops} {
+    lappend ring_points [inst_centre $inst]
+  }
+}
+set group_points {}
+set group_register {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_([0-9]+_[0-9]+)_} [$inst getName] -> key]} {
+    dict lappend group_points $key [inst_centre $inst]
+    if {[is_register $inst]} {
+      dict set group_register $key $inst
+    }
+  }
+}
+set nearest_groups {}
+dict for {key points} $group_points {
+  lassign [mean_point $points] x y
+  set nearest inf
+  foreach point $ring_points {
+    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  lappend nearest_groups [list $key $nearest]
+}
+set spare_count $::env(CTS_SPARE_RING_GROUPS)
+set spare_registers {}
+foreach entry [lrange [lsort -real -index 1 $nearest_groups] 0 [expr {$spare_count - 1}]] {
+  lassign $entry key nearest
+  if {![dict exists $group_register $key]} {
+    error "spare group $key has no register"
+  }
+  set register [dict get $group_register $key]
+  set clock_pin [$register findITerm CLK]
+  set tie_net [$clock_pin getNet]
+  set held [expr {$tie_net ne "NULL" && [$tie_net isDoNotTouch]}]
+  if {$held} {
+    $tie_net setDoNotTouch 0
+  }
+  $clock_pin disconnect
+  if {$held} {
+    $tie_net setDoNotTouch 1
+  }
+  $clock_pin connect $ring_net
+  dict lappend sinks ring [list $clock_pin spare]
+  lappend spare_registers [$register getName]
+  puts [format "spare group %s: register %s on ring_clk, %.1f um from the ring units" $key [$register getName] $nearest]
+}
+if {[llength $spare_registers] != $spare_count} {
+  error "[llength $spare_registers] spare registers on ring_clk, not $spare_count"
+}
+
 # TAPS
 # Each group of registers gets its taps at the centres of a k-means split
 # of its registers; every register then joins the nearest tap of its clock.
@@ -246,12 +308,18 @@ proc local_sets {loads} {
   set by_gate {}
   foreach member $loads {
     lassign $member iterm gate
-    dict lappend by_gate [expr {$gate eq "" ? "" : [$gate getName]}] $iterm
+    dict lappend by_gate [expr {$gate in {"" spare} ? $gate : [$gate getName]}] $iterm
   }
   set parts {}
   foreach gate_name [lsort [dict keys $by_gate]] {
     set items [lmap iterm [dict get $by_gate $gate_name] {list $iterm {*}[inst_centre [$iterm getInst]]}]
-    foreach part [halve $items $::env(CTS_LOCAL_REGISTERS) $::env(CTS_LOCAL_SPAN)] {
+    # spare registers fill one local buffer's eight leaves a set
+    if {$gate_name eq "spare"} {
+      set split [halve $items $::fanout_limit]
+    } else {
+      set split [halve $items $::env(CTS_LOCAL_REGISTERS) $::env(CTS_LOCAL_SPAN)]
+    }
+    foreach part $split {
       lappend parts [list $gate_name [lmap item $part {lindex $item 0}]]
     }
   }
@@ -293,6 +361,7 @@ for {set attempt 0} {1} {incr attempt} {
 # tree is more than two levels deep or reaches far; larger sets are split by
 # place into several copies.
 set local_roots {}
+set spare_roots {}
 set copies 0
 set first_tap {}
 set copy_count {}
@@ -307,10 +376,13 @@ foreach domain {core ring} {
     set free_index 0
     foreach entry $parts {
       lassign $entry gate_name loads
-      set gate [expr {$gate_name eq "" ? "" : [$block findInst $gate_name]}]
+      set gate [expr {$gate_name in {"" spare} ? "" : [$block findInst $gate_name]}]
       if {$gate eq ""} {
         set root [clock_cell $::env(CTS_FREE_BUFFER) clock_free_${name}_$free_index $tap_x $tap_y ""]
         incr free_index
+        if {$gate_name eq "spare"} {
+          dict set spare_roots [$root getName] 1
+        }
         set root_net [output_net $root]
         set input [$root findITerm A]
       } elseif {![dict exists $first_tap $gate_name]} {
@@ -461,9 +533,18 @@ foreach entry $local_roots {
       lappend items [list $iterm {*}[inst_centre [$iterm getInst]]]
     }
   }
-  set parts [halve $items $fanout_limit $::env(CTS_LEAF_SPAN)]
-  if {[llength $parts] > $fanout_limit} {
-    set parts [halve $items $fanout_limit]
+  # A spare set's local buffer stands among its groups, and each register
+  # gets a leaf of its own beside its group.
+  set spare_set [dict exists $spare_roots [$inst getName]]
+  if {$spare_set} {
+    set parts [lmap item $items {list $item}]
+    set local_place [mean_point [lmap item $items {lrange $item 1 2}]]
+  } else {
+    set parts [halve $items $fanout_limit $::env(CTS_LEAF_SPAN)]
+    if {[llength $parts] > $fanout_limit} {
+      set parts [halve $items $fanout_limit]
+    }
+    set local_place [inst_centre $inst]
   }
   if {[llength $parts] > $fanout_limit} {
     error "[$inst getName] has [llength $items] registers, more than two levels of $fanout_limit take"
@@ -471,11 +552,15 @@ foreach entry $local_roots {
   foreach item $items {
     [lindex $item 0] disconnect
   }
-  set local [clock_cell $::env(CTS_LOCAL_BUFFER) clock_local_$index {*}[inst_centre $inst] $net]
+  set local [clock_cell $::env(CTS_LOCAL_BUFFER) clock_local_$index {*}$local_place $net]
   dict set ::local_buffer [$inst getName] $local
   set part_index 0
   foreach cluster $parts {
-    set leaf [clock_cell $::env(CTS_LEAF_BUFFER) clock_leaf_${index}_$part_index \
+    set leaf_name clock_leaf_${index}_$part_index
+    if {$spare_set} {
+      set leaf_name clock_leaf_[regsub {_[0-9]+$} [[[lindex $cluster 0 0] getInst] getName] {}]
+    }
+    set leaf [clock_cell $::env(CTS_LEAF_BUFFER) $leaf_name \
       {*}[mean_point [lmap item $cluster {lrange $item 1 2}]] [output_net $local]]
     foreach item $cluster {
       [lindex $item 0] connect [output_net $leaf]

@@ -14,6 +14,7 @@ FILLERS = re.compile(r"sg13g2_(fill|decap)_")
 ANTENNA = "sg13g2_antennanp"
 BUFFERS = re.compile(r"sg13g2_(buf_|dlygate)")
 MACROS = re.compile(r"RM_IHPSG13_")
+CLOCK_PIN = "CLK"
 LISTED = 20  # detail lines per check before they are only counted
 
 
@@ -589,9 +590,21 @@ def check(args, layout, masters, mix, group_pattern, id_pattern, changes, kept):
                 found.append(f"used {name} pin {pin} drives net {net}, which has no load")
         return found
 
+    # An unused register may hang on a clock leaf of its own: a buffer that
+    # is no spare and clocks nothing but spare registers.
+    def on_clock_leaf(name, pin, net):
+        if pin != CLOCK_PIN:
+            return False
+        drivers = [instance for instance, other in nets[net] if instance != "PIN" and is_driver(instance, other)]
+        loads = [(instance, other) for instance, other in nets[net] if instance not in drivers]
+        return (len(drivers) == 1 and not drivers[0].startswith(args.spare_prefix)
+                and BUFFERS.match(components[drivers[0]]["master"]) is not None
+                and all(instance in group_of and other == CLOCK_PIN for instance, other in loads))
+
     for name in strays:
         faults.append(f"{name} belongs to no group and is no ID partner")
     load_count = {}
+    clocked = 0
     for key in sorted(groups):
         ties = set(ties_of.get(key, []))
         for name in sorted(groups[key]):
@@ -603,6 +616,9 @@ def check(args, layout, masters, mix, group_pattern, id_pattern, changes, kept):
                 net = connection.get((name, pin))
                 if net is None:
                     faults.append(f"{name} pin {pin} is floating")
+                    continue
+                if on_clock_leaf(name, pin, net):
+                    clocked += 1
                     continue
                 others = [(instance, other) for instance, other in nets[net] if (instance, other) != (name, pin)]
                 drivers = [instance for instance, _ in others if instance in ties]
@@ -656,7 +672,7 @@ def check(args, layout, masters, mix, group_pattern, id_pattern, changes, kept):
     report.detail([f"connection: {text}" for text in faults])
     most = max(load_count.values(), default=0)
     connection_text = (f"{sum(len(ties) for ties in ties_of.values())} tie cells in the groups, at most {most} "
-                       f"pins per tie, limit {args.tie_fanout}")
+                       f"pins per tie, limit {args.tie_fanout}, {clocked} unused registers on a clock leaf")
     if changes is not None:
         connection_text += f", {len(used)} used spares, {len(changes)} listed pins, {len(kept)} kept ties"
     report.result("connection", not faults, f"{connection_text}, {len(faults)} fault(s)")

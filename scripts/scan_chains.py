@@ -114,9 +114,9 @@ def trace_chain(netlist, outputs, chain):
                 sinks += scan_sinks(netlist, outputs, instance.pins[pin], inverted ^ flip)
 
 
-# A spare register stays off the chains while its SCE and CLK are still on
-# tie cells. Once a metal change clocks or stitches it, it counts like any
-# other scan flop.
+# A spare register stays off the chains while its SCE and D are still on
+# tie cells; the clock tree may already clock it. Once a metal change
+# stitches it or gives it data, it counts like any other scan flop.
 def tied(netlist, net):
     driver = netlist.driver.get(net) if net else None
     return driver is not None and driver[0] == "cell" and netlist.instances[driver[1]].cell in TIE_CELLS
@@ -124,7 +124,7 @@ def tied(netlist, net):
 
 def unused_spare(netlist, name):
     instance = netlist.instances[name]
-    return SPARE.match(name) is not None and all(tied(netlist, instance.pins.get(pin)) for pin in ("SCE", "CLK"))
+    return SPARE.match(name) is not None and all(tied(netlist, instance.pins.get(pin)) for pin in ("SCE", "D"))
 
 
 # A register that a metal change leaves off the chains is named with

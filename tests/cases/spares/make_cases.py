@@ -146,15 +146,31 @@ def change_spares(case, forget_select=False, forget_rewire=False, forget_id=Fals
     return {(instance, pin) for instance, pin, net in connections if pin not in {"RESET_B", "SCD", "SCE"}}
 
 
+# CLOCKED SPARE
+# The register of group spare_01_01 hangs on a ring_clk leaf of its own,
+# or, with a gate as clock_driver, on a net that logic drives.
+CLOCKED_GROUP = "spare_01_01"
+
+
 def build(drop_mux=False, float_pin=None, extra_logic=False, far_cell=False, far_partner=None, moved_bits=(),
-          shorted_bit=None, change=None):
+          shorted_bit=None, change=None, clock_driver=None):
     case = Case()
     moved = change_spares(case, **change) if change is not None else set()
     for column, row, site, first_row in GROUPS:
+        key = f"spare_{column:02d}_{row:02d}"
+        off_ties = moved if key == USED_GROUP else ()
+        if clock_driver and key == CLOCKED_GROUP:
+            off_ties = {(f"{key}_0", "CLK")}
         spare_group(case, column, row, site, first_row,
                     drop_mux=drop_mux and (column, row) == (2, 2),
                     float_pin=float_pin if (column, row) == (1, 1) else None,
-                    moved=moved if f"spare_{column:02d}_{row:02d}" == USED_GROUP else ())
+                    moved=off_ties)
+    if clock_driver:
+        leaf = f"clock_leaf_{CLOCKED_GROUP}" if clock_driver.startswith("sg13g2_buf") else "u_core._998_"
+        output = "X" if clock_driver.startswith("sg13g2_buf") else "Y"
+        case.place(leaf, clock_driver, 200 * SITE, 4)
+        case.connect("ring_clk", [("PIN", "ring_clk"), (leaf, "A")])
+        case.connect(f"{leaf}_net", [(leaf, output), (f"{CLOCKED_GROUP}_0", "CLK")])
 
     # logic cells in a chain, with a buffer and a delay cell in it
     rows = LOGIC_ROWS + (EXTRA_ROWS if extra_logic else [])
@@ -238,6 +254,8 @@ def main():
         "bad_tie": (build(float_pin=("spare_01_01_9", "S")), 400000),
         "good_moved_id": (build(moved_bits=(0,)), 400000),
         "bad_id_both": (build(shorted_bit=5), 400000),
+        "good_clocked": (build(clock_driver="sg13g2_buf_2"), 400000),
+        "bad_clocked": (build(clock_driver="sg13g2_nand2_1"), 400000),
         "used_good": (build(change={}), 400000),
         "used_bad_tie": (build(change={"forget_select": True}), 400000),
         "used_bad_load": (build(change={"forget_rewire": True}), 400000),
