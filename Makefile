@@ -247,6 +247,28 @@ spare-leaves: $(LAYOUT_DIR)/6_final.def scripts/spare_clock_leaves.py
 	set -o pipefail; python3 scripts/spare_clock_leaves.py $(PLACEMENT_LEFS) --reach $(SPARE_REACH) $< | \
 	  tee $(LAYOUT_DIR)/reports/spare_leaves.rpt
 
+# REHEARSAL OF AN ID CHANGE
+# A copy of the final layout moves ID bit REHEARSAL_BIT to its partner tie
+# on the metal layers alone. The frozen and goals checks then compare the
+# copy with the final layout, which must count no cell added, removed,
+# resized or moved, and the spare check must read the changed ID.
+REHEARSAL_DIR ?= build/rehearsal
+REHEARSAL_BIT = 4
+REHEARSAL_CONFIG = signoff/leucite_sfu_rehearsal.toml
+REHEARSAL_SIGNOFF_DIR ?= build/signoff/leucite_sfu_rehearsal
+
+.PHONY: id-rehearsal
+$(REHEARSAL_DIR)/6_final.def: $(LAYOUT_DIR)/6_final.odb eco/id_rehearsal.tcl $(COMMON_TCL)
+	@mkdir -p $(REHEARSAL_DIR)/logs $(REHEARSAL_DIR)/reports
+	set -o pipefail; LAYOUT_DIR=$(REHEARSAL_DIR) REHEARSAL_START_DB=$(LAYOUT_DIR)/6_final.odb REHEARSAL_BIT=$(REHEARSAL_BIT) \
+	  $(ECO_RUN) eco/id_rehearsal.tcl 2>&1 | tee $(REHEARSAL_DIR)/logs/rehearsal.log
+
+id-rehearsal: $(REHEARSAL_DIR)/6_final.def
+	signoff run $(REHEARSAL_CONFIG) -D layout=$(LAYOUT_DIR) -D rehearsal=$(REHEARSAL_DIR) --only frozen,goals \
+	  -j $(NUM_CORES) --out $(REHEARSAL_SIGNOFF_DIR)
+	set -o pipefail; $(SPARE_CHECK) --id-value $$(printf '0x%04X' $$(( $(SPARE_ID_VALUE) ^ (1 << $(REHEARSAL_BIT)) ))) \
+	  $(REHEARSAL_DIR)/6_final.def | tee $(REHEARSAL_DIR)/reports/spares.rpt
+
 # OVERFLOW AFTER ROUTING
 # Each routed stage is routed again globally from its cells, against the
 # full tracks and against the reserve of the global route, and the repairs'

@@ -1,0 +1,55 @@
+# A rehearsal of a metal-only change on the release layout, which is not
+# the sign-off of the block: it runs the frozen and goals checks alone. The
+# locked limits are left out, since their goals on the bench and the die
+# area name figures that those two checks do not measure.
+kind = "block"
+kit = "ihp-sg13g2"
+design = "design.json"
+
+# The release layout and the rehearsal's copy, as make id-rehearsal gives them
+[vars]
+layout = "build/layout"
+rehearsal = "build/rehearsal"
+
+[files]
+synth = "build/synth/leucite_sfu.v"
+def = "$rehearsal/6_final.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/leucite_sfu_func.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# FROZEN LAYOUT
+# The release's final layout is the start. ID bit 4 moves to its partner
+# tie: the two ties trade output nets, and every cell keeps its master and
+# place. Both ties keep a connection, so the netlist counts a change only
+# at the gate that reads the bit, whose input now has the partner as its
+# driver.
+[frozen]
+start = "$layout/6_final.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "netlist"]
+except = ["u_ring_ctrl._246_"]
+reason = "ID bit 4 moves from its tie to the partner tie beside it on the metal layers, and the gate that reads it sees the partner"
+
+# CHANGE TARGETS
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
