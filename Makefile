@@ -454,7 +454,7 @@ export VIEWS_DIR
 
 TOOL_VIEWS = leucite_sfu.lef leucite_sfu_slow.lib leucite_sfu_fast.lib leucite_sfu_supply.v \
   leucite_sfu_func.sdc leucite_sfu_shift.sdc
-COMMITTED_VIEWS = leucite_sfu.lef leucite_sfu_slow.lib leucite_sfu_fast.lib pin_order.csv
+COMMITTED_VIEWS = leucite_sfu.lef leucite_sfu_slow.lib leucite_sfu_fast.lib pin_order.csv manifest.txt
 PIN_ORDER_REPORT = python3 scripts/pin_order_report.py --order $(PIN_ORDER_FILE)
 
 .PHONY: views views-commit pin-order-file check-pin-order-file check-lef test-check-lef \
@@ -462,7 +462,7 @@ PIN_ORDER_REPORT = python3 scripts/pin_order_report.py --order $(PIN_ORDER_FILE)
   check-liberty test-check-liberty
 views: $(LAYOUT_DIR)/6_final.gds flow/views.tcl
 	@mkdir -p $(VIEWS_DIR) $(LAYOUT_DIR)/logs
-	rm -f $(addprefix $(VIEWS_DIR)/,$(TOOL_VIEWS) pin_order.csv)
+	rm -f $(addprefix $(VIEWS_DIR)/,$(TOOL_VIEWS) pin_order.csv manifest.txt)
 	VIEW_CORNER=slow $(VIEW_RUN) flow/views.tcl > $(LAYOUT_DIR)/logs/7_views_slow.log 2>&1
 	VIEW_CORNER=fast $(VIEW_RUN) flow/views.tcl > $(LAYOUT_DIR)/logs/7_views_fast.log 2>&1
 	@for view in $(TOOL_VIEWS); do \
@@ -476,11 +476,14 @@ views: $(LAYOUT_DIR)/6_final.gds flow/views.tcl
 	cp $(LAYOUT_DIR)/6_final_slow.spef $(VIEWS_DIR)/leucite_sfu_slow.spef
 	cp $(LAYOUT_DIR)/6_final_fast.spef $(VIEWS_DIR)/leucite_sfu_fast.spef
 	$(PIN_ORDER_REPORT) $(LAYOUT_DIR)/6_final.def --output $(VIEWS_DIR)/pin_order.csv
+	python3 scripts/layout_manifest.py --def $(LAYOUT_DIR)/6_final.def --gds $(LAYOUT_DIR)/6_final.gds \
+	  --output $(VIEWS_DIR)/manifest.txt
 	@ls -l $(VIEWS_DIR)
 
 # The committed views are copies of the built ones. Sign-off compares the
-# two, so they are never edited by hand.
-VIEWS_TARGET ?= views/1.3
+# two, so they are never edited by hand. The manifest of the final layout
+# is the start that a later metal-only change must match.
+VIEWS_TARGET ?= views/1.5
 
 views-commit:
 	@for view in $(COMMITTED_VIEWS); do \
@@ -527,8 +530,8 @@ test-check-lef:
 
 # LEF PINS AGAINST THE RELEASE
 # The pins have not moved since release 1.0, so every new abstract must
-# have exactly the pins of the committed one.
-LEF_PIN_REFERENCE ?= views/1.1/leucite_sfu.lef
+# have exactly the outline and pins of the last release's.
+LEF_PIN_REFERENCE ?= views/1.4/leucite_sfu.lef
 
 check-lef-pins:
 	python3 scripts/compare_lef_pins.py $(VIEWS_DIR)/leucite_sfu.lef $(LEF_PIN_REFERENCE)
