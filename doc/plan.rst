@@ -867,3 +867,109 @@ Three findings of releases 1.3 and 1.4 bear on the next base-layer release.
   open, as cells added once they drive, and the ties they replace as
   removed. The next base release should give every partner tie's output a
   net of its own, so that a bit's move changes only connections.
+
+Release 1.5
+-----------
+
+Release 1.5 is a full-layer revision with release 1.4's function, built
+from RTL that now carries CONTROL bit 2 itself. The ID is 0x5F30 + LANES
+(0x5F32). The outline, pins and pin order are release 1.4's, and the
+layout answers the three findings above together with the margins that
+release 1.3 lost.
+
+Function and scan
+~~~~~~~~~~~~~~~~~
+
+The RTL holds ``shadow_saturated_clear`` in the ring control node and the
+wider clear term of ``saturated_clear_q`` in frame control, as release
+1.4's patch wrote them. The new register is swapped and stitched like any
+other, so 14,058 flops fill the 8 chains with 1,757 or 1,758 each, and no
+register of the design is left off a chain.
+
+Lane 0 channel exit
+~~~~~~~~~~~~~~~~~~~
+
+Both causes of the exit's crowding are removed at the floorplan and at
+the first repair.
+
+* The TopMetal1 strap at x = 865.36 um keeps its wire over the exit, but
+  its via stacks, with pdngen's Metal5 patches under them, are taken out
+  within 15 um of each grating SRAM's inner edge, between that lane's two
+  SRAMs. The window is found from the SRAM instances. On lane 0 that
+  removes 12 stacks, and each exit row goes from 27 to 31 tracks (29 to 33
+  in two rows). Removing only the vias left the patches blocking 3 Metal5
+  tracks a row. The strap stays joined to the rails by its stacks above
+  and below the window, and lane 1's window holds none.
+* The BIST registers stand at the west edge beside the BIST pins, and each
+  write-data, bit-mask, address and enable register drives the BIST pins of
+  two or four SRAMs directly. The first repair built one buffer tree per
+  bit along lane 0's SRAM pins, through the channel and out of its exit to
+  lane 1, which put 93 repeaters into the channel in release 1.3. Ahead of
+  that repair, each of the 139 BIST nets that reach both lanes now gets a
+  branch for lane 1: a buf_4 beside the register drives a second buf_4
+  south-east of lane 0's SRAMs, past the exit, which drives lane 1's pins.
+  Both are dont_touch, so the repair keeps the branch point and buffers
+  the two halves apart.
+
+``make exit-edges`` gives each placement seed's use of the exit rows
+against their capacity, layer by layer, and fails on overflow.
+
+Spare cells
+~~~~~~~~~~~
+
+The mix, count, pitch and reach stay as in release 1.3. Two things
+change.
+
+* Each partner tie drives a net of its own (``spare_id_N_net``), with no
+  other pin on it. The netlist then holds the partner from the start, and
+  a later move of an ID bit connects the read net to the other tie and
+  changes no cell count. The rehearsal (``make id-rehearsal``) moves ID bit
+  4 on a copy of the final layout and runs sign-off's frozen and goals
+  checks on it, against the release as the start.
+* The 66 spare groups nearest the ring units clock their register from a
+  ring_clk leaf of their own, placed beside the group. A change that needs
+  a ring register there finds it already on a balanced leaf with seven
+  free loads, so it changes no leaf's load and no arrival, where release
+  1.4's register hung 103 um from its leaf and moved that leaf's sinks
+  36 ps later. The eight leaves of a set of groups share a local buffer
+  among them, hung from a free root at the nearest ring tap. The register
+  stays in reset with its data and scan inputs tied, so it does not
+  switch. The leaves' cost in power and insertion is given in the run
+  record of release 1.5.
+
+Margins
+~~~~~~~
+
+The routed repairs extract the wires with less resistance than sign-off
+does. Sign-off counts each via at the technology LEF's 20 ohm and the
+double-width clock trunks at the single-width sheet resistance, and on
+release 1.3 read the trunk branch into the west lane at 2,093 ohm where
+the repair read 587 ohm. Release 1.3's worst setup path therefore read
+0.10 ns better in the flow than at sign-off, and its worst shift-mode hold
+path 0.10 ns better. The repair saw release 1.3's worst setup path
+(``u_frame.route_q[7]`` to ``u_slots.g_slot[13].word_q[28]``) as met and
+left its last o21ai driving 174 um of wire.
+
+* After routing, setup is repaired to a margin of 0.50 ns, which is the
+  release's target of 0.40 ns plus the 0.10 ns gap. The placement-stage
+  repair keeps 0.35 ns.
+* In shift mode, core_clk also clocks the ring registers, through the ring
+  clock mux and the short ring tree, and the paths from ring registers into
+  core registers become same-clock paths whose capture runs down the long
+  core trunks. The 1,661 core registers that ring registers feed get
+  0.12 ns more hold uncertainty in the shift-mode repair, on top of the
+  0.05 ns of every register.
+
+Power report
+~~~~~~~~~~~~
+
+The flow's power report read 23.66 mW on release 1.3's layout against
+sign-off's 29.19 mW, with the registers' internal power at 60 % of
+sign-off's. Activity, corner and parasitics were the same in both. The
+scan register's clock pin has seven internal power groups with a
+condition and one without, and sign-off's timer adds the one without a
+condition in full on top of the others, where the place-and-route tool's
+timer uses it only for the states that no condition covers. That doubles
+each register's clock pin power. The report now runs in sign-off's timer on
+the final DEF and gives 29.18 mW on release 1.3's layout. Sign-off's
+reading is the higher of the two.
