@@ -16,11 +16,6 @@ foreach file [list $activity_file $spef_file] {
 }
 
 # TYPICAL CORNER
-# This report runs in OpenROAD on the DEF, as sign-off's power check does.
-# Its timer counts a pin's internal power group that has no condition on
-# top of the conditional ones, which nearly doubles the registers' clock
-# pin power. The place-and-route tool's timer uses that group only for the
-# states that no condition covers, and read 5.5 mW below sign-off.
 # The typical views lie beside the slow ones under the same names.
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
@@ -34,7 +29,7 @@ foreach slow $::env(SLOW_LIB_FILES) {
   }
   read_liberty $typical
 }
-read_def $::env(LAYOUT_DIR)/6_final.def
+read_db $::env(LAYOUT_DIR)/6_final.odb
 set reports $::env(LAYOUT_DIR)/reports
 file mkdir $reports
 
@@ -92,7 +87,7 @@ foreach pin [get_pins -hierarchical *] {
   set name [string map {\\ {} / .} [get_full_name $pin]]
   if {[info exists activity($name)]} {
     lappend pins_of($activity($name)) $pin
-  } elseif {[get_property $pin direction] eq "output" && [$pin net] ne "NULL"} {
+  } elseif {[get_property $pin direction] eq "output"} {
     incr missing
   }
 }

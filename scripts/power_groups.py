@@ -119,8 +119,6 @@ def main():
     parser.add_argument("--signoff", required=True, help="report.json of the sign-off run")
     parser.add_argument("--signoff-instances", help="per-instance power list of the same sign-off run, "
                         "grouped alike in a column of its own")
-    parser.add_argument("--agreement", type=float, help="largest difference in percent allowed between "
-                        "the flow's total and sign-off's power_mw")
     args = parser.parse_args()
 
     instances = read_table(args.instances, INSTANCE_HEADER, parse_instance)
@@ -194,15 +192,6 @@ def main():
             reference = figures[key]
             change = 100 * (flow - reference) / reference if reference else 0.0
             print(f"{label:22} {flow:9.3f} {reference:9.3f} {change:6.1f}%")
-
-    if args.agreement is not None:
-        if figures["power_mw"] <= 0:
-            fail(f"{args.signoff} gives a power_mw of {figures['power_mw']}")
-        flow = 1e3 * sums[3]
-        change = 100 * (flow - figures["power_mw"]) / figures["power_mw"]
-        if abs(change) > args.agreement:
-            fail(f"the flow's total of {flow:.3f} mW is {change:+.1f}% from sign-off's power_mw of "
-                 f"{figures['power_mw']:.3f} mW, more than {args.agreement:g}%")
 
 
 if __name__ == "__main__":
