@@ -442,6 +442,17 @@ or report lines, the diagnosis and the fix.
      - 0
      - 0
      - as release-1.4b
+   * - release-1.4c
+     - 2271be8
+     - make eco-signoff with --release from a clean checkout, the goals
+       cells_added and cells_removed stated as the ID tie swap (2 each):
+       project checks pass; SIGNOFF PASS, 33 passed, levels N/A
+     - +0.279
+     - 0
+     - +0.017
+     - 0
+     - 0
+     - power 29.19 mW, 20 nets rerouted, cells added 2, removed 2
    * - spseeds-11, exit-1
      - 68b9342
      - make route-seeds (4 threads); the exit's edges read from the
@@ -522,6 +533,6 @@ fn-1.2, tree-1 to tree-15, seeds-1 to seeds-4, rec-1, rec-2 and
 release-1.2), ``spare_cells.rst`` (release 1.3: spare-1 to spare-6,
 spseeds-1 to spseeds-10, ci-13a, rec-3 and release-1.3),
 ``saturated_clear.rst`` (release 1.4: tb-1.3, fn-1.4, meco-1 to meco-3,
-meco-cones-2, release-1.4a, release-1.4b, rec-4, release-1.4, spseeds-11,
-exit-1 and timing-1.2), ``channel_exit.rst`` (exit-2, exseeds-1, exit-3 and
+meco-cones-2, release-1.4a, release-1.4b, rec-4, release-1.4, release-1.4c,
+retry-tool, spseeds-11, exit-1 and timing-1.2), ``channel_exit.rst`` (exit-2, exseeds-1, exit-3 and
 exit-so1).
