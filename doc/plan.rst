@@ -963,13 +963,18 @@ left its last o21ai driving 174 um of wire.
 Power report
 ~~~~~~~~~~~~
 
-The flow's power report read 23.66 mW on release 1.3's layout against
-sign-off's 29.19 mW, with the registers' internal power at 60 % of
-sign-off's. Activity, corner and parasitics were the same in both. The
-scan register's clock pin has seven internal power groups with a
-condition and one without, and sign-off's timer adds the one without a
-condition in full on top of the others, where the place-and-route tool's
-timer uses it only for the states that no condition covers. That doubles
-each register's clock pin power. The report now runs in sign-off's timer on
-the final DEF and gives 29.18 mW on release 1.3's layout. Sign-off's
-reading is the higher of the two.
+The flow's power report reads 23.66 mW on release 1.3's layout against
+sign-off's 29.19 mW, 18.9 % low, with the registers' internal power at
+60 % of sign-off's. Activity, corner and parasitics are the same in both,
+and every group but the registers agrees within 1 %. The scan register's
+clock pin has seven internal power groups with a condition and one
+without. The place-and-route tool's timer uses the one without a condition
+only for the states that no condition covers, which is the usual reading
+of the library, and sign-off's timer adds it in full on top of the
+others, which doubles each register's clock pin power. The tool has no
+setting for this, and running the report in sign-off's own timer on
+sign-off's activity and parasitics would copy sign-off's power check, so
+the target of agreeing within 10 % is not met. The report keeps the
+tool's total and groups sign-off's own per-instance figures beside it.
+Sign-off's reading is the higher, so the power limit is judged on the safe
+side.
