@@ -573,11 +573,11 @@ SPARE_CHECK = python3 scripts/check_spares.py $(PLACEMENT_LEFS) --mix "$(SPARE_M
   --min-fraction $(SPARE_MIN_FRACTION) --reach $(SPARE_REACH) --tie-fanout $(SPARE_TIE_FANOUT) \
   --id-bits $(SPARE_ID_BITS) --id-distance $(SPARE_ID_DISTANCE)
 
-# The ID is 0x5F10 + LANES, at LANES = 2. After a metal-only change,
+# The ID is 0x5F30 + LANES, at LANES = 2. After a metal-only change,
 # SPARE_USED names its connection list, SPARE_KEPT_TIES the inputs of used
 # spares that stay tied (SPARE:PIN=0|1, comma separated) and SPARE_ID_VALUE
 # the new ID.
-SPARE_ID_VALUE ?= 0x5F12
+SPARE_ID_VALUE ?= 0x5F32
 SPARE_USED ?=
 SPARE_KEPT_TIES ?=
 SPARE_CHANGE = $(if $(SPARE_USED),--used $(SPARE_USED)) $(if $(SPARE_KEPT_TIES),--kept-ties $(SPARE_KEPT_TIES))

@@ -110,10 +110,21 @@ foreach object [lsort -unique $held_objects] {
 }
 puts "ECO: $changed_pins pins connected anew"
 
-# A net left with its driver alone, such as a former ID tie's, is removed.
+# A net left with its driver alone, such as a former ID tie's in release
+# 1.4, is removed. A tie's own net, which an ID tie takes over from its
+# partner, stays.
 foreach name [lsort -unique $touched] {
   set net [$block findNet $name]
-  if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
+  if {$net eq "NULL"} {
+    continue
+  }
+  set pins [$net getITerms]
+  if {[llength $pins] == 1 && [llength [$net getBTerms]] == 0 &&
+      [string match sg13g2_tie* [[[lindex $pins 0] getInst] getMaster] getName]]} {
+    puts "kept net $name on tie [[[lindex $pins 0] getInst] getName]"
+    continue
+  }
+  if {[llength $pins] + [llength [$net getBTerms]] <= 1} {
     puts "removed net $name, which has [llength [$net getITerms]] pin"
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]

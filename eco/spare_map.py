@@ -286,7 +286,13 @@ def main():
             net = net_of.get((instance, output[master_of[instance]]))
             if net is None:
                 raise ChangeError(f"{instance} drives no net")
-            lines.append(f"disconnect {instance} {output[master_of[instance]]}")
+            # From release 1.5 the partner drives a net of its own, which the
+            # former tie takes over, so that both ties keep a connection.
+            partner_net = net_of.get((partner, output[master_of[partner]]))
+            if partner_net is None:
+                lines.append(f"disconnect {instance} {output[master_of[instance]]}")
+            else:
+                lines.append(f"connect {instance} {output[master_of[instance]]} {partner_net}")
             lines.append(f"connect {partner} {output[master_of[partner]]} {net}")
     except ChangeError as error:
         print(f"FAIL  cannot map: {error}")
