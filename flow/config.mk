@@ -151,13 +151,14 @@ export SETUP_SLACK_MARGIN = 0.35
 export HOLD_SLACK_MARGIN = 0.05
 # The routed repairs extract wires with less resistance than sign-off does
 # (vias and the double-width clock trunks), so they read paths better than
-# sign-off. On release 1.3 the worst setup path read 0.10 ns better at the
-# slow corner, and the worst hold path of shift mode, from a ring register
-# into a core register, 0.10 ns better at the fast corner. Setup after
-# routing aims higher by that gap, and the core registers that ring
-# registers feed get it as extra hold margin in shift mode.
-export ROUTED_SETUP_SLACK_MARGIN = 0.50
-export SHIFT_CROSSING_HOLD_MARGIN = 0.12
+# sign-off. Compared endpoint by endpoint on one layout, the gap reached
+# 0.125 ns at the slow corner on the setup paths that the repair leaves near
+# its aim, and 0.105 ns at the fast corner on the shift-mode hold paths from
+# ring registers into core registers (0.057 on the other hold paths). Setup
+# after routing aims for the 0.40 ns goal plus that gap, and the ring
+# crossings alone are asked for the hold gap on top of the hold margin.
+export ROUTED_SETUP_SLACK_MARGIN = 0.53
+export SHIFT_CROSSING_HOLD_MARGIN = 0.11
 export CORE_HOLD_UNCERTAINTY = 0.05
 export SRAM_HOLD_MARGIN = 0.1
 export SLEW_MARGIN = 20

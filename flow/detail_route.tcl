@@ -30,21 +30,8 @@ set_clock_uncertainty -hold [expr {$::env(CORE_HOLD_UNCERTAINTY) + $::env(SRAM_H
 source_hooks routed
 
 # RING TO CORE CAPTURE REGISTERS
-# Core registers whose D input a ring register drives, found while the two
-# clocks are still apart.
-set ring_registers [all_registers -clock ring_clk]
-set ring_names [dict create]
-foreach inst $ring_registers {
-  dict set ring_names [get_full_name $inst] 1
-}
-set crossing_registers [dict create]
-foreach pin [get_fanout -from [get_pins -of_objects $ring_registers -filter "direction == output"] -endpoints_only -flat] {
-  set inst [get_full_name [get_property $pin instance]]
-  if {[get_property $pin lib_pin_name] eq "D" && ![dict exists $ring_names $inst]} {
-    dict set crossing_registers $inst 1
-  }
-}
-puts "core registers captured from the ring domain: [dict size $crossing_registers]"
+source flow/ring_crossings.tcl
+set crossings [ring_crossings]
 
 # HOLD IN SHIFT MODE
 # core_clk also clocks the ring domain in shift mode, so the crossings into
@@ -57,14 +44,7 @@ source $::env(SETRC_FILE)
 set sram_clock_pins [get_pins -of_objects [get_nets *_clock_tap_net] -filter "direction == input"]
 set_clock_uncertainty -hold [expr {$::env(CORE_HOLD_UNCERTAINTY) + $::env(SRAM_HOLD_MARGIN)}] $sram_clock_pins
 
-# These paths start on the ring tree and end on the core tree, whose long
-# trunk wires the repair's extraction reads with a third of sign-off's
-# resistance. Their capture clock pins get the gap as extra hold margin.
-set crossing_clock_pins {}
-foreach name [dict keys $crossing_registers] {
-  lappend crossing_clock_pins [get_pins $name/CLK]
-}
-set_clock_uncertainty -hold [expr {$::env(CORE_HOLD_UNCERTAINTY) + $::env(SHIFT_CROSSING_HOLD_MARGIN)}] $crossing_clock_pins
+constrain_ring_crossings $crossings
 source_hooks routed_shift
 
 check_antennas -report_file $reports/5_2_route_antenna.rpt
