@@ -229,15 +229,47 @@ exit-edges: $(foreach layout,$(EXIT_EDGE_LAYOUTS),$(word 2,$(subst =, ,$(layout)
 	set -o pipefail; python3 scripts/exit_edges.py $(EXIT_EDGE_LAYOUTS) | tee $(SEEDS_DIR)/exit_edges.rpt
 
 # The table must fail on the exit of release 1.3's placement seed 2, whose
-# lane 0 rows overflow by a track in each of three rows.
+# lane 0 rows overflow by a track in each of three rows, and on the same
+# route once without the router's congestion report and once without its log.
+EXIT_TESTS = $(LAYOUT_DIR)/tests/exit_edges
 test-exit-edges:
-	@mkdir -p $(LAYOUT_DIR)/tests
-	@python3 scripts/exit_edges.py 2=tests/cases/exit_overflow.tsv > $(LAYOUT_DIR)/tests/exit_overflow.txt; \
-	status=$$?; cat $(LAYOUT_DIR)/tests/exit_overflow.txt; \
+	@rm -rf $(EXIT_TESTS) && mkdir -p $(EXIT_TESTS)
+	@python3 scripts/exit_edges.py 2=tests/cases/exit_overflow > $(EXIT_TESTS)/overflow.txt; \
+	status=$$?; cat $(EXIT_TESTS)/overflow.txt; \
 	if [ $$status -ne 1 ]; then echo "FAIL: exit code $$status on the exit with overflow"; exit 1; fi; \
-	grep -q '^FAIL  the channel exits overflow on 2 (lane 0 by 3)$$' $(LAYOUT_DIR)/tests/exit_overflow.txt || \
+	grep -q '^FAIL  the channel exits overflow on 2 (lane 0 by 3)$$' $(EXIT_TESTS)/overflow.txt || \
 	  { echo "FAIL: the exit table did not reject the exit with overflow"; exit 1; }
 	@echo "exit_edges.py rejected the exit with overflow"
+	@cp -r tests/cases/exit_overflow $(EXIT_TESTS)/no_congestion && rm $(EXIT_TESTS)/no_congestion/reports/5_1_grt_congestion.rpt
+	@python3 scripts/exit_edges.py 2=$(EXIT_TESTS)/no_congestion > $(EXIT_TESTS)/no_congestion.txt; \
+	status=$$?; cat $(EXIT_TESTS)/no_congestion.txt; \
+	if [ $$status -ne 1 ]; then echo "FAIL: exit code $$status without the congestion report"; exit 1; fi; \
+	grep -q "^FAIL  2: the router's final report gives overflow 4, but its congestion report .* is missing$$" \
+	  $(EXIT_TESTS)/no_congestion.txt || { echo "FAIL: the exit table did not stop for the missing report"; exit 1; }
+	@echo "exit_edges.py rejected the route without its congestion report"
+	@cp -r tests/cases/exit_overflow $(EXIT_TESTS)/no_log && rm $(EXIT_TESTS)/no_log/logs/5_1_grt.log
+	@python3 scripts/exit_edges.py 2=$(EXIT_TESTS)/no_log > $(EXIT_TESTS)/no_log.txt; \
+	status=$$?; cat $(EXIT_TESTS)/no_log.txt; \
+	if [ $$status -ne 1 ]; then echo "FAIL: exit code $$status without the global route log"; exit 1; fi; \
+	grep -q '^FAIL  cannot read .*/logs/5_1_grt.log' $(EXIT_TESTS)/no_log.txt || \
+	  { echo "FAIL: the exit table did not stop for the missing log"; exit 1; }
+	@echo "exit_edges.py rejected the route without its log"
+
+# EXIT VIAS
+# The power grid stage must stop when its exit window holds more than the
+# one strap whose stacks it expects to remove. Widened to 50 um either side
+# of the edge, lane 0's window takes in the straps 37.8 um to either side.
+PDN_TEST_DIR = $(LAYOUT_DIR)/tests/exit_vias
+.PHONY: test-exit-vias
+test-exit-vias: $(LAYOUT_DIR)/2_2_scan_swap.odb
+	@rm -rf $(PDN_TEST_DIR) && mkdir -p $(PDN_TEST_DIR)
+	@cp $< $(PDN_TEST_DIR)/
+	@LAYOUT_DIR=$(PDN_TEST_DIR) PDN_EXIT_HALF_WIDTH=50 $(LAYPNR_RUN) $(PDN_TCL) > $(PDN_TEST_DIR)/pdn.log 2>&1; \
+	status=$$?; grep -E 'exit' $(PDN_TEST_DIR)/pdn.log; \
+	if [ $$status -eq 0 ]; then echo "FAIL: the power grid passed a window with three straps"; exit 1; fi; \
+	grep -q 'lane 0 exit window holds 3 straps' $(PDN_TEST_DIR)/pdn.log || \
+	  { echo "FAIL: the power grid did not stop for the straps beside the edge"; exit 1; }
+	@echo "the power grid stage rejected the widened exit window"
 
 # CLOCK LEAVES NEAR THE SPARES
 # How far each spare group lies from a leaf of the clock tree that can take

@@ -48,20 +48,63 @@ foreach inst [macro_instances] {
   }
   set sram_box($role,$lane) [$inst getBBox]
 }
-set halo [to_dbu $::env(MACRO_PLACE_HALO)]
+# The window reaches a halo either side of the edge; PDN_EXIT_HALF_WIDTH
+# widens it for the check's own test alone.
+set half_width [to_dbu [expr {[info exists ::env(PDN_EXIT_HALF_WIDTH)] ? $::env(PDN_EXIT_HALF_WIDTH) : $::env(MACRO_PLACE_HALO)}]]
+set top_layer [[ord::get_db_tech] findLayer TopMetal1]
+set rail_layer [[ord::get_db_tech] findLayer Metal1]
+set supplies [list [[ord::get_db_block] findNet VDD] [[ord::get_db_block] findNet VSS]]
 foreach lane {0 1} {
   set grating $sram_box(grating,$lane)
   set edge [expr {$lane == 0 ? [$grating xMax] : [$grating xMin]}]
-  set window [list [expr {$edge - $halo}] [$sram_box(mirror,$lane) yMax] [expr {$edge + $halo}] [$grating yMin]]
+  set window [list [expr {$edge - $half_width}] [$sram_box(mirror,$lane) yMax] [expr {$edge + $half_width}] [$grating yMin]]
+  lassign $window left bottom right top
+
+  # expected stacks
+  # A TopMetal1 strap whose centre lies in the window meets each rail of its
+  # own net there with one stack. More than one strap there would take
+  # tracks from more than one column of the exit.
+  set straps [dict create]
+  foreach net $supplies {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $top_layer} {
+          continue
+        }
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {$x > $left && $x < $right && [$box yMin] < $top && [$box yMax] > $bottom} {
+          dict set straps $x $net
+        }
+      }
+    }
+  }
+  if {[dict size $straps] > 1} {
+    error [format "lane %d exit window holds %d straps, at x %s um" $lane [dict size $straps] \
+      [join [lmap x [dict keys $straps] {format %.2f [to_um $x]}] ", "]]
+  }
+  set expected 0
+  dict for {strap_x strap_net} $straps {
+    foreach swire [$strap_net getSWires] {
+      foreach box [$swire getWires] {
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {![$box isVia] && [$box getTechLayer] eq $rail_layer && $y > $bottom && $y < $top &&
+            [$box xMin] <= $strap_x && [$box xMax] >= $strap_x} {
+          incr expected
+        }
+      }
+    }
+  }
+
+  # removal
   set stacks [dict create]
   set vias 0
   set patches 0
-  foreach net [list [[ord::get_db_block] findNet VDD] [[ord::get_db_block] findNet VSS]] {
+  foreach net $supplies {
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        if {$x <= [lindex $window 0] || $x >= [lindex $window 2] || $y <= [lindex $window 1] || $y >= [lindex $window 3]} {
+        if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} {
           continue
         }
         if {[$box isVia]} {
@@ -75,8 +118,22 @@ foreach lane {0 1} {
       }
     }
   }
-  puts [format "lane %d exit (%.2f %.2f) to (%.2f %.2f): %d vias of %d stacks and %d patches removed" $lane \
-    {*}[lmap value $window {to_um $value}] $vias [dict size $stacks] $patches]
+  puts [format "lane %d exit (%.2f %.2f) to (%.2f %.2f): %d vias of %d stacks and %d patches removed, %d stacks expected" \
+    $lane {*}[lmap value $window {to_um $value}] $vias [dict size $stacks] $patches $expected]
+  foreach stack [dict keys $stacks] {
+    if {![dict exists $straps [lindex $stack 0]]} {
+      error [format "lane %d exit: a removed via stack at (%.2f %.2f) lies on no strap of the window" $lane \
+        {*}[lmap value $stack {to_um $value}]]
+    }
+  }
+  if {[dict size $stacks] != $expected} {
+    error "lane $lane exit: [dict size $stacks] via stacks removed, $expected expected"
+  }
+  set removed($lane) [dict size $stacks]
+}
+# Lane 0's exit is the one that overflowed with its strap's stacks in place.
+if {$removed(0) == 0} {
+  error "lane 0 exit: no via stack removed"
 }
 
 save_stage 2_3_pdn

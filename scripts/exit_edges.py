@@ -7,6 +7,8 @@ import sys
 
 TABLE = "reports/5_1_exit_edges.tsv"
 CONGESTION = "reports/5_1_grt_congestion.rpt"
+LOG = "logs/5_1_grt.log"
+TOTAL = re.compile(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$")
 VIOLATION = re.compile(r"violation type: (\w+) congestion\n\s*srcs:[^\n]*\n\s*comment: capacity:(\d+) usage:(\d+) "
                        r"congestion:(\d+)\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)")
 
@@ -52,6 +54,20 @@ def read_table(path):
     return lanes
 
 
+# The Total line of the router's final congestion report ends with the
+# overflow in all cells.
+def read_overflow(path):
+    lines = read(path).splitlines()
+    final = [index for index, line in enumerate(lines) if "Final congestion report" in line]
+    if not final:
+        fail(f"{path} has no final congestion report")
+    for line in lines[final[-1]:]:
+        match = TOTAL.match(line.strip())
+        if match:
+            return int(match.group(3))
+    fail(f"{path}: no Total line in the final congestion report")
+
+
 def read_congestion(path):
     text = read(path)
     violations = [match.groups() for match in VIOLATION.finditer(text)]
@@ -59,6 +75,26 @@ def read_congestion(path):
         fail(f"{path}: unparsed violation")
     return [(kind, int(capacity), int(usage), [float(value) for value in box])
             for kind, capacity, usage, _, *box in violations]
+
+
+# The router writes its list of congested edges only when the global route
+# overflows, and the flow deletes the list before each route. The final
+# report in the log says which case holds, so a missing list is a failure
+# wherever the log gives overflow, and a list beside a clean route is stale.
+def congestion(name, folder):
+    total = read_overflow(os.path.join(folder, LOG))
+    path = os.path.join(folder, CONGESTION)
+    if total == 0:
+        if os.path.exists(path):
+            fail(f"{name}: {path} lists congestion, but the router's final report gives no overflow")
+        return total, []
+    if not os.path.exists(path):
+        fail(f"{name}: the router's final report gives overflow {total}, but its congestion report "
+             f"{path} is missing")
+    violations = read_congestion(path)
+    if not violations:
+        fail(f"{name}: the router's final report gives overflow {total}, but {path} lists no edge")
+    return total, violations
 
 
 def check_report(name, lanes, violations):
@@ -102,22 +138,22 @@ def report(name, lanes):
 
 def main():
     parser = argparse.ArgumentParser(description="Use against capacity of the horizontal gcell edges at each "
-                                     "map channel's exit after global route; exits 1 on overflow there or "
-                                     "on a table that cannot be read")
-    parser.add_argument("layouts", nargs="+", help="NAME=LAYOUT_DIR, or NAME=TABLE for a table alone")
+                                     "map channel's exit after global route; exits 1 on overflow there, or "
+                                     "when the table or the router's congestion report is missing or "
+                                     "cannot be read")
+    parser.add_argument("layouts", nargs="+", help="NAME=LAYOUT_DIR")
     args = parser.parse_args()
 
     overflowed = []
     for entry in args.layouts:
-        name, _, path = entry.partition("=")
-        if not path:
+        name, _, folder = entry.partition("=")
+        if not folder or not os.path.isdir(folder):
             fail(f"{entry} is not NAME=LAYOUT_DIR")
-        table = os.path.join(path, TABLE) if os.path.isdir(path) else path
-        lanes = read_table(table)
-        congestion = os.path.join(path, CONGESTION)
-        if os.path.isdir(path) and os.path.exists(congestion):
-            check_report(name, lanes, read_congestion(congestion))
+        lanes = read_table(os.path.join(folder, TABLE))
+        total, violations = congestion(name, folder)
+        check_report(name, lanes, violations)
         overflows = report(name, lanes)
+        print(f"{name}: global route overflow {total}, {len(violations)} congested edges listed")
         print()
         if overflows:
             overflowed.append(f"{name} ({', '.join(overflows)})")
