@@ -40,6 +40,29 @@ foreach lane {0 1} {
   lappend exits $lane $line $rows
 }
 
+# BIST BRANCHES
+# Each branch to lane 1 keeps both its buffers, kept from repair, with the
+# far one east of lane 0's exit column.
+set exit_right [expr {[$sram_box(grating,0) xMax] + [to_dbu $::env(MAP_EXIT_WIDTH)]}]
+set far_buffers 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(bist_lane1_.*)_far$} [$inst getName] -> stem]} {
+    continue
+  }
+  set near [$block findInst ${stem}_near]
+  if {$near eq "NULL" || ![$near isDoNotTouch] || ![$inst isDoNotTouch]} {
+    error "[$inst getName] lacks its near buffer or is no longer kept from repair"
+  }
+  if {[lindex [$inst getLocation] 0] < $exit_right} {
+    error [format "%s stands at x %.1f um, inside lane 0's exit column" [$inst getName] [to_um [lindex [$inst getLocation] 0]]]
+  }
+  incr far_buffers
+}
+if {$far_buffers == 0} {
+  error "no BIST branch to lane 1"
+}
+puts "BIST branches to lane 1: $far_buffers"
+
 # HORIZONTAL LAYERS
 set layers {}
 set first [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
