@@ -66,18 +66,9 @@ foreach lane {0 1} {
     set exit_right [to_um [$grating_box xMin]]
     set exit_left [expr {$exit_right - $::env(MAP_EXIT_WIDTH)}]
   }
-  set exit_bottom [expr {[to_um [$mirror_box yMax]] + $halo}]
-  set exit_top [expr {[to_um [$grating_box yMin]] - $halo + $corner}]
-
-  # On lane 0 the exit's wires turn north and south right past the edge,
-  # where the global route of several seeds overflowed Metal4 by a track
-  # beside the grating and beside the mouth. There the column is kept
-  # sparse from the mouth's foot to the grating's top.
-  if {$lane == 0} {
-    set exit_bottom [expr {[to_um [$mirror_box yMax]] - $::env(MAP_MOUTH_HEIGHT)}]
-    set exit_top [expr {min([to_um [$grating_box yMax]] + $halo, $core_top)}]
-  }
-  create_blockage -max_density $::env(MAP_CHANNEL_DENSITY) -region [list $exit_left $exit_bottom $exit_right $exit_top]
+  create_blockage -max_density $::env(MAP_CHANNEL_DENSITY) -region [list \
+    $exit_left [expr {[to_um [$mirror_box yMax]] + $halo}] \
+    $exit_right [expr {[to_um [$grating_box yMin]] - $halo + $corner}]]
 }
 
 # ACTUATOR CHANNEL

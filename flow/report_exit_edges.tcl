@@ -42,8 +42,8 @@ foreach lane {0 1} {
 
 # BIST BRANCHES
 # Each branch to lane 1 keeps both its buffers, kept from repair, with the
-# far one east of lane 0's exit column.
-set exit_right [expr {[$sram_box(grating,0) xMax] + [to_dbu $::env(MAP_EXIT_WIDTH)]}]
+# far one more than a halo east of lane 0's exit.
+set exit_right [expr {[$sram_box(grating,0) xMax] + [to_dbu $::env(MACRO_PLACE_HALO)]}]
 set far_buffers 0
 foreach inst [$block getInsts] {
   if {![regexp {^(bist_lane1_.*)_far$} [$inst getName] -> stem]} {
@@ -54,7 +54,7 @@ foreach inst [$block getInsts] {
     error "[$inst getName] lacks its near buffer or is no longer kept from repair"
   }
   if {[lindex [$inst getLocation] 0] < $exit_right} {
-    error [format "%s stands at x %.1f um, inside lane 0's exit column" [$inst getName] [to_um [lindex [$inst getLocation] 0]]]
+    error [format "%s stands at x %.1f um, west of lane 0's exit and its halo" [$inst getName] [to_um [lindex [$inst getLocation] 0]]]
   }
   incr far_buffers
 }

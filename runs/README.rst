@@ -464,7 +464,7 @@ or report lines, the diagnosis and the fix.
      -
      - exit edges 27 to 29 tracks, full on every seed
    * - exit-2
-     - 04638f6
+     - 04638f6 (0395655 on main), release 1.3's RTL
      - make exit-edges on release 1.3's global routes (release-1.3,
        spseeds-11): FAIL on seeds 2 and 6, as the router reports
      -
@@ -474,7 +474,7 @@ or report lines, the diagnosis and the fix.
      -
      - exit rows 27 to 29 tracks
    * - exseeds-1
-     - 26b5925
+     - 26b5925 (2ff805c on main), release 1.3's RTL
      - make route-seeds (4 threads) with the exit's via stacks and the
        lane 1 BIST chains taken out; make exit-edges passes
      - +0.373 to +0.721 (global route)
@@ -484,7 +484,7 @@ or report lines, the diagnosis and the fix.
      -
      - exit rows 31 to 33 tracks, at most 29 used
    * - exit-3
-     - 04638f6
+     - 04638f6 (0395655 on main), release 1.3's RTL
      - make gds, committed seed (flow's final report)
      - +0.536
      - 0
@@ -493,7 +493,7 @@ or report lines, the diagnosis and the fix.
      - 0
      - 101,081 placed cells
    * - exit-so1
-     - 04638f6
+     - 04638f6 (0395655 on main), release 1.3's RTL
      - signoff --only grid,ir,routing,placement on exit-3: 4 passed
      -
      -
@@ -501,6 +501,27 @@ or report lines, the diagnosis and the fix.
      -
      - 0 (router)
      - IR drop 0.494 % VDD, 0.241 % VSS
+   * - exf12-1
+     - 7a172c7 with the far buffers in a row, released after the first
+       repair
+     - global route of seeds 1 and 3 (2 threads each); the later repair
+       removed 61 near and 45 far branch buffers
+     - +0.054, -0.022 (global route)
+     -
+     -
+     - 2 and 0
+     -
+     -
+   * - excol-1
+     - 392478a
+     - make route-seeds and make exit-edges, seeds 1 to 6 (2 threads a
+       seed): exits pass, global route fails under lane 0's mirror
+     - -1.599 to +0.637 (global route)
+     -
+     -
+     - 1, 1, 1, 0, 1, 5 on seeds 1 to 6
+     -
+     - lane 0 exit rows at most 23/29; trial withdrawn
    * - timing-1.2
      - 1786753
      - release 1.2 rebuilt; sign-off's slack check alone
@@ -534,5 +555,5 @@ release-1.2), ``spare_cells.rst`` (release 1.3: spare-1 to spare-6,
 spseeds-1 to spseeds-10, ci-13a, rec-3 and release-1.3),
 ``saturated_clear.rst`` (release 1.4: tb-1.3, fn-1.4, meco-1 to meco-3,
 meco-cones-2, release-1.4a, release-1.4b, rec-4, release-1.4, release-1.4c,
-retry-tool, spseeds-11, exit-1 and timing-1.2), ``channel_exit.rst`` (exit-2, exseeds-1, exit-3 and
-exit-so1).
+retry-tool, spseeds-11, exit-1 and timing-1.2), ``channel_exit.rst`` (exit-2, exseeds-1, exit-3,
+exit-so1, exf12-1 and excol-1).

@@ -22,9 +22,15 @@ of both causes in the base layers. The runs that decided something:
      - ``make route-seeds`` (4 threads) with the fix, then ``make
        exit-edges`` on the committed seed and seeds 2 to 6
    * - exit-3
-     - ``make gds`` of the committed seed with the fix, on 04638f6
+     - ``make gds`` of the committed seed with the fix
    * - exit-so1
      - sign-off on exit-3, groups grid, ir, routing and placement
+
+These four runs were made in a clone branched from 2271be8, so on release
+1.3's RTL. exseeds-1 ran on 26b5925 and the other three on 04638f6; on main
+these commits are 2ff805c and 0395655 (with c8ae1ed for the grid and
+564f219 for this record), which carry the release 1.5 RTL, so main's
+figures differ from theirs.
 
 Causes
 ------
@@ -194,3 +200,82 @@ Sign-off's timing, power, DRC and LVS were not run on exit-3, so its setup
 and hold are the flow's own reports and not sign-off's. Power against the
 30.0 mW target rests on the drop analysis's own figure, not on sign-off's
 power check. The views and ``doc/layout.png`` were not rebuilt.
+
+Release 1.5 base: the column beside lane 0's SRAMs
+--------------------------------------------------
+
+On main's build of b5291f2 every exit passed, but the global route
+overflowed by a track at the vertical Metal4 edges x = 900.0 to 907.2 um,
+at y = 1490.4 um on seed 1 and y = 1188.0 um on seed 3. The router's
+congestion reports name only lane 0's nets there (grating and mirror write
+data, ``u_interp`` nets) and repair buffers; no BIST branch and no spare
+clock leaf. In the guides of seed 3, lane 0's nets fill 14 to 20 of the
+18 Metal4 tracks in each gcell from x = 864 to 930 um, over the whole height
+from y = 1050 to 1550 um. The 139 far buffers, placed at one point, were
+spread by the legalizer over x 921 to 1013 um and y 1092 to 1187 um, and
+their trunks took 5 to 7 Metal4 tracks at x 943 to 972 um there.
+
+Trials, both with the grid and exit checks of 7a172c7:
+
+* exf12-1 (seeds 1 and 3 to the global route, 2 threads each): one far
+  buffer a branch, in the row at y = 1161.7 um, at the x where the line
+  from its register to the centre of its lane 1 pins crosses that row, and
+  no nearer than a buffer width to the last (x 960.1 to 1490.0 um). The
+  branch buffers were released after the first repair. Seed 3 came to 0
+  overflow, seed 1 to 2 (Metal4 at y = 1497.6 um, x = 900.0 and 936.0 um).
+  The repair after the clock tree, which removed 4,701 buffers in all,
+  removed 61 near and 45 far buffers of the 139 branches, so releasing
+  them is not safe for the branch and they stay kept from repair.
+* excol-1 (392478a, all six seeds): the far buffers as in exf12-1 but kept
+  from every repair, and lane 0's exit column (80 um wide) kept at 30 %
+  density from the mouth's foot (y = 1108 um) to the grating's top. Metal4
+  beside the SRAMs cleared on every seed, but the cells pushed out of the
+  column went under the mirror, and the horizontal edges at x = 482.4 um
+  (under the mirror's inner corner, y 1044 to 1152 um) overflowed. Of the
+  140 nets listed on seed 6's five edges, 42 are lane 0's, 77 repair nets
+  and 14 BIST trunks. Seed 3's setup at the global route fell to -1.599 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Seed
+     - main, b5291f2: overflow, setup
+     - excol-1: overflow, setup
+     - excol-1: where
+   * - 1 (committed)
+     - 1, +0.029 ns
+     - 1, +0.153 ns
+     - x 482.4, y 1144.8 (horizontal)
+   * - 2
+     - 0, +0.432 ns
+     - 1, +0.415 ns
+     - x 367.2, y 1087.2 (horizontal)
+   * - 3
+     - 1, +0.095 ns
+     - 1, -1.599 ns
+     - x 482.4, y 1044.0 (vertical)
+   * - 4
+     - 0, +0.385 ns
+     - 0, +0.637 ns
+     -
+   * - 5
+     - 0, +0.728 ns
+     - 1, +0.383 ns
+     - x 482.4, y 1123.2 (horizontal)
+   * - 6
+     - 0, +0.189 ns
+     - 5, +0.093 ns
+     - x 482.4, y 1080.0 to 1144.8 (horizontal)
+
+``make exit-edges`` on excol-1 passes on all six layouts. The tightest lane 0
+exit row is now 21/29 (seed 1) to 23/29 (seed 5), against 27/29 on main, and
+lane 1's is 28/29 or 29/31. All 139 branches keep both buffers on every
+seed.
+
+The trial is withdrawn: the flow is back to main's far point and exit
+blockage, with the grid check, the exit table's report check and its
+branch check kept. Neither make gds nor sign-off was run, since the
+committed seed does not clear the global route. The column's Metal4 and
+the horizontal edges under the mirror's inner corner now compete for the
+same lane 0 logic, and the fix stays open.
