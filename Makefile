@@ -672,6 +672,7 @@ test-check-spares:
 	@$(call spare_case,bad_id,id,id: spare_id_3 is 14\.40 um from u_ring_ctrl\.u_id\.g_bit\[3\]\.u_cell)
 	@$(call spare_case,bad_tie,connection,connection: spare_01_01_9 pin S is floating)
 	@$(call spare_case,bad_id_both,id,id: bit 5: both u_ring_ctrl\.u_id\.g_bit\[5\]\.u_cell and spare_id_5 drive u_ring_ctrl\.u_id\.id\[5\]$$)
+	@$(call spare_case,bad_partner_open,id,id: spare_id_2 pin L_HI has no net$$)
 	@$(call spare_good,good_clocked,$(SPARE_CASE_ID))
 	@$(call spare_case,bad_clocked,connection,connection: spare_01_01_0 pin CLK shares net u_core\._998__net with u_core\._998_ Y$$)
 	@$(call spare_used_good,used_good,$(SPARE_CASE_CHANGED_ID))

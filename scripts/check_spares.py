@@ -714,6 +714,11 @@ def check(args, layout, masters, mix, group_pattern, id_pattern, changes, kept):
         for cell in pair:
             for pin in signal_pins(masters, components[cell]["master"], "OUTPUT"):
                 net = connection.get((cell, pin))
+                # An open output drops the tie from the netlist, and the
+                # bit could then move only by adding a cell.
+                if net is None:
+                    faults.append(f"{cell} pin {pin} has no net")
+                    continue
                 others = [(instance, other) for instance, other in nets.get(net, []) if instance not in pair]
                 if any(instance == "PIN" or not instance.startswith(args.spare_prefix) for instance, _ in others):
                     driving.append((cell, net))

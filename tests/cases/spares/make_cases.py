@@ -153,7 +153,7 @@ CLOCKED_GROUP = "spare_01_01"
 
 
 def build(drop_mux=False, float_pin=None, extra_logic=False, far_cell=False, far_partner=None, moved_bits=(),
-          shorted_bit=None, change=None, clock_driver=None):
+          shorted_bit=None, change=None, clock_driver=None, open_partner=None):
     case = Case()
     moved = change_spares(case, **change) if change is not None else set()
     for column, row, site, first_row in GROUPS:
@@ -233,13 +233,18 @@ def build(drop_mux=False, float_pin=None, extra_logic=False, far_cell=False, far
         case.place(partner, "sg13g2_tielo" if high else "sg13g2_tiehi", x + offset * SITE, ID_ROW)
         case.place(load, "sg13g2_a22oi_1", x, ID_ROW + 1)
         drivers = [(tie, "L_HI" if high else "L_LO")]
+        # the tie off the read net keeps a net of its own
+        own = [(partner, "L_LO" if high else "L_HI")]
         if bit in moved_bits:
             case.changes.append(f"disconnect {tie} {drivers[0][1]}")
-            drivers = [(partner, "L_LO" if high else "L_HI")]
+            drivers, own = own, drivers
             case.changes.append(f"connect {partner} {drivers[0][1]} u_ring_ctrl.u_id.id[{bit}]")
         elif bit == shorted_bit:
-            drivers.append((partner, "L_LO" if high else "L_HI"))
+            drivers += own
+            own = []
         case.connect(f"u_ring_ctrl.u_id.id[{bit}]", drivers + [(load, "A1")])
+        if own and bit != open_partner:
+            case.connect(f"spare_id_{bit}_net", own)
     return case
 
 
@@ -254,6 +259,7 @@ def main():
         "bad_tie": (build(float_pin=("spare_01_01_9", "S")), 400000),
         "good_moved_id": (build(moved_bits=(0,)), 400000),
         "bad_id_both": (build(shorted_bit=5), 400000),
+        "bad_partner_open": (build(open_partner=2), 400000),
         "good_clocked": (build(clock_driver="sg13g2_buf_2"), 400000),
         "bad_clocked": (build(clock_driver="sg13g2_nand2_1"), 400000),
         "used_good": (build(change={}), 400000),
