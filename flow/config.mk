@@ -119,9 +119,10 @@ export CTS_LEAF_SPAN = 150
 export CTS_TAP_GROUPS = core lane0 {g_lane[0]} 8 core lane1 {g_lane[1]} 8 core network {u_slots u_frame} 1 \
   core capture {u_capture} 2 core actuator {u_act} 1 core bist {u_bist} 1 \
   ring ring_lane0 {g_ring_lane[0]} 2 ring ring_lane1 {g_ring_lane[1]} 2 ring ring_map {u_ring_map} 1
-# The registers of this many spare groups, those nearest the ring units,
-# hang on ring_clk leaves of their own.
+# This many spare groups, those nearest the ring units, get a ring_clk leaf
+# within the reach, which keeps a margin to SPARE_REACH for legalization.
 export CTS_SPARE_RING_GROUPS = 66
+export CTS_SPARE_RING_REACH = 120
 # Trim of the routed tree: leaves early against the reference quantile of
 # their clock get pads, and late ones a stronger cell.
 export CLOCK_TRIM_REFERENCE = 0.75

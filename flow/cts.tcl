@@ -190,68 +190,6 @@ foreach {domain net} [list core $core_net ring $ring_net] {
   puts [format "%s clock: %d register pins, %d gates" $domain [llength [dict get $sinks $domain]] [llength [dict get $gates $domain]]]
 }
 
-# SPARE REGISTERS ON RING_CLK
-# The spare groups nearest the ring units get their register onto a ring_clk
-# leaf of its own, beside the group, so that a metal change finds an ungated
-# ring_clk load there with seven more free. The register stays in reset with
-# its data and scan inputs tied. Its clock comes off the group's tielo, whose
-# net is dont_touch, so that is lifted for the change.
-set ring_tops {g_ring_lane u_ring_ctrl u_ring_map u_ring_route}
-set ring_points {}
-foreach inst [$block getInsts] {
-  if {[regsub {\[.*} [top_name $inst] {}] in $ring_tops} {
-    lappend ring_points [inst_centre $inst]
-  }
-}
-set group_points {}
-set group_register {}
-foreach inst [$block getInsts] {
-  if {[regexp {^spare_([0-9]+_[0-9]+)_} [$inst getName] -> key]} {
-    dict lappend group_points $key [inst_centre $inst]
-    if {[is_register $inst]} {
-      dict set group_register $key $inst
-    }
-  }
-}
-set nearest_groups {}
-dict for {key points} $group_points {
-  lassign [mean_point $points] x y
-  set nearest inf
-  foreach point $ring_points {
-    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
-    if {$distance < $nearest} {
-      set nearest $distance
-    }
-  }
-  lappend nearest_groups [list $key $nearest]
-}
-set spare_count $::env(CTS_SPARE_RING_GROUPS)
-set spare_registers {}
-foreach entry [lrange [lsort -real -index 1 $nearest_groups] 0 [expr {$spare_count - 1}]] {
-  lassign $entry key nearest
-  if {![dict exists $group_register $key]} {
-    error "spare group $key has no register"
-  }
-  set register [dict get $group_register $key]
-  set clock_pin [$register findITerm CLK]
-  set tie_net [$clock_pin getNet]
-  set held [expr {$tie_net ne "NULL" && [$tie_net isDoNotTouch]}]
-  if {$held} {
-    $tie_net setDoNotTouch 0
-  }
-  $clock_pin disconnect
-  if {$held} {
-    $tie_net setDoNotTouch 1
-  }
-  $clock_pin connect $ring_net
-  dict lappend sinks ring [list $clock_pin spare]
-  lappend spare_registers [$register getName]
-  puts [format "spare group %s: register %s on ring_clk, %.1f um from the ring units" $key [$register getName] $nearest]
-}
-if {[llength $spare_registers] != $spare_count} {
-  error "[llength $spare_registers] spare registers on ring_clk, not $spare_count"
-}
-
 # TAPS
 # Each group of registers gets its taps at the centres of a k-means split
 # of its registers; every register then joins the nearest tap of its clock.
@@ -308,18 +246,12 @@ proc local_sets {loads} {
   set by_gate {}
   foreach member $loads {
     lassign $member iterm gate
-    dict lappend by_gate [expr {$gate in {"" spare} ? $gate : [$gate getName]}] $iterm
+    dict lappend by_gate [expr {$gate eq "" ? "" : [$gate getName]}] $iterm
   }
   set parts {}
   foreach gate_name [lsort [dict keys $by_gate]] {
     set items [lmap iterm [dict get $by_gate $gate_name] {list $iterm {*}[inst_centre [$iterm getInst]]}]
-    # spare registers fill one local buffer's eight leaves a set
-    if {$gate_name eq "spare"} {
-      set split [halve $items $::fanout_limit]
-    } else {
-      set split [halve $items $::env(CTS_LOCAL_REGISTERS) $::env(CTS_LOCAL_SPAN)]
-    }
-    foreach part $split {
+    foreach part [halve $items $::env(CTS_LOCAL_REGISTERS) $::env(CTS_LOCAL_SPAN)] {
       lappend parts [list $gate_name [lmap item $part {lindex $item 0}]]
     }
   }
@@ -361,7 +293,6 @@ for {set attempt 0} {1} {incr attempt} {
 # tree is more than two levels deep or reaches far; larger sets are split by
 # place into several copies.
 set local_roots {}
-set spare_roots {}
 set copies 0
 set first_tap {}
 set copy_count {}
@@ -376,13 +307,10 @@ foreach domain {core ring} {
     set free_index 0
     foreach entry $parts {
       lassign $entry gate_name loads
-      set gate [expr {$gate_name in {"" spare} ? "" : [$block findInst $gate_name]}]
+      set gate [expr {$gate_name eq "" ? "" : [$block findInst $gate_name]}]
       if {$gate eq ""} {
         set root [clock_cell $::env(CTS_FREE_BUFFER) clock_free_${name}_$free_index $tap_x $tap_y ""]
         incr free_index
-        if {$gate_name eq "spare"} {
-          dict set spare_roots [$root getName] 1
-        }
         set root_net [output_net $root]
         set input [$root findITerm A]
       } elseif {![dict exists $first_tap $gate_name]} {
@@ -533,18 +461,9 @@ foreach entry $local_roots {
       lappend items [list $iterm {*}[inst_centre [$iterm getInst]]]
     }
   }
-  # A spare set's local buffer stands among its groups, and each register
-  # gets a leaf of its own beside its group.
-  set spare_set [dict exists $spare_roots [$inst getName]]
-  if {$spare_set} {
-    set parts [lmap item $items {list $item}]
-    set local_place [mean_point [lmap item $items {lrange $item 1 2}]]
-  } else {
-    set parts [halve $items $fanout_limit $::env(CTS_LEAF_SPAN)]
-    if {[llength $parts] > $fanout_limit} {
-      set parts [halve $items $fanout_limit]
-    }
-    set local_place [inst_centre $inst]
+  set parts [halve $items $fanout_limit $::env(CTS_LEAF_SPAN)]
+  if {[llength $parts] > $fanout_limit} {
+    set parts [halve $items $fanout_limit]
   }
   if {[llength $parts] > $fanout_limit} {
     error "[$inst getName] has [llength $items] registers, more than two levels of $fanout_limit take"
@@ -552,15 +471,11 @@ foreach entry $local_roots {
   foreach item $items {
     [lindex $item 0] disconnect
   }
-  set local [clock_cell $::env(CTS_LOCAL_BUFFER) clock_local_$index {*}$local_place $net]
+  set local [clock_cell $::env(CTS_LOCAL_BUFFER) clock_local_$index {*}[inst_centre $inst] $net]
   dict set ::local_buffer [$inst getName] $local
   set part_index 0
   foreach cluster $parts {
-    set leaf_name clock_leaf_${index}_$part_index
-    if {$spare_set} {
-      set leaf_name clock_leaf_[regsub {_[0-9]+$} [[[lindex $cluster 0 0] getInst] getName] {}]
-    }
-    set leaf [clock_cell $::env(CTS_LEAF_BUFFER) $leaf_name \
+    set leaf [clock_cell $::env(CTS_LEAF_BUFFER) clock_leaf_${index}_$part_index \
       {*}[mean_point [lmap item $cluster {lrange $item 1 2}]] [output_net $local]]
     foreach item $cluster {
       [lindex $item 0] connect [output_net $leaf]
@@ -896,6 +811,315 @@ dict for {name iterms} $sram_pins {
 detailed_placement
 estimate_parasitics -placement
 puts [join $sram_report \n]
+
+# SPARE LEAVES ON RING_CLK
+# The spare groups nearest the ring units each get a free ungated ring_clk
+# leaf within CTS_SPARE_RING_REACH of their centre. A leaf serves every group
+# in its reach, so up to four neighbours share one, and it clocks the spare
+# register nearest to it, which stays in reset with its data and scan inputs
+# tied. These cells come after the padding and the SRAM taps and are
+# legalized alone: built earlier, they moved core_clk cells in every later
+# legalization and changed which local trees got pads.
+set ring_tops {g_ring_lane u_ring_ctrl u_ring_map u_ring_route}
+set ring_points {}
+foreach inst [$block getInsts] {
+  if {[regsub {\[.*} [top_name $inst] {}] in $ring_tops} {
+    lappend ring_points [inst_centre $inst]
+  }
+}
+set group_points {}
+set group_registers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_([0-9]+_[0-9]+)_} [$inst getName] -> key]} {
+    dict lappend group_points $key [inst_centre $inst]
+    if {[is_register $inst]} {
+      dict set group_registers $key $inst
+    }
+  }
+}
+set nearest_groups {}
+dict for {key points} $group_points {
+  lassign [mean_point $points] x y
+  set nearest inf
+  foreach point $ring_points {
+    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  lappend nearest_groups [list $key $nearest $x $y]
+}
+set spare_count $::env(CTS_SPARE_RING_GROUPS)
+set spare_reach $::env(CTS_SPARE_RING_REACH)
+set chosen [lrange [lsort -real -index 1 $nearest_groups] 0 [expr {$spare_count - 1}]]
+if {[llength $chosen] != $spare_count} {
+  error "[llength $chosen] spare groups, not $spare_count"
+}
+
+# Candidate places are the centres of the boxes round up to four chosen
+# groups; each covers every chosen group within reach. The place that covers
+# most groups still without a leaf is taken until every group has one.
+proc covered_by {x y} {
+  set covered {}
+  set index 0
+  foreach entry $::chosen {
+    if {abs([lindex $entry 2] - $x) + abs([lindex $entry 3] - $y) <= $::spare_reach} {
+      lappend covered $index
+    }
+    incr index
+  }
+  return $covered
+}
+
+proc box_centre {indices} {
+  set xs [lmap index $indices {lindex $::chosen $index 2}]
+  set ys [lmap index $indices {lindex $::chosen $index 3}]
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
+}
+
+# A place inside a placement blockage, such as the channel band, moves to
+# the blockage's nearest edge, which legalization would do anyway.
+set blocked {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend blocked [list [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]]
+}
+
+proc clear_place {x y} {
+  foreach box $::blocked {
+    lassign $box x_min y_min x_max y_max
+    if {$x <= $x_min || $x >= $x_max || $y <= $y_min || $y >= $y_max} {
+      continue
+    }
+    set moves [list [list [expr {$x - $x_min + 2}] [expr {$x_min - 2}] $y] [list [expr {$x_max - $x + 2}] [expr {$x_max + 2}] $y] \
+      [list [expr {$y - $y_min + 2}] $x [expr {$y_min - 2}]] [list [expr {$y_max - $y + 2}] $x [expr {$y_max + 2}]]]
+    lassign [lindex [lsort -real -index 0 $moves] 0] - x y
+  }
+  return [list $x $y]
+}
+
+set candidates {}
+for {set first 0} {$first < $spare_count} {incr first} {
+  set near {}
+  for {set other [expr {$first + 1}]} {$other < $spare_count} {incr other} {
+    if {abs([lindex $chosen $first 2] - [lindex $chosen $other 2]) + abs([lindex $chosen $first 3] - [lindex $chosen $other 3]) <= 2 * $spare_reach} {
+      lappend near $other
+    }
+  }
+  set sets [list [list $first]]
+  foreach a $near {
+    lappend sets [list $first $a]
+    foreach b $near {
+      if {$b <= $a} continue
+      lappend sets [list $first $a $b]
+      foreach c $near {
+        if {$c <= $b} continue
+        lappend sets [list $first $a $b $c]
+      }
+    }
+  }
+  foreach members $sets {
+    lassign [clear_place {*}[box_centre $members]] x y
+    set place [format "%.2f %.2f" $x $y]
+    if {![dict exists $candidates $place]} {
+      dict set candidates $place [covered_by $x $y]
+    }
+  }
+}
+
+set uncovered {}
+for {set index 0} {$index < $spare_count} {incr index} {
+  dict set uncovered $index 1
+}
+set spare_leaves {}
+while {[dict size $uncovered] > 0} {
+  set best ""
+  set best_count 0
+  set best_distance inf
+  dict for {place covered} $candidates {
+    set fresh {}
+    foreach index $covered {
+      if {[dict exists $uncovered $index]} {
+        lappend fresh $index
+      }
+    }
+    if {[llength $fresh] == 0 || [llength $fresh] < $best_count} {
+      continue
+    }
+    lassign $place x y
+    set distance 0.0
+    foreach index $fresh {
+      set distance [expr {$distance + abs([lindex $chosen $index 2] - $x) + abs([lindex $chosen $index 3] - $y)}]
+    }
+    if {[llength $fresh] > $best_count || $distance < $best_distance} {
+      set best $place
+      set best_count [llength $fresh]
+      set best_distance $distance
+      set best_fresh $fresh
+    }
+  }
+  if {$best eq ""} {
+    error "spare groups [dict keys $uncovered] have no place for a ring_clk leaf"
+  }
+  lassign $best x y
+  set register ""
+  set register_distance inf
+  foreach index $best_fresh {
+    dict unset uncovered $index
+    set key [lindex $chosen $index 0]
+    if {![dict exists $group_registers $key]} {
+      error "spare group $key has no register"
+    }
+    lassign [inst_centre [dict get $group_registers $key]] register_x register_y
+    set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+    if {$distance < $register_distance} {
+      set register [dict get $group_registers $key]
+      set register_distance $distance
+    }
+  }
+  lappend spare_leaves [list $register $x $y [lmap index $best_fresh {lindex $chosen $index 0}]]
+}
+
+proc legalize_alone {cells} {
+  set moving {}
+  foreach inst $cells {
+    dict set moving [$inst getName] 1
+  }
+  set firmed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+      lappend firmed $inst
+    }
+  }
+  detailed_placement
+  foreach inst $firmed {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc leaf_register {leaf} {
+  foreach iterm [[output_net $leaf] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "[$leaf getName] clocks no register"
+}
+
+proc spare_leaf {register x y} {
+  set clock_pin [$register findITerm CLK]
+  set tie_net [$clock_pin getNet]
+  set held [expr {$tie_net ne "NULL" && [$tie_net isDoNotTouch]}]
+  if {$held} {
+    $tie_net setDoNotTouch 0
+  }
+  $clock_pin disconnect
+  if {$held} {
+    $tie_net setDoNotTouch 1
+  }
+  set leaf [clock_cell $::env(CTS_LEAF_BUFFER) clock_leaf_[regsub {_[0-9]+$} [$register getName] {}] $x $y ""]
+  $clock_pin connect [output_net $leaf]
+  return $leaf
+}
+
+# Legalization may push a leaf from its place in a crowded spot. A group
+# that then lies more than SPARE_REACH less 5 um from its leaf gets a leaf of
+# its own at its centre, clocking its own register.
+set leaf_groups {}
+foreach entry $spare_leaves {
+  lassign $entry register x y groups
+  dict set leaf_groups [spare_leaf $register $x $y] $groups
+}
+set limit [expr {$::env(SPARE_REACH) - 5}]
+for {set round 0} {1} {incr round} {
+  legalize_alone [dict keys $leaf_groups]
+  set farthest 0.0
+  set strays {}
+  dict for {leaf groups} $leaf_groups {
+    lassign [inst_centre $leaf] x y
+    set register [leaf_register $leaf]
+    foreach key $groups {
+      lassign [mean_point [dict get $group_points $key]] group_x group_y
+      set distance [expr {abs($group_x - $x) + abs($group_y - $y)}]
+      set farthest [expr {max($farthest, $distance)}]
+      if {$distance > $limit && [dict get $group_registers $key] ne $register} {
+        lappend strays $leaf $key $distance
+      } elseif {$distance > $limit} {
+        error [format "spare group %s is %.1f um from the leaf that clocks its register" $key $distance]
+      }
+    }
+  }
+  puts [format "legalization round %d: farthest spare group %.1f um from its ring_clk leaf" $round $farthest]
+  if {[llength $strays] == 0} {
+    break
+  }
+  if {$round == 3} {
+    error "spare groups still beyond $limit um of their ring_clk leaf: $strays"
+  }
+  foreach {leaf key distance} $strays {
+    dict set leaf_groups $leaf [lsearch -all -inline -not -exact [dict get $leaf_groups $leaf] $key]
+    lassign [clear_place {*}[mean_point [dict get $group_points $key]]] x y
+    set own [spare_leaf [dict get $group_registers $key] $x $y]
+    dict set leaf_groups $own [list $key]
+    puts [format "  group %s, %.1f um from %s, gets %s" $key $distance [$leaf getName] [$own getName]]
+  }
+}
+
+# The leaves share local buffers, up to eight within twice CTS_LOCAL_SPAN.
+# Each local buffer hangs on a root beside the nearest ring tap's distributor
+# with room for one more load, so that the distributor sees one small input
+# rather than the long wire, and the ring_clk arrivals of its other loads stay
+# put. The root is a distributor cell, as a free root's cell left 0.6 ns of
+# slew at the local buffer.
+set ring_distributors {}
+foreach tap [dict get $taps ring] {
+  lassign $tap name tap_x tap_y
+  foreach inst [$block getInsts] {
+    if {[string match clock_distributor_${name}_* [$inst getName]]} {
+      lappend ring_distributors [list $inst $tap_x $tap_y]
+    }
+  }
+}
+set spare_cells [dict keys $leaf_groups]
+set locals {}
+set local_index 0
+foreach part [halve [lmap leaf $spare_cells {list $leaf {*}[inst_centre $leaf]}] $fanout_limit [expr {2 * $::env(CTS_LOCAL_SPAN)}]] {
+  lassign [mean_point [lmap item $part {lrange $item 1 2}]] x y
+  set feed ""
+  set feed_distance inf
+  foreach entry $ring_distributors {
+    lassign $entry inst tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {[llength [[output_net $inst] getITerms]] - 1 < $fanout_limit && $distance < $feed_distance} {
+      set feed $inst
+      set feed_distance $distance
+    }
+  }
+  if {$feed eq ""} {
+    error "no ring distributor has room for a spare local buffer"
+  }
+  set root [clock_cell $::env(CTS_DISTRIBUTOR_BUFFER) clock_root_spare_$local_index {*}[inst_centre $feed] [output_net $feed]]
+  set local [clock_cell $::env(CTS_LOCAL_BUFFER) clock_local_spare_$local_index $x $y [output_net $root]]
+  lappend locals $root $local
+  foreach item $part {
+    set leaf [lindex $item 0]
+    [$leaf findITerm A] connect [output_net $local]
+    set register [leaf_register $leaf]
+    puts [format "%s at %7.1f %7.1f on %s: clocks %s, serves %s" [$leaf getName] {*}[inst_centre $leaf] \
+      [$feed getName] [$register getName] [join [dict get $leaf_groups $leaf] " "]]
+  }
+  incr local_index
+}
+legalize_alone $locals
+lappend spare_cells {*}$locals
+puts "spare ring_clk leaves: [dict size $leaf_groups] for $spare_count groups, $local_index local buffers with their roots"
+foreach inst $spare_cells {
+  $inst setDoNotTouch 1
+  set_dont_touch [get_cells [$inst getName]]
+}
+estimate_parasitics -placement
 
 # CHECKS
 report_clock_latency -corner slow
