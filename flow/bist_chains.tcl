@@ -3,8 +3,8 @@
 # repair buffered each such net as one tree through lane 0's channel and out
 # of its exit, which overflowed there. Lane 1's pins get a branch of their
 # own first: a buffer beside the register drives a second one south-east of
-# lane 0's SRAMs, past the exit. Both are kept from repair, so that the
-# branch point stays where it is placed.
+# lane 0's SRAMs, midway between the lanes. Both are kept from repair, so
+# that the branch point stays where it is placed.
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster $::env(BIST_CHAIN_BUFFER)]
 if {$buffer_master eq "NULL"} {
@@ -18,7 +18,11 @@ foreach inst [macro_instances] {
   set sram_box($role,$lane) [$inst getBBox]
 }
 set halo [to_dbu $::env(MACRO_PLACE_HALO)]
-set far_x [expr {[$sram_box(grating,0) xMax] + [to_dbu $::env(MAP_EXIT_WIDTH)] + $halo}]
+# The far buffers stand midway between the lanes. Placed just past lane 0's
+# exit, their trunks turned north in the strap column beside lane 0's SRAMs,
+# whose Metal4 the lane's own nets already fill, and seeds 1 and 3
+# overflowed there by a track.
+set far_x [expr {([$sram_box(grating,0) xMax] + [$sram_box(grating,1) xMin]) / 2}]
 set far_y [expr {[$sram_box(mirror,0) yMin] - $halo}]
 
 # lane 1's BIST pins, by the net that drives them
