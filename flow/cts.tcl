@@ -837,9 +837,32 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Groups in the map channels between each lane's two SRAMs are left out.
+# The channel's rows are full of read registers, and a leaf for such a group
+# was legalized more than 150 um from it.
+set channels {}
+foreach inst [macro_instances] {
+  if {[regexp {g_lane\\?\[(\d+)\\?\]\.u_(grating|mirror)\.} [$inst getName] -> lane role]} {
+    set sram_box($role,$lane) [$inst getBBox]
+  }
+}
+foreach lane {0 1} {
+  lappend channels [list [to_um [$sram_box(grating,$lane) xMin]] [to_um [$sram_box(mirror,$lane) yMax]] \
+    [to_um [$sram_box(grating,$lane) xMax]] [to_um [$sram_box(grating,$lane) yMin]]]
+}
 set nearest_groups {}
 dict for {key points} $group_points {
   lassign [mean_point $points] x y
+  set in_channel 0
+  foreach box $channels {
+    lassign $box x_min y_min x_max y_max
+    if {$x > $x_min && $x < $x_max && $y > $y_min && $y < $y_max} {
+      set in_channel 1
+    }
+  }
+  if {$in_channel} {
+    continue
+  }
   set nearest inf
   foreach point $ring_points {
     set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
@@ -1037,6 +1060,7 @@ for {set round 0} {1} {incr round} {
   legalize_alone [dict keys $leaf_groups]
   set farthest 0.0
   set strays {}
+  set owners {}
   dict for {leaf groups} $leaf_groups {
     lassign [inst_centre $leaf] x y
     set register [leaf_register $leaf]
@@ -1047,16 +1071,25 @@ for {set round 0} {1} {incr round} {
       if {$distance > $limit && [dict get $group_registers $key] ne $register} {
         lappend strays $leaf $key $distance
       } elseif {$distance > $limit} {
-        error [format "spare group %s is %.1f um from the leaf that clocks its register" $key $distance]
+        lappend owners $leaf $key $distance
       }
     }
   }
   puts [format "legalization round %d: farthest spare group %.1f um from its ring_clk leaf" $round $farthest]
-  if {[llength $strays] == 0} {
+  if {[llength $strays] == 0 && [llength $owners] == 0} {
     break
   }
   if {$round == 3} {
-    error "spare groups still beyond $limit um of their ring_clk leaf: $strays"
+    error "spare groups still beyond $limit um of their ring_clk leaf: $strays $owners"
+  }
+
+  # A leaf pushed away from the group whose register it clocks goes beside
+  # that register, within the group, even in a channel band, and its other
+  # groups follow as strays next round.
+  foreach {leaf key distance} $owners {
+    lassign [inst_centre [leaf_register $leaf]] x y
+    place_cell $leaf $x $y
+    puts [format "  group %s, %.1f um from %s, which clocks its register: the leaf moves back beside it" $key $distance [$leaf getName]]
   }
   foreach {leaf key distance} $strays {
     dict set leaf_groups $leaf [lsearch -all -inline -not -exact [dict get $leaf_groups $leaf] $key]
