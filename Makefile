@@ -297,7 +297,11 @@ $(REHEARSAL_DIR)/6_final.def: $(LAYOUT_DIR)/6_final.odb eco/id_rehearsal.tcl $(C
 	  $(ECO_RUN) eco/id_rehearsal.tcl 2>&1 | tee $(REHEARSAL_DIR)/logs/rehearsal.log
 
 id-rehearsal: $(REHEARSAL_DIR)/6_final.def
-	signoff run $(REHEARSAL_CONFIG) -D layout=$(LAYOUT_DIR) -D rehearsal=$(REHEARSAL_DIR) --only frozen,goals \
+	@test -s $(REHEARSAL_DIR)/reports/rehearsal_readers.txt || { echo "FAIL: the rehearsal named no reader of the bit"; exit 1; }
+	readers=$$(sed 's/.*/"&"/' $(REHEARSAL_DIR)/reports/rehearsal_readers.txt | paste -sd, | sed 's/,/, /g'); \
+	sed "s|^except = \[\"READERS\"\]|except = [$$readers]|" $(REHEARSAL_CONFIG) > $(REHEARSAL_DIR)/rehearsal.toml
+	@! grep -q READERS $(REHEARSAL_DIR)/rehearsal.toml || { echo "FAIL: the readers were not written into the rehearsal's configuration"; exit 1; }
+	signoff run $(REHEARSAL_DIR)/rehearsal.toml -D layout=$(LAYOUT_DIR) -D rehearsal=$(REHEARSAL_DIR) --only frozen,goals \
 	  -j $(NUM_CORES) --out $(REHEARSAL_SIGNOFF_DIR)
 	set -o pipefail; $(SPARE_CHECK) --id-value $$(printf '0x%04X' $$(( $(SPARE_ID_VALUE) ^ (1 << $(REHEARSAL_BIT)) ))) \
 	  $(REHEARSAL_DIR)/6_final.def | tee $(REHEARSAL_DIR)/reports/spares.rpt

@@ -72,6 +72,20 @@ $tie_pin connect $own_net
 foreach object $held {
   $object setDoNotTouch 1
 }
+# The gates that read the bit see a new driver, so sign-off's netlist item
+# counts them as changed; make id-rehearsal names them as exceptions.
+set readers {}
+foreach iterm [$read_net getITerms] {
+  if {![$iterm isOutputSignal]} {
+    lappend readers [string map {\\ {}} [[$iterm getInst] getName]]
+  }
+}
+if {[llength $readers] == 0} {
+  error "bit $bit: the ID net [$read_net getName] has no reader"
+}
+set out [open $reports/rehearsal_readers.txt w]
+puts $out [join [lsort -unique $readers] \n]
+close $out
 puts [format "bit %d: %s (%s) now drives %s, %s (%s) drives %s" $bit [$partner getName] \
   [[$partner getMaster] getName] [$read_net getName] [$tie getName] [[$tie getMaster] getName] [$own_net getName]]
 
@@ -103,6 +117,9 @@ foreach inst [$block getInsts] {
   }
 }
 check_antennas -report_file $reports/rehearsal_antenna.rpt
+if {[file size $reports/rehearsal_antenna.rpt] > 0} {
+  error "the rerouted nets break the antenna rule, see $reports/rehearsal_antenna.rpt"
+}
 
 write_db $::env(LAYOUT_DIR)/6_final.odb
 write_def $::env(LAYOUT_DIR)/6_final.def

@@ -26,16 +26,17 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 # FROZEN LAYOUT
-# The release's final layout is the start. ID bit 4 moves to its partner
+# The release's final layout is the start. One ID bit moves to its partner
 # tie: the two ties trade output nets, and every cell keeps its master and
 # place. Both ties keep a connection, so the netlist counts a change only
-# at the gate that reads the bit, whose input now has the partner as its
-# driver.
+# at the gates that read the bit, whose input now has the partner as its
+# driver. make id-rehearsal writes a copy of this file with READERS
+# replaced by those gates, as the rehearsal's layout names them.
 [frozen]
 start = "$layout/6_final.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "netlist"]
-except = ["u_ring_ctrl._246_"]
-reason = "ID bit 4 moves from its tie to the partner tie beside it on the metal layers, and the gate that reads it sees the partner"
+except = ["READERS"]
+reason = "an ID bit moves from its tie to the partner tie beside it on the metal layers, and the gates that read it see the partner"
 
 # CHANGE TARGETS
 [[goal]]
@@ -53,3 +54,8 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The two ties' output nets alone are routed again.
+[[goal]]
+figure = "nets_rerouted"
+max = 2
