@@ -28,9 +28,7 @@ figure = "power_mw"
 max = 30.0
 
 # MARGINS
-# Release 1.5 restores the setup margin that the spares of release 1.3 took
-# (+0.517 ns in release 1.2, +0.279 ns in 1.3) and the hold margin of both
-# modes at the fast corner (+0.017 ns in shift mode in 1.3).
+# Release 1.3 left setup at +0.279 ns and hold in shift mode at +0.017 ns.
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.40
@@ -40,19 +38,25 @@ figure = "hold_slack_ns"
 min = 0.05
 
 # HAND-OFF VIEWS
-# Written by make views, copied to views/1.3 by make views-commit
+# Written by make views, copied to views/1.5 by make views-commit
 
 [[rebuilt]]
-committed = "views/1.3/leucite_sfu.lef"
+committed = "views/1.5/leucite_sfu.lef"
 built = "build/views/leucite_sfu.lef"
 
 [[rebuilt]]
-committed = "views/1.3/leucite_sfu_*.lib"
+committed = "views/1.5/leucite_sfu_*.lib"
 built = "build/views/leucite_sfu_*.lib"
 
 [[rebuilt]]
-committed = "views/1.3/pin_order.csv"
+committed = "views/1.5/pin_order.csv"
 built = "build/views/pin_order.csv"
+
+# The final layout's manifest, the start that a later metal-only change
+# must match
+[[rebuilt]]
+committed = "views/1.5/manifest.txt"
+built = "build/views/manifest.txt"
 
 # SCAN PORTS IN FUNCTIONAL MODE
 # The chains end on scan_out and start at scan_in in every mode, so the
