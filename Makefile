@@ -300,7 +300,7 @@ id-rehearsal: $(REHEARSAL_DIR)/6_final.def
 	@test -s $(REHEARSAL_DIR)/reports/rehearsal_readers.txt || { echo "FAIL: the rehearsal named no reader of the bit"; exit 1; }
 	readers=$$(sed 's/.*/"&"/' $(REHEARSAL_DIR)/reports/rehearsal_readers.txt | paste -sd, | sed 's/,/, /g'); \
 	sed "s|^except = \[\"READERS\"\]|except = [$$readers]|" $(REHEARSAL_CONFIG) > $(REHEARSAL_DIR)/rehearsal.toml
-	@! grep -q READERS $(REHEARSAL_DIR)/rehearsal.toml || { echo "FAIL: the readers were not written into the rehearsal's configuration"; exit 1; }
+	@! grep -q '^except = \["READERS"\]' $(REHEARSAL_DIR)/rehearsal.toml || { echo "FAIL: the readers were not written into the rehearsal's configuration"; exit 1; }
 	signoff run $(REHEARSAL_DIR)/rehearsal.toml -D layout=$(LAYOUT_DIR) -D rehearsal=$(REHEARSAL_DIR) --only frozen,goals \
 	  -j $(NUM_CORES) --out $(REHEARSAL_SIGNOFF_DIR)
 	set -o pipefail; $(SPARE_CHECK) --id-value $$(printf '0x%04X' $$(( $(SPARE_ID_VALUE) ^ (1 << $(REHEARSAL_BIT)) ))) \
@@ -453,7 +453,8 @@ include eco/eco.mk
 # The checks of the views run once the views are built.
 OWN_SIGNOFF_CHECKS = check-floorplan check-top-metal $(LAYOUT_DIR)/reports/5_1_track_use.rpt scan-shift reset-x \
   check-lef test-check-lef check-lef-pins test-check-lef-pins check-sync-distance test-check-sync-distance \
-  check-spares test-check-spares check-liberty test-check-liberty check-pin-order-file
+  check-spares test-check-spares check-liberty test-check-liberty check-pin-order-file test-exit-edges test-exit-vias \
+  id-rehearsal
 
 .PHONY: signoff
 signoff:
