@@ -1,19 +1,19 @@
 name,figure,value
 leucite_sfu,bench_frame_cycles,8
 leucite_sfu,bench_latency_cycles,31
-leucite_sfu,cell_area_um2,1.71678e+06
+leucite_sfu,cell_area_um2,1.74032e+06
 leucite_sfu,core_area_um2,4.34299e+06
 leucite_sfu,die_area_um2,4.53117e+06
-leucite_sfu,excepted_endpoints,12191
+leucite_sfu,excepted_endpoints,12186
 leucite_sfu,exceptions,14
-leucite_sfu,hold_slack_ns,0.01655
+leucite_sfu,hold_slack_ns,0.072521
 leucite_sfu,max_delays_ns,8.51
 leucite_sfu,period_ns,8.51
-leucite_sfu,power_mw,29.1865
-leucite_sfu,setup_slack_ns,0.278948
-leucite_sfu,synth_cells,82004
-leucite_sfu,timed_endpoints,66822
-leucite_sfu,wire_length_um,7.33069e+06
+leucite_sfu,power_mw,29.4863
+leucite_sfu,setup_slack_ns,0.631484
+leucite_sfu,synth_cells,81805
+leucite_sfu,timed_endpoints,66821
+leucite_sfu,wire_length_um,7.67426e+06
 leucite_sfu_eco,bench_frame_cycles,8
 leucite_sfu_eco,bench_latency_cycles,31
 leucite_sfu_eco,cell_area_um2,1.71678e+06
