@@ -701,3 +701,160 @@ in the review; the release run covers them.
      - None needed.
      - the trial's reports, the bench on both netlists, reset-x, mask
        comparison; release-1.4 repeats them
+
+Release 1.5
+-----------
+
+Before the first full layout of release 1.5 we reviewed the plan's section
+Release 1.5 and the commits since 2271be8, separately from their making.
+The code of every changed flow script, script and configuration was read
+in full; the one run made in the review was a synthesis of the new RTL in
+a scratch clone, to find the reader of ID bit 4. Every row says whether it
+rests on the code or on the plan's text alone. The resolutions were then
+made and tested on main.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Finding
+     - Severity
+     - Resolution
+     - Test or run
+   * - F1
+     - A later ID change made by the ECO scripts still removes a cell:
+       ``eco/spare_map.py`` disconnected the former tie and
+       ``eco/spare_eco.tcl`` deleted the partner's own net once it had no
+       pin left, so sign-off would count the former tie as removed. Only
+       the rehearsal's own script swapped the nets. (Code.)
+     - high
+     - The mapping now connects the former tie to its partner's own net,
+       and the metal edit keeps a tie's net with one pin (a62c17b). The
+       rehearsal still uses its own script, which makes the same swap;
+       it does not run the mapping and edit scripts.
+     - REHEARSAL_RUN; the ECO scripts' swap is not exercised by a run
+   * - F2
+     - The spare check expected release 1.3's ID (0x5F12), and the
+       rehearsal's one exception named release 1.3's reader of bit 4, so
+       neither could pass on release 1.5. The rehearsal had run on a layout
+       of release 1.3's RTL only. (Code, and a synthesis of the new RTL.)
+     - high
+     - The spare check expects 0x5F32. The rehearsal writes the gates that
+       read the moved bit into its configuration's exceptions (8487e28).
+       It is run on release 1.5's final layout.
+     - check-spares and REHEARSAL_RUN on the release layout
+   * - F3
+     - The rehearsal checked less than it claimed: no goal on rerouted
+       nets, the antenna report written and never read, one bit moved in
+       one direction only, and no mask comparison, DRC, LVS or
+       equivalence on the copy. (Code.)
+     - medium
+     - nets_rerouted at most 2 is a goal, and the rehearsal stops on an
+       antenna violation. Not done: a tielo bit, a mask comparison, DRC,
+       LVS and equivalence of the copy against RTL with the bit flipped;
+       they stay open.
+     - REHEARSAL_RUN
+   * - F4
+     - The partner ties' single-pin nets had not been through sign-off's
+       structure, equiv, rtl, routing, LVS or antenna checks, and no spare
+       case covered a partner with a net of its own. (Code.)
+     - medium
+     - The case generator gives every partner its own net, and a new bad
+       case with a partner's output open must fail (16056d7). The
+       release run's structure, equiv, rtl, routing, LVS and antenna
+       checks read the final netlist with the 16 nets.
+     - test-check-spares; the release run
+   * - F5
+     - Hold uncertainty on the capture clock pins of 1,661 core registers
+       widened every hold check at those registers, scan links and
+       core-to-core paths included, and the ECO stage's full reroute was
+       followed by no shift-mode hold repair. (Code.)
+     - medium
+     - The margin now applies to the ring-to-core paths alone, as a
+       minimum delay in the repair session only (flow/ring_crossings.tcl),
+       and the ECO stage checks and repairs shift-mode hold after its
+       reroute (58719bb). The clock trees' balance against sign-off's
+       extraction is not changed.
+     - runs/margins.rst; sign-off hold in both modes in the release run
+   * - F6
+     - The 0.50 ns setup margin rested on one path. (Code.)
+     - medium
+     - Flow and sign-off slack were compared endpoint by endpoint
+       (scripts/margin_gaps.py): the largest gap among the endpoints that
+       the repair leaves near its target was 0.125 ns, so setup after
+       routing is repaired to 0.53 ns; ring-to-core hold gaps reach
+       0.105 ns, so their margin is 0.11 ns (runs/margins.rst).
+     - runs h_timing-so1 and h_timing-so2 in runs/margins.rst; the
+       release run
+   * - F7
+     - Running the power report in sign-off's own timer on sign-off's
+       activity and parasitics copied sign-off's power check and agreed by
+       construction; the place-and-route tool had not failed, it read the
+       library's default power group in the usual way. (Code, library.)
+     - medium
+     - Reverted (31ad213). The report stays in the place-and-route tool,
+       with sign-off's per-instance figures beside it, and the 10 %
+       agreement target is open with its cause (plan, section Release 1.5,
+       Power report).
+     - make power-report on the release layout
+   * - F8
+     - Power headroom against 30.0 mW was not measured with every change
+       in place. (Plan and records.)
+     - medium
+     - Sign-off's power on the release layout, with the leaves' cost from
+       the spare-leaf runs.
+     - the release run's power check
+   * - F9
+     - Spare ring leaves: groups chosen by distance alone, no threshold in
+       make spare-leaves, no span limit on a spare set's local buffer.
+       (Code.)
+     - medium
+     - One leaf serves up to four groups within 120 um, eight leaves share
+       a local buffer within 500 um, groups in the map channels are left
+       out (ab05a2b). Not done: a --min-groups threshold in
+       spare_clock_leaves.py; the count is reported.
+     - make spare-leaves on the release layout
+   * - F10
+     - The spare registers now clocked but held in reset had not been
+       through equiv, rtl, crossings, structure or gatesim, and no scan
+       case covered the new rule for an unused spare. (Code.)
+     - medium
+     - The release run's equiv, rtl, crossings, structure and gatesim read
+       them. The spare check's cases cover a clocked spare (good and bad).
+       Not done: a scan-trace case of its own.
+     - the release run; test-check-spares
+   * - F11
+     - The exit windows removed every via in the window, whichever strap,
+       with no count checked. (Code.)
+     - low
+     - The power grid stage stops unless every removed stack lies on the
+       one strap of the window and their count equals its rails there
+       (bc68915); make test-exit-vias shows it failing on a widened
+       window. Current density is not checked by the project.
+     - test-exit-vias; DRC and IR in the release run
+   * - F12
+     - All 139 far BIST buffers were placed at one point, and are
+       dont_touch. (Code.)
+     - low
+     - The far point moved midway between the lanes, which cleared the
+       strap column beside lane 0's SRAMs (ce45c5e). A row of far buffers
+       (run excol-1) moved the overflow elsewhere and was withdrawn;
+       releasing dont_touch after the first repair let it remove 61 near
+       and 45 far buffers (run exf12-1), so they stay dont_touch.
+     - runs/channel_exit.rst; seeds-1.5
+   * - F13
+     - The rebuilt entries still named views/1.3. (Code.)
+     - medium
+     - They name views/1.5, written by make views-commit from the release
+       layout.
+     - rebuilt in the release run
+   * - F14
+     - The exit runs named commits of a branch not on main, and the exit
+       table skipped its cross-check when the router's congestion report
+       was missing. (Code.)
+     - low
+     - The records name main's commits, and the table fails without the
+       router's log or, where it reports overflow, without its congestion
+       report (make test-exit-edges).
+     - test-exit-edges; seeds-1.5

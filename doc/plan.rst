@@ -907,9 +907,12 @@ the first repair.
   lane 1, which put 93 repeaters into the channel in release 1.3. Ahead of
   that repair, each of the 139 BIST nets that reach both lanes now gets a
   branch for lane 1: a buf_4 beside the register drives a second buf_4
-  south-east of lane 0's SRAMs, past the exit, which drives lane 1's pins.
-  Both are dont_touch, so the repair keeps the branch point and buffers
-  the two halves apart.
+  south of lane 0's SRAMs and midway between the two lanes, which drives
+  lane 1's pins. Both are dont_touch, so the repair keeps the branch point
+  and buffers the two halves apart. With the far buffers just past lane
+  0's exit, their trunks turned north in the column beside lane 0's SRAMs,
+  where a strap's via stacks and lane 0's own nets already fill Metal4,
+  and two seeds overflowed there by a track.
 
 ``make exit-edges`` gives each placement seed's use of the exit rows
 against their capacity, layer by layer, and fails on overflow.
@@ -926,16 +929,20 @@ change.
   changes no cell count. The rehearsal (``make id-rehearsal``) moves ID bit
   4 on a copy of the final layout and runs sign-off's frozen and goals
   checks on it, against the release as the start.
-* The 66 spare groups nearest the ring units clock their register from a
-  ring_clk leaf of their own, placed beside the group. A change that needs
-  a ring register there finds it already on a balanced leaf with seven
-  free loads, so it changes no leaf's load and no arrival, where release
-  1.4's register hung 103 um from its leaf and moved that leaf's sinks
-  36 ps later. The eight leaves of a set of groups share a local buffer
-  among them, hung from a free root at the nearest ring tap. The register
-  stays in reset with its data and scan inputs tied, so it does not
-  switch. The leaves' cost in power and insertion is given in the run
-  record of release 1.5.
+* The 66 spare groups nearest the ring units, leaving out those in the
+  map channels, get a ring_clk leaf within 120 um. One leaf serves up to
+  four groups and clocks the register of one of them, so it carries one
+  load and has seven free. A change that needs a ring register there
+  takes that register, or another on the same leaf, and the leaf's
+  arrival hardly moves, where release 1.4's register hung 103 um from its
+  leaf and moved that leaf's sinks 36 ps later. Up to eight leaves share
+  a local buffer, which hangs on a buf_4 root beside a ring distributor.
+  The leaves are built after the core_clk tree is padded and are
+  legalized alone, since built earlier they moved core_clk cells and
+  changed which local trees got pads (spread 0.341 ns against 0.200 ns).
+  The clocked spare registers stay in reset with their data and scan
+  inputs tied, so their outputs do not switch. The leaves' cost in power
+  and insertion is given in the run record of release 1.5.
 
 Margins
 ~~~~~~~
@@ -950,15 +957,18 @@ path 0.10 ns better. The repair saw release 1.3's worst setup path
 (``u_frame.route_q[7]`` to ``u_slots.g_slot[13].word_q[28]``) as met and
 left its last o21ai driving 174 um of wire.
 
-* After routing, setup is repaired to a margin of 0.50 ns, which is the
-  release's target of 0.40 ns plus the 0.10 ns gap. The placement-stage
-  repair keeps 0.35 ns.
+* The gap was measured endpoint by endpoint, flow against sign-off
+  (``scripts/margin_gaps.py``, record ``runs/margins.rst``). Among the
+  endpoints that the repair leaves near its target, the largest setup gap
+  was 0.125 ns, so setup after routing is repaired to 0.53 ns, the target
+  of 0.40 ns plus that gap. The placement-stage repair keeps 0.35 ns.
 * In shift mode, core_clk also clocks the ring registers, through the ring
   clock mux and the short ring tree, and the paths from ring registers into
   core registers become same-clock paths whose capture runs down the long
-  core trunks. The 1,661 core registers that ring registers feed get
-  0.12 ns more hold uncertainty in the shift-mode repair, on top of the
-  0.05 ns of every register.
+  core trunks. Their hold gap reached 0.105 ns, against 0.057 ns on every
+  other path. The shift-mode repair therefore asks these paths alone for
+  a minimum delay of 0.11 ns more, and the ECO stage, which routes every
+  net again, checks and repairs shift-mode hold once more after it.
 
 Power report
 ~~~~~~~~~~~~
