@@ -446,6 +446,34 @@ def cross():
     return case
 
 
+def cross_token():
+    case = Case("cross_token", 109, "commits carried by frames whose slots take every cross slot, coordinate bits 0 to 26 in the mirror fraction and index")
+    rng = case.random
+
+    # p0 positive and p1 negative, so every step of a fraction moves the correction
+    def mirror_word(bits):
+        return rng.randrange(1 << 15) | (rng.randrange(1 << 15) | 1 << 15) << 16
+
+    case.wait_idle()
+    fill_maps(case, (), range(16), mirror_word)
+
+    # The token frame takes its cross slots from the shadow copy, so each
+    # commit moves every cross slot and the window of coordinate bits.
+    config = Config(run=1, route=route_for(list(range(CHANNELS))))
+    config.pairs = [PairConfig(alpha=rng.randint(1 << 12, 1 << 17)) for _ in range(PAIRS)]
+    for commit in range(32):
+        shift = commit % 16
+        for s in range(CHANNELS):
+            config.slots[s] = SlotConfig(m_en=1, m_log=4, m_shift=shift, cross=(s + 5 * commit + 3) % CHANNELS)
+        case.configure(config)
+        case.commit(strobing=commit > 0)
+        config = config.copy()
+        span = 8 << (shift + 8)
+        for _ in range(2):
+            case.frame([(rng.randrange(-span, span), rng.randint(0, 255)) for _ in range(CHANNELS)])
+    return case
+
+
 def saturation():
     case = Case("saturation", 106, "positions near +-2^39 with corrections, drift and offsets beyond 40 bits")
     rng = case.random
@@ -806,7 +834,7 @@ def satclear_ring_reset():
     return case
 
 
-CASES = [workload, handover, commit, drift, cross, saturation, overrun, reset,
+CASES = [workload, handover, commit, drift, cross, cross_token, saturation, overrun, reset,
          satclear_clip, satclear_both, satclear_drop, satclear_refused, satclear_ring_reset]
 
 

@@ -2995,6 +2995,44 @@ module tb_leucite_sfu;
     end
   endtask
 
+  // Core reset with every slot's ramp running, once with each slot index in
+  // stage H1 at the reset edge. A reset clears the weights, so no flag may
+  // show after the unit is brought up again.
+  task automatic core_reset_in_ramp();
+    for (int n = 0; n < SLOTS; n++) begin
+      core_reset_pulse(2);
+      bring_up(1'b0);
+      traffic(2, FRAME);
+      drain();
+
+      // last network column swapped, so every slot changes source
+      shadow_reg[1][1] ^= 32'hFF_0000;
+      for (int l = 0; l < LANES; l++)
+        for (int i = 0; i < SLOTS; i++) shadow_reg[2 + l][2*i + 1][3:0] = 4'd5;
+      write_all_config();
+      commit_run(1'b1);
+
+      fork
+        traffic(6, FRAME);
+        begin
+          core_wait(30 + n);
+          #(0.53);
+          if (expected_pending() == 0) fail("bench: the core reset meant for a running ramp found no output in flight");
+          core_rst_n = 1'b0;
+          core_wait(2);
+          #(1.3);
+          core_rst_n = 1'b1;
+        end
+      join
+      core_wait(6);
+      wait_status(ST_IDLE, 1'b1);
+      commit_run(1'b1);
+      traffic(4, FRAME);
+      drain();
+    end
+    $display("core reset with ramps running: %0d phases", SLOTS);
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] status, value;
     play_case("reset");
@@ -3083,6 +3121,8 @@ module tb_leucite_sfu;
     commit_run(1'b1);
     sat_traffic(3, BOTTOM40 + 10);
     sat_check(1'b1, "clipped outputs after a core reset in mid-traffic did not set SATURATED");
+
+    core_reset_in_ramp();
   endtask
 
   // Ring reset while a commit is in flight: the core either completes it or
@@ -3564,6 +3604,8 @@ module tb_leucite_sfu;
     wait (unit_started);
     if (test_name == "cross") begin
       test_case_only("cross");
+      core_reset_pulse(3);
+      test_case_only("cross_token");
       test_finished = 1'b1;
     end
   end
