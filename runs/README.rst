@@ -541,13 +541,43 @@ or report lines, the diagnosis and the fix.
      -
      -
      -
+   * - mut-1.5-s2b
+     - f9a5398
+     - mutants, --seed 2, with the cross_token case and the reset sweep over
+       running ramps; 30 of 30 and 19 of 20 (survivor 99)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - fn-1.5b
+     - f9a5398
+     - bench and mutants, default draw; 28 of 30 and 20 of 20 (survivors
+       2 and 10), 12 runs in 12.0 s
+     -
+     -
+     -
+     -
+     -
+     -
+   * - cov-1.5b
+     - f9a5398
+     - design, bench and coverage pass
+     -
+     -
+     -
+     -
+     -
+     - coverage 99.76 % and 99.68 %
 
 Records: ``synth_first.rst`` (synth-1), ``place_first.rst`` (place-1 to
 place-3), ``route_first.rst`` (gds-1 to gds-3), ``signoff_first.rst``
 (signoff-1), ``signoff_release.rst`` (release-2 to release-6 and the LVS
 run with the stack limit lifted), ``eco_sram_slew.rst`` (eco-1 to eco-3,
 cts-pins-1), ``placement_regions.rst`` (region runs), ``clock_tree.rst``
-(gds-160 and gds-240), ``mutants.rst`` (the surviving mutants, with release 1.2's survivor 107), ``eco_saturated.rst``
+(gds-160 and gds-240), ``mutants.rst`` (the surviving mutants, with release 1.2's survivor 107 and
+mut-1.5-s2b, fn-1.5b and cov-1.5b), ``eco_saturated.rst``
 (release 1.1: sat-cones, sat-layout-1 to -3, sat-function, sat-faults,
 sat-1, sat-record and release-1.1), ``power_recovery.rst`` (release 1.2:
 fn-1.2, tree-1 to tree-15, seeds-1 to seeds-4, rec-1, rec-2 and

@@ -115,3 +115,88 @@ eco-function-signoff`` on commit 1437155's patch) caught 28 of 30 mutants
 (93.3 %) and 20 of 20 control mutants (2 more proved equivalent, 3 set
 aside by rule). Mutant 107 was drawn again and caught by ``+test=bist``.
 Survivors 2 and 10 are the two explained above.
+
+Release 1.5, second draw: survivors 2, 99 and 106
+-------------------------------------------------
+
+Sign-off's mutation check with the alternative draw (run mut-1.5-s2,
+``--seed 2``) on release 1.5's RTL left three survivors. The default draw
+(run fn-1.5) leaves only survivors 2 and 10 above. Two of the new ones
+change the ports under legal stimulus and now have tests. The third cannot
+be seen at the ports.
+
+Survivor 2 of this draw inverts bit 7 of slot 8's select in
+``cross_selected_new`` of lane 0 (``rtl/sfu_lane_delay.sv``, line 160).
+That word gives the cross coordinate only to the slot that carries a
+commit token, and it holds the cross slot from the shadow copy. The cross
+case uses coordinate shifts of 9 to 11, so bit 7 never reached a map
+index or fraction. The new case ``cross_token`` has 32 commits carried by
+frames. Each one moves every slot's cross slot and sets the mirror shift to
+0 to 15, so coordinate bits 0 to 26 land in the mirror fraction or index.
+The mirror words have p0 positive and p1 negative, so every fraction step
+changes the output. The case is played in the ``cross`` run after the
+``cross`` case.
+
+Survivor 106 writes slot 6's weight in lane 1
+(``rtl/sfu_lane_handover.sv``, line 223) whenever ``h1_select`` still
+points at the slot, with or without a valid slot in H1. Between frames
+``h1_select`` rests on slot 7, so the extra writes only matter after a core
+reset that lands while slot 6 is in H1. The weight is then loaded again
+after the reset from the F5 registers, which have no reset, and the first
+frames after the unit is brought up show a handover flag that the reset
+should have cleared. The ``reset_core`` run now resets the core with every
+ramp running (k = 5, all sources changed), at eight consecutive phases, so
+that each slot index is in H1 at the reset edge once.
+
+Survivor 99 loads ``u_bist.macro_ren`` from bist_ren at every edge of the
+port's gated clock, not only in an access cycle
+(``rtl/sfu_bist_port.sv``, line 125). ``macro_ren`` drives only A_BIST_REN
+of the four macros. The macro model reads A_BIST_REN only while A_BIST_EN
+and A_BIST_MEN are 1, and A_BIST_MEN is ``macro_men`` gated by the
+wrapper's guard. ``macro_men`` is 1 only after an edge with an access, and
+that edge loads ``macro_ren`` equally in both designs. The gate cannot stop
+while ``macro_men`` is non-zero. The mutant therefore changes the read
+enable only while the macro is not enabled, which is the RAM's idle pins,
+but the check did not set it aside. We leave the bench as it is for this
+one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Run
+     - Survivor 2
+     - Survivor 99
+     - Survivor 106
+   * - mut-1.5-s2 (earlier bench)
+     - survived
+     - survived
+     - survived
+   * - Scratch mutant, new bench
+     - ``cross`` fails (lane 0 slot 0 in the first token frame of
+       ``cross_token``)
+     - 12 runs pass
+     - ``reset_core`` fails (``fus_handover 4000, expected 0000``)
+   * - mut-1.5-s2b (new bench)
+     - caught by ``test=cross``
+     - survived
+     - caught by ``test=reset_core``
+   * - Differential run, zero and all-ones start, seeds 1 to 3
+     -
+     - 0 differences
+     -
+
+The differential run placed the mutant beside the real RTL (both whole
+designs), drove random BIST traffic with bist_en toggled and 60 core
+resets, and compared every output at every core_clk cycle. Each seed ran
+about 295,000 cycles with about 18,000 BIST reads, and ``macro_ren``
+differed in 102,000 to 118,000 cycles. A control mutant that clears the
+read enable of every access differed on bist_dout at once. The ring and
+frames stayed idle there, because with A_BIST_EN at 0 the macro does not
+read the BIST pins. The harness was a scratch build and is not part of the
+project.
+
+The mutation check with the new bench caught 30 of 30 mutants (100 %) and
+19 of 20 control mutants (95 %) in mut-1.5-s2b, with survivor 99 left. The
+default draw (fn-1.5b) caught 28 of 30 (93.3 %) and 20 of 20, leaving
+survivors 2 and 10 explained above. The 12 runs took 12.0 s together.
