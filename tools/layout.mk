@@ -54,7 +54,9 @@ ci-place-checks: $(LAYOUT_DIR)/3_2_scan_stitch.odb flow/ci_checks.tcl
 die-size: $(NETLIST)
 	$(LAYPNR_RUN) flow/die_size.tcl
 
-# The release 1.1 ECO runs in the same tool
+# A single stage rerun on a scratch copy, and the release 1.1 ECO, run in
+# the same tool
+STAGE_RUN = $(LAYPNR_RUN)
 ECO_RUN = $(LAYPNR_RUN)
 
 # Views are written by the same tool
