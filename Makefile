@@ -264,7 +264,7 @@ PDN_TEST_DIR = $(LAYOUT_DIR)/tests/exit_vias
 test-exit-vias: $(LAYOUT_DIR)/2_2_scan_swap.odb
 	@rm -rf $(PDN_TEST_DIR) && mkdir -p $(PDN_TEST_DIR)
 	@cp $< $(PDN_TEST_DIR)/
-	@LAYOUT_DIR=$(PDN_TEST_DIR) PDN_EXIT_HALF_WIDTH=50 $(LAYPNR_RUN) $(PDN_TCL) > $(PDN_TEST_DIR)/pdn.log 2>&1; \
+	@LAYOUT_DIR=$(PDN_TEST_DIR) PDN_EXIT_HALF_WIDTH=50 $(STAGE_RUN) $(PDN_TCL) > $(PDN_TEST_DIR)/pdn.log 2>&1; \
 	status=$$?; grep -E 'exit' $(PDN_TEST_DIR)/pdn.log; \
 	if [ $$status -eq 0 ]; then echo "FAIL: the power grid passed a window with three straps"; exit 1; fi; \
 	grep -q 'lane 0 exit window holds 3 straps' $(PDN_TEST_DIR)/pdn.log || \
