@@ -733,7 +733,7 @@ made and tested on main.
        and the metal edit keeps a tie's net with one pin (a62c17b). The
        rehearsal still uses its own script, which makes the same swap;
        it does not run the mapping and edit scripts.
-     - REHEARSAL_RUN; the ECO scripts' swap is not exercised by a run
+     - rehearsal-1.5; the ECO scripts' swap is not exercised by a run
    * - F2
      - The spare check expected release 1.3's ID (0x5F12), and the
        rehearsal's one exception named release 1.3's reader of bit 4, so
@@ -743,7 +743,7 @@ made and tested on main.
      - The spare check expects 0x5F32. The rehearsal writes the gates that
        read the moved bit into its configuration's exceptions (8487e28).
        It is run on release 1.5's final layout.
-     - check-spares and REHEARSAL_RUN on the release layout
+     - check-spares and rehearsal-1.5 on the release layout
    * - F3
      - The rehearsal checked less than it claimed: no goal on rerouted
        nets, the antenna report written and never read, one bit moved in
@@ -754,7 +754,7 @@ made and tested on main.
        antenna violation. Not done: a tielo bit, a mask comparison, DRC,
        LVS and equivalence of the copy against RTL with the bit flipped;
        they stay open.
-     - REHEARSAL_RUN
+     - rehearsal-1.5
    * - F4
      - The partner ties' single-pin nets had not been through sign-off's
        structure, equiv, rtl, routing, LVS or antenna checks, and no spare
@@ -785,7 +785,7 @@ made and tested on main.
        the repair leaves near its target was 0.125 ns, so setup after
        routing is repaired to 0.53 ns; ring-to-core hold gaps reach
        0.105 ns, so their margin is 0.11 ns (runs/margins.rst).
-     - runs h_timing-so1 and h_timing-so2 in runs/margins.rst; the
+     - runs margin-1 and margin-2 in runs/margins.rst; the
        release run
    * - F7
      - Running the power report in sign-off's own timer on sign-off's

@@ -502,7 +502,7 @@ or report lines, the diagnosis and the fix.
      - 0 (router)
      - IR drop 0.494 % VDD, 0.241 % VSS
    * - exf12-1
-     - 7a172c7 with the far buffers in a row, released after the first
+     - bc68915 (7a172c7 in the branch) with the far buffers in a row, released after the first
        repair
      - global route of seeds 1 and 3 (2 threads each); the later repair
        removed 61 near and 45 far branch buffers
@@ -513,7 +513,7 @@ or report lines, the diagnosis and the fix.
      -
      -
    * - excol-1
-     - 392478a
+     - 442e827 (392478a in the branch)
      - make route-seeds and make exit-edges, seeds 1 to 6 (2 threads a
        seed): exits pass, global route fails under lane 0's mirror
      - -1.599 to +0.637 (global route)
@@ -542,7 +542,7 @@ or report lines, the diagnosis and the fix.
      -
      -
    * - mut-1.5-s2b
-     - f9a5398
+     - 27bec74
      - mutants, --seed 2, with the cross_token case and the reset sweep over
        running ramps; 30 of 30 and 19 of 20 (survivor 99)
      -
@@ -552,7 +552,7 @@ or report lines, the diagnosis and the fix.
      -
      -
    * - fn-1.5b
-     - f9a5398
+     - 27bec74
      - bench and mutants, default draw; 28 of 30 and 20 of 20 (survivors
        2 and 10), 12 runs in 12.0 s
      -
@@ -562,7 +562,7 @@ or report lines, the diagnosis and the fix.
      -
      -
    * - cov-1.5b
-     - f9a5398
+     - 27bec74
      - design, bench and coverage pass
      -
      -
@@ -570,6 +570,106 @@ or report lines, the diagnosis and the fix.
      -
      -
      - coverage 99.76 % and 99.68 %
+
+   * - fold-a, fold-b
+     - 36713e1, 2f6e87d
+     - sign-off design and bench on the folded RTL, ID 0x5F22 and 0x5F32: 16 of 16 bench items
+     -
+     -
+     -
+     -
+     -
+     - frame 8, latency 31 cycles
+   * - fn-1.5
+     - 2f6e87d
+     - lock, design, bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     - mutants 28 of 30, 20 of 20; coverage 99.76 % and 99.68 %
+   * - int-1, int-2
+     - ccbdea3 with the first merges
+     - integrated flow to global route and GDS (4 threads): stopped at the overflow check
+     -
+     -
+     -
+     - 1 (committed seed), 1 on seed 3
+     -
+     -
+   * - trial-2
+     - 8441f14
+     - placement seed 2 to GDS and full sign-off with a scratch configuration: clocks failed
+     - +0.617 (flow)
+     - 0
+     - +0.099 (flow)
+     - 0
+     - 0
+     - clock slew 159.6 ps on one lane 0 leaf
+   * - exp-bist A, B, D, E
+     - 8441f14 in a scratch clone
+     - far BIST buffers placed four ways, seeds to global route (2 threads)
+     -
+     -
+     -
+     - A: 0 on seeds 1 to 5, 1 on 6
+     -
+     -
+   * - seeds-1.5a
+     - ab05a2b
+     - seeds 1 to 6 to global route (2 threads)
+     -
+     -
+     -
+     - 0 on every seed
+     -
+     -
+   * - full-1.5a, own-1.5a
+     - 2e7d643
+     - make gds views (8 threads, empty layout folder), then every project check
+     - +0.660 (flow)
+     - 0
+     - +0.105 (flow)
+     - 0
+     - 0
+     - 102,481 placed cells
+   * - rehearsal-1.5
+     - 2e7d643
+     - make id-rehearsal on full-1.5a: frozen 8 of 8, goals 5 of 5
+     -
+     -
+     -
+     -
+     -
+     - cells added, removed, resized, moved 0; 2 nets rerouted
+   * - seeds-1.5, exit-1.5
+     - 3d1083f
+     - make route-seeds (4 threads) and make exit-edges
+     - -0.060 to +0.530 (global route)
+     -
+     -
+     - 0 on seeds 2 to 6
+     -
+     - busiest exit rows 30 of 31
+   * - rec-5
+     - 3d1083f
+     - signoff --record on full-1.5a: SIGNOFF PASS, 31 passed
+     - +0.631
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - power 29.49 mW, IR 0.648 %
+   * - power-1.5
+     - 0fe5f07
+     - make power-report test-power-report on full-1.5a
+     -
+     -
+     -
+     -
+     -
+     - flow 23.94 mW, sign-off 29.49 mW (-18.8 %)
 
 Records: ``synth_first.rst`` (synth-1), ``place_first.rst`` (place-1 to
 place-3), ``route_first.rst`` (gds-1 to gds-3), ``signoff_first.rst``
@@ -586,4 +686,7 @@ spseeds-1 to spseeds-10, ci-13a, rec-3 and release-1.3),
 ``saturated_clear.rst`` (release 1.4: tb-1.3, fn-1.4, meco-1 to meco-3,
 meco-cones-2, release-1.4a, release-1.4b, rec-4, release-1.4, release-1.4c,
 retry-tool, spseeds-11, exit-1 and timing-1.2), ``channel_exit.rst`` (exit-2, exseeds-1, exit-3,
-exit-so1, exf12-1 and excol-1).
+exit-so1, exf12-1 and excol-1), ``margins.rst`` (margin-1, margin-2),
+``release_1_5.rst`` (release 1.5: fold-a, fold-b, fn-1.5, mut-1.5-s2, int-1, int-2,
+trial-2, exp-bist, seeds-1.5a, full-1.5a, rehearsal-1.5, seeds-1.5, exit-1.5, rec-5,
+power-1.5 and release-1.5).

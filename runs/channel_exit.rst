@@ -215,7 +215,7 @@ from y = 1050 to 1550 um. The 139 far buffers, placed at one point, were
 spread by the legalizer over x 921 to 1013 um and y 1092 to 1187 um, and
 their trunks took 5 to 7 Metal4 tracks at x 943 to 972 um there.
 
-Trials, both with the grid and exit checks of 7a172c7:
+Trials, both with the grid and exit checks of bc68915 (7a172c7 in the branch):
 
 * exf12-1 (seeds 1 and 3 to the global route, 2 threads each): one far
   buffer a branch, in the row at y = 1161.7 um, at the x where the line
@@ -226,7 +226,7 @@ Trials, both with the grid and exit checks of 7a172c7:
   The repair after the clock tree, which removed 4,701 buffers in all,
   removed 61 near and 45 far buffers of the 139 branches, so releasing
   them is not safe for the branch and they stay kept from repair.
-* excol-1 (392478a, all six seeds): the far buffers as in exf12-1 but kept
+* excol-1 (442e827, 392478a in the branch, all six seeds): the far buffers as in exf12-1 but kept
   from every repair, and lane 0's exit column (80 um wide) kept at 30 %
   density from the mouth's foot (y = 1108 um) to the grating's top. Metal4
   beside the SRAMs cleared on every seed, but the cells pushed out of the

@@ -15,7 +15,7 @@ whether a ring register launches the path into a core register.
 Gaps (flow less sign-off, ns)
 -----------------------------
 
-Layout h_timing_so1 (release 1.5 flow before this change, margins 0.50 and
+Layout margin-1 (release 1.5 flow before this change, margins 0.50 and
 0.12, the flow side from our own timing session on its final extraction):
 
 =================================  =====  ======  ======  =====  =====  =====
@@ -27,7 +27,7 @@ hold, ring register into core      131    0.116   0.100   0.103  0.105  0.105
 hold, other                        1614   0.074   0.002   0.013  0.043  0.057
 =================================  =====  ======  ======  =====  =====  =====
 
-Layout h_timing_so2 (this change, flow side from the ECO stage's reports):
+Layout margin-2 (this change, flow side from the ECO stage's reports):
 
 =================================  =====  ======  ======  =====  =====  =====
 Paths                              Count  Worst   Median  p90    p99    Max
@@ -43,7 +43,7 @@ Margins
 
 - Setup. The repair leaves only the endpoints near its aim at risk, so the
   margin covers the largest gap among those the flow reads within 0.2 ns of
-  its worst: 0.125 ns on h_timing_so1. With the 0.40 ns goal that gives
+  its worst: 0.125 ns on margin-1. With the 0.40 ns goal that gives
   ``ROUTED_SETUP_SLACK_MARGIN = 0.53``. The larger gaps of the wider set (up to
   0.252 ns) belong to long wires from one high-fanout register, which the
   flow read above 1.0 ns.
@@ -53,7 +53,7 @@ Margins
   largest gap, rounded up) as a ``set_min_delay`` on those paths in the
   shift-mode repair sessions. It replaces the hold uncertainty on the capture
   clock pins, which also widened the scan and core-to-core checks at those
-  1,661 registers. A test session on h_timing_so1 showed the slack of such a
+  1,661 registers. A test session on margin-1 showed the slack of such a
   path falling by exactly the value, with its scan input unchanged.
 - After the ECO stage, which routes every net again, shift-mode hold fell to
   +0.038 ns under these margins at 4 endpoints. The stage now checks shift
@@ -66,10 +66,10 @@ Results
 Build on main at 8f05b7f with this change, ``CTS_SPARE_RING_GROUPS=0`` and the
 global-route overflow check skipped (1 track of overflow, also with the
 spare ring_clk leaves off). Sign-off ``--only slack,electrical,power`` in
-h_timing_so2, clock tree from ``make clock-tree``:
+margin-2, clock tree from ``make clock-tree``:
 
 =============================  ============  ============
-Figure                         h_timing_so1  h_timing_so2
+Figure                         margin-1  margin-2
 =============================  ============  ============
 setup, slow (ns)               +0.491        +0.563
 hold, func, fast (ns)          +0.068        +0.091
@@ -80,9 +80,9 @@ core_clk register spread (ns)  not run       0.242
 cells named hold* in final     2,288         2,721
 =============================  ============  ============
 
-The two layouts come from different sources (h_timing_so1 from the flow
+The two layouts come from different sources (margin-1 from the flow
 before the channel-exit, BIST-chain and spare-leaf changes), so the hold
-buffer counts can't be compared. On h_timing_so2 the shift-mode repair of the
+buffer counts can't be compared. On margin-2 the shift-mode repair of the
 routing stage still inserted 1,675 buffers for 46 failing endpoints, the same
 count as before the change. The margin on the crossings is therefore not what
 costs the buffers, and the endpoints that need about 36 buffers each are not
