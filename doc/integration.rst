@@ -4,12 +4,46 @@ leucite-SFU integration notes
 leucite-SFU is delivered as a hard block with its own supply pins, to be
 placed flat in the wafer-stage controller ASIC between the sensor-interface
 block (south) and the servo controller (north). These notes give what the
-chip needs beyond the interface specification. The current release is 1.4,
+chip needs beyond the interface specification. The current release is 1.5,
 in the section below. The sections after the release notes give release
 1.0's figures from the release run release-1.0 (``make signoff`` with
 ``--release`` on a clean checkout of commit 902d1ef, ``SIGNOFF PASS``),
 which repeated those of release-6 (commit 78f22e4), unless a line names
 another run; where release 1.2 changed a figure, its section says so.
+
+Release 1.5
+-----------
+
+Release 1.5 is a new layout of release 1.4's function, built from RTL that
+carries CONTROL bit 2 itself. For the chip:
+
+* No pin changed. The abstract's outline and pins equal release 1.4's by
+  name, layer and box (``make check-lef-pins`` against ``views/1.4``), and
+  ``views/1.5/pin_order.csv`` equals ``views/pin_order.csv``. Port budgets,
+  clocks, resets and supply pins are unchanged.
+* ID reads 0x5F30 + LANES, 0x5F32 at LANES = 2. Software written for
+  release 1.4 works unchanged apart from the ID.
+* Every mask is new: the GDS, netlists, parasitics, LEF and Liberty views
+  must be taken from release 1.5 (``views/1.5``, and ``make views`` for
+  the rest). ``views/1.5/manifest.txt`` is the start that a later
+  metal-only change must match.
+* The scan chains are stitched anew and the saturated_clear register
+  (``u_ring_ctrl.shadow_saturated_clear``) is on chain 7, so the chip's
+  patterns must be generated again. The chains hold 1,757 or 1,758 flops.
+* The netlist holds 1,750 spare cells in 175 groups, 700 tie cells that
+  serve them and 16 ID partner ties, each partner driving a net of its own
+  (``spare_id_N_net``) with no load. 28 spare registers are clocked from
+  ring_clk leaves of their own (``clock_leaf_spare_*``) and stay in reset
+  with their data and scan inputs tied; a chip-level check that flags
+  unloaded nets or clocked registers without a load should list them.
+* The supply grid has no TopMetal1 via stacks in the 12 rows of lane 0's
+  channel exit, on the strap at x = 865.36 um. The strap itself and the
+  supply pins are unchanged; the block's static IR drop is 0.648 % (VDD)
+  and 0.285 % (VSS) at the workload (rec-5).
+* Power on the workload is 29.49 mW (rec-5, 29.19 mW in release 1.4).
+  The flow's own power report gives 23.94 mW, because it reads the scan
+  register's clock pin power differently; the chip's budget should use
+  sign-off's figure.
 
 Release 1.4
 -----------

@@ -1,6 +1,63 @@
 leucite-SFU release notes
 =========================
 
+Release 1.5
+-----------
+
+Release 1.5 is a full-layer revision with release 1.4's function. It needs
+new masks, and brings the layout back to clean margins.
+
+* The RTL carries CONTROL bit 2, saturated_clear, as release 1.4's change
+  made it in metal. ID reads 0x5F30 + LANES, 0x5F32 at LANES = 2.
+* The saturated_clear register is on a scan chain.
+* The lane 0 map channel's exit has room on every placement seed: the
+  supply strap's via stacks are out of the exit rows, and the BIST chains
+  to lane 1 branch off at their registers and reach lane 1 through a
+  buffer south of lane 0's SRAMs, midway between the lanes.
+* Each ID partner tie drives a net of its own, so a later ID change
+  connects nets and counts no cell added or removed.
+* 72 spare groups have a free ring_clk load within 150 um (33 before).
+* Setup slack is +0.631 ns and hold slack +0.073 ns in both modes.
+* The testbench gains a case of commits carried by frames that move every
+  cross slot (``cross_token``) and a core reset sweep with every ramp
+  running.
+
+Figures are from the release run release-1.5 (``make signoff
+SIGNOFF_ARGS=--release`` on a clean checkout of commit 3ee3aee).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - Power on the workload (goal at most 30.0 mW)
+     - 29.19 mW
+     - 29.49 mW
+   * - core_clk mean insertion and spread, func, slow
+     - 1.856 ns, 0.200 ns
+     - 1.877 ns, 0.278 ns
+   * - Setup slack, worst
+     - +0.279 ns
+     - +0.631 ns
+   * - Hold slack, worst
+     - +0.017 ns (shift, fast)
+     - +0.073 ns (both modes, fast)
+   * - Global-route overflow, seeds 1 to 6
+     - 0, 4, 0, 0, 0, 2
+     - 0 on every seed
+   * - Spares, complete groups, farthest cell
+     - 1,745, 173 of 175, 215.6 um
+     - 1,750, 175 of 175, 143.8 um
+   * - Static IR drop, VDD
+     - 0.392 %
+     - 0.648 %
+
+The release run ended with ``SIGNOFF PASS``, 32 checks, with nothing
+open. The flow's own power report still reads 18.8 % below sign-off's
+figure, against a target of 10 %; its cause is given in the plan.
+
 Release 1.4
 -----------
 

@@ -6,13 +6,23 @@ function change as a patch in this folder applied to a copy of the sources
 (``build/eco/src``). The release's own sources stay as they were, so the
 start is rebuilt by the release's targets.
 
+Since release 1.5 the settings of a change (``ECO_PATCH``,
+``ECO_CHANGE``, ``ECO_MAPPING``, ``ECO_SIGNOFF_CONFIG`` and
+``ECO_COMMITTED_VIEWS``) are empty by default and given on the command
+line, and the start must match ``views/1.5/manifest.txt``. The mapping
+moves an ID bit by swapping the nets of the tie and its partner, so that
+both keep a connection.
+
 Release 1.4: saturated_clear on the spares
 ------------------------------------------
 
 Release 1.4 is a metal-only change on release 1.3 (``ECO_METHOD=spares``,
-the default), signed off by::
+the default), built and signed off at its release commit, 2271be8, by::
 
     make eco-signoff SIGNOFF_ARGS=--release
+
+Its RTL is folded into the sources since, so its patch no longer applies
+at later commits.
 
 .. list-table::
    :header-rows: 1

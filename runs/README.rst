@@ -670,6 +670,16 @@ or report lines, the diagnosis and the fix.
      -
      -
      - flow 23.94 mW, sign-off 29.49 mW (-18.8 %)
+   * - release-1.5
+     - 3ee3aee
+     - make signoff with --release from a clean checkout: project checks
+       pass; SIGNOFF PASS, 32 passed, frozen and levels N/A
+     - +0.631
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - as rec-5; power 29.49 mW
 
 Records: ``synth_first.rst`` (synth-1), ``place_first.rst`` (place-1 to
 place-3), ``route_first.rst`` (gds-1 to gds-3), ``signoff_first.rst``

@@ -69,7 +69,7 @@ spare ring_clk leaves off). Sign-off ``--only slack,electrical,power`` in
 margin-2, clock tree from ``make clock-tree``:
 
 =============================  ============  ============
-Figure                         margin-1  margin-2
+Figure                         margin-1      margin-2
 =============================  ============  ============
 setup, slow (ns)               +0.491        +0.563
 hold, func, fast (ns)          +0.068        +0.091

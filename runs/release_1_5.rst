@@ -258,8 +258,8 @@ target is not met.
 Release 1.4 against release 1.5
 -------------------------------
 
-Release 1.4's figures are from release-1.4c, release 1.5's from rec-5,
-whose layout the release run rebuilds, unless a row names another run.
+Release 1.4's figures are from release-1.4c, release 1.5's from
+release-1.5, which repeats rec-5, unless a row names another run.
 
 .. list-table::
    :header-rows: 1
@@ -321,8 +321,23 @@ quarter of the 3 % limit.
 Release run
 -----------
 
-At this commit the release run has not been made; this section gives its
-command and verdict once it has.
+release-1.5 ran ``make signoff SIGNOFF_ARGS=--release`` on a clean
+checkout of 3ee3aee, which adds rec-5's ``runs/signoff.csv``, the views
+and the bench's new tests to the flow of full-1.5a, in 44 min 6 s on 8
+cores, with exit 0. It synthesized the RTL, built the layout and its
+views (the manifest equal to ``views/1.5/manifest.txt``), passed every
+project check with each failing demo failing as it must, the rehearsal
+included, and ended::
+
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       10 of 10 items passed, 412 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS leucite_sfu: 32 passed; not applicable: frozen, levels
+
+with signoff/pending empty. Its figures equal rec-5's: power 29.486 mW,
+setup +0.631 ns, hold +0.073 ns in both modes, IR drop 0.648 %, clock
+slew 126.7 ps, 102,481 placed cells; its power report again read
+23.94 mW against 29.49 mW.
 
 Open
 ----
