@@ -751,10 +751,10 @@ made and tested on main.
        equivalence on the copy. (Code.)
      - medium
      - nets_rerouted at most 2 is a goal, and the rehearsal stops on an
-       antenna violation. Not done: a tielo bit, a mask comparison, DRC,
-       LVS and equivalence of the copy against RTL with the bit flipped;
-       they stay open.
-     - rehearsal-1.5
+       antenna violation; a tielo bit (bit 0) was rehearsed as well. Not
+       done: a mask comparison, DRC, LVS and equivalence of the copy
+       against RTL with the bit flipped; they stay open.
+     - rehearsal-1.5 (bit 4), rehearsal-1.5b (bit 0)
    * - F4
      - The partner ties' single-pin nets had not been through sign-off's
        structure, equiv, rtl, routing, LVS or antenna checks, and no spare

@@ -643,6 +643,16 @@ or report lines, the diagnosis and the fix.
      -
      -
      - cells added, removed, resized, moved 0; 2 nets rerouted
+   * - rehearsal-1.5b
+     - c4c852c
+     - make id-rehearsal with REHEARSAL_BIT=0 (tielo) on full-1.5a: frozen
+       8 of 8, goals 5 of 5
+     -
+     -
+     -
+     -
+     -
+     - cells added, removed, resized, moved 0; 2 nets rerouted; ID 0x5F33
    * - seeds-1.5, exit-1.5
      - 3d1083f
      - make route-seeds (4 threads) and make exit-edges
@@ -698,5 +708,5 @@ meco-cones-2, release-1.4a, release-1.4b, rec-4, release-1.4, release-1.4c,
 retry-tool, spseeds-11, exit-1 and timing-1.2), ``channel_exit.rst`` (exit-2, exseeds-1, exit-3,
 exit-so1, exf12-1 and excol-1), ``margins.rst`` (margin-1, margin-2),
 ``release_1_5.rst`` (release 1.5: fold-a, fold-b, fn-1.5, mut-1.5-s2, int-1, int-2,
-trial-2, exp-bist, seeds-1.5a, full-1.5a, rehearsal-1.5, seeds-1.5, exit-1.5, rec-5,
+trial-2, exp-bist, seeds-1.5a, full-1.5a, rehearsal-1.5, rehearsal-1.5b, seeds-1.5, exit-1.5, rec-5,
 power-1.5 and release-1.5).

@@ -42,6 +42,9 @@ decided something:
      - ``make gds views`` on 2e7d643's flow, 8 threads, from an empty
        layout folder; then every project check (own-1.5a) and
        ``make id-rehearsal`` (rehearsal-1.5)
+   * - rehearsal-1.5b
+     - ``make id-rehearsal`` with ``REHEARSAL_BIT=0`` (a tielo bit) on
+       full-1.5a, after the release run
    * - seeds-1.5, exit-1.5
      - ``make route-seeds`` (4 threads) and ``make exit-edges`` on 3d1083f
    * - rec-5
@@ -228,7 +231,11 @@ layout and ran sign-off's frozen and goals checks alone against it::
 
 with cells_added, cells_removed, cells_resized and cells_moved 0, 2 nets
 rerouted, the reader ``u_ring_ctrl._272_`` as the one exception, no antenna
-violation, and the spare check reading 0x5F22 on the copy.
+violation, and the spare check reading 0x5F22 on the copy. rehearsal-1.5b
+moved the tielo bit 0 the same way (``make id-rehearsal REHEARSAL_BIT=0``
+with folders of its own, on commit c4c852c): frozen 8 of 8, cells added,
+removed, resized and moved 0, 2 nets rerouted, reader ``u_ring_ctrl._268_``,
+and the spare check reading 0x5F33.
 
 The spare leaves' cost, from the spare-leaf runs on release 1.3's RTL
 (same flow otherwise, partner ties alone against partner ties and leaves):
@@ -353,7 +360,8 @@ Open
   catches 30 of 30 and 19 of 20 (mut-1.5-s2b, ``runs/mutants.rst``).
   Survivor 99 changes the BIST read enable only while the macro is not
   enabled; a differential simulation found no output difference.
-* The rehearsal moves one tiehi bit with its own script; a tielo bit, a
+* The rehearsal moves one bit at a time with its own script (a tiehi bit
+  in rehearsal-1.5 and the release run, a tielo bit in rehearsal-1.5b). A
   move through ``eco/spare_map.py`` and ``eco/spare_eco.tcl``, a mask
   comparison, DRC, LVS and equivalence of the rehearsal's copy were not
   run.
