@@ -7,6 +7,10 @@ NETLIST ?= build/synth/leucite_sfu.v
 SDC_FILE ?= constraints/leucite_sfu_func.sdc
 SHIFT_SDC_FILE ?= constraints/leucite_sfu_shift.sdc
 SIGNOFF_CONFIG ?= signoff/leucite_sfu.toml
+# The 140 MHz grade judges the same layout under its own limits.
+SIGNOFF_GRADE_CONFIG ?= signoff/leucite_sfu_140.toml
+SIGNOFF_CONFIGS = $(SIGNOFF_CONFIG) $(SIGNOFF_GRADE_CONFIG)
+GRADE_DESIGN = build/design_140.json
 LAYOUT_DIR ?= build/layout
 export NETLIST SDC_FILE SHIFT_SDC_FILE LAYOUT_DIR
 
@@ -16,7 +20,7 @@ export RCX_MAX_RULES = $(LAYOUT_DIR)/rcx_max.rules
 export RCX_MIN_RULES = $(LAYOUT_DIR)/rcx_min.rules
 
 LIBRARY_FILES = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES)
-COMMON_TCL = flow/util.tcl flow/config.mk
+COMMON_TCL = flow/util.tcl flow/config.mk constraints/leucite_sfu_grade.tcl
 
 # STAGE INPUTS
 # Each stage lists the files it reads and the settings it uses.
@@ -67,6 +71,9 @@ FINAL_INPUTS = $(LAYOUT_DIR)/5_4_fill.odb $(SDC_FILE) $(SHIFT_SDC_FILE) $(FAST_L
   $(COMMON_TCL) flow/sram_pins.tcl flow/final.tcl $(wildcard tools/hooks/final.tcl)
 FINAL_SETTINGS =
 
+# Settings that every stage reads: the speed grade selects the constraints.
+COMMON_SETTINGS = SFU_GRADE
+
 # STAGE SUMS
 # A stage depends on its sum file alone. The sum is rewritten only when
 # the content of an input or the value of a setting has changed, so a
@@ -74,7 +81,7 @@ FINAL_SETTINGS =
 define stage_sum
 $(LAYOUT_DIR)/$(1).sum: $(2) FORCE
 	@mkdir -p $$(@D)/logs $$(@D)/reports
-	@{ md5sum $(2); printf '%s\n' $(foreach v,$(3),'$(v)=$($(v))'); } > $$@.new
+	@{ md5sum $(2); printf '%s\n' $(foreach v,$(3) $(COMMON_SETTINGS),'$(v)=$($(v))'); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 $(eval $(call stage_sum,2_1_floorplan,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS)))
@@ -156,8 +163,16 @@ test-check-floorplan:
 
 # The early sign-off reads the stitched placement, which has every port
 # that the constraints name driven.
-early: $(LAYOUT_DIR)/3_2_scan_stitch.def
-	signoff run $(SIGNOFF_CONFIG) --early $<
+early: $(LAYOUT_DIR)/3_2_scan_stitch.def $(GRADE_DESIGN)
+	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
+	signoff run $(SIGNOFF_GRADE_CONFIG) --early $< --out build/signoff/early_140
+
+# DESIGN OF THE 140 MHZ GRADE
+# design.json with core_clk at the grade's period, so that the bench and the
+# power workload of that configuration run at it
+$(GRADE_DESIGN): design.json constraints/leucite_sfu_grade.tcl scripts/grade_design.py
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py 140 design.json constraints/leucite_sfu_grade.tcl $@
 
 # CI runs the flow through the first global placement and the stitch.
 ci-place: check-pin-order test-check-floorplan ci-place-checks
@@ -466,7 +481,12 @@ signoff:
 	for check in $(OWN_SIGNOFF_CHECKS); do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
-	ulimit -s unlimited; signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	$(MAKE) $(GRADE_DESIGN) || failed="$$failed $(GRADE_DESIGN)"; \
+	ulimit -s unlimited; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run $$config -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/$$(basename $$config .toml) || \
+	    failed="$$failed signoff:$$config"; \
+	done; \
 	$(MAKE) power-report test-power-report || failed="$$failed power-report"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 

@@ -1,9 +1,13 @@
+# SPEED GRADE
+# The grade's period, uncertainty and port budgets (see the file for the selection).
+source [file join [file dirname [info script]] leucite_sfu_grade.tcl]
+
 # CLOCKS
-set core_period 8.51
+set core_period [dict get $grade period]
 set ring_period 50.0
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]
-set_clock_uncertainty -setup 0.2553 [get_clocks core_clk]
+set_clock_uncertainty -setup [dict get $grade setup_uncertainty] [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
@@ -40,25 +44,25 @@ set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
 
 # sensor capture
-set_input_delay {*}$core_outside -max 3.83 [get_ports sns_*]
+set_input_delay {*}$core_outside -max [dict get $grade sensor_in] [get_ports sns_*]
 set_input_delay {*}$core_outside -min 0.1 [get_ports sns_*]
 
 # fused outputs
-set_output_delay {*}$core_outside -max 3.40 [get_ports fus_*]
+set_output_delay {*}$core_outside -max [dict get $grade fused_out] [get_ports fus_*]
 set_output_delay {*}$core_outside -min 0.0 [get_ports fus_*]
 
 # actuator bus
-set_input_delay {*}$core_outside -max 4.26 [get_ports act_in*]
+set_input_delay {*}$core_outside -max [dict get $grade actuator] [get_ports act_in*]
 set_input_delay {*}$core_outside -min 0.1 [get_ports act_in*]
-set_output_delay {*}$core_outside -max 4.26 [get_ports act_out*]
+set_output_delay {*}$core_outside -max [dict get $grade actuator] [get_ports act_out*]
 set_output_delay {*}$core_outside -min 0.0 [get_ports act_out*]
 
 # BIST port
 set bist_inputs [get_ports bist_* -filter "direction == input"]
 set bist_outputs [get_ports bist_* -filter "direction == output"]
-set_input_delay {*}$core_outside -max 4.26 $bist_inputs
+set_input_delay {*}$core_outside -max [dict get $grade bist] $bist_inputs
 set_input_delay {*}$core_outside -min 0.1 $bist_inputs
-set_output_delay {*}$core_outside -max 4.26 $bist_outputs
+set_output_delay {*}$core_outside -max [dict get $grade bist] $bist_outputs
 set_output_delay {*}$core_outside -min 0.0 $bist_outputs
 
 # ring port

@@ -41,7 +41,9 @@ set_output_delay {*}$core_outside -max $output_max [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
 
 # functional ports
-set core_period 8.51
+# The functional period of the selected grade.
+source [file join [file dirname [info script]] leucite_sfu_grade.tcl]
+set core_period [dict get $grade period]
 
 # The tester holds the functional inputs still and ignores the functional outputs while the chains
 # shift. Their paths keep the functional bound of one core period in place of a budget.

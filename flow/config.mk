@@ -4,6 +4,10 @@ export PLATFORM = ihp-sg13g2
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
 export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
+# SPEED GRADE
+# The layout is built under the 140 MHz grade's constraints and is signed off at both grades.
+export SFU_GRADE ?= 140
+
 export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 export SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
