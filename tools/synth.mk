@@ -17,7 +17,14 @@ $(SYNTH_DIR)/files.f: design.json
 	@mkdir -p $(@D)
 	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(["+incdir+" + i for i in d.get("inc") or []] + d["files"]))' > $@
 
-$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(SYNTH_FILE_LIST) $(SYNTH_SOURCES)
+# The speed grade selects the constraints, so its value is an input too.
+$(SYNTH_DIR)/grade.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "SFU_GRADE=$(SFU_GRADE)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) constraints/leucite_sfu_grade.tcl $(SYNTH_DIR)/grade.txt \
+  $(SYNTH_FILE_LIST) $(SYNTH_SOURCES)
 	@mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	set -o pipefail; gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(SYNTH_FILE_LIST) $(SYNTH_SDC) \
