@@ -18,6 +18,11 @@ buffer_ports -inputs -outputs
 
 source flow/bist_chains.tcl
 
+# RESET DISTRIBUTION
+source flow/reset_tree.tcl
+build_reset_tree u_core_reset reset_tree_core
+global_connect
+
 estimate_parasitics -placement
 repair_design -case_ports
 
