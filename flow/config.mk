@@ -92,6 +92,10 @@ export NETWORK_CELLS = u_benes.*
 export NETWORK_PADDING = 1
 # Buffer at each end of the BIST chains' own branch to lane 1
 export BIST_CHAIN_BUFFER = sg13g2_buf_4
+# Core reset tree: Liberty's fanout limit of 8 at each buffer
+export RESET_TREE_FANOUT = 8
+export RESET_TREE_BUFFER = sg13g2_buf_4
+export RESET_TREE_ROOT_BUFFER = sg13g2_buf_16
 
 # TIMING
 export OCV_DERATE = 0.05
@@ -116,6 +120,8 @@ export CTS_GATE_CELL = sg13g2_slgcp_1
 export CTS_PAD_THRESHOLD = 0.08
 export CTS_PAD_REFERENCE = 0.9
 export CTS_PAD_ROUNDS = 3
+# The ring tree's mean runs at least 0.12 ns behind core_clk's in shift mode.
+export CTS_RING_SHIFT_LATE = 0.20
 export CTS_LOCAL_REGISTERS = 64
 export CTS_LOCAL_SPAN = 250
 export CTS_LEAF_SPAN = 150
@@ -140,14 +146,18 @@ export CLOCK_SPREAD_TARGET = 0.35
 # Clock nets above the registers route on the top signal layers.
 export CLOCK_MIN_ROUTING_LAYER = Metal4
 
-# SRAM clock pins are clocked ahead of the registers, within this window
+# SRAM clock pins are clocked ahead of the registers, within this window.
+# At 7.14 ns the read path leaves 7.14 - 0.214 - 6.89 = 0.04 ns for the wire
+# and the read register's setup, so the SRAMs are clocked about 0.7 ns early.
+# The feed buffer drives the wire of up to 1.6 mm from the tree net to the tap.
 export SRAM_CLOCK_BUFFER = sg13g2_buf_4
+export SRAM_CLOCK_FEED_BUFFER = sg13g2_buf_16
 export SRAM_CLOCK_TAP_DRIVERS = sg13g2_buf_16
-export SRAM_CLOCK_EARLY = 0.42
-export SRAM_CLOCK_EARLY_MIN = 0.05
-export SRAM_CLOCK_EARLY_MAX = 0.50
+export SRAM_CLOCK_EARLY = 0.70
+export SRAM_CLOCK_EARLY_MIN = 0.55
+export SRAM_CLOCK_EARLY_MAX = 1.10
 export SRAM_CLOCK_TAP_DELAY = 0.12
-export SRAM_CLOCK_TAP_REACH = 700
+export SRAM_CLOCK_TAP_REACH = 1600
 
 # TIMING REPAIR
 # The SRAMs' own hold margin is added to the hold uncertainty of core_clk at
@@ -160,9 +170,10 @@ export HOLD_SLACK_MARGIN = 0.05
 # 0.125 ns at the slow corner on the setup paths that the repair leaves near
 # its aim, and 0.105 ns at the fast corner on the shift-mode hold paths from
 # ring registers into core registers (0.057 on the other hold paths). Setup
-# after routing aims for the 0.40 ns goal plus that gap, and the ring
-# crossings alone are asked for the hold gap on top of the hold margin.
-export ROUTED_SETUP_SLACK_MARGIN = 0.53
+# after routing aims for the 140 MHz grade's 0.10 ns goal plus that gap, and
+# the ring crossings alone are asked for the hold gap on top of the hold
+# margin.
+export ROUTED_SETUP_SLACK_MARGIN = 0.23
 export SHIFT_CROSSING_HOLD_MARGIN = 0.11
 export CORE_HOLD_UNCERTAINTY = 0.05
 export SRAM_HOLD_MARGIN = 0.1

@@ -602,7 +602,12 @@ for {set round 1} {$round <= $::env(CTS_PAD_ROUNDS)} {incr round} {
 # DOMAINS IN SHIFT MODE
 # In shift mode the ring domain runs on core_clk through the mux. Both
 # clocks enter by like pins, so the ring tree is padded at its root until
-# its registers' mean arrival is within CTS_PAD_THRESHOLD of core_clk's.
+# its registers' mean arrival is within CTS_PAD_THRESHOLD of core_clk's
+# plus CTS_RING_SHIFT_LATE. About 1,300 shift-mode paths run from ring
+# registers straight into core registers (the active configuration), and
+# only about 70 the other way. Balanced on the mean, the ring-to-core paths
+# took 1,700 hold buffers; a ring tree that runs late gives them that hold
+# instead, and the few core-to-ring paths are repaired.
 proc domain_mean {domain} {
   set pins {}
   foreach entry $::local_roots {
@@ -617,7 +622,7 @@ for {set round 1} {$round <= $::env(CTS_PAD_ROUNDS)} {incr round} {
   set core_mean [domain_mean core]
   set ring_mean [domain_mean ring]
   puts [format "shift balance: core_clk mean %.3f ns, ring tree mean %.3f ns" $core_mean $ring_mean]
-  if {$core_mean - $ring_mean <= $::env(CTS_PAD_THRESHOLD)} {
+  if {$core_mean + $::env(CTS_RING_SHIFT_LATE) - $ring_mean <= $::env(CTS_PAD_THRESHOLD)} {
     break
   }
   lassign [inst_centre $ring_root] x y
@@ -686,7 +691,7 @@ set target [expr {$mean - $::env(SRAM_CLOCK_EARLY)}]
 puts [format "core_clk: mean arrival %.3f ns over %d registers, SRAM target %.3f ns" $mean $registers $target]
 
 set tap_master [$db findMaster $::env(SRAM_CLOCK_BUFFER)]
-set feed_master [$db findMaster $::env(CTS_DISTRIBUTOR_BUFFER)]
+set feed_master [$db findMaster $::env(SRAM_CLOCK_FEED_BUFFER)]
 set sram_report {}
 dict for {name iterms} $sram_pins {
   lassign [pin_centre [lindex $iterms 0]] pin_x pin_y
