@@ -434,15 +434,16 @@ clean-layout:
 	rm -rf $(LAYOUT_DIR)
 
 # CONTINUOUS INTEGRATION
-# The function checks of sign-off, the flow through the first global placement and the scan
-# stitch with its checks, equivalence of the stitched netlist with the RTL,
-# and the early sign-off on its DEF.
+# The function checks of sign-off (the bench of the 140 MHz grade too, at its period), the flow
+# through the first global placement and the scan stitch with its checks, equivalence of the
+# stitched netlist with the RTL, and the early sign-off of both grades on its DEF.
 .PHONY: ci model-test function-signoff equivalence-place
 model-test:
 	python3 model/test_model.py
 
-function-signoff:
+function-signoff: $(GRADE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
+	signoff run $(SIGNOFF_GRADE_CONFIG) --only lock,design,bench -j 8 --out build/signoff/function_140
 
 $(LAYOUT_DIR)/3_2_scan_stitch.v: ci-place-checks ;
 
