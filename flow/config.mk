@@ -149,15 +149,15 @@ export CLOCK_MIN_ROUTING_LAYER = Metal4
 # SRAM clock pins are clocked ahead of the registers, within this window.
 # At 7.14 ns the read path leaves 7.14 - 0.214 - 6.89 = 0.04 ns for the wire
 # and the read register's setup, so the SRAMs are clocked about 0.7 ns early.
-# The feed buffer drives the wire of up to 1.6 mm from the tree net to the tap.
+# The feed buffer drives the wire of up to 2.5 mm from the tree net to the tap.
 export SRAM_CLOCK_BUFFER = sg13g2_buf_4
 export SRAM_CLOCK_FEED_BUFFER = sg13g2_buf_16
 export SRAM_CLOCK_TAP_DRIVERS = sg13g2_buf_16
 export SRAM_CLOCK_EARLY = 0.70
-export SRAM_CLOCK_EARLY_MIN = 0.55
-export SRAM_CLOCK_EARLY_MAX = 1.10
+export SRAM_CLOCK_EARLY_MIN = 0.50
+export SRAM_CLOCK_EARLY_MAX = 1.40
 export SRAM_CLOCK_TAP_DELAY = 0.12
-export SRAM_CLOCK_TAP_REACH = 1600
+export SRAM_CLOCK_TAP_REACH = 2500
 
 # TIMING REPAIR
 # The SRAMs' own hold margin is added to the hold uncertainty of core_clk at

@@ -23,8 +23,19 @@ source flow/reset_tree.tcl
 build_reset_tree u_core_reset reset_tree_core
 global_connect
 
+# The synchronizer stages are kept from this repair, which once cloned a
+# reset synchronizer's last stage, and the clone stood apart from its stack.
+# They are freed again for the tree builder, which stops at a dont_touch
+# register.
+set synchronizer_insts [concat {*}[synchronizer_stacks]]
+foreach inst $synchronizer_insts {
+  $inst setDoNotTouch 1
+}
 estimate_parasitics -placement
 repair_design -case_ports
+foreach inst $synchronizer_insts {
+  $inst setDoNotTouch 0
+}
 
 # SYNCHRONIZERS
 place_synchronizers
