@@ -1120,6 +1120,14 @@ foreach tap [dict get $taps ring] {
     }
   }
 }
+# Where every distributor is full, the ring tap buffers themselves serve.
+foreach tap [dict get $taps ring] {
+  lassign $tap name tap_x tap_y
+  set tap_inst [$block findInst clock_tap_$name]
+  if {$tap_inst ne "NULL"} {
+    lappend ring_distributors [list $tap_inst $tap_x $tap_y 1]
+  }
+}
 set spare_cells [dict keys $leaf_groups]
 set locals {}
 set local_index 0
@@ -1128,8 +1136,11 @@ foreach part [halve [lmap leaf $spare_cells {list $leaf {*}[inst_centre $leaf]}]
   set feed ""
   set feed_distance inf
   foreach entry $ring_distributors {
-    lassign $entry inst tap_x tap_y
+    lassign $entry inst tap_x tap_y fallback
     set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$fallback ne "" && $feed ne ""} {
+      break
+    }
     if {[llength [[output_net $inst] getITerms]] - 1 < $fanout_limit && $distance < $feed_distance} {
       set feed $inst
       set feed_distance $distance
