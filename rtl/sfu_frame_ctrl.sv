@@ -1,6 +1,7 @@
 // Strobe acceptance, slot sequencing and the core side of the commit handshake.
 module sfu_frame_ctrl #(
-  parameter int LANES = 2
+  parameter int LANES        = 2,
+  parameter int ROUTE_COPIES = 1
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -22,7 +23,7 @@ module sfu_frame_ctrl #(
   output logic [$clog2(16/LANES)-1:0]   slot_index,
   output logic                          slot_token,
   output logic                          history_clear,
-  output logic [55:0]                   active_route,
+  output logic [ROUTE_COPIES*56-1:0]    active_route,
   output logic                          commit_ack,
   output logic                          commit_busy,
   output logic                          core_idle,
@@ -48,7 +49,7 @@ module sfu_frame_ctrl #(
   logic [LANES-1:0]      done_q;              // lanes the token has left
   logic [COUNT_BITS-1:0] holdoff_q;           // cycles left in the overrun interval
   logic                  run_q;
-  logic [55:0]           route_q;
+  logic [ROUTE_COPIES-1:0][55:0] route_q;  // equal copies, one per slice of the network's words
   logic                  request_seen;
   logic                  strobe_live;
   logic                  accept;
@@ -150,7 +151,7 @@ module sfu_frame_ctrl #(
       route_q <= '0;
     end else begin
       run_q   <= shadow_run;
-      route_q <= shadow_route;
+      route_q <= {ROUTE_COPIES{shadow_route}};
     end
   end
 
