@@ -146,8 +146,10 @@ check-pin-order:
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --lef $(TECH_LEF) --lef $(SC_LEF) \
   $(foreach lef,$(ADDITIONAL_LEFS),--lef $(lef)) --edge-gap $(SRAM_EDGE_GAP)
 
+# An item listed in signoff/pending as floorplan-ITEM is reported open, and a
+# listed item that passes fails the check.
 check-floorplan: $(LAYOUT_DIR)/3_3_detail_place.def $(LAYOUT_DIR)/3_1_global_place.def
-	$(FLOORPLAN_CHECK) --first-placement $(LAYOUT_DIR)/3_1_global_place.def \
+	$(FLOORPLAN_CHECK) --pending signoff/pending --first-placement $(LAYOUT_DIR)/3_1_global_place.def \
 	  --chains $(SCAN_CHAINS) --balance $(SCAN_BALANCE_LIMIT) $(LAYOUT_DIR)/3_3_detail_place.def
 
 # The checker must reject the committed bad floorplan with exit code 1,
@@ -162,6 +164,15 @@ test-check-floorplan:
 	grep -q '^FAIL  TopMetal2 empty' $(LAYOUT_DIR)/reports/bad_floorplan.txt || \
 	  { echo "FAIL: the bad floorplan was not rejected for its known faults"; exit 1; }
 	@echo "check_floorplan.py rejected the bad floorplan"
+	@$(FLOORPLAN_CHECK) --chains $(SCAN_CHAINS) --pending tests/cases/floorplan_pending.txt tests/cases/bad_floorplan.def \
+	  > $(LAYOUT_DIR)/reports/bad_floorplan_pending.txt; status=$$?; \
+	if [ $$status -ne 1 ]; then echo "FAIL: exit code $$status on the bad floorplan with open items"; exit 1; fi; \
+	grep -q '^OPEN  TopMetal2 empty' $(LAYOUT_DIR)/reports/bad_floorplan_pending.txt && \
+	grep -q '^FAIL  macro orientation: g_lane\[0\].u_grating' $(LAYOUT_DIR)/reports/bad_floorplan_pending.txt && \
+	grep -q '^FAIL  signoff/pending: floorplan-TopMetal2-gap is listed' $(LAYOUT_DIR)/reports/bad_floorplan_pending.txt || \
+	  { cat $(LAYOUT_DIR)/reports/bad_floorplan_pending.txt; \
+	    echo "FAIL: open items were not reported open, or a listed item that does not fail was not rejected"; exit 1; }
+	@echo "check_floorplan.py reported the listed item open and rejected the stale row"
 
 # The early sign-off reads the stitched placement, which has every port
 # that the constraints name driven.
@@ -178,7 +189,7 @@ $(GRADE_DESIGN): design.json constraints/leucite_sfu_grade.tcl scripts/grade_des
 
 # CI runs the flow through the first global placement and the stitch.
 ci-place: check-pin-order test-check-floorplan ci-place-checks
-	$(FLOORPLAN_CHECK) --first-placement $(LAYOUT_DIR)/3_1_global_place.def \
+	$(FLOORPLAN_CHECK) --pending signoff/pending --first-placement $(LAYOUT_DIR)/3_1_global_place.def \
 	  --chains $(SCAN_CHAINS) --balance $(SCAN_BALANCE_LIMIT) $(LAYOUT_DIR)/3_2_scan_stitch.def
 	$(MAKE) early
 

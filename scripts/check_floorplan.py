@@ -210,8 +210,14 @@ class Checker:
         self.sites = sites
         self.edge_gap = edge_gap
         self.failures = 0
+        self.pending = {}
+        self.opened = set()
 
     def result(self, ok, name, detail):
+        if not ok and name in self.pending:
+            print(f"OPEN  {name}: {detail} (signoff/pending: {self.pending[name]})")
+            self.opened.add(name)
+            return
         print(f"{'PASS' if ok else 'FAIL'}  {name}: {detail}")
         if not ok:
             self.failures += 1
@@ -502,6 +508,25 @@ class Checker:
             self.result(False, "scan balance", "a chain is empty")
 
 
+# Rows of the project's own open items are 'floorplan-ITEM reason', with
+# ITEM a check name of this script (spaces as hyphens).
+def read_pending(path):
+    items = {}
+    try:
+        with open(path) as handle:
+            lines = handle.readlines()
+    except OSError as error:
+        raise Unreadable(f"cannot read {path}: {error.strerror}")
+    for line in lines:
+        words = line.split(None, 1)
+        if not words or words[0].startswith("#") or not words[0].startswith("floorplan-"):
+            continue
+        if len(words) < 2 or not words[1].strip():
+            raise Unreadable(f"{path}: row {words[0]} gives no reason")
+        items[words[0][len("floorplan-"):].replace("-", " ")] = words[1].strip()
+    return items
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF to the leucite-SFU floorplan.")
     parser.add_argument("def_file", help="placed DEF to check")
@@ -510,10 +535,13 @@ def main():
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--balance", type=float, default=1.10)
     parser.add_argument("--edge-gap", type=float, default=0.0, help="gap between the SRAM stacks and the core side, um")
+    parser.add_argument("--pending", help="open items: rows 'floorplan-ITEM reason' of signoff/pending")
     args = parser.parse_args()
     try:
         macros, sites, _ = read_lef(args.lef)
         checker = Checker(macros, sites, args.edge_gap)
+        if args.pending:
+            checker.pending = read_pending(args.pending)
         design = parse_def(args.def_file)
         first = parse_def(args.first_placement) if args.first_placement else design
         checker.check_outline(design)
@@ -526,6 +554,12 @@ def main():
     except (Unreadable, ValueError, IndexError, KeyError) as error:
         print(f"FAIL  unreadable input: {error}")
         return 2
+    # A listed item that passes must leave the list.
+    for name in sorted(set(checker.pending) - checker.opened):
+        print(f"FAIL  signoff/pending: floorplan-{name.replace(' ', '-')} is listed but the item passes or was not checked")
+        checker.failures += 1
+    if checker.opened:
+        print(f"{len(checker.opened)} check(s) open, listed in signoff/pending: {', '.join(sorted(checker.opened))}")
     print(f"{checker.failures} check(s) failed")
     return 1 if checker.failures else 0
 
