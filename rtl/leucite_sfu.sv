@@ -41,7 +41,6 @@ module leucite_sfu #(
 );
 
   localparam int SLOTS = 16 / LANES;
-  localparam int ROUTE_COPIES = 4;  // each copy sets 13 bits of every exchange cell
 
   // CLOCKS AND RESETS
   logic ring_domain_clk;
@@ -75,7 +74,7 @@ module leucite_sfu #(
   logic [831:0]                channel_words;
   logic [831:0]                routed_words;
   logic [831:0]                slot_words;
-  logic [ROUTE_COPIES*56-1:0]  active_route;
+  logic [55:0]                 active_route;
   logic                        slot_valid;
   logic [$clog2(SLOTS)-1:0]    slot_index;
   logic                        slot_token;
@@ -105,9 +104,7 @@ module leucite_sfu #(
     .channel_words(channel_words)
   );
 
-  sfu_benes #(
-    .SLICES(ROUTE_COPIES)
-  ) u_benes (
+  sfu_benes u_benes (
     .channel_words(channel_words),
     .route        (active_route),
     .slot_words   (routed_words)
@@ -122,8 +119,7 @@ module leucite_sfu #(
   );
 
   sfu_frame_ctrl #(
-    .LANES       (LANES),
-    .ROUTE_COPIES(ROUTE_COPIES)
+    .LANES(LANES)
   ) u_frame (
     .clk                 (core_clk),
     .rst_n               (core_rst_sync_n),

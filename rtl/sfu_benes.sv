@@ -1,15 +1,12 @@
 // Sixteen-word Benes routing network of 2x2 exchange cells.
-module sfu_benes #(
-  parameter int SLICES = 1
-) (
-  input  logic [831:0]         channel_words,
-  input  logic [SLICES*56-1:0] route,
-  output logic [831:0]         slot_words
+module sfu_benes (
+  input  logic [831:0] channel_words,
+  input  logic [55:0]  route,
+  output logic [831:0] slot_words
 );
 
   localparam int COLUMNS = 7;
   localparam int ROWS    = 8;
-  localparam int SLICE   = 52 / SLICES;
 
   // The recursion is unrolled column by column. Columns 1 to 3 split each
   // block of cells into an upper and a lower sub-network, and columns 4 to 6
@@ -42,19 +39,15 @@ module sfu_benes #(
         assign in_b = g_column[c-1].words[52*(2*(BASE+SIZE/2+INDEX/2)+INDEX%2)+:52];
       end
 
-      // Each slice of the words has its own copy of the cell's route bit,
-      // so no route register drives the selects of a whole cell.
-      for (genvar s = 0; s < SLICES; s++) begin : g_slice
-        sfu_exchange_cell #(
-          .WIDTH(SLICE)
-        ) u_cell (
-          .swap (route[56*s+ROWS*c+r]),
-          .in_a (in_a[SLICE*s+:SLICE]),
-          .in_b (in_b[SLICE*s+:SLICE]),
-          .out_a(words[52*(2*r)+SLICE*s+:SLICE]),
-          .out_b(words[52*(2*r+1)+SLICE*s+:SLICE])
-        );
-      end
+      sfu_exchange_cell #(
+        .WIDTH(52)
+      ) u_cell (
+        .swap (route[ROWS*c+r]),
+        .in_a (in_a),
+        .in_b (in_b),
+        .out_a(words[52*(2*r)+:52]),
+        .out_b(words[52*(2*r+1)+:52])
+      );
     end
   end
 

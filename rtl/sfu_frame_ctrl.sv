@@ -1,7 +1,6 @@
 // Strobe acceptance, slot sequencing and the core side of the commit handshake.
 module sfu_frame_ctrl #(
-  parameter int LANES        = 2,
-  parameter int ROUTE_COPIES = 1
+  parameter int LANES = 2
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -23,7 +22,7 @@ module sfu_frame_ctrl #(
   output logic [$clog2(16/LANES)-1:0]   slot_index,
   output logic                          slot_token,
   output logic                          history_clear,
-  output logic [ROUTE_COPIES*56-1:0]    active_route,
+  output logic [55:0]                   active_route,
   output logic                          commit_ack,
   output logic                          commit_busy,
   output logic                          core_idle,
@@ -49,7 +48,7 @@ module sfu_frame_ctrl #(
   logic [LANES-1:0]      done_q;              // lanes the token has left
   logic [COUNT_BITS-1:0] holdoff_q;           // cycles left in the overrun interval
   logic                  run_q;
-  logic [ROUTE_COPIES-1:0][55:0] route_q;  // equal copies, one per slice of the network's words
+  logic [55:0]           route_q;
   logic                  request_seen;
   logic                  strobe_live;
   logic                  accept;
@@ -151,7 +150,7 @@ module sfu_frame_ctrl #(
       route_q <= '0;
     end else begin
       run_q   <= shadow_run;
-      route_q <= {ROUTE_COPIES{shadow_route}};
+      route_q <= shadow_route;
     end
   end
 
