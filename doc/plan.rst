@@ -988,3 +988,161 @@ the target of agreeing within 10 % is not met. The report keeps the
 tool's total and groups sign-off's own per-instance figures beside it.
 Sign-off's reading is the higher, so the power limit is judged on the safe
 side.
+
+Speed grade
+-----------
+
+Release 1.6 adds a 140 MHz grade of release 1.5's function for the faster
+stage controller. core_clk runs at 7.14 ns, one frame still takes 8 cycles
+(17.5 M frames/s), and latency in cycles, the outline, the pins and their
+order, the function and the ID (0x5F32) stay as in release 1.5. One layout
+is built under the 140 MHz constraints and is signed off at both grades.
+
+Budgets
+~~~~~~~
+
+The neighbours keep their share of each cycle, so every port budget scales
+with the period. The setup uncertainty stays at 3 % of the period, and the
+ring and scan ports keep their own clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Share
+     - 117.5 MHz
+     - 140 MHz
+     - Inside the block at 140 MHz
+   * - sns_data, sns_strobe
+     - 45 % in
+     - 3.83 ns
+     - 3.22 ns
+     - 3.71 ns
+   * - fus_*
+     - 40 % out
+     - 3.40 ns
+     - 2.86 ns
+     - 4.07 ns
+   * - act_in, act_out
+     - 50 % in and out
+     - 4.26 ns
+     - 3.58 ns
+     - 3.35 ns
+   * - bist_*
+     - 50 % in and out
+     - 4.26 ns
+     - 3.58 ns
+     - 3.35 ns
+   * - setup uncertainty
+     - 3 %
+     - 0.2553 ns
+     - 0.2142 ns
+     -
+
+Each share is rounded to the harder side (3.213 to 3.22 ns of outside
+delay). The crossing and reset bounds of one core period become 7.14 ns.
+A single table in the constraints holds both grades, and the variable
+``SFU_GRADE`` selects one. The flow builds with 140, and each sign-off
+configuration names its grade in its modes, so a grade left in the
+environment cannot reach the other configuration.
+
+Every core path gains 8.51 - 7.14 - (0.2553 - 0.2142) = 1.33 ns at 117.5
+MHz, every port path on core_clk at least 0.64 ns (the actuator and BIST
+ports), and the ring ports are timed alike at both grades against their
+own 50 ns clock. A layout with 0.10 ns of setup
+slack at 140 MHz therefore has more than the 0.40 ns that the 117.5 MHz
+goal asks for. Hold checks do not depend on the period, since the hold
+uncertainty and the minimum port delays are the same at both grades.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+The read path sets the cycle at this grade too. Clock to A_DOUT is 6.89 ns
+with the late derate, which leaves
+
+    7.14 - 0.214 - 6.89 = 0.04 ns
+
+for the wire to the read register and its setup (0.38 to 0.43 ns for the
+scan flop at the slow corner). Release 1.5 clocked the SRAMs 0.33 to
+0.43 ns ahead of the registers, and its layout read +0.095 ns on this path
+at 7.14 ns. The SRAM clock taps now aim at 0.70 ns early, within 0.50 to
+1.40 ns, and the feed buffer that carries each tap's wire from the tree
+net is a buf_16. The inputs pay for it: the SRAM input pins had 4.1 ns of
+setup slack at 7.14 ns on release 1.5, and an earlier SRAM clock only
+widens their hold slack.
+
+Logic depth
+~~~~~~~~~~~
+
+Release 1.5's layout timed at 7.14 ns failed 337 endpoints, worst -0.70 ns,
+in four classes: the route register into the network and the slot
+register, each lane's pipeline (interpolation, filter, handover), and the
+core reset. Most of the lane paths were sized for 8.51 ns only, since that
+repair stopped at its +0.53 ns aim, and a repair at 7.14 ns meets them on
+release 1.5's RTL with the interpolation at +0.55 ns.
+
+* Each route bit of ``u_frame`` selects one exchange cell of the Benes
+  network, 104 mux selects across 52-bit words, and that load and its
+  wire set the worst path (``route_q[7]`` to ``u_slots.g_slot[10]``,
+  -0.70 ns). After a repair at 7.14 ns it is still the worst class, at
+  +0.16 ns. Four equal copies of the route register, each selecting 13
+  bits of every cell, gained only 0.02 ns in layout, for 168 flops, and
+  that layout's power at 117.5 MHz read 30.17 mW against the 30.0 mW goal,
+  so the release keeps one route register.
+* The first interpolation (B0 to B1) and the second (B1 to B2) each hold a
+  16 x 9 signed product pair, its sum and the rounding, while C1 (a
+  three-term add) and C2 (the magnitude) are shallow. Ending both
+  interpolations in carry-save form and moving the sums one stage down
+  keeps the latency and the results, but balanced alone the longest stage
+  came down only from 4.15 to 3.99 ns in synthesis estimates, for 144 more
+  flops, and the layout overflowed at lane 0's channel exit. The release
+  keeps release 1.5's interpolation stages, so release 1.6 has release
+  1.5's RTL, and the repair at 7.14 ns sizes its deep paths.
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+The core reset clears about 3,400 registers across the die. Left to the
+repair, the net behind the synchronizer's bypass mux became a string of
+16 slew buffers, and lane 0's SRAM wrapper registers saw the release 7.0 ns
+after the edge, -0.63 ns of recovery at 7.14 ns. The flow now builds a
+tree before the first repair. The clears are halved along the wider side
+of their box until each group holds at most 8 (the library's fanout
+limit), each group gets a buf_4 at its centre, the buffers are grouped the
+same way, and a buf_16 root at the centre of the top level is driven by
+the mux. That gives 4 levels of buffers and 585 buffers in all for 3,429
+clears.
+
+Repair aims
+~~~~~~~~~~~
+
+The routed setup repair aims at the 140 MHz goal of 0.10 ns plus the flow's
+largest setup gap against sign-off among the endpoints near the aim. That
+gap was 0.125 ns on release 1.3's layout and 0.108 ns on the first 140 MHz
+layout with the reset tree and the early SRAM clocks
+(``scripts/margin_gaps.py``), so the aim is 0.23 ns. The placement-stage
+aim stays at 0.35 ns. Hold margins do not change with the period; the
+shift-mode crossing margin of 0.11 ns still covers the ring-to-core gap
+(0.086 ns on that layout).
+
+Shift-mode crossings
+~~~~~~~~~~~~~~~~~~~~
+
+In shift mode the ring registers run on core_clk through the ring tree.
+About 1,300 paths go from a ring register straight into a core register
+(the active configuration) and about 70 the other way, and with the ring
+tree balanced to core_clk's mean the routed hold repair put 1.7 buffers on
+each of the first kind. The ring tree is now padded until its mean runs at
+least 0.12 ns behind core_clk's, which moves that hold onto the 70 paths
+the other way. The ring clock's latency does not reach any functional
+check, since its ports count from its own mean and every crossing bound
+ignores latency.
+
+Power
+~~~~~
+
+Dynamic power scales with the clock and leakage does not, so with P = L +
+D at 117.5 MHz, P = L + 1.19 D at 140 MHz, which is at most 1.19 P. The
+140 MHz goal of 35.7 mW is the 30.0 mW goal scaled by the same 140/117.5,
+so the 117.5 MHz goal is the one that binds, and the upsizing that the
+faster grade asks for has to fit in it.
