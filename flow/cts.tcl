@@ -632,6 +632,13 @@ for {set round 1} {$round <= $::env(CTS_PAD_ROUNDS)} {incr round} {
   estimate_parasitics -placement
 }
 
+set core_mean [domain_mean core]
+set ring_mean [domain_mean ring]
+if {$core_mean + $::env(CTS_RING_SHIFT_LATE) - $ring_mean > $::env(CTS_PAD_THRESHOLD)} {
+  error [format "ring tree mean %.3f ns is short of core_clk's %.3f ns plus the shift offset after %d rounds" \
+    $ring_mean $core_mean $::env(CTS_PAD_ROUNDS)]
+}
+
 foreach inst [$block getInsts] {
   if {[string match clock_pad* [$inst getName]]} {
     $inst setDoNotTouch 1

@@ -19,9 +19,17 @@ buffer_ports -inputs -outputs
 source flow/bist_chains.tcl
 
 # RESET DISTRIBUTION
+# The tree's buffers are kept from the repairs, which left free had sized
+# its root down to a buf_2 and its leaves to buf_1 and strung their own
+# buffers behind it; the repairs still buffer its long nets.
 source flow/reset_tree.tcl
 build_reset_tree u_core_reset reset_tree_core
 global_connect
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match reset_tree_core_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 
 # The synchronizer stages are kept from this repair, which once cloned a
 # reset synchronizer's last stage, and the clone stood apart from its stack.
