@@ -858,3 +858,92 @@ made and tested on main.
        router's log or, where it reports overflow, without its congestion
        report (make test-exit-edges).
      - test-exit-edges; seeds-1.5
+
+Speed grade (release 1.6)
+-------------------------
+
+Before the release layout we reviewed the plan's section Speed grade, the
+changed RTL as it then stood (the interpolation rebalance and the route
+copies), the constraints with the grade table and the flow changes (reset
+tree, SRAM clock taps, ring tree offset), separately from their making.
+The review read the code and the runs g1 and cand, proved the
+interpolation's split and rounding with a SAT check for all sum and carry
+pairs, compared the old and new lerp on 60 million random vectors and the
+old and new pipeline for 30 million cycles with random stage gating, and
+compared the Benes network with four route copies against one on 200,000
+vectors. Each of these checks was seen to fail on a damaged copy. A formal
+proof of the multiplier-level identity did not finish in 25 minutes. The
+resolutions were then made on main.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Finding
+     - Severity
+     - Resolution
+     - Test or run
+   * - S1
+     - The repairs undid the reset tree. On g1 the path from
+       ``u_core_reset.stage3_q`` to ``u_bist.macro_din[48]`` ran through 23
+       cells, 19 of them repair buffers; the root had been sized down to a
+       buf_2 and 498 of 512 leaves to buf_1, with seven buffers between the
+       mux and the root.
+     - medium
+     - The tree's buffers are dont_touch from the moment they are built, so
+       the repairs can buffer its long nets but neither resize nor remove
+       its cells.
+     - full-1.6 and the release run: recovery slack at both grades
+   * - S2
+     - The SRAM clock window is judged at the clock-tree stage against the
+       mean of all registers, and is not held after routing: on g1 lane 0's
+       mirror SRAM was 0.566 ns early at the tree stage, 0.360 ns at
+       sign-off, and 0.261 ns ahead of its own read register. Across three
+       layouts sign-off's read slack was the tree stage's lead less 0.31 to
+       0.37 ns, so a tap at the 0.50 ns floor signs off at +0.13 to +0.19
+       ns, within the 0.10 ns goal but below the 0.23 ns aim, and repair
+       cannot help a path with no logic. The first tap inside the window is
+       taken, not the nearest to the aim.
+     - medium
+     - Not changed for release 1.6: the read path is judged by sign-off at
+       both grades against the 0.10 ns goal. Measuring the lead against
+       each SRAM's own read registers and taking the nearest tap is left
+       open.
+     - the release run's setup at 140 MHz; open
+   * - S3
+     - The interpolation rebalance is bit-exact and keeps latency, but it
+       is not shown to close timing: the synthesis estimate's worst path
+       is still the B1 to B2 stage, 0.02 ns better than before.
+     - medium
+     - The rebalance was not kept (runs/speed_grade.rst); release 1.6 has
+       release 1.5's RTL.
+     - cand, rtl-a
+   * - S4
+     - One SRAM's feed can hang on another SRAM's feed net, since the feed
+       is now a buf_16 and buf_16 drivers are tap candidates; that SRAM's
+       lead is not timed again after the second load. The feed nets carry
+       no double-width rule, though they reach 2.5 mm.
+     - low
+     - Not changed for release 1.6 (a load of about 5 ps); the feed nets'
+       rule is left open.
+     - sign-off's clock slew and timing at both grades
+   * - S5
+     - The ring tree's offset loop can end short without an error: the
+       last pad is added after the last measurement.
+     - low
+     - The ring tree's mean is measured again after the loop, and the clock
+       tree stage fails if it is short.
+     - full-1.6's clock tree log
+   * - S6
+     - The plan's figures: the SRAM BIST inputs have 2.79 ns of setup slack
+       at 7.14 ns (not 4.1), release 1.5 clocked the SRAMs 0.395 to 0.440 ns
+       early, 30 mW times 140/117.5 is 35.745 mW and above the 35.7 mW goal
+       so the scaling argument alone does not bound the 140 MHz power, the
+       minimum delay of scan_in in functional mode is 0.2 % of the period,
+       so that one hold check does depend on the grade, and the block's
+       internal budgets are rounded.
+     - low
+     - The plan's section Speed grade is corrected; the power of each grade
+       is measured by sign-off against its own goal.
+     - plan, section Speed grade

@@ -1017,22 +1017,22 @@ ring and scan ports keep their own clocks.
      - 45 % in
      - 3.83 ns
      - 3.22 ns
-     - 3.71 ns
+     - 3.706 ns
    * - fus_*
      - 40 % out
      - 3.40 ns
      - 2.86 ns
-     - 4.07 ns
+     - 4.066 ns
    * - act_in, act_out
      - 50 % in and out
      - 4.26 ns
      - 3.58 ns
-     - 3.35 ns
+     - 3.346 ns
    * - bist_*
      - 50 % in and out
      - 4.26 ns
      - 3.58 ns
-     - 3.35 ns
+     - 3.346 ns
    * - setup uncertainty
      - 3 %
      - 0.2553 ns
@@ -1052,7 +1052,9 @@ ports), and the ring ports are timed alike at both grades against their
 own 50 ns clock. A layout with 0.10 ns of setup
 slack at 140 MHz therefore has more than the 0.40 ns that the 117.5 MHz
 goal asks for. Hold checks do not depend on the period, since the hold
-uncertainty and the minimum port delays are the same at both grades.
+uncertainty and the minimum port delays are the same at both grades, with
+one exception: scan_in's minimum delay in functional mode is 0.2 % of the
+period (0.014 ns at 140 MHz, 0.017 ns at 117.5 MHz).
 
 SRAM read path
 ~~~~~~~~~~~~~~
@@ -1063,13 +1065,17 @@ with the late derate, which leaves
     7.14 - 0.214 - 6.89 = 0.04 ns
 
 for the wire to the read register and its setup (0.38 to 0.43 ns for the
-scan flop at the slow corner). Release 1.5 clocked the SRAMs 0.33 to
-0.43 ns ahead of the registers, and its layout read +0.095 ns on this path
+scan flop at the slow corner). Release 1.5 clocked the SRAMs 0.395 to
+0.440 ns ahead of the registers, and its layout read +0.095 ns on this path
 at 7.14 ns. The SRAM clock taps now aim at 0.70 ns early, within 0.50 to
 1.40 ns, and the feed buffer that carries each tap's wire from the tree
-net is a buf_16. The inputs pay for it: the SRAM input pins had 4.1 ns of
-setup slack at 7.14 ns on release 1.5, and an earlier SRAM clock only
-widens their hold slack.
+net is a buf_16. The inputs pay for it: on release 1.5's layout at 7.14 ns
+the SRAM data inputs had 4.1 ns of setup slack and the BIST enables 2.79
+ns, so about 1.8 ns stays at 1.40 ns early, and an earlier SRAM clock only
+widens their hold slack. The lead is judged at the clock-tree stage
+against the mean of all registers, and sign-off read it 0.31 to 0.37 ns
+smaller on the routed layouts, so the window's floor of 0.50 ns still
+meets the 0.10 ns goal on the read path but not the routed repair's aim.
 
 Logic depth
 ~~~~~~~~~~~
@@ -1111,7 +1117,9 @@ of their box until each group holds at most 8 (the library's fanout
 limit), each group gets a buf_4 at its centre, the buffers are grouped the
 same way, and a buf_16 root at the centre of the top level is driven by
 the mux. That gives 4 levels of buffers and 585 buffers in all for 3,429
-clears.
+clears. The tree's cells are kept from the repairs, which otherwise sized
+the root and leaves down and strung their own buffers behind it; the
+repairs still buffer the tree's long nets.
 
 Repair aims
 ~~~~~~~~~~~
@@ -1143,6 +1151,9 @@ Power
 
 Dynamic power scales with the clock and leakage does not, so with P = L +
 D at 117.5 MHz, P = L + 1.19 D at 140 MHz, which is at most 1.19 P. The
-140 MHz goal of 35.7 mW is the 30.0 mW goal scaled by the same 140/117.5,
-so the 117.5 MHz goal is the one that binds, and the upsizing that the
-faster grade asks for has to fit in it.
+140 MHz goal of 35.7 mW is the 30.0 mW goal times 140/117.5 (35.745 mW),
+rounded down, so this bound alone does not settle it; on the first three
+layouts of the grade the power at 140 MHz was 1.151 times that at 117.5
+MHz, and the 117.5 MHz goal is the one that binds. The upsizing that the
+faster grade asks for has to fit in it. Each grade's power is measured by
+sign-off against its own goal.
