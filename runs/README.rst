@@ -690,6 +690,87 @@ or report lines, the diagnosis and the fix.
      - 0
      - 0
      - as rec-5; power 29.49 mW
+   * - base-140
+     - 3ee3aee
+     - release 1.5's layout, slack and clocks at 140 MHz
+     - -0.697
+     - -68.30
+     - +0.073
+     - 0
+     - not run
+     - release 1.5's
+   * - g0
+     - a5af0ba
+     - GDS at 140 MHz (8 threads), timing and power at both grades
+     - +0.021 (140); +0.876 (117.5)
+     - 0
+     - +0.091
+     - 0
+     - not run
+     - power 33.69 / 29.27 mW
+   * - g1
+     - 8eb1d87
+     - g0 with reset tree and early SRAM clocks, GDS (4 threads)
+     - +0.196 (140); +0.925 (117.5)
+     - 0
+     - +0.084
+     - 0
+     - not run
+     - power 33.82 / 29.38 mW; 2,353 hold cells
+   * - g2
+     - 7da0c4e
+     - g1 with the ring tree late in shift mode, GDS
+     - +0.163 (140); +0.929 (117.5)
+     - 0
+     - +0.063
+     - 0
+     - not run
+     - power 33.75 / 29.32 mW; 1,247 hold cells
+   * - cand
+     - (rtl-a)
+     - both RTL changes, global route
+     - +0.289 (flow, placement)
+     - 
+     - 
+     - 1, then 5
+     - not run
+     - synthesis +1.2 %
+   * - cand-B
+     - c0bf0e4
+     - route copies, GDS, seeds, timing and power at both grades
+     - +0.180 (140); +1.049 (117.5)
+     - 0
+     - +0.090
+     - 0 on 6 seeds
+     - not run
+     - power 34.74 / 30.17 mW; utilization 47.59 %
+   * - s117
+     - 53029e5
+     - release 1.5's netlist under the 140 MHz flow, global route
+     - -0.202 (flow)
+     - -0.70
+     - 
+     - 14
+     - not run
+     - utilization 46.96 %
+   * - full-1.6b, rec-6
+     - 333f00f
+     - GDS and views (8 threads); the record's checks with --record at both grades
+     - +0.248 (140); +1.110 (117.5)
+     - 0
+     - +0.078
+     - 0
+     - not run
+     - cell area 1,751,530 um2; power 33.95 / 29.49 mW
+   * - seeds-1.6
+     - 333f00f
+     - seeds 2 to 6 to global route (4 threads) and the exit table
+     - -0.426 to +0.315 (flow)
+     - 
+     - 
+     - 0 on every seed
+     - 
+     - 
 
 Records: ``synth_first.rst`` (synth-1), ``place_first.rst`` (place-1 to
 place-3), ``route_first.rst`` (gds-1 to gds-3), ``signoff_first.rst``
@@ -709,4 +790,7 @@ retry-tool, spseeds-11, exit-1 and timing-1.2), ``channel_exit.rst`` (exit-2, ex
 exit-so1, exf12-1 and excol-1), ``margins.rst`` (margin-1, margin-2),
 ``release_1_5.rst`` (release 1.5: fold-a, fold-b, fn-1.5, mut-1.5-s2, int-1, int-2,
 trial-2, exp-bist, seeds-1.5a, full-1.5a, rehearsal-1.5, rehearsal-1.5b, seeds-1.5, exit-1.5, rec-5,
-power-1.5 and release-1.5).
+power-1.5 and release-1.5), ``speed_grade.rst`` (release 1.6: base-140,
+synth-140, g0 to g2, so-g0 to so-g2, seeds-pre, rtl-a, cand, cand-B,
+fn-1.6, fn-1.6-s2, fn-1.6-140, fn140, s117, full-1.6, full-1.6b, rec-6,
+base-140-power, seeds-1.6, exit-1.6 and release-1.6).

@@ -226,8 +226,27 @@ copies), ``make route-seeds`` gave:
     PASS  no overflow with any of 5 seeds
 
 The committed seed (1) had 0 overflow and +0.140 ns at global route.
-Seed 5's -0.270 ns is the flow's estimate before the routed repair, which
-aims at +0.23 ns; only the committed seed is routed and signed off.
+
+On the release flow (seeds-1.6 and exit-1.6, release 1.5's RTL, 333f00f's
+flow, 4 threads; seed 1 is full-1.6b at 8 threads):
+
+::
+
+     seed  overflow  Metal2  Metal3  Metal4  Metal5  setup_ns
+        2         0   33.2%   52.1%   47.5%   54.2%     0.315
+        3         0   31.8%   52.9%   45.1%   56.8%     0.209
+        4         0   31.6%   51.1%   45.8%   53.7%    -0.426
+        5         0   32.6%   53.0%   46.7%   55.9%     0.197
+        6         0   32.3%   52.0%   46.9%   54.3%     0.256
+    PASS  no overflow with any of 5 seeds
+
+Seed 1 had 0 overflow and +0.296 ns. The busiest exit rows held, for
+seeds 1 to 6, 26/30, 27/29, 22/29, 24/29, 28/29 and 16/29 tracks at lane 0
+and 28/29, 28/29, 28/29, 28/29, 21/29 and 26/29 at lane 1, with no
+overflow at either exit. The setup figures are the flow's estimate at
+global route, before the routed repair that aims at +0.23 ns; seed 4's
+-0.426 ns is the one that needs it most. Only the committed seed is routed
+and signed off.
 
 Release layout
 --------------
