@@ -4,12 +4,81 @@ leucite-SFU integration notes
 leucite-SFU is delivered as a hard block with its own supply pins, to be
 placed flat in the wafer-stage controller ASIC between the sensor-interface
 block (south) and the servo controller (north). These notes give what the
-chip needs beyond the interface specification. The current release is 1.5,
+chip needs beyond the interface specification. The current release is 1.6,
 in the section below. The sections after the release notes give release
 1.0's figures from the release run release-1.0 (``make signoff`` with
 ``--release`` on a clean checkout of commit 902d1ef, ``SIGNOFF PASS``),
 which repeated those of release-6 (commit 78f22e4), unless a line names
 another run; where release 1.2 changed a figure, its section says so.
+
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5's function on a new layout that meets two speed
+grades: the specification's 117.5 MHz and 140 MHz for the faster stage
+controller. For the chip:
+
+* No pin changed. The abstract's outline and pins equal release 1.5's by
+  name, layer and box (``make check-lef-pins`` against ``views/1.5``), and
+  ``views/1.6/pin_order.csv`` equals ``views/pin_order.csv``. The ID is
+  0x5F32, and the frame period (8 cycles) and latency in cycles are
+  unchanged, as is the RTL.
+* Every mask is new: take the GDS, netlists, parasitics, LEF and Liberty
+  views from release 1.6 (``views/1.6``, and ``make views`` for the rest).
+  One set of views serves both grades. ``views/1.6/manifest.txt`` is the
+  start of a later metal-only change.
+* The scan chains are stitched anew, so the chip's patterns must be
+  generated again.
+* The core reset is distributed by a buffer tree from the synchronizer
+  (``reset_tree_core_*``), and the SRAMs' clock pins are fed 0.50 to 1.40
+  ns ahead of the registers through buf_16 feeds (``*_clock_feed``).
+* Power on the workload is 29.49 mW at 117.5 MHz and 33.95 mW at
+  140 MHz (release-1.6), and the block's static IR drop 0.623 % and 0.741 %
+  of VDD; the chip's budget should use sign-off's figures.
+
+The port budgets of the two grades, each counted from the mean clock
+arrival at the registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 14 14
+
+   * - Port
+     - Share of the period
+     - 117.5 MHz (8.51 ns)
+     - 140 MHz (7.14 ns)
+   * - sns_data, sns_strobe input
+     - 45 %
+     - 3.83 ns
+     - 3.22 ns
+   * - fus_* output
+     - 40 %
+     - 3.40 ns
+     - 2.86 ns
+   * - act_in input, act_out output
+     - 50 %
+     - 4.26 ns
+     - 3.58 ns
+   * - bist_* inputs and outputs
+     - 50 %
+     - 4.26 ns
+     - 3.58 ns
+   * - ring_in_*, ring_out_* (ring_clk, 50 ns)
+     - 50 %
+     - 25 ns
+     - 25 ns
+   * - scan_in, scan_out (core_clk, 50 ns in shift)
+     - 50 %
+     - 25 ns
+     - 25 ns
+   * - core_clk setup uncertainty
+     - 3 %
+     - 0.2553 ns
+     - 0.2142 ns
+
+Minimum delays are as in release 1.5 at both grades (0.1 ns on the
+functional inputs, 0 on the outputs). The reset and crossing bounds are
+one core period of the grade (8.51 or 7.14 ns).
 
 Release 1.5
 -----------

@@ -1,6 +1,51 @@
 leucite-SFU release notes
 =========================
 
+Release 1.6
+-----------
+
+Release 1.6 adds a 140 MHz speed grade of release 1.5's function. It needs
+new masks, and one layout serves both grades.
+
+* core_clk may run at 140 MHz (7.14 ns), one frame every 8 cycles (17.5 M
+  frames/s), with the port budgets scaled with the period (integration
+  notes, Release 1.6). At the specification's 117.5 MHz every figure stays
+  within release 1.5's goals.
+* The RTL, ID (0x5F32), frame period, latency, outline, pins and pin order
+  are release 1.5's.
+* The core reset is distributed by a buffer tree, the SRAMs are clocked
+  earlier for their read path, and the ring domain's shift-mode clock runs
+  later, which took out most of the hold buffers on its crossings.
+
+Figures are from the release run release-1.6 (``make signoff
+SIGNOFF_ARGS=--release`` on a clean checkout of commit 14466f1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.5 (117.5 MHz)
+     - Release 1.6 at 117.5 MHz
+     - Release 1.6 at 140 MHz
+   * - Setup slack, worst (goals +0.40, +0.10 ns)
+     - +0.631 ns
+     - +1.110 ns
+     - +0.248 ns
+   * - Hold slack, worst (goal +0.05 ns)
+     - +0.073 ns
+     - +0.078 ns
+     - +0.078 ns
+   * - Power on the workload (goals 30.0, 35.7 mW)
+     - 29.49 mW
+     - 29.49 mW
+     - 33.95 mW
+
+Both configurations ended with ``SIGNOFF PASS`` (32 and 31 checks). The
+floorplan's starting utilization is open at 47.31 % against 46 +- 1 % on
+the fixed outline, and the flow's own power report reads 12.4 % below
+sign-off's figure against a target of 10 %.
+
 Release 1.5
 -----------
 

@@ -771,6 +771,16 @@ or report lines, the diagnosis and the fix.
      - 0 on every seed
      - 
      - 
+   * - release-1.6
+     - 14466f1
+     - make signoff with --release from a clean checkout: project checks
+       pass; SIGNOFF PASS for both configurations, 32 and 31 passed
+     - +1.110 (117.5); +0.248 (140)
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - as rec-6; power 29.49 / 33.95 mW
 
 Records: ``synth_first.rst`` (synth-1), ``place_first.rst`` (place-1 to
 place-3), ``route_first.rst`` (gds-1 to gds-3), ``signoff_first.rst``

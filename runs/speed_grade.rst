@@ -370,6 +370,97 @@ the grade were measured, each with the outline fixed:
 The item stands in signoff/pending with the release layout's figure, and
 the floorplan check reports it open.
 
+Release run
+-----------
+
+release-1.6 ran ``make signoff SIGNOFF_ARGS=--release`` on a clean
+checkout of 14466f1 with 8 threads, in 74 minutes. The rebuilt views
+equal ``views/1.6`` byte for byte, every project check passed (the
+floorplan check reporting the utilization open), and both configurations
+signed off with the figures of rec-6:
+
+::
+
+    SIGNOFF PASS leucite_sfu: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS leucite_sfu_140: 31 passed; not applicable: frozen, levels, faults
+
+    goals (117.5 MHz)  power_mw 29.494 (at most 30)      setup_slack_ns 1.1105 (at least 0.4)   hold_slack_ns 0.078038 (at least 0.05)
+    goals (140 MHz)    power_mw 33.948 (at most 35.7)    setup_slack_ns 0.24849 (at least 0.1)  hold_slack_ns 0.078038 (at least 0.05)
+    ir drop/VDD        0.62333 % (117.5 MHz), 0.741 % (140 MHz)
+    clocks slew/func/typ_1p20V_25C  146.47 ps (at most 150), g_lane[0].u_lane.u_delay.g_slot[7].position_q[31]$_DFF_P_/CLK
+
+The ID rehearsal inside the run moved bit 4 with 0 cells added, removed,
+resized and moved and 1 net rerouted. The flow's power report read 25.85
+mW against sign-off's 29.49 mW at 117.5 MHz (-12.4 %).
+
+Release 1.5 against release 1.6
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - 1.5 at 117.5 MHz (release-1.5)
+     - 1.5 at 140 MHz (base-140)
+     - 1.6 at 117.5 MHz (release-1.6)
+     - 1.6 at 140 MHz (release-1.6)
+   * - Setup, worst path
+     - +0.631 ns, ``route_q[7]`` to ``g_slot[10].word_q[36]``
+     - -0.697 ns, the same path
+     - +1.110 ns, ``act_in[78]`` to ``u_act.act_out[78]``
+     - +0.248 ns, ``route_q[11]`` to ``g_slot[8].word_q[10]``
+   * - Hold, worst path
+     - +0.073 ns, ``g_slot[4].word_q[4]`` to ``g_slot[5]`` (SCD)
+     - +0.073 ns, the same
+     - +0.078 ns, ``sns_data[393]`` to ``u_capture.g_channel[8]``
+     - +0.078 ns, the same
+   * - Power (groups above)
+     - 29.49 mW
+     - 33.92 mW
+     - 29.49 mW
+     - 33.95 mW
+   * - core_clk insertion, spread (func, slow)
+     - 1.877 ns, 0.278 ns
+     - as at 117.5 MHz
+     - 1.894 ns, 0.279 ns
+     - as at 117.5 MHz
+   * - Clock slew, typical
+     - 126.7 ps
+     - as at 117.5 MHz
+     - 146.5 ps
+     - as at 117.5 MHz
+   * - Synthesized cells; placed cell area
+     - 81,805; 1,740,322 um2
+     - as at 117.5 MHz
+     - 82,972; 1,751,531 um2
+     - as at 117.5 MHz
+   * - Hold cells
+     - 2,259
+     - as at 117.5 MHz
+     - 1,123
+     - as at 117.5 MHz
+   * - Static IR drop, VDD
+     - 0.648 %
+     - not run
+     - 0.623 %
+     - 0.741 %
+   * - DRC, LVS
+     - 0, clean
+     - not run
+     - 0, clean
+     - 0, clean
+   * - Mutants (default draw; ``--seed 2``)
+     - 28/30 and 20/20; 30/30 and 19/20
+     - the same RTL
+     - the same RTL (fn-1.6 on the route copies: 28/30 and 20/20; 30/30
+       and 19/20)
+     - the same RTL
+
+Release 1.6's clock slew is 146.5 ps against the 150 ps limit, 20 ps more
+than release 1.5's, on a lane 0 delay-stage leaf; it was not looked into
+further.
+
 Attempts that were not kept
 ---------------------------
 
