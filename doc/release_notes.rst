@@ -42,8 +42,9 @@ SIGNOFF_ARGS=--release`` on a clean checkout of commit 14466f1).
      - 33.95 mW
 
 Both configurations ended with ``SIGNOFF PASS`` (32 and 31 checks). The
-floorplan's starting utilization is open at 47.31 % against 46 +- 1 % on
-the fixed outline, and the flow's own power report reads 12.4 % below
+floorplan's starting utilization is missed at 47.31 % against 46 +- 1 % on
+the fixed outline and stays open after three attempts, so the release is
+not fully signed off, and the flow's own power report reads 12.4 % below
 sign-off's figure against a target of 10 %.
 
 Release 1.5
