@@ -24,7 +24,7 @@ module leucite_sfu #(
   output logic                ring_out_valid,
 
   input  logic                bist_en,
-  input  logic [1:0]          bist_sel,
+  input  logic [$clog2(2*LANES)-1:0] bist_sel,
   input  logic                bist_men,
   input  logic                bist_wen,
   input  logic                bist_ren,

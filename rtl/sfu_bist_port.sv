@@ -7,7 +7,7 @@ module sfu_bist_port #(
   input  logic                  scan_en,
 
   input  logic                  bist_en,
-  input  logic [1:0]            bist_sel,
+  input  logic [$clog2(2*LANES)-1:0] bist_sel,
   input  logic                  bist_men,
   input  logic                  bist_wen,
   input  logic                  bist_ren,
@@ -33,7 +33,8 @@ module sfu_bist_port #(
   input  logic [LANES*32-1:0]   mirror_data
 );
 
-  localparam int Macros = 2 * LANES;
+  localparam int Macros     = 2 * LANES;
+  localparam int SelectBits = $clog2(Macros);
 
   logic        enable_stage1_q;
   logic        enable_stage2_q;
@@ -46,9 +47,9 @@ module sfu_bist_port #(
   logic        read_stage1_q;
   logic        read_stage2_q;
   logic        show_live_q;
-  logic [1:0]  select_stage1_q;
-  logic [1:0]  select_stage2_q;
-  logic [1:0]  select_live_q;
+  logic [SelectBits-1:0] select_stage1_q;
+  logic [SelectBits-1:0] select_stage2_q;
+  logic [SelectBits-1:0] select_live_q;
   logic [63:0] live_data;
   logic [63:0] held_data_q;
   logic        boundary_enable;
