@@ -2,16 +2,50 @@ leucite-SFU interface and behaviour
 ===================================
 
 The unit latches 16 sensor channels on a frame strobe, routes them through a
-16x16 Benes network to 16 fusion slots, and runs the slots through two fusion
-lanes. Each lane corrects and fuses one slot per cycle and presents the fused
-position at the north edge. A ring on its own clock programs the routing
-table, the coefficients and the maps. The actuator command bus passes through
-one register stage. This document gives every port, register and arithmetic
-step that verification needs. The leucite-SFU plan derives the sizes,
-floorplan and clocking.
+16x16 Benes network to 16 fusion slots, and runs the slots through LANES
+fusion lanes. Each lane corrects and fuses one slot per cycle and presents
+the fused position at the north edge. A ring on its own clock programs the
+routing table, the coefficients and the maps. The actuator command bus passes
+through one register stage. This document gives every port, register and
+arithmetic step that verification needs. The leucite-SFU plan derives the
+sizes, floorplan and clocking.
 
-``LANES`` is 2 in this build. The frame period is ``FRAME = 16 / LANES = 8``
-core_clk cycles, and each lane serves ``SLOTS = 16 / LANES = 8`` slots.
+The unit is built at two lane counts from one RTL. ``leucite_sfu`` has two
+lanes. The four-lane derivative ``leucite_sfu_x4`` contains the same unit at
+LANES = 4 as instance ``u_sfu`` and adds no logic, so every hierarchical name
+in its netlist starts with ``u_sfu.``. The frame period is
+``FRAME = 16 / LANES`` core_clk cycles, and each lane serves
+``SLOTS = 16 / LANES`` slots. Rules below are written in LANES, FRAME and
+SLOTS and hold for both builds. The figures that differ are:
+
+.. list-table:: Lane count
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - leucite_sfu
+     - leucite_sfu_x4
+   * - LANES
+     - 2
+     - 4
+   * - FRAME (cycles) and SLOTS
+     - 8
+     - 4
+   * - Pairs per lane
+     - 4
+     - 2
+   * - Frames per second at 117.5 MHz
+     - 14.7 M
+     - 29.4 M
+   * - SRAMs (a grating and a mirror map per lane)
+     - 4
+     - 8
+   * - Latency, strobe cycle to the last slot's output
+     - 31 cycles
+     - 27 cycles, planned, measured by the testbench
+   * - BIST read latency, access cycle to bist_dout
+     - 3 cycles
+     - 4 cycles
 
 Ports
 -----
@@ -98,7 +132,7 @@ All functional ports except the ring port are on core_clk.
      - BIST mode request.
    * - bist_sel
      - in
-     - 2
+     - clog2(2 x LANES)
      - SRAM selected for the access and for bist_dout: 2l for lane l's
        grating map, 2l+1 for its mirror map.
    * - bist_men, bist_wen, bist_ren
@@ -139,6 +173,40 @@ All functional ports except the ring port are on core_clk.
      - Scan chain outputs. Tied low in the RTL, driven once chains are
        stitched.
 
+The ports whose width depends on LANES, and the pin counts of the north
+edge and the BIST port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Port
+     - leucite_sfu
+     - leucite_sfu_x4
+   * - fus_pos
+     - [79:0]
+     - [159:0]
+   * - fus_slot
+     - [7:0]
+     - [15:0]
+   * - fus_valid
+     - [1:0]
+     - [3:0]
+   * - fus_handover
+     - [15:0]
+     - [15:0]
+   * - bist_sel
+     - [1:0]
+     - [2:0]
+   * - North edge (fus_*), pins
+     - 106
+     - 196
+   * - BIST port, pins
+     - 208
+     - 209
+
+Every other port has the same name and width in both builds.
+
 Notation
 --------
 
@@ -167,13 +235,32 @@ routing table, and the slot register loads them. Counting the strobe cycle as
 cycle 0, the capture register holds the frame in cycle 1 and the slot register
 from cycle 2 until the next frame loads. Lane l takes its slots
 ``l*SLOTS + i`` for i = 0 to SLOTS-1 in ascending order, one a cycle, from
-cycle 2.
+cycle 2. Both slots of a pair (see Lane arithmetic) are in the same lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - leucite_sfu slots (pairs)
+     - leucite_sfu_x4 slots (pairs)
+   * - 0
+     - 0 to 7 (0 to 3)
+     - 0 to 3 (0, 1)
+   * - 1
+     - 8 to 15 (4 to 7)
+     - 4 to 7 (2, 3)
+   * - 2
+     -
+     - 8 to 11 (4, 5)
+   * - 3
+     -
+     - 12 to 15 (6, 7)
 
 Each lane outputs its SLOTS results in SLOTS consecutive cycles, in ascending
-slot order, at a fixed latency. The latency of the last slot from the strobe
-cycle must not exceed 32 cycles (the specification's latency target); the RTL
-gives 25 or more, and the bench measures it. Outputs of the two lanes for the
-same frame appear in the same cycles.
+slot order, at a fixed latency. The last slot's latency from the strobe cycle
+is given in the lane count table. It must not exceed 32 cycles (the
+specification's latency target), and the testbench measures it. Outputs of
+all lanes for the same frame appear in the same cycles.
 
 Channel and slot words
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -298,7 +385,8 @@ After the filter step of frame n the pair computes::
     q = sat(rnd(gain * rnd(s, 18), 12), 18)
 
 The ratio applied in frame n is q from frame n-2, counting the frames the
-pair has processed. In a reseed frame the applied ratio is 0, and the frame
+pair has processed. This holds at every spacing of accepted strobes, down to
+FRAME cycles. In a reseed frame the applied ratio is 0, and the frame
 after a reseed applies 0 too, so a ratio from before a reseed is never used.
 In the RTL two registers hold q from the last and the second-last frame.
 Core reset clears both.
@@ -468,8 +556,10 @@ each node in one cycle and leaves at ring_out. The nodes, in ring order:
      - sfu_ring_map
      - map access
 
-A word appears at ring_out exactly ``3 + LANES`` (5) ring_clk cycles after it
-is taken at ring_in.
+Each lane has its own sfu_ring_lane node, so the ring has 3 + LANES nodes,
+five in leucite_sfu and seven in leucite_sfu_x4 (nodes 2 to 5 are the lane
+nodes there). A word appears at ring_out exactly ``3 + LANES`` ring_clk
+cycles after it is taken at ring_in.
 
 .. list-table:: Ring word
    :header-rows: 1
@@ -538,9 +628,9 @@ COMMIT is refused.
      - 0x003
      - ID
      - r
-     - 0x5F30 + LANES, 0x5F32 in this build (0x5F20 + LANES in release
-       1.4, 0x5F10 + LANES in releases 1.1 to 1.3, 0x5F00 + LANES in
-       release 1.0)
+     - 0x5F30 + LANES: 0x5F32 in leucite_sfu and 0x5F34 in
+       leucite_sfu_x4 (0x5F20 + LANES in release 1.4, 0x5F10 + LANES in
+       releases 1.1 to 1.3, 0x5F00 + LANES in release 1.0)
    * - 1
      - 0x000
      - ROUTE_LO
@@ -603,6 +693,10 @@ COMMIT is refused.
      - r
      - last read, bits 63:32
 
+A lane node holds SLOTS slots and SLOTS/2 pairs. In leucite_sfu_x4 these
+are addresses 0x000 to 0x007 and 0x010 to 0x013, and the node's other
+addresses are unused.
+
 STATUS bits: IDLE is the core's idle state (run off, no frame or token in
 flight, BIST mode off). OVERRUN is the core's sticky overrun flag, cleared by
 core reset or a commit with overrun_clear. COMMIT_PENDING and MAP_PENDING
@@ -618,16 +712,18 @@ restart from 0, so STATUS reads taken at the fourth and fifth ring_clk edges
 after ring_rst_n rises show both as 0, and reads from the sixth edge on show
 the core's flags.
 
-A lane index above LANES-1 in MAP_ADDR addresses no map: the access is
-acknowledged at once without effect. MAP_RDATA holds the data of the last
-completed read, and keeps its value through a refused access.
+In leucite_sfu a lane index of 2 or 3 in MAP_ADDR addresses no map: the
+access is acknowledged at once without effect. MAP_RDATA holds the data of
+the last completed read, and keeps its value through a refused access.
 
 Maps
 ----
 
 The ring writes and reads the maps through ``sfu_map_access``, one per lane,
-only while the unit is idle. A map access that finds the unit not idle does
-nothing and is acknowledged with MAP_REFUSED. The core holds the read data,
+only while the unit is idle. MAP_ADDR selects the lane and the map, so each
+of the 2 x LANES maps is reached through its own lane's access. A map access
+that finds the unit not idle does nothing and is acknowledged with
+MAP_REFUSED. The core holds the read data,
 without reset, until the next read, and the ring copies it into MAP_RDATA
 once it has seen the acknowledge rise.
 
@@ -645,9 +741,17 @@ cycles after it ends, so that no access reaches a macro in the cycle before,
 of or after an A_BIST_EN change.
 
 An access is taken in a cycle with bist_en, bist_ready and bist_men all 1.
-The access fields are registered at the west edge, reach the macro selected
-by bist_sel in the next cycle, and a read's data appears on bist_dout three
-cycles after the access cycle and holds until the next BIST read. No
+The access fields are registered at the west edge and reach the macro
+selected by bist_sel in the next cycle. bist_sel takes the values 0 to
+2 x LANES - 1, so leucite_sfu_x4 reaches its eight macros with a 3-bit
+select. Only the selected macro sees the access.
+
+A read's data appears on bist_dout a fixed number of cycles after the access
+cycle (the BIST read latency in the lane count table) and holds until the
+next BIST read. In leucite_sfu it is taken from the read registers at the
+macros through the select. In leucite_sfu_x4 the selected word is
+registered at the west edge first, which adds one cycle, because the east
+corners' macros are too far from the BIST pins for the output budget. No
 functional or BIST access reaches a macro in the cycle before or after its
 A_BIST_EN changes.
 
