@@ -9,6 +9,8 @@ in two lanes, one slot per lane and cycle. It is built flat on IHP SG13G2 at
 lies to the south, the servo controller to the north, and the actuator
 command bus crosses the block from west to east. The port, register and
 arithmetic rules are in the leucite-SFU interface and behaviour document.
+The same RTL at four lanes is the derivative ``leucite_sfu_x4`` (section
+Four-lane derivative).
 
 Units
 -----
@@ -1157,3 +1159,415 @@ layouts of the grade the power at 140 MHz was 1.151 times that at 117.5
 MHz, and the 117.5 MHz goal is the one that binds. The upsizing that the
 faster grade asks for has to fit in it. Each grade's power is measured by
 sign-off against its own goal.
+
+Four-lane derivative
+--------------------
+
+``leucite_sfu_x4`` is the unit at LANES = 4, the other lane count that the
+specification accepts, for a stage controller that wants frames twice as
+often. It takes a 16-channel frame every 4 cycles (29.4 M frames/s at 117.5
+MHz) in four lanes of four slots, with eight SRAMs. It is a block of its own
+beside the two-lane block, which stays as released in 1.6. Clocks, resets,
+modes, port budgets, scan and layer rules are the two-lane block's. Its
+ports, ID, slot assignment and BIST read latency are in the interface and
+behaviour document.
+
+The derivative's top contains ``leucite_sfu`` at LANES = 4 as ``u_sfu`` and
+no logic of its own, so the RTL stays one set of modules. A change that the
+derivative needs inside a shared module is generated on LANES, and the
+two-lane block's synthesized netlist must stay exactly as released.
+
+The derivative has its own sign-off configuration and limits. It uses the
+two-lane block's constraint files, where the variable ``SFU_LANES``, 4 in
+the derivative's modes, selects what depends on the lane count, next to
+``SFU_GRADE`` at 117.5. It builds into ``build/x4``, so the two blocks'
+databases stand side by side. The testbench is the two-lane block's,
+with the define ``SFU_LANES=4`` in the derivative's design file.
+
+Four-cycle loops
+~~~~~~~~~~~~~~~~
+
+A slot comes back to the same stage every FRAME cycles. Every per-slot and
+per-pair state must therefore be written before the same slot reads it one
+frame later, and the drift ratio before it is read two frames later. The
+released lane was staged for 8-cycle frames, so we took each state's read
+and write stage from the lane RTL.
+
+Cycles count from the cycle in which the slot is in stage E, with the stage
+numbers of ``sfu_lane`` (E 0, D1 1, D2 2, X 3, A 4, M1 5, M2 6, B0 to B2 7
+to 9, C1 10, C2 11, R1 12, R2 and F1 13, F2 14, F3 15, F4 16, F5 17, H1 18, H2 19,
+H3 20, O 21). A pair's state counts from its even slot, and the odd slot
+is one cycle behind. A state read in cycle r and written at the clock edge
+that ends cycle w is seen by the next frame's read when the frame period is
+at least w - r + 1 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 18 18 13 13
+
+   * - State
+     - Per
+     - Read (cycle)
+     - Written (cycle)
+     - Shortest period
+     - At 4 cycles
+   * - previous position, last tag, history bit
+     - slot
+     - E (0)
+     - E (0)
+     - 1
+     - closed
+   * - partner's tag and history, for the pair flags
+     - pair
+     - E of the even slot (0)
+     - E of the odd slot (1)
+     - 2
+     - closed
+   * - filter state s
+     - pair
+     - F2 of the odd slot (15)
+     - F4 of the odd slot (17)
+     - 3
+     - closed
+   * - handover offset, ramp length and weight
+     - slot
+     - F5 (17)
+     - H1 (18)
+     - 2
+     - closed
+   * - last fused output
+     - slot
+     - F4 (16)
+     - O (21)
+     - 6
+     - open
+   * - drift ratio q, applied two frames later
+     - pair
+     - C2 of the even slot (11)
+     - H1 of the odd slot (19)
+     - 5 (9 over two frames)
+     - open
+   * - reseed of the pair's last frame, for the ratio
+     - pair
+     - C2 of the even slot (11)
+     - H1 of the odd slot (19)
+     - 9
+     - open
+
+Four states close within 4 cycles as they are. The other three need a
+change at LANES = 4, and none of the changes adds a stage.
+
+Drift ratio. Frame n's even slot reads the ratio in C2, and frame n-2's odd
+slot writes its ratio step in H1. At 4-cycle frames both happen in the same
+cycle. The read takes the last register when a write is under way and the
+second-last register otherwise, which is right for frames 8 or more cycles
+apart. At 4 cycles it returns q from frame n-3 where the model uses q from
+frame n-2, and at 5 to 7 cycles it takes the second-last register, also q
+from frame n-3. A reseed in frame n-1 reaches the ratio registers only with
+that frame's ratio step, after frame n's read, so frame n applies a ratio
+from before the reseed. At LANES = 4 we close it as follows.
+
+* A per-pair count of the frames that have passed C2 without their ratio
+  step written selects the source. With two outstanding, frame n-2's step
+  is being written in the read cycle, and the read takes the value being
+  written. With one it takes the last register, and with none the
+  second-last.
+* A per-pair flag, written as the even slot leaves C2, records whether that
+  frame was a reseed frame. Frame n applies 0 when the flag is set, at any
+  strobe spacing.
+
+At two lanes the count never reaches two and the flag repeats what the
+registers already hold, so the logic is generated only at four lanes.
+
+Last fused output. A handover takes its offset against the slot's last
+output, read in F4, and the slot's output is written in O, 6 cycles later.
+With frames 4 or 5 cycles apart, frame n reads the output of frame n-2,
+and a slot whose source changes in two consecutive frames takes its second
+offset against an older output. At LANES = 4 the read moves to H1, where
+the offset is captured. Frame n-1's output is then in its register when
+frame n reaches H1, at any spacing of 4 cycles or more. F5 still forms
+the new position from the filter's operands, and H1 subtracts it from the
+selected last output. H1 holds only selects today, so the 45-bit
+subtraction fits there. At two lanes the read stays in F4.
+
+The model at LANES = 4 decides what is right. The testbench has a case at
+full rate for every loop in which the same slot's, or pair's, source
+changes in consecutive frames, and the drift ratio cases run at strobe
+spacings of 4 to 9 cycles with a reseed in the frame before.
+
+Latency
+~~~~~~~
+
+Slot i of a lane enters stage E in cycle 2 + i, so the last of four slots
+enters in cycle 5. With the lane's 22 stages the last output is in cycle
+27, against the limit of 32. The testbench measures it at four lanes.
+
+Size
+~~~~
+
+The estimate starts from the two-lane block's first synthesis by unit (run
+synth-1). About half of a lane's 4,206 flops hold per-slot and per-pair
+state and its active settings. They go with the slots and halve at four
+slots a lane, together with the selects that read them, while the datapath
+(the multipliers and interpolations) stays per lane. That takes about
+2,300 cells out of a lane. The ring lane node is mostly per-slot shadow
+registers and halves too, while the SRAM wrappers and the map access stay.
+The lane pipelining added after synth-1 comes on top for each lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Cells
+     - Two-lane block
+     - Four-lane plan
+   * - Lane (``sfu_lane``), each
+     - 29,282
+     - 27,000
+   * - SRAM wrappers, map access and ring lane node, each lane
+     - 2,225
+     - 1,600
+   * - Lane pipelining after synth-1, each lane
+     - 1,888
+     - 1,900
+   * - Shared units (network, slot and capture registers, ring control,
+       route and map nodes, BIST port, actuator, frame control, top)
+     - 15,243
+     - 15,300
+   * - Total
+     - 82,033
+     - 137,300
+
+The two-lane column adds up to the release netlist's 82,082 cells within
+0.1 %. The shared units gain the wider BIST select and the bist_dout
+register. The loop fixes add a few hundred cells a lane, and we plan
+140,000 synthesized cells, the figure that the derivative's limits carry.
+The derivative's first synthesis by unit replaces the four-lane column, and
+the planned size, the outline and the actuator half-length follow it.
+
+Outline
+~~~~~~~
+
+The outline follows the two-lane block's rule (section Floorplan): a die of
+1.6:1 with the long edges north and south, the core 20 um inside it, and
+46 % utilization at the first placement with scan flops in. The eight SRAMs
+cover 919,290 um2.
+
+For the cell area we take the two-lane release netlist with every flop
+counted as its scan twin. Its shared units cover 278,600 um2 and each lane
+with its wrappers, ring node and pipelining 634,400 um2. A four-lane lane
+has 0.913 of those cells, so about 579,400 um2, and the loop fixes and the
+BIST register add about 26,000 um2:
+
+    cell area = 4 x 579,400 + 278,600 + 26,000 = 2,622,200 um2
+
+    core area = (2,622,200 + 919,290) / 0.46 = 7,698,900 um2
+
+With the die width W, (W - 40) x (W / 1.6 - 40) is the core area, so W is
+3,562 um. The die is about 3,560 x 2,225 um (7.93 mm2) and the core about
+3,520 x 2,185 um.
+
+The flops that the smaller slot state saves are larger than the average
+cell, so scaling by cell count is on the safe side. Counted at their own
+area they would leave 2.43 mm2 of cells and a die of about 3,470 x 2,170 um.
+The outline is solved again from the derivative's first synthesis and fixed
+at its RTL freeze, and it then joins the derivative's limits as a die-area
+ceiling.
+
+Floorplan
+~~~~~~~~~
+
+::
+
+                        north: fus_* pins, centre
+    +-------------------+--------------------------------+-------------------+
+    | L0 grating (R0)   |  output registers of lanes     |   L1 grating (MY) |
+    | L0 mirror (MX)    |  0 to 3                        |   L1 mirror (MXY) |
+    | lane 0            |  lane 0              lane 1    |            lane 1 |
+    |==== actuator channel: act_in -> register bank (centre) -> act_out =====|
+    | ring, BIST,       |  lane 2              lane 3    |                   |
+    | lane 2            |         slot register          |            lane 3 |
+    | L2 mirror (R0)    |         Benes network          |   L3 mirror (MY)  |
+    | L2 grating (MX)   |         capture band           |   L3 grating (MXY)|
+    +-------------------+--------------------------------+-------------------+
+              south: sns_* pins in channel order, between the south pairs
+
+* Each corner holds one lane's SRAM pair, built as in the two-lane block.
+  The grating map lies against the north or south edge and the mirror map
+  inside it, with both pin edges facing one map channel of about 100 um. The
+  north pairs keep the two-lane orientations, and the south pairs are their
+  mirror images about the horizontal centre line. A pair with its halos is
+  about 815 x 512 um.
+* Each lane takes the quadrant beside its pair. A quadrant's core outside
+  the actuator channel is about 1,760 x 1,030 um, and without its SRAM pair
+  about 1.40 mm2. A lane needs about 0.89 mm2 at 65 % density, and each
+  south quadrant also holds half the centre column (about 0.16 mm2).
+* All four lanes' output registers stand against the north edge in the
+  centre gap. Lanes 2 and 3 send their H3 results north across the
+  actuator channel on Metal2 and Metal4, a register-to-register path of a
+  full cycle.
+* The actuator channel crosses the middle as in the two-lane block, about
+  120 um high, with its register bank at the centre.
+* The 769 sensor pins are centred on the south edge. At 1.92 um they take
+  1,476 um of the 1,921 um between the south pairs' halos, with the capture
+  band, the network column and the slot register above them.
+* The 196 fus_* pins take 376 um at the north centre.
+* The ring and BIST pins stay on the west edge beside the actuator pins.
+  BIST now reaches eight macros, the east ones about 4,300 um of wire from
+  the BIST pins. The two-lane block takes bist_dout from the read registers
+  at the macros through the select, which met its budget with about 0.1 ns
+  to spare over about 3,050 um. Over 4,300 um and an 8:1 select it would
+  take about 5.2 to 5.5 ns against 4.00 ns (leucite-SFU design review, row
+  X3), so at four lanes the selected word is registered at the west edge,
+  one cycle later.
+
+Actuator buffering
+~~~~~~~~~~~~~~~~~~
+
+Each actuator half is about 1,780 um (1,190 um in the two-lane block) and
+has 4.00 ns inside the block (section Port budgets). From the kit figures
+(section Clock tree), a sg13g2_buf_4 drives about 1.24 kOhm, a quarter of
+the buf_16's 0.31 kOhm, with about 0.15 ns of its own delay, and its input
+is 3.5 fF. A stage of one buffer and a wire of length s on a layer with r
+and c per um takes
+
+    t = 0.15 ns + 1.24 kOhm x (c s + 3.5 fF) + 0.38 r c s^2 + 0.69 r s x 3.5 fF
+
+and its far end sees a slew of about 2.2 x 1.24 kOhm x (c s + 3.5 fF) + r c
+s^2. We keep that slew under 0.3 ns at the slow corner, which sets the
+spacing. Metal3 (1.54 Ohm/um and 0.18 fF/um in the platform's wire RC) then
+takes a buffer every 445 um, and Metal5 every 890 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Half of 1,780 um
+     - Drivers
+     - Stage
+     - Wire delay
+   * - Metal3
+     - port buffer and 3 repeaters, 445 um apart
+     - 0.28 ns
+     - 1.13 ns
+   * - Metal5
+     - port buffer and 1 repeater, 890 um apart
+     - 0.27 ns
+     - 0.54 ns
+
+The two-lane block's worst actuator path took 2.89 ns of its 4.00 ns (run
+release-1.6 at 117.5 MHz, ``act_in[78]`` to ``u_act``, +1.110 ns), where the
+same sum over three Metal3 stages of 397 um gives 0.80 ns and the register
+adds 0.43 ns of setup. The rest went to the chains that the repair built in
+the partly blocked channel, the pin wire and the bank's clock arrival. If
+all of it but the setup grew with length, the derivative's path would take
+(2.89 - 0.43) x 1,780 / 1,190 + 0.43 = 4.11 ns, over the budget.
+
+We therefore do not leave the bus to the repair. The floorplan places a
+chain of buf_4 along every bit's track at the spacing above, before the
+first repair, and keeps it from the repair as the BIST branch buffers are.
+With the bits split evenly between Metal3 and Metal5 that is 96 x 3 + 96 x 1
+= 384 repeaters a half. The Metal3 half then takes 1.13 ns, 1.19 ns with the
+5 % derate and 1.62 ns with the setup, which leaves about 2.4 ns for the
+pin wire, the bank's clock arrival and detours. The east half is the same
+with the register's clock to output in place of the setup.
+
+Power
+~~~~~
+
+The specification gives the derivative no power target, so we budget it
+from the two-lane block's sign-off power on the testbench workload. Release
+1.6 reads 29.49 mW at 117.5 MHz (run release-1.6, groups as in
+``runs/speed_grade.rst``). It was signed off at both grades on one layout,
+so each group splits into a static part L and a part D that scales with the
+clock (section Speed grade, Power): P = L + D at 117.5 MHz and L + 1.19 D
+at 140 MHz. The derivative runs at the same clock, so we scale L with the
+group's cells and D with its switching.
+
+* Registers go from 14,053 to about 20,200. The lane pipelines, each busy
+  every cycle, go from two to four, and the capture and slot registers and
+  the slot state load twice as often. The actuator, frame control and the
+  idle ring, BIST and configuration registers stay. Switching follows the
+  registers clocked in a cycle of the workload, about 6,600 at two lanes
+  and 13,000 at four.
+* The clock tree and gates follow the register count. The lanes' gated
+  local trees, open every cycle of the workload, grow faster (they double),
+  so this group is the least certain.
+* The switching ports are sns_data, act_in, act_out and fus_*. With the
+  sensor and actuator activity unchanged and the north ports going from 106
+  to 196, 1,259 switching pins become 1,349.
+* In synth-1, 38 % of the buffers sit in the lanes and 44 % in the network,
+  and both switch twice as much in total (four lanes, twice the frames).
+  The actuator repeaters and the wiring grow with the die by about 1.5.
+  Their static part follows the cell count, 82,000 to 140,000.
+* Logic switches with the lane count and the frame rate, and its static
+  part follows the cell count.
+* The eight SRAMs are each read once a cycle, as at two lanes, so the
+  accesses a second double.
+* Hold buffers follow the register count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 14 14 14 14
+
+   * - Group
+     - Release 1.6 (mW)
+     - Static L (mW)
+     - L scale
+     - D scale
+     - Derivative (mW)
+   * - Registers
+     - 13.77
+     - 3.27
+     - 1.44
+     - 1.95
+     - 25.2
+   * - Clock tree and gates
+     - 7.65
+     - 1.02
+     - 1.44
+     - 1.44
+     - 11.0
+   * - Other data buffers
+     - 2.99
+     - 0.33
+     - 1.7
+     - 1.9
+     - 5.6
+   * - Port buffers
+     - 2.89
+     - 0.02
+     - 1.07
+     - 1.07
+     - 3.1
+   * - Logic
+     - 1.86
+     - 1.34
+     - 1.7
+     - 2
+     - 3.3
+   * - Hold buffers
+     - 0.15
+     - 0
+     - 1.44
+     - 1.44
+     - 0.2
+   * - SRAMs
+     - 0.18
+     -
+     - 2
+     - 2
+     - 0.4
+   * - Total
+     - 29.49
+     -
+     -
+     -
+     - 48.8
+
+The SRAMs read slightly lower at 140 MHz than at 117.5 MHz, so they are
+scaled whole. The total is 1.65 times the two-lane block's. Twice
+the frames through twice the lanes would double the switching, and the
+static part, a fifth of the two-lane total, grows only with the cells. The
+derivative's sign-off configuration holds the measured power to this
+total. The budget is an estimate by scaling, and the first layout's
+sign-off power replaces it.
