@@ -79,3 +79,9 @@ reason = "scan flops and chains are inserted after the floorplan; the functional
 # The kit's extra rules are left out, as for the two-lane block.
 [decks]
 extra_rules = false
+
+# POWER
+# The plan's budget by group (plan, section Four-lane derivative, Power).
+[[goal]]
+figure = "power_mw"
+max = 48.8
