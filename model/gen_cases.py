@@ -3,25 +3,32 @@ import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from sfu_model import (CHANNELS, CONTROL, ID, LANES, NODE_CONTROL, PAIRS, SLOTS, STATUS, STATUS_BIST_ACTIVE,
-                       STATUS_OVERRUN, STATUS_REFUSED, STATUS_SATURATED, OP_COMMIT, OP_CORE_RESET, OP_EARLY,
-                       OP_END, OP_FRAME, OP_MAPW, OP_READ, OP_RING, OP_RING_RESET, OP_WAIT_IDLE, Config,
-                       PairConfig, SlotConfig, Unit, decode_ring_word, encode_op, pack_channels, read_payload,
-                       replay, ring_read, ring_write, rnd, route_for)
+from sfu_model import (CHANNELS, CONTROL, ID, NODE_CONTROL, PAIRS, STATUS, STATUS_BIST_ACTIVE, STATUS_OVERRUN,
+                       STATUS_REFUSED, STATUS_SATURATED, OP_COMMIT, OP_CORE_RESET, OP_EARLY, OP_END, OP_FRAME,
+                       OP_MAPW, OP_READ, OP_RING, OP_RING_RESET, OP_WAIT_IDLE, Config, PairConfig, SlotConfig,
+                       Size, Unit, decode_ring_word, encode_op, pack_channels, read_payload, replay, ring_read,
+                       ring_write, rnd, route_for)
 
 CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+LANE_FOLDERS = {2: "", 4: "x4"}
 TOP = (1 << 39) - 1
 BOTTOM = -(1 << 39)
+
+# strobe gaps in cycles, by lane count
+IRREGULAR_GAPS = {2: (8, 9, 12, 17, 24), 4: (4, 5, 7, 9, 12)}
+DROP_GAPS = {2: (7, 1, 4, 6), 4: (3, 1, 2)}
 
 
 # CASE RECORDING
 
 class Case:
-    def __init__(self, name, seed, summary):
+    def __init__(self, name, seed, summary, size):
         self.name = name
         self.summary = summary
+        self.size = size
+        self.lanes = size.lanes
         self.random = random.Random(seed)
-        self.unit = Unit()
+        self.unit = Unit(size.lanes)
         self.ops = []
         self.expected = []
         self.outputs = []
@@ -66,7 +73,10 @@ class Case:
         self.unit.ring_reset()
         self.op(encode_op(OP_RING_RESET, cycles))
 
-    def frame(self, channels, gap=8):
+    def frame(self, channels, gap=None):
+        """One accepted frame, its strobe gap cycles after the last one (the frame period by default)."""
+        gap = self.size.frame if gap is None else gap
+        assert gap >= self.size.frame, f"{self.name}: strobe {gap} cycles after the last one is an overrun"
         outputs = self.unit.frame(channels)
         self.op(encode_op(OP_FRAME, gap, pack_channels(channels)))
         self.expected.extend(o.line() for o in outputs)
@@ -82,7 +92,7 @@ class Case:
         self.op(encode_op(OP_CORE_RESET, cycles))
 
     def early(self, gap):
-        assert 1 <= gap <= 7
+        assert 1 <= gap < self.size.frame
         self.unit.early()
         self.op(encode_op(OP_EARLY, gap))
 
@@ -96,7 +106,7 @@ class Case:
 
     def write(self, directory):
         self.op(encode_op(OP_END))
-        assert replay(self.ops) == self.expected, f"{self.name}: replay differs from recording"
+        assert replay(self.ops, self.lanes) == self.expected, f"{self.name}: replay differs from recording"
         for suffix, lines in (("ops", self.ops), ("exp", self.expected)):
             with open(os.path.join(directory, f"{self.name}.{suffix}.hex"), "w") as handle:
                 handle.write("\n".join(lines) + "\n")
@@ -147,7 +157,7 @@ def axis_route(order):
 
 def fill_maps(case, grating_words, mirror_words, word=None):
     word = word or (lambda bits: case.random.getrandbits(bits))
-    for lane in range(LANES):
+    for lane in range(case.lanes):
         for address in grating_words:
             case.map_write(lane << 16 | address, word(64))
         for address in mirror_words:
@@ -172,15 +182,15 @@ def start(case, config, grating_words=(), mirror_words=()):
 
 
 def set_run(case, run):
-    config = Config.from_registers(case.unit.shadow)
+    config = Config.from_registers(case.unit.shadow, case.lanes)
     config.run = run
     case.configure(config)
 
 
 # CASES
 
-def workload():
-    case = Case("workload", 101, "full-rate random traffic with all corrections on and a commit under traffic")
+def workload(size):
+    case = Case("workload", 101, "full-rate random traffic with all corrections on and a commit under traffic", size)
     rng = case.random
 
     axes = []
@@ -192,7 +202,7 @@ def workload():
                          offset=rng.randint(-4096, 4096), noise=8,
                          error_walk=rng.randint(-(1 << 14), 1 << 14)))
 
-    config = Config(run=1, route=axis_route(rng.sample(range(PAIRS), PAIRS)))
+    config = Config(lanes=case.lanes, run=1, route=axis_route(rng.sample(range(PAIRS), PAIRS)))
     config.slots = [mapped_slot(rng, 2, 2, range(4, 27)) for _ in range(CHANNELS)]
     config.pairs = [PairConfig(alpha=rng.randint(1 << 10, (1 << 18) - 1), gain=-rng.randint(0, 128))
                     for _ in range(PAIRS)]
@@ -218,14 +228,14 @@ def workload():
     return case
 
 
-def handover():
-    case = Case("handover", 102, "table swaps of one or both slots of a pair, k changed mid-ramp, k = 0 and k = 15")
+def handover(size):
+    case = Case("handover", 102, "table swaps of one or both slots of a pair, k changed mid-ramp, k = 0 and k = 15", size)
     rng = case.random
     axes = [Axis(position=(a - 3) * (1 << 24) + rng.randint(-1 << 20, 1 << 20), velocity=rng.randint(-64, 64),
                  error=rng.randint(-(1 << 24), 1 << 24), offset=rng.randint(-500, 500), noise=4)
             for a in range(PAIRS)]
 
-    config = Config(run=1, route=axis_route(range(PAIRS)))
+    config = Config(lanes=case.lanes, run=1, route=axis_route(range(PAIRS)))
     config.slots = [mapped_slot(rng, 1, 1, range(16, 26)) for _ in range(CHANNELS)]
     for s, k in enumerate([3, 3, 3, 3, 0, 0, 15, 15, 4, 4, 2, 2, 5, 5, 5, 5]):
         config.slots[s].k = k
@@ -282,8 +292,8 @@ def check_handover(case):
     assert counts[12:16] == [2, 2, 32, 32]
 
 
-def commit():
-    case = Case("commit", 103, "commits under traffic that change route, coefficients and k together, and a run-off commit")
+def commit(size):
+    case = Case("commit", 103, "commits under traffic that change route, coefficients and k together, and a run-off commit", size)
     rng = case.random
     axes = [Axis(position=rng.randint(-1 << 33, 1 << 33), velocity=rng.randint(-2048, 2048),
                  error=rng.randint(-(1 << 25), 1 << 25), offset=rng.randint(-2000, 2000), noise=6)
@@ -304,7 +314,7 @@ def commit():
                                       m_en=1, m_base=0, m_log=15, m_shift=26, cross=2, k=rng.randrange(5))
         return config
 
-    config = new_settings(Config())
+    config = new_settings(Config(lanes=case.lanes))
     case.wait_idle()
     fill_maps(case, list(range(32)) + list(range(248, 264)), list(range(16)) + list(range(248, 264)))
     case.configure(config)
@@ -312,7 +322,7 @@ def commit():
 
     frame = 0
 
-    def run(count, gaps=(8,)):
+    def run(count, gaps=(size.frame,)):
         nonlocal frame
         for _ in range(count):
             case.frame(sense(rng, axes, frame), gap=rng.choice(gaps))
@@ -328,7 +338,7 @@ def commit():
     config = new_settings(config)
     case.configure(config)
     case.commit(strobing=True)
-    run(12, gaps=(8, 9, 12, 17, 24))
+    run(12, gaps=IRREGULAR_GAPS[size.lanes])
 
     # commit without a change, then two commits one frame apart
     case.commit(strobing=True)
@@ -346,7 +356,7 @@ def commit():
     set_run(case, 0)
     case.commit()
     case.wait_idle()
-    for lane in range(LANES):
+    for lane in range(case.lanes):
         for address in rng.sample(range(32), 12):
             case.map_write(lane << 16 | address, rng.getrandbits(64))
         for address in rng.sample(range(16), 6):
@@ -358,8 +368,8 @@ def commit():
     return case
 
 
-def drift():
-    case = Case("drift", 104, "drift loop at positive and negative positions, small alpha settling, dead band")
+def drift(size):
+    case = Case("drift", 104, "drift loop at positive and negative positions, small alpha settling, dead band", size)
     rng = case.random
 
     def gain_for(position, percent):
@@ -386,7 +396,7 @@ def drift():
         PairConfig(alpha=1 << 15, gain=-(1 << 15)),
         PairConfig(alpha=(1 << 18) - 1, gain=0),
     ]
-    config = Config(run=1, route=axis_route(range(PAIRS)), pairs=pairs)
+    config = Config(lanes=case.lanes, run=1, route=axis_route(range(PAIRS)), pairs=pairs)
     for slot in config.slots:
         slot.cross = 0
     start(case, config)
@@ -415,8 +425,8 @@ def check_drift(case, axes):
         assert abs(odds[-1][p] - evens[-1][p]) <= 1, (p, odds[-1][p] - evens[-1][p])
 
 
-def cross():
-    case = Case("cross", 105, "cross coordinates taken from slots of the other lane")
+def cross(size):
+    case = Case("cross", 105, "cross coordinates taken from slots of the other lane", size)
     rng = case.random
     shift = 10
     cell = 1 << (shift + 8)
@@ -425,13 +435,14 @@ def cross():
             for _ in range(PAIRS)]
 
     def settings():
-        config = Config(run=1, route=axis_route(rng.sample(range(PAIRS), PAIRS)))
+        config = Config(lanes=case.lanes, run=1, route=axis_route(rng.sample(range(PAIRS), PAIRS)))
         for s in range(CHANNELS):
-            other = SLOTS * (1 - s // SLOTS)
+            lane = size.lane(s)
+            other = size.slots * ((lane + 1 + s % (size.lanes - 1)) % size.lanes)
             config.slots[s] = SlotConfig(
                 g_en=1, g_base=32 * rng.randrange(2), g_ulog=2, g_vlog=3, g_ushift=shift + rng.randint(0, 2),
                 g_vshift=shift + rng.randint(-1, 1), m_en=1, m_base=16 * rng.randrange(2), m_log=4,
-                m_shift=shift + rng.randint(-1, 1), cross=other + rng.randrange(SLOTS), k=rng.randrange(4))
+                m_shift=shift + rng.randint(-1, 1), cross=other + rng.randrange(size.slots), k=rng.randrange(4))
         config.pairs = [PairConfig(alpha=rng.randint(1 << 12, 1 << 17), gain=-rng.randint(0, 4096))
                         for _ in range(PAIRS)]
         return config
@@ -446,8 +457,8 @@ def cross():
     return case
 
 
-def cross_token():
-    case = Case("cross_token", 109, "commits carried by frames whose slots take every cross slot, coordinate bits 0 to 26 in the mirror fraction and index")
+def cross_token(size):
+    case = Case("cross_token", 109, "commits carried by frames whose slots take every cross slot, coordinate bits 0 to 26 in the mirror fraction and index", size)
     rng = case.random
 
     # p0 positive and p1 negative, so every step of a fraction moves the correction
@@ -459,7 +470,7 @@ def cross_token():
 
     # The token frame takes its cross slots from the shadow copy, so each
     # commit moves every cross slot and the window of coordinate bits.
-    config = Config(run=1, route=route_for(list(range(CHANNELS))))
+    config = Config(lanes=case.lanes, run=1, route=route_for(list(range(CHANNELS))))
     config.pairs = [PairConfig(alpha=rng.randint(1 << 12, 1 << 17)) for _ in range(PAIRS)]
     for commit in range(32):
         shift = commit % 16
@@ -474,8 +485,8 @@ def cross_token():
     return case
 
 
-def saturation():
-    case = Case("saturation", 106, "positions near +-2^39 with corrections, drift and offsets beyond 40 bits")
+def saturation(size):
+    case = Case("saturation", 106, "positions near +-2^39 with corrections, drift and offsets beyond 40 bits", size)
     rng = case.random
     fast = 1 << 30
 
@@ -499,7 +510,7 @@ def saturation():
     high = (0x7FFF << 48 | 0x7FFF << 32 | 0x7FFF << 16 | 0x7FFF)
     low = (0x8000 << 48 | 0x8000 << 32 | 0x8000 << 16 | 0x8000)
     case.wait_idle()
-    for lane in range(LANES):
+    for lane in range(case.lanes):
         case.map_write(lane << 16 | 0, high)
         case.map_write(lane << 16 | 1, low)
         case.map_write(lane << 16 | 2, 0x8000 << 48 | 0x7FFF << 32 | 0x8000 << 16 | 0x7FFF)
@@ -514,7 +525,7 @@ def saturation():
         return SlotConfig(g_en=1, g_base=word, g_ulog=0, g_vlog=0, m_en=1, m_base=word, m_log=0,
                           cross=cross, k=k)
 
-    config = Config(run=1, route=route_for(list(range(CHANNELS))))
+    config = Config(lanes=case.lanes, run=1, route=route_for(list(range(CHANNELS))))
     config.slots = [slot(0, 2), slot(0, 2), slot(1, 2), slot(1, 2), slot(0, 5), slot(1, 5), slot(1, 5), slot(0, 5),
                     slot(2, 3), slot(3, 3), slot(2, 3), slot(3, 3), slot(0, 4), slot(0, 4), slot(1, 4), slot(1, 4)]
     config.pairs = [PairConfig(alpha=1 << 17, gain=0), PairConfig(alpha=1 << 17, gain=0),
@@ -540,23 +551,23 @@ def saturation():
     return case
 
 
-def overrun():
-    case = Case("overrun", 107, "early strobes between frames are dropped and set the overrun flag")
+def overrun(size):
+    case = Case("overrun", 107, "early strobes between frames are dropped and set the overrun flag", size)
     rng = case.random
     axes = [Axis(position=rng.randint(-1 << 32, 1 << 32), velocity=rng.randint(-1000, 1000),
                  error=rng.randint(-(1 << 24), 1 << 24), offset=rng.randint(-300, 300), noise=4)
             for _ in range(PAIRS)]
-    config = Config(run=1, route=axis_route(rng.sample(range(PAIRS), PAIRS)))
+    config = Config(lanes=case.lanes, run=1, route=axis_route(rng.sample(range(PAIRS), PAIRS)))
     config.slots = [mapped_slot(rng, 1, 1, range(14, 24)) for _ in range(CHANNELS)]
     config.pairs = [PairConfig(alpha=rng.randint(1 << 12, 1 << 17), gain=-rng.randint(0, 64)) for _ in range(PAIRS)]
     start(case, config, range(32), range(16))
 
     # one early strobe after each listed frame, none while the clearing commit is outstanding
-    gaps = list(range(1, 8)) + [7]
+    gaps = (list(range(1, size.frame)) * 8)[:7] + [size.frame - 1]
     rng.shuffle(gaps)
     early = dict(zip([1, 5, 9, 13, 17, 26, 30, 34], gaps))
     for frame in range(40):
-        case.frame(sense(rng, axes, frame), gap=8 if frame - 1 in early or frame % 3 else 9)
+        case.frame(sense(rng, axes, frame), gap=size.frame + (not (frame - 1 in early or frame % 3)))
         if frame in early:
             case.early(early[frame])
         if frame == 20:
@@ -568,13 +579,13 @@ def overrun():
     return case
 
 
-def reset():
-    case = Case("reset", 108, "core reset under traffic and during a ramp, re-commit, first frame after reset")
+def reset(size):
+    case = Case("reset", 108, "core reset under traffic and during a ramp, re-commit, first frame after reset", size)
     rng = case.random
     axes = [Axis(position=rng.randint(-1 << 33, 1 << 33), velocity=rng.randint(-3000, 3000),
                  error=rng.randint(-(1 << 25), 1 << 25), offset=rng.randint(-900, 900), noise=5)
             for _ in range(PAIRS)]
-    config = Config(run=1, route=axis_route(range(PAIRS)))
+    config = Config(lanes=case.lanes, run=1, route=axis_route(range(PAIRS)))
     config.slots = [mapped_slot(rng, 2, 2, range(8, 26), [6]) for _ in range(CHANNELS)]
     config.pairs = [PairConfig(alpha=rng.randint(1 << 12, 1 << 17), gain=-rng.randint(0, 100)) for _ in range(PAIRS)]
     start(case, config, range(64), range(32))
@@ -615,16 +626,19 @@ def reset():
 # its position plus 0x7FFF, and a pair within 0x7FFF of the top clips.
 
 HIGH_WORD = 0x7FFF << 48 | 0x7FFF << 32 | 0x7FFF << 16 | 0x7FFF
-LANE_PAIRS = [range(l * SLOTS // 2, (l + 1) * SLOTS // 2) for l in range(LANES)]
 ALL_PAIRS = range(PAIRS)
+
+
+def lane_pairs(size):
+    return [range(lane * size.lane_pairs, (lane + 1) * size.lane_pairs) for lane in range(size.lanes)]
 FLAGS = STATUS_OVERRUN | STATUS_SATURATED
 
 
 def flag_start(case, **clears):
-    config = Config(run=1, route=route_for(list(range(CHANNELS))), **clears)
+    config = Config(lanes=case.lanes, run=1, route=route_for(list(range(CHANNELS))), **clears)
     config.slots = [SlotConfig(g_en=1) for _ in range(CHANNELS)]
     case.wait_idle()
-    for lane in range(LANES):
+    for lane in range(case.lanes):
         case.map_write(lane << 16, HIGH_WORD)
     case.configure(config)
     case.commit()
@@ -649,7 +663,7 @@ def flag_frame(case, clipping=()):
 def flags_set(case):
     """Set both flags, then check them once every output is out."""
     flag_frame(case, ALL_PAIRS)
-    case.early(case.random.randint(1, 7))
+    case.early(case.random.randint(1, case.size.frame - 1))
     flag_frame(case)
     assert case.status() & FLAGS == FLAGS
 
@@ -664,8 +678,8 @@ def flags_clear(case, config):
     case.configure(config)
 
 
-def satclear_clip():
-    case = Case("satclear_clip", 109, "saturated_clear with clipped outputs in the frame ahead of the token and in the token's own frame")
+def satclear_clip(size):
+    case = Case("satclear_clip", 109, "saturated_clear with clipped outputs in the frame ahead of the token and in the token's own frame", size)
     config = flag_start(case)
     flag_frame(case)
     flags_set(case)
@@ -676,7 +690,8 @@ def satclear_clip():
     assert case.read(NODE_CONTROL, CONTROL) == 0x5
 
     # clip ahead of the token in each lane, then the token's own frame clean
-    for pairs in LANE_PAIRS + [ALL_PAIRS]:
+    lanes = lane_pairs(size)
+    for pairs in lanes + [ALL_PAIRS]:
         flag_frame(case, pairs)
         case.commit(strobing=True)
         flag_frame(case)
@@ -684,7 +699,7 @@ def satclear_clip():
         assert case.status() & FLAGS == STATUS_OVERRUN
 
     # clip in the token's own frame, with the frame ahead clean or clipped
-    for ahead, own in (((), LANE_PAIRS[0]), ((), LANE_PAIRS[1]), (LANE_PAIRS[1], LANE_PAIRS[0])):
+    for ahead, own in [((), pairs) for pairs in lanes] + [(lanes[-1], lanes[0])]:
         flag_frame(case, ahead)
         case.commit(strobing=True)
         flag_frame(case, own)
@@ -710,38 +725,40 @@ def satclear_clip():
     return case
 
 
-def satclear_both():
-    case = Case("satclear_both", 110, "saturated_clear and overrun_clear together, and each alone")
+def satclear_both(size):
+    case = Case("satclear_both", 110, "saturated_clear and overrun_clear together, and each alone", size)
     config = flag_start(case)
     flag_frame(case)
 
+    # the first and the last lane
+    edges = lane_pairs(size)[0], lane_pairs(size)[-1]
     for overrun_clear, saturated_clear, left in ((1, 1, 0), (1, 0, 0), (0, 1, STATUS_OVERRUN), (1, 1, 0)):
         flags_set(case)
         config = config.copy()
         config.overrun_clear, config.saturated_clear = overrun_clear, saturated_clear
         case.configure(config)
         assert case.read(NODE_CONTROL, CONTROL) == 1 | overrun_clear << 1 | saturated_clear << 2
-        flag_frame(case, LANE_PAIRS[overrun_clear])
+        flag_frame(case, edges[overrun_clear])
         case.commit(strobing=True)
         flag_frame(case)
         assert case.status() & FLAGS == left
 
         # the token's own frame clips again
         case.commit(strobing=True)
-        flag_frame(case, LANE_PAIRS[saturated_clear])
+        flag_frame(case, edges[saturated_clear])
         assert case.status() & FLAGS == STATUS_SATURATED | left
     return case
 
 
-def satclear_drop():
-    case = Case("satclear_drop", 111, "dropped strobes on each side of the entry of a commit with saturated_clear")
+def satclear_drop(size):
+    case = Case("satclear_drop", 111, "dropped strobes on each side of the entry of a commit with saturated_clear", size)
     rng = case.random
     config = flag_start(case, saturated_clear=1)
     flag_frame(case)
     flags_set(case)
 
     # a drop just ahead of the carrier, one just behind it, and a drop ahead of a lone token
-    for gap in (7, 1, 4, 6):
+    for gap in DROP_GAPS[size.lanes]:
         flags_clear(case, config)
         flag_frame(case, ALL_PAIRS)
         case.commit(strobing=True)
@@ -759,16 +776,16 @@ def satclear_drop():
 
         flags_clear(case, config)
         flag_frame(case, ALL_PAIRS)
-        case.early(rng.randint(1, 7))
+        case.early(rng.randint(1, size.frame - 1))
         case.commit()
         flag_frame(case)
         assert case.status() & FLAGS == STATUS_OVERRUN
     return case
 
 
-def satclear_refused():
-    case = Case("satclear_refused", 112, "CONTROL writes of saturated_clear refused behind a COMMIT, and the ID")
-    assert case.read(NODE_CONTROL, ID) == 0x5F30 + LANES
+def satclear_refused(size):
+    case = Case("satclear_refused", 112, "CONTROL writes of saturated_clear refused behind a COMMIT, and the ID", size)
+    assert case.read(NODE_CONTROL, ID) == 0x5F30 + size.lanes
     config = flag_start(case)
     flag_frame(case)
     flags_set(case)
@@ -795,16 +812,16 @@ def satclear_refused():
     assert case.read(NODE_CONTROL, CONTROL) == 0x5
     flag_frame(case, ALL_PAIRS)
     case.commit(strobing=True, behind=[ring_write(NODE_CONTROL, CONTROL, 0x1)])
-    flag_frame(case, LANE_PAIRS[1])
+    flag_frame(case, lane_pairs(size)[-1])
     assert case.status() & (FLAGS | STATUS_REFUSED) == FLAGS | STATUS_REFUSED
     case.ring(ring_write(NODE_CONTROL, STATUS, STATUS_REFUSED))
     assert case.read(NODE_CONTROL, CONTROL) == 0x5
-    assert case.read(NODE_CONTROL, ID) == 0x5F30 + LANES
+    assert case.read(NODE_CONTROL, ID) == 0x5F30 + size.lanes
     return case
 
 
-def satclear_ring_reset():
-    case = Case("satclear_ring_reset", 113, "saturated_clear kept in the shadow copy through ring resets alone")
+def satclear_ring_reset(size):
+    case = Case("satclear_ring_reset", 113, "saturated_clear kept in the shadow copy through ring resets alone", size)
     config = flag_start(case)
     flag_frame(case)
     flags_set(case)
@@ -822,38 +839,51 @@ def satclear_ring_reset():
     # committed once, then a ring reset that also clears REFUSED
     flag_frame(case, ALL_PAIRS)
     case.commit(behind=[ring_write(NODE_CONTROL, CONTROL, 0x1)])
-    flag_frame(case, LANE_PAIRS[0])
+    flag_frame(case, lane_pairs(size)[0])
     assert case.status() & (FLAGS | STATUS_REFUSED) == FLAGS | STATUS_REFUSED
     case.ring_reset(2)
     assert case.read(NODE_CONTROL, CONTROL) == 0x5
     assert case.status() & (FLAGS | STATUS_REFUSED) == FLAGS
-    flag_frame(case, LANE_PAIRS[1])
+    flag_frame(case, lane_pairs(size)[-1])
     case.commit(strobing=True)
     flag_frame(case)
     assert case.status() & FLAGS == STATUS_OVERRUN
     return case
 
 
+HAND_WRITTEN = "The bad inputs of the layout checks"
 CASES = [workload, handover, commit, drift, cross, cross_token, saturation, overrun, reset,
          satclear_clip, satclear_both, satclear_drop, satclear_refused, satclear_ring_reset]
 
 
-def main():
-    directory = os.path.normpath(CASE_DIRECTORY)
+def build(lanes):
+    """Write every case at a lane count, and return its lines of the case list."""
+    size = Size(lanes)
+    directory = os.path.normpath(os.path.join(CASE_DIRECTORY, LANE_FOLDERS[lanes]))
     os.makedirs(directory, exist_ok=True)
     lines = []
-    for build in CASES:
-        case = build()
+    for builder in CASES:
+        case = builder(size)
         case.write(directory)
         lines.append(f"* ``{case.name}`` ({case.frames} frames): {case.summary}.")
-        print(f"{case.name:20s} {case.frames:4d} frames {len(case.ops):5d} operations")
+        print(f"{lanes} lanes {case.name:20s} {case.frames:4d} frames {len(case.ops):5d} operations")
+    return lines
 
-    # the paragraphs after the case list are written by hand and kept
-    readme = os.path.join(directory, "README.rst")
+
+def main():
+    two_lanes = build(2)
+    four_lanes = build(4)
+
+    # the paragraphs after the case lists are written by hand and kept
+    readme = os.path.join(os.path.normpath(CASE_DIRECTORY), "README.rst")
     kept = ""
     if os.path.exists(readme):
         with open(readme) as handle:
-            kept = "".join("\n\n" + block for block in handle.read().rstrip("\n").split("\n\n")[3:])
+            text = handle.read().rstrip("\n")
+        start = text.find(HAND_WRITTEN)
+        if start < 0:
+            raise SystemExit(f"{readme}: no paragraph starts with '{HAND_WRITTEN}'")
+        kept = "\n\n" + text[start:]
     with open(readme, "w") as handle:
         handle.write("Test cases\n==========\n\n"
                      "The testbench cases in this folder are generated by ``python3 model/gen_cases.py`` from the\n"
@@ -861,7 +891,11 @@ def main():
                      "(``NAME.ops.hex``) and the expected outputs (``NAME.exp.hex``, 16 lines per frame).\n"
                      "A register read in the operation list carries the value that the model gives and\n"
                      "the bits that the testbench checks.\n\n"
-                     + "\n".join(lines) + kept + "\n")
+                     + "\n".join(two_lanes) + "\n\n"
+                     "The same generator writes the cases of the four-lane derivative into ``x4/``, under\n"
+                     "the same names and in the same formats. Their strobes come every 4 cycles unless\n"
+                     "a frame gives a longer gap.\n\n"
+                     + "\n".join(four_lanes) + kept + "\n")
 
 
 if __name__ == "__main__":

@@ -1,14 +1,69 @@
 from dataclasses import dataclass, field, replace
 from typing import NamedTuple
 
-LANES = 2
+LANES = 2                          # the two-lane block, 4 for the derivative
 CHANNELS = 16
-SLOTS = CHANNELS // LANES
 PAIRS = CHANNELS // 2
-FRAME = CHANNELS // LANES
 COLUMNS = 7
 ROWS = 8
-ID_VALUE = 0x5F30 + LANES
+
+# LANE COUNT
+
+@dataclass(frozen=True)
+class Size:
+    lanes: int = LANES
+
+    def __post_init__(self):
+        if self.lanes not in (2, 4):
+            raise ValueError(f"{self.lanes} lanes, the unit is built with 2 or 4")
+
+    @property
+    def slots(self):
+        """Slots of one lane, and the frame period in cycles."""
+        return CHANNELS // self.lanes
+
+    @property
+    def frame(self):
+        return CHANNELS // self.lanes
+
+    @property
+    def lane_pairs(self):
+        return self.slots // 2
+
+    @property
+    def map_node(self):
+        return 2 + self.lanes
+
+    @property
+    def ring_latency(self):
+        return 3 + self.lanes
+
+    @property
+    def id_value(self):
+        return 0x5F30 + self.lanes
+
+    def lane(self, slot):
+        return slot // self.slots
+
+    def lane_slots(self, lane):
+        return range(lane * self.slots, (lane + 1) * self.slots)
+
+    def entry_cycle(self, slot):
+        """Cycle after the strobe in which the slot enters its lane."""
+        return 2 + slot % self.slots
+
+    def output_order(self):
+        """Slots that the lanes present together, cycle by cycle, at the latency of the first."""
+        return [[lane * self.slots + i for lane in range(self.lanes)] for i in range(self.slots)]
+
+    def slot_register(self, slot):
+        """Ring node and SLOT_GRATING address of a slot."""
+        return 2 + slot // self.slots, SLOT_GRATING + 2 * (slot % self.slots)
+
+    def pair_register(self, pair):
+        """Ring node and PAIR_ALPHA address of a pair."""
+        return 2 + pair // self.lane_pairs, PAIR_ALPHA + 2 * (pair % self.lane_pairs)
+
 
 # OPCODES
 OP_END = 0
@@ -248,6 +303,7 @@ class Config:
     route: int = 0
     slots: list = field(default_factory=lambda: [SlotConfig() for _ in range(CHANNELS)])
     pairs: list = field(default_factory=lambda: [PairConfig() for _ in range(PAIRS)])
+    lanes: int = LANES
 
     def copy(self):
         return replace(self, slots=[replace(s) for s in self.slots],
@@ -255,22 +311,23 @@ class Config:
 
     def registers(self):
         """Shadow register contents, keyed by (node, address)."""
+        size = Size(self.lanes)
         values = {
             (0, CONTROL): self.run | self.overrun_clear << 1 | self.saturated_clear << 2,
             (1, ROUTE_LO): self.route & 0xFFFFFFFF,
             (1, ROUTE_HI): self.route >> 32 & 0xFFFFFF,
         }
         for s, slot in enumerate(self.slots):
-            node, i = 2 + s // SLOTS, s % SLOTS
-            values[(node, SLOT_GRATING + 2 * i)] = slot.grating_register()
-            values[(node, SLOT_MIRROR + 2 * i)] = slot.mirror_register()
+            node, address = size.slot_register(s)
+            values[(node, address)] = slot.grating_register()
+            values[(node, address + 1)] = slot.mirror_register()
         for p, pair in enumerate(self.pairs):
-            node, j = 2 + p // (SLOTS // 2), p % (SLOTS // 2)
-            values[(node, PAIR_ALPHA + 2 * j)] = unsigned(pair.alpha, 18)
-            values[(node, PAIR_GAIN + 2 * j)] = unsigned(pair.gain, 18)
-        for key, value in values.items():
-            if value & ~register_mask(*key):
-                raise ValueError(f"field out of range in register {key}: {value:#x}")
+            node, address = size.pair_register(p)
+            values[(node, address)] = unsigned(pair.alpha, 18)
+            values[(node, address + 1)] = unsigned(pair.gain, 18)
+        for (node, address), value in values.items():
+            if value & ~register_mask(node, address, self.lanes):
+                raise ValueError(f"field out of range in register {node}:{address:#x}: {value:#x}")
         return values
 
     def ring_words(self):
@@ -278,19 +335,20 @@ class Config:
                 for (node, address), data in self.registers().items()]
 
     @classmethod
-    def from_registers(cls, values):
+    def from_registers(cls, values, lanes=LANES):
+        size = Size(lanes)
         config = cls(run=values[(0, CONTROL)] & 1,
                      overrun_clear=values[(0, CONTROL)] >> 1 & 1,
                      saturated_clear=values[(0, CONTROL)] >> 2 & 1,
-                     route=values[(1, ROUTE_LO)] | values[(1, ROUTE_HI)] << 32)
+                     route=values[(1, ROUTE_LO)] | values[(1, ROUTE_HI)] << 32,
+                     lanes=lanes)
         for s in range(CHANNELS):
-            node, i = 2 + s // SLOTS, s % SLOTS
-            config.slots[s] = SlotConfig.from_registers(
-                values[(node, SLOT_GRATING + 2 * i)], values[(node, SLOT_MIRROR + 2 * i)])
+            node, address = size.slot_register(s)
+            config.slots[s] = SlotConfig.from_registers(values[(node, address)], values[(node, address + 1)])
         for p in range(PAIRS):
-            node, j = 2 + p // (SLOTS // 2), p % (SLOTS // 2)
-            config.pairs[p] = PairConfig(alpha=values[(node, PAIR_ALPHA + 2 * j)],
-                                         gain=signed(values[(node, PAIR_GAIN + 2 * j)], 18))
+            node, address = size.pair_register(p)
+            config.pairs[p] = PairConfig(alpha=values[(node, address)],
+                                         gain=signed(values[(node, address + 1)], 18))
         return config
 
 
@@ -300,36 +358,41 @@ CONTROL, COMMIT, STATUS, ID = 0x000, 0x001, 0x002, 0x003
 ROUTE_LO, ROUTE_HI = 0x000, 0x001
 SLOT_GRATING, SLOT_MIRROR, PAIR_ALPHA, PAIR_GAIN = 0x000, 0x001, 0x010, 0x011
 MAP_ADDR, MAP_WDATA_LO, MAP_WDATA_HI, MAP_CMD, MAP_RDATA_LO, MAP_RDATA_HI = range(6)
-NODE_CONTROL, NODE_ROUTE, NODE_MAP = 0, 1, 2 + LANES
+NODE_CONTROL, NODE_ROUTE = 0, 1
 
 STATUS_IDLE, STATUS_OVERRUN, STATUS_COMMIT_PENDING, STATUS_MAP_PENDING = 1, 2, 4, 8
 STATUS_REFUSED, STATUS_MAP_REFUSED, STATUS_BIST_ACTIVE, STATUS_SATURATED = 16, 32, 64, 128
 
 
-def register_mask(node, address):
+def map_node(lanes=LANES):
+    return Size(lanes).map_node
+
+
+def register_mask(node, address, lanes=LANES):
     """Implemented bits of a shadow or map register, or 0 for an unused address."""
+    size = Size(lanes)
     if node == NODE_CONTROL:
         return {CONTROL: 0x7}.get(address, 0)
     if node == NODE_ROUTE:
         return {ROUTE_LO: 0xFFFFFFFF, ROUTE_HI: 0xFFFFFF}.get(address, 0)
-    if 2 <= node < 2 + LANES:
-        if address < 2 * SLOTS:
+    if 2 <= node < size.map_node:
+        if address < 2 * size.slots:
             return 0x0FFFFFFF if address % 2 == 0 else 0x07FFFFFF
-        if PAIR_ALPHA <= address < PAIR_ALPHA + SLOTS:
+        if PAIR_ALPHA <= address < PAIR_ALPHA + size.slots:
             return 0x3FFFF
         return 0
-    if node == NODE_MAP:
+    if node == size.map_node:
         return {MAP_ADDR: 0x311FF, MAP_WDATA_LO: 0xFFFFFFFF, MAP_WDATA_HI: 0xFFFFFFFF}.get(address, 0)
     return 0
 
 
-def refusable(node, address):
+def refusable(node, address, lanes=LANES):
     """Writes that a node refuses while a commit or a map access is outstanding."""
     if node == NODE_CONTROL:
         return address in (CONTROL, COMMIT)
-    if node == NODE_MAP:
+    if node == map_node(lanes):
         return address in (MAP_ADDR, MAP_WDATA_LO, MAP_WDATA_HI, MAP_CMD)
-    return register_mask(node, address) != 0
+    return register_mask(node, address, lanes) != 0
 
 
 def ring_word(node, address, data, write, served=0):
@@ -344,12 +407,13 @@ def ring_read(node, address):
     return ring_word(node, address, 0, 0)
 
 
-def map_write_words(address, value):
+def map_write_words(address, value, lanes=LANES):
     """MAP_ADDR, MAP_WDATA_LO, MAP_WDATA_HI and MAP_CMD writes of one map write."""
-    return [ring_write(NODE_MAP, MAP_ADDR, address),
-            ring_write(NODE_MAP, MAP_WDATA_LO, value & 0xFFFFFFFF),
-            ring_write(NODE_MAP, MAP_WDATA_HI, value >> 32 & 0xFFFFFFFF),
-            ring_write(NODE_MAP, MAP_CMD, 1)]
+    node = map_node(lanes)
+    return [ring_write(node, MAP_ADDR, address),
+            ring_write(node, MAP_WDATA_LO, value & 0xFFFFFFFF),
+            ring_write(node, MAP_WDATA_HI, value >> 32 & 0xFFFFFFFF),
+            ring_write(node, MAP_CMD, 1)]
 
 
 def decode_ring_word(word):
@@ -381,18 +445,20 @@ class SlotState:
 @dataclass
 class PairState:
     state: int = 0                 # 42 bits, 18 fraction bits
-    ratio_last: int = 0
-    ratio_second: int = 0
+    ratio_last: int = 0            # q of the pair's last frame
+    ratio_second: int = 0          # q of the frame before it
+    reseed_last: bool = False      # the last frame reseeded
 
 
 class Unit:
-    def __init__(self):
+    def __init__(self, lanes=LANES):
+        self.size = Size(lanes)
         self.shadow = {}
         self.map_registers = {MAP_ADDR: None, MAP_WDATA_LO: None, MAP_WDATA_HI: None}
         self.map_rdata = 0
         self.read_data = None
-        self.grating = [[None] * 512 for _ in range(LANES)]
-        self.mirror = [[None] * 512 for _ in range(LANES)]
+        self.grating = [[None] * 512 for _ in range(lanes)]
+        self.mirror = [[None] * 512 for _ in range(lanes)]
         self.refused = False
         self.map_refused = False
         self.core_reset()
@@ -404,7 +470,7 @@ class Unit:
         self.map_rdata = 0
 
     def core_reset(self):
-        self.active = Config()
+        self.active = Config(lanes=self.size.lanes)
         self.overrun = False
         self.saturated = False
         self.slot_state = [SlotState() for _ in range(CHANNELS)]
@@ -418,9 +484,9 @@ class Unit:
     def ring(self, word, outstanding=False):
         """One ring word; outstanding means that a commit or map access is in flight as it reaches its node."""
         served, node, write, address, data = decode_ring_word(word)
-        if served or node > NODE_MAP:
+        if served or node > self.size.map_node:
             return word
-        if write and outstanding and refusable(node, address):
+        if write and outstanding and refusable(node, address, self.size.lanes):
             self.refused = True
         elif write:
             self._write(node, address, data)
@@ -429,6 +495,7 @@ class Unit:
         return ring_word(node, address, data, write, served=1)
 
     def _write(self, node, address, data):
+        mask = register_mask(node, address, self.size.lanes)
         if node == NODE_CONTROL and address == COMMIT:
             self.commit()
         elif node == NODE_CONTROL and address == STATUS:
@@ -436,13 +503,13 @@ class Unit:
                 self.refused = False
             if data & STATUS_MAP_REFUSED:
                 self.map_refused = False
-        elif node == NODE_MAP and address == MAP_CMD:
+        elif node == self.size.map_node and address == MAP_CMD:
             self._map_command(data)
-        elif node == NODE_MAP:
-            if register_mask(node, address):
-                self.map_registers[address] = data & register_mask(node, address)
-        elif register_mask(node, address):
-            self.shadow[(node, address)] = data & register_mask(node, address)
+        elif node == self.size.map_node:
+            if mask:
+                self.map_registers[address] = data & mask
+        elif mask:
+            self.shadow[(node, address)] = data & mask
 
     def _read(self, node, address):
         if node == NODE_CONTROL and address == STATUS:
@@ -450,12 +517,12 @@ class Unit:
                     | STATUS_REFUSED * self.refused | STATUS_MAP_REFUSED * self.map_refused
                     | STATUS_SATURATED * self.saturated)
         if node == NODE_CONTROL and address == ID:
-            return ID_VALUE
-        if node == NODE_MAP and address in (MAP_RDATA_LO, MAP_RDATA_HI):
+            return self.size.id_value
+        if node == self.size.map_node and address in (MAP_RDATA_LO, MAP_RDATA_HI):
             return self.map_rdata >> (32 * (address == MAP_RDATA_HI)) & 0xFFFFFFFF
-        if not register_mask(node, address):
+        if not register_mask(node, address, self.size.lanes):
             return 0
-        if node == NODE_MAP:
+        if node == self.size.map_node:
             value = self.map_registers[address]
         else:
             value = self.shadow.get((node, address))
@@ -474,7 +541,7 @@ class Unit:
             self.map_refused = True
             return
         lane, mirror, word = address >> 16 & 3, address >> 12 & 1, address & 511
-        if lane >= LANES:
+        if lane >= self.size.lanes:
             return
         memory = self.mirror[lane] if mirror else self.grating[lane]
         if command == 1:
@@ -491,16 +558,16 @@ class Unit:
     def map_write(self, address, value):
         if not self.idle:
             raise RuntimeError("map write while the unit is not idle")
-        for word in map_write_words(address, value):
+        for word in map_write_words(address, value, self.size.lanes):
             self.ring(word)
 
     # commit
     def commit(self):
-        missing = [key for key in Config().registers() if key not in self.shadow]
+        missing = [key for key in Config(lanes=self.size.lanes).registers() if key not in self.shadow]
         if missing:
             raise ValueError(f"commit with unwritten shadow registers {missing}")
         old_run = self.active.run
-        self.active = Config.from_registers(self.shadow)
+        self.active = Config.from_registers(self.shadow, self.size.lanes)
         if self.active.overrun_clear:
             self.overrun = False
         if self.active.overrun_clear or self.active.saturated_clear:
@@ -529,7 +596,7 @@ class Unit:
         # delay, map addresses and corrections
         corrected = []
         for s in range(CHANNELS):
-            slot, state, lane = config.slots[s], self.slot_state[s], s // SLOTS
+            slot, state, lane = config.slots[s], self.slot_state[s], self.size.lane(s)
             cur, tau = positions[s], fractions[s]
             same = state.history and state.tag == tags[s]
             x = delay(cur, state.prev if same else cur, tau)
@@ -560,16 +627,19 @@ class Unit:
             reseed = pair_change or not (self.slot_state[even].history and self.slot_state[odd].history)
             changes[p] = pair_change
 
-            applied = 0 if reseed else state.ratio_second
+            # Frame n applies q of frame n-2, or 0 when frame n or n-1 reseeded.
+            # Frames count as the pair processes them, whatever the strobe
+            # spacing, so the rule is the same at 8-cycle and 4-cycle frames.
+            applied = 0 if reseed or state.reseed_last else state.ratio_second
             xd = drift(corrected[even], applied)
             d = sat(xd - corrected[odd], 24)
             state.state = filter_step(state.state, d, pair.alpha, reseed)
             results[even] = xd
             results[odd] = _width(corrected[odd] + rnd(state.state, 18), 44, "y")
 
-            q = drift_ratio(pair.gain, state.state)
-            state.ratio_second = 0 if reseed else state.ratio_last
-            state.ratio_last = q
+            state.ratio_second = state.ratio_last
+            state.ratio_last = drift_ratio(pair.gain, state.state)
+            state.reseed_last = reseed
 
         # handover and output
         outputs = []
@@ -632,9 +702,9 @@ def read_payload(word, expected, mask):
     return expected << 48 | mask << 80 | word
 
 
-def replay(op_lines):
+def replay(op_lines, lanes=LANES):
     """Expected output lines of an operation list, from a fresh unit."""
-    unit = Unit()
+    unit = Unit(lanes)
     expected = []
     behind = False
     for line in op_lines:

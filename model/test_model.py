@@ -1,22 +1,26 @@
+import functools
 import glob
+import inspect
 import os
 import random
 import sys
 import traceback
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from sfu_model import (CHANNELS, COMMIT, CONTROL, ID, ID_VALUE, LANES, NODE_CONTROL, NODE_MAP, NODE_ROUTE, OP_COMMIT,
-                       OP_END, OP_READ, OP_RING, PAIRS, ROUTE_LO, STATUS, STATUS_OVERRUN, STATUS_REFUSED,
-                       STATUS_SATURATED, Config, PairConfig, SlotConfig, Unit, decode_ring_word, encode_op,
-                       filter_step, lerp, permutation, read_payload, replay, ring_read, ring_write, rnd, route_for)
+from sfu_model import (CHANNELS, COMMIT, CONTROL, ID, NODE_CONTROL, NODE_ROUTE, OP_COMMIT, OP_END, OP_READ, OP_RING,
+                       PAIRS, ROUTE_LO, STATUS, STATUS_OVERRUN, STATUS_REFUSED, STATUS_SATURATED, Config, PairConfig,
+                       SlotConfig, Size, Unit, decode_ring_word, encode_op, filter_step, lerp, map_node, permutation,
+                       read_payload, replay, ring_read, ring_write, rnd, route_for)
 
 CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+CASE_FOLDERS = {2: "", 4: "x4"}
+LANE_COUNTS = (2, 4)
 
 
 # HELPERS
 
 def load(config):
-    unit = Unit()
+    unit = Unit(config.lanes)
     for word in config.ring_words():
         assert unit.ring(word) >> 47
     unit.ring(ring_write(NODE_CONTROL, COMMIT, 0))
@@ -28,9 +32,9 @@ def still(positions, taus=None):
     return [(pos, 0 if taus is None else taus[c]) for c, pos in enumerate(positions)]
 
 
-def drift_residuals(position, error, gain, alpha=1 << 16, frames=200):
+def drift_residuals(position, error, gain, alpha=1 << 16, frames=200, lanes=2):
     """Distance of the interferometer slot output from the true position, frame by frame."""
-    config = Config(run=1, pairs=[PairConfig(alpha=alpha, gain=gain) for _ in range(PAIRS)])
+    config = Config(lanes=lanes, run=1, pairs=[PairConfig(alpha=alpha, gain=gain) for _ in range(PAIRS)])
     unit = load(config)
     channels = []
     for p in range(PAIRS):
@@ -58,9 +62,9 @@ def test_benes_round_trip():
     assert permutation(0) == list(range(CHANNELS))
 
 
-def test_register_round_trip():
+def test_register_round_trip(lanes):
     rng = random.Random(2)
-    config = Config(run=1, overrun_clear=1, saturated_clear=1, route=rng.getrandbits(56))
+    config = Config(lanes=lanes, run=1, overrun_clear=1, saturated_clear=1, route=rng.getrandbits(56))
     config.slots = [SlotConfig(*(rng.randrange(1 << width) for width in (1, 9, 4, 4, 5, 5, 1, 9, 4, 5, 4, 4)))
                     for _ in range(CHANNELS)]
     config.pairs = [PairConfig(alpha=rng.randrange(1 << 18), gain=rng.randrange(-(1 << 17), 1 << 17))
@@ -83,14 +87,14 @@ def test_lerp_bounds():
             assert min(p, q) <= lerp(p, q, f) <= max(p, q), (p, q, f)
 
 
-def test_drift_loop_stable_both_signs():
+def test_drift_loop_stable_both_signs(lanes):
     position, error = 13 << 27, 2 ** -13
     open_loop = round(position * error)
     for loop_gain in (0.0, 0.25, 0.9):
         gain = loop_gain_for(position, loop_gain)
         assert gain <= 0
         for sign in (1, -1):
-            residuals = drift_residuals(sign * position, error, gain)
+            residuals = drift_residuals(sign * position, error, gain, lanes=lanes)
             tail = residuals[-20:]
             assert max(tail) - min(tail) <= (position >> 29) + 1, (loop_gain, sign, tail)
             assert tail[-1] <= open_loop / (1 + loop_gain) + (position >> 29) + 1, (loop_gain, sign, tail[-1])
@@ -114,9 +118,9 @@ def test_dead_band():
                 assert abs(rnd(state, 18) - d) <= 1, (alpha, d, state)
 
 
-def test_handover_continuity():
+def test_handover_continuity(lanes):
     positions = [(c // 2 - 4) * (1 << 26) + 1000 * c for c in range(CHANNELS)]
-    config = Config(run=1, route=route_for(list(range(CHANNELS))))
+    config = Config(lanes=lanes, run=1, route=route_for(list(range(CHANNELS))))
     for s, slot in enumerate(config.slots):
         slot.k = 3
     config.pairs = [PairConfig(alpha=1 << 16, gain=-200) for _ in range(PAIRS)]
@@ -137,9 +141,9 @@ def test_handover_continuity():
         assert not any(frame[s].flag for frame in ramp), s
 
 
-def test_k_change_mid_ramp():
+def test_k_change_mid_ramp(lanes):
     positions = [(c // 2) * (1 << 24) for c in range(CHANNELS)]
-    config = Config(run=1)
+    config = Config(lanes=lanes, run=1)
     for slot in config.slots:
         slot.k = 3
     unit = load(config)
@@ -170,13 +174,13 @@ def saturated(unit):
     return bool(decode_ring_word(unit.ring(ring_read(NODE_CONTROL, STATUS)))[4] & STATUS_SATURATED)
 
 
-def test_saturated_flag():
+def test_saturated_flag(lanes):
     top, bottom = (1 << 39) - 1, -(1 << 39)
-    unit = Unit()
-    for lane in range(LANES):
+    unit = Unit(lanes)
+    for lane in range(lanes):
         unit.map_write(lane << 16 | 0, 0x7FFF << 48 | 0x7FFF << 32 | 0x7FFF << 16 | 0x7FFF)
         unit.map_write(lane << 16 | 1, 0x8000 << 48 | 0x8000 << 32 | 0x8000 << 16 | 0x8000)
-    config = Config(run=1, route=route_for(list(range(CHANNELS))))
+    config = Config(lanes=lanes, run=1, route=route_for(list(range(CHANNELS))))
 
     def commit(g_en=0, g_base=0, overrun_clear=0):
         config.slots = [SlotConfig(g_en=g_en, g_base=g_base) for _ in range(CHANNELS)]
@@ -185,7 +189,7 @@ def test_saturated_flag():
         unit.commit()
 
     commit()
-    assert decode_ring_word(unit.ring(ring_read(NODE_CONTROL, ID)))[4] == ID_VALUE == 0x5F30 + LANES == 0x5F32
+    assert decode_ring_word(unit.ring(ring_read(NODE_CONTROL, ID)))[4] == {2: 0x5F32, 4: 0x5F34}[lanes]
 
     # exact limits do not set it
     for limit in (top, bottom, top):
@@ -218,12 +222,12 @@ def status(unit):
     return decode_ring_word(unit.ring(ring_read(NODE_CONTROL, STATUS)))[4]
 
 
-def test_saturated_clear():
+def test_saturated_clear(lanes):
     top = (1 << 39) - 1
-    unit = Unit()
-    for lane in range(LANES):
+    unit = Unit(lanes)
+    for lane in range(lanes):
         unit.map_write(lane << 16, 0x7FFF << 48 | 0x7FFF << 32 | 0x7FFF << 16 | 0x7FFF)
-    config = Config(run=1)
+    config = Config(lanes=lanes, run=1)
     config.slots = [SlotConfig(g_en=1) for _ in range(CHANNELS)]
     both = STATUS_OVERRUN | STATUS_SATURATED
 
@@ -255,11 +259,11 @@ def test_saturated_clear():
     assert status(unit) & both == STATUS_OVERRUN
 
 
-def test_refused_and_ring_reset():
-    unit = load(Config(run=0))
+def test_refused_and_ring_reset(lanes):
+    unit = load(Config(lanes=lanes, run=0))
     unit.ring(ring_write(NODE_CONTROL, CONTROL, 0x4))
     unit.ring(ring_write(NODE_ROUTE, ROUTE_LO, 0x1234))
-    for node, address in ((NODE_CONTROL, CONTROL), (NODE_CONTROL, COMMIT), (NODE_ROUTE, ROUTE_LO), (NODE_MAP, 0), (NODE_MAP, 3)):
+    for node, address in ((NODE_CONTROL, CONTROL), (NODE_CONTROL, COMMIT), (NODE_ROUTE, ROUTE_LO), (map_node(lanes), 0), (map_node(lanes), 3)):
         assert unit.ring(ring_write(node, address, 0x3), outstanding=True) >> 47
         assert status(unit) & STATUS_REFUSED
         unit.ring(ring_write(NODE_CONTROL, STATUS, STATUS_REFUSED))
@@ -283,20 +287,20 @@ def test_refused_and_ring_reset():
     assert status(unit) == STATUS_OVERRUN | 1
 
 
-def test_replay_checks_reads():
-    config = Config(run=0, saturated_clear=1)
+def test_replay_checks_reads(lanes):
+    config = Config(lanes=lanes, run=0, saturated_clear=1)
     ops = [encode_op(OP_RING, 0, word) for word in config.ring_words()]
     ops.append(encode_op(OP_COMMIT, 2))
     ops.append(encode_op(OP_RING, 0, ring_write(NODE_CONTROL, CONTROL, 0x1)))
     good = read_payload(ring_read(NODE_CONTROL, CONTROL), 0x4, 0x7)
-    assert replay(ops + [encode_op(OP_READ, 0, good), encode_op(OP_END)]) == []
+    assert replay(ops + [encode_op(OP_READ, 0, good), encode_op(OP_END)], lanes) == []
 
     # a wrong value, an empty mask, and a write where a read belongs are refused
     for payload in (read_payload(ring_read(NODE_CONTROL, CONTROL), 0x1, 0x7),
                     read_payload(ring_read(NODE_CONTROL, CONTROL), 0x4, 0),
                     read_payload(ring_write(NODE_CONTROL, CONTROL, 0), 0x4, 0x7)):
         try:
-            replay(ops + [encode_op(OP_READ, 0, payload), encode_op(OP_END)])
+            replay(ops + [encode_op(OP_READ, 0, payload), encode_op(OP_END)], lanes)
         except ValueError:
             continue
         raise AssertionError(f"replay took read payload {payload:#x}")
@@ -304,29 +308,40 @@ def test_replay_checks_reads():
     # without bit 1 of the COMMIT argument the CONTROL write is taken
     ops[len(config.ring_words())] = encode_op(OP_COMMIT, 0)
     try:
-        replay(ops + [encode_op(OP_READ, 0, good), encode_op(OP_END)])
+        replay(ops + [encode_op(OP_READ, 0, good), encode_op(OP_END)], lanes)
     except ValueError:
         return
     raise AssertionError("a CONTROL write after a plain commit was refused")
 
 
-def test_case_files():
-    names = sorted(glob.glob(os.path.join(CASE_DIRECTORY, "*.ops.hex")))
+def case_files(lanes):
+    names = sorted(glob.glob(os.path.join(CASE_DIRECTORY, CASE_FOLDERS[lanes], "*.ops.hex")))
     assert names, "no case files, run gen_cases.py first"
     for name in names:
         with open(name) as handle:
             ops = handle.read().split()
         with open(name.replace(".ops.hex", ".exp.hex")) as handle:
             expected = handle.read().split()
-        assert replay(ops) == expected, os.path.basename(name)
+        yield os.path.basename(name)[:-len(".ops.hex")], ops, expected
+
+
+def test_case_files(lanes):
+    for name, ops, expected in case_files(lanes):
+        assert replay(ops, lanes) == expected, name
 
 
 # RUNNER
 
 def main():
-    tests = [(name, test) for name, test in globals().items() if name.startswith("test_") and callable(test)]
+    runs = []
+    for name, test in globals().items():
+        if name.startswith("test_") and callable(test):
+            if "lanes" in inspect.signature(test).parameters:
+                runs += [(f"{name} at {lanes} lanes", functools.partial(test, lanes)) for lanes in LANE_COUNTS]
+            else:
+                runs.append((name, test))
     failed = 0
-    for name, test in tests:
+    for name, test in runs:
         try:
             test()
             print(f"PASS {name}")
@@ -334,7 +349,7 @@ def main():
             failed += 1
             print(f"FAIL {name}")
             traceback.print_exc()
-    print(f"{len(tests) - failed} passed, {failed} failed")
+    print(f"{len(runs) - failed} passed, {failed} failed")
     return 1 if failed else 0
 
 
