@@ -77,7 +77,7 @@ class Case:
         """One accepted frame, its strobe gap cycles after the last one (the frame period by default)."""
         gap = self.size.frame if gap is None else gap
         assert gap >= self.size.frame, f"{self.name}: strobe {gap} cycles after the last one is an overrun"
-        outputs = self.unit.frame(channels)
+        outputs = self.unit.frame(channels, gap)
         self.op(encode_op(OP_FRAME, gap, pack_channels(channels)))
         self.expected.extend(o.line() for o in outputs)
         self.outputs.append(outputs)
@@ -275,7 +275,70 @@ def handover(size):
     run(60, 120)
 
     check_handover(case)
+    if size.lanes == 4:
+        slot_loops(case, config, 120)
+        case.summary += ("; then at full rate every slot's source changed again and again, "
+                         "in consecutive frames too, with each slot and pair loop in use")
     return case
+
+
+def derangement(rng, count):
+    while True:
+        order = rng.sample(range(count), count)
+        if all(order[i] != i for i in range(count)):
+            return order
+
+
+def slot_loops(case, config, first):
+    """Source changes of every slot followed by full-rate frames, with each state loop moving fast."""
+    rng = case.random
+
+    # Fast axes with tau, a quick filter and a live drift loop, so that a
+    # stale previous sample, filter state, ramp or ratio changes the outputs.
+    axes = [Axis(position=rng.choice([-1, 1]) * rng.randint(1 << 31, 1 << 33),
+                 velocity=rng.choice([-1, 1]) * rng.randint(1 << 16, 1 << 20),
+                 error=rng.choice([-1, 1]) * rng.randint(1 << 24, 1 << 26), offset=rng.randint(-5000, 5000), noise=16)
+            for _ in range(PAIRS)]
+    source = list(range(CHANNELS))
+    config = config.copy()
+    config.route = route_for(source)
+    config.slots = [mapped_slot(rng, 1, 1, range(20, 27), range(4)) for _ in range(CHANNELS)]
+    config.pairs = [PairConfig(alpha=rng.randint(1 << 16, (1 << 18) - 1), gain=-rng.randint(100, 400))
+                    for _ in range(PAIRS)]
+    case.configure(config)
+    case.commit(strobing=True)
+    frame = first
+
+    def run(count):
+        nonlocal frame
+        for _ in range(count):
+            case.frame(sense(rng, axes, frame))
+            frame += 1
+
+    # The shadow copy is written a few frames ahead of each COMMIT, so that
+    # the carrier follows the frame before it as closely as the ring allows.
+    def change(slots, lead, count):
+        order = derangement(rng, PAIRS)
+        new = list(source)
+        for p in range(PAIRS):
+            for s in slots:
+                new[2 * p + s] = source[2 * order[p] + s]
+        source[:] = new
+        config.route = route_for(source)
+        for slot in config.slots:
+            slot.k = rng.randrange(4)
+        case.configure(config)
+        run(lead)
+        case.commit(strobing=True)
+        run(count)
+
+    # whole pairs, then even or odd slots alone, 1 to 6 frames apart
+    run(6)
+    for slots, lead, count in (((0, 1), 2, 1), ((0, 1), 0, 1), ((0, 1), 0, 2), ((0,), 2, 3), ((1,), 1, 1),
+                               ((0, 1), 0, 4), ((1,), 2, 2), ((0,), 0, 1), ((0, 1), 3, 6), ((0, 1), 1, 1),
+                               ((0, 1), 0, 3)):
+        change(slots, lead, count)
+    run(8)
 
 
 def check_handover(case):
@@ -410,7 +473,29 @@ def drift(size):
         case.frame(sense(rng, axes, frame, taus))
 
     check_drift(case, axes)
+    if size.lanes == 4:
+        ratio_spacings(case, config, axes, taus, 130)
+        case.summary += "; then a reseed in the frame before strobes 4 to 9 cycles apart, and mixed spacings"
     return case
+
+
+def ratio_spacings(case, config, axes, taus, first):
+    """Table swaps that reseed pairs 0 to 3, each followed by frames at one strobe spacing."""
+    rng = case.random
+
+    # Pairs 0/1 and 2/3 carry the same gain, so an exchange of their axes keeps each loop stable.
+    tables = axis_route([1, 0, 3, 2, 4, 5, 6, 7]), axis_route(range(PAIRS))
+    frame = first
+    for n, spacing in enumerate((4, 5, 6, 7, 8, 9, None)):
+        config = config.copy()
+        config.route = tables[n % 2]
+        case.configure(config)
+        case.frame(sense(rng, axes, frame, taus))
+        case.commit(strobing=True)
+        for _ in range(12 if spacing else 30):
+            case.frame(sense(rng, axes, frame + 1, taus), gap=spacing or rng.randint(4, 9))
+            frame += 1
+        frame += 1
 
 
 def check_drift(case, axes):

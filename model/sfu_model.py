@@ -583,10 +583,12 @@ class Unit:
             raise RuntimeError("early strobe while run is off")
         self.overrun = True
 
-    def frame(self, channels):
-        """One accepted frame. channels[c] = (pos, frac); returns 16 outputs in slot order."""
+    def frame(self, channels, gap=None):
+        """One accepted frame, gap cycles after the last strobe. channels[c] = (pos, frac); returns 16 outputs in slot order."""
         if not self.active.run:
             raise RuntimeError("frame while run is off")
+        if gap is not None and gap < self.size.frame:
+            raise ValueError(f"a strobe {gap} cycles after the last is dropped at {self.size.lanes} lanes")
         config = self.active
         words = benes([(c, channels[c][0], channels[c][1]) for c in range(CHANNELS)], config.route)
         tags = [w[0] for w in words]
@@ -702,9 +704,9 @@ def read_payload(word, expected, mask):
     return expected << 48 | mask << 80 | word
 
 
-def replay(op_lines, lanes=LANES):
+def replay(op_lines, lanes=LANES, unit=None):
     """Expected output lines of an operation list, from a fresh unit."""
-    unit = Unit(lanes)
+    unit = unit or Unit(lanes)
     expected = []
     behind = False
     for line in op_lines:
@@ -720,12 +722,14 @@ def replay(op_lines, lanes=LANES):
             unit.commit()
             behind = bool(argument & 2)
         elif opcode == OP_FRAME:
-            expected.extend(o.line() for o in unit.frame(unpack_channels(payload)))
+            expected.extend(o.line() for o in unit.frame(unpack_channels(payload), argument))
         elif opcode == OP_MAPW:
             unit.map_write(argument & 0x3FFFF, payload & (1 << 64) - 1)
         elif opcode == OP_CORE_RESET:
             unit.core_reset()
         elif opcode == OP_EARLY:
+            if not 1 <= argument < unit.size.frame:
+                raise ValueError(f"early strobe {argument} cycles after a frame at {unit.size.lanes} lanes")
             unit.early()
         elif opcode == OP_WAIT_IDLE:
             if not unit.idle:

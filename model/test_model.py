@@ -7,7 +7,8 @@ import sys
 import traceback
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from sfu_model import (CHANNELS, COMMIT, CONTROL, ID, NODE_CONTROL, NODE_ROUTE, OP_COMMIT, OP_END, OP_READ, OP_RING,
+from sfu_model import (CHANNELS, COMMIT, CONTROL, ID, NODE_CONTROL, NODE_ROUTE, OP_COMMIT, OP_EARLY, OP_END, OP_FRAME,
+                       OP_READ, OP_RING, decode_op,
                        PAIRS, ROUTE_LO, STATUS, STATUS_OVERRUN, STATUS_REFUSED, STATUS_SATURATED, Config, PairConfig,
                        SlotConfig, Size, Unit, decode_ring_word, encode_op, filter_step, lerp, map_node, permutation,
                        read_payload, replay, ring_read, ring_write, rnd, route_for)
@@ -312,6 +313,168 @@ def test_replay_checks_reads(lanes):
     except ValueError:
         return
     raise AssertionError("a CONTROL write after a plain commit was refused")
+
+
+# STATE LOOPS AT FOUR-CYCLE FRAMES
+# Each loop's fields, read by a slot or pair in one frame and written for its next.
+LOOPS = {
+    "previous sample and history": ("slot", ("prev", "history", "tag")),
+    "filter state": ("pair", ("state",)),
+    "last fused output": ("slot", ("last_out",)),
+    "handover offset": ("slot", ("offset", "k")),
+    "weight and ramp counter": ("slot", ("weight",)),
+    "drift ratio": ("pair", ("ratio_last", "ratio_second", "reseed_last")),
+}
+
+
+class StaleLoop(Unit):
+    """A unit whose loop closes in 8 cycles: a frame that follows the last one
+    sooner reads the loop's fields as they were two frames back. Frames after
+    any other operation are taken as late, as the testbench strobes them."""
+
+    def __init__(self, lanes, loop):
+        self.kind, self.fields = LOOPS[loop]
+        self.late = True
+        self.previous = None
+        super().__init__(lanes)
+
+    def _states(self):
+        return self.slot_state if self.kind == "slot" else self.pair_state
+
+    def _snapshot(self):
+        return [{name: getattr(state, name) for name in self.fields} for state in self._states()]
+
+    def ring(self, word, outstanding=False):
+        self.late = True
+        return super().ring(word, outstanding)
+
+    def commit(self):
+        self.late = True
+        super().commit()
+
+    def map_write(self, address, value):
+        self.late = True
+        super().map_write(address, value)
+
+    def core_reset(self):
+        self.late = True
+        self.previous = None
+        super().core_reset()
+
+    def frame(self, channels, gap=None):
+        current = self._snapshot()
+        stale = self.previous if not self.late and gap is not None and gap < 8 else None
+        if stale:
+            for state, fields in zip(self._states(), stale):
+                for name, value in fields.items():
+                    setattr(state, name, value)
+        outputs = super().frame(channels, gap)
+
+        # a field that this frame did not write keeps its real value
+        if stale:
+            for state, fields, real in zip(self._states(), stale, current):
+                for name, value in fields.items():
+                    if getattr(state, name) == value:
+                        setattr(state, name, real[name])
+        self.previous = current
+        self.late = False
+        return outputs
+
+
+def outputs_differ(ops, expected, unit):
+    """(frame, slot) of each output in which a unit differs from the expected lines."""
+    lines = replay(ops, unit.size.lanes, unit)
+    return {divmod(n, CHANNELS) for n, (a, b) in enumerate(zip(lines, expected)) if a != b}
+
+
+def frames_differ(ops, expected, unit):
+    return sorted({frame for frame, _ in outputs_differ(ops, expected, unit)})
+
+
+class ChangeLog(Unit):
+    """Records, frame by frame, the slots whose source channel changes."""
+
+    def __init__(self, lanes):
+        super().__init__(lanes)
+        self.changes = []
+
+    def frame(self, channels, gap=None):
+        tags = permutation(self.active.route)
+        self.changes.append({s for s, state in enumerate(self.slot_state) if state.history and state.tag != tags[s]})
+        return super().frame(channels, gap)
+
+
+def source_changes(ops, lanes):
+    unit = ChangeLog(lanes)
+    replay(ops, lanes, unit)
+    return unit.changes
+
+
+def test_stale_loops_pass_at_two_lanes():
+    for name, ops, expected in case_files(2):
+        for loop in LOOPS:
+            assert replay(ops, 2, StaleLoop(2, loop)) == expected, (name, loop)
+
+
+def test_four_lane_cases_catch_stale_loops():
+    cases = {name: (ops, expected) for name, ops, expected in case_files(4)}
+    missed = []
+    for loop in LOOPS:
+        caught = [name for name, (ops, expected) in cases.items() if frames_differ(ops, expected, StaleLoop(4, loop))]
+        print(f"  stale {loop}: caught by {', '.join(caught) or 'no case'}")
+        if "handover" not in caught and loop != "last fused output":
+            missed.append(loop)
+
+    # The last fused output is read only in the frame of a source change,
+    # which carries a commit. The testbench strobes a carrier at least 7
+    # cycles after the frame before, so no case reaches that loop at 4 cycles.
+    assert not missed, f"the handover case misses stale {', '.join(missed)}"
+
+    # every slot, through its own output, in the handover case
+    ops, expected = cases["handover"]
+    for loop in LOOPS:
+        if loop != "last fused output":
+            slots = {slot for _, slot in outputs_differ(ops, expected, StaleLoop(4, loop))}
+            assert slots == set(range(CHANNELS)), f"stale {loop} is not seen in slots {set(range(CHANNELS)) - slots}"
+
+
+def test_handover_case_changes_every_slot_in_consecutive_frames():
+    (ops, _), = [(ops, expected) for name, ops, expected in case_files(4) if name == "handover"]
+    changes = source_changes(ops, 4)
+    gaps = frame_gaps(ops)
+    for s in range(CHANNELS):
+        consecutive = [n for n in range(1, len(changes)) if s in changes[n - 1] and s in changes[n]]
+        followed = [n for n in range(len(changes) - 1) if s in changes[n] and gaps[n + 1] == 4]
+        assert consecutive, f"slot {s} never changes source in two consecutive frames"
+        assert followed, f"no full-rate frame follows a source change of slot {s}"
+
+
+def frame_gaps(ops):
+    """Strobe gap of each frame, None for a frame that carries a commit or follows another operation."""
+    gaps, late = [], True
+    for line in ops:
+        opcode, argument, _ = decode_op(line)
+        if opcode == OP_FRAME:
+            gaps.append(None if late else argument)
+            late = False
+        elif opcode != OP_EARLY:
+            late = True
+    return gaps
+
+
+def test_drift_case_catches_stale_ratio_at_every_spacing():
+    (ops, expected), = [(ops, expected) for name, ops, expected in case_files(4) if name == "drift"]
+    differ = set(frames_differ(ops, expected, StaleLoop(4, "drift ratio")))
+    gaps = frame_gaps(ops)
+
+    # The frame after a reseeding carrier applies 0, the stale unit a ratio
+    # from before the reseed; 8 and 9 cycles are slow enough for the old lane.
+    for spacing in (4, 5, 6, 7):
+        hits = [n for n in range(1, len(gaps)) if gaps[n - 1] is None and gaps[n] == spacing and n in differ]
+        assert hits, f"no reseed seen at a spacing of {spacing} cycles"
+    for spacing in (8, 9):
+        frames = [n for n in range(1, len(gaps)) if gaps[n - 1] is None and gaps[n] == spacing]
+        assert frames, f"no frame {spacing} cycles after a reseeding carrier"
 
 
 def case_files(lanes):
