@@ -486,16 +486,21 @@ def ratio_spacings(case, config, axes, taus, first):
     # Pairs 0/1 and 2/3 carry the same gain, so an exchange of their axes keeps each loop stable.
     tables = axis_route([1, 0, 3, 2, 4, 5, 6, 7]), axis_route(range(PAIRS))
     frame = first
+
+    def run(count, spacing):
+        nonlocal frame
+        for _ in range(count):
+            case.frame(sense(rng, axes, frame, taus), gap=spacing or rng.randint(4, 9))
+            frame += 1
+
+    # the carrier reseeds, the frames after it come at one spacing, then at mixed ones
     for n, spacing in enumerate((4, 5, 6, 7, 8, 9, None)):
         config = config.copy()
         config.route = tables[n % 2]
         case.configure(config)
-        case.frame(sense(rng, axes, frame, taus))
+        run(1, 4)
         case.commit(strobing=True)
-        for _ in range(12 if spacing else 30):
-            case.frame(sense(rng, axes, frame + 1, taus), gap=spacing or rng.randint(4, 9))
-            frame += 1
-        frame += 1
+        run(12 if spacing else 30, spacing)
 
 
 def check_drift(case, axes):

@@ -19,11 +19,12 @@ class Size:
 
     @property
     def slots(self):
-        """Slots of one lane, and the frame period in cycles."""
+        """Slots of one lane."""
         return CHANNELS // self.lanes
 
     @property
     def frame(self):
+        """Frame period in core_clk cycles."""
         return CHANNELS // self.lanes
 
     @property
@@ -44,9 +45,6 @@ class Size:
 
     def lane(self, slot):
         return slot // self.slots
-
-    def lane_slots(self, lane):
-        return range(lane * self.slots, (lane + 1) * self.slots)
 
     def entry_cycle(self, slot):
         """Cycle after the strobe in which the slot enters its lane."""

@@ -8,10 +8,9 @@ import traceback
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from sfu_model import (CHANNELS, COMMIT, CONTROL, ID, NODE_CONTROL, NODE_ROUTE, OP_COMMIT, OP_EARLY, OP_END, OP_FRAME,
-                       OP_READ, OP_RING, decode_op,
-                       PAIRS, ROUTE_LO, STATUS, STATUS_OVERRUN, STATUS_REFUSED, STATUS_SATURATED, Config, PairConfig,
-                       SlotConfig, Size, Unit, decode_ring_word, encode_op, filter_step, lerp, map_node, permutation,
-                       read_payload, replay, ring_read, ring_write, rnd, route_for)
+                       OP_READ, OP_RING, PAIRS, ROUTE_LO, STATUS, STATUS_OVERRUN, STATUS_REFUSED, STATUS_SATURATED,
+                       Config, PairConfig, SlotConfig, Size, Unit, decode_op, decode_ring_word, encode_op, filter_step,
+                       lerp, map_node, permutation, read_payload, replay, ring_read, ring_write, rnd, route_for)
 
 CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 CASE_FOLDERS = {2: "", 4: "x4"}
@@ -48,6 +47,88 @@ def loop_gain_for(position, loop_gain):
 
 
 # TESTS
+
+def test_lane_count():
+    assert [(size.slots, size.frame, size.lane_pairs, size.map_node, size.ring_latency, size.id_value)
+            for size in (Size(2), Size(4))] == [(8, 8, 4, 4, 5, 0x5F32), (4, 4, 2, 6, 7, 0x5F34)]
+    for lanes in (0, 1, 3, 8):
+        try:
+            Size(lanes)
+        except ValueError:
+            continue
+        raise AssertionError(f"{lanes} lanes taken")
+
+
+def test_slot_order(lanes):
+    size = Size(lanes)
+    order = size.output_order()
+    assert sorted(sum(order, [])) == list(range(CHANNELS))
+    for cycle, slots in enumerate(order):
+        assert [size.lane(s) for s in slots] == list(range(lanes))
+        assert all(size.entry_cycle(s) == 2 + cycle for s in slots)
+
+    # each pair in one lane, its interferometer slot one cycle ahead
+    for p in range(PAIRS):
+        assert size.lane(2 * p) == size.lane(2 * p + 1)
+        assert size.entry_cycle(2 * p + 1) == size.entry_cycle(2 * p) + 1
+    assert max(size.entry_cycle(s) for s in range(CHANNELS)) == {2: 9, 4: 5}[lanes]
+
+
+def test_register_map(lanes):
+    size = Size(lanes)
+    config = Config(lanes=lanes, run=0)
+    for s in range(CHANNELS):
+        config.slots[s] = SlotConfig(g_base=s, m_base=s, k=s)
+    for p in range(PAIRS):
+        config.pairs[p] = PairConfig(alpha=p + 1, gain=-p - 1)
+    unit = load(config)
+
+    def read(node, address):
+        return decode_ring_word(unit.ring(ring_read(node, address)))[4]
+
+    for s in range(CHANNELS):
+        node, i = 2 + s // size.slots, s % size.slots
+        assert read(node, 2 * i) >> 18 & 511 == s and read(node, 2 * i + 1) & 15 == s, s
+    for p in range(PAIRS):
+        node, j = 2 + p // size.lane_pairs, p % size.lane_pairs
+        assert read(node, 0x010 + 2 * j) == p + 1 and read(node, 0x011 + 2 * j) == (-p - 1) & 0x3FFFF, p
+
+    # addresses past a lane's own slots and pairs read 0 and ignore writes
+    for node in range(2, 2 + lanes):
+        for address in list(range(2 * size.slots, 0x010)) + list(range(0x010 + size.slots, 0x020)):
+            unit.ring(ring_write(node, address, 0xFFFFFFFF))
+            assert read(node, address) == 0, (node, address)
+    assert read(NODE_CONTROL, ID) == 0x5F30 + lanes
+
+    # the map node follows the last lane node, and no node is served beyond it
+    unit.ring(ring_write(size.map_node, 0, 0x31234))
+    assert read(size.map_node, 0) == 0x31034
+    assert not unit.ring(ring_read(size.map_node + 1, 0)) >> 47
+
+
+def test_maps_per_lane(lanes):
+    unit = Unit(lanes)
+    for lane in range(4):
+        unit.map_write(lane << 16 | 7, 0x1111 * (lane + 1))
+        unit.map_write(lane << 16 | 1 << 12 | 7, 0x2222 * (lane + 1))
+    assert len(unit.grating) == len(unit.mirror) == lanes
+
+    # read back through the ring, lane by lane
+    node = map_node(lanes)
+    for lane in range(lanes):
+        for mirror, value in ((0, 0x1111), (1, 0x2222)):
+            unit.ring(ring_write(node, 0, lane << 16 | mirror << 12 | 7))
+            unit.ring(ring_write(node, 3, 2))
+            assert decode_ring_word(unit.ring(ring_read(node, 4)))[4] == value * (lane + 1), (lane, mirror)
+
+    # each slot corrects from its own lane's grating map
+    config = Config(lanes=lanes, run=1)
+    config.slots = [SlotConfig(g_en=1, g_base=7) for _ in range(CHANNELS)]
+    unit.shadow.update(config.registers())
+    unit.commit()
+    outputs = unit.frame([(0, 0)] * CHANNELS)
+    assert [o.pos for o in outputs] == [0x1111 * (Size(lanes).lane(s) + 1) for s in range(CHANNELS)]
+
 
 def test_benes_round_trip():
     rng = random.Random(1)
@@ -117,6 +198,50 @@ def test_dead_band():
                     raise AssertionError(f"filter still moving, alpha {alpha} d {d}")
                 assert abs(state - (d << 18)) * alpha <= 1 << 17, (alpha, d, state)
                 assert abs(rnd(state, 18) - d) <= 1, (alpha, d, state)
+
+
+def ratio_rule_misses(unit, gap):
+    """Even-slot outputs that break the drift ratio rule, over frames with
+    reseeds (run switched off and on) in single and consecutive frames."""
+    rng = random.Random(5)
+    alpha, gain = 3 << 16, -700
+    reseeds = {0, 12, 13, 27}
+    config = Config(lanes=unit.size.lanes, run=1, pairs=[PairConfig(alpha=alpha, gain=gain) for _ in range(PAIRS)])
+    for word in config.ring_words():
+        unit.ring(word)
+
+    # the rule written out once more: frame n applies q(n-2), or 0 after a reseed in n or n-1
+    state, ratios, misses = [0] * PAIRS, [[] for _ in range(PAIRS)], []
+    for n in range(40):
+        if n in reseeds:
+            for run in (0, 1):
+                unit.ring(ring_write(NODE_CONTROL, CONTROL, run))
+                unit.commit()
+        positions = []
+        for p in range(PAIRS):
+            even = (p - 4) * (1 << 31) + rng.randint(-(1 << 12), 1 << 12) + (1 << 30)
+            positions += [even, even - rng.randint(-(1 << 20), 1 << 20)]
+        outputs = unit.frame(still(positions), gap)
+
+        for p in range(PAIRS):
+            even, odd = positions[2 * p], positions[2 * p + 1]
+            applied = 0 if n in reseeds or n - 1 in reseeds else ratios[p][n - 2]
+            xd = even + rnd(abs(even) * applied, 30)
+            d = max(min(xd - odd, (1 << 23) - 1), -(1 << 23))
+            state[p] = d << 18 if n in reseeds else state[p] + rnd(alpha * ((d << 18) - state[p]), 18)
+            ratios[p].append(max(min(rnd(gain * rnd(state[p], 18), 12), (1 << 17) - 1), -(1 << 17)))
+            if outputs[2 * p].pos != xd:
+                misses.append((n, p))
+    return misses
+
+
+def test_drift_ratio_rule(lanes):
+    size = Size(lanes)
+    assert not ratio_rule_misses(Unit(lanes), size.frame)
+    if lanes == 4:
+        # a ratio from before the reseed in frame 28, and q(n-3) in steady frames
+        misses = {n for n, _ in ratio_rule_misses(StaleLoop(lanes, "drift ratio"), size.frame)}
+        assert {2, 28} <= misses and not misses & {0, 1, 12, 13, 14, 27}, sorted(misses)
 
 
 def test_handover_continuity(lanes):
@@ -356,6 +481,10 @@ class StaleLoop(Unit):
         self.late = True
         super().map_write(address, value)
 
+    def ring_reset(self):
+        self.late = True
+        super().ring_reset()
+
     def core_reset(self):
         self.late = True
         self.previous = None
@@ -410,6 +539,19 @@ def source_changes(ops, lanes):
     return unit.changes
 
 
+def frame_gaps(ops):
+    """Strobe gap of each frame, None for a frame that carries a commit or follows another operation."""
+    gaps, late = [], True
+    for line in ops:
+        opcode, argument, _ = decode_op(line)
+        if opcode == OP_FRAME:
+            gaps.append(None if late else argument)
+            late = False
+        elif opcode != OP_EARLY:
+            late = True
+    return gaps
+
+
 def test_stale_loops_pass_at_two_lanes():
     for name, ops, expected in case_files(2):
         for loop in LOOPS:
@@ -439,7 +581,7 @@ def test_four_lane_cases_catch_stale_loops():
 
 
 def test_handover_case_changes_every_slot_in_consecutive_frames():
-    (ops, _), = [(ops, expected) for name, ops, expected in case_files(4) if name == "handover"]
+    ops, _ = case_file(4, "handover")
     changes = source_changes(ops, 4)
     gaps = frame_gaps(ops)
     for s in range(CHANNELS):
@@ -449,21 +591,8 @@ def test_handover_case_changes_every_slot_in_consecutive_frames():
         assert followed, f"no full-rate frame follows a source change of slot {s}"
 
 
-def frame_gaps(ops):
-    """Strobe gap of each frame, None for a frame that carries a commit or follows another operation."""
-    gaps, late = [], True
-    for line in ops:
-        opcode, argument, _ = decode_op(line)
-        if opcode == OP_FRAME:
-            gaps.append(None if late else argument)
-            late = False
-        elif opcode != OP_EARLY:
-            late = True
-    return gaps
-
-
 def test_drift_case_catches_stale_ratio_at_every_spacing():
-    (ops, expected), = [(ops, expected) for name, ops, expected in case_files(4) if name == "drift"]
+    ops, expected = case_file(4, "drift")
     differ = set(frames_differ(ops, expected, StaleLoop(4, "drift ratio")))
     gaps = frame_gaps(ops)
 
@@ -486,6 +615,10 @@ def case_files(lanes):
         with open(name.replace(".ops.hex", ".exp.hex")) as handle:
             expected = handle.read().split()
         yield os.path.basename(name)[:-len(".ops.hex")], ops, expected
+
+
+def case_file(lanes, name):
+    return next((ops, expected) for case, ops, expected in case_files(lanes) if case == name)
 
 
 def test_case_files(lanes):
