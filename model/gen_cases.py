@@ -277,8 +277,8 @@ def handover(size):
     check_handover(case)
     if size.lanes == 4:
         slot_loops(case, config, 120)
-        case.summary += ("; then at full rate every slot's source changed again and again, "
-                         "in consecutive frames too, with each slot and pair loop in use")
+        case.summary += ("; then source changes of every slot at full rate, also in consecutive frames, "
+                         "with every slot and pair loop in use")
     return case
 
 
@@ -475,7 +475,7 @@ def drift(size):
     check_drift(case, axes)
     if size.lanes == 4:
         ratio_spacings(case, config, axes, taus, 130)
-        case.summary += "; then a reseed in the frame before strobes 4 to 9 cycles apart, and mixed spacings"
+        case.summary += "; then a reseed in the frame ahead of strobes 4 to 9 cycles apart, and of mixed spacings"
     return case
 
 
@@ -517,6 +517,8 @@ def check_drift(case, axes):
 
 def cross(size):
     case = Case("cross", 105, "cross coordinates taken from slots of the other lane", size)
+    if size.lanes == 4:
+        case.summary = "cross coordinates taken from slots of each other lane"
     rng = case.random
     shift = 10
     cell = 1 << (shift + 8)
