@@ -526,10 +526,12 @@ processed with a mix of old and new settings:
 * The acknowledge rises when the token has left the last stage of every lane.
 
 Timing for verification: a commit whose COMMIT write is taken at a ring_clk
-edge is carried by an accepted strobe 6 or more core_clk cycles after that
-edge if that strobe is the first one, and never by a strobe accepted before
-that edge. A strobe accepted in the 5 cycles after the edge may or may not
-carry it; the order is free there.
+edge is never carried by a strobe accepted before that edge. The first
+strobe accepted 6 to FRAME + 2 core_clk cycles after the edge carries it
+(cycles 6 to 10 at two lanes, cycle 6 alone at four lanes). From cycle
+FRAME + 4 on, the token has already entered alone. In the 5 cycles after
+the edge and in cycle FRAME + 3 the order is free, because the request's
+synchronizer may take either of two cycles.
 
 Ring
 ----
@@ -810,7 +812,8 @@ Where requests meet
    * - Commit against a frame boundary
      - The token goes with the first strobe accepted once the core has seen
        the request, or alone after FRAME cycles. Within 5 core_clk cycles of
-       the COMMIT write's ring edge the order is free.
+       the COMMIT write's ring edge, and in cycle FRAME + 3, the order is
+       free.
    * - Strobe in the cycle of an empty frame
      - The strobe is accepted if the overrun interval allows, and carries the
        token.

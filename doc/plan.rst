@@ -1477,97 +1477,79 @@ Power
 The specification gives the derivative no power target, so we budget it
 from the two-lane block's sign-off power on the testbench workload. Release
 1.6 reads 29.49 mW at 117.5 MHz (run release-1.6, groups as in
-``runs/speed_grade.rst``). It was signed off at both grades on one layout,
-so each group splits into a static part L and a part D that scales with the
-clock (section Speed grade, Power): P = L + D at 117.5 MHz and L + 1.19 D
-at 140 MHz. The derivative runs at the same clock, so we scale L with the
-group's cells and D with its switching.
+``runs/speed_grade.rst``). Its per-instance list holds 0.023 mW of leakage,
+so every group is switching power, and each is scaled whole by how much
+more it switches at four lanes. The ring units stay at 1.0, since ring_clk
+does not change.
 
 * Registers go from 14,053 to about 20,200. The lane pipelines, each busy
   every cycle, go from two to four, and the capture and slot registers and
   the slot state load twice as often. The actuator, frame control and the
-  idle ring, BIST and configuration registers stay. Switching follows the
-  registers clocked in a cycle of the workload, about 6,600 at two lanes
-  and 13,000 at four.
-* The clock tree and gates follow the register count. The lanes' gated
-  local trees, open every cycle of the workload, grow faster (they double),
-  so this group is the least certain.
+  idle ring, BIST and configuration registers stay. The registers clocked
+  in a cycle of the workload go from about 6,600 to 13,000, a scale of
+  1.95.
+* The clock group splits at the gates. The local trees and leaves below
+  them (4.33 mW of the 7.65 mW: ``clock_leaf``, ``clock_local``,
+  ``clock_pad`` and ``clock_trim`` cells) switch with the registers clocked
+  in a cycle, 1.95. The upper tree and the gates (3.32 mW) grow with the
+  register count, 1.44.
 * The switching ports are sns_data, act_in, act_out and fus_*. With the
   sensor and actuator activity unchanged and the north ports going from 106
   to 196, 1,259 switching pins become 1,349.
 * In synth-1, 38 % of the buffers sit in the lanes and 44 % in the network,
   and both switch twice as much in total (four lanes, twice the frames).
-  The actuator repeaters and the wiring grow with the die by about 1.5.
-  Their static part follows the cell count, 82,000 to 140,000.
-* Logic switches with the lane count and the frame rate, and its static
-  part follows the cell count.
+  The actuator repeaters and the longer wires add to that.
+* Logic switches with the lane count and the frame rate.
 * The eight SRAMs are each read once a cycle, as at two lanes, so the
   accesses a second double.
 * Hold buffers follow the register count.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 16 14 14 14 14
+   :widths: 40 20 15 25
 
    * - Group
      - Release 1.6 (mW)
-     - Static L (mW)
-     - L scale
-     - D scale
+     - Scale
      - Derivative (mW)
    * - Registers
      - 13.77
-     - 3.27
-     - 1.44
      - 1.95
-     - 25.2
-   * - Clock tree and gates
-     - 7.65
-     - 1.02
+     - 26.9
+   * - Clock tree and gates, below the gates
+     - 4.33
+     - 1.95
+     - 8.4
+   * - Clock tree and gates, upper tree and gates
+     - 3.32
      - 1.44
-     - 1.44
-     - 11.0
+     - 4.8
    * - Other data buffers
      - 2.99
-     - 0.33
-     - 1.7
      - 1.9
-     - 5.6
+     - 5.7
    * - Port buffers
      - 2.89
-     - 0.02
-     - 1.07
      - 1.07
      - 3.1
    * - Logic
      - 1.86
-     - 1.34
-     - 1.7
-     - 2
-     - 3.3
+     - 2.0
+     - 3.7
    * - Hold buffers
      - 0.15
-     - 0
-     - 1.44
      - 1.44
      - 0.2
    * - SRAMs
      - 0.18
-     -
-     - 2
-     - 2
+     - 2.0
      - 0.4
    * - Total
      - 29.49
      -
-     -
-     -
-     - 48.8
+     - 53.1
 
-The SRAMs read slightly lower at 140 MHz than at 117.5 MHz, so they are
-scaled whole. The total is 1.65 times the two-lane block's. Twice
-the frames through twice the lanes would double the switching, and the
-static part, a fifth of the two-lane total, grows only with the cells. The
-derivative's sign-off configuration holds the measured power to this
-total. The budget is an estimate by scaling, and the first layout's
-sign-off power replaces it.
+The total is 1.80 times the two-lane block's. The derivative's sign-off
+configuration holds the measured power to 53.1 mW. The budget is an
+estimate by scaling, and the first layout's sign-off power is judged
+against it.

@@ -84,4 +84,4 @@ extra_rules = false
 # The plan's budget by group (plan, section Four-lane derivative, Power).
 [[goal]]
 figure = "power_mw"
-max = 48.8
+max = 53.1
