@@ -221,6 +221,8 @@ module sfu_lane #(
     .f4_clk      (stage_clk[16]),
     .f5_clk      (stage_clk[17]),
     .c1_pair     (index_q[9][INDEX_WIDTH-1:1]),
+    .c2_valid    (valid_q[10]),
+    .c2_odd      (index_q[10][0]),
     .c2_reseed   (reseed_q[10]),
     .r1_odd      (index_q[11][0]),
     .f1_pair     (index_q[12][INDEX_WIDTH-1:1]),

@@ -16,6 +16,10 @@ module sfu_lane_filter #(
   input  logic                        f4_clk,
   input  logic                        f5_clk,
   input  logic [$clog2(16/LANES)-2:0] c1_pair,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                        c2_valid,             // four lanes only
+  input  logic                        c2_odd,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                        c2_reseed,
   input  logic                        r1_odd,
   input  logic [$clog2(16/LANES)-2:0] f1_pair,
@@ -42,6 +46,9 @@ module sfu_lane_filter #(
   // PAIR STATE
   logic [41:0] filter_state [PAIRS];
   logic [17:0] ratio_ahead [PAIRS];
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [17:0] ratio_two_back [PAIRS];    // four lanes only
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // ACTIVE SETTINGS
   logic                alpha_clk;
@@ -61,6 +68,7 @@ module sfu_lane_filter #(
 
   // STAGE C2
   logic [17:0] applied_ratio;
+  logic [17:0] c2_ratio;
   logic [17:0] r1_ratio;
 
   // STAGE R1
@@ -172,9 +180,10 @@ module sfu_lane_filter #(
   end
 
   // C2 REGISTER
-  // The ratio is read a stage ahead of its product. The last frame's ratio
-  // step (stage H1 of its odd slot) lands in this very cycle when frames
-  // come eight cycles apart, so the read takes the value being written.
+  // The ratio is read a stage ahead of its product. With two lanes the last
+  // frame's ratio step (stage H1 of its odd slot) lands in this very cycle
+  // when frames come eight cycles apart, so the read takes the value being
+  // written.
   // The second-last register then holds q from two frames back. A reseed
   // frame applies no ratio, and its ratio step writes 0 to the second-last
   // register for the frame after it.
@@ -186,7 +195,7 @@ module sfu_lane_filter #(
   end
 
   always_ff @(posedge c2_clk) begin
-    r1_ratio <= c2_reseed ? 18'd0 : applied_ratio;
+    r1_ratio <= c2_reseed ? 18'd0 : c2_ratio;
   end
 
   // R1 REGISTER
@@ -304,6 +313,55 @@ module sfu_lane_filter #(
     end
 
     assign ratio_ahead[pair] = ratio_write ? (ratio_reseed ? 18'd0 : last_q) : previous_q;
+
+    // FRAMES IN FLIGHT
+    // With frames four cycles apart a pair's C2 read runs up to two frames
+    // ahead of its H1 write. The count of frames read but not yet written,
+    // a write in this cycle included, tells where q of two frames back is:
+    // second-last register (0), last register (1) or the value being
+    // written (2).
+    if (LANES > 2) begin : g_in_flight
+      logic       read_frame;
+      logic [1:0] flight_q;
+      logic       reseed_last_q;              // the pair's last frame read in C2
+
+      assign read_frame = c2_valid && !c2_odd && c2_select[pair];
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          flight_q <= '0;
+          reseed_last_q <= 1'b0;
+        end else begin
+          flight_q <= flight_q + {1'b0, read_frame} - {1'b0, ratio_write};
+          if (read_frame) begin
+            reseed_last_q <= c2_reseed;
+          end
+        end
+      end
+
+      always_comb begin
+        if (flight_q == 2'd0) begin
+          ratio_two_back[pair] = previous_q;
+        end else if (reseed_last_q) begin
+          ratio_two_back[pair] = 18'd0;
+        end else if (flight_q == 2'd1) begin
+          ratio_two_back[pair] = last_q;
+        end else begin
+          ratio_two_back[pair] = ratio_next;
+        end
+      end
+    end
+  end
+
+  if (LANES > 2) begin : g_ratio_in_flight
+    always_comb begin
+      c2_ratio = '0;
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        c2_ratio |= {18{c2_select[pair]}} & ratio_two_back[pair];
+      end
+    end
+  end else begin : g_ratio_written
+    assign c2_ratio = applied_ratio;
   end
 
   assign unfiltered = f4_value;
