@@ -8,14 +8,18 @@ module sfu_lane_handover #(
   input  logic                        scan_en,
   input  logic                        load,
   input  logic                        history_clear,
-  input  logic                        f3_clk,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                        f3_clk,               // two lanes only
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                        f4_clk,
   input  logic                        f5_clk,
   input  logic                        h1_clk,
   input  logic                        h2_clk,
   input  logic                        h3_clk,
   input  logic                        o_clk,
-  input  logic [$clog2(16/LANES)-1:0] f3_index,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [$clog2(16/LANES)-1:0] f3_index,             // two lanes only
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [$clog2(16/LANES)-1:0] f4_index,
   input  logic [$clog2(16/LANES)-1:0] f5_index,
   input  logic                        h1_valid,
@@ -49,7 +53,9 @@ module sfu_lane_handover #(
   logic [SLOTS*4-1:0] ramp_log_active;
 
   // SLOT SELECTS
-  logic [SLOTS-1:0] f4_select;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [SLOTS-1:0] f4_select;              // two lanes only
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [SLOTS-1:0] f5_select;
   logic             f5_odd;
   logic [SLOTS-1:0] h1_select;
@@ -57,7 +63,9 @@ module sfu_lane_handover #(
 
   // STAGE F4
   logic [39:0] last_selected;
-  logic [39:0] f4_last;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [39:0] f4_last;                     // two lanes only
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // STAGE F5
   logic [44:0] offset_selected;
@@ -82,6 +90,7 @@ module sfu_lane_handover #(
   // STAGE H1
   logic        start;
   logic [15:0] weight_next;
+  logic [44:0] new_offset;
 
   logic [43:0] h1_fused;
   logic [44:0] h1_offset;
@@ -125,10 +134,6 @@ module sfu_lane_handover #(
   end
 
   // SLOT SELECTS
-  always_ff @(posedge f3_clk) begin
-    f4_select <= SLOTS'(1) << f3_index;
-  end
-
   always_ff @(posedge f4_clk) begin
     f5_select <= SLOTS'(1) << f4_index;
     f5_odd <= f4_index[0];
@@ -140,20 +145,6 @@ module sfu_lane_handover #(
 
   always_ff @(posedge h3_clk) begin
     o_select <= SLOTS'(1) << h3_index;
-  end
-
-  // F4 REGISTER
-  // The slot's last output is read two stages ahead of H1, after its write
-  // in O of the last frame.
-  always_comb begin
-    last_selected = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      last_selected |= {40{f4_select[slot]}} & last_output[slot];
-    end
-  end
-
-  always_ff @(posedge f4_clk) begin
-    f4_last <= last_selected;
   end
 
   // F5 REGISTER
@@ -175,7 +166,42 @@ module sfu_lane_handover #(
   end
 
   assign filter_term = f5_odd ? {{21{state_upper[41]}}, state_upper[41:18]} : 45'd0;
-  assign offset_from_last = {{5{f4_last[39]}}, f4_last} - {unfiltered[43], unfiltered} - filter_term - {44'd0, f5_odd && state_upper[17]};
+
+  // LAST OUTPUT
+  // With frames eight cycles apart the slot's last output is read in F4, two
+  // stages ahead of H1, after its write in O of the last frame. With frames
+  // four cycles apart that write lands one cycle after F4, so the read moves
+  // to H1 and F5 keeps only the negated fused value.
+  if (LANES == 2) begin : g_last_in_f4
+    always_ff @(posedge f3_clk) begin
+      f4_select <= SLOTS'(1) << f3_index;
+    end
+
+    always_comb begin
+      last_selected = '0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        last_selected |= {40{f4_select[slot]}} & last_output[slot];
+      end
+    end
+
+    always_ff @(posedge f4_clk) begin
+      f4_last <= last_selected;
+    end
+
+    assign offset_from_last = {{5{f4_last[39]}}, f4_last} - {unfiltered[43], unfiltered} - filter_term - {44'd0, f5_odd && state_upper[17]};
+    assign new_offset = f5_new_offset;
+  end else begin : g_last_in_h1
+    assign offset_from_last = 45'd0 - {unfiltered[43], unfiltered} - filter_term - {44'd0, f5_odd && state_upper[17]};
+
+    always_comb begin
+      last_selected = '0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        last_selected |= {40{h1_select[slot]}} & last_output[slot];
+      end
+    end
+
+    assign new_offset = {{5{last_selected[39]}}, last_selected} + f5_new_offset;
+  end
 
   always_ff @(posedge f5_clk) begin
     f5_new_offset <= offset_from_last;
@@ -197,7 +223,7 @@ module sfu_lane_handover #(
 
   always_ff @(posedge h1_clk) begin
     h1_fused <= fused;
-    h1_offset <= start ? f5_new_offset : f5_offset;
+    h1_offset <= start ? new_offset : f5_offset;
     h1_weight <= start ? f5_start_weight : f5_weight;
     h1_ramp_log <= start ? f5_start_log : f5_ramp_log;
     h1_half <= start ? f5_start_half : f5_half;
@@ -235,7 +261,7 @@ module sfu_lane_handover #(
         offset_q <= '0;
         ramp_log_q <= '0;
       end else begin
-        offset_q <= f5_new_offset;
+        offset_q <= new_offset;
         ramp_log_q <= f5_start_log;
       end
     end
