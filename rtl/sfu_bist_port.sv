@@ -178,6 +178,13 @@ module sfu_bist_port #(
     end
   end
 
-  assign bist_dout = show_live_q ? live_data : held_data_q;
+  // The four-lane block's macros in the east corners are too far from the
+  // pins for the output budget, so there bist_dout comes from the held
+  // register alone, one cycle later.
+  if (LANES == 2) begin : g_dout_live
+    assign bist_dout = show_live_q ? live_data : held_data_q;
+  end else begin : g_dout_held
+    assign bist_dout = held_data_q;
+  end
 
 endmodule
