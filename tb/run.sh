@@ -1,12 +1,18 @@
 #!/bin/sh
 # Usage: tb/run.sh [TEST ...]   (default: every run of the testbench)
+# BENCH_LANES=4 runs the four-lane derivative from its design file, into build/tb_x4.
 # BENCH_SIM=four-state runs the same list in the four-state simulator through tools/.
 set -eu
 
 cd "$(dirname "$0")/.."
 root=$(pwd)
-build=${BENCH_BUILD:-$root/build/tb}
-period=${BENCH_PERIOD_NS:-8.51}
+lanes=${BENCH_LANES:-2}
+case $lanes in
+  2) design=design.json; build=${BENCH_BUILD:-$root/build/tb} ;;
+  4) design=designs/leucite_sfu_x4.json; build=${BENCH_BUILD:-$root/build/tb_x4} ;;
+  *) echo "BENCH_LANES is 2 or 4, not $lanes"; exit 1 ;;
+esac
+period=${BENCH_PERIOD_NS:-$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")}
 sim=${BENCH_SIM:-verilator}
 tests=${*:-"workload handover commit drift cross saturation ring maps bist reset_core reset_ring reset_min"}
 
@@ -18,16 +24,13 @@ mkdir -p "$build/logs"
 sources=$build/sources.f
 {
   echo "+define+FUNCTIONAL"
+  python3 -c 'import json, sys; print("\n".join("+define+" + d for d in json.load(open(sys.argv[1]))["bench"].get("defines") or []))' "$design"
   echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   echo "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
   echo "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v"
   echo "$cells/sg13g2_stdcell.v"
   echo "$cells/sg13g2_udp.v"
-  if [ -f rtl/files.f ]; then
-    sed -e '/^[[:space:]]*$/d' -e '/^[[:space:]]*#/d' -e '/^[[:space:]]*\/\//d' rtl/files.f
-  else
-    ls rtl/*.sv
-  fi
+  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design"
   echo "tb/tb_leucite_sfu.sv"
 } > "$sources"
 

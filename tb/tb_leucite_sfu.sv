@@ -3,10 +3,16 @@
 module tb_leucite_sfu;
 
   // SIZES AND TIMING
+`ifdef SFU_LANES
+  localparam int  LANES        = `SFU_LANES;
+`else
   localparam int  LANES        = 2;
+`endif
   localparam int  SLOTS        = 16 / LANES;
   localparam int  FRAME        = 16 / LANES;
   localparam int  PAIRS_LANE   = SLOTS / 2;
+  localparam int  MACROS       = 2 * LANES;
+  localparam int  SEL_BITS     = $clog2(MACROS);
   localparam int  MAP_NODE     = 2 + LANES;
   localparam int  RING_LATENCY = 3 + LANES;
   localparam int  LATENCY_GOAL = 32;
@@ -16,6 +22,17 @@ module tb_leucite_sfu;
   localparam int  OPS_DEPTH    = 16384;
   localparam int  EXP_DEPTH    = 65536;
   localparam logic [31:0] ID_VALUE = 32'h5F30 + LANES;
+
+  // At four lanes bist_dout is registered once more at the west edge.
+  localparam int  BIST_READ_LATENCY = (LANES == 4) ? 4 : 3;
+
+  // A strobe up to 5 cycles after the COMMIT edge may or may not carry the
+  // token. At four lanes the token enters alone from the seventh or eighth
+  // edge, so a carrier must land on the sixth or seventh.
+  localparam real COMMIT_HOLD  = (FRAME < 8) ? 5.0 : 6.0;  // strobes held back after the COMMIT edge, cycles
+  localparam real CARRIER_WAIT = (FRAME < 8) ? 4.0 : 6.0;  // case frames wait this long after it
+  localparam int  CARRIER_GAP  = (FRAME < 7) ? 7 : FRAME;  // frame ahead of the edge to the carrier
+  localparam int  EMPTY_GAP    = (FRAME < 8) ? 10 : 12;    // strobes across an empty frame
 
   // STATUS bits
   localparam int ST_IDLE        = 0;
@@ -57,7 +74,7 @@ module tb_leucite_sfu;
   logic [47:0]          ring_out_data;
   logic                 ring_out_valid;
   logic                 bist_en = 1'b0;
-  logic [1:0]           bist_sel = '0;
+  logic [SEL_BITS-1:0]  bist_sel = '0;
   logic                 bist_men = 1'b0;
   logic                 bist_wen = 1'b0;
   logic                 bist_ren = 1'b0;
@@ -71,7 +88,11 @@ module tb_leucite_sfu;
   logic [7:0]           scan_in = '0;
   logic [7:0]           scan_out;
 
+`ifdef SFU_LANES
+  leucite_sfu_x4 dut (
+`else
   leucite_sfu dut (
+`endif
     .core_clk      (core_clk),
     .ring_clk      (ring_clk),
     .core_rst_n    (core_rst_n),
@@ -106,7 +127,7 @@ module tb_leucite_sfu;
 
   // RUN CONTROL
   string test_name = "workload";
-  string case_dir = "tests/cases";       // +cases=DIR for a copy of the sources
+  string case_dir = (LANES == 4) ? "tests/cases/x4" : "tests/cases";  // +cases=DIR for a copy of the sources
   real   core_period = 8.51;
   int    errors = 0;
   real   watchdog_ns = 4.0e6;
@@ -241,7 +262,7 @@ module tb_leucite_sfu;
     for (int k = 0; k < 6; k++) act_in[32*k +: 32] = $urandom;
     if (!hold_data) sns_data = random_768();
     if (bist_junk) begin
-      bist_sel  = 2'($urandom);
+      bist_sel  = SEL_BITS'($urandom);
       bist_men  = 1'($urandom);
       bist_wen  = 1'($urandom);
       bist_ren  = 1'($urandom);
@@ -270,9 +291,9 @@ module tb_leucite_sfu;
   // ---------------------------------------------------------------------------
   // REFERENCE MODEL
   // ---------------------------------------------------------------------------
-  logic [31:0] shadow_reg [0:3][0:31];     // nodes 0 to 3 as the bench wrote them
-  logic [31:0] staged_reg [0:3][0:31];     // snapshot taken with the COMMIT write
-  logic [31:0] active_reg [0:3][0:31];
+  logic [31:0] shadow_reg [0:MAP_NODE-1][0:31];     // nodes ahead of the map node as the bench wrote them
+  logic [31:0] staged_reg [0:MAP_NODE-1][0:31];     // snapshot taken with the COMMIT write
+  logic [31:0] active_reg [0:MAP_NODE-1][0:31];
   logic [63:0] map_grating [0:LANES-1][0:511];
   logic [31:0] map_mirror  [0:LANES-1][0:511];
 
@@ -408,21 +429,30 @@ module tb_leucite_sfu;
   endfunction
 
   function automatic logic [31:0] reg_mask(input int node, input int addr);
-    case (node)
-      0: return (addr == 0) ? 32'h7 : 32'h0;
-      1: return (addr == 0) ? 32'hFFFF_FFFF : (addr == 1) ? 32'h00FF_FFFF : 32'h0;
-      2, 3: begin
-        if (addr < 16) return addr[0] ? 32'h07FF_FFFF : 32'h0FFF_FFFF;
-        if (addr < 24) return 32'h0003_FFFF;
-        return 32'h0;
-      end
-      MAP_NODE: begin
-        if (addr == 0) return 32'h0003_11FF;
-        if (addr == 1 || addr == 2) return 32'hFFFF_FFFF;
-        return 32'h0;
-      end
-      default: return 32'h0;
-    endcase
+    if (node == 0) return (addr == 0) ? 32'h7 : 32'h0;
+    if (node == 1) return (addr == 0) ? 32'hFFFF_FFFF : (addr == 1) ? 32'h00FF_FFFF : 32'h0;
+    if (node >= 2 && node < MAP_NODE) begin
+      if (addr < 2 * SLOTS) return addr[0] ? 32'h07FF_FFFF : 32'h0FFF_FFFF;
+      if (addr >= 16 && addr < 16 + 2 * PAIRS_LANE) return 32'h0003_FFFF;
+      return 32'h0;
+    end
+    if (node == MAP_NODE) begin
+      if (addr == 0) return 32'h0003_11FF;
+      if (addr == 1 || addr == 2) return 32'hFFFF_FFFF;
+      return 32'h0;
+    end
+    return 32'h0;
+  endfunction
+
+  // Slots of one lane, and the last slot of every lane
+  function automatic logic [15:0] lane_slots(input int lane);
+    return 16'((32'h1 << SLOTS) - 1) << (SLOTS * lane);
+  endfunction
+
+  function automatic logic [15:0] last_slots();
+    logic [15:0] mask = '0;
+    for (int l = 0; l < LANES; l++) mask[SLOTS * l + SLOTS - 1] = 1'b1;
+    return mask;
   endfunction
 
   function automatic void exchange(input logic [55:0] route, input int col, input int row,
@@ -487,7 +517,7 @@ module tb_leucite_sfu;
   endfunction
 
   function automatic void model_core_reset();
-    for (int n = 0; n < 4; n++)
+    for (int n = 0; n < MAP_NODE; n++)
       for (int a = 0; a < 32; a++) active_reg[n][a] = '0;
     for (int s = 0; s < 16; s++) begin
       m_hist[s]   = 1'b0;
@@ -520,7 +550,7 @@ module tb_leucite_sfu;
     bit old_run, new_run;
     old_run = active_reg[0][0][0];
     new_run = staged_reg[0][0][0];
-    for (int n = 0; n < 4; n++)
+    for (int n = 0; n < MAP_NODE; n++)
       for (int a = 0; a < 32; a++) active_reg[n][a] = staged_reg[n][a];
     if (!old_run && new_run) begin
       for (int s = 0; s < 16; s++) begin
@@ -542,7 +572,7 @@ module tb_leucite_sfu;
   endfunction
 
   function automatic void model_stage_commit();
-    for (int n = 0; n < 4; n++)
+    for (int n = 0; n < MAP_NODE; n++)
       for (int a = 0; a < 32; a++) staged_reg[n][a] = shadow_reg[n][a];
     m_commit_pending = 1'b1;
     m_commit_edge    = 1.0e30;
@@ -1166,7 +1196,7 @@ module tb_leucite_sfu;
     if (!m_commit_pending) return 1'b0;
     if (m_commit_edge > 1.0e29) return 1'b1;
     strobe_edge = $realtime - DRIVE_SKEW + core_period / 2.0;
-    return strobe_edge > m_commit_edge - core_period && strobe_edge < m_commit_edge + 6.0 * core_period + 0.1;
+    return strobe_edge > m_commit_edge - core_period && strobe_edge < m_commit_edge + COMMIT_HOLD * core_period + 0.1;
   endfunction
 
   task automatic wait_strobe_slot(input int gap);
@@ -1544,17 +1574,17 @@ module tb_leucite_sfu;
     node = int'(w[46:44]);
     addr = int'(w[42:32]);
     if (w[47] || !w[43]) return;
-    if (node <= 3 && addr < 32) shadow_reg[node][addr] = w[31:0] & reg_mask(node, addr);
+    if (node < MAP_NODE && addr < 32) shadow_reg[node][addr] = w[31:0] & reg_mask(node, addr);
   endfunction
 
   task automatic case_frame(input logic [767:0] data, input int exp_base, input int gap, input int pc);
-    // The case expects a commit to land on this frame, so the strobe waits until 6 cycles after the COMMIT edge.
+    // The case expects a commit to land on this frame, so the strobe waits until it must carry the token.
     if (commit_busy && !m_commit_pending) begin
       wait (m_commit_pending || !commit_busy);
     end
     if (commit_busy && m_commit_pending) begin
       wait (m_commit_edge < 1.0e29 || !m_commit_pending);
-      if (m_commit_pending) wait_until(m_commit_edge + 6.0 * core_period);
+      if (m_commit_pending) wait_until(m_commit_edge + CARRIER_WAIT * core_period);
     end
     wait_strobe_slot(gap);
     strobe_exp_base = exp_base;
@@ -1723,7 +1753,7 @@ module tb_leucite_sfu;
   task automatic bist_access(input int sel, input bit write, input int addr, input logic [63:0] din,
                              input logic [63:0] bm);
     if (bist_ready !== 1'b1) fail("BIST access attempted while bist_ready is low");
-    bist_sel  = 2'(sel);
+    bist_sel  = SEL_BITS'(sel);
     bist_men  = 1'b1;
     bist_wen  = write;
     bist_ren  = !write;
@@ -1731,7 +1761,7 @@ module tb_leucite_sfu;
     bist_din  = din;
     bist_bm   = bm;
     if (write) bist_model_write(sel, addr, din, bm);
-    else bist_q.push_back('{core_cycle + 3, map_model(sel / 2, sel[0], addr)});
+    else bist_q.push_back('{core_cycle + BIST_READ_LATENCY, map_model(sel / 2, sel[0], addr)});
     core_wait(1);
     bist_men  = 1'b0;
     bist_wen  = 1'b0;
@@ -1803,7 +1833,7 @@ module tb_leucite_sfu;
         shadow_reg[2 + l][2*i]     = {4'h0, g_mask[l*SLOTS + i], 9'(word), 18'h0};
         shadow_reg[2 + l][2*i + 1] = 32'h0;
       end
-      for (int a = 16; a < 24; a++) shadow_reg[2 + l][a] = 32'h0;
+      for (int a = 16; a < 16 + 2 * PAIRS_LANE; a++) shadow_reg[2 + l][a] = 32'h0;
     end
   endfunction
 
@@ -1887,7 +1917,7 @@ module tb_leucite_sfu;
     string       what;
     if (low) what = $sformatf("lane %0d clipped low", lane);
     else what = $sformatf("lane %0d clipped high", lane);
-    lane_mask = 16'h00FF << (SLOTS * lane);
+    lane_mask = lane_slots(lane);
     sat_commit(lane_mask, int'(low), 1'b1);
     sat_check(1'b0, {what, ": SATURATED not cleared by a commit with overrun_clear"});
     fork
@@ -1987,7 +2017,7 @@ module tb_leucite_sfu;
     if (!m_commit_pending) fail($sformatf("%s: bench placed the token on the frame ahead", what));
     if (!after) sat_drop(first_cycle, gap, what);
     if (!alone) begin
-      while (core_cycle - first_cycle < FRAME) core_wait(1);
+      while (core_cycle - first_cycle < CARRIER_GAP) core_wait(1);
       model_strobe(sat_data(0, 0, 16'h0));
       if (m_commit_pending) fail($sformatf("%s: bench did not place the token on the carrier", what));
       if (after) sat_drop(last_strobe_cycle, gap, what);
@@ -2039,7 +2069,7 @@ module tb_leucite_sfu;
     for (int n = 0; n < 6; n++) begin
       drain();
       shadow_reg[1][0] = $urandom;
-      if (n % 2 == 0) for (int a = 1; a < 16; a += 2) shadow_reg[2][a][3:0] = 4'($urandom_range(0, 5));
+      if (n % 2 == 0) for (int a = 1; a < 2 * SLOTS; a += 2) shadow_reg[2][a][3:0] = 4'($urandom_range(0, 5));
       write_all_config();
       commit_run(1'b1);
       traffic(12, FRAME);
@@ -2060,7 +2090,7 @@ module tb_leucite_sfu;
 
   // An ID read goes ahead of the COMMIT, so the COMMIT edge is known a ring
   // cycle early and the first strobe can be placed several core edges before
-  // it. The second strobe follows exactly 12 cycles after the first.
+  // it. The second strobe follows exactly EMPTY_GAP cycles after the first.
   task automatic strobes_around_commit(input int lead, input bit token_alone, output longint first_cycle,
                                        output longint second_cycle, output int second_edge);
     real commit_edge, first_edge, second_sample;
@@ -2076,7 +2106,7 @@ module tb_leucite_sfu;
     first_cycle = last_strobe_cycle;
     if (!strobe_accepted) fail($sformatf("lead %0d: bench model refused the first strobe", lead));
 
-    while (core_cycle - first_cycle < 12) core_wait(1);
+    while (core_cycle - first_cycle < EMPTY_GAP) core_wait(1);
     if (token_alone && m_commit_pending) model_apply_commit();
     second_sample = $realtime - DRIVE_SKEW + core_period / 2.0;
     model_strobe(traffic_data());
@@ -2085,7 +2115,7 @@ module tb_leucite_sfu;
     if (!strobe_accepted) fail($sformatf("lead %0d: bench model refused the second strobe", lead));
 
     // placement checks on the bench itself
-    if (second_cycle - first_cycle != 12)
+    if (second_cycle - first_cycle != EMPTY_GAP)
       fail($sformatf("lead %0d: strobes placed %0d cycles apart", lead, second_cycle - first_cycle));
     if (first_edge > commit_edge || commit_edge - first_edge > real'(lead + 1) * core_period)
       fail($sformatf("lead %0d: first strobe sampled at %0.2f ns, COMMIT edge %0.2f ns", lead, first_edge, commit_edge));
@@ -2108,9 +2138,9 @@ module tb_leucite_sfu;
     // The model let the second strobe carry the token; its slots are dropped
     // again if the unit ignored that strobe.
     core_wait(LATENCY_GOAL + FRAME);
-    alone = 1'b0;
-    if (lane_q[0].size() == SLOTS && lane_q[1].size() == SLOTS) begin
-      alone = 1'b1;
+    alone = 1'b1;
+    for (int l = 0; l < LANES; l++) if (lane_q[l].size() != SLOTS) alone = 1'b0;
+    if (alone) begin
       for (int l = 0; l < LANES; l++) lane_q[l].delete();
     end else if (expected_pending() != 0) begin
       fail($sformatf("lead %0d probe: %0d slots of the second strobe missing", lead, expected_pending()));
@@ -2148,8 +2178,8 @@ module tb_leucite_sfu;
 
     core_wait(LATENCY_GOAL + FRAME);
     if (expected_pending() != 0) begin
-      fail($sformatf("lead %0d: strobe in cycle %0d (core edge %0d after the COMMIT edge), 12 cycles after the strobe accepted in cycle %0d, produced no output; token %s",
-                     lead, second_cycle + 1, second_edge, first_cycle + 1, token));
+      fail($sformatf("lead %0d: strobe in cycle %0d (core edge %0d after the COMMIT edge), %0d cycles after the strobe accepted in cycle %0d, produced no output; token %s",
+                     lead, second_cycle + 1, second_edge, EMPTY_GAP, first_cycle + 1, token));
       for (int l = 0; l < LANES; l++) lane_q[l].delete();
     end
     wait_ring_free();
@@ -2160,8 +2190,8 @@ module tb_leucite_sfu;
     ring_wait(4);
     status_read(status);
     if (status[ST_OVERRUN] !== 1'b0 || m_overrun)
-      fail($sformatf("lead %0d: OVERRUN %b after strobes 12 cycles apart across a commit (model %b)",
-                     lead, status[ST_OVERRUN], m_overrun));
+      fail($sformatf("lead %0d: OVERRUN %b after strobes %0d cycles apart across a commit (model %b)",
+                     lead, status[ST_OVERRUN], EMPTY_GAP, m_overrun));
     $display("lead %0d: strobes in cycles %0d and %0d, second at core edge %0d after the COMMIT edge, token %s",
              lead, first_cycle + 1, second_cycle + 1, second_edge, token);
   endtask
@@ -2249,13 +2279,13 @@ module tb_leucite_sfu;
     traffic(8, FRAME);
     drain();
 
-    // strobes 12 cycles apart across an empty frame
+    // strobes EMPTY_GAP cycles apart across an empty frame
     empty_frame_between_strobes();
 
     // SATURATED THROUGH COMMITS
     sat_start();
     sat_commit(16'hFFFF, 0, 1'b0);
-    sat_frame(0, TOP40 - 10, 16'h00FF, 16'h00FF, "lane 0 clipped high");
+    sat_frame(0, TOP40 - 10, lane_slots(0), lane_slots(0), "lane 0 clipped high");
     sat_check(1'b1, "lane 0 clipped high");
     sat_commit(16'hFFFF, 0, 1'b0);
     sat_check(1'b1, "SATURATED cleared by a commit without overrun_clear, token alone");
@@ -2265,12 +2295,14 @@ module tb_leucite_sfu;
     sat_check(1'b0, "SATURATED not cleared by a commit with overrun_clear, token alone");
 
     // CLIPS AGAINST THE TOKEN OF A COMMIT WITH OVERRUN_CLEAR
-    sat_token_case(16'h00FF, 16'h0000, 1'b0, "lane 0 clipped in the frame ahead of the token");
-    sat_token_case(16'hFF00, 16'h0000, 1'b0, "lane 1 clipped in the frame ahead of the token");
+    sat_token_case(lane_slots(0), 16'h0000, 1'b0, "lane 0 clipped in the frame ahead of the token");
+    sat_token_case(lane_slots(LANES - 1), 16'h0000, 1'b0,
+                   $sformatf("lane %0d clipped in the frame ahead of the token", LANES - 1));
     sat_token_case(16'h0000, 16'h0001, 1'b1, "slot 0 clipped in the cycle of the token at stage O");
     sat_commit(16'hFFFF, 0, 1'b1);
     sat_check(1'b0, "SATURATED not cleared by a commit with overrun_clear, token alone");
-    sat_token_case(16'h0000, 16'h0100, 1'b1, "slot 8 clipped in the cycle of the token at stage O");
+    sat_token_case(16'h0000, 16'(1) << (SLOTS * (LANES - 1)), 1'b1,
+                   $sformatf("slot %0d clipped in the cycle of the token at stage O", SLOTS * (LANES - 1)));
   endtask
 
   task automatic overrun_checks();
@@ -2351,13 +2383,15 @@ module tb_leucite_sfu;
     sat_frame(0, 0, 16'h0, 16'h0, "frame ahead of a dropped strobe");
     sat_drop(last_strobe_cycle, 3, "OVERRUN set ahead of the saturated_clear commits");
     overrun_check(1'b1, "OVERRUN set ahead of the saturated_clear commits");
-    sat_token_case(16'h00FF, 16'h0000, 1'b0, "saturated_clear, lane 0 clipped in the frame ahead of the token", 2'b10);
-    sat_token_case(16'hFF00, 16'h0000, 1'b0, "saturated_clear, lane 1 clipped in the frame ahead of the token", 2'b10);
+    sat_token_case(lane_slots(0), 16'h0000, 1'b0, "saturated_clear, lane 0 clipped in the frame ahead of the token", 2'b10);
+    sat_token_case(lane_slots(LANES - 1), 16'h0000, 1'b0,
+                   $sformatf("saturated_clear, lane %0d clipped in the frame ahead of the token", LANES - 1), 2'b10);
     sat_token_case(16'h0000, 16'h0001, 1'b1, "saturated_clear, slot 0 clipped in the cycle of the token at stage O", 2'b10);
     sat_commit(16'hFFFF, 0, 2'b10);
     sat_check(1'b0, "SATURATED not cleared by a commit with saturated_clear, token alone");
-    sat_token_case(16'h0000, 16'h0100, 1'b1, "saturated_clear, slot 8 clipped in the cycle of the token at stage O", 2'b10);
-    sat_token_case(16'hFFFF, 16'h8080, 1'b1, "saturated_clear, clipped ahead of the token and in its last slots", 2'b10);
+    sat_token_case(16'h0000, 16'(1) << (SLOTS * (LANES - 1)), 1'b1,
+                   $sformatf("saturated_clear, slot %0d clipped in the cycle of the token at stage O", SLOTS * (LANES - 1)), 2'b10);
+    sat_token_case(16'hFFFF, last_slots(), 1'b1, "saturated_clear, clipped ahead of the token and in its last slots", 2'b10);
     overrun_check(1'b1, "OVERRUN cleared by commits with saturated_clear alone");
     sat_token_case(16'h0F0F, 16'h0000, 1'b0, "both clear bits, clipped in the frame ahead of the token", 2'b11);
     overrun_check(1'b0, "OVERRUN not cleared by a commit with both clear bits");
@@ -2384,9 +2418,10 @@ module tb_leucite_sfu;
 
   task automatic test_ring();
     logic [31:0] value, status;
-    logic [31:0] written [0:4][0:31];
-    int          unused_node [12] = '{0, 0, 0, 0, 0, 1, 1, 2, 3, 3, MAP_NODE, MAP_NODE};
-    int          unused_addr [12] = '{4, 6, 12'h402, 12'h100, 12'h7FF, 2, 12'h400, 24, 12'h20, 12'h410, 6, 12'h7FF};
+    logic [31:0] written [0:MAP_NODE][0:31];
+    int          unused_node [12] = '{0, 0, 0, 0, 0, 1, 1, 2, MAP_NODE - 1, 3, MAP_NODE, MAP_NODE};
+    int          unused_addr [12] = '{4, 6, 12'h402, 12'h100, 12'h7FF, 2, 12'h400, 16 + 2 * PAIRS_LANE,
+                                      (SLOTS < 8) ? 2 * SLOTS : 12'h20, 12'h410, 6, 12'h7FF};
 
     // identity
     reg_read(0, 3, value);
@@ -2413,7 +2448,7 @@ module tb_leucite_sfu;
           ring_push(n, 1'b1, a, written[n][a]);
         end
     ring_flush();
-    for (int n = 0; n <= 3; n++)
+    for (int n = 0; n < MAP_NODE; n++)
       for (int a = 0; a < 32; a++) shadow_reg[n][a] = written[n][a] & reg_mask(n, a);
 
     // unused addresses take writes without effect and read as 0
@@ -2471,7 +2506,7 @@ module tb_leucite_sfu;
     model_stage_commit();
     ring_push(0, 1'b1, 1, $urandom);
     ring_push(MAP_NODE, 1'b1, 3, 32'h1);
-    ring_push(3, 1'b1, 20, ~shadow_reg[3][20]);
+    ring_push(3, 1'b1, 16 + PAIRS_LANE, ~shadow_reg[3][16 + PAIRS_LANE]);
     ring_push(2, 1'b1, 3, ~shadow_reg[2][3]);
     ring_push(1, 1'b1, 0, ~shadow_reg[1][0]);
     ring_push(0, 1'b1, 0, 32'h6);
@@ -2650,16 +2685,18 @@ module tb_leucite_sfu;
       for (int m = 0; m < 2; m++)
         foreach (words[k]) check_map_ring(l, m[0], words[k], "idle read back");
 
-    // lanes above LANES-1 reach no map
-    map_write(2, 1'b0, 5, 64'hFFFF_0000_FFFF_0000, status);
-    map_write(3, 1'b1, 5, 64'h0000_FFFF_0000_FFFF, status);
-    map_read(3, 1'b0, 300, data, status);
-    for (int l = 0; l < LANES; l++)
-      for (int m = 0; m < 2; m++) check_map_ring(l, m[0], 5, "after access to an absent lane");
+    // lanes above LANES-1 reach no map; at four lanes the field has none
+    if (LANES < 4) begin
+      map_write(2, 1'b0, 5, 64'hFFFF_0000_FFFF_0000, status);
+      map_write(3, 1'b1, 5, 64'h0000_FFFF_0000_FFFF, status);
+      map_read(3, 1'b0, 300, data, status);
+      for (int l = 0; l < LANES; l++)
+        for (int m = 0; m < 2; m++) check_map_ring(l, m[0], 5, "after access to an absent lane");
+    end
 
     // maps filled through BIST, then used by traffic
     bist_enter();
-    for (int sel = 0; sel < 4; sel++) bist_fill(sel);
+    for (int sel = 0; sel < MACROS; sel++) bist_fill(sel);
     bist_leave();
     for (int l = 0; l < LANES; l++) check_map_ring(l, 1'b0, 77, "BIST written word");
     random_settings(1'b1, 3, 1'b1);
@@ -2727,19 +2764,19 @@ module tb_leucite_sfu;
     bist_dout_model = bist_dout;
     bist_enter();
     wait_status(ST_BIST, 1'b1);
-    for (int sel = 0; sel < 4; sel++) bist_fill(sel);
+    for (int sel = 0; sel < MACROS; sel++) bist_fill(sel);
 
     // one word in every macro, then read back each
-    for (int sel = 0; sel < 4; sel++) bist_access(sel, 1'b1, 100, random_64(), '1);
-    for (int sel = 0; sel < 4; sel++) begin
+    for (int sel = 0; sel < MACROS; sel++) bist_access(sel, 1'b1, 100, random_64(), '1);
+    for (int sel = 0; sel < MACROS; sel++) begin
       bist_access(sel, 1'b0, 100, '0, '0);
       core_wait(4);
     end
-    for (int sel = 3; sel >= 0; sel--) bist_access(sel, 1'b0, 100, '0, '0);
+    for (int sel = MACROS - 1; sel >= 0; sel--) bist_access(sel, 1'b0, 100, '0, '0);
     core_wait(4);
 
     // masked writes and the address ends
-    for (int sel = 0; sel < 4; sel++) begin
+    for (int sel = 0; sel < MACROS; sel++) begin
       bist_access(sel, 1'b1, 0, random_64(), '1);
       bist_access(sel, 1'b1, 511, random_64(), '1);
       bist_access(sel, 1'b1, 0, random_64(), random_64());
@@ -2751,7 +2788,7 @@ module tb_leucite_sfu;
     core_wait(4);
 
     // enable without read or write takes nothing
-    bist_sel = 2'd0;
+    bist_sel = '0;
     bist_addr = 9'd100;
     bist_din = '1;
     bist_bm = '1;
@@ -2827,7 +2864,7 @@ module tb_leucite_sfu;
     m_bist = 1'b1;
 
     // junk on the BIST port before BIST mode wrote nothing
-    for (int sel = 0; sel < 4; sel++)
+    for (int sel = 0; sel < MACROS; sel++)
       for (int a = 0; a < 512; a++) bist_access(sel, 1'b0, a, '0, '0);
     core_wait(4);
 
@@ -2836,7 +2873,7 @@ module tb_leucite_sfu;
     for (int n = 0; n < 3; n++) begin
       bist_check_on = 1'b0;
       bist_en  = 1'b0;
-      bist_sel = 2'(n);
+      bist_sel = SEL_BITS'(n);
       bist_men = 1'b1;
       bist_wen = 1'b1;
       bist_addr = 9'd100;
@@ -3383,8 +3420,8 @@ module tb_leucite_sfu;
     ring_settle();
     status_read(status);
     if (status[ST_REFUSED]) fail($sformatf("%s: REFUSED survived ring reset", what));
-    reg_read(2, 9, value);
-    if (value !== shadow_reg[2][9]) fail($sformatf("%s: shadow lost", what));
+    reg_read(2, SLOTS + 1, value);
+    if (value !== shadow_reg[2][SLOTS + 1]) fail($sformatf("%s: shadow lost", what));
   endtask
 
   // Scan mode: the ring runs on core_clk and the ports drive both resets directly
@@ -3678,7 +3715,7 @@ module tb_leucite_sfu;
     crosscheck = $test$plusargs("crosscheck");
     void'($urandom(seed));
     for (int c = 0; c < 16; c++) channel_offset[c] = longint'($urandom_range(0, 1 << 22)) - (1 << 21);
-    for (int n = 0; n < 4; n++)
+    for (int n = 0; n < MAP_NODE; n++)
       for (int a = 0; a < 32; a++) begin
         shadow_reg[n][a] = '0;
         staged_reg[n][a] = '0;
