@@ -131,6 +131,7 @@ module tb_leucite_sfu;
   real   core_period = 8.51;
   int    errors = 0;
   real   watchdog_ns = 4.0e6;
+  int    show_limit = 40;               // +show=N prints more failures
 
   task automatic finish_run();
     if (errors == 0) $display("BENCH PASS");
@@ -140,7 +141,7 @@ module tb_leucite_sfu;
 
   task automatic fail(input string msg);
     errors++;
-    if (errors <= 40) $display("BENCH FAIL at %0.2f ns: %s", $realtime, msg);
+    if (errors <= show_limit) $display("BENCH FAIL at %0.2f ns: %s", $realtime, msg);
     if (errors == 5000) begin
       $display("BENCH FAIL too many errors, run stopped");
       finish_run();
@@ -1309,9 +1310,10 @@ module tb_leucite_sfu;
     strobe_run(data, 1);
   endtask
 
-  task automatic traffic_body(input int frames, input int gap);
+  // Spacing gap, or drawn from gap to gap_max for each frame
+  task automatic traffic_body(input int frames, input int gap, input int gap_max);
     repeat (frames) begin
-      wait_strobe_slot(gap);
+      wait_strobe_slot((gap_max > gap) ? int'($urandom_range(gap, gap_max)) : gap);
       model_strobe(traffic_data());
     end
   endtask
@@ -1419,7 +1421,7 @@ module tb_leucite_sfu;
   int          core_service_done = 0;
   int          core_service_op = 0;
   int          arg_lane, arg_word, arg_node, arg_addr, arg_bit, arg_k_max;
-  int          arg_frames, arg_gap;
+  int          arg_frames, arg_gap, arg_gap_max;
   bit          arg_flag, arg_mirror, arg_run, arg_maps;
   logic [63:0] arg_data;
   logic [31:0] result_status;
@@ -1447,7 +1449,7 @@ module tb_leucite_sfu;
   initial forever begin
     wait (core_service_job != core_service_done);
     case (core_service_op)
-      0: traffic_body(arg_frames, arg_gap);
+      0: traffic_body(arg_frames, arg_gap, arg_gap_max);
       default: drain_body();
     endcase
     core_service_done++;
@@ -1539,8 +1541,16 @@ module tb_leucite_sfu;
   endtask
 
   task automatic traffic(input int frames, input int gap);
-    arg_frames = frames;
-    arg_gap    = gap;
+    arg_frames  = frames;
+    arg_gap     = gap;
+    arg_gap_max = gap;
+    core_service(0);
+  endtask
+
+  task automatic traffic_spaced(input int frames, input int gap, input int gap_max);
+    arg_frames  = frames;
+    arg_gap     = gap;
+    arg_gap_max = gap_max;
     core_service(0);
   endtask
 
@@ -2218,6 +2228,38 @@ module tb_leucite_sfu;
     if (between == 0) fail("no lead placed an empty frame between the two strobes");
   endtask
 
+  // Drift loop at strobe spacings of FRAME to FRAME + 5 cycles. Each spacing
+  // starts with a new table, so the pairs reseed and the next frame must
+  // apply a ratio of 0. Small gains keep the ratio unsaturated, so that a
+  // ratio one frame too old changes the outputs.
+  task automatic drift_spacings();
+    int errors_start;
+    core_reset_pulse(3);
+    random_settings(1'b1, 3, 1'b0);
+    for (int l = 0; l < LANES; l++)
+      for (int j = 0; j < PAIRS_LANE; j++) shadow_reg[2 + l][17 + 2*j] = {14'h0, 18'(-$urandom_range(1, 100))};
+    write_all_config();
+    commit_run(1'b1);
+    traffic(4, FRAME);
+    for (int gap = FRAME; gap <= FRAME + 5; gap++) begin
+      drain();
+      errors_start = errors;
+      shadow_reg[1][0] = $urandom;
+      shadow_reg[1][1] = $urandom & 32'hFF_FFFF;
+      write_all_config();
+      commit_run(1'b1);
+      traffic(10, gap);
+      drain();
+      $display("drift at %0d-cycle spacing after a reseed: %0d errors", gap, errors - errors_start);
+    end
+
+    // spacings mixed frame by frame
+    errors_start = errors;
+    traffic_spaced(60, FRAME, FRAME + 5);
+    drain();
+    $display("drift at spacings of %0d to %0d cycles mixed: %0d errors", FRAME, FRAME + 5, errors - errors_start);
+  endtask
+
   task automatic test_commit();
     logic [31:0] status;
     play_case("commit");
@@ -2774,6 +2816,13 @@ module tb_leucite_sfu;
     end
     for (int sel = MACROS - 1; sel >= 0; sel--) bist_access(sel, 1'b0, 100, '0, '0);
     core_wait(4);
+
+    // a write through each select, then the same word read through every select
+    for (int sel = 0; sel < MACROS; sel++) begin
+      bist_access(sel, 1'b1, 120, random_64(), '1);
+      for (int other = 0; other < MACROS; other++) bist_access(other, 1'b0, 120, '0, '0);
+    end
+    core_wait(BIST_READ_LATENCY + 1);
 
     // masked writes and the address ends
     for (int sel = 0; sel < MACROS; sel++) begin
@@ -3560,6 +3609,25 @@ module tb_leucite_sfu;
     check_after_ring_reset("both resets");
     check_after_core_reset("both resets");
 
+    // both together in mid-traffic
+    set_sticky();
+    fork
+      traffic(8, FRAME);
+      begin
+        core_wait(3 * FRAME);
+        if (expected_pending() == 0) fail("bench: the resets meant for mid-traffic found no output in flight");
+        #(2.3);
+        core_rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        ring_wait(2);
+        core_rst_n = 1'b1;
+        ring_rst_n = 1'b1;
+        ring_wait(4);
+      end
+    join
+    check_after_ring_reset("both resets in mid-traffic");
+    check_after_core_reset("both resets in mid-traffic");
+
     // overlapping, each order
     for (int order = 0; order < 2; order++) begin
       set_sticky();
@@ -3633,6 +3701,7 @@ module tb_leucite_sfu;
     wait (unit_started);
     if (test_name == "drift") begin
       test_case_only("drift");
+      drift_spacings();
       test_finished = 1'b1;
     end
   end
@@ -3712,6 +3781,7 @@ module tb_leucite_sfu;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", case_dir));
+    void'($value$plusargs("show=%d", show_limit));
     crosscheck = $test$plusargs("crosscheck");
     void'($urandom(seed));
     for (int c = 0; c < 16; c++) channel_offset[c] = longint'($urandom_range(0, 1 << 22)) - (1 << 21);
