@@ -26,13 +26,15 @@ module tb_leucite_sfu;
   // At four lanes bist_dout is registered once more at the west edge.
   localparam int  BIST_READ_LATENCY = (LANES == 4) ? 4 : 3;
 
-  // A strobe up to 5 cycles after the COMMIT edge may or may not carry the
-  // token. At four lanes the token enters alone from the seventh or eighth
-  // edge, so a carrier must land on the sixth or seventh.
-  localparam real COMMIT_HOLD  = (FRAME < 8) ? 5.0 : 6.0;  // strobes held back after the COMMIT edge, cycles
-  localparam real CARRIER_WAIT = (FRAME < 8) ? 4.0 : 6.0;  // case frames wait this long after it
-  localparam int  CARRIER_GAP  = (FRAME < 7) ? 7 : FRAME;  // frame ahead of the edge to the carrier
-  localparam int  EMPTY_GAP    = (FRAME < 8) ? 10 : 12;    // strobes across an empty frame
+  // Cycle c after the COMMIT edge is the core edge in (c, c+1] periods after
+  // it. A strobe in cycles 6 to FRAME + 2 carries the token, which is cycle
+  // 6 alone at four lanes, so there the strobe held back over cycles 0 to 5
+  // must not slip by a cycle through the margin.
+  localparam real COMMIT_HOLD   = 6.0;                      // cycles in which strobes are held back
+  localparam real COMMIT_MARGIN = (FRAME < 8) ? 0.01 : 0.1;  // ns
+  localparam real CARRIER_WAIT  = (FRAME < 8) ? 4.0 : 6.0;   // case frames wait this long after the edge
+  localparam int  CARRIER_GAP   = 8;                         // frame in cycle -2 to the carrier in cycle 6
+  localparam int  EMPTY_GAP     = (FRAME < 8) ? 10 : 12;     // strobes across an empty frame
 
   // STATUS bits
   localparam int ST_IDLE        = 0;
@@ -1197,7 +1199,7 @@ module tb_leucite_sfu;
     if (!m_commit_pending) return 1'b0;
     if (m_commit_edge > 1.0e29) return 1'b1;
     strobe_edge = $realtime - DRIVE_SKEW + core_period / 2.0;
-    return strobe_edge > m_commit_edge - core_period && strobe_edge < m_commit_edge + COMMIT_HOLD * core_period + 0.1;
+    return strobe_edge > m_commit_edge - core_period && strobe_edge < m_commit_edge + COMMIT_HOLD * core_period + COMMIT_MARGIN;
   endfunction
 
   task automatic wait_strobe_slot(input int gap);
@@ -3153,10 +3155,11 @@ module tb_leucite_sfu;
 
     // overrun cleared by core reset
     traffic(1, FRAME);
-    core_wait(3);
+    core_wait(FRAME / 2 - 1);
     begin
       bit accepted, full_rate;
       strobe(traffic_data(), accepted, full_rate);
+      if (accepted) fail("bench: the early strobe meant for OVERRUN lands outside the overrun interval");
     end
     wait_status(ST_OVERRUN, 1'b1);
     drain();
@@ -3453,6 +3456,7 @@ module tb_leucite_sfu;
     traffic(1, FRAME);
     core_wait(2);
     strobe(traffic_data(), accepted, full_rate);
+    if (accepted) fail("bench: the early strobe meant for OVERRUN lands outside the overrun interval");
     drain();
     model_stage_commit();
     ring_push(0, 1'b1, 1, 0);
