@@ -3,9 +3,11 @@ SHELL = /bin/bash
 
 SYNTH_DIR ?= build/synth
 SYNTH_SDC ?= constraints/leucite_sfu_func.sdc
-SYNTH_NETLIST = $(SYNTH_DIR)/leucite_sfu.v
+SYNTH_TOP ?= leucite_sfu
+DESIGN_FILE ?= design.json
+SYNTH_NETLIST = $(SYNTH_DIR)/$(SYNTH_TOP).v
 
-# The file list is rtl/files.f where the RTL has one, else it is written from design.json.
+# The file list is rtl/files.f where the RTL has one, else it is written from the design file.
 ifneq ($(wildcard rtl/files.f),)
 SYNTH_FILE_LIST ?= rtl/files.f
 else
@@ -13,9 +15,9 @@ SYNTH_FILE_LIST ?= $(SYNTH_DIR)/files.f
 endif
 SYNTH_SOURCES = $(shell sed -e 's,//.*,,' -e 's,\#.*,,' $(SYNTH_FILE_LIST) 2>/dev/null | tr ' ' '\n' | grep -v -e '^[-+]' -e '^$$')
 
-$(SYNTH_DIR)/files.f: design.json
+$(SYNTH_DIR)/files.f: $(DESIGN_FILE)
 	@mkdir -p $(@D)
-	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(["+incdir+" + i for i in d.get("inc") or []] + d["files"]))' > $@
+	python3 -c 'import json; d = json.load(open("$(DESIGN_FILE)")); print("\n".join(["+incdir+" + i for i in d.get("inc") or []] + d["files"]))' > $@
 
 # The speed grade selects the constraints, so its value is an input too.
 $(SYNTH_DIR)/grade.txt: FORCE
@@ -28,7 +30,7 @@ $(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) constraints/leucite_sfu_grade.tcl
 	@mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	set -o pipefail; gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(SYNTH_FILE_LIST) $(SYNTH_SDC) \
-	  2>&1 | tee $(SYNTH_DIR)/synth.log
+	  $(filter-out leucite_sfu,$(SYNTH_TOP)) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST)

@@ -1,6 +1,9 @@
-lassign $argv out_dir file_list sdc_file
+lassign $argv out_dir file_list sdc_file top
 if {$sdc_file eq ""} {
-    error "usage: gatesyn tools/synth.tcl OUT_DIR FILE_LIST SDC_FILE"
+    error "usage: gatesyn tools/synth.tcl OUT_DIR FILE_LIST SDC_FILE \[TOP\]"
+}
+if {$top eq ""} {
+    set top leucite_sfu
 }
 file mkdir $out_dir
 
@@ -46,7 +49,7 @@ set include_options {}
 foreach dir $include_dirs {
     lappend include_options -include $dir
 }
-read_rtl -top leucite_sfu {*}$include_options $sources
+read_rtl -top $top {*}$include_options $sources
 
 # REGISTERS AND HIERARCHY
 # Every register of the RTL keeps its name and its polarity, and constant or equal ones are not merged,
@@ -95,4 +98,4 @@ report_self_check > $out_dir/self_check.rpt
 write_register_record -flat $out_dir/registers.tsv
 
 # NETLIST
-write_netlist -flat -paths $out_dir/leucite_sfu.v
+write_netlist -flat -paths $out_dir/$top.v
