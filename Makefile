@@ -1,5 +1,6 @@
 .DEFAULT_GOAL := place
 
+include flow/lanes.mk
 -include tools/synth.mk
 include flow/config.mk
 
@@ -49,7 +50,7 @@ TIMING_SETTINGS = OCV_DERATE
 CTS_INPUTS = $(LAYOUT_DIR)/3_3_detail_place.odb $(SDC_FILE) $(FAST_LIB_FILES) $(COMMON_TCL) flow/cts.tcl \
   $(wildcard tools/hooks/cts.tcl)
 CTS_SETTINGS = CTS_TOP_BUFFER CTS_DISTRIBUTOR_BUFFER CTS_FREE_BUFFER CTS_PAD_BUFFER CTS_LOCAL_BUFFER CTS_LEAF_BUFFER \
-  CTS_CLUSTER_SIZE CTS_GATE_CELL CTS_PAD_THRESHOLD CTS_PAD_REFERENCE CTS_PAD_ROUNDS CTS_RING_SHIFT_LATE CTS_LOCAL_REGISTERS CTS_LOCAL_SPAN CTS_LEAF_SPAN CTS_TAP_GROUPS SRAM_CLOCK_BUFFER SRAM_CLOCK_FEED_BUFFER SRAM_CLOCK_TAP_DRIVERS SRAM_CLOCK_EARLY \
+  CTS_CLUSTER_SIZE CTS_GATE_CELL CTS_PAD_THRESHOLD CTS_PAD_REFERENCE CTS_PAD_ROUNDS CTS_RING_PAD_ROUNDS CTS_RING_SHIFT_LATE CTS_LOCAL_REGISTERS CTS_LOCAL_SPAN CTS_LEAF_SPAN CTS_TAP_GROUPS SRAM_CLOCK_BUFFER SRAM_CLOCK_FEED_BUFFER SRAM_CLOCK_TAP_DRIVERS SRAM_CLOCK_EARLY \
   SRAM_CLOCK_EARLY_MIN SRAM_CLOCK_EARLY_MAX SRAM_CLOCK_TAP_DELAY SRAM_CLOCK_TAP_REACH RING_CLOCK_MUX CTS_SPARE_RING_GROUPS CTS_SPARE_RING_REACH
 CTS_REPAIR_INPUTS = $(LAYOUT_DIR)/4_1_cts.odb $(SDC_FILE) $(FAST_LIB_FILES) $(COMMON_TCL) flow/cts_repair.tcl \
   $(wildcard tools/hooks/cts_repair.tcl)
@@ -135,12 +136,12 @@ clock-report: $(LAYOUT_DIR)/reports/clocks_shift.rpt
 timing: $(LAYOUT_DIR)/reports/3_4_timing.rpt
 
 pin-order:
-	python3 flow/pin_order.py $(PIN_ORDER_FILE)
+	python3 flow/pin_order.py $(PIN_ORDER_ARGS) $(PIN_ORDER_FILE)
 
 # The north and south order must match what its script writes.
 check-pin-order:
 	@mkdir -p $(LAYOUT_DIR)
-	python3 flow/pin_order.py $(LAYOUT_DIR)/pin_order.tcl
+	python3 flow/pin_order.py $(PIN_ORDER_ARGS) $(LAYOUT_DIR)/pin_order.tcl
 	cmp $(LAYOUT_DIR)/pin_order.tcl $(PIN_ORDER_FILE)
 
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --lef $(TECH_LEF) --lef $(SC_LEF) \

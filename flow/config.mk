@@ -214,3 +214,9 @@ export GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
 
 # THREADS
 export NUM_CORES = 8
+
+# FOUR-LANE DERIVATIVE
+# SFU_LANES = 4 (flow/lanes.mk) replaces the settings that differ.
+ifeq ($(SFU_LANES),4)
+include flow/config_x4.mk
+endif

@@ -1,0 +1,36 @@
+# DESIGN
+export DESIGN_NAME = leucite_sfu_x4
+# The top holds the block as u_sfu, so every cell name starts with this path.
+export INSTANCE_PREFIX = u_sfu.
+
+# FLOORPLAN
+# The two-lane formula on the first synthesis of the derivative, with
+# 919,290 um2 for the eight SRAMs:
+#   core_area = (2,407,713 + 919,290) / 0.46 = 7,232,615 um2
+# so W = 3453.81 um at 1.6:1 ('make SFU_LANES=4 die-size').
+export DIE_WIDTH = 3453.81
+
+# PINS
+export PIN_ORDER_FILE = flow/pin_order_x4.tcl
+export PIN_ORDER_ARGS = --lanes 4
+
+# SCAN
+export RING_CLOCK_MUX = u_sfu.u_ring_clock_mux
+
+# SPARE CELLS AND ID
+export ID_TIE_PATTERN = ^u_sfu\.u_ring_ctrl\.u_id\.g_bit\\?\[([0-9]+)\\?\]\.g_(high|low)\.u_cell
+
+# PLACEMENT
+export NETWORK_CELLS = u_sfu.u_benes.*
+
+# CLOCK TREE
+# Taps: clock, group, top-level instances below u_sfu, number of taps. A
+# ring lane holds 342 registers, about half the two-lane block's, so one
+# tap serves it, and the ring root drives five taps.
+export CTS_TAP_GROUPS = core lane0 {g_lane[0]} 8 core lane1 {g_lane[1]} 8 core lane2 {g_lane[2]} 8 \
+  core lane3 {g_lane[3]} 8 core network {u_slots u_frame} 1 core capture {u_capture} 2 core actuator {u_act} 1 \
+  core bist {u_bist} 1 ring ring_lane0 {g_ring_lane[0]} 1 ring ring_lane1 {g_ring_lane[1]} 1 \
+  ring ring_lane2 {g_ring_lane[2]} 1 ring ring_lane3 {g_ring_lane[3]} 1 ring ring_map {u_ring_map} 1
+# The ring tree's mean began 0.44 ns behind core_clk's, against 0.12 ns in
+# the two-lane block, and three pads at its root left it 0.2 ns short.
+export CTS_RING_PAD_ROUNDS = 6

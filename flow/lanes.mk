@@ -1,0 +1,19 @@
+# LANE COUNT
+# SFU_LANES = 4 builds the four-lane derivative leucite_sfu_x4 from its own design file into build/x4.
+# Unset or 2, every name, folder and setting is the two-lane block's.
+SFU_LANES ?= 2
+
+ifeq ($(SFU_LANES),4)
+export SFU_LANES
+SYNTH_TOP = leucite_sfu_x4
+DESIGN_FILE = designs/leucite_sfu_x4.json
+SYNTH_DIR ?= build/x4/synth
+SYNTH_FILE_LIST ?= build/x4/synth/files.f
+NETLIST ?= build/x4/synth/leucite_sfu_x4.v
+LAYOUT_DIR ?= build/x4/layout
+SIGNOFF_CONFIG ?= signoff/leucite_sfu_x4.toml
+# The derivative is built and signed off at the specification's grade alone.
+export SFU_GRADE ?= 117.5
+else ifneq ($(SFU_LANES),2)
+$(error SFU_LANES must be 2 or 4, not '$(SFU_LANES)')
+endif
