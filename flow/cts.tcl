@@ -47,7 +47,7 @@ proc output_net {inst} {
 }
 
 proc top_name {inst} {
-  return [lindex [split [string map {\\ {}} [$inst getName]] .] 0]
+  return [lindex [split [unit_path [string map {\\ {}} [$inst getName]]] .] 0]
 }
 
 proc mean_point {points} {
@@ -369,19 +369,35 @@ foreach tap [dict get $taps core] {
   lassign $tap name x y
   dict lappend halves [expr {$y < $centre_y ? "south" : "north"}]_[expr {$x < $centre_x ? "west" : "east"}] $tap
 }
+# A quarter of the four-lane derivative holds more taps than one branch
+# drives, so its taps are cut west to east among as many branches as they
+# need.
 set tap_inputs {}
+set branch_count 0
 dict for {half half_taps} $halves {
   if {[llength $half_taps] == 0} {
     continue
   }
-  if {[llength $half_taps] > $fanout_limit} {
+  set parts [expr {([llength $half_taps] + $fanout_limit - 1) / $fanout_limit}]
+  if {$parts > 1 && [lane_count] == 2} {
     error "the $half branch would drive [llength $half_taps] taps"
   }
-  set branch [clock_cell $::env(CTS_TOP_BUFFER) clock_branch_$half \
-    {*}[mean_point [lmap tap $half_taps {lrange $tap 1 2}]] $root_net]
-  foreach tap $half_taps {
-    dict set tap_inputs [lindex $tap 0] [output_net $branch]
+  set sorted [lsort -real -index 1 $half_taps]
+  for {set part 0} {$part < $parts} {incr part} {
+    set part_taps [lrange $sorted [expr {$part * [llength $sorted] / $parts}] [expr {($part + 1) * [llength $sorted] / $parts - 1}]]
+    if {$parts == 1} {
+      set part_taps $half_taps
+    }
+    set branch [clock_cell $::env(CTS_TOP_BUFFER) clock_branch_$half[expr {$parts == 1 ? "" : "_$part"}] \
+      {*}[mean_point [lmap tap $part_taps {lrange $tap 1 2}]] $root_net]
+    foreach tap $part_taps {
+      dict set tap_inputs [lindex $tap 0] [output_net $branch]
+    }
+    incr branch_count
   }
+}
+if {$branch_count > $fanout_limit} {
+  error "the clock root would drive $branch_count branches"
 }
 
 set ring_taps [dict get $taps ring]
@@ -618,7 +634,10 @@ proc domain_mean {domain} {
   return [mean_arrival $pins]
 }
 
-for {set round 1} {$round <= $::env(CTS_PAD_ROUNDS)} {incr round} {
+# The derivative's ring tree starts further behind core_clk's and takes
+# more rounds, CTS_RING_PAD_ROUNDS where it is set.
+set ring_rounds [expr {[info exists ::env(CTS_RING_PAD_ROUNDS)] ? $::env(CTS_RING_PAD_ROUNDS) : $::env(CTS_PAD_ROUNDS)}]
+for {set round 1} {$round <= $ring_rounds} {incr round} {
   set core_mean [domain_mean core]
   set ring_mean [domain_mean ring]
   puts [format "shift balance: core_clk mean %.3f ns, ring tree mean %.3f ns" $core_mean $ring_mean]
@@ -636,7 +655,7 @@ set core_mean [domain_mean core]
 set ring_mean [domain_mean ring]
 if {$core_mean + $::env(CTS_RING_SHIFT_LATE) - $ring_mean > $::env(CTS_PAD_THRESHOLD)} {
   error [format "ring tree mean %.3f ns is short of core_clk's %.3f ns plus the shift offset after %d rounds" \
-    $ring_mean $core_mean $::env(CTS_PAD_ROUNDS)]
+    $ring_mean $core_mean $ring_rounds]
 }
 
 foreach inst [$block getInsts] {
@@ -858,9 +877,9 @@ foreach inst [macro_instances] {
     set sram_box($role,$lane) [$inst getBBox]
   }
 }
-foreach lane {0 1} {
-  lappend channels [list [to_um [$sram_box(grating,$lane) xMin]] [to_um [$sram_box(mirror,$lane) yMax]] \
-    [to_um [$sram_box(grating,$lane) xMax]] [to_um [$sram_box(grating,$lane) yMin]]]
+for {set lane 0} {$lane < [lane_count]} {incr lane} {
+  lappend channels [list [to_um [$sram_box(grating,$lane) xMin]] [to_um [$sram_box([lane_lower_sram $lane],$lane) yMax]] \
+    [to_um [$sram_box(grating,$lane) xMax]] [to_um [$sram_box([lane_upper_sram $lane],$lane) yMin]]]
 }
 set nearest_groups {}
 dict for {key points} $group_points {

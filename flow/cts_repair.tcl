@@ -11,8 +11,9 @@ write_slack_report $reports/4_2_cts_repair.before.rpt
 # Hold into the SRAMs needs more margin than the flops get, so their clock
 # pins carry extra hold uncertainty in this session only.
 set sram_clock_pins [get_pins -of_objects [get_nets *_clock_tap_net] -filter "direction == input"]
-if {[llength $sram_clock_pins] != 8} {
-  error "found [llength $sram_clock_pins] SRAM clock pins on the taps, not 8"
+set expected_pins [expr {2 * [llength [macro_instances]]}]
+if {[llength $sram_clock_pins] != $expected_pins} {
+  error "found [llength $sram_clock_pins] SRAM clock pins on the taps, not $expected_pins"
 }
 set_clock_uncertainty -hold [expr {$::env(CORE_HOLD_UNCERTAINTY) + $::env(SRAM_HOLD_MARGIN)}] $sram_clock_pins
 

@@ -23,7 +23,7 @@ source flow/bist_chains.tcl
 # its root down to a buf_2 and its leaves to buf_1 and strung their own
 # buffers behind it; the repairs still buffer its long nets.
 source flow/reset_tree.tcl
-build_reset_tree u_core_reset reset_tree_core
+build_reset_tree [instance_prefix]u_core_reset reset_tree_core
 global_connect
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match reset_tree_core_* [$inst getName]]} {

@@ -54,10 +54,11 @@ set half_width [to_dbu [expr {[info exists ::env(PDN_EXIT_HALF_WIDTH)] ? $::env(
 set top_layer [[ord::get_db_tech] findLayer TopMetal1]
 set rail_layer [[ord::get_db_tech] findLayer Metal1]
 set supplies [list [[ord::get_db_block] findNet VDD] [[ord::get_db_block] findNet VSS]]
-foreach lane {0 1} {
+for {set lane 0} {$lane < [lane_count]} {incr lane} {
   set grating $sram_box(grating,$lane)
-  set edge [expr {$lane == 0 ? [$grating xMax] : [$grating xMin]}]
-  set window [list [expr {$edge - $half_width}] [$sram_box(mirror,$lane) yMax] [expr {$edge + $half_width}] [$grating yMin]]
+  set edge [expr {[lane_west $lane] ? [$grating xMax] : [$grating xMin]}]
+  set window [list [expr {$edge - $half_width}] [$sram_box([lane_lower_sram $lane],$lane) yMax] \
+    [expr {$edge + $half_width}] [$sram_box([lane_upper_sram $lane],$lane) yMin]]
   lassign $window left bottom right top
 
   # expected stacks

@@ -106,14 +106,16 @@ foreach blockage [$block getBlockages] {
   }
 }
 set channels {}
-foreach lane {0 1} {
-  set grating [$block findInst "g_lane\[$lane\].u_grating.u_macro"]
-  set mirror [$block findInst "g_lane\[$lane\].u_mirror.u_macro"]
+for {set lane 0} {$lane < [lane_count]} {incr lane} {
+  set grating [$block findInst "[instance_prefix]g_lane\[$lane\].u_grating.u_macro"]
+  set mirror [$block findInst "[instance_prefix]g_lane\[$lane\].u_mirror.u_macro"]
   if {$grating eq "NULL" || $mirror eq "NULL"} {
     error "no SRAMs of lane $lane"
   }
-  set channel [list [to_um [[$grating getBBox] xMin]] [to_um [[$mirror getBBox] yMax]] \
-    [to_um [[$grating getBBox] xMax]] [to_um [[$grating getBBox] yMin]]]
+  set lower [expr {[lane_north $lane] ? $mirror : $grating}]
+  set upper [expr {[lane_north $lane] ? $grating : $mirror}]
+  set channel [list [to_um [[$grating getBBox] xMin]] [to_um [[$lower getBBox] yMax]] \
+    [to_um [[$grating getBBox] xMax]] [to_um [[$upper getBBox] yMin]]]
   lappend keep_out $channel
   lappend channels $channel
 }

@@ -273,3 +273,50 @@ proc check_synchronizers {} {
   }
   puts [format "synchronizer stages at most %.2f um apart" $worst]
 }
+
+# LANES AND INSTANCE NAMES
+# The four-lane derivative sets SFU_LANES, and its top holds the block as
+# one instance, whose path INSTANCE_PREFIX gives (u_sfu.). Lanes 0 and 1
+# take the north corners and lanes 2 and 3 the south ones, mirrored about
+# the horizontal centre line; even lanes are on the west side.
+proc lane_count {} {
+  if {[info exists ::env(SFU_LANES)] && $::env(SFU_LANES) ne ""} {
+    return $::env(SFU_LANES)
+  }
+  return 2
+}
+
+proc instance_prefix {} {
+  if {[info exists ::env(INSTANCE_PREFIX)]} {
+    return $::env(INSTANCE_PREFIX)
+  }
+  return ""
+}
+
+proc unit_path {name} {
+  set prefix [instance_prefix]
+  if {$prefix ne "" && [string first $prefix $name] == 0} {
+    return [string range $name [string length $prefix] end]
+  }
+  return $name
+}
+
+proc lane_north {lane} {
+  return [expr {$lane < 2}]
+}
+
+proc lane_west {lane} {
+  return [expr {$lane % 2 == 0}]
+}
+
+# The grating map stands against the north or south edge, so the upper
+# SRAM of a pair is the grating in the north and the mirror in the south.
+# The pair's map channel runs from the lower one's top to the upper one's
+# bottom.
+proc lane_upper_sram {lane} {
+  return [expr {[lane_north $lane] ? "grating" : "mirror"}]
+}
+
+proc lane_lower_sram {lane} {
+  return [expr {[lane_north $lane] ? "mirror" : "grating"}]
+}
