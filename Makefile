@@ -21,7 +21,7 @@ export RCX_MAX_RULES = $(LAYOUT_DIR)/rcx_max.rules
 export RCX_MIN_RULES = $(LAYOUT_DIR)/rcx_min.rules
 
 LIBRARY_FILES = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES)
-COMMON_TCL = flow/util.tcl flow/config.mk constraints/leucite_sfu_grade.tcl
+COMMON_TCL = flow/util.tcl flow/config.mk constraints/leucite_sfu_grade.tcl $(if $(filter 4,$(SFU_LANES)),flow/config_x4.mk)
 
 # STAGE INPUTS
 # Each stage lists the files it reads and the settings it uses.
@@ -38,7 +38,7 @@ SPARE_INPUTS = $(LAYOUT_DIR)/2_3_pdn.odb $(COMMON_TCL) flow/spare_cells.tcl
 SPARE_SETTINGS = SPARE_MIX SPARE_HIGH_MASTERS SPARE_TIE_FANOUT SPARE_PITCH SPARE_REACH SPARE_REACH_MARGIN SPARE_CHANNEL_CLEARANCE MACRO_PLACE_HALO ACT_CHANNEL_HEIGHT READ_REGISTER_ROWS
 GLOBAL_PLACE_INPUTS = $(LAYOUT_DIR)/2_4_spares.odb $(SDC_FILE) $(COMMON_TCL) flow/global_place.tcl \
   $(wildcard tools/hooks/global_place.tcl)
-GLOBAL_PLACE_SETTINGS = PLACE_DENSITY PLACE_SEED NETWORK_CELLS NETWORK_PADDING
+GLOBAL_PLACE_SETTINGS = PLACE_DENSITY PLACE_SEED NETWORK_CELLS NETWORK_PADDING ACT_BANK_ROWS
 SCAN_STITCH_INPUTS = $(LAYOUT_DIR)/3_1_global_place.odb $(SDC_FILE) $(COMMON_TCL) flow/scan_stitch.tcl
 SCAN_STITCH_SETTINGS = SCAN_CHAINS SCAN_SYNC_PATTERN RING_CLOCK_MUX
 DETAIL_PLACE_INPUTS = $(LAYOUT_DIR)/3_2_scan_stitch.odb $(SDC_FILE) $(COMMON_TCL) flow/detail_place.tcl flow/bist_chains.tcl \
@@ -130,7 +130,7 @@ cts: $(LAYOUT_DIR)/4_2_cts_repair.odb
 global-route: $(LAYOUT_DIR)/5_1_grt.odb
 route: $(LAYOUT_DIR)/5_4_fill.odb $(LAYOUT_DIR)/reports/5_1_track_use.rpt
 final: $(LAYOUT_DIR)/6_final.odb
-gds: $(LAYOUT_DIR)/6_final.gds check-top-metal doc/layout.png $(LAYOUT_DIR)/reports/clocks_shift.rpt \
+gds: $(LAYOUT_DIR)/6_final.gds check-top-metal $(LAYOUT_PICTURE) $(LAYOUT_DIR)/reports/clocks_shift.rpt \
   $(LAYOUT_DIR)/reports/5_1_track_use.rpt $(LAYOUT_DIR)/reports/6_final_sram_slew.rpt
 clock-report: $(LAYOUT_DIR)/reports/clocks_shift.rpt
 timing: $(LAYOUT_DIR)/reports/3_4_timing.rpt
@@ -217,7 +217,7 @@ $(LAYOUT_DIR)/reports/5_1_track_use.rpt: $(LAYOUT_DIR)/5_1_grt.def $(LAYOUT_DIR)
 # the flow through the global route in a folder of its own, and any seed
 # that overflows fails the target, after every seed has run.
 ROUTE_SEEDS ?= 2 3 4 5 6
-SEEDS_DIR ?= build/seeds
+SEEDS_DIR ?= $(BUILD_DIR)/seeds
 
 .PHONY: route-seeds test-route-seeds
 route-seeds:
@@ -314,7 +314,7 @@ spare-leaves: $(LAYOUT_DIR)/6_final.def scripts/spare_clock_leaves.py
 # on the metal layers alone. The frozen and goals checks then compare the
 # copy with the final layout, which must count no cell added, removed,
 # resized or moved, and the spare check must read the changed ID.
-REHEARSAL_DIR ?= build/rehearsal
+REHEARSAL_DIR ?= $(BUILD_DIR)/rehearsal
 REHEARSAL_BIT = 4
 REHEARSAL_CONFIG = signoff/leucite_sfu_rehearsal.toml
 REHEARSAL_SIGNOFF_DIR ?= build/signoff/leucite_sfu_rehearsal
@@ -377,10 +377,10 @@ test-check-top-metal:
 	  echo "FAIL: the TopMetal2 check passed a layout with a TopMetal2 shape"; exit 1; fi
 	@echo "check_top_metal.py rejected the bad layout"
 
-picture: doc/layout.png
+picture: $(LAYOUT_PICTURE)
 
-doc/layout.png: $(LAYOUT_DIR)/6_final.def flow/save_image.tcl
-	@mkdir -p doc
+$(LAYOUT_PICTURE): $(LAYOUT_DIR)/6_final.def flow/save_image.tcl
+	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen IMAGE_FILE=$@ DEF_FILE=$< openroad -exit -no_splash flow/save_image.tcl
 
 # SRAM PIN SLEWS
@@ -430,10 +430,10 @@ test-power-report: power-report
 # PLACEMENT PICTURE AND DENSITY
 PLACEMENT_LEFS = $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef))
 
-placement-picture: doc/placement.png
+placement-picture: $(PLACEMENT_PICTURE)
 
-doc/placement.png: $(LAYOUT_DIR)/3_3_detail_place.def scripts/placement.py scripts/placement_picture.py
-	@mkdir -p doc
+$(PLACEMENT_PICTURE): $(LAYOUT_DIR)/3_3_detail_place.def scripts/placement.py scripts/placement_picture.py
+	@mkdir -p $(@D)
 	python3 scripts/placement_picture.py $(PLACEMENT_LEFS) --output $@ $<
 
 # The routed DEF is read as well when the layout has one.
@@ -505,11 +505,59 @@ signoff:
 	$(MAKE) power-report test-power-report || failed="$$failed power-report"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
+# FOUR-LANE DERIVATIVE
+# These targets set SFU_LANES=4 themselves. x4-signoff builds leucite_sfu_x4
+# from its sources to GDS in build/x4 and runs the sign-off command with
+# every check. x4-early runs the early sign-off on the stitched placement,
+# and x4-ci is what CI runs for the derivative: the function checks of
+# sign-off, synthesis, the flow through the scan stitch with its checks and
+# the early sign-off.
+X4 = $(MAKE) SFU_LANES=4
+X4_CONFIG = signoff/leucite_sfu_x4.toml
+X4_STITCHED_DEF = build/x4/layout/3_2_scan_stitch.def
+
+.PHONY: x4-synth x4-place x4-gds x4-early x4-signoff x4-function x4-ci x4-equivalence-place
+x4-synth:
+	$(X4) synth
+	$(X4) synth-units
+
+x4-place: x4-synth
+	$(X4) place timing
+
+x4-gds: x4-synth
+	$(X4) gds
+
+x4-early:
+	$(X4) ci-place-checks
+	signoff run $(X4_CONFIG) --early $(X4_STITCHED_DEF) --out build/signoff/x4_early
+
+x4-signoff: x4-gds
+	ulimit -s unlimited; signoff run $(X4_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/leucite_sfu_x4
+
+x4-function:
+	signoff run $(X4_CONFIG) --only lock,design,bench -j 8 --out build/signoff/x4_function
+
+x4-equivalence-place:
+	$(X4) equivalence-place
+
+x4-ci: x4-function x4-synth
+	$(X4) check-pin-order
+	$(MAKE) x4-early
+
+# CELLS BY UNIT
+# Cells and area of the synthesized netlist by unit, flops at the area of
+# their scan twins
+.PHONY: synth-units
+synth-units: $(SYNTH_DIR)/units.rpt
+
+$(SYNTH_DIR)/units.rpt: $(NETLIST) scripts/cells_by_unit.py
+	set -o pipefail; python3 scripts/cells_by_unit.py $(PLACEMENT_LEFS) --prefix "$(INSTANCE_PREFIX)" $< | tee $@
+
 # HAND-OFF VIEWS
 # GDS, the netlist without and with supply pins, parasitics at both corners,
 # the LEF abstract, Liberty at both corners (each from a session of its
 # own), the constraints of both modes and the north and south pin order.
-VIEWS_DIR ?= build/views
+VIEWS_DIR ?= $(BUILD_DIR)/views
 export VIEWS_DIR
 
 TOOL_VIEWS = leucite_sfu.lef leucite_sfu_slow.lib leucite_sfu_fast.lib leucite_sfu_supply.v \

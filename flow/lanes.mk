@@ -2,9 +2,15 @@
 # SFU_LANES = 4 builds the four-lane derivative leucite_sfu_x4 from its own design file into build/x4.
 # Unset or 2, every name, folder and setting is the two-lane block's.
 SFU_LANES ?= 2
+BUILD_DIR = build
+LAYOUT_PICTURE = doc/layout.png
+PLACEMENT_PICTURE = doc/placement.png
 
 ifeq ($(SFU_LANES),4)
 export SFU_LANES
+BUILD_DIR = build/x4
+LAYOUT_PICTURE = build/x4/pictures/layout.png
+PLACEMENT_PICTURE = build/x4/pictures/placement.png
 SYNTH_TOP = leucite_sfu_x4
 DESIGN_FILE = designs/leucite_sfu_x4.json
 SYNTH_DIR ?= build/x4/synth

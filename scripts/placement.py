@@ -1,3 +1,4 @@
+import os
 import re
 
 
@@ -12,6 +13,8 @@ class Unreadable(Exception):
 UNITS = [
     ("lane0", re.compile(r"^g_lane\[0\]$")),
     ("lane1", re.compile(r"^g_lane\[1\]$")),
+    ("lane2", re.compile(r"^g_lane\[2\]$")),
+    ("lane3", re.compile(r"^g_lane\[3\]$")),
     ("network", re.compile(r"^u_(benes|slots)$")),
     ("capture", re.compile(r"^u_capture$")),
     ("ring", re.compile(r"^(u_ring\w*|g_ring_lane\[\d+\]|u_bist)$")),
@@ -19,7 +22,14 @@ UNITS = [
 ]
 
 
+# The four-lane derivative's cells are named below its instance of the
+# block, which INSTANCE_PREFIX gives.
+PREFIX = os.environ.get("INSTANCE_PREFIX", "")
+
+
 def unit_of(name):
+    if PREFIX and name.startswith(PREFIX):
+        name = name[len(PREFIX):]
     if "." not in name:
         return "rest"
     top = name.split(".", 1)[0]

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import statistics
 import sys
@@ -59,7 +60,10 @@ def read_def(path):
     return units, tracks, places
 
 
+# The four-lane derivative's cells are named below its instance of the
+# block, which INSTANCE_PREFIX gives.
 def unit_places(places, prefix):
+    prefix = os.environ.get("INSTANCE_PREFIX", "") + prefix
     found = [place for name, place in places.items() if name.startswith(prefix)]
     if not found:
         raise Unreadable(f"no placed cell of {prefix}")
