@@ -145,7 +145,7 @@ check-pin-order:
 	cmp $(LAYOUT_DIR)/pin_order.tcl $(PIN_ORDER_FILE)
 
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --lef $(TECH_LEF) --lef $(SC_LEF) \
-  $(foreach lef,$(ADDITIONAL_LEFS),--lef $(lef)) --edge-gap $(SRAM_EDGE_GAP)
+  $(foreach lef,$(ADDITIONAL_LEFS),--lef $(lef)) --edge-gap $(SRAM_EDGE_GAP) $(if $(filter 4,$(SFU_LANES)),--lanes 4)
 
 # An item listed in signoff/pending as floorplan-ITEM is reported open, and a
 # listed item that passes fails the check.
@@ -528,7 +528,7 @@ x4-gds: x4-synth
 	$(X4) gds
 
 x4-early:
-	$(X4) ci-place-checks
+	$(X4) ci-place-checks check-floorplan-stitched
 	signoff run $(X4_CONFIG) --early $(X4_STITCHED_DEF) --out build/signoff/x4_early
 
 x4-signoff: x4-gds
@@ -543,6 +543,13 @@ x4-equivalence-place:
 x4-ci: x4-function x4-synth
 	$(X4) check-pin-order
 	$(MAKE) x4-early
+
+# The floorplan and scan targets on the stitched placement, with the
+# utilization of the first global placement
+.PHONY: check-floorplan-stitched
+check-floorplan-stitched: $(LAYOUT_DIR)/3_2_scan_stitch.def $(LAYOUT_DIR)/3_1_global_place.def
+	$(FLOORPLAN_CHECK) --first-placement $(LAYOUT_DIR)/3_1_global_place.def \
+	  --chains $(SCAN_CHAINS) --balance $(SCAN_BALANCE_LIMIT) $(LAYOUT_DIR)/3_2_scan_stitch.def
 
 # CELLS BY UNIT
 # Cells and area of the synthesized netlist by unit, flops at the area of

@@ -43,3 +43,12 @@ export CTS_TAP_GROUPS = core lane0 {g_lane[0]} 8 core lane1 {g_lane[1]} 8 core l
 # The ring tree's mean began 0.44 ns behind core_clk's, against 0.12 ns in
 # the two-lane block, and three pads at its root left it 0.2 ns short.
 export CTS_RING_PAD_ROUNDS = 6
+
+# SRAM CLOCK WINDOW
+# The derivative runs at 8.51 ns, where the read path leaves
+# 8.51 - 0.255 - 6.89 = 1.37 ns for the wire and the read register's setup
+# without an early clock, so the window opens at 0.20 ns. With the
+# two-lane block's 0.50 ns, no tap within reach clocked lane 3's mirror
+# SRAM early enough once the actuator bank stood at the centre.
+export SRAM_CLOCK_EARLY = 0.50
+export SRAM_CLOCK_EARLY_MIN = 0.20

@@ -37,3 +37,39 @@ puts $out [format "scan_flops %d" $flops]
 puts $out [format "utilization %.4f" $utilization]
 close $out
 puts [exec cat $report]
+
+# WORST PATHS BY UNIT
+# Each unit's worst setup endpoint, the unit being the block's top-level
+# instance of the endpoint (a lane by its own instances), or the port.
+set worst [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.5] {
+  set endpoint [get_full_name [get_property $path endpoint]]
+  set parts [split [unit_path [string map {\\ {}} $endpoint]] ./]
+  if {[llength $parts] == 1} {
+    set unit port
+  } elseif {[string match g_lane* [lindex $parts 0]]} {
+    set unit [join [lrange $parts 0 1] .]
+  } else {
+    set unit [lindex $parts 0]
+  }
+  set slack [get_property $path slack]
+  if {![dict exists $worst $unit]} {
+    dict set worst $unit [list $slack 1 [get_full_name [get_property $path startpoint]] $endpoint]
+  } else {
+    lassign [dict get $worst $unit] best count start end
+    incr count
+    if {$slack < $best} {
+      dict set worst $unit [list $slack $count [get_full_name [get_property $path startpoint]] $endpoint]
+    } else {
+      dict set worst $unit [list $best $count $start $end]
+    }
+  }
+}
+set out [open $::env(LAYOUT_DIR)/reports/3_4_timing_units.rpt w]
+puts $out [format "%-24s %8s %9s  %s" unit wns_ns below_0.5 "worst path"]
+foreach {unit entry} [lsort -stride 2 -index {1 0} -real $worst] {
+  lassign $entry slack count start end
+  puts $out [format "%-24s %8.3f %9d  %s -> %s" $unit $slack $count $start $end]
+}
+close $out
+puts [exec cat $::env(LAYOUT_DIR)/reports/3_4_timing_units.rpt]

@@ -18,6 +18,8 @@ CORE_MARGIN = (19.5, 23.0)
 MIN_HALO = 10.0
 MAP_CHANNEL = (95.0, 105.0)
 ACT_CHANNEL_HEIGHT = 100.0
+# widest hole in the actuator channel blockage, around the derivative's bank
+ACT_BANK_HOLE = 450.0
 EDGE_TOLERANCE = 1.0
 
 PIN_SIDES = [
@@ -205,10 +207,11 @@ def parse_def(path):
 
 
 class Checker:
-    def __init__(self, macros, sites, edge_gap=0.0):
+    def __init__(self, macros, sites, edge_gap=0.0, lanes=2):
         self.macros = macros
         self.sites = sites
         self.edge_gap = edge_gap
+        self.lanes = lanes
         self.failures = 0
         self.pending = {}
         self.opened = set()
@@ -293,6 +296,9 @@ class Checker:
         _, core = self.geometry(design)
         srams = self.srams(design)
         expected = {("grating", 0): "N", ("grating", 1): "FN", ("mirror", 0): "FS", ("mirror", 1): "S"}
+        # the derivative's lanes 2 and 3, mirrored into the south corners
+        if self.lanes == 4:
+            expected.update({("grating", 2): "FS", ("grating", 3): "S", ("mirror", 2): "N", ("mirror", 3): "FN"})
         for key, orient in expected.items():
             if key not in srams:
                 self.result(False, "macro present", f"no {key[0]} SRAM in lane {key[1]}")
@@ -303,9 +309,19 @@ class Checker:
                         "macro orientation", f"{name} {component['status']} {component['orient']} (want {orient})")
             box = self.box(design, name)
             lane = key[1]
-            side_gap = box[0] - core[0] if lane == 0 else core[2] - box[2]
+            side_gap = box[0] - core[0] if lane % 2 == 0 else core[2] - box[2]
             at_side = abs(side_gap - self.edge_gap) <= EDGE_TOLERANCE
-            if key[0] == "grating":
+            if lane >= 2 and key[0] == "grating":
+                at_bottom = abs(box[1] - core[1]) <= EDGE_TOLERANCE
+                self.result(at_side and at_bottom, "macro position",
+                            f"{name} at {box[0]:.2f} {box[1]:.2f}, in the {'south-west' if lane == 2 else 'south-east'} corner, "
+                            f"{side_gap:.2f} um from the side (want {self.edge_gap:.2f})")
+            elif lane >= 2 and ("grating", lane) in srams:
+                grating = self.box(design, srams[("grating", lane)])
+                channel = box[1] - grating[3]
+                self.result(at_side and MAP_CHANNEL[0] <= channel <= MAP_CHANNEL[1], "macro position",
+                            f"{name} at {box[0]:.2f} {box[1]:.2f}, {channel:.2f} um above the grating map")
+            elif key[0] == "grating":
                 at_top = abs(box[3] - core[3]) <= EDGE_TOLERANCE
                 self.result(at_side and at_top, "macro position",
                             f"{name} at {box[0]:.2f} {box[1]:.2f}, in the {'north-west' if lane == 0 else 'north-east'} corner, "
@@ -344,25 +360,52 @@ class Checker:
             self.result(ok, "halo", f"{name}: {len(halos)} blockage(s) of the macro, {MIN_HALO:.0f} um needed")
         middle = (core[1] + core[3]) / 2
         act = False
+        spans = []
+        partial = []
         for blockage in design["blockages"]:
             rect = [value / units for value in blockage["rect"]]
-            if (blockage["kind"] == "PLACEMENT" and blockage["component"] is None
-                    and (blockage["partial"] or blockage["soft"])
-                    and rect[0] <= core[0] + EDGE_TOLERANCE and rect[2] >= core[2] - EDGE_TOLERANCE
-                    and rect[1] < middle < rect[3] and rect[3] - rect[1] >= ACT_CHANNEL_HEIGHT):
-                act = True
-        self.result(act, "actuator channel blockage", "partial blockage across the core at mid-height")
-        for lane in (0, 1):
+            if not (blockage["kind"] == "PLACEMENT" and blockage["component"] is None
+                    and (blockage["partial"] or blockage["soft"])):
+                continue
+            partial.append(rect)
+            if rect[1] < middle < rect[3] and rect[3] - rect[1] >= ACT_CHANNEL_HEIGHT:
+                spans.append((rect[0], rect[2]))
+                if rect[0] <= core[0] + EDGE_TOLERANCE and rect[2] >= core[2] - EDGE_TOLERANCE:
+                    act = True
+        if act:
+            self.result(True, "actuator channel blockage", "partial blockage across the core at mid-height")
+        else:
+            # The derivative's actuator bank stands in the channel, whose
+            # blockage is cut around it: each hole must stay narrow and keep
+            # blockage above and below the bank.
+            holes = []
+            reach = core[0]
+            for left, right in sorted(spans):
+                if left > reach + EDGE_TOLERANCE:
+                    holes.append((reach, left))
+                reach = max(reach, right)
+            if reach < core[2] - EDGE_TOLERANCE:
+                holes.append((reach, core[2]))
+            closed = bool(spans) and all(
+                right - left <= ACT_BANK_HOLE
+                and any(rect[0] <= left + EDGE_TOLERANCE and rect[2] >= right - EDGE_TOLERANCE and rect[3] <= middle for rect in partial)
+                and any(rect[0] <= left + EDGE_TOLERANCE and rect[2] >= right - EDGE_TOLERANCE and rect[1] >= middle for rect in partial)
+                for left, right in holes)
+            self.result(closed, "actuator channel blockage",
+                        f"partial blockage across the core at mid-height, with {len(holes)} hole(s) around fixed cells "
+                        + ", ".join(f"{left:.1f} .. {right:.1f} um" for left, right in holes))
+        for lane in range(self.lanes):
             if ("grating", lane) not in srams or ("mirror", lane) not in srams:
                 continue
             grating = self.box(design, srams[("grating", lane)])
             mirror = self.box(design, srams[("mirror", lane)])
+            lower, upper = (mirror, grating) if lane < 2 else (grating, mirror)
             found = False
             for blockage in design["blockages"]:
                 rect = [value / units for value in blockage["rect"]]
                 if (blockage["kind"] == "PLACEMENT" and blockage["component"] is None
                         and (blockage["partial"] or blockage["soft"])
-                        and rect[1] >= mirror[3] - 0.01 and rect[3] <= grating[1] + 0.01
+                        and rect[1] >= lower[3] - 0.01 and rect[3] <= upper[1] + 0.01
                         and rect[0] < grating[2] and grating[0] < rect[2]):
                     found = True
             self.result(found, "map channel blockage", f"lane {lane}")
@@ -536,10 +579,11 @@ def main():
     parser.add_argument("--balance", type=float, default=1.10)
     parser.add_argument("--edge-gap", type=float, default=0.0, help="gap between the SRAM stacks and the core side, um")
     parser.add_argument("--pending", help="open items: rows 'floorplan-ITEM reason' of signoff/pending")
+    parser.add_argument("--lanes", type=int, choices=(2, 4), default=2)
     args = parser.parse_args()
     try:
         macros, sites, _ = read_lef(args.lef)
-        checker = Checker(macros, sites, args.edge_gap)
+        checker = Checker(macros, sites, args.edge_gap, args.lanes)
         if args.pending:
             checker.pending = read_pending(args.pending)
         design = parse_def(args.def_file)
