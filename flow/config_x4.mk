@@ -52,3 +52,11 @@ export CTS_RING_PAD_ROUNDS = 6
 # SRAM early enough once the actuator bank stood at the centre.
 export SRAM_CLOCK_EARLY = 0.50
 export SRAM_CLOCK_EARLY_MIN = 0.20
+
+# GLOBAL ROUTE
+# With the two-lane block's 5 % reserve on Metal4, ten Metal4 gcells just
+# above the slot register overflowed by one track each, where the north
+# lanes' inputs from the network cross the south lanes' front ends; the
+# detailed router routed those guides with no violation. Metal4 keeps no
+# reserve here, and the global route has no overflow.
+export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.1 Metal3 0.1 Metal4 0.0 Metal5 0.05
