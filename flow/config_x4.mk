@@ -22,14 +22,9 @@ export ID_TIE_PATTERN = ^u_sfu\.u_ring_ctrl\.u_id\.g_bit\\?\[([0-9]+)\\?\]\.g_(h
 
 # PLACEMENT
 export NETWORK_CELLS = u_sfu.u_benes.*
-# The actuator bank at the die centre, 24 registers a row (403 um) on four
-# rows either side of the channel's middle. Each half of the bus is then
-# about 1,710 um, against 1,190 um in the two-lane block, where repair
-# drove it with one or two sg13g2_buf_2 behind the port buffer. From the
-# wire RC of Metal3 and Metal5 (about 0.65 Ohm/um and 0.2 fF/um), a 600 um
-# segment adds about 0.02 ns of wire delay and 120 fF of load, which a
-# sg13g2_buf_4 drives in about 0.32 ns, so three such segments take each
-# half in about 1.1 ns of the 4.0 ns that the budget leaves inside.
+# The actuator bank stands at the die centre, 24 registers a row (403 um)
+# on four rows either side of the channel's middle, so that each half of
+# the bus is about 1,710 um long. The repair buffers both halves.
 export ACT_BANK_ROWS = 4
 
 # CLOCK TREE
