@@ -42,7 +42,7 @@ puts [exec cat $report]
 # Each unit's worst setup endpoint, the unit being the block's top-level
 # instance of the endpoint (a lane by its own instances), or the port.
 set worst [dict create]
-foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.5] {
+foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1.0] {
   set endpoint [get_full_name [get_property $path endpoint]]
   set parts [split [unit_path [string map {\\ {}} $endpoint]] ./]
   if {[llength $parts] == 1} {
@@ -66,7 +66,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpo
   }
 }
 set out [open $::env(LAYOUT_DIR)/reports/3_4_timing_units.rpt w]
-puts $out [format "%-24s %8s %9s  %s" unit wns_ns below_0.5 "worst path"]
+puts $out [format "%-24s %8s %9s  %s" unit wns_ns below_1.0 "worst path"]
 foreach {unit entry} [lsort -stride 2 -index {1 0} -real $worst] {
   lassign $entry slack count start end
   puts $out [format "%-24s %8.3f %9d  %s -> %s" $unit $slack $count $start $end]
