@@ -6,6 +6,9 @@ BUILD_DIR = build
 LAYOUT_PICTURE = doc/layout.png
 PLACEMENT_PICTURE = doc/placement.png
 
+# The derivative's names are plain assignments: a two-lane make that calls
+# it exports its own NETLIST, LAYOUT_DIR and SFU_GRADE, which would win
+# over a conditional one.
 ifeq ($(SFU_LANES),4)
 export SFU_LANES
 BUILD_DIR = build/x4
@@ -13,13 +16,13 @@ LAYOUT_PICTURE = build/x4/pictures/layout.png
 PLACEMENT_PICTURE = build/x4/pictures/placement.png
 SYNTH_TOP = leucite_sfu_x4
 DESIGN_FILE = designs/leucite_sfu_x4.json
-SYNTH_DIR ?= build/x4/synth
-SYNTH_FILE_LIST ?= build/x4/synth/files.f
-NETLIST ?= build/x4/synth/leucite_sfu_x4.v
-LAYOUT_DIR ?= build/x4/layout
-SIGNOFF_CONFIG ?= signoff/leucite_sfu_x4.toml
+SYNTH_DIR = build/x4/synth
+SYNTH_FILE_LIST = build/x4/synth/files.f
+NETLIST = build/x4/synth/leucite_sfu_x4.v
+LAYOUT_DIR = build/x4/layout
+SIGNOFF_CONFIG = signoff/leucite_sfu_x4.toml
 # The derivative is built and signed off at the specification's grade alone.
-export SFU_GRADE ?= 117.5
+export SFU_GRADE = 117.5
 else ifneq ($(SFU_LANES),2)
 $(error SFU_LANES must be 2 or 4, not '$(SFU_LANES)')
 endif
