@@ -43,9 +43,9 @@ EQUIVALENCE_NETLIST ?= $(SYNTH_NETLIST)
 EQUIVALENCE_NAME ?= synth
 EQUIVALENCE_STITCHED ?= 0
 EQUIVALENCE_OPTIONS ?=
-EQCHECK_DIR = build/eqcheck/$(EQUIVALENCE_NAME)
+EQCHECK_DIR = $(BUILD_DIR)/eqcheck/$(EQUIVALENCE_NAME)
 
 .PHONY: equivalence eqcheck
 equivalence eqcheck: $(EQUIVALENCE_NETLIST) $(SYNTH_NETLIST)
-	tools/eqcheck/run.sh $(if $(filter 1,$(EQUIVALENCE_STITCHED)),--stitched) $(EQUIVALENCE_OPTIONS) --hints $(SYNTH_DIR)/stages \
+	EQCHECK_TOP=$(SYNTH_TOP) tools/eqcheck/run.sh $(if $(filter 1,$(EQUIVALENCE_STITCHED)),--stitched) $(EQUIVALENCE_OPTIONS) --hints $(SYNTH_DIR)/stages \
 	  $(EQUIVALENCE_NETLIST) $(EQCHECK_DIR) $(SYNTH_FILE_LIST)

@@ -20,7 +20,8 @@ fi
 netlist=$(readlink -f "$1")
 file_list=$(readlink -f "$3")
 tools_dir=$(dirname "$(readlink -f "$0")")
-top=leucite_sfu
+# The four-lane derivative passes its own top.
+top=${EQCHECK_TOP:-leucite_sfu}
 threads=${EQCHECK_THREADS:-4}
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
