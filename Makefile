@@ -511,12 +511,13 @@ signoff:
 # every check. x4-early runs the early sign-off on the stitched placement,
 # and x4-ci is what CI runs for the derivative: the function checks of
 # sign-off, synthesis, the flow through the scan stitch with its checks and
-# the early sign-off.
+# the early sign-off on the synthesized netlist. On the stitched placement
+# the early run took about 9.5 minutes and on the netlist about 6.
 X4 = $(MAKE) SFU_LANES=4
 X4_CONFIG = signoff/leucite_sfu_x4.toml
 X4_STITCHED_DEF = build/x4/layout/3_2_scan_stitch.def
 
-.PHONY: x4-synth x4-place x4-gds x4-early x4-signoff x4-function x4-ci x4-equivalence-place
+.PHONY: x4-synth x4-place x4-gds x4-early x4-early-synth x4-signoff x4-function x4-ci x4-equivalence-place
 x4-synth:
 	$(X4) synth
 	$(X4) synth-units
@@ -540,9 +541,12 @@ x4-function:
 x4-equivalence-place:
 	$(X4) equivalence-place
 
+x4-early-synth:
+	signoff run $(X4_CONFIG) --early build/x4/synth/leucite_sfu_x4.v --out build/signoff/x4_early_synth
+
 x4-ci: x4-function x4-synth
-	$(X4) check-pin-order
-	$(MAKE) x4-early
+	$(X4) check-pin-order ci-place-checks check-floorplan-stitched
+	$(MAKE) x4-early-synth
 
 # The floorplan and scan targets on the stitched placement, with the
 # utilization of the first global placement

@@ -49,9 +49,11 @@ export SRAM_CLOCK_EARLY = 0.50
 export SRAM_CLOCK_EARLY_MIN = 0.20
 
 # GLOBAL ROUTE
-# With the two-lane block's 5 % reserve on Metal4, ten Metal4 gcells just
-# above the slot register overflowed by one track each, where the north
-# lanes' inputs from the network cross the south lanes' front ends; the
-# detailed router routed those guides with no violation. Metal4 keeps no
-# reserve here, and the global route has no overflow.
-export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.1 Metal3 0.1 Metal4 0.0 Metal5 0.05
+# With the two-lane block's reserve of 5 % on Metal4 and Metal5, ten Metal4
+# gcells just above the slot register overflowed by one track each, where
+# the north lanes' inputs from the network cross the south lanes' front
+# ends, and after the loop changes of the RTL one Metal5 gcell below lane
+# 0's mirror SRAM, where the BIST trunks to lane 1 pass its mouth. The
+# detailed router routed the overflowing guides with no violation, so
+# neither layer keeps a reserve here.
+export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.1 Metal3 0.1 Metal4 0.0 Metal5 0.0
