@@ -2,6 +2,11 @@
 
 module reset_x_tb;
 
+`ifdef SFU_LANES
+  localparam int LANES = `SFU_LANES;
+`else
+  localparam int LANES = 2;
+`endif
   localparam real CORE_PERIOD  = 8.51;
   localparam real RING_PERIOD  = 50.0;
   localparam real RING_PHASE   = 3.7;
@@ -18,9 +23,9 @@ module reset_x_tb;
   logic         ring_rst_n = 1'bx;
   logic [767:0] sns_data = '0;
   logic         sns_strobe = 1'b0;
-  logic [79:0]  fus_pos;
-  logic [7:0]   fus_slot;
-  logic [1:0]   fus_valid;
+  logic [40*LANES-1:0] fus_pos;
+  logic [4*LANES-1:0]  fus_slot;
+  logic [LANES-1:0]    fus_valid;
   logic [15:0]  fus_handover;
   logic [191:0] act_in = '0;
   logic [191:0] act_out;
@@ -29,7 +34,7 @@ module reset_x_tb;
   logic [47:0]  ring_out_data;
   logic         ring_out_valid;
   logic         bist_en = 1'b0;
-  logic [1:0]   bist_sel = '0;
+  logic [$clog2(2*LANES)-1:0] bist_sel = '0;
   logic         bist_men = 1'b0;
   logic         bist_wen = 1'b0;
   logic         bist_ren = 1'b0;
@@ -43,7 +48,11 @@ module reset_x_tb;
   logic [7:0]   scan_in = '0;
   logic [7:0]   scan_out;
 
+`ifdef SFU_LANES
+  leucite_sfu_x4 dut (
+`else
   leucite_sfu dut (
+`endif
     .core_clk      (core_clk),
     .ring_clk      (ring_clk),
     .core_rst_n    (core_rst_n),
@@ -127,7 +136,7 @@ module reset_x_tb;
 
   task automatic check_outputs();
     checks++;
-    check_known("fus_valid", 16'(fus_valid), 2);
+    check_known("fus_valid", 16'(fus_valid), LANES);
     check_known("fus_handover", fus_handover, 16);
     check_known("ring_out_valid", 16'(ring_out_valid), 1);
     check_known("bist_ready", 16'(bist_ready), 1);

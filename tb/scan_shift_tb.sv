@@ -2,6 +2,11 @@
 
 module scan_shift_tb;
 
+`ifdef SFU_LANES
+  localparam int LANES = `SFU_LANES;
+`else
+  localparam int LANES = 2;
+`endif
   localparam int CHAINS      = 8;
   localparam int RANDOM_BITS = 512;  // checked behind the marker on every chain
   localparam int SHOW_LIMIT  = 5;    // mismatches printed for each chain
@@ -13,9 +18,9 @@ module scan_shift_tb;
   logic         ring_rst_n = 1'b1;
   logic [767:0] sns_data = '0;
   logic         sns_strobe = 1'b0;
-  logic [79:0]  fus_pos;
-  logic [7:0]   fus_slot;
-  logic [1:0]   fus_valid;
+  logic [40*LANES-1:0] fus_pos;
+  logic [4*LANES-1:0]  fus_slot;
+  logic [LANES-1:0]    fus_valid;
   logic [15:0]  fus_handover;
   logic [191:0] act_in = '0;
   logic [191:0] act_out;
@@ -24,7 +29,7 @@ module scan_shift_tb;
   logic [47:0]  ring_out_data;
   logic         ring_out_valid;
   logic         bist_en = 1'b0;
-  logic [1:0]   bist_sel = '0;
+  logic [$clog2(2*LANES)-1:0] bist_sel = '0;
   logic         bist_men = 1'b0;
   logic         bist_wen = 1'b0;
   logic         bist_ren = 1'b0;
@@ -38,7 +43,11 @@ module scan_shift_tb;
   logic [7:0]   scan_in = '0;
   logic [7:0]   scan_out;
 
+`ifdef SFU_LANES
+  leucite_sfu_x4 dut (
+`else
   leucite_sfu dut (
+`endif
     .core_clk      (core_clk),
     .ring_clk      (ring_clk),
     .core_rst_n    (core_rst_n),
