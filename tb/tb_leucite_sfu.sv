@@ -2708,6 +2708,54 @@ module tb_leucite_sfu;
     status_read(status);
     if (status[ST_REFUSED] || status[ST_MAP_REFUSED]) fail($sformatf("STATUS %h after clearing", status));
     if (!status[ST_IDLE]) fail($sformatf("STATUS %h: not IDLE with run off", status));
+
+    // words with ring_in_valid low are not taken, whatever ring_in_data holds
+    begin
+      int          node [$];
+      int          addr [$];
+      logic [31:0] value [$];
+      node.push_back(0);
+      addr.push_back(0);
+      node.push_back(1);
+      addr.push_back(0);
+      node.push_back(1);
+      addr.push_back(1);
+      for (int l = 0; l < LANES; l++) begin
+        node.push_back(2 + l);
+        addr.push_back(1);
+        node.push_back(2 + l);
+        addr.push_back(17);
+      end
+      for (int a = 0; a < 3; a++) begin
+        node.push_back(MAP_NODE);
+        addr.push_back(a);
+      end
+      foreach (node[k]) ring_push(node[k], 1'b0, addr[k], $urandom);
+      ring_flush();
+      foreach (node[k]) value.push_back(rx_word[k][31:0]);
+      ring_sync();
+      foreach (node[k]) begin
+        ring_in_data = ring_word(1'b0, node[k], 1'b1, addr[k], ~value[k]);
+        ring_sync();
+      end
+      ring_in_data = ring_word(1'b0, 0, 1'b1, 1, $urandom);
+      ring_sync();
+      ring_in_data = ring_word(1'b0, MAP_NODE, 1'b1, 3, 32'h1);
+      ring_sync();
+      ring_in_data = {$urandom, 16'($urandom)};
+      ring_wait(RING_LATENCY + 2);
+      if (ring_rx.size() != 0) fail($sformatf("%0d words with ring_in_valid low came out of the ring", ring_rx.size()));
+      ring_rx.delete();
+      foreach (node[k]) ring_push(node[k], 1'b0, addr[k], $urandom);
+      ring_flush();
+      foreach (node[k])
+        if (rx_word[k][31:0] !== value[k])
+          fail($sformatf("register %0d:%h changed from %h to %h by a word with ring_in_valid low",
+                         node[k], addr[k], value[k], rx_word[k][31:0]));
+      status_read(status);
+      if (status[ST_COMMIT] || status[ST_MAP] || status[ST_REFUSED])
+        fail($sformatf("STATUS %h after COMMIT and MAP_CMD words with ring_in_valid low", status));
+    end
   endtask
 
   task automatic test_maps();
@@ -2873,10 +2921,10 @@ module tb_leucite_sfu;
     status_read(status);
     if (status[ST_OVERRUN]) fail("strobes in BIST mode set OVERRUN");
 
-    // leaving BIST mode lets strobes in, and bist_dout keeps the last BIST read
+    // leaving BIST mode lets strobes in, and bist_dout keeps the last BIST
+    // read, whose data arrives after bist_en has fallen
     core_wait(1);
     bist_access(1, 1'b0, 300, '0, '0);
-    core_wait(4);
     bist_leave();
     wait_status(ST_BIST, 1'b0);
     traffic(10, FRAME);
@@ -3480,7 +3528,9 @@ module tb_leucite_sfu;
   // Scan mode: the ring runs on core_clk and the ports drive both resets directly
   task automatic scan_mode_checks();
     logic [191:0] sampled;
+    logic [47:0]  served_status;
     int           seen_at;
+    served_status = ring_word(1'b1, 0, 1'b0, 2, 0);
     drain();
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
@@ -3549,6 +3599,33 @@ module tb_leucite_sfu;
       core_wait(1);
       if (ring_out_valid !== 1'b0) fail("scan mode: a word in flight survived the ring reset");
     end
+
+    // Both handshake synchronizers leave a ring reset reading busy, so a
+    // STATUS read taken at the first edge after it shows both requests
+    // pending. The clock is parked again, so that only the reset sets them.
+    core_clock_hold = 1'b1;
+    #(core_period);
+    ring_rst_n = 1'b0;
+    #(3.0 * core_period);
+    ring_rst_n = 1'b1;
+    ring_in_valid = 1'b1;
+    ring_in_data  = ring_word(1'b0, 0, 1'b0, 2, 0);
+    #(core_period);
+    core_clock_hold = 1'b0;
+    core_wait(1);
+    ring_in_valid = 1'b0;
+    seen_at = -1;
+    for (int n = 1; n <= 3 * RING_LATENCY; n++) begin
+      if (ring_out_valid === 1'b1 && seen_at < 0) begin
+        seen_at = n;
+        if (ring_out_data[47:32] !== served_status[47:32] || ring_out_data[ST_COMMIT] !== 1'b1 ||
+            ring_out_data[ST_MAP] !== 1'b1)
+          fail($sformatf("scan mode: STATUS read at the first edge after a ring reset came back as %h, both requests should read pending",
+                         ring_out_data));
+      end
+      core_wait(1);
+    end
+    if (seen_at != RING_LATENCY) fail($sformatf("scan mode: STATUS read back after %0d core_clk cycles", seen_at));
 
     // asserted straight from the port, without waiting for an edge
     core_rst_n = 1'b0;
