@@ -147,8 +147,8 @@ check-pin-order:
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --lef $(TECH_LEF) --lef $(SC_LEF) \
   $(foreach lef,$(ADDITIONAL_LEFS),--lef $(lef)) --edge-gap $(SRAM_EDGE_GAP) $(if $(filter 4,$(SFU_LANES)),--lanes 4)
 
-# An item listed in signoff/pending as floorplan-ITEM is reported open, and a
-# listed item that passes fails the check.
+# An item listed in signoff/pending as floorplan-ITEM (floorplan-x4-ITEM for
+# the derivative) is reported open, and a listed item that passes fails the check.
 check-floorplan: $(LAYOUT_DIR)/3_3_detail_place.def $(LAYOUT_DIR)/3_1_global_place.def
 	$(FLOORPLAN_CHECK) --pending signoff/pending --first-placement $(LAYOUT_DIR)/3_1_global_place.def \
 	  --chains $(SCAN_CHAINS) --balance $(SCAN_BALANCE_LIMIT) $(LAYOUT_DIR)/3_3_detail_place.def
@@ -170,7 +170,8 @@ test-check-floorplan:
 	if [ $$status -ne 1 ]; then echo "FAIL: exit code $$status on the bad floorplan with open items"; exit 1; fi; \
 	grep -q '^OPEN  TopMetal2 empty' $(LAYOUT_DIR)/reports/bad_floorplan_pending.txt && \
 	grep -q '^FAIL  macro orientation: g_lane\[0\].u_grating' $(LAYOUT_DIR)/reports/bad_floorplan_pending.txt && \
-	grep -q '^FAIL  signoff/pending: floorplan-TopMetal2-gap is listed' $(LAYOUT_DIR)/reports/bad_floorplan_pending.txt || \
+	grep -q '^FAIL  signoff/pending: floorplan-TopMetal2-gap is listed' $(LAYOUT_DIR)/reports/bad_floorplan_pending.txt && \
+	! grep -q 'floorplan-x4-' $(LAYOUT_DIR)/reports/bad_floorplan_pending.txt || \
 	  { cat $(LAYOUT_DIR)/reports/bad_floorplan_pending.txt; \
 	    echo "FAIL: open items were not reported open, or a listed item that does not fail was not rejected"; exit 1; }
 	@echo "check_floorplan.py reported the listed item open and rejected the stale row"

@@ -551,9 +551,15 @@ class Checker:
             self.result(False, "scan balance", "a chain is empty")
 
 
-# Rows of the project's own open items are 'floorplan-ITEM reason', with
-# ITEM a check name of this script (spaces as hyphens).
-def read_pending(path):
+# Rows of the project's own open items are 'floorplan-ITEM reason' for the
+# two-lane block and 'floorplan-x4-ITEM reason' for the four-lane derivative,
+# with ITEM a check name of this script (spaces as hyphens).
+def pending_prefix(lanes):
+    return "floorplan-x4-" if lanes == 4 else "floorplan-"
+
+
+def read_pending(path, lanes):
+    prefix = pending_prefix(lanes)
     items = {}
     try:
         with open(path) as handle:
@@ -562,11 +568,13 @@ def read_pending(path):
         raise Unreadable(f"cannot read {path}: {error.strerror}")
     for line in lines:
         words = line.split(None, 1)
-        if not words or words[0].startswith("#") or not words[0].startswith("floorplan-"):
+        if not words or words[0].startswith("#") or not words[0].startswith(prefix):
+            continue
+        if lanes != 4 and words[0].startswith(pending_prefix(4)):
             continue
         if len(words) < 2 or not words[1].strip():
             raise Unreadable(f"{path}: row {words[0]} gives no reason")
-        items[words[0][len("floorplan-"):].replace("-", " ")] = words[1].strip()
+        items[words[0][len(prefix):].replace("-", " ")] = words[1].strip()
     return items
 
 
@@ -585,7 +593,7 @@ def main():
         macros, sites, _ = read_lef(args.lef)
         checker = Checker(macros, sites, args.edge_gap, args.lanes)
         if args.pending:
-            checker.pending = read_pending(args.pending)
+            checker.pending = read_pending(args.pending, args.lanes)
         design = parse_def(args.def_file)
         first = parse_def(args.first_placement) if args.first_placement else design
         checker.check_outline(design)
@@ -600,7 +608,8 @@ def main():
         return 2
     # A listed item that passes must leave the list.
     for name in sorted(set(checker.pending) - checker.opened):
-        print(f"FAIL  signoff/pending: floorplan-{name.replace(' ', '-')} is listed but the item passes or was not checked")
+        print(f"FAIL  signoff/pending: {pending_prefix(args.lanes)}{name.replace(' ', '-')} is listed but the item passes "
+              "or was not checked")
         checker.failures += 1
     if checker.opened:
         print(f"{len(checker.opened)} check(s) open, listed in signoff/pending: {', '.join(sorted(checker.opened))}")
