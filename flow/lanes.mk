@@ -12,8 +12,8 @@ PLACEMENT_PICTURE = doc/placement.png
 ifeq ($(SFU_LANES),4)
 export SFU_LANES
 BUILD_DIR = build/x4
-LAYOUT_PICTURE = build/x4/pictures/layout.png
-PLACEMENT_PICTURE = build/x4/pictures/placement.png
+LAYOUT_PICTURE = doc/x4_layout.png
+PLACEMENT_PICTURE = doc/x4_placement.png
 SYNTH_TOP = leucite_sfu_x4
 DESIGN_FILE = designs/leucite_sfu_x4.json
 SYNTH_DIR = build/x4/synth
