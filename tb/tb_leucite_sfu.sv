@@ -2255,6 +2255,21 @@ module tb_leucite_sfu;
       $display("drift at %0d-cycle spacing after a reseed: %0d errors", gap, errors - errors_start);
     end
 
+    // one pair at a time: cell r of the last network column swaps the two
+    // slots of pair r, so only that pair reseeds
+    for (int pair = 0; pair < 8; pair++) begin
+      int gap;
+      gap = FRAME + pair % 6;
+      drain();
+      errors_start = errors;
+      shadow_reg[1][1][16 + pair] = ~shadow_reg[1][1][16 + pair];
+      write_all_config();
+      commit_run(1'b1);
+      traffic(6, gap);
+      drain();
+      $display("drift after a reseed of pair %0d alone, %0d-cycle spacing: %0d errors", pair, gap, errors - errors_start);
+    end
+
     // spacings mixed frame by frame
     errors_start = errors;
     traffic_spaced(60, FRAME, FRAME + 5);
@@ -2603,6 +2618,39 @@ module tb_leucite_sfu;
     status_read(status);
     if (!status[ST_REFUSED]) fail("REFUSED not set again");
 
+    // each kind of write alone is refused
+    begin
+      int node [$];
+      int addr [$];
+      node = '{0, 0, 1, 1};
+      addr = '{0, 1, 0, 1};
+      for (int l = 0; l < LANES; l++) begin
+        for (int a = 0; a < 2 * SLOTS; a++) begin
+          node.push_back(2 + l);
+          addr.push_back(a);
+        end
+        for (int a = 16; a < 16 + 2 * PAIRS_LANE; a++) begin
+          node.push_back(2 + l);
+          addr.push_back(a);
+        end
+      end
+      for (int a = 0; a < 4; a++) begin
+        node.push_back(MAP_NODE);
+        addr.push_back(a);
+      end
+      foreach (node[k]) begin
+        logic [31:0] data;
+        data = (node[k] == MAP_NODE) ? ((addr[k] == 3) ? 32'h1 : ~written[MAP_NODE][addr[k]]) :
+               (node[k] == 0 && addr[k] == 0) ? 32'h6 : ~shadow_reg[node[k]][addr[k]];
+        reg_write(0, 2, 32'h1 << ST_REFUSED);
+        reg_write(node[k], addr[k], data);
+        status_read(status);
+        if (status[ST_REFUSED] !== 1'b1 || status[ST_MAP] !== 1'b0)
+          fail($sformatf("write to %0d:%h alone with a commit outstanding: STATUS %h, expected REFUSED and no map access",
+                         node[k], addr[k], status));
+      end
+    end
+
     // nothing changed
     ring_push(0, 1'b0, 0, 0);
     ring_push(1, 1'b0, 0, 0);
@@ -2844,6 +2892,72 @@ module tb_leucite_sfu;
         if (was_reset[31:0] !== data[31:0]) fail($sformatf("MAP_RDATA %h after a refused read, expected %h", was_reset, data));
       end
     join
+    drain();
+
+    // Map indexes over the whole coordinate range: positions anywhere in 40
+    // bits, every shift, and grids of one point or of 512 points along u or
+    // v, so that every bit of the coarse index decides a clamp somewhere.
+    reg_write(0, 2, 32'h30);
+    for (int n = 0; n < 8; n++) begin
+      random_settings(1'b1, 3, 1'b1);
+      for (int l = 0; l < LANES; l++)
+        for (int i = 0; i < SLOTS; i++) begin
+          logic [31:0] grating, mirror;
+          grating = shadow_reg[2 + l][2*i];
+          mirror  = shadow_reg[2 + l][2*i + 1];
+          grating[27]    = 1'b1;
+          mirror[26]     = 1'b1;
+          grating[9:5]   = 5'($urandom);
+          grating[4:0]   = 5'($urandom);
+          mirror[12:8]   = 5'($urandom);
+          mirror[16:13]  = 4'($urandom);
+          grating[17:14] = (i % 4 == 0) ? 4'd0 : (i % 4 == 1) ? 4'($urandom_range(9, 15)) : 4'($urandom);
+          grating[13:10] = (i % 4 == 0) ? 4'($urandom_range(9, 15)) : (i % 4 == 1) ? 4'd0 : 4'($urandom);
+          shadow_reg[2 + l][2*i]     = grating;
+          shadow_reg[2 + l][2*i + 1] = mirror;
+        end
+      write_all_config();
+      commit_run(1'b1);
+      repeat (16) begin
+        wait_strobe_slot(FRAME);
+        model_strobe(random_768());
+      end
+    end
+
+    // Coarse indexes of exactly 2^b and -2^b - 1 for every bit b, so that a
+    // single bit beyond the grid decides the clamp, at three shifts and with
+    // grids of 1 to 512 points. The fractions are 0, so x is the position.
+    for (int shift = 0; shift <= 10; shift += 5) begin
+      int sizes [4] = '{9, 4, 1, 0};
+      random_settings(1'b1, 3, 1'b1);
+      for (int l = 0; l < LANES; l++)
+        for (int i = 0; i < SLOTS; i++) begin
+          shadow_reg[2 + l][2*i][27]        = 1'b1;
+          shadow_reg[2 + l][2*i + 1][26]    = 1'b1;
+          shadow_reg[2 + l][2*i][9:5]       = 5'(shift);
+          shadow_reg[2 + l][2*i][4:0]       = 5'(shift);
+          shadow_reg[2 + l][2*i + 1][12:8]  = 5'(shift);
+          shadow_reg[2 + l][2*i][17:14]     = 4'(sizes[i % 4]);
+          shadow_reg[2 + l][2*i][13:10]     = 4'(sizes[(i + 1) % 4]);
+          shadow_reg[2 + l][2*i + 1][16:13] = 4'(sizes[(i + 2) % 4]);
+        end
+      write_all_config();
+      commit_run(1'b1);
+      for (int b = 0; b + 8 + shift <= 38; b++)
+        for (int negative = 0; negative < 2; negative++) begin
+          logic [767:0] edge_data;
+          edge_data = '0;
+          for (int c = 0; c < 16; c++) begin
+            longint position;
+            position = longint'($urandom_range(0, (1 << (8 + shift)) - 1));
+            if (negative) position = position - (longint'(1) <<< (b + 8 + shift)) - (longint'(1) <<< (8 + shift));
+            else position = position + (longint'(1) <<< (b + 8 + shift));
+            edge_data[48*c +: 40] = position[39:0];
+          end
+          wait_strobe_slot(FRAME);
+          model_strobe(edge_data);
+        end
+    end
     drain();
   endtask
 
@@ -3525,11 +3639,54 @@ module tb_leucite_sfu;
     if (value !== shadow_reg[2][SLOTS + 1]) fail($sformatf("%s: shadow lost", what));
   endtask
 
+  // In scan mode the ring runs on core_clk, and the bench drives it directly
+  task automatic scan_ring_send(input logic [47:0] word);
+    ring_in_valid = 1'b1;
+    ring_in_data  = word;
+    core_wait(1);
+    ring_in_valid = 1'b0;
+  endtask
+
+  // Sent last, so it is the word that leaves the ring RING_LATENCY edges later
+  task automatic scan_status(output logic [31:0] status);
+    scan_ring_send(ring_word(1'b0, 0, 1'b0, 2, 0));
+    core_wait(RING_LATENCY - 1);
+    status = 'x;
+    if (ring_out_valid !== 1'b1 || ring_out_data[47:32] !== ring_word(1'b1, 0, 1'b0, 2, 0) >> 32)
+      fail($sformatf("scan mode: STATUS read came back as %h, valid %b", ring_out_data, ring_out_valid));
+    else status = ring_out_data[31:0];
+  endtask
+
+  // A STATUS read sent right behind a MAP_CMD passes node 0 before the map
+  // node raises the request, so polling starts once the command is through.
+  task automatic scan_wait_handshakes(input string what);
+    logic [31:0] status;
+    int          reads = 0;
+    core_wait(RING_LATENCY);
+    do begin
+      scan_status(status);
+      reads++;
+    end while ((status[ST_COMMIT] !== 1'b0 || status[ST_MAP] !== 1'b0) && reads < 40);
+    if (status[ST_COMMIT] !== 1'b0 || status[ST_MAP] !== 1'b0)
+      fail($sformatf("scan mode, %s: STATUS %h after %0d reads, a request stays pending", what, status, reads));
+  endtask
+
+  task automatic scan_map_write(input int lane, input bit mirror, input int word, input logic [63:0] data);
+    scan_ring_send(ring_word(1'b0, MAP_NODE, 1'b1, 0, (32'(lane) << 16) | (32'(mirror) << 12) | 32'(word)));
+    scan_ring_send(ring_word(1'b0, MAP_NODE, 1'b1, 1, data[31:0]));
+    scan_ring_send(ring_word(1'b0, MAP_NODE, 1'b1, 2, data[63:32]));
+    scan_ring_send(ring_word(1'b0, MAP_NODE, 1'b1, 3, 32'd1));
+  endtask
+
   // Scan mode: the ring runs on core_clk and the ports drive both resets directly
+  logic [63:0] scan_old [6 * LANES];
+  logic [63:0] scan_new [6 * LANES];
+
   task automatic scan_mode_checks();
     logic [191:0] sampled;
     logic [47:0]  served_status;
     int           seen_at;
+    int           written;
     served_status = ring_word(1'b1, 0, 1'b0, 2, 0);
     drain();
     core_rst_n = 1'b0;
@@ -3626,6 +3783,27 @@ module tb_leucite_sfu;
       core_wait(1);
     end
     if (seen_at != RING_LATENCY) fail($sformatf("scan mode: STATUS read back after %0d core_clk cycles", seen_at));
+    scan_wait_handshakes("after the ring reset with the clock parked");
+
+    // Ring reset in each of the first cycles of a map write. Only here can
+    // the ring drop a request within a few core cycles, so the core may see
+    // it for one cycle. The core then completes it and goes idle, and the
+    // word reads old or new afterwards.
+    for (int lane = 0; lane < LANES; lane++)
+      for (int offset = 0; offset < 6; offset++) begin
+        int k;
+        k = 6 * lane + offset;
+        scan_old[k] = random_64();
+        scan_new[k] = random_64();
+        scan_map_write(lane, offset[0], 440 + k, scan_old[k]);
+        scan_wait_handshakes("map write");
+        scan_map_write(lane, offset[0], 440 + k, scan_new[k]);
+        core_wait(MAP_NODE + offset);
+        ring_rst_n = 1'b0;
+        core_wait(2);
+        ring_rst_n = 1'b1;
+        scan_wait_handshakes($sformatf("ring reset %0d cycles after lane %0d's map request", offset, lane));
+      end
 
     // asserted straight from the port, without waiting for an edge
     core_rst_n = 1'b0;
@@ -3644,6 +3822,28 @@ module tb_leucite_sfu;
     ring_rst_n = 1'b1;
     ring_wait(4);
     ring_settle();
+
+    written = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      for (int offset = 0; offset < 6; offset++) begin
+        int          k;
+        bit          mirror;
+        logic [63:0] seen, old_word, new_word;
+        logic [31:0] status;
+        k        = 6 * lane + offset;
+        mirror   = offset[0];
+        old_word = mirror ? {32'h0, scan_old[k][31:0]} : scan_old[k];
+        new_word = mirror ? {32'h0, scan_new[k][31:0]} : scan_new[k];
+        map_read(lane, mirror, 440 + k, seen, status);
+        if (mirror) seen[63:32] = '0;
+        if (status[ST_MAP_REFUSED] || (seen !== old_word && seen !== new_word))
+          fail($sformatf("lane %0d map word %0d after a ring reset %0d cycles into its write in scan mode: %h, old %h, new %h",
+                         lane, 440 + k, offset, seen, old_word, new_word));
+        if (mirror) map_mirror[lane][440 + k] = seen[31:0];
+        else map_grating[lane][440 + k] = seen;
+        if (seen === new_word && seen !== old_word) written++;
+      end
+    $display("scan mode, ring reset in each of the first cycles of a map write: %0d of %0d written", written, 6 * LANES);
   endtask
 
   task automatic test_reset_min();
