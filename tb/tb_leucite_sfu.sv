@@ -676,6 +676,81 @@ module tb_leucite_sfu;
     end
   endfunction
 
+  // MODEL SNAPSHOTS
+  // A strobe in the free cycles of a commit window may or may not carry the
+  // token. With commit_either set the model keeps both outcomes of that frame,
+  // the outputs pick one, and strobes wait until they have.
+  typedef struct {
+    logic [31:0] active [0:MAP_NODE-1][0:31];
+    bit          hist [16];
+    int          last_tag [16];
+    longint      last_out [16];
+    longint      prev [16];
+    longint      offset [16];
+    longint      weight [16];
+    int          ramp_k [16];
+    longint      state [8];
+    longint      q_last [8];
+    longint      q_prev [8];
+    bit          reseed_last [8];
+    bit          commit_pending;
+  } model_snapshot_t;
+
+  model_snapshot_t snap_carried;
+  model_snapshot_t snap_alone;
+  bit              commit_either = 1'b0;
+  bit              either_open = 1'b0;
+  bit              either_carried_ok, either_alone_ok, either_failed;
+  int              either_left = 0;
+  int              either_carried = 0;
+  int              either_alone = 0;
+
+  function automatic void save_model(output model_snapshot_t snap);
+    snap.active         = active_reg;
+    snap.hist           = m_hist;
+    snap.last_tag       = m_last_tag;
+    snap.last_out       = m_last_out;
+    snap.prev           = m_prev;
+    snap.offset         = m_offset;
+    snap.weight         = m_weight;
+    snap.ramp_k         = m_ramp_k;
+    snap.state          = m_state;
+    snap.q_last         = m_q_last;
+    snap.q_prev         = m_q_prev;
+    snap.reseed_last    = m_reseed_last;
+    snap.commit_pending = m_commit_pending;
+  endfunction
+
+  function automatic void load_model(input model_snapshot_t snap);
+    active_reg       = snap.active;
+    m_hist           = snap.hist;
+    m_last_tag       = snap.last_tag;
+    m_last_out       = snap.last_out;
+    m_prev           = snap.prev;
+    m_offset         = snap.offset;
+    m_weight         = snap.weight;
+    m_ramp_k         = snap.ramp_k;
+    m_state          = snap.state;
+    m_q_last         = snap.q_last;
+    m_q_prev         = snap.q_prev;
+    m_reseed_last    = snap.reseed_last;
+    m_commit_pending = snap.commit_pending;
+  endfunction
+
+  // Once every output of the frame is out. Without the token on the frame it
+  // entered alone while the strobes waited.
+  function automatic void either_resolve();
+    if (either_carried_ok) begin
+      load_model(snap_carried);
+      either_carried++;
+    end else begin
+      load_model(snap_alone);
+      if (m_commit_pending) model_apply_commit();
+      either_alone++;
+    end
+    either_open = 1'b0;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // OUTPUT MONITOR
   // ---------------------------------------------------------------------------
@@ -688,6 +763,9 @@ module tb_leucite_sfu;
     int         frame;
     bit         clip;
     bit         clear;        // first output of a frame that carries a SATURATED clear
+    bit         either;       // the frame may or may not carry the token
+    logic [39:0] alt_pos;     // outcome without the token
+    bit         alt_flag;
   } expect_t;
 
   expect_t     lane_q [LANES][$];
@@ -713,6 +791,7 @@ module tb_leucite_sfu;
   logic [63:0] bist_dout_model = '0;
 
   function automatic void core_reset_entry();
+    either_open    = 1'b0;
     for (int l = 0; l < LANES; l++) lane_q[l].delete();
     handover_model = '0;
     burst_left     = 0;
@@ -761,10 +840,26 @@ module tb_leucite_sfu;
         e = lane_q[l].pop_front();
         clip_any  |= e.clip;
         clear_any |= e.clear;
-        if (fus_slot[4*l +: 4] !== 4'(e.slot) || fus_pos[40*l +: 40] !== e.pos)
-          fail($sformatf("frame %0d lane %0d: slot %0d pos %h, expected slot %0d pos %h",
-                         e.frame, l, fus_slot[4*l +: 4], fus_pos[40*l +: 40], e.slot, e.pos));
-        handover_model[e.slot] = e.flag;
+        if (e.either) begin
+          bit slot_ok;
+          slot_ok = fus_slot[4*l +: 4] === 4'(e.slot);
+          either_carried_ok &= slot_ok && fus_pos[40*l +: 40] === e.pos && fus_handover[e.slot] === e.flag;
+          either_alone_ok   &= slot_ok && fus_pos[40*l +: 40] === e.alt_pos && fus_handover[e.slot] === e.alt_flag;
+          if (!either_carried_ok && !either_alone_ok && !either_failed) begin
+            fail($sformatf("frame %0d lane %0d: slot %0d pos %h flag %0b, which is neither the frame with the token (slot %0d pos %h flag %0b) nor the one without (pos %h flag %0b), or the earlier slots chose the other",
+                           e.frame, l, fus_slot[4*l +: 4], fus_pos[40*l +: 40], fus_handover[e.slot], e.slot, e.pos,
+                           e.flag, e.alt_pos, e.alt_flag));
+            either_failed = 1'b1;
+          end
+          handover_model[e.slot] = either_carried_ok ? e.flag : e.alt_flag;
+          either_left--;
+          if (either_left == 0) either_resolve();
+        end else begin
+          if (fus_slot[4*l +: 4] !== 4'(e.slot) || fus_pos[40*l +: 40] !== e.pos)
+            fail($sformatf("frame %0d lane %0d: slot %0d pos %h, expected slot %0d pos %h",
+                           e.frame, l, fus_slot[4*l +: 4], fus_pos[40*l +: 40], e.slot, e.pos));
+          handover_model[e.slot] = e.flag;
+        end
         if (l == 0 && (e.slot % SLOTS) == 0) begin
           int latency;
           if (burst_left != 0) fail("new frame started before the previous one finished");
@@ -1122,6 +1217,7 @@ module tb_leucite_sfu;
     if (rx_word[read_index][ST_COMMIT] !== 1'b1)
       fail($sformatf("STATUS %h right after COMMIT", rx_word[read_index][31:0]));
     ring_poll(ST_COMMIT, 1'b0, 400, status);
+    if (either_open) wait (!either_open);
     if (m_commit_pending) model_apply_commit();
     if (expect_clean && (status[ST_REFUSED] || status[ST_MAP_REFUSED]))
       fail($sformatf("STATUS %h after commit shows a refusal", status));
@@ -1203,6 +1299,7 @@ module tb_leucite_sfu;
   endfunction
 
   task automatic wait_strobe_slot(input int gap);
+    while (either_open) core_wait(1);
     if (core_cycle - last_strobe_cycle < gap) core_wait(int'(gap - (core_cycle - last_strobe_cycle)));
     while (traffic_guard && in_commit_window()) core_wait(1);
   endtask
@@ -1229,11 +1326,15 @@ module tb_leucite_sfu;
   // Drives one strobe in the current cycle and queues what it must produce
   task automatic strobe_body();
     real          strobe_edge;
-    bit           carrier, accepted, full_rate, clear_here;
+    bit           carrier, accepted, full_rate, clear_here, either;
+    int           window_cycle;
     longint       cycle;
     longint       result [16];
     bit           flag [16];
     bit           clip [16];
+    longint       alt_result [16];
+    bit           alt_flag [16];
+    bit           alt_clip [16];
     logic [767:0] data;
     data        = strobe_request;
     // A caller that last waited on ring_clk is off the core grid, and a strobe driven from there can miss every
@@ -1244,6 +1345,9 @@ module tb_leucite_sfu;
     cycle       = core_cycle;
     strobe_edge = $realtime - DRIVE_SKEW + core_period / 2.0;
     carrier     = m_commit_pending && strobe_edge > m_commit_edge;
+    window_cycle = carrier ? int'($ceil((strobe_edge - m_commit_edge) / core_period)) - 1 : -1;
+    either      = commit_either && carrier && strobe_mode == 1 &&
+                  ((window_cycle >= 0 && window_cycle <= 5) || window_cycle == FRAME + 3);
     accepted    = 1'b0;
     full_rate   = 1'b0;
     clear_here  = 1'b0;
@@ -1254,6 +1358,13 @@ module tb_leucite_sfu;
     end else begin
       accepted  = 1'b1;
       full_rate = (core_cycle - m_last_accept == FRAME);
+      if (either) begin
+        model_snapshot_t ahead;
+        save_model(ahead);
+        model_frame(data, alt_result, alt_flag, alt_clip);
+        save_model(snap_alone);
+        load_model(ahead);
+      end
       if (carrier) begin
         clear_here = clears_saturated(staged_reg[0][0]) && sat_clear == 1;
         model_apply_commit(1'b1);
@@ -1262,6 +1373,14 @@ module tb_leucite_sfu;
     end
     if (accepted && strobe_mode != 0) begin
       model_frame(data, result, flag, clip);
+      if (either) begin
+        save_model(snap_carried);
+        either_open       = 1'b1;
+        either_left       = 16;
+        either_carried_ok = 1'b1;
+        either_alone_ok   = 1'b1;
+        either_failed     = 1'b0;
+      end
       for (int s = 0; s < 16; s++) begin
         logic [47:0] line;
         last_clip_mask[s] = clip[s];
@@ -1276,7 +1395,7 @@ module tb_leucite_sfu;
                            strobe_pc, s, line[39:0], line[44], result[s][39:0], flag[s]));
         end
         lane_q[s / SLOTS].push_back('{s, line[39:0], line[44], cycle, full_rate, frames_queued, clip[s],
-                                      clear_here && (s % SLOTS == 0)});
+                                      clear_here && (s % SLOTS == 0), either, alt_result[s][39:0], alt_flag[s]});
       end
       if (clear_here) sat_clear = 2;
     end else if (clear_here) begin
@@ -2277,6 +2396,32 @@ module tb_leucite_sfu;
     $display("drift at spacings of %0d to %0d cycles mixed: %0d errors", FRAME, FRAME + 5, errors - errors_start);
   endtask
 
+  // Route changes committed under full-rate traffic with the COMMIT edge at
+  // every phase of the frame. The first strobe after the edge falls in a
+  // free cycle of the window, and the outputs show whether it took the token.
+  task automatic commit_full_rate();
+    traffic_guard = 1'b0;
+    commit_either = 1'b1;
+    for (int n = 0; n < 8; n++) begin
+      cfg_push(1, 0, $urandom);
+      cfg_push(1, 1, $urandom);
+      ring_flush();
+      fork
+        traffic(8, FRAME);
+        begin
+          core_wait(n);
+          commit_run(1'b1);
+        end
+      join
+    end
+    drain();
+    commit_either = 1'b0;
+    traffic_guard = 1'b1;
+    $display("route changes under full-rate traffic: %0d frames in a free cycle of the commit window took the token, %0d did not",
+             either_carried, either_alone);
+    if (either_carried + either_alone == 0) fail("bench: no strobe fell in a free cycle of a commit window");
+  endtask
+
   task automatic test_commit();
     logic [31:0] status;
     play_case("commit");
@@ -2300,6 +2445,7 @@ module tb_leucite_sfu;
     end
     traffic_guard = 1'b1;
     drain();
+    commit_full_rate();
 
     // one strobe at each cycle after a commit with strobes stopped
     for (int n = 7; n < 19; n++) begin
