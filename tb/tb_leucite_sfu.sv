@@ -2208,6 +2208,107 @@ module tb_leucite_sfu;
     drain();
   endtask
 
+  // Bumpless transfer seen from the ports alone. The first output of a slot
+  // whose handover flag rises must repeat its output of the frame before.
+  // Commits land on free-running strobes, so the model cannot tell which frame
+  // carries the token and its output check is off for this stretch.
+  bit          bumpless_on = 1'b0;
+  bit          bumpless_seen [16];
+  bit          bumpless_flag [16];
+  logic [39:0] bumpless_out [16];
+  longint      bumpless_cycle [16];
+  int          bumpless_starts [longint];   // handover starts by spacing
+
+  always @(negedge core_clk) begin
+    if (bumpless_on && core_zero) begin
+      for (int s = 0; s < 16; s++) bumpless_seen[s] = 1'b0;
+    end else if (bumpless_on) begin
+      for (int l = 0; l < LANES; l++) begin
+        int          s;
+        logic [39:0] pos;
+        longint      spacing;
+        if (fus_valid[l] !== 1'b1) continue;
+        s   = int'(fus_slot[4*l +: 4]);
+        pos = fus_pos[40*l +: 40];
+        if (bumpless_seen[s] && !bumpless_flag[s] && fus_handover[s] === 1'b1) begin
+          spacing = core_cycle - bumpless_cycle[s];
+          if (bumpless_starts.exists(spacing)) bumpless_starts[spacing]++;
+          else bumpless_starts[spacing] = 1;
+          if (pos !== bumpless_out[s] && pos !== TOP40[39:0] && pos !== BOTTOM40[39:0])
+            fail($sformatf("slot %0d: handover starts with pos %h, its last output %h, %0d cycles earlier",
+                           s, pos, bumpless_out[s], spacing));
+        end
+        bumpless_seen[s]  = 1'b1;
+        bumpless_flag[s]  = fus_handover[s];
+        bumpless_out[s]   = pos;
+        bumpless_cycle[s] = core_cycle;
+      end
+    end
+  end
+
+  // New tables under unbroken traffic, first at FRAME spacing, then at
+  // FRAME + 1. Ramps of at most 8 frames end before the next table lands, so
+  // every change of source raises the flag again.
+  task automatic bumpless_transfer();
+    bit          stop, accepted, full_rate;
+    logic [31:0] status;
+    int          total, at_frame, at_next;
+    core_reset_pulse(3);
+    random_settings(1'b1, 3, 1'b0);
+    write_all_config();
+    commit_run(1'b1);
+    traffic(4, FRAME);
+    drain();
+
+    core_monitor_on = 1'b0;
+    bumpless_on     = 1'b1;
+    traffic_guard   = 1'b0;
+    for (int gap = FRAME; gap <= FRAME + 1; gap++) begin
+      stop = 1'b0;
+      fork
+        while (!stop) begin
+          wait_strobe_slot(gap);
+          strobe(traffic_data(), accepted, full_rate);
+          if (!accepted) fail($sformatf("bumpless: strobe at %0d-cycle spacing refused", gap));
+        end
+        begin
+          core_wait(4 * FRAME);
+          for (int n = 0; n < 5; n++) begin
+            shadow_reg[1][0] = $urandom;
+            shadow_reg[1][1] = $urandom & 32'hFF_FFFF;
+            reg_write(1, 0, shadow_reg[1][0]);
+            reg_write(1, 1, shadow_reg[1][1]);
+            commit_run(1'b1);
+            core_wait(8 * FRAME);
+          end
+          stop = 1'b1;
+        end
+      join
+    end
+    core_wait(LATENCY_GOAL + 2 * FRAME);
+    traffic_guard   = 1'b1;
+    bumpless_on     = 1'b0;
+
+    status_read(status);
+    if (status[ST_OVERRUN] || status[ST_SATURATED])
+      fail($sformatf("bumpless: STATUS %h after traffic at FRAME and FRAME + 1 spacing", status));
+    total    = 0;
+    at_frame = bumpless_starts.exists(FRAME) ? bumpless_starts[FRAME] : 0;
+    at_next  = bumpless_starts.exists(FRAME + 1) ? bumpless_starts[FRAME + 1] : 0;
+    foreach (bumpless_starts[spacing]) total += bumpless_starts[spacing];
+    $display("bumpless: %0d handover starts checked, %0d at spacing %0d, %0d at spacing %0d",
+             total, at_frame, FRAME, at_next, FRAME + 1);
+    if (at_frame == 0 || at_next == 0) fail("bumpless: no handover start at one of the two spacings");
+
+    // The model missed every frame above, so it starts again from reset.
+    core_wait(1);
+    core_monitor_on = 1'b1;
+    core_reset_pulse(3);
+    bring_up(1'b0);
+    traffic(4, FRAME);
+    drain();
+  endtask
+
   // Commit under full-rate traffic; the model switches at the carrier strobe
   task automatic commit_with_traffic(input int frames, input int delay);
     fork
@@ -4112,6 +4213,7 @@ module tb_leucite_sfu;
     if (test_name == "handover") begin
       test_case_only("handover");
       directed_handover();
+      bumpless_transfer();
       test_finished = 1'b1;
     end
   end
