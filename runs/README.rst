@@ -781,6 +781,88 @@ or report lines, the diagnosis and the fix.
      - 0
      - 0
      - as rec-6; power 29.49 / 33.95 mW
+   * - synth-x4-1
+     - fd792e1
+     - synthesis of leucite_sfu_x4
+     - +1.05 (estimate)
+     - 0
+     - not judged
+     -
+     -
+     - 138,836 cells, 2,407,713 um2 with scan flops
+   * - place-x4-1
+     - fd792e1
+     - detailed placement, ideal clocks
+     - -1.196
+     - -4.974
+     - not judged
+     -
+     -
+     - die 3,453.60 x 2,158.38 um; actuator bank at the east end
+   * - place-x4-2
+     - fd792e1
+     - detailed placement, ideal clocks
+     - -0.325
+     - -2.469
+     - not judged
+     -
+     -
+     - bank at the centre, 45.9 %
+   * - gds-x4-2
+     - fd792e1
+     - GDS
+     - +0.254
+     - 0
+     - +0.104
+     - 10 (bypassed)
+     - 0
+     - Metal4 reserve removed after it
+   * - synth-x4-2
+     - 78c09eb
+     - synthesis of leucite_sfu_x4
+     - +1.03 (estimate)
+     - 0
+     - not judged
+     -
+     -
+     - 139,653 cells, 2,400,943 um2 with scan flops
+   * - x4-pass-a
+     - 12b2bad
+     - global route, stopped
+     -
+     -
+     -
+     - 1
+     -
+     - Metal5 reserve removed after it
+   * - x4-pass-1
+     - d9a12c9
+     - ``make x4-signoff``: GDS and sign-off; SIGNOFF FAIL, 28 passed,
+       clocks and record failed
+     - +0.410 (placed -1.343)
+     - 0 (placed -12.80)
+     - +0.065
+     - 0
+     - 0
+     - 46.65 %, 166,570 cells; power 35.27 mW; clock slew 221.1 ps
+   * - place-x4-s2, place-x4-s3
+     - d9a12c9
+     - detailed placement, ideal clocks, seeds 2 and 3
+     - -0.336, -0.112
+     - -1.520, -0.187
+     - not judged
+     -
+     -
+     - as x4-pass-1
+   * - x4-record
+     - d9a12c9
+     - sign-off --record on x4-pass-1's build
+     - as x4-pass-1
+     -
+     -
+     -
+     -
+     - rows of runs/signoff.csv
 
 Records: ``synth_first.rst`` (synth-1), ``place_first.rst`` (place-1 to
 place-3), ``route_first.rst`` (gds-1 to gds-3), ``signoff_first.rst``
@@ -803,4 +885,6 @@ trial-2, exp-bist, seeds-1.5a, full-1.5a, rehearsal-1.5, rehearsal-1.5b, seeds-1
 power-1.5 and release-1.5), ``speed_grade.rst`` (release 1.6: base-140,
 synth-140, g0 to g2, so-g0 to so-g2, seeds-pre, rtl-a, cand, cand-B,
 fn-1.6, fn-1.6-s2, fn-1.6-140, fn140, s117, full-1.6, full-1.6b, rec-6,
-base-140-power, seeds-1.6, exit-1.6 and release-1.6).
+base-140-power, seeds-1.6, exit-1.6 and release-1.6); ``x4_first_pass.rst`` (four-lane derivative: synth-x4-1,
+place-x4-1, place-x4-2, gds-x4-2, synth-x4-2, x4-pass-a, x4-pass-1,
+place-x4-s2, place-x4-s3 and x4-record).

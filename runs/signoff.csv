@@ -44,3 +44,18 @@ leucite_sfu_eco,setup_slack_ns,0.278948
 leucite_sfu_eco,synth_cells,82051
 leucite_sfu_eco,timed_endpoints,66824
 leucite_sfu_eco,wire_length_um,7.33168e+06
+leucite_sfu_x4,bench_frame_cycles,4
+leucite_sfu_x4,bench_latency_cycles,27
+leucite_sfu_x4,cell_area_um2,2.65868e+06
+leucite_sfu_x4,core_area_um2,7.21233e+06
+leucite_sfu_x4,die_area_um2,7.45418e+06
+leucite_sfu_x4,excepted_endpoints,14116
+leucite_sfu_x4,exceptions,14
+leucite_sfu_x4,hold_slack_ns,0.064966
+leucite_sfu_x4,max_delays_ns,8.51
+leucite_sfu_x4,period_ns,8.51
+leucite_sfu_x4,power_mw,35.2743
+leucite_sfu_x4,setup_slack_ns,0.410308
+leucite_sfu_x4,synth_cells,139645
+leucite_sfu_x4,timed_endpoints,92923
+leucite_sfu_x4,wire_length_um,1.25048e+07

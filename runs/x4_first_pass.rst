@@ -1,0 +1,232 @@
+Four-lane derivative: first synthesis, placement and full pass
+===============================================================
+
+These runs took ``leucite_sfu_x4`` from its first RTL to a routed GDS and
+a sign-off run with every check. The derivative is leucite_sfu at LANES =
+4 with eight SRAMs, built at 117.5 MHz into ``build/x4``.
+
+First synthesis by unit
+-----------------------
+
+synth-x4-1 synthesized the RTL of fd792e1 (the top and the 3-bit BIST
+select, before the loop fixes), and synth-x4-2 the RTL with the drift ratio
+and last-output fixes and the bist_dout register (78c09eb, the RTL of
+x4-pass-1). Cells are counted by the instance path in their names
+(``make SFU_LANES=4 synth-units``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Unit
+     - Plan
+     - synth-x4-1
+     - synth-x4-2
+     - Flops (x4-2)
+   * - ``g_lane[n].u_lane``, each (mean)
+     - 28,900
+     - 28,912
+     - 29,128
+     - 3,706
+   * - SRAM wrappers, map access and ring lane node, each lane (mean)
+     - 1,600
+     - 1,569
+     - 1,578
+     - 643
+   * - ``u_benes``
+     -
+     - 10,910
+     - 10,958
+     - 0
+   * - Other shared units and top
+     -
+     - 6,003
+     - 5,874
+     - 2,496
+   * - Total
+     - 140,000
+     - 138,836
+     - 139,653
+     - 19,892
+
+synth-x4-1 has 20,044 flops, 275 clock gates and 2,407,713 um2 of cells
+with every flop counted as its scan twin. Its timing estimate met with
++1.05 ns. The loop fixes removed 176 flops (44 a lane) with the F4 copy of
+the last output and added 24 for the frame counts and reseed flags, so
+synth-x4-2 has 152 fewer flops and 817 more cells. The top level holds
+2,140 cells in synth-x4-1, most of them port and fanout buffers, which is
+where the shared units exceed the plan. The plan's planned size is now
+139,653 cells.
+
+Outline
+-------
+
+By the two-lane block's formula with 919,290 um2 of SRAM, synth-x4-1 gives
+a die 3,453.8 um wide. The outline is 3,453.60 x 2,158.38 um (7.454 mm2)
+with a core of 3,413.28 x 2,113.02 um. x4-pass-1 placed at 46.65 % of the
+core (``make SFU_LANES=4 check-floorplan``, first global placement).
+
+Placement
+---------
+
+The first placement (place-x4-1, the first floorplan) left the actuator
+register bank at the east end of its channel, about 3,400 um from the
+act_in pins, and placed at -1.196 ns. From place-x4-2 on, the bank is
+placed and fixed at the die centre (``ACT_BANK_ROWS``).
+
+The placed timing is the slow corner with ideal clocks and 5 % OCV, after
+detailed placement and before the clock tree (``make SFU_LANES=4 timing``,
+``3_4_timing_units.rpt``). The target is about 5 % of the period, -0.43
+ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 12 12 40
+
+   * - Run
+     - RTL
+     - WNS (ns)
+     - TNS (ns)
+     - Worst unit and path
+   * - place-x4-1
+     - fd792e1
+     - -1.196
+     - -4.974
+     - u_frame, sns_strobe to the frame registers
+   * - place-x4-2
+     - fd792e1
+     - -0.325
+     - -2.469
+     - bist_dout from lane 3's read register (X3)
+   * - x4-pass-1, seed 1
+     - 78c09eb
+     - -1.343
+     - -12.802
+     - g_lane[0], ``u_filter.r1_ratio`` to ``r1_product_high``
+   * - place-x4-s2, seed 2
+     - 78c09eb
+     - -0.336
+     - -1.520
+     - u_frame, sns_strobe
+   * - place-x4-s3, seed 3
+     - 78c09eb
+     - -0.112
+     - -0.187
+     - u_frame, sns_strobe
+
+The committed seed misses the target in one unit. Lane 0's drift-ratio
+product placed spread out below lane 0's mirror SRAM, with 1,686 um of wire
+along the path against 817 to 993 um in the other lanes, and took 9.10 ns
+through 30 cells. The X1 fix did not change the product's structure or the
+loads of ``r1_ratio`` (90 pins in lane 0, 101 without the fix). On seeds 2
+and 3 the same netlist places at +0.557 and +0.636 ns in lane 0, so the
+cause is the placement, and no RTL change was made for it. The lanes are
+not fenced into their quadrants, and the placer mixes them near the centre.
+The repair closes the path (+0.173 ns after the clock tree).
+
+Global routing
+--------------
+
+With the routing reserve of the two-lane block, ten Metal4 gcells above the
+slot register overflowed by one track on the RTL of fd792e1 (gds-x4-2), and
+after the loop fixes one Metal5 gcell below lane 0's mirror SRAM (x4-pass-a
+at 12b2bad, which the overflow check stopped). The detailed router had
+routed both with no violation. The derivative's global route keeps no
+reserve on Metal4 and Metal5 (64d5d9d), and x4-pass-1 routed with no
+overflow.
+
+First full pass
+---------------
+
+x4-pass-1 is ``make x4-signoff`` on a clean checkout of d9a12c9 (8 cores,
+52 minutes 37 seconds from synthesis to the sign-off verdict). It ended in
+SIGNOFF FAIL with 28 checks passed, clocks and record failed, and frozen,
+rebuilt, levels and faults not applicable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Stage or check
+     - Result
+     - Figures
+   * - Global route
+     - overflow 0
+     - setup +0.098 ns, hold -0.308 ns before the routed repair
+   * - Routed (flow's extraction)
+     - met
+     - setup WNS +0.513 ns, TNS 0; hold +0.210 (slow), +0.105 ns (fast);
+       shift hold +0.073 ns
+   * - lock, design, size
+     - pass
+     - 139,645 synthesized cells (sign-off's count)
+   * - bench
+     - pass
+     - 12 runs, frame_cycles 4, latency_cycles 27
+   * - coverage
+     - pass
+     - lines 99.77 %, branches 99.69 %
+   * - mutants
+     - pass
+     - 30 of 30; control 16 of 20, survivors 99, 101, 104, 107
+   * - gatesim, equiv, rtl, structure, crossings
+     - pass
+     - rtl: 1,409 of 61,938 compare points rest on 20,000 random cycles
+   * - placement, macros, grid, routing, antenna
+     - pass
+     - 166,570 placed cells, 2,658,680 um2 of cells, 49.61 % of the core
+       at sign-off; 0 router violations
+   * - slack, corners, parasitics, electrical
+     - pass
+     - setup +0.410 ns, hold +0.065 ns (fast, func), shift hold +0.071 ns
+   * - sdc, constrained, exceptions
+     - pass
+     - 92,923 timed endpoints, 14 exceptions
+   * - clocks
+     - fail
+     - clock slew 221.11 ps against 150 ps at the typical corner, at
+       ``u_sfu.g_lane[2].u_mirror.din_q[16]/CLK``, 6 of 19,957 pins over;
+       insertion 2.141 ns (core_clk, slow), skew 1.410 ns, port skew 0.252
+       ns
+   * - power, ir
+     - pass
+     - 35.27 mW (budget 53.1 mW); IR drop 0.31 %
+   * - drc, lvs
+     - pass
+     - 0 violations; LVS clean
+   * - goals
+     - pass
+     - frame_cycles 4 (at most 4), latency 27 (at most 32), power
+   * - record
+     - error
+     - runs/signoff.csv had no row for leucite_sfu_x4; recorded by
+       x4-record (below)
+
+Clock slew. The six pins are lane 2's mirror read registers and one input
+register, which stand fixed at the SRAM's pins in the south-west map
+channel. Their leaf, ``clock_leaf_365_3`` (buf_2), was placed 230 um north
+of them, outside the channel, and drives the whole span. The trim of the
+routed tree did not make it stronger. The fix belongs to the clock tree of
+the south pairs (leaves for the read registers placed at the channel's
+edge, as for the north pairs) and was not made in this pass.
+
+Power. The measured 35.27 mW is 0.66 of the plan's budget of 53.1 mW,
+which assumed that the lanes and the slot state switch twice as much as in
+the two-lane block. The figure is judged against the budget and passes.
+The power by group was not produced, so the cause of the gap is not
+known yet.
+
+Record
+------
+
+x4-record ran ``signoff run signoff/leucite_sfu_x4.toml --record --only
+bench,size,placement,routing,power,slack,constrained,exceptions`` on
+x4-pass-1's build and wrote the derivative's rows of ``runs/signoff.csv``.
+
+Not run
+-------
+
+The project's own scan-shift and four-state reset simulations, the spare,
+synchronizer and Liberty checks, views and the ID rehearsal were not run on
+the derivative. Placement seeds were run to placement only (seeds 2 and
+3), and the lost routing reserve was not judged across seeds.
