@@ -947,3 +947,121 @@ resolutions were then made on main.
      - The plan's section Speed grade is corrected; the power of each grade
        is measured by sign-off against its own goal.
      - plan, section Speed grade
+
+Four-lane derivative
+--------------------
+
+Before the derivative's RTL we reviewed the plan's section Four-lane
+derivative against the requirements and the released two-lane RTL, by
+reading (rows X1 to X4). Writing the plan's loop table from the lane RTL
+found X5. A second review, by a reviewer who had no part in the plan, read
+the section with the requirements and the changed interface document,
+recomputed its budgets and simulated the frame control alone at four lanes
+for X7 (rows X6 to X9). The resolutions were then made on main.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Finding
+     - Severity
+     - Resolution
+     - Test or run
+   * - X1
+     - The drift ratio is a frame too old at 4-cycle frames. The even slot
+       reads its pair's ratio in C2 and the odd slot writes it in H1, 8
+       cycles later, so frame n's read meets frame n-2's write in the same
+       cycle and the read mux returns q(n-3) where the model uses q(n-2).
+       Strobes 5 to 7 cycles apart also return q(n-3), and a reseed in frame
+       n-1 is missed in frame n.
+     - high
+     - At four lanes a per-pair count of frames read in C2 and not yet
+       written picks the second-last register, the last register or the
+       value being written, and the previous frame's reseed flag forces 0.
+       The two-lane netlist is unchanged.
+     - +test=drift at four lanes: strobes 4 to 9 cycles apart, each after a
+       reseed in the frame before, then mixed spacings; model tests with a
+       stale-ratio unit
+   * - X2
+     - ``bist_sel`` and its select registers were 2 bits whatever LANES is,
+       so at four lanes macros 4 to 7 were never enabled.
+     - high
+     - ``bist_sel`` is clog2(2 x LANES) bits, 3 at four lanes, and the BIST
+       port has 209 pins.
+     - +test=bist at four lanes: a write through each select 0 to 7, read
+       back through every select
+   * - X3
+     - ``bist_dout`` is selected combinationally from read registers at
+       the macros, about 4,300 um from the west pins at four lanes, and
+       cannot meet its 4.26 ns budget.
+     - high
+     - At four lanes ``bist_dout`` comes from the held register at the west
+       edge, 4 cycles after the access cycle instead of 3.
+     - +test=bist at the new latency; sign-off's port items on the
+       derivative's first full pass
+   * - X4
+     - The 125,000-cell estimate left out each lane's SRAM wrappers, map
+       access and ring node and the lane pipelining added after the
+       two-lane block's first synthesis.
+     - low
+     - The plan's estimate is about 140,000 cells, a die near 3,560 x 2,225
+       um.
+     - the derivative's first synthesis by unit (``runs/x4_first_pass.rst``)
+   * - X5
+     - The last fused output does not close at 4-cycle frames. A handover
+       takes its offset against the slot's last output, read in F4, and
+       the output is written in O, 5 cycles later. With frames 4 or 5
+       cycles apart, frame n reads the output of frame n-2.
+     - high
+     - At four lanes the read moves to H1, where the offset is captured. F5
+       keeps the negated fused value and H1 adds the last output, so no
+       stage is added. The two-lane netlist is unchanged.
+     - +test=handover at both lane counts: bumpless transfer checked at
+       the ports under unbroken traffic, 80 handover starts at spacing 4
+       and 80 at 5 at four lanes, each failing with the F4 read restored;
+       +test=commit: route changes under full-rate traffic at every phase
+       of the frame
+   * - X6
+     - The power budget took 5.98 mW of release 1.6 as static and scaled it
+       by cell count, where sign-off's per-instance list holds 0.023 mW of
+       leakage. Scaled whole, the groups give 50.9 mW against the planned
+       48.8 mW.
+     - medium
+     - Each group is scaled whole by its switching, with the ring units at
+       1.0.
+     - sign-off power on the derivative's first full pass
+   * - X7
+     - The interface's commit timing ("a strobe 6 or more cycles after the
+       COMMIT edge carries the token if it is the first") is wrong at
+       FRAME = 4. The token enters alone in cycle 6, so a first strobe in
+       cycle 8 after a commit that turns run off is dropped where the
+       interface has it carry the token.
+     - medium
+     - The interface gives the window in FRAME: the first strobe accepted
+       6 to FRAME + 2 cycles after the edge carries the token, cycle
+       FRAME + 3 is free, and from FRAME + 4 the token has gone alone.
+     - +test=commit at four lanes: carriers in cycle 6 after the COMMIT
+       edge, and strobes in the free cycles of the window, where the
+       outputs may show the frame with or without the token
+   * - X8
+     - The clock group was scaled by the register count (1.44), although
+       the cells below the gates, 4.33 of its 7.65 mW, switch with the
+       registers clocked in a cycle (1.95). With X6 the derivative comes to
+       about 53.1 mW.
+     - medium
+     - The clock group splits at the gates. The budget is 53.1 mW, held by
+       the derivative's sign-off configuration.
+     - sign-off power on the derivative's first full pass
+   * - X9
+     - The release flow assumed two lanes, north-facing SRAM pairs and
+       names at the top level: the macro placement stopped on lane 2, the
+       BIST branches found no driver under the ``u_sfu.`` prefix, and five
+       scripts looped over lanes 0 and 1 with a channel box upside down for
+       the south pairs. The BIST inputs now reach three remote pairs.
+     - medium
+     - The flow loops over LANES, takes channel and exit boxes from each
+       pair's pin edge, queries names under the instance prefix and builds
+       a kept BIST branch to each east lane.
+     - the derivative's floorplan check of four lanes and its first full
+       pass
