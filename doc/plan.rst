@@ -1345,6 +1345,40 @@ register. The loop fixes add a few hundred cells a lane, and we plan
 The derivative's first synthesis by unit replaces the four-lane column, and
 the planned size, the outline and the actuator half-length follow it.
 
+The first synthesis (run synth-x4-1, the RTL before the loop fixes) gave
+138,836 cells, and the RTL with the loop fixes and the bist_dout register
+(synth-x4-2) 139,653. Cells by unit are in ``runs/x4_first_pass.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Cells
+     - Plan
+     - synth-x4-1
+     - synth-x4-2
+   * - Lane (``sfu_lane``) with its pipelining, each
+     - 28,900
+     - 28,912
+     - 29,128
+   * - SRAM wrappers, map access and ring lane node, each lane
+     - 1,600
+     - 1,569
+     - 1,578
+   * - Shared units and top
+     - 15,300
+     - 16,913
+     - 16,832
+   * - Total
+     - 140,000
+     - 138,836
+     - 139,653
+
+The lanes and their wrappers came within 0.1 % of the plan. The shared
+units are 1,600 cells over it, most of them port and fanout buffers at the
+top level (2,140 cells in synth-x4-1). The planned size is now 139,653 cells. The derivative's limits
+keep the estimate of 140,000, 0.2 % above it.
+
 Outline
 ~~~~~~~
 
@@ -1370,9 +1404,16 @@ With the die width W, (W - 40) x (W / 1.6 - 40) is the core area, so W is
 The flops that the smaller slot state saves are larger than the average
 cell, so scaling by cell count is on the safe side. Counted at their own
 area they would leave 2.43 mm2 of cells and a die of about 3,470 x 2,170 um.
-The outline is solved again from the derivative's first synthesis and fixed
-at its RTL freeze, and it then joins the derivative's limits as a die-area
-ceiling.
+
+The first synthesis has 2,407,713 um2 of cells with every flop counted as
+its scan twin, so the core needs (2,407,713 + 919,290) / 0.46 = 7,232,615
+um2 and W is 3,453.8 um. The derivative's outline is therefore a die of
+3,453.60 x 2,158.38 um (7.454 mm2, on the placement grid) with a core of
+3,413.28 x 2,113.02 um. The RTL with the loop fixes has 2,400,943 um2 of
+cells, which would give 3,450.4 um, and the outline stays at the first
+synthesis's. The outline is fixed at the RTL freeze (below) and then joins
+the derivative's limits as a die-area ceiling. The actuator halves are
+about 1,700 um.
 
 Floorplan
 ~~~~~~~~~
@@ -1471,6 +1512,26 @@ With the bits split evenly between Metal3 and Metal5 that is 96 x 3 + 96 x 1
 pin wire, the bank's clock arrival and detours. The east half is the same
 with the register's clock to output in place of the setup.
 
+The first layouts left the bus to the repair, with the bank fixed at the
+die centre. In x4-pass-1 (``runs/x4_first_pass.rst``) sign-off's worst
+output path is act_out[26] at +1.137 ns, and no input path is below the
+block's worst setup slack of +0.410 ns. The fixed repeater chains are
+therefore not built, and stay the remedy should a later layout lose that
+margin.
+
+Flow
+~~~~
+
+``make SFU_LANES=4`` builds every target of the derivative from its design
+file into ``build/x4``, and ``make x4-signoff`` builds it from the RTL to
+GDS and runs sign-off. The layout scripts loop over LANES: the south pairs
+are mirror images of the north ones, and each pair's map channel, mouth,
+exit and spare keep-out are taken from the side its pins face. Instance
+names carry the prefix ``u_sfu.`` of the derivative's top, and the BIST
+inputs get a kept branch to each east lane, as lane 1 has in the two-lane
+block. Each of these was checked on the derivative's floorplan with the
+floorplan check of four lanes.
+
 Power
 ~~~~~
 
@@ -1553,3 +1614,11 @@ The total is 1.80 times the two-lane block's. The derivative's sign-off
 configuration holds the measured power to 53.1 mW. The budget is an
 estimate by scaling, and the first layout's sign-off power is judged
 against it.
+
+RTL freeze
+~~~~~~~~~~
+
+The derivative's RTL is frozen at the RTL of 29b435e, which x4-pass-1
+built and ran through sign-off. Its outline is fixed with it: a die of
+3,453.60 x 2,158.38 um (7,454,181 um2) with a core of 3,413.28 x 2,113.02
+um. The two-lane block's RTL and netlist are release 1.6's.
