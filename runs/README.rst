@@ -863,6 +863,15 @@ or report lines, the diagnosis and the fix.
      -
      -
      - rows of runs/signoff.csv
+   * - fn-x4, fn-x4-s2
+     - 991974b
+     - sign-off's function checks at four lanes, draws 1 and 2
+     -
+     -
+     -
+     -
+     -
+     - mutants 30/30 and 16/20; 28/30 and 19/20
 
 Records: ``synth_first.rst`` (synth-1), ``place_first.rst`` (place-1 to
 place-3), ``route_first.rst`` (gds-1 to gds-3), ``signoff_first.rst``
@@ -887,4 +896,4 @@ synth-140, g0 to g2, so-g0 to so-g2, seeds-pre, rtl-a, cand, cand-B,
 fn-1.6, fn-1.6-s2, fn-1.6-140, fn140, s117, full-1.6, full-1.6b, rec-6,
 base-140-power, seeds-1.6, exit-1.6 and release-1.6); ``x4_first_pass.rst`` (four-lane derivative: synth-x4-1,
 place-x4-1, place-x4-2, gds-x4-2, synth-x4-2, x4-pass-a, x4-pass-1,
-place-x4-s2, place-x4-s3 and x4-record).
+place-x4-s2, place-x4-s3, x4-record, fn-x4 and fn-x4-s2).

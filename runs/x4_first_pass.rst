@@ -223,6 +223,55 @@ x4-record ran ``signoff run signoff/leucite_sfu_x4.toml --record --only
 bench,size,placement,routing,power,slack,constrained,exceptions`` on
 x4-pass-1's build and wrote the derivative's rows of ``runs/signoff.csv``.
 
+Coverage and mutants at four lanes
+----------------------------------
+
+After x4-pass-1 the testbench gained route changes committed under
+full-rate traffic at every phase of the frame, the bumpless-transfer check
+of the handover run (X5 of the design review) and tests aimed at the
+survivors of the first draws. fn-x4 and fn-x4-s2 ran sign-off's function
+checks on 991974b at four lanes (``--only lock,design,bench,coverage,
+mutants``, and ``--only mutants --seed 2``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Run
+     - All mutants
+     - Control mutants
+     - Survivors
+   * - x4-pass-1 (d9a12c9)
+     - 30 of 30
+     - 16 of 20
+     - 99, 101, 104, 107 (control)
+   * - fn-x4 (991974b)
+     - 30 of 30
+     - 16 of 20
+     - 99, 101, 104, 107 (control)
+   * - fn-x4-s2 (991974b)
+     - 28 of 30
+     - 19 of 20
+     - 2, 22; 92 (control)
+
+Coverage in fn-x4 is 99.77 % of lines and 99.69 % of branches, as in
+x4-pass-1. Both draws pass their bars (85 % and 70 %), but seven survivors
+stay without a better test, and only survivor 2 was analysed:
+
+* 99: the case match of ``if (!request)`` inverted in lane 1's map_busy.
+  The bench's later test aimed at it did not catch the drawn mutant.
+* 101 and 107: core_idle and lane 0's map_refused lose their reset.
+* 104: macro_ren loaded while ``access`` is low.
+* 2: the token enters only at the end of the commit window, never with a
+  strobe. By reading the frame control and the interface's commit timing,
+  only a carrier in cycle 6 after the COMMIT edge, with the request seen
+  a cycle late, shows the difference at four lanes, where the window then
+  ends in cycle 7. The bench places its carriers in cycle 6 but does not
+  sweep the ring clock's phase against core_clk. This was not simulated.
+* 22: lane 3's map request synchronizer loses the reset of its second
+  stage.
+* 92: next_read stuck at 1 in lane 0's grating wrapper.
+
 Not run
 -------
 
