@@ -255,22 +255,36 @@ mutants``, and ``--only mutants --seed 2``).
      - 2, 22; 92 (control)
 
 Coverage in fn-x4 is 99.77 % of lines and 99.69 % of branches, as in
-x4-pass-1. Both draws pass their bars (85 % and 70 %), but seven survivors
-stay without a better test, and only survivor 2 was analysed:
+x4-pass-1. Both draws pass their bars (85 % and 70 %), and seven survivors
+stay without a better test. The reasons below come from reading the RTL
+and the interface document, not from a proof:
 
-* 99: the case match of ``if (!request)`` inverted in lane 1's map_busy.
-  The bench's later test aimed at it did not catch the drawn mutant.
-* 101 and 107: core_idle and lane 0's map_refused lose their reset.
-* 104: macro_ren loaded while ``access`` is low.
+* 99: the DONE state match inverted in lane 1's map_busy, so busy falls a
+  cycle later after a normal access. It would fall early only for a
+  request dropped between ACCESS and CAPTURE, and no new request can reach
+  the core then while the ring holds the acknowledge.
+* 101: core_idle loses its reset, which changes only what STATUS shows as
+  IDLE while the core is held in reset. The interface does not say what
+  IDLE reads then.
+* 104: macro_ren loaded while ``access`` is low, an idle pin of the SRAM
+  (as the two-lane block's survivor 99 in ``mutants.rst``).
+* 107: lane 0's map_refused loses its reset. It is always written with
+  the acknowledge, before the ring reads it.
 * 2: the token enters only at the end of the commit window, never with a
-  strobe. By reading the frame control and the interface's commit timing,
-  only a carrier in cycle 6 after the COMMIT edge, with the request seen
-  a cycle late, shows the difference at four lanes, where the window then
-  ends in cycle 7. The bench places its carriers in cycle 6 but does not
-  sweep the ring clock's phase against core_clk. This was not simulated.
+  strobe. At four lanes the only strobe that must carry the token, in
+  cycle 6 after the COMMIT edge, falls in the window's last cycle in the
+  zero-delay simulation, so the token enters with it either way, and an
+  earlier strobe that does not take the token is an outcome the interface
+  allows.
 * 22: lane 3's map request synchronizer loses the reset of its second
-  stage.
-* 92: next_read stuck at 1 in lane 0's grating wrapper.
+  stage. The clock runs through every legal core reset, so the stage takes
+  its reset value from the first stage anyway.
+* 92: next_read stuck at 1 in lane 0's grating wrapper, extra idle reads
+  of the SRAM.
+
+The two-lane draws on the same commit (fn-x2 and fn-x2-s2, and the release
+run release-x4 for the first draw) gave 28 of 30 and 20 of 20 (survivors 2
+and 10) and 30 of 30 and 19 of 20 (survivor 99), as in release 1.6.
 
 Not run
 -------

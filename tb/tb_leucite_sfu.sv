@@ -2500,6 +2500,9 @@ module tb_leucite_sfu;
   // Route changes committed under full-rate traffic with the COMMIT edge at
   // every phase of the frame. The first strobe after the edge falls in a
   // free cycle of the window, and the outputs show whether it took the token.
+  // The traffic start moves by a cycle each time, because the COMMIT edge is
+  // a ring_clk edge and keeps its phase to core_clk when the ring period is
+  // close to a whole number of core cycles (7 at 7.14 ns).
   task automatic commit_full_rate();
     traffic_guard = 1'b0;
     commit_either = 1'b1;
@@ -2508,11 +2511,11 @@ module tb_leucite_sfu;
       cfg_push(1, 1, $urandom);
       ring_flush();
       fork
-        traffic(8, FRAME);
         begin
           core_wait(n);
-          commit_run(1'b1);
+          traffic(8, FRAME);
         end
+        commit_run(1'b1);
       join
     end
     drain();
