@@ -872,6 +872,36 @@ or report lines, the diagnosis and the fix.
      -
      -
      - mutants 30/30 and 16/20; 28/30 and 19/20
+   * - release-x4a
+     - 991974b
+     - two-lane release command; leucite_sfu SIGNOFF PASS (32), the 140
+       MHz configuration's bench failed (the full-rate commit test's own
+       precondition); stopped
+     - +1.110 (117.5)
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - as rec-6
+   * - ci-x4
+     - 015dfd5
+     - .ci/run on a clean clone, both blocks side by side; passed
+     -
+     -
+     -
+     -
+     -
+     - 18 minutes 15 seconds
+   * - release-x4
+     - 015dfd5
+     - two-lane release command; SIGNOFF PASS for both configurations, 32
+       and 31 passed
+     - +1.110 (117.5); +0.248 (140)
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - as rec-6, views equal to views/1.6; 56 minutes
 
 Records: ``synth_first.rst`` (synth-1), ``place_first.rst`` (place-1 to
 place-3), ``route_first.rst`` (gds-1 to gds-3), ``signoff_first.rst``
@@ -896,4 +926,5 @@ synth-140, g0 to g2, so-g0 to so-g2, seeds-pre, rtl-a, cand, cand-B,
 fn-1.6, fn-1.6-s2, fn-1.6-140, fn140, s117, full-1.6, full-1.6b, rec-6,
 base-140-power, seeds-1.6, exit-1.6 and release-1.6); ``x4_first_pass.rst`` (four-lane derivative: synth-x4-1,
 place-x4-1, place-x4-2, gds-x4-2, synth-x4-2, x4-pass-a, x4-pass-1,
-place-x4-s2, place-x4-s3, x4-record, fn-x4 and fn-x4-s2).
+place-x4-s2, place-x4-s3, x4-record, fn-x4, fn-x4-s2, release-x4a, ci-x4 and
+release-x4).

@@ -283,7 +283,7 @@ and the interface document, not from a proof:
   of the SRAM.
 
 The two-lane draws on the same commit (fn-x2 and fn-x2-s2, and the release
-run release-x4 for the first draw) gave 28 of 30 and 20 of 20 (survivors 2
+run release-x4a for the first draw) gave 28 of 30 and 20 of 20 (survivors 2
 and 10) and 30 of 30 and 19 of 20 (survivor 99), as in release 1.6.
 
 Not run
@@ -293,3 +293,23 @@ The project's own scan-shift and four-state reset simulations, the spare,
 synchronizer and Liberty checks, views and the ID rehearsal were not run on
 the derivative. Placement seeds were run to placement only (seeds 2 and
 3), and the lost routing reserve was not judged across seeds.
+
+Two-lane release runs
+---------------------
+
+release-x4a ran ``make signoff SIGNOFF_ARGS=--release`` on a clean
+checkout of 991974b. leucite_sfu ended in SIGNOFF PASS (32 checks, the
+rebuilt views equal to ``views/1.6``, record 17 of 17), and the 140 MHz
+configuration failed its bench: the commit run's new full-rate test
+reported ``bench: no strobe fell in a free cycle of a commit window``. At
+7.14 ns the ring period is 7.003 core cycles, so the COMMIT edge kept its
+phase to core_clk while the test moved the commit start a cycle at a time,
+and no strobe met a free cycle. The test now moves the traffic start
+instead (015dfd5), and its runs at 7.14 and 8.51 ns and at four lanes saw
+strobes in free cycles with and without the token (2 and 3, 3 and 3, 3 and
+5). The run was stopped there and repeated as release-x4 on 015dfd5,
+which ended in SIGNOFF PASS for leucite_sfu (32 checks) and
+leucite_sfu_140 (31 checks) in 56 minutes, with the rebuilt views
+equal to ``views/1.6`` and the record's figures those of rec-6. CI passed
+on a clean clone of 015dfd5 in 18 minutes 15 seconds (ci-x4).
+
