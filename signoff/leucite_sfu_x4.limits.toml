@@ -89,3 +89,6 @@ max = 4
 figure = "bench_latency_cycles"
 max = 32
 
+[[goal]]
+figure = "die_area_um2"
+max = 7454200
