@@ -85,3 +85,14 @@ extra_rules = false
 [[goal]]
 figure = "power_mw"
 max = 53.1
+
+# MARGINS
+# The derivative is the 117.5 MHz grade and keeps the two-lane block's
+# margins. x4-pass-1 left setup at +0.410 ns and hold at +0.065 ns.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.40
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05
