@@ -398,7 +398,7 @@ $(LAYOUT_DIR)/reports/6_final_sram_slew.rpt: $(LAYOUT_DIR)/6_final.odb scripts/s
 # that run's own total beside it.
 POWER_SIGNOFF_DIR ?= build/signoff/leucite_sfu
 export POWER_SIGNOFF_DIR
-POWER_GROUPS = python3 scripts/power_groups.py --clock-cells $(LAYOUT_DIR)/reports/6_final_clock_cells.tsv \
+POWER_GROUPS = python3 scripts/power_groups.py $(if $(INSTANCE_PREFIX),--prefix $(INSTANCE_PREFIX)) --clock-cells $(LAYOUT_DIR)/reports/6_final_clock_cells.tsv \
   --signoff $(POWER_SIGNOFF_DIR)/report.json --signoff-instances $(POWER_SIGNOFF_DIR)/power/instances.tsv
 
 .PHONY: power-report test-power-report

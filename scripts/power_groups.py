@@ -119,6 +119,7 @@ def main():
     parser.add_argument("--signoff", required=True, help="report.json of the sign-off run")
     parser.add_argument("--signoff-instances", help="per-instance power list of the same sign-off run, "
                         "grouped alike in a column of its own")
+    parser.add_argument("--prefix", default="", help="instance path of the block in its top, left out of unit names")
     args = parser.parse_args()
 
     instances = read_table(args.instances, INSTANCE_HEADER, parse_instance)
@@ -167,7 +168,9 @@ def main():
     for name, cell in cells.items():
         if group_of(name, cell["master"], instances[name][1][3], cell) != "Registers":
             continue
-        unit = units[name.split(".")[0]]
+        if not name.startswith(args.prefix):
+            fail(f"{name} is outside {args.prefix}")
+        unit = units[name[len(args.prefix):].split(".")[0]]
         unit[0] += 1
         unit[1] += instances[name][1][3]
         if not cell["clock_in"]:
