@@ -26,11 +26,13 @@ NETLIST_SIM_OPTIONS = -nospecify
 
 # SCAN SHIFT
 # Chain lengths are traced in the netlist and must agree with the stitch
-# log. An empty SCAN_STITCH_LOG leaves that comparison out. SCAN_OFF_CHAIN
-# names registers that a metal change leaves off the chains.
+# log and be balanced within SCAN_BALANCE_LIMIT. An empty SCAN_STITCH_LOG
+# leaves the comparison out. SCAN_OFF_CHAIN names registers that a metal
+# change leaves off the chains.
 SCAN_DIR = $(OWN_CHECKS_DIR)/scan_shift
 SCAN_OFF_CHAIN ?=
-SCAN_TRACE_OPTIONS = --chains $(SCAN_CHAINS) $(foreach name,$(SCAN_OFF_CHAIN),--off-chain $(name))
+SCAN_TRACE_OPTIONS = --chains $(SCAN_CHAINS) --balance $(SCAN_BALANCE_LIMIT) \
+  $(foreach name,$(SCAN_OFF_CHAIN),--off-chain $(name))
 
 scan-shift: $(FINAL_NETLIST)
 	@mkdir -p $(SCAN_DIR)
@@ -41,7 +43,9 @@ scan-shift: $(FINAL_NETLIST)
 	  $(NETLIST_SIM_OPTIONS) -f $(SCAN_DIR)/chains.args +period_ns=$(SCAN_PERIOD_NS)
 
 # The shift must fail on a copy of the netlist with one chain cut in the
-# middle, on that chain alone, and with a non-zero exit.
+# middle, on that chain alone, and with a non-zero exit. The trace must
+# reject a netlist of two chains of one and three flops, written by the
+# committed case's generator.
 SCAN_CUT_CHAIN ?= 3
 SCAN_TEST_DIR = $(OWN_CHECKS_DIR)/test_scan_shift
 
@@ -66,6 +70,13 @@ test-scan-shift: $(FINAL_NETLIST)
 	if [ $$status -ne 1 ] || ! grep -q "off-chain register .* is on a chain" $(SCAN_TEST_DIR)/off_chain.txt; then \
 	  echo "FAIL: the trace took a chained flop as off the chains"; exit 1; fi
 	@echo "the chain trace rejected a chained flop named as off the chains"
+	python3 tests/cases/scan_balance.py $(SCAN_TEST_DIR)/bad_balance.v
+	@status=0; $(SCAN_CHAINS_RUN) trace $(SCAN_TEST_DIR)/bad_balance.v --chains 2 --balance $(SCAN_BALANCE_LIMIT) \
+	  --report $(SCAN_TEST_DIR)/balance.rpt --plusargs $(SCAN_TEST_DIR)/balance.args \
+	  > $(SCAN_TEST_DIR)/balance.txt || status=$$?; cat $(SCAN_TEST_DIR)/balance.txt; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL  chain balance: 1 to 3 flops, 3.000 ' $(SCAN_TEST_DIR)/balance.txt; then \
+	  echo "FAIL: the chain trace passed chains of one and three flops"; exit 1; fi
+	@echo "the chain trace rejected the unbalanced chains"
 
 # RESET
 # One run on the RTL and one on the final netlist. Both are run, and
