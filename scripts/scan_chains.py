@@ -174,13 +174,21 @@ def command_trace(arguments, netlist, outputs):
             if logged.get(chain) != len(members):
                 problems.append(f"chain {chain}: {len(members)} flops in the netlist, "
                                 f"{logged.get(chain, 'none')} in the stitch log")
+    lengths = [len(members) for members, _ in chains]
+    if arguments.balance is not None:
+        balance = max(lengths) / min(lengths)
+        if balance > arguments.balance:
+            problems.append(f"chain balance: {min(lengths)} to {max(lengths)} flops, "
+                            f"{balance:.3f} (limit {arguments.balance:g})")
 
     lines = [f"netlist {arguments.netlist}", "",
              f"{'chain':>5} {'flops':>6} {'inverted':>8}  first flop / last flop"]
     for chain, (members, inverted) in enumerate(chains):
         lines.append(f"{chain:>5} {len(members):>6} {'yes' if inverted else 'no':>8}  "
                      f"{plain(members[0][0])} / {plain(members[-1][0])}")
-    lines.append(f"{'total':>5} {sum(len(members) for members, _ in chains):>6}")
+    lines.append(f"{'total':>5} {sum(lengths):>6}")
+    if arguments.balance is not None:
+        lines.append(f"longest to shortest {max(lengths) / min(lengths):.3f}, limit {arguments.balance:g}")
     lines += [f"FAIL  {problem}" for problem in problems]
     report = "\n".join(lines) + "\n"
     print(report, end="")
@@ -231,6 +239,7 @@ def main():
     trace.add_argument("--order", help="every flop with its chain and position")
     trace.add_argument("--off-chain", action="append", default=[],
                        help="scan flop that a metal change leaves off the chains, repeated")
+    trace.add_argument("--balance", type=float, help="largest ratio of the longest chain to the shortest")
 
     cut = commands.add_parser("cut")
     cut.add_argument("netlist")
