@@ -15,8 +15,9 @@ cache=$(dirname "$log")/cache
 start=$(date +%s.%N)
 
 # A hung run is ended after ten minutes and counts as a failure.
+threads=${SIM_THREADS:-4}
 timeout 600 poppy sim -f "$sources" --top "$top" --timescale 1ns/1ps --seed 1 \
-  --threads 4 --build-threads 4 --cache "$cache" "$@" > "$log" 2>&1
+  --threads "$threads" --build-threads "$threads" --cache "$cache" "$@" > "$log" 2>&1
 status=$?
 
 seconds=$(echo "$(date +%s.%N) - $start" | bc)

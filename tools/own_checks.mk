@@ -16,6 +16,8 @@ SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SRAM_MODEL_FILES = $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_512x32_c2_bm_bist.v
 KIT_MODEL_FILES = +define+FUNCTIONAL $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODEL_FILES) \
   $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v
+# The benches instantiate the derivative's top when SFU_LANES is defined.
+BENCH_DEFINES = $(if $(filter 4,$(SFU_LANES)),+define+SFU_LANES=$(SFU_LANES))
 SCAN_CHAINS_RUN = python3 scripts/scan_chains.py --cells $(CELL_MODELS)/sg13g2_stdcell.v \
   $(foreach model,$(SRAM_MODEL_FILES),--cells $(model))
 
@@ -38,7 +40,7 @@ scan-shift: $(FINAL_NETLIST)
 	@mkdir -p $(SCAN_DIR)
 	$(SCAN_CHAINS_RUN) trace $(FINAL_NETLIST) $(SCAN_TRACE_OPTIONS) $(if $(SCAN_STITCH_LOG),--stitch-log $(SCAN_STITCH_LOG)) \
 	  --report $(SCAN_DIR)/chains.rpt --plusargs $(SCAN_DIR)/chains.args --order $(SCAN_DIR)/chain_order.txt
-	@printf '%s\n' $(KIT_MODEL_FILES) $(FINAL_NETLIST) tb/scan_shift_tb.sv > $(SCAN_DIR)/sources.f
+	@printf '%s\n' $(KIT_MODEL_FILES) $(BENCH_DEFINES) $(FINAL_NETLIST) tb/scan_shift_tb.sv > $(SCAN_DIR)/sources.f
 	$(OWN_SIM) scan_shift_tb $(SCAN_DIR)/sources.f $(SCAN_DIR)/final/sim.log "SCAN SHIFT PASS" \
 	  $(NETLIST_SIM_OPTIONS) -f $(SCAN_DIR)/chains.args +period_ns=$(SCAN_PERIOD_NS)
 
@@ -55,7 +57,7 @@ test-scan-shift: $(FINAL_NETLIST)
 	  --report $(SCAN_TEST_DIR)/chains.rpt --plusargs $(SCAN_TEST_DIR)/chains.args \
 	  --order $(SCAN_TEST_DIR)/chain_order.txt > /dev/null
 	$(SCAN_CHAINS_RUN) cut $(FINAL_NETLIST) --chain $(SCAN_CUT_CHAIN) --output $(SCAN_TEST_DIR)/cut_chain.v
-	@printf '%s\n' $(KIT_MODEL_FILES) $(SCAN_TEST_DIR)/cut_chain.v tb/scan_shift_tb.sv > $(SCAN_TEST_DIR)/sources.f
+	@printf '%s\n' $(KIT_MODEL_FILES) $(BENCH_DEFINES) $(SCAN_TEST_DIR)/cut_chain.v tb/scan_shift_tb.sv > $(SCAN_TEST_DIR)/sources.f
 	@status=0; $(OWN_SIM) scan_shift_tb $(SCAN_TEST_DIR)/sources.f $(SCAN_TEST_DIR)/cut/sim.log "SCAN SHIFT PASS" \
 	  $(NETLIST_SIM_OPTIONS) -f $(SCAN_TEST_DIR)/chains.args +period_ns=$(SCAN_PERIOD_NS) || status=$$?; \
 	if [ $$status -eq 0 ]; then echo "FAIL: the scan shift passed a netlist with chain $(SCAN_CUT_CHAIN) cut"; exit 1; fi; \
@@ -83,10 +85,10 @@ test-scan-shift: $(FINAL_NETLIST)
 # either failing fails the target.
 RESET_DIR = $(OWN_CHECKS_DIR)/reset_x
 
-reset-x: $(FINAL_NETLIST)
+reset-x: $(FINAL_NETLIST) $(RTL_FILE_LIST)
 	@mkdir -p $(RESET_DIR)
-	@printf '%s\n' $(KIT_MODEL_FILES) "-f $(RTL_FILE_LIST)" tb/reset_x_tb.sv > $(RESET_DIR)/rtl.f
-	@printf '%s\n' $(KIT_MODEL_FILES) $(FINAL_NETLIST) tb/reset_x_tb.sv > $(RESET_DIR)/final.f
+	@printf '%s\n' $(KIT_MODEL_FILES) $(BENCH_DEFINES) "-f $(RTL_FILE_LIST)" tb/reset_x_tb.sv > $(RESET_DIR)/rtl.f
+	@printf '%s\n' $(KIT_MODEL_FILES) $(BENCH_DEFINES) $(FINAL_NETLIST) tb/reset_x_tb.sv > $(RESET_DIR)/final.f
 	@failed=""; \
 	echo "== RTL"; \
 	$(OWN_SIM) reset_x_tb $(RESET_DIR)/rtl.f $(RESET_DIR)/rtl/sim.log "RESET X PASS" || failed="the RTL"; \
@@ -100,13 +102,13 @@ reset-x: $(FINAL_NETLIST)
 # reset, since they hold their value until a slot is output.
 RESET_TEST_DIR = $(OWN_CHECKS_DIR)/test_reset_x
 
-test-reset-x:
+test-reset-x: $(RTL_FILE_LIST)
 	@mkdir -p $(RESET_TEST_DIR)
 	sed "s/^\( *\)handover <= '0;/\1;/" rtl/sfu_lane_handover.sv > $(RESET_TEST_DIR)/sfu_lane_handover.sv
 	@if cmp -s rtl/sfu_lane_handover.sv $(RESET_TEST_DIR)/sfu_lane_handover.sv; then \
 	  echo "FAIL: no handover reset found to remove"; exit 1; fi
-	@printf '%s\n' $(KIT_MODEL_FILES) > $(RESET_TEST_DIR)/sources.f
-	@sed 's,^rtl/sfu_lane_handover.sv$$,$(RESET_TEST_DIR)/sfu_lane_handover.sv,' rtl/files.f >> $(RESET_TEST_DIR)/sources.f
+	@printf '%s\n' $(KIT_MODEL_FILES) $(BENCH_DEFINES) > $(RESET_TEST_DIR)/sources.f
+	@sed 's,^rtl/sfu_lane_handover.sv$$,$(RESET_TEST_DIR)/sfu_lane_handover.sv,' $(RTL_FILE_LIST) >> $(RESET_TEST_DIR)/sources.f
 	@echo tb/reset_x_tb.sv >> $(RESET_TEST_DIR)/sources.f
 	@grep -q '^$(RESET_TEST_DIR)/sfu_lane_handover.sv$$' $(RESET_TEST_DIR)/sources.f || \
 	  { echo "FAIL: the RTL list has no sfu_lane_handover.sv to replace"; exit 1; }
