@@ -307,7 +307,7 @@ test-exit-vias: $(LAYOUT_DIR)/2_2_scan_swap.odb
 .PHONY: spare-leaves
 spare-leaves: $(LAYOUT_DIR)/6_final.def scripts/spare_clock_leaves.py
 	@mkdir -p $(LAYOUT_DIR)/reports
-	set -o pipefail; python3 scripts/spare_clock_leaves.py $(PLACEMENT_LEFS) --reach $(SPARE_REACH) $< | \
+	set -o pipefail; python3 scripts/spare_clock_leaves.py $(PLACEMENT_LEFS) --reach $(SPARE_REACH) --ring-mux $(RING_CLOCK_MUX) $< | \
 	  tee $(LAYOUT_DIR)/reports/spare_leaves.rpt
 
 # REHEARSAL OF AN ID CHANGE
@@ -616,17 +616,19 @@ views-commit:
 # Pins are fixed from the floorplan on, so any later DEF can stand in for
 # the final one (PIN_ORDER_DEF).
 PIN_ORDER_DEF ?= $(LAYOUT_DIR)/6_final.def
+PIN_ORDER_CSV ?= views/pin_order.csv
 
 pin-order-file: $(PIN_ORDER_DEF)
-	$(PIN_ORDER_REPORT) $< --output views/pin_order.csv
+	$(PIN_ORDER_REPORT) $< --output $(PIN_ORDER_CSV)
 
 check-pin-order-file: $(PIN_ORDER_DEF)
 	@mkdir -p $(LAYOUT_DIR)
 	$(PIN_ORDER_REPORT) $< --output $(LAYOUT_DIR)/pin_order.csv
-	@diff -q views/pin_order.csv $(LAYOUT_DIR)/pin_order.csv > /dev/null || \
-	  { diff views/pin_order.csv $(LAYOUT_DIR)/pin_order.csv | head -20; \
-	    echo "FAIL: views/pin_order.csv differs from the layout, run make pin-order-file"; exit 1; }
-	@echo "views/pin_order.csv matches the layout"
+	@test -s $(PIN_ORDER_CSV) || { echo "FAIL: $(PIN_ORDER_CSV) is missing"; exit 1; }
+	@diff -q $(PIN_ORDER_CSV) $(LAYOUT_DIR)/pin_order.csv > /dev/null || \
+	  { diff $(PIN_ORDER_CSV) $(LAYOUT_DIR)/pin_order.csv | head -20; \
+	    echo "FAIL: $(PIN_ORDER_CSV) differs from the layout, run make pin-order-file"; exit 1; }
+	@echo "$(PIN_ORDER_CSV) matches the layout"
 
 # LEF ABSTRACT
 LEF_CHECK = python3 scripts/check_lef.py --free-layer TopMetal2 --supply-layer TopMetal1 \
@@ -702,9 +704,11 @@ SPARE_REACH ?= 150
 SPARE_TIE_FANOUT ?= 8
 SPARE_ID_BITS ?= 16
 SPARE_ID_DISTANCE ?= 10
+# The ID ties are named below the top's instance path.
+SPARE_ID_OPTION = $(if $(INSTANCE_PREFIX),--id-pattern '^$(subst .,\.,$(INSTANCE_PREFIX))u_ring_ctrl\.u_id\.g_bit\[(\d+)\](?:\.g_high|\.g_low)?\.u_cell$$')
 SPARE_CHECK = python3 scripts/check_spares.py $(PLACEMENT_LEFS) --mix "$(SPARE_MIX_CHECK)" \
   --min-fraction $(SPARE_MIN_FRACTION) --reach $(SPARE_REACH) --tie-fanout $(SPARE_TIE_FANOUT) \
-  --id-bits $(SPARE_ID_BITS) --id-distance $(SPARE_ID_DISTANCE)
+  --id-bits $(SPARE_ID_BITS) --id-distance $(SPARE_ID_DISTANCE) $(SPARE_ID_OPTION)
 
 # The ID is 0x5F30 + LANES, at LANES = 2. After a metal-only change,
 # SPARE_USED names its connection list, SPARE_KEPT_TIES the inputs of used
@@ -762,6 +766,7 @@ test-check-spares: SPARE_REACH = 150
 test-check-spares: SPARE_TIE_FANOUT = 8
 test-check-spares: SPARE_ID_BITS = 16
 test-check-spares: SPARE_ID_DISTANCE = 10
+test-check-spares: SPARE_ID_OPTION =
 test-check-spares:
 	@mkdir -p $(LAYOUT_DIR)/tests
 	@$(call spare_good,good,$(SPARE_CASE_ID))

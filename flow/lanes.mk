@@ -21,6 +21,16 @@ SYNTH_FILE_LIST = build/x4/synth/files.f
 NETLIST = build/x4/synth/leucite_sfu_x4.v
 LAYOUT_DIR = build/x4/layout
 SIGNOFF_CONFIG = signoff/leucite_sfu_x4.toml
+VIEWS_DIR = build/x4/views
+VIEWS_TARGET = views/x4-1.0
+PIN_ORDER_CSV = views/x4-1.0/pin_order.csv
+OWN_CHECKS_DIR = build/x4/own_checks
+RTL_FILE_LIST = build/x4/synth/files.f
+# The ID is 0x5F30 + LANES. The shared synchronizers hold seven bits and
+# each lane adds its map request and two handshake bits, 7 + 3 x 4 = 19
+# pairs, and the two reset synchronizers add two pairs each.
+SPARE_ID_VALUE = 0x5F34
+SYNC_PAIRS = 23
 # The derivative is built and signed off at the specification's grade alone.
 export SFU_GRADE = 117.5
 else ifneq ($(SFU_LANES),2)
