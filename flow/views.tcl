@@ -4,6 +4,7 @@ source flow/util.tcl
 # clock-to-output and hide hold misses at the chip level.
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEWS_DIR)
+set design $::env(DESIGN_NAME)
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
@@ -32,16 +33,16 @@ read_spef $::env(LAYOUT_DIR)/6_final_$corner.spef
 # scan_out is held low here and has no arc, and scan_in keeps only its
 # functional budget. Shift is timed on the block's netlist with the shift
 # constraints.
-write_timing_model -library_name leucite_sfu_$corner $views/leucite_sfu_$corner.lib
+write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 
 # ABSTRACT, NETLIST AND CONSTRAINTS
 # The constraints are written as the layout resolved them, with each budget
 # counted from its reference register, so they need no script of their own.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/leucite_sfu.lef
-  write_verilog -include_pwr_gnd $views/leucite_sfu_supply.v
-  write_sdc -no_timestamp $views/leucite_sfu_func.sdc
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  write_verilog -include_pwr_gnd $views/${design}_supply.v
+  write_sdc -no_timestamp $views/${design}_func.sdc
   set_mode shift
   read_sdc $::env(SHIFT_SDC_FILE)
-  write_sdc -no_timestamp $views/leucite_sfu_shift.sdc
+  write_sdc -no_timestamp $views/${design}_shift.sdc
 }

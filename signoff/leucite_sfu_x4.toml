@@ -12,6 +12,28 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# HAND-OFF VIEWS
+# Written by make SFU_LANES=4 views, copied to views/x4-1.0 by make
+# SFU_LANES=4 views-commit
+
+[[rebuilt]]
+committed = "views/x4-1.0/leucite_sfu_x4.lef"
+built = "build/x4/views/leucite_sfu_x4.lef"
+
+[[rebuilt]]
+committed = "views/x4-1.0/leucite_sfu_x4_*.lib"
+built = "build/x4/views/leucite_sfu_x4_*.lib"
+
+[[rebuilt]]
+committed = "views/x4-1.0/pin_order.csv"
+built = "build/x4/views/pin_order.csv"
+
+# The final layout's manifest, the start that a later metal-only change
+# must match
+[[rebuilt]]
+committed = "views/x4-1.0/manifest.txt"
+built = "build/x4/views/manifest.txt"
+
 # MODES
 [[mode]]
 name = "func"
