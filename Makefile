@@ -546,8 +546,35 @@ x4-early-synth:
 	signoff run $(X4_CONFIG) --early build/x4/synth/leucite_sfu_x4.v --out build/signoff/x4_early_synth
 
 x4-ci: x4-function x4-synth
-	$(X4) check-pin-order ci-place-checks check-floorplan-stitched
+	$(X4) check-pin-order test-check-floorplan-x4 ci-place-checks check-floorplan-stitched
 	$(MAKE) x4-early-synth
+
+# The four-lane check must reject the committed bad floorplan with exit
+# code 1, for lane 2's grating SRAM in the wrong orientation and its pin on
+# TopMetal2, report its own listed item open, reject its stale row and
+# leave the two-lane block's row unread.
+.PHONY: test-check-floorplan-x4
+test-check-floorplan-x4:
+	@test "$(SFU_LANES)" = 4 || { echo "FAIL: test-check-floorplan-x4 runs with SFU_LANES=4"; exit 1; }
+	@mkdir -p $(LAYOUT_DIR)/tests
+	@$(FLOORPLAN_CHECK) --chains $(SCAN_CHAINS) tests/cases/bad_floorplan_x4.def \
+	  > $(LAYOUT_DIR)/tests/bad_floorplan_x4.txt; status=$$?; \
+	cat $(LAYOUT_DIR)/tests/bad_floorplan_x4.txt; \
+	if [ $$status -ne 1 ]; then echo "FAIL: exit code $$status on the bad floorplan"; exit 1; fi; \
+	grep -q '^FAIL  macro orientation: u_sfu\.g_lane\[2\]\.u_grating\.u_macro FIXED S (want FS)' $(LAYOUT_DIR)/tests/bad_floorplan_x4.txt && \
+	grep -q '^FAIL  TopMetal2 empty' $(LAYOUT_DIR)/tests/bad_floorplan_x4.txt || \
+	  { echo "FAIL: the bad floorplan was not rejected for its known faults"; exit 1; }
+	@echo "check_floorplan.py rejected the bad four-lane floorplan"
+	@$(FLOORPLAN_CHECK) --chains $(SCAN_CHAINS) --pending tests/cases/floorplan_pending_x4.txt tests/cases/bad_floorplan_x4.def \
+	  > $(LAYOUT_DIR)/tests/bad_floorplan_x4_pending.txt; status=$$?; \
+	if [ $$status -ne 1 ]; then echo "FAIL: exit code $$status on the bad floorplan with open items"; exit 1; fi; \
+	grep -q '^OPEN  TopMetal2 empty' $(LAYOUT_DIR)/tests/bad_floorplan_x4_pending.txt && \
+	grep -q '^FAIL  macro orientation: u_sfu\.g_lane\[2\]\.u_grating' $(LAYOUT_DIR)/tests/bad_floorplan_x4_pending.txt && \
+	grep -q '^FAIL  signoff/pending: floorplan-x4-TopMetal2-gap is listed' $(LAYOUT_DIR)/tests/bad_floorplan_x4_pending.txt && \
+	! grep -q ' floorplan-TopMetal2-' $(LAYOUT_DIR)/tests/bad_floorplan_x4_pending.txt || \
+	  { cat $(LAYOUT_DIR)/tests/bad_floorplan_x4_pending.txt; \
+	    echo "FAIL: open items were not reported open, or a listed item that does not fail was not rejected"; exit 1; }
+	@echo "check_floorplan.py reported the listed four-lane item open and rejected the stale row"
 
 # The floorplan and scan targets on the stitched placement, with the
 # utilization of the first global placement
