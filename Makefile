@@ -508,8 +508,9 @@ signoff:
 
 # FOUR-LANE DERIVATIVE
 # These targets set SFU_LANES=4 themselves. x4-signoff builds leucite_sfu_x4
-# from its sources to GDS in build/x4 and runs the sign-off command with
-# every check. x4-early runs the early sign-off on the stitched placement,
+# from its sources to GDS and its views in build/x4, then runs the project's
+# own checks and the sign-off command with every check. Every step runs, and
+# any failure fails the target. x4-early runs the early sign-off on the stitched placement,
 # and x4-ci is what CI runs for the derivative: the function checks of
 # sign-off, synthesis, the flow through the scan stitch with its checks and
 # the early sign-off on the synthesized netlist. On the stitched placement
@@ -533,8 +534,23 @@ x4-early:
 	$(X4) ci-place-checks check-floorplan-stitched
 	signoff run $(X4_CONFIG) --early $(X4_STITCHED_DEF) --out build/signoff/x4_early
 
+# The derivative's own checks, on its layout and views. The pins of its
+# abstract are compared with the committed views by sign-off, as it has
+# no earlier release whose pins it must keep.
+X4_OWN_CHECKS = check-floorplan test-check-floorplan-x4 check-top-metal scan-shift test-scan-shift reset-x test-reset-x clock-tree \
+  check-spares test-check-spares spare-leaves check-sync-distance test-check-sync-distance \
+  check-lef test-check-lef check-liberty test-check-liberty check-pin-order-file
+
 x4-signoff: x4-gds
-	ulimit -s unlimited; signoff run $(X4_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/leucite_sfu_x4
+	$(X4) views
+	@failed=""; \
+	for check in $(X4_OWN_CHECKS); do \
+	  $(X4) $$check || failed="$$failed $$check"; \
+	done; \
+	ulimit -s unlimited; \
+	signoff run $(X4_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/leucite_sfu_x4 || \
+	  failed="$$failed signoff:$(X4_CONFIG)"; \
+	if [ -n "$$failed" ]; then echo "make x4-signoff: failed:$$failed"; exit 1; fi
 
 x4-function:
 	signoff run $(X4_CONFIG) --only lock,design,bench -j 8 --out build/signoff/x4_function
