@@ -902,6 +902,16 @@ or report lines, the diagnosis and the fix.
      - 0
      - 0
      - as rec-6, views equal to views/1.6; 56 minutes
+   * - own-x4-1
+     - 161c841
+     - views and the derivative's own checks on x4-pass-1's layout; spare
+       reach failed, pin order file not yet committed
+     - as x4-pass-1
+     -
+     -
+     -
+     -
+     - 2,480 spares (1.83 %), worst reach 218.25 um
 
 Records: ``synth_first.rst`` (synth-1), ``place_first.rst`` (place-1 to
 place-3), ``route_first.rst`` (gds-1 to gds-3), ``signoff_first.rst``
@@ -926,5 +936,5 @@ synth-140, g0 to g2, so-g0 to so-g2, seeds-pre, rtl-a, cand, cand-B,
 fn-1.6, fn-1.6-s2, fn-1.6-140, fn140, s117, full-1.6, full-1.6b, rec-6,
 base-140-power, seeds-1.6, exit-1.6 and release-1.6); ``x4_first_pass.rst`` (four-lane derivative: synth-x4-1,
 place-x4-1, place-x4-2, gds-x4-2, synth-x4-2, x4-pass-a, x4-pass-1,
-place-x4-s2, place-x4-s3, x4-record, fn-x4, fn-x4-s2, release-x4a, ci-x4 and
-release-x4).
+place-x4-s2, place-x4-s3, x4-record, fn-x4, fn-x4-s2, release-x4a, ci-x4,
+release-x4 and own-x4-1).

@@ -286,13 +286,107 @@ The two-lane draws on the same commit (fn-x2 and fn-x2-s2, and the release
 run release-x4a for the first draw) gave 28 of 30 and 20 of 20 (survivors 2
 and 10) and 30 of 30 and 19 of 20 (survivor 99), as in release 1.6.
 
+Own checks and views
+--------------------
+
+``make x4-signoff`` now builds the derivative's views and runs its own
+checks (``X4_OWN_CHECKS`` in the Makefile) before the sign-off command.
+own-x4-1 ran ``make SFU_LANES=4 views`` and each check of that list with
+the scripts of 161c841 on a copy of x4-pass-1's layout (built from
+d9a12c9), with 2 threads. Wall times are those of own-x4-1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 56 10
+
+   * - Target
+     - Result
+     - Figures
+     - Time (s)
+   * - views
+     - written
+     - abstract, Liberty at both corners, constraints of both modes, pin
+       order (196 north, 769 south pins) and manifest in build/x4/views
+     - 60
+   * - check-floorplan
+     - pass
+     - 46.65 % at the first placement, eight SRAMs in their orientations,
+       scan balance 2,486 to 2,487 flops
+     - 7
+   * - check-top-metal
+     - pass
+     - no shape on TopVia2 or TopMetal2
+     - 9
+   * - scan-shift
+     - pass
+     - 8 chains of 2,486 and 2,487 flops (19,892), ratio 1.000 against
+       1.10, lengths as in the stitch log, every chain shifted
+     - 7
+   * - reset-x
+     - pass
+     - RTL and final netlist, 2,340 checks, no control output unknown
+     - 1
+   * - clock-tree
+     - exit 0
+     - core_clk mean insertion 2.119 ns (target 2.8 ns met), spread among
+       registers 1.399 ns (target 0.35 ns reported missed, not judged by
+       the report)
+     - 26
+   * - check-spares
+     - fail
+     - count 2,480 spares for 135,762 logic cells (1.83 %, limit 1.5 %),
+       248 complete groups, ID 0x5F34 with partners within 1.92 um;
+       reach fails, 4 of 160,654 cells beyond 150 um, worst 218.25 um
+     - 10
+   * - spare-leaves
+     - table
+     - 228 of 248 groups within 150 um of a free leaf, 69 of a free
+       ungated ring_clk leaf
+     - 9
+   * - check-sync-distance
+     - pass
+     - 23 pairs, worst 3.78 um, limit 20 um
+     - 6
+   * - check-lef
+     - pass
+     - 1,680 pins as in the DEF, die 3,453.6 x 2,158.38 um, TopMetal2
+       free
+     - 7
+   * - check-liberty
+     - pass
+     - 0 of 16 figures off by more than 20 ps at each corner
+     - 14
+   * - check-pin-order-file
+     - fail
+     - views/x4-1.0/pin_order.csv is not committed yet
+     - 7
+
+Each test target (test-check-floorplan-x4, test-scan-shift,
+test-reset-x, test-check-spares, test-check-sync-distance, test-check-lef
+and test-check-liberty) rejected its bad input in own-x4-1. The chain
+trace's new balance limit rejected chains of one and three flops, and the
+four-lane floorplan check rejected lane 2's grating SRAM in orientation S.
+
+Spare reach. The four cells beyond the reach are slew buffers that the
+routed repair (stage 5_3_eco) added east of the lane 0 and lane 2 mirror
+SRAMs, under the grating SRAM, at 540 to 589 um from the west edge. The
+spare grid has no group there, and the nearest complete groups stand 159
+to 218 um away. The check stays failing and is listed in signoff/pending.
+
+Views. After ``make SFU_LANES=4 views-commit`` into a scratch copy of
+views/x4-1.0, ``signoff run signoff/leucite_sfu_x4.toml --only rebuilt``
+passed 5 of 5, and again after the views were written a second time. The
+copy was removed, since the views are committed from the layout that
+closes. Until then the rebuilt check and check-pin-order-file fail on the
+missing files.
+
 Not run
 -------
 
-The project's own scan-shift and four-state reset simulations, the spare,
-synchronizer and Liberty checks, views and the ID rehearsal were not run on
-the derivative. Placement seeds were run to placement only (seeds 2 and
-3), and the lost routing reserve was not judged across seeds.
+The ID rehearsal and the routed placement seeds were not run on the
+derivative, and check-lef-pins does not apply to it. Placement seeds were
+run to placement only (seeds 2 and 3), and the lost routing reserve was not
+judged across seeds.
 
 Two-lane release runs
 ---------------------
