@@ -26,6 +26,32 @@ export NETWORK_CELLS = u_sfu.u_benes.*
 # on four rows either side of the channel's middle, so that each half of
 # the bus is about 1,710 um long. The repair buffers both halves.
 export ACT_BANK_ROWS = 4
+# Lane fences for the global placement: each lane takes the quadrant of its
+# SRAM pair, from the outer core edge inward, as wide as its cells need at
+# 58 % of the free sites. Each fence wraps its SRAM pair in an L. Filled at
+# 64 %, the filter split between the two arms of the L, and seeds 1 to 3
+# placed at -0.78, -0.51 and -0.33 ns (f1_difference to f2_error and
+# f5_gain to r1_ratio); at 58 % they placed at -0.15, -0.12 and +0.09 ns.
+# A band along the actuator channel stays free for the ring units at the
+# west end, and one along the south edge for the capture band under the
+# sensor pins.
+export LANE_FENCE_DENSITY = 0.58
+export LANE_FENCE_CHANNEL_MARGIN = 50
+export LANE_FENCE_SOUTH_MARGIN = 80
+export LANE_OUTPUT_REGISTERS = u_lane.u_handover.out_* u_lane.u_handover.handover*
+# Shared units fenced beside their pins, as unit and box (left, bottom,
+# right and top in um): the BIST port against the west edge north of the
+# actuator channel, beside the bist_* pins, and the frame control on the
+# centre line just above the capture band, within 200 um of sns_strobe.
+# Both are held at about half their boxes' free sites.
+export UNIT_FENCES = u_bist 20.16 1139.19 320.16 1289.19 u_frame 1656.8 102.68 1796.8 202.68
+# All lanes' output registers stand against the north edge under the 376 um
+# of fus_* pins, at about 56 % of a band 60 um deep. Unfenced, the placer
+# left the handover registers of lanes 2 and 3 at the actuator channel,
+# 1,150 um from their pins.
+export OUTPUT_REGISTER_FENCE = 1540.8 2075.7 1915.2 2135.7
+# The placer sees the channels as the legalizer does, full.
+export CHANNELS_FULL_AT_PLACEMENT = 1
 
 # CLOCK TREE
 # Taps: clock, group, top-level instances below u_sfu, number of taps. A

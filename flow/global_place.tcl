@@ -157,10 +157,263 @@ if {[info exists ::env(ACT_BANK_ROWS)]} {
   }
 }
 
+# FULL CHANNELS
+# The legalizer keeps every cell out of a partial blockage, but the placer
+# fills one up to its density: in a fenced placement of the derivative,
+# 5,269 cells stood in the channels after global placement and none after
+# legalization, and lane cells were moved up to 550 um, onto the first free
+# rows beyond the SRAM mouths. Where CHANNELS_FULL_AT_PLACEMENT is set, the
+# placer sees the channels as full blockages, and their densities return
+# after it.
+if {[info exists ::env(CHANNELS_FULL_AT_PLACEMENT)]} {
+  set channel_densities {}
+  foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+      lappend channel_densities $blockage [$blockage getMaxDensity]
+      $blockage setMaxDensity 0
+    }
+  }
+}
+
+# FENCES
+# Unfenced, the placer spread each lane of the derivative over two
+# quadrants and mixed the lanes near the centre, and pulled the frame
+# control and the BIST port towards the lanes, away from the sensor and
+# BIST pins whose inputs they take within the port budget. Where
+# LANE_FENCE_DENSITY is set, each lane with its SRAM wrappers, map access
+# and ring lane node goes into an exclusive region in the quadrant of its
+# SRAM pair. The region runs from the outer core edge inward until its free
+# sites hold the lane's cells at that density, so the centre column stays
+# free for the shared units. The lanes' output registers join none of the
+# lanes' regions; OUTPUT_REGISTER_FENCE holds them under the fus_* pins at
+# the north edge centre. UNIT_FENCES gives a box for each shared unit that
+# is fenced beside its pins, and the lanes' regions leave those boxes out.
+proc cut_boxes {boxes cuts} {
+  foreach cut $cuts {
+    lassign $cut c0 c1 c2 c3
+    set pieces {}
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$c2 <= $x0 || $c0 >= $x1 || $c3 <= $y0 || $c1 >= $y1} {
+        lappend pieces $box
+        continue
+      }
+      set bottom [expr {max($y0, $c1)}]
+      set top [expr {min($y1, $c3)}]
+      if {$y0 < $c1} {
+        lappend pieces [list $x0 $y0 $x1 $c1]
+      }
+      if {$c3 < $y1} {
+        lappend pieces [list $x0 $c3 $x1 $y1]
+      }
+      if {$x0 < $c0} {
+        lappend pieces [list $x0 $bottom $c0 $top]
+      }
+      if {$c2 < $x1} {
+        lappend pieces [list $c2 $bottom $x1 $top]
+      }
+    }
+    set boxes $pieces
+  }
+  return $boxes
+}
+
+# free room by weight: a partial blockage leaves its density
+proc free_room {boxes obstacles} {
+  set free 0.0
+  foreach box $boxes {
+    lassign $box left bottom right top
+    set free [expr {$free + double($right - $left) * ($top - $bottom)}]
+    foreach obstacle $obstacles {
+      lassign $obstacle x0 y0 x1 y1 weight
+      set dx [expr {min($x1, $right) - max($x0, $left)}]
+      set dy [expr {min($y1, $top) - max($y0, $bottom)}]
+      if {$dx > 0 && $dy > 0} {
+        set free [expr {$free - $weight * $dx * double($dy)}]
+      }
+    }
+  }
+  return $free
+}
+
+proc make_fence {name boxes insts} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  return [list $group $region]
+}
+
+proc cell_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+  }
+  return $area
+}
+
+if {[info exists ::env(LANE_FENCE_DENSITY)]} {
+  set prefix [string map {. \\.} [instance_prefix]]
+  set dbu [$block getDbUnitsPerMicron]
+  set fences {}
+
+  set obstacles {}
+  foreach blockage [$block getBlockages] {
+    set density [$blockage getMaxDensity]
+    set box [$blockage getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [expr {$density > 0 ? 1.0 - $density / 100.0 : 1.0}]]
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] 1.0]
+    }
+  }
+
+  set movable {}
+  foreach inst [$block getInsts] {
+    if {![$inst isFixed] && ![[$inst getMaster] isBlock]} {
+      lappend movable [list [string map {\\ {}} [$inst getName]] $inst]
+    }
+  }
+
+  set members [dict create]
+  set outputs {}
+  foreach entry $movable {
+    lassign $entry name inst
+    if {![regexp "^${prefix}(?:g_lane|g_ring_lane)\\\[(\\d+)\\\]\\.(.*)" $name -> lane rest]} {
+      continue
+    }
+    set output 0
+    foreach pattern $::env(LANE_OUTPUT_REGISTERS) {
+      if {[string match $pattern $rest]} {
+        set output 1
+      }
+    }
+    if {$output} {
+      lappend outputs $inst
+    } else {
+      dict lappend members $lane $inst
+    }
+  }
+  if {[dict size $members] != [lane_count]} {
+    error "found cells of [dict size $members] lanes, not [lane_count]"
+  }
+
+  # shared units, on whole sites and rows
+  set unit_boxes {}
+  set unit_fences [expr {[info exists ::env(UNIT_FENCES)] ? $::env(UNIT_FENCES) : {}}]
+  if {[info exists ::env(OUTPUT_REGISTER_FENCE)]} {
+    lappend unit_fences outputs {*}$::env(OUTPUT_REGISTER_FENCE)
+  }
+  foreach {unit x0 y0 x1 y1} $unit_fences {
+    set box {}
+    foreach value [list $x0 $y0 $x1 $y1] origin {xMin yMin xMin yMin} step [list $site_width $row_height $site_width $row_height] {
+      lappend box [expr {[$core $origin] + round(double([to_dbu $value] - [$core $origin]) / $step) * $step}]
+    }
+    if {$unit eq "outputs"} {
+      set insts $outputs
+    } else {
+      set insts {}
+      foreach entry $movable {
+        if {[string first "[instance_prefix]$unit." [lindex $entry 0]] == 0} {
+          lappend insts [lindex $entry 1]
+        }
+      }
+    }
+    if {[llength $insts] == 0} {
+      error "no movable cell of $unit"
+    }
+    lappend fences {*}[make_fence $unit [list $box] $insts]
+    lappend unit_boxes $box
+    lassign [lmap value $box {to_um $value}] left bottom right top
+    puts [format "%s fence: %d cells, %.0f um2, x %.1f to %.1f, y %.1f to %.1f, %.1f %% of its free sites" \
+      $unit [llength $insts] [expr {[cell_area $insts] / $dbu / $dbu}] $left $right $bottom $top \
+      [expr {100.0 * [cell_area $insts] / [free_room [list $box] $obstacles]}]]
+  }
+
+  # rows of each half, clear of the actuator channel and its margin
+  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  set channel_half [to_dbu [expr {$::env(ACT_CHANNEL_HEIGHT) / 2.0 + $::env(LANE_FENCE_CHANNEL_MARGIN)}]]
+  set rows_up [expr {int(ceil(double($middle + $channel_half - [$core yMin]) / $row_height))}]
+  set rows_down [expr {int(floor(double($middle - $channel_half - [$core yMin]) / $row_height))}]
+  set rows_south [expr {int(ceil(double([to_dbu $::env(LANE_FENCE_SOUTH_MARGIN)]) / $row_height))}]
+  set fence_rows [dict create 1 [list $rows_up [expr {[$core dy] / $row_height}]] 0 [list $rows_south $rows_down]]
+
+  proc lane_boxes {lane sites} {
+    upvar core core site_width site_width row_height row_height fence_rows fence_rows unit_boxes unit_boxes
+    lassign [dict get $fence_rows [lane_north $lane]] first last
+    set width [expr {$sites * $site_width}]
+    if {[lane_west $lane]} {
+      set left [$core xMin]
+      set right [expr {$left + $width}]
+    } else {
+      set right [$core xMax]
+      set left [expr {$right - $width}]
+    }
+    set box [list $left [expr {[$core yMin] + $first * $row_height}] $right [expr {[$core yMin] + $last * $row_height}]]
+    return [cut_boxes [list $box] $unit_boxes]
+  }
+
+  foreach lane [lsort -integer [dict keys $members]] {
+    set insts [dict get $members $lane]
+    set area [cell_area $insts]
+    set need [expr {$area / $::env(LANE_FENCE_DENSITY)}]
+
+    # the narrowest width in sites whose free room holds the lane
+    set low 0
+    set high [expr {[$core dx] / 2 / $site_width}]
+    if {[free_room [lane_boxes $lane $high] $obstacles] < $need} {
+      error "lane $lane needs [format %.0f [expr {$need / $dbu / $dbu}]] um2 of free sites, more than half the core holds"
+    }
+    while {$high - $low > 1} {
+      set width [expr {($low + $high) / 2}]
+      if {[free_room [lane_boxes $lane $width] $obstacles] < $need} {
+        set low $width
+      } else {
+        set high $width
+      }
+    }
+    set boxes [lane_boxes $lane $high]
+    lappend fences {*}[make_fence lane$lane $boxes $insts]
+    set left [to_um [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]]
+    set bottom [to_um [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]]
+    set right [to_um [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]]
+    set top [to_um [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]]
+    puts [format "lane %d fence: %d cells, %.0f um2, x %.1f to %.1f, y %.1f to %.1f in %d boxes, %.1f %% of its free sites" \
+      $lane [llength $insts] [expr {$area / $dbu / $dbu}] $left $right $bottom $top [llength $boxes] \
+      [expr {100.0 * $area / [free_room $boxes $obstacles]}]]
+  }
+}
+
 # GLOBAL PLACEMENT
 # The placement seed, where the tool has one, comes from the hook.
 set ::global_place_options {}
 source_hooks global_place
 global_placement -density $::env(PLACE_DENSITY) {*}$::global_place_options
+
+# The fences are lifted once the lanes stand in their quadrants. Repair and
+# clock buffers join no group, and the legalizer would push every one of
+# them out of an exclusive region; each legalization from here moves cells
+# only a short way.
+if {[info exists fences]} {
+  foreach {group region} $fences {
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+  }
+}
+if {[info exists channel_densities]} {
+  foreach {blockage density} $channel_densities {
+    $blockage setMaxDensity $density
+  }
+}
 
 save_stage 3_1_global_place
