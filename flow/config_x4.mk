@@ -75,11 +75,14 @@ export SRAM_CLOCK_EARLY = 0.50
 export SRAM_CLOCK_EARLY_MIN = 0.20
 
 # GLOBAL ROUTE
-# With the two-lane block's reserve of 5 % on Metal4 and Metal5, ten Metal4
-# gcells just above the slot register overflowed by one track each, where
-# the north lanes' inputs from the network cross the south lanes' front
-# ends, and after the loop changes of the RTL one Metal5 gcell below lane
-# 0's mirror SRAM, where the BIST trunks to lane 1 pass its mouth. The
-# detailed router routed the overflowing guides with no violation, so
-# neither layer keeps a reserve here.
+# The derivative keeps no reserve on Metal4 and Metal5. With the two-lane
+# block's 5 %, the lane-fenced placement overflowed by a track in 4, 4 and
+# 14 gcells on seeds 1 to 3, mostly on Metal4 at the inner top corner of
+# lane 2's fence below the actuator channel, where the north lanes' inputs
+# from the slot register cross lane 2's front end, and in the network
+# column. They lie on or beside the TopMetal1 straps, whose via stacks to
+# the rails take vertical tracks in every other row. Before the fences, ten
+# Metal4 gcells above the slot register and one Metal5 gcell below lane 0's
+# mirror SRAM overflowed, and the detailed router routed those guides with
+# no violation.
 export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.1 Metal3 0.1 Metal4 0.0 Metal5 0.0
