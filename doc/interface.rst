@@ -778,7 +778,10 @@ A core reset clears the pipeline, the slot state, the active configuration,
 the overrun flag, SATURATED, BIST mode, and the core side of both handshakes. The shadow
 copy, the maps and the held map read data are kept. While the core domain is
 in reset, strobes are ignored, fus_valid and fus_handover are 0, act_out is
-0, bist_ready is 0 and no BIST access is taken.
+0, bist_ready is 0 and no BIST access is taken. The core is not idle while
+it is in reset, so STATUS reads IDLE as 0 once the synchronizer has caught
+up. IDLE follows the core's idle state again from the first core_clk cycle
+after the domain leaves reset, with the same lag.
 
 A ring reset clears the ring nodes' words in flight, STATUS sticky bits,
 MAP_RDATA and the ring side of both handshakes. The shadow registers, CONTROL

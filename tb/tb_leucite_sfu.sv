@@ -3533,9 +3533,29 @@ module tb_leucite_sfu;
     $display("core reset with ramps running: %0d phases", SLOTS);
   endtask
 
+  // A core held in reset is not idle. Reads from three ring edges after the
+  // reset takes the core show IDLE 0, and IDLE returns within the
+  // synchronizer's lag after the release.
+  task automatic core_reset_idle_check();
+    logic [31:0] status;
+    wait_status(ST_IDLE, 1'b1);
+    core_rst_n = 1'b0;
+    ring_wait(3);
+    for (int n = 0; n < 3; n++) begin
+      status_read(status);
+      if (status[ST_IDLE] !== 1'b0) fail($sformatf("STATUS %h with the core held in reset shows IDLE", status));
+    end
+    core_rst_n = 1'b1;
+    ring_poll(ST_IDLE, 1'b1, 6, status);
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] status, value;
     play_case("reset");
+
+    // idle unit held in reset
+    core_reset_pulse(2);
+    core_reset_idle_check();
 
     // core reset in mid traffic, asserted off the clock grid
     for (int n = 0; n < 4; n++) begin
