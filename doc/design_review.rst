@@ -1043,7 +1043,9 @@ for X7 (rows X6 to X9). The resolutions were then made on main.
        FRAME + 3 is free, and from FRAME + 4 the token has gone alone.
      - +test=commit at four lanes: carriers in cycle 6 after the COMMIT
        edge, and strobes in the free cycles of the window, where the
-       outputs may show the frame with or without the token
+       outputs may show the frame with or without the token. The sweep of
+       the window places one strobe in each cycle from -1 to FRAME + 4
+       after the COMMIT edge, with the edge at six phases of core_clk
    * - X8
      - The clock group was scaled by the register count (1.44), although
        the cells below the gates, 4.33 of its 7.65 mW, switch with the

@@ -161,6 +161,8 @@ module tb_leucite_sfu;
     end
   end
 
+  real ring_stretch = 0.0;              // added once to the low phase in progress
+
   initial begin
     #(RING_PHASE);
     forever begin
@@ -168,6 +170,10 @@ module tb_leucite_sfu;
       #(RING_PERIOD / 2.0);
       ring_clk = 1'b0;
       #(RING_PERIOD / 2.0);
+      if (ring_stretch > 0.0) begin
+        #(ring_stretch);
+        ring_stretch = 0.0;
+      end
     end
   end
 
@@ -2526,6 +2532,163 @@ module tb_leucite_sfu;
     if (either_carried + either_alone == 0) fail("bench: no strobe fell in a free cycle of a commit window");
   endtask
 
+  // COMMIT WINDOW SWEEP
+  // One strobe per commit, in each cycle from just before the COMMIT edge to
+  // past the window, with the COMMIT edge moved across the core_clk period.
+  // The commit switches run off and moves every slot to the other source of
+  // its pair, with ramps of one frame. The outputs tell the three outcomes
+  // apart: no handover flag when the strobe went ahead of the token, every
+  // flag when it carried the token, and no output when the token had entered
+  // alone and the strobe found run off.
+  localparam int TOKEN_AHEAD   = 0;
+  localparam int TOKEN_CARRIED = 1;
+  localparam int TOKEN_ALONE   = 2;
+
+  bit window_watch = 1'b0;
+  int window_outputs = 0;
+  int window_partial = 0;
+
+  always @(negedge core_clk) begin
+    if (window_watch && fus_valid === '1) window_outputs++;
+    else if (window_watch && fus_valid !== '0) window_partial++;
+  end
+
+  function automatic bit window_allows(input int cycle, input int outcome);
+    if (cycle < 0) return outcome == TOKEN_AHEAD;
+    if (cycle <= 5) return outcome != TOKEN_ALONE;
+    if (cycle <= FRAME + 2) return outcome == TOKEN_CARRIED;
+    if (cycle == FRAME + 3) return outcome != TOKEN_AHEAD;
+    return outcome == TOKEN_ALONE;
+  endfunction
+
+  task automatic commit_window_probe(input real phase, input int cycle, output int outcome);
+    real         ring_edge, lag, stretch, commit_edge, sample, driven;
+    longint      strobe_cycle;
+    bit          accepted, full_rate;
+    logic [31:0] status;
+    logic [15:0] flags;
+
+    shadow_reg[0][0] = 32'h0;
+    shadow_reg[1][1] ^= 32'hFF_0000;
+    cfg_push(0, 0, shadow_reg[0][0]);
+    cfg_push(1, 1, shadow_reg[1][1]);
+    ring_flush();
+
+    // stretch the ring cycle in progress so that the COMMIT edge, two ring
+    // edges on, lands at the phase
+    ring_sync();
+    ring_edge = $realtime - DRIVE_SKEW + RING_PERIOD / 2.0 + RING_PERIOD;
+    lag       = ring_edge - core_last_edge;
+    lag       = lag - core_period * $floor(lag / core_period);
+    stretch   = phase - lag;
+    if (stretch < 0.0) stretch += core_period;
+    stretch      = $floor(stretch * 1000.0 + 0.5) / 1000.0;
+    ring_stretch = stretch;
+    commit_edge  = ring_edge + stretch;
+    ring_push(0, 1'b1, 1, $urandom);
+    ring_flush_background();
+    if (commit_write_edge < commit_edge - 0.0005 || commit_write_edge > commit_edge + 0.0005)
+      fail($sformatf("bench: COMMIT taken at %0.3f ns, placed for %0.3f ns", commit_write_edge, commit_edge));
+
+    // the strobe sampled at the core edge in cycle 'cycle' after the COMMIT edge
+    sample = commit_edge - phase + real'(cycle + 1) * core_period;
+    while ($realtime < sample - core_period / 2.0) core_wait(1);
+    driven = $realtime - DRIVE_SKEW + core_period / 2.0;
+    if (driven < sample - 0.01 || driven > sample + 0.01)
+      fail($sformatf("bench: strobe for cycle %0d sampled at %0.3f ns, expected %0.3f ns", cycle, driven, sample));
+    window_outputs = 0;
+    window_partial = 0;
+    window_watch   = 1'b1;
+    strobe_cycle   = core_cycle;
+    strobe(traffic_data(), accepted, full_rate);
+    wait_ring_free();
+    ring_poll(ST_COMMIT, 1'b0, 400, status);
+    while (core_cycle < strobe_cycle + LATENCY_GOAL + 2) core_wait(1);
+    window_watch = 1'b0;
+    flags        = fus_handover;
+
+    outcome = -1;
+    if (window_partial != 0 || (window_outputs != 0 && window_outputs != SLOTS))
+      fail($sformatf("commit window, cycle %0d: %0d full and %0d partial output cycles from one strobe",
+                     cycle, window_outputs, window_partial));
+    else if (window_outputs == 0) outcome = TOKEN_ALONE;
+    else if (flags === 16'hFFFF) outcome = TOKEN_CARRIED;
+    else if (flags === 16'h0000) outcome = TOKEN_AHEAD;
+    else fail($sformatf("commit window, cycle %0d: handover flags %h, a frame with parts of both tables", cycle, flags));
+    if (outcome >= 0 && !window_allows(cycle, outcome)) begin
+      string what;
+      if (outcome == TOKEN_AHEAD) what = "went ahead of the token";
+      else if (outcome == TOKEN_CARRIED) what = "carried the token";
+      else what = "was ignored, the token had entered alone";
+      fail($sformatf("commit window: COMMIT edge %0.3f ns after a core edge, strobe in cycle %0d %s",
+                     phase, cycle, what));
+    end
+
+    // run back on, then one frame so that the next probe's frame has history
+    shadow_reg[0][0] = 32'h1;
+    cfg_push(0, 0, shadow_reg[0][0]);
+    ring_flush();
+    commit_run(1'b1);
+    strobe(traffic_data(), accepted, full_rate);
+    if (!accepted) fail("bench: the model refused the frame after run came back on");
+    core_wait(LATENCY_GOAL + 2);
+  endtask
+
+  task automatic commit_window_sweep();
+    int    outcome, first_carried, last_carried, low_all, high_all;
+    int    seen [3];
+    string marks;
+    core_reset_pulse(3);
+    random_settings(1'b1, 0, 1'b0);
+    write_all_config();
+    commit_run(1'b1);
+    traffic(2, FRAME);
+    drain();
+
+    core_monitor_on = 1'b0;
+    low_all  = 99;
+    high_all = -99;
+    seen     = '{0, 0, 0};
+    for (int p = 0; p < 6; p++) begin
+      real phase;
+      phase = (p == 0) ? 0.002 : (p == 5) ? core_period - 0.002 : core_period * real'(p) / 5.0;
+      first_carried = 99;
+      last_carried  = -99;
+      marks         = "";
+      for (int cycle = -1; cycle <= FRAME + 4; cycle++) begin
+        commit_window_probe(phase, cycle, outcome);
+        if (outcome < 0) begin
+          marks = {marks, " ?"};
+          continue;
+        end
+        seen[outcome]++;
+        if (outcome == TOKEN_CARRIED) begin
+          if (first_carried == 99) first_carried = cycle;
+          last_carried = cycle;
+        end
+        if (outcome == TOKEN_AHEAD) marks = {marks, " a"};
+        else if (outcome == TOKEN_CARRIED) marks = {marks, " T"};
+        else marks = {marks, " -"};
+      end
+      if (first_carried < low_all) low_all = first_carried;
+      if (last_carried > high_all) high_all = last_carried;
+      $display("commit window, COMMIT edge %0.3f ns after a core edge, cycles -1 to %0d:%s (carried in %0d to %0d)",
+               phase, FRAME + 4, marks, first_carried, last_carried);
+    end
+    $display("commit window sweep: %0d strobes ahead of the token, %0d carried it, %0d ignored after it; carried in cycles %0d to %0d",
+             seen[TOKEN_AHEAD], seen[TOKEN_CARRIED], seen[TOKEN_ALONE], low_all, high_all);
+    if (seen[TOKEN_AHEAD] == 0 || seen[TOKEN_CARRIED] == 0 || seen[TOKEN_ALONE] == 0)
+      fail("bench: the commit window sweep did not see all three outcomes");
+
+    // The model missed every frame above, so it starts again from reset.
+    core_wait(1);
+    core_monitor_on = 1'b1;
+    core_reset_pulse(3);
+    bring_up(1'b0);
+    traffic(4, FRAME);
+    drain();
+  endtask
+
   task automatic test_commit();
     logic [31:0] status;
     play_case("commit");
@@ -2612,6 +2775,8 @@ module tb_leucite_sfu;
     sat_check(1'b0, "SATURATED not cleared by a commit with overrun_clear, token alone");
     sat_token_case(16'h0000, 16'(1) << (SLOTS * (LANES - 1)), 1'b1,
                    $sformatf("slot %0d clipped in the cycle of the token at stage O", SLOTS * (LANES - 1)));
+
+    commit_window_sweep();
   endtask
 
   task automatic overrun_checks();
