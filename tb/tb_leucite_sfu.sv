@@ -881,9 +881,11 @@ module tb_leucite_sfu;
           end
           last_frame_out = core_cycle;
           frames_seen++;
+          if (sustained_watch && !frame_out_time.exists(e.frame)) frame_out_time[e.frame] = core_last_edge;
         end
       end
       if (burst_left > 0) burst_left--;
+      if (sustained_watch) last_out_time = core_last_edge;
       sat_output(clip_any, clear_any);
     end else if (fus_valid != '0) begin
       fail($sformatf("lanes out of step: fus_valid %b", fus_valid));
@@ -1329,6 +1331,46 @@ module tb_leucite_sfu;
     strobe_job_done++;
   end
 
+  // SUSTAINED TRAFFIC
+  // Runs of accepted strobes exactly FRAME cycles apart, in the workload run.
+  // The longest run, the first of equals, gives the window for power.
+  bit     sustained_watch = 1'b0;
+  longint run_first_frame = 0;
+  int     run_length = 0;
+  real    run_first_edge = 0.0;
+  real    run_last_edge = 0.0;
+  longint best_first_frame = 0;
+  int     best_length = 0;
+  real    best_first_edge = 0.0;
+  real    best_last_edge = 0.0;
+  real    frame_out_time [longint];     // first output of each frame
+  real    last_out_time = 0.0;
+
+  function automatic void sustained_close();
+    if (run_length > 1)
+      $display("full-rate frames %0d to %0d: strobes from %0.2f ns to %0.2f ns", run_first_frame,
+               run_first_frame + run_length - 1, run_first_edge, run_last_edge);
+    else if (run_length == 1)
+      $display("frame %0d alone: strobe at %0.2f ns", run_first_frame, run_first_edge);
+    if (run_length > best_length) begin
+      best_first_frame = run_first_frame;
+      best_length      = run_length;
+      best_first_edge  = run_first_edge;
+      best_last_edge   = run_last_edge;
+    end
+    run_length = 0;
+  endfunction
+
+  function automatic void sustained_note(input bit full_rate, input real edge_time);
+    if (!full_rate || run_length == 0) begin
+      sustained_close();
+      run_first_frame = frames_queued;
+      run_first_edge  = edge_time;
+    end
+    run_length++;
+    run_last_edge = edge_time;
+  endfunction
+
   // Drives one strobe in the current cycle and queues what it must produce
   task automatic strobe_body();
     real          strobe_edge;
@@ -1407,6 +1449,7 @@ module tb_leucite_sfu;
     end else if (clear_here) begin
       sat_clear = 3;
     end
+    if (accepted && sustained_watch) sustained_note(full_rate, strobe_edge);
     if (accepted) frames_queued++;
     strobe_accepted  = accepted;
     strobe_full_rate = full_rate;
@@ -2189,9 +2232,27 @@ module tb_leucite_sfu;
     $display("latency %0d cycles to the last slot, %0d frames", latency_max, frames_seen);
   endtask
 
+  // The power window runs from the first output of the longest full-rate run,
+  // when every stage holds a frame, to FRAME cycles after its last strobe,
+  // when the last frame has entered the lanes.
   task automatic test_workload();
+    real start_ns, end_ns;
+    sustained_watch = 1'b1;
     play_case("workload");
+    sustained_close();
+    sustained_watch = 1'b0;
     report_figures();
+    $display("workload: last output at %0.2f ns", last_out_time);
+    if (best_length < 2 || !frame_out_time.exists(best_first_frame)) begin
+      fail("no run of full-rate frames for the power window");
+    end else begin
+      start_ns = frame_out_time[best_first_frame];
+      end_ns   = best_last_edge + real'(FRAME) * core_period;
+      $display("sustained window: frames %0d to %0d, from the first output at %0.2f ns to %0d cycles after the last strobe, %0.2f ns",
+               best_first_frame, best_first_frame + best_length - 1, start_ns, FRAME, end_ns);
+      $display("FIGURE sustained_start_ns %0d", longint'($ceil(start_ns)));
+      $display("FIGURE sustained_end_ns %0d", longint'($floor(end_ns)));
+    end
   endtask
 
   task automatic test_case_only(input string name);
