@@ -103,7 +103,14 @@ reason = "scan flops and chains are inserted after the floorplan; the functional
 extra_rules = false
 
 # POWER
-# The plan's budget by group (plan, section Four-lane derivative, Power).
+# Power is averaged over the workload's sustained full-rate traffic, which
+# the testbench marks with two FIGURE lines, and not over the map and ring
+# set-up before it. The goal is the plan's budget (plan, section Four-lane
+# derivative, Power).
+[power]
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"
+
 [[goal]]
 figure = "power_mw"
 max = 53.1
