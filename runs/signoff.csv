@@ -1,6 +1,8 @@
 name,figure,value
 leucite_sfu,bench_frame_cycles,8
 leucite_sfu,bench_latency_cycles,31
+leucite_sfu,bench_sustained_end_ns,246598
+leucite_sfu,bench_sustained_start_ns,236583
 leucite_sfu,cell_area_um2,1.75153e+06
 leucite_sfu,core_area_um2,4.34299e+06
 leucite_sfu,die_area_um2,4.53117e+06
@@ -16,6 +18,8 @@ leucite_sfu,timed_endpoints,66778
 leucite_sfu,wire_length_um,7.44959e+06
 leucite_sfu_140,bench_frame_cycles,8
 leucite_sfu_140,bench_latency_cycles,31
+leucite_sfu_140,bench_sustained_end_ns,235302
+leucite_sfu_140,bench_sustained_start_ns,226899
 leucite_sfu_140,cell_area_um2,1.75153e+06
 leucite_sfu_140,core_area_um2,4.34299e+06
 leucite_sfu_140,die_area_um2,4.53117e+06
@@ -46,6 +50,8 @@ leucite_sfu_eco,timed_endpoints,66824
 leucite_sfu_eco,wire_length_um,7.33168e+06
 leucite_sfu_x4,bench_frame_cycles,4
 leucite_sfu_x4,bench_latency_cycles,27
+leucite_sfu_x4,bench_sustained_end_ns,588096
+leucite_sfu_x4,bench_sustained_start_ns,583187
 leucite_sfu_x4,cell_area_um2,2.65868e+06
 leucite_sfu_x4,core_area_um2,7.21233e+06
 leucite_sfu_x4,die_area_um2,7.45418e+06
