@@ -912,6 +912,34 @@ or report lines, the diagnosis and the fix.
      -
      -
      - 2,480 spares (1.83 %), worst reach 218.25 um
+   * - fn-x4b, fn-x4b-s2
+     - 3e05fba
+     - sign-off's function checks at four lanes with the final testbench,
+       draws 1 and 2
+     -
+     -
+     -
+     -
+     -
+     - mutants 30/30 and 17/20; 28/30 and 19/20
+   * - fn-x2b, bench-140b
+     - 3e05fba
+     - sign-off's function checks at two lanes; the 140 MHz bench
+     -
+     -
+     -
+     -
+     -
+     - mutants 28/30 and 20/20; bench passed
+   * - rec-x2, rec-140, rec-x4
+     - 3e05fba
+     - sign-off --record --only bench for each configuration
+     -
+     -
+     -
+     -
+     -
+     - sustained-window rows of runs/signoff.csv
 
 Records: ``synth_first.rst`` (synth-1), ``place_first.rst`` (place-1 to
 place-3), ``route_first.rst`` (gds-1 to gds-3), ``signoff_first.rst``
@@ -937,4 +965,5 @@ fn-1.6, fn-1.6-s2, fn-1.6-140, fn140, s117, full-1.6, full-1.6b, rec-6,
 base-140-power, seeds-1.6, exit-1.6 and release-1.6); ``x4_first_pass.rst`` (four-lane derivative: synth-x4-1,
 place-x4-1, place-x4-2, gds-x4-2, synth-x4-2, x4-pass-a, x4-pass-1,
 place-x4-s2, place-x4-s3, x4-record, fn-x4, fn-x4-s2, release-x4a, ci-x4,
-release-x4 and own-x4-1).
+release-x4, own-x4-1, fn-x4b, fn-x4b-s2, fn-x2b, bench-140b, rec-x2, rec-140 and
+rec-x4).

@@ -380,6 +380,100 @@ copy was removed, since the views are committed from the layout that
 closes. Until then the rebuilt check and check-pin-order-file fail on the
 missing files.
 
+Final testbench
+---------------
+
+Three testbench changes followed (581fd05 to 3e05fba). The interface now
+says that STATUS reads IDLE as 0 while the core is held in reset, and the
+reset_core run checks it. The commit run sweeps the commit window with the
+COMMIT edge at six phases of core_clk, one strobe per commit in each cycle
+from -1 to FRAME + 4 after the edge. The workload run prints the window of
+its sustained full-rate traffic for power. We ran sign-off's function
+checks on 3e05fba at both lane counts, the second draw at four lanes and
+the 140 MHz configuration's bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 30 26
+
+   * - Run (3e05fba)
+     - All mutants
+     - Control mutants
+     - Survivors
+     - Lines and branches
+   * - fn-x4b
+     - 30 of 30
+     - 17 of 20
+     - 99, 104 and 107 (control)
+     - 99.77 % and 99.69 %
+   * - fn-x4b-s2
+     - 28 of 30
+     - 19 of 20
+     - 2 and 22, 92 (control)
+     -
+   * - fn-x2b
+     - 28 of 30
+     - 20 of 20
+     - 2 and 10
+     - 99.76 % and 99.68 %
+
+Survivor 101 of the first draw is caught by the new reset check. The
+sweep fails at two lanes on a scratch copy of the RTL in which the token
+enters only at the end of the window (survivor 2 of the four-lane second
+draw placed at two lanes), in cycles 6 to 9 at every phase. At four lanes
+it cannot catch that mutant. In the simulation the request synchronizer
+takes the COMMIT at the first core edge after the ring edge at every
+phase, so the window is always cycles 3 to 6, and each phase gave::
+
+    cycles -1 to 8:  a a a a T T T T - -    (a ahead of the token, T carried it, - ignored)
+
+The mutant only changes strobes in cycles 3 to 5, which then go ahead of
+the token, and the interface leaves those cycles free. Cycle 6, the only
+cycle where a strobe must carry the token, is the window's last cycle, in
+which the token enters with the strobe or alone either way. The two
+outcomes would differ at cycle 6 only if the synchronizer took the
+request one edge later (window 4 to 7), which a zero-delay simulation
+never does. The other survivors keep the reasons given above.
+
+The bench times inside sign-off were 19.19 s for the twelve runs at four
+lanes (commit 3.40 s, reset_core 4.01 s) and 8.45 s at two lanes. tb/run.sh
+took 25.2 s and 10.9 s on the same commit. The 140 MHz bench passed
+(10.28 s), with the same window at each phase of its 7.14 ns period.
+
+The workload run at four lanes spends 583.0 us on set-up (reset, 384 map
+writes, the configuration and the first commit). The first 150 frames
+follow at full rate, with strobes from 582,990 ns to 588,062 ns. The gap
+with 30 ring words and the commit under traffic runs to the carrier frame
+at 590,011 ns. The remaining 149 frames come at full rate from 591,134 ns
+to 596,172 ns, and the last output is at 596,394 ns. The run ends at about
+597 us. The power window is the first half's, from its first output, when
+every stage holds a frame, to 4 cycles after its last strobe:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - FIGURE (run)
+     - leucite_sfu_x4 (fn-x4b)
+     - leucite_sfu (fn-x2b)
+     - leucite_sfu_140 (bench-140b)
+   * - sustained_start_ns
+     - 583,187
+     - 236,583
+     - 226,899
+   * - sustained_end_ns
+     - 588,096
+     - 246,598
+     - 235,302
+
+At two lanes the first half's strobes run from 236,387 ns to 246,530 ns,
+the carrier comes at 248,513 ns, the second half runs from 249,441 ns to
+259,517 ns and the run ends at about 261 us. The window covers 0.8 % of
+the four-lane run and 3.8 % of the two-lane run, so sign-off's power over
+the whole run is mostly set-up. The figures are recorded in
+``runs/signoff.csv`` (rec-x2, rec-140 and rec-x4), because the record
+check fails on a figure that the file does not list.
+
 Not run
 -------
 
