@@ -1536,84 +1536,97 @@ Power
 ~~~~~
 
 The specification gives the derivative no power target, so we budget it
-from the two-lane block's sign-off power on the testbench workload. Release
-1.6 reads 29.49 mW at 117.5 MHz (run release-1.6, groups as in
-``runs/speed_grade.rst``). Its per-instance list holds 0.023 mW of leakage,
-so every group is switching power, and each is scaled whole by how much
-more it switches at four lanes. The ring units stay at 1.0, since ring_clk
-does not change.
+from the two-lane block's sign-off power on the testbench workload. Both
+are judged over the workload's sustained full-rate traffic, which the
+testbench marks with the FIGURE lines ``sustained_start_ns`` and
+``sustained_end_ns``: the first 150 frames, from the first output to one
+frame after the last strobe. The workload run spends most of its time on
+set-up before the first frame (reset, 384 map writes at four lanes and 192
+at two, the configuration and the first commit), with only the clocks and
+the ring moving. The window covers 3.8 % of the two-lane run and 0.8 % of
+the four-lane run.
 
-* Registers go from 14,053 to about 20,200. The lane pipelines, each busy
-  every cycle, go from two to four, and the capture and slot registers and
-  the slot state load twice as often. The actuator, frame control and the
-  idle ring, BIST and configuration registers stay. The registers clocked
-  in a cycle of the workload go from about 6,600 to 13,000, a scale of
-  1.95.
-* The clock group splits at the gates. The local trees and leaves below
-  them (4.33 mW of the 7.65 mW: ``clock_leaf``, ``clock_local``,
-  ``clock_pad`` and ``clock_trim`` cells) switch with the registers clocked
-  in a cycle, 1.95. The upper tree and the gates (3.32 mW) grow with the
-  register count, 1.44.
-* The switching ports are sns_data, act_in, act_out and fus_*. With the
-  sensor and actuator activity unchanged and the north ports going from 106
-  to 196, 1,259 switching pins become 1,349.
-* In synth-1, 38 % of the buffers sit in the lanes and 44 % in the network,
-  and both switch twice as much in total (four lanes, twice the frames).
-  The actuator repeaters and the longer wires add to that.
-* Logic switches with the lane count and the frame rate.
-* The eight SRAMs are each read once a cycle, as at two lanes, so the
-  accesses a second double.
-* Hold buffers follow the register count.
+The first budget (53.1 mW) scaled release 1.6's 29.49 mW, which sign-off
+averages over the whole run, and so mostly over set-up. Over the window,
+release 1.6's layout reads 131.94 mW at 117.5 MHz and 157.17 mW at 140 MHz
+(run pw-x2w, ``make power-window``). Every group is switching power
+(leakage is 0.02 mW), and each is scaled whole by how much more it
+switches at four lanes:
+
+* Registers: the lane pipelines, each busy every cycle, go from two to
+  four, and the capture and slot registers and the slot state load twice
+  as often. The actuator, frame control and the ring, BIST and
+  configuration registers stay. The registers clocked in a cycle go from
+  about 6,600 to 13,000, a scale of 1.95.
+* Clock-tree buffers: the local trees and leaves (4.33 of the 7.65 mW of
+  the clock group at release 1.6) switch with the registers clocked in a
+  cycle, 1.95, and the upper tree with the register count, 1.44, so the
+  group scales by 1.73.
+* Data buffers and logic switch with the lane count and the frame rate,
+  2.0. The longer actuator halves and the wires from the slot register to
+  the lanes add buffers, which this scale does not count.
+* Clock gates follow the register count, 1.44.
+* The eight SRAMs are each read once a cycle, as the four are at two lanes,
+  so the accesses a second double.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 15 25
+   :widths: 28 18 12 18 24
 
-   * - Group
-     - Release 1.6 (mW)
+   * - Group (sign-off's instances)
+     - Release 1.6, window (mW)
      - Scale
-     - Derivative (mW)
+     - Budget (mW)
+     - Derivative, window (mW)
    * - Registers
-     - 13.77
+     - 55.29
      - 1.95
-     - 26.9
-   * - Clock tree and gates, below the gates
-     - 4.33
-     - 1.95
-     - 8.4
-   * - Clock tree and gates, upper tree and gates
-     - 3.32
-     - 1.44
-     - 4.8
-   * - Other data buffers
-     - 2.99
-     - 1.9
-     - 5.7
-   * - Port buffers
-     - 2.89
-     - 1.07
-     - 3.1
+     - 107.8
+     - 101.36
+   * - Clock-tree buffers
+     - 17.41
+     - 1.73
+     - 30.1
+     - 31.74
+   * - Data buffers
+     - 9.88
+     - 2.0
+     - 19.8
+     - 22.11
    * - Logic
-     - 1.86
+     - 22.68
      - 2.0
-     - 3.7
-   * - Hold buffers
-     - 0.15
+     - 45.4
+     - 44.36
+   * - Clock gates
+     - 1.94
      - 1.44
-     - 0.2
+     - 2.8
+     - 2.90
    * - SRAMs
-     - 0.18
+     - 24.71
      - 2.0
-     - 0.4
+     - 49.4
+     - 49.42
+   * - Spare cells
+     - 0.02
+     - 2.0
+     - 0.05
+     - 0.06
    * - Total
-     - 29.49
+     - 131.94
      -
-     - 53.1
+     - 255.3
+     - 251.95
 
-The total is 1.80 times the two-lane block's. The derivative's sign-off
-configuration holds the measured power to 53.1 mW. The budget is an
-estimate by scaling, and the first layout's sign-off power is judged
-against it.
+The last column is the derivative's fenced layout before the clock-tree
+changes of the closure (run pw-x4w, ``signoff --only power`` and ``make
+SFU_LANES=4 power-report`` at 1ae900b), grouped by
+``scripts/power_groups.py``. The registers come out 6 % under their scale,
+because a four-lane lane has 4,007 registers against 5,155. The data
+buffers come out 12 % over it, for the buffers that the scale leaves out.
+Every other group is within 5 %. The derivative's configuration holds the
+sign-off power over the window to the budget of 255.3 mW.
 
 RTL freeze
 ~~~~~~~~~~

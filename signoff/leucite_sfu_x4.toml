@@ -113,7 +113,7 @@ to_ns = "sustained_end_ns"
 
 [[goal]]
 figure = "power_mw"
-max = 53.1
+max = 255.3
 
 # MARGINS
 # The derivative is the 117.5 MHz grade and keeps the two-lane block's
