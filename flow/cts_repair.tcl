@@ -29,6 +29,48 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend registers $inst
   }
 }
+# The derivative holds the tree's cells through the legalization as well. A
+# hold buffer took the place of a leaf beside lane 2's mirror read
+# registers, and the legalizer moved the leaf 266 um out of the full map
+# channel to the far side of the SRAM.
+set tree_cells {}
+if {[info exists ::env(CTS_REPAIR_HOLD_TREE)]} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set port [$block findBTerm [get_full_name $source]]
+      if {$port ne "NULL"} {
+        lappend nets [$port getNet]
+      }
+    }
+  }
+  # The tree is walked from the clock ports, since the pads that
+  # insert_buffer made drive nets of no clock type.
+  set seen {}
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$iterm isOutputSignal] || [dict exists $seen [$inst getName]] || [$master isBlock]
+          || ([$master isSequential] && [$master getName] ne $::env(CTS_GATE_CELL))} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend tree_cells $inst
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  puts "clock tree cells held through the repair: [llength $tree_cells] of [dict size $seen]"
+}
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
@@ -39,6 +81,9 @@ foreach inst $registers {
 # DETAILED PLACEMENT
 detailed_placement
 check_placement -verbose
+foreach inst $tree_cells {
+  $inst setPlacementStatus PLACED
+}
 check_synchronizers
 estimate_parasitics -placement
 
