@@ -76,6 +76,9 @@ export CTS_REPAIR_HOLD_TREE = 1
 # SRAM early enough once the actuator bank stood at the centre.
 export SRAM_CLOCK_EARLY = 0.50
 export SRAM_CLOCK_EARLY_MIN = 0.20
+# The feed nets reach 2.5 mm, so they take the upper tree's double-width
+# rule and its layers.
+export SRAM_CLOCK_FEED_RULE = clock_upper
 
 # GLOBAL ROUTE
 # The derivative keeps no reserve on Metal4 and Metal5. With the two-lane

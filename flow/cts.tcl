@@ -743,6 +743,10 @@ dict for {name iterms} $sram_pins {
   $feed_net setSigType CLOCK
   [$feed findITerm X] connect $feed_net
   [$tap findITerm A] connect $feed_net
+  # the derivative's feed nets take the upper tree's wide rule
+  if {[info exists ::env(SRAM_CLOCK_FEED_RULE)]} {
+    assign_ndr -ndr $::env(SRAM_CLOCK_FEED_RULE) -net [$feed_net getName]
+  }
 
   # candidate nets: clock nets with room for one more load, by the arrival
   # that their driver, the wire to the SRAM and the tap buffer would give
