@@ -68,11 +68,3 @@ REPORT_RUN = $(LAYPNR_RUN)
 # note of its own into each Liberty view. Both are taken off the views,
 # whose committed copies must equal the built ones whatever tool wrote them.
 VIEW_CLEAN = sed -i -e '1{/generated-by: laypnr/d}' -e '/^ *\/\* Early times stand in the groups with an sdf_cond\. \*\/$$/d'
-
-# Clock insertion for each mode and corner, one session each
-.PHONY: clock-tree
-clock-tree: $(LAYOUT_DIR)/6_final.odb flow/report_clock_tree.tcl
-	@set -e; for mode in func shift; do for corner in slow fast; do \
-	  CLOCK_REPORT_MODE=$$mode CLOCK_REPORT_CORNER=$$corner $(LAYPNR_RUN) flow/report_clock_tree.tcl \
-	    > $(LAYOUT_DIR)/logs/6_clock_tree_$${mode}_$${corner}.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/6_clock_tree_$${mode}_$${corner}.log; exit 1; }; \
-	  cat $(LAYOUT_DIR)/reports/clock_tree_$${mode}_$${corner}.rpt; done; done
