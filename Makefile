@@ -396,6 +396,68 @@ $(LAYOUT_DIR)/reports/6_final_sram_slew.rpt: $(LAYOUT_DIR)/6_final.odb scripts/s
 	set -o pipefail; python3 scripts/sram_slew_report.py $(SRAM_LIBS) --masters $(LAYOUT_DIR)/reports/6_final.srams \
 	  $(LAYOUT_DIR)/reports/6_final.slews | tee $@
 
+# CLOCK TREE
+# The final layout's tree in each mode at the slow, typical and fast
+# corners, one session each. The specification's clock slew limit holds at
+# the typical corner, and the insertion and spread of core_clk's registers
+# are stated against their targets at the slow corner. Where
+# SRAM_CLOCK_LEAD_CORNER is set, each SRAM's clock lead over its own read
+# registers must also lie within the SRAM clock window at that corner.
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+CLOCK_SLEW_LIMIT = 0.150
+CLOCK_TREE_CORNERS = slow typ fast
+CLOCK_TREE_CHECK = python3 scripts/check_clock_tree.py --slew-limit $(CLOCK_SLEW_LIMIT) --slew-corner typ \
+  --insertion-limit $(CLOCK_INSERTION_TARGET) --spread-limit $(CLOCK_SPREAD_TARGET) --target-clock core_clk \
+  --target-corner slow
+CLOCK_LEAD_OPTIONS = $(if $(SRAM_CLOCK_LEAD_CORNER),--lead-window $(SRAM_CLOCK_EARLY_MIN) $(SRAM_CLOCK_EARLY_MAX) \
+  --lead-corner $(SRAM_CLOCK_LEAD_CORNER))
+CLOCK_TREE_TABLES = $(foreach mode,func shift,$(foreach corner,$(CLOCK_TREE_CORNERS),\
+  $(mode):$(corner)=$(LAYOUT_DIR)/reports/clock_tree_$(mode)_$(corner).tsv))
+
+.PHONY: clock-tree test-clock-tree
+clock-tree: $(LAYOUT_DIR)/6_final.odb flow/report_clock_tree.tcl scripts/check_clock_tree.py
+	@mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
+	@rm -f $(LAYOUT_DIR)/reports/clock_tree_*.tsv
+	@set -e; for mode in func shift; do for corner in $(CLOCK_TREE_CORNERS); do \
+	  CLOCK_REPORT_MODE=$$mode CLOCK_REPORT_CORNER=$$corner $(REPORT_RUN) flow/report_clock_tree.tcl \
+	    > $(LAYOUT_DIR)/logs/6_clock_tree_$${mode}_$${corner}.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/6_clock_tree_$${mode}_$${corner}.log; exit 1; }; \
+	  cat $(LAYOUT_DIR)/reports/clock_tree_$${mode}_$${corner}.rpt; done; done
+	set -o pipefail; $(CLOCK_TREE_CHECK) $(CLOCK_LEAD_OPTIONS) $(CLOCK_TREE_TABLES) | tee $(LAYOUT_DIR)/reports/clock_tree.rpt
+
+# The judge must fail the committed bad tables, with 0.161 ns of slew at one
+# register in func mode at the typical corner and lane 2's mirror SRAM
+# clocked 0.12 ns ahead of its earliest read register at the slow corner,
+# on those two alone. It must also stop without the typical corner's tables
+# and on a line that it cannot read.
+CLOCK_CASES = tests/cases/clock_tree
+CLOCK_CASE_TABLES = $(foreach mode,func shift,$(foreach corner,$(CLOCK_TREE_CORNERS),\
+  $(mode):$(corner)=$(CLOCK_CASES)/$(mode)_$(corner).tsv))
+CLOCK_CASE_WINDOW = --lead-window 0.20 1.40 --lead-corner slow
+CLOCK_TEST_DIR = $(LAYOUT_DIR)/tests/clock_tree
+
+test-clock-tree:
+	@rm -rf $(CLOCK_TEST_DIR) && mkdir -p $(CLOCK_TEST_DIR)
+	@$(CLOCK_TREE_CHECK) $(CLOCK_CASE_WINDOW) $(CLOCK_CASE_TABLES) > $(CLOCK_TEST_DIR)/bad.txt; status=$$?; \
+	cat $(CLOCK_TEST_DIR)/bad.txt; \
+	if [ $$status -ne 1 ]; then echo "FAIL: exit code $$status on the bad clock tables"; exit 1; fi; \
+	grep -q '^FAIL  clock slew, func at typ: 0.161 ns at u_sfu.g_lane\[1\].u_lane.u_filter.r1_ratio_q\[3\]/CLK, 1 of 6 pins over' $(CLOCK_TEST_DIR)/bad.txt && \
+	grep -q '^FAIL  SRAM clock lead of u_sfu.g_lane\[2\].u_mirror.u_macro, func at slow: 0.120 to ' $(CLOCK_TEST_DIR)/bad.txt && \
+	[ "$$(grep -c '^FAIL  ' $(CLOCK_TEST_DIR)/bad.txt)" -eq 3 ] || \
+	  { echo "FAIL: the bad clock tables were not rejected for their slew and lead alone"; exit 1; }
+	@echo "check_clock_tree.py rejected the bad clock tables"
+	@$(CLOCK_TREE_CHECK) $(filter-out %:typ=$(CLOCK_CASES)/func_typ.tsv %:typ=$(CLOCK_CASES)/shift_typ.tsv,$(CLOCK_CASE_TABLES)) \
+	  > $(CLOCK_TEST_DIR)/no_typ.txt; status=$$?; cat $(CLOCK_TEST_DIR)/no_typ.txt; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL  no table at the typ corner' $(CLOCK_TEST_DIR)/no_typ.txt; then \
+	  echo "FAIL: the judge passed without the typical corner"; exit 1; fi
+	@sed '3s/\t/ /g' $(CLOCK_CASES)/shift_fast.tsv > $(CLOCK_TEST_DIR)/shift_fast.tsv
+	@$(CLOCK_TREE_CHECK) $(subst $(CLOCK_CASES)/shift_fast.tsv,$(CLOCK_TEST_DIR)/shift_fast.tsv,$(CLOCK_CASE_TABLES)) \
+	  > $(CLOCK_TEST_DIR)/unparsed.txt; status=$$?; cat $(CLOCK_TEST_DIR)/unparsed.txt; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL  $(CLOCK_TEST_DIR)/shift_fast.tsv:3: unparsed line' $(CLOCK_TEST_DIR)/unparsed.txt; then \
+	  echo "FAIL: the judge passed a table with a line it cannot read"; exit 1; fi
+	@echo "check_clock_tree.py stopped without the typical corner and on the unreadable line"
+
 # POWER BY GROUP
 # Power of the final layout at the typical corner, on the parasitics and
 # the switching activity of a sign-off run, by cell group and by unit, with
@@ -507,7 +569,7 @@ include eco/eco.mk
 OWN_SIGNOFF_CHECKS = check-floorplan check-top-metal $(LAYOUT_DIR)/reports/5_1_track_use.rpt scan-shift reset-x \
   check-lef test-check-lef check-lef-pins test-check-lef-pins check-sync-distance test-check-sync-distance \
   check-spares test-check-spares check-liberty test-check-liberty check-pin-order-file test-exit-edges test-exit-vias \
-  id-rehearsal
+  id-rehearsal test-clock-tree
 
 .PHONY: signoff
 signoff:
@@ -559,7 +621,7 @@ x4-early:
 # The derivative's own checks, on its layout and views. The pins of its
 # abstract are compared with the committed views by sign-off, as it has
 # no earlier release whose pins it must keep.
-X4_OWN_CHECKS = check-floorplan test-check-floorplan-x4 check-top-metal scan-shift test-scan-shift reset-x test-reset-x clock-tree \
+X4_OWN_CHECKS = check-floorplan test-check-floorplan-x4 check-top-metal scan-shift test-scan-shift reset-x test-reset-x clock-tree test-clock-tree \
   check-spares test-check-spares spare-leaves check-sync-distance test-check-sync-distance \
   check-lef test-check-lef check-liberty test-check-liberty check-pin-order-file
 

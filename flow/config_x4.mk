@@ -79,6 +79,9 @@ export SRAM_CLOCK_EARLY_MIN = 0.20
 # The feed nets reach 2.5 mm, so they take the upper tree's double-width
 # rule and its layers.
 export SRAM_CLOCK_FEED_RULE = clock_upper
+# make clock-tree judges each SRAM's routed lead over its own read
+# registers against the window at this corner.
+export SRAM_CLOCK_LEAD_CORNER = slow
 
 # GLOBAL ROUTE
 # The derivative keeps no reserve on Metal4 and Metal5. With the two-lane
