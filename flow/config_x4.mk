@@ -64,8 +64,10 @@ export CTS_TAP_GROUPS = core lane0 {g_lane[0]} 8 core lane1 {g_lane[1]} 8 core l
 # The ring tree's mean began 0.44 ns behind core_clk's, against 0.12 ns in
 # the two-lane block, and three pads at its root left it 0.2 ns short.
 export CTS_RING_PAD_ROUNDS = 6
-# The repair after the tree legalizes its new cells with the tree's cells
-# held, so that no leaf leaves the full map channels.
+# The tree's cells are legalized without the channels' partial blockages,
+# and the repair after the tree legalizes its new cells with the tree's
+# cells held, so that no tree cell leaves the full map channels.
+export CTS_LIFT_BLOCKAGES = 1
 export CTS_REPAIR_HOLD_TREE = 1
 
 # SRAM CLOCK WINDOW

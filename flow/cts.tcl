@@ -127,6 +127,20 @@ proc halve {items limit {span inf}} {
 set ::tree_cells {}
 set ::tree_nets {}
 
+# CHANNEL BLOCKAGES
+# The legalizer takes the partial blockages as hard. In the derivative the
+# rows beside the map channels' pin edges are full of read registers, so it
+# moved a local buffer of lane 0's channel tap 230 um to the far side of the
+# mirror SRAM. The blockages served global placement and are lifted here,
+# as the routed change does for its cells.
+if {[info exists ::env(CTS_LIFT_BLOCKAGES)]} {
+  foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+}
+
 # SRAM CLOCK PINS
 # The SRAMs leave the tree now and get their early taps once it stands.
 set clock_port [$block findBTerm core_clk]
