@@ -85,6 +85,20 @@ export SRAM_CLOCK_FEED_RULE = clock_upper
 # registers against the window at this corner.
 export SRAM_CLOCK_LEAD_CORNER = slow
 
+# TIMING REPAIR
+# Setup after routing aims for the derivative's 0.40 ns goal plus the
+# 0.125 ns by which the routed repairs read paths better than sign-off.
+# Without it, lane 0's map write paths into the channel registers were left
+# at +0.34 ns once the tree clocked those registers on time.
+export ROUTED_SETUP_SLACK_MARGIN = 0.53
+
+# SRAM PIN DRIVERS
+# The routed change judges the SRAM inputs before it routes the block again,
+# and the new routes raised the slew at lane 0's A_BIST_ADDR[3] pins from
+# 0.436 to 0.555 ns, which sign-off read as 0.660 ns against 0.595. The
+# target is the two-lane block's 0.476 ns divided by that rise of 27 %.
+export SRAM_SLEW_TARGET_SLOW = 0.38
+
 # GLOBAL ROUTE
 # The derivative keeps no reserve on Metal4 and Metal5. With the two-lane
 # block's 5 %, the lane-fenced placement overflowed by a track in 4, 4 and
