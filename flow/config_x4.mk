@@ -19,6 +19,11 @@ export RING_CLOCK_MUX = u_sfu.u_ring_clock_mux
 
 # SPARE CELLS AND ID
 export ID_TIE_PATTERN = ^u_sfu\.u_ring_ctrl\.u_id\.g_bit\\?\[([0-9]+)\\?\]\.g_(high|low)\.u_cell
+# The ECO stage lifts the partial blockages before its routed repair, which
+# put four buffers of x4-pass-1 into the mouths east of the lane 0 and lane
+# 2 mirror SRAMs, up to 218 um from a group. The plan's reach is therefore
+# taken over the sparse areas too, and a mouth may hold groups of its own.
+export SPARE_SPARSE_AREAS = 1
 
 # PLACEMENT
 export NETWORK_CELLS = u_sfu.u_benes.*

@@ -126,6 +126,7 @@ for {set lane 0} {$lane < [lane_count]} {incr lane} {
 # exit where a group stood at their edge.
 set clearance $::env(SPARE_CHANNEL_CLEARANCE)
 set clear_boxes {}
+set sparse_boxes {}
 foreach box $partial_boxes {
   lassign $box x0 y0 x1 y1
   if {$x1 - $x0 >= $core_right - $core_left - 1} {
@@ -139,6 +140,7 @@ foreach box $partial_boxes {
     }
   }
   if {!$inside} {
+    lappend sparse_boxes $box
     lappend clear_boxes [list [expr {$x0 - $clearance}] [expr {$y0 - $clearance}] \
       [expr {$x1 + $clearance}] [expr {$y1 + $clearance}]]
   }
@@ -273,8 +275,13 @@ puts "spare grid: $columns columns, [llength $grid_rows] rows, [llength $groups]
 # and all other blockages. The legalizer keeps cells out of the partial
 # blockages too, so no cell needs a group there. The farthest sample from a
 # group centre is returned with its distance.
+# The ECO stage lifts the partial blockages before its repair, whose
+# buffers then land in the mouths beside the mirror SRAMs. With
+# SPARE_SPARSE_AREAS set, the partial blockages are therefore sampled too.
+set sparse_areas [expr {[info exists ::env(SPARE_SPARSE_AREAS)] && $::env(SPARE_SPARSE_AREAS)}]
+set unsampled_boxes [expr {$sparse_areas ? $hard_boxes : [concat $hard_boxes $partial_boxes]}]
 proc farthest_point {groups} {
-  global group_width group_height segments hard_boxes partial_boxes row_height
+  global group_width group_height segments unsampled_boxes row_height
   set bin 150.0
   set bins [dict create]
   foreach group $groups {
@@ -293,7 +300,7 @@ proc farthest_point {groups} {
     foreach segment [dict get $segments $key] {
       for {set x [expr {[lindex $segment 0] + 1}]} {$x < [lindex $segment 1]} {set x [expr {$x + 15}]} {
         set inside 0
-        foreach box [concat $hard_boxes $partial_boxes] {
+        foreach box $unsampled_boxes {
           lassign $box x0 y0 x1 y1
           if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
             set inside 1
@@ -335,13 +342,19 @@ proc farthest_point {groups} {
 # channel. Such a spot gets a group of its own on the channel's middle
 # rows, clear of the read register rows on both sides, until the farthest
 # sample is within the plan's margin.
+# A spot inside a mouth or exit gets its group inside that area, drawn in
+# from the spot by 0.4 of the reach, so that one group covers the corner
+# around it. The clearance then does not apply, since such a group stands
+# well inside the sparse area and not at its edge.
 set read_rows [expr {$::env(READ_REGISTER_ROWS) * $row_height}]
-set added_boxes [concat $hard_boxes $group_boxes $clear_boxes]
+set read_bands {}
 foreach channel $channels {
   lassign $channel x0 y0 x1 y1
-  lappend added_boxes [list $x0 $y0 $x1 [expr {$y0 + $halo + $read_rows}]]
-  lappend added_boxes [list $x0 [expr {$y1 - $halo - $read_rows}] $x1 $y1]
+  lappend read_bands [list $x0 $y0 $x1 [expr {$y0 + $halo + $read_rows}]]
+  lappend read_bands [list $x0 [expr {$y1 - $halo - $read_rows}] $x1 $y1]
 }
+set added_boxes [concat $hard_boxes $group_boxes $clear_boxes $read_bands]
+set sparse_added_boxes [concat $hard_boxes $group_boxes $read_bands]
 set plan_reach [expr {$::env(SPARE_REACH) - $::env(SPARE_REACH_MARGIN)}]
 set added_row [llength $grid_rows]
 set added 0
@@ -350,17 +363,33 @@ while 1 {
   if {$distance <= $plan_reach} {
     break
   }
-  if {$added >= 40} {
+  if {$added >= 20 * [lane_count]} {
     error [format "spare groups leave a row point %.1f um from the nearest at %.1f %.1f after %d added groups" $distance $x $y $added]
   }
+  set target_x $x
   set target_y $y
+  set boxes $added_boxes
+  set in_channel 0
   foreach channel $channels {
     lassign $channel x0 y0 x1 y1
     if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
       set target_y [expr {($y0 + $y1) / 2}]
+      set in_channel 1
     }
   }
-  set place [find_place $x $target_y $pitch $added_boxes]
+  if {$sparse_areas && !$in_channel} {
+    foreach box $sparse_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set inward_x [expr {min(0.4 * $plan_reach, ($x1 - $x0) / 2)}]
+        set inward_y [expr {min(0.4 * $plan_reach, ($y1 - $y0) / 2)}]
+        set target_x [expr {min(max($x, $x0 + $inward_x), $x1 - $inward_x)}]
+        set target_y [expr {min(max($y, $y0 + $inward_y), $y1 - $inward_y)}]
+        set boxes $sparse_added_boxes
+      }
+    }
+  }
+  set place [find_place $target_x $target_y $pitch $boxes]
   if {$place eq ""} {
     error [format "no place for a spare group near %.1f %.1f" $x $y]
   }
@@ -369,6 +398,7 @@ while 1 {
   lappend groups [list [format "%02d_%02d" $column $added_row] $left $bottom]
   lappend group_boxes [list $left $bottom [expr {$left + $group_width}] [expr {$bottom + $group_height}]]
   lappend added_boxes [lindex $group_boxes end]
+  lappend sparse_added_boxes [lindex $group_boxes end]
   puts [format "added spare group %s at %.1f %.1f for a row point %.1f um away at %.1f %.1f" \
     [lindex $groups end 0] $left $bottom $distance $x $y]
   incr added_row
