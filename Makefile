@@ -623,8 +623,8 @@ x4-early:
 # abstract are compared with the committed views by sign-off, as it has
 # no earlier release whose pins it must keep.
 X4_OWN_CHECKS = check-floorplan test-check-floorplan-x4 check-top-metal scan-shift test-scan-shift reset-x test-reset-x clock-tree test-clock-tree \
-  check-spares test-check-spares spare-leaves check-sync-distance test-check-sync-distance \
-  check-lef test-check-lef check-liberty test-check-liberty check-pin-order-file
+  check-spares test-check-spares check-spare-sites test-check-spare-sites spare-leaves check-sync-distance \
+  test-check-sync-distance check-lef test-check-lef check-liberty test-check-liberty check-pin-order-file
 
 x4-signoff: x4-gds
 	$(X4) views
@@ -914,6 +914,42 @@ test-check-spares:
 	@$(call spare_used_case,used_bad_id,used_bad_id,$(SPARE_CASE_CHANGED_ID),id,id: the ties encode 0x5F12. expected 0x5F22$$)
 	@$(call spare_used_case,used_unchanged,good,$(SPARE_CASE_ID),connection,connection: used spare_02_02_0 pin CLK is still on tie net spare_02_02_tielo_0_out and is no kept tie$$)
 	@echo "check_spares.py passed the good layouts and rejected each bad one"
+
+# SPARE REACH OF THE FREE SITES
+# Every site of the core rows outside the SRAMs, their halos and the hard
+# blockages must lie within SPARE_REACH um of a complete group in the spares
+# DEF. Sites under the partial blockages count, since the ECO stage lifts
+# them before its repair, so the check holds for any later placement.
+SPARE_SITE_CHECK = python3 scripts/spare_site_reach.py $(PLACEMENT_LEFS) --mix "$(SPARE_MIX_CHECK)" --reach $(SPARE_REACH)
+
+.PHONY: check-spare-sites test-check-spare-sites
+check-spare-sites: $(LAYOUT_DIR)/2_4_spares.def scripts/spare_site_reach.py
+	@mkdir -p $(LAYOUT_DIR)/reports
+	set -o pipefail; $(SPARE_SITE_CHECK) $< | tee $(LAYOUT_DIR)/reports/spare_sites.rpt
+
+# bad.def has no group in the mouth beside its SRAM halo, whose far corner
+# lies 293.55 um from one, and good.def adds four. A copy of bad.def
+# without its rows cannot be checked and must stop with exit code 2.
+SPARE_SITE_CASES = tests/cases/spare_sites
+test-check-spare-sites: SPARE_MIX_CHECK = sg13g2_sdfrbpq_1 1 sg13g2_mux2_1 1 sg13g2_a22oi_1 1 sg13g2_o21ai_1 1 \
+  sg13g2_and4_1 1 sg13g2_and2_1 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_inv_1 2
+test-check-spare-sites: SPARE_REACH = 150
+test-check-spare-sites:
+	@mkdir -p $(LAYOUT_DIR)/tests
+	@$(SPARE_SITE_CHECK) $(SPARE_SITE_CASES)/good.def > $(LAYOUT_DIR)/tests/spare_sites_good.txt; status=$$?; \
+	tail -1 $(LAYOUT_DIR)/tests/spare_sites_good.txt; \
+	if [ $$status -ne 0 ]; then echo "FAIL: exit code $$status on good.def"; exit 1; fi
+	@$(SPARE_SITE_CHECK) $(SPARE_SITE_CASES)/bad.def > $(LAYOUT_DIR)/tests/spare_sites_bad.txt; status=$$?; \
+	tail -1 $(LAYOUT_DIR)/tests/spare_sites_bad.txt; \
+	if [ $$status -ne 1 ]; then echo "FAIL: exit code $$status on bad.def"; exit 1; fi; \
+	grep -q '^FAIL  site reach: 103637 sites, [0-9]* beyond 150 um, worst 293\.55 um at 294\.48 395\.01 ' \
+	  $(LAYOUT_DIR)/tests/spare_sites_bad.txt || { echo "FAIL: bad.def was not rejected for its mouth"; exit 1; }
+	@grep -v '^ROW ' $(SPARE_SITE_CASES)/bad.def > $(LAYOUT_DIR)/tests/spare_sites_no_rows.def
+	@$(SPARE_SITE_CHECK) $(LAYOUT_DIR)/tests/spare_sites_no_rows.def > $(LAYOUT_DIR)/tests/spare_sites_no_rows.txt; status=$$?; \
+	cat $(LAYOUT_DIR)/tests/spare_sites_no_rows.txt; \
+	if [ $$status -ne 2 ] || ! grep -q '^FAIL  cannot check: .*: no ROW$$' $(LAYOUT_DIR)/tests/spare_sites_no_rows.txt; then \
+	  echo "FAIL: the check did not stop on the DEF without rows"; exit 1; fi
+	@echo "spare_site_reach.py passed good.def, rejected bad.def and stopped on the DEF without rows"
 
 # LIBERTY AGAINST THE BLOCK
 # The block is timed in one session and the view in another, at each
