@@ -322,7 +322,7 @@ spare-leaves: $(LAYOUT_DIR)/6_final.def scripts/spare_clock_leaves.py
 # resized or moved, and the spare check must read the changed ID.
 REHEARSAL_DIR ?= $(BUILD_DIR)/rehearsal
 REHEARSAL_BIT = 4
-REHEARSAL_CONFIG = signoff/leucite_sfu_rehearsal.toml
+REHEARSAL_CONFIG ?= signoff/leucite_sfu_rehearsal.toml
 REHEARSAL_SIGNOFF_DIR ?= build/signoff/leucite_sfu_rehearsal
 
 .PHONY: id-rehearsal
@@ -340,6 +340,32 @@ id-rehearsal: $(REHEARSAL_DIR)/6_final.def
 	  -j $(NUM_CORES) --out $(REHEARSAL_SIGNOFF_DIR)
 	set -o pipefail; $(SPARE_CHECK) --id-value $$(printf '0x%04X' $$(( $(SPARE_ID_VALUE) ^ (1 << $(REHEARSAL_BIT)) ))) \
 	  $(REHEARSAL_DIR)/6_final.def | tee $(REHEARSAL_DIR)/reports/spares.rpt
+
+# MASKS OF THE REHEARSAL
+# The rehearsal's GDS against the final one, layer by layer. Any change on
+# a base layer fails, and a copy of the final GDS with one cell moved must
+# fail for its base layers.
+MASK_THREADS = $(shell echo $$(( $(NUM_CORES) < 4 ? $(NUM_CORES) : 4 )))
+
+.PHONY: rehearsal-masks test-rehearsal-masks
+$(REHEARSAL_DIR)/6_final.gds: $(REHEARSAL_DIR)/6_final.def scripts/gds_merge.py $(GDS_FILES)
+	@rm -f $@
+	set -o pipefail; $(GDS_MERGE) -rd def_file=$< -rd out=$@ 2>&1 | tee $(REHEARSAL_DIR)/logs/6_gds.log
+	@test -s $@
+
+rehearsal-masks: $(REHEARSAL_DIR)/6_final.gds $(LAYOUT_DIR)/6_final.gds
+	set -o pipefail; $(MASK_DIFF) --threads $(MASK_THREADS) $(LAYOUT_DIR)/6_final.gds $(REHEARSAL_DIR)/6_final.gds \
+	  --output $(REHEARSAL_DIR)/reports/masks.rpt
+
+test-rehearsal-masks: $(LAYOUT_DIR)/6_final.gds
+	@mkdir -p $(REHEARSAL_DIR)/test_masks
+	python3 scripts/move_gds_instance.py $< $(REHEARSAL_DIR)/test_masks/moved_cell.gds
+	@status=0; $(MASK_DIFF) --threads $(MASK_THREADS) $< $(REHEARSAL_DIR)/test_masks/moved_cell.gds \
+	  --output $(REHEARSAL_DIR)/test_masks/masks.rpt > $(REHEARSAL_DIR)/test_masks/masks.txt 2>&1 || status=$$?; \
+	cat $(REHEARSAL_DIR)/test_masks/masks.txt; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL  base layers changed' $(REHEARSAL_DIR)/test_masks/masks.txt; then \
+	  echo "FAIL: exit code $$status on the final layout with a moved cell"; exit 1; fi
+	@echo "the mask comparison rejected the final layout with a moved cell"
 
 # OVERFLOW AFTER ROUTING
 # Each routed stage is routed again globally from its cells, against the
@@ -360,11 +386,12 @@ routed-overflow: $(LAYOUT_DIR)/6_final.odb flow/report_routed_overflow.tcl
 	} | tee $(LAYOUT_DIR)/reports/routed_overflow.rpt
 
 # GDS
+GDS_MERGE = klayout -zz -r scripts/gds_merge.py -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
+  -rd gds="$(GDS_FILES)" -rd map=$(KLAYOUT_LAYER_MAP) -rd top=$(DESIGN_NAME)
+
 $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.def scripts/gds_merge.py $(GDS_FILES)
 	@rm -f $@
-	set -o pipefail; klayout -zz -r scripts/gds_merge.py -rd def_file=$< \
-	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd gds="$(GDS_FILES)" -rd map=$(KLAYOUT_LAYER_MAP) \
-	  -rd top=$(DESIGN_NAME) -rd out=$@ 2>&1 | tee $(LAYOUT_DIR)/logs/6_gds.log
+	set -o pipefail; $(GDS_MERGE) -rd def_file=$< -rd out=$@ 2>&1 | tee $(LAYOUT_DIR)/logs/6_gds.log
 	@test -s $@
 
 check-top-metal: $(LAYOUT_DIR)/6_final.gds
@@ -624,7 +651,8 @@ x4-early:
 # no earlier release whose pins it must keep.
 X4_OWN_CHECKS = check-floorplan test-check-floorplan-x4 check-top-metal scan-shift test-scan-shift reset-x test-reset-x clock-tree test-clock-tree \
   check-spares test-check-spares check-spare-sites test-check-spare-sites spare-leaves check-sync-distance \
-  test-check-sync-distance check-lef test-check-lef check-liberty test-check-liberty check-pin-order-file
+  test-check-sync-distance check-lef test-check-lef check-liberty test-check-liberty check-pin-order-file \
+  id-rehearsal rehearsal-masks test-rehearsal-masks
 
 x4-signoff: x4-gds
 	$(X4) views

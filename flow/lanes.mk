@@ -30,6 +30,8 @@ RTL_FILE_LIST = build/x4/synth/files.f
 # each lane adds its map request and two handshake bits, 7 + 3 x 4 = 19
 # pairs, and the two reset synchronizers add two pairs each.
 SPARE_ID_VALUE = 0x5F34
+REHEARSAL_CONFIG = signoff/leucite_sfu_x4_rehearsal.toml
+REHEARSAL_SIGNOFF_DIR = build/signoff/leucite_sfu_x4_rehearsal
 SYNC_PAIRS = 23
 # The derivative is built and signed off at the specification's grade alone.
 export SFU_GRADE = 117.5
