@@ -271,17 +271,10 @@ for {set row 0} {$row < [llength $grid_rows]} {incr row} {
 puts "spare grid: $columns columns, [llength $grid_rows] rows, [llength $groups] groups, $moved moved off their point, $dropped dropped"
 
 # REACH
-# Every third row is sampled every 15 um outside the SRAMs, their halos
-# and all other blockages. The legalizer keeps cells out of the partial
-# blockages too, so no cell needs a group there. The farthest sample from a
-# group centre is returned with its distance.
-# The ECO stage lifts the partial blockages before its repair, whose
-# buffers then land in the mouths beside the mirror SRAMs. With
-# SPARE_SPARSE_AREAS set, the partial blockages are therefore sampled too.
-set sparse_areas [expr {[info exists ::env(SPARE_SPARSE_AREAS)] && $::env(SPARE_SPARSE_AREAS)}]
-set unsampled_boxes [expr {$sparse_areas ? $hard_boxes : [concat $hard_boxes $partial_boxes]}]
-proc farthest_point {groups} {
-  global group_width group_height segments unsampled_boxes row_height
+# Every third row is sampled every 15 um outside the boxes given. The
+# farthest sample from a group centre is returned with its distance.
+proc farthest_point {groups unsampled_boxes} {
+  global group_width group_height segments row_height
   set bin 150.0
   set bins [dict create]
   foreach group $groups {
@@ -337,15 +330,26 @@ proc farthest_point {groups} {
 }
 
 # ADDED GROUPS
-# The read registers in the rows along each map channel's SRAM edges can
-# lie beyond the reach of every grid group, since the grid keeps out of the
-# channel. Such a spot gets a group of its own on the channel's middle
+# The first pass samples outside the SRAMs, their halos and all other
+# blockages, since the legalizer keeps cells out of the partial blockages
+# too. The read registers in the rows along each map channel's SRAM edges
+# can lie beyond the reach of every grid group, since the grid keeps out of
+# the channel. Such a spot gets a group of its own on the channel's middle
 # rows, clear of the read register rows on both sides, until the farthest
 # sample is within the plan's margin.
-# A spot inside a mouth or exit gets its group inside that area, drawn in
-# from the spot by 0.4 of the reach, so that one group covers the corner
-# around it. The clearance then does not apply, since such a group stands
-# well inside the sparse area and not at its edge.
+# The ECO stage lifts the partial blockages before its repair, whose
+# buffers then land in the mouths beside the mirror SRAMs. With
+# SPARE_SPARSE_AREAS set, a second pass samples the partial blockages too,
+# so that the first pass places its groups as before. A spot inside a
+# mouth or exit gets its group inside that area, drawn in from the spot by
+# 0.4 of the reach, so that one group covers the corner around it. The
+# clearance then does not apply, since such a group stands well inside
+# the sparse area and not at its edge.
+set sparse_areas [expr {[info exists ::env(SPARE_SPARSE_AREAS)] && $::env(SPARE_SPARSE_AREAS)}]
+set passes [list [list [concat $hard_boxes $partial_boxes] 0]]
+if {$sparse_areas} {
+  lappend passes [list $hard_boxes 1]
+}
 set read_rows [expr {$::env(READ_REGISTER_ROWS) * $row_height}]
 set read_bands {}
 foreach channel $channels {
@@ -358,54 +362,57 @@ set sparse_added_boxes [concat $hard_boxes $group_boxes $read_bands]
 set plan_reach [expr {$::env(SPARE_REACH) - $::env(SPARE_REACH_MARGIN)}]
 set added_row [llength $grid_rows]
 set added 0
-while 1 {
-  lassign [farthest_point $groups] distance x y
-  if {$distance <= $plan_reach} {
-    break
-  }
-  if {$added >= 20 * [lane_count]} {
-    error [format "spare groups leave a row point %.1f um from the nearest at %.1f %.1f after %d added groups" $distance $x $y $added]
-  }
-  set target_x $x
-  set target_y $y
-  set boxes $added_boxes
-  set in_channel 0
-  foreach channel $channels {
-    lassign $channel x0 y0 x1 y1
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-      set target_y [expr {($y0 + $y1) / 2}]
-      set in_channel 1
+foreach pass $passes {
+  lassign $pass unsampled_boxes into_sparse
+  while 1 {
+    lassign [farthest_point $groups $unsampled_boxes] distance x y
+    if {$distance <= $plan_reach} {
+      break
     }
-  }
-  if {$sparse_areas && !$in_channel} {
-    foreach box $sparse_boxes {
-      lassign $box x0 y0 x1 y1
+    if {$added >= 20 * [lane_count]} {
+      error [format "spare groups leave a row point %.1f um from the nearest at %.1f %.1f after %d added groups" $distance $x $y $added]
+    }
+    set target_x $x
+    set target_y $y
+    set boxes $added_boxes
+    set in_channel 0
+    foreach channel $channels {
+      lassign $channel x0 y0 x1 y1
       if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-        set inward_x [expr {min(0.4 * $plan_reach, ($x1 - $x0) / 2)}]
-        set inward_y [expr {min(0.4 * $plan_reach, ($y1 - $y0) / 2)}]
-        set target_x [expr {min(max($x, $x0 + $inward_x), $x1 - $inward_x)}]
-        set target_y [expr {min(max($y, $y0 + $inward_y), $y1 - $inward_y)}]
-        set boxes $sparse_added_boxes
+        set target_y [expr {($y0 + $y1) / 2}]
+        set in_channel 1
       }
     }
+    if {$into_sparse && !$in_channel} {
+      foreach box $sparse_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          set inward_x [expr {min(0.4 * $plan_reach, ($x1 - $x0) / 2)}]
+          set inward_y [expr {min(0.4 * $plan_reach, ($y1 - $y0) / 2)}]
+          set target_x [expr {min(max($x, $x0 + $inward_x), $x1 - $inward_x)}]
+          set target_y [expr {min(max($y, $y0 + $inward_y), $y1 - $inward_y)}]
+          set boxes $sparse_added_boxes
+        }
+      }
+    }
+    set place [find_place $target_x $target_y $pitch $boxes]
+    if {$place eq ""} {
+      error [format "no place for a spare group near %.1f %.1f" $x $y]
+    }
+    lassign $place left bottom
+    set column [expr {int(($x - $core_left) / $step_x)}]
+    lappend groups [list [format "%02d_%02d" $column $added_row] $left $bottom]
+    lappend group_boxes [list $left $bottom [expr {$left + $group_width}] [expr {$bottom + $group_height}]]
+    lappend added_boxes [lindex $group_boxes end]
+    lappend sparse_added_boxes [lindex $group_boxes end]
+    puts [format "added spare group %s at %.1f %.1f for a row point %.1f um away at %.1f %.1f" \
+      [lindex $groups end 0] $left $bottom $distance $x $y]
+    incr added_row
+    incr added
   }
-  set place [find_place $target_x $target_y $pitch $boxes]
-  if {$place eq ""} {
-    error [format "no place for a spare group near %.1f %.1f" $x $y]
-  }
-  lassign $place left bottom
-  set column [expr {int(($x - $core_left) / $step_x)}]
-  lappend groups [list [format "%02d_%02d" $column $added_row] $left $bottom]
-  lappend group_boxes [list $left $bottom [expr {$left + $group_width}] [expr {$bottom + $group_height}]]
-  lappend added_boxes [lindex $group_boxes end]
-  lappend sparse_added_boxes [lindex $group_boxes end]
-  puts [format "added spare group %s at %.1f %.1f for a row point %.1f um away at %.1f %.1f" \
-    [lindex $groups end 0] $left $bottom $distance $x $y]
-  incr added_row
-  incr added
+  puts [format "spare reach of the plan: farthest row point %.1f um from a group centre, at %.1f %.1f, with %d groups added" \
+    $distance $x $y $added]
 }
-puts [format "spare reach of the plan: farthest row point %.1f um from a group centre, at %.1f %.1f, with %d groups added" \
-  $distance $x $y $added]
 
 # HOLES IN THE SPARSE AREAS
 # The legalizer takes a fixed cell under a partial blockage as misplaced,
