@@ -1532,6 +1532,18 @@ inputs get a kept branch to each east lane, as lane 1 has in the two-lane
 block. Each of these was checked on the derivative's floorplan with the
 floorplan check of four lanes.
 
+The ECO stage lifts the partial blockages of the channels, mouths and
+exits before its routed repair, and the repair's buffers are legalized
+into them. In the derivative the spare plan therefore takes a second pass
+after the two-lane plan's groups are placed, which samples the reach over
+those areas too and gives a spot inside a mouth or exit a group of its
+own inside it (``SPARE_SPARSE_AREAS``). A mouth beside a mirror SRAM is
+about 353 x 221 um and takes three or four groups to bring every point
+within the plan's 135 um, and the strip under the mirror's inner corner
+one or two. ``make SFU_LANES=4 check-spare-sites`` holds every site of
+the rows outside the SRAMs and their halos to the reach in the spares DEF,
+whatever the placement later puts there.
+
 Power
 ~~~~~
 

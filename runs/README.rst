@@ -912,6 +912,65 @@ or report lines, the diagnosis and the fix.
      -
      -
      - 2,480 spares (1.83 %), worst reach 218.25 um
+   * - spare-x4-1
+     - ae170f6
+     - x4-pass-1's layout rebuilt from the floorplan with the spare stage
+       sampling the mouths from its first pass; route and final
+     - +0.488 (flow)
+     - 0
+     - +0.106
+     - 0
+     - 0
+     - 2,660 spares (1.96 %), worst reach 141.57 um, worst site 141.93 um
+   * - spare-x4-1f
+     - ae170f6
+     - the same on the fenced placement of dfbc216, to the global route
+     -
+     -
+     -
+     - 1
+     -
+     - without the change (spare-x4-0f) overflow 0
+   * - spare-x4-2
+     - f9529bc
+     - x4-pass-1's layout rebuilt with the two-pass spare stage; route and
+       final
+     - +0.888 (flow)
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 2,690 spares (1.98 %), worst reach 141.57 um, worst site 144.93 um
+   * - spare-x4-3
+     - f9529bc
+     - the same on the fenced placement of dfbc216 and f0a8a17
+     - +0.265 (flow)
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - worst reach 143.37 um, worst site 144.93 um; shift setup -1.171
+       (flow), not read
+   * - rehearsal-x4-1
+     - 2172f6e
+     - the derivative's ID rehearsal and mask comparison on spare-x4-1
+     -
+     -
+     -
+     -
+     -
+     - 0 cells changed, 1 net rerouted; frozen and goals passed; base
+       layers unchanged
+   * - rehearsal-x4-2
+     - f9529bc
+     - the same on spare-x4-3
+     -
+     -
+     -
+     -
+     -
+     - 0 cells changed, 2 nets rerouted; frozen and goals passed; base
+       layers unchanged
    * - fn-x4b, fn-x4b-s2
      - 3e05fba
      - sign-off's function checks at four lanes with the final testbench,
@@ -965,5 +1024,6 @@ fn-1.6, fn-1.6-s2, fn-1.6-140, fn140, s117, full-1.6, full-1.6b, rec-6,
 base-140-power, seeds-1.6, exit-1.6 and release-1.6); ``x4_first_pass.rst`` (four-lane derivative: synth-x4-1,
 place-x4-1, place-x4-2, gds-x4-2, synth-x4-2, x4-pass-a, x4-pass-1,
 place-x4-s2, place-x4-s3, x4-record, fn-x4, fn-x4-s2, release-x4a, ci-x4,
-release-x4, own-x4-1, fn-x4b, fn-x4b-s2, fn-x2b, bench-140b, rec-x2, rec-140 and
-rec-x4).
+release-x4, own-x4-1, fn-x4b, fn-x4b-s2, fn-x2b, bench-140b, rec-x2, rec-140,
+rec-x4, spare-x4-0f, spare-x4-1, spare-x4-1f, spare-x4-2, spare-x4-3,
+rehearsal-x4-1 and rehearsal-x4-2).

@@ -371,7 +371,8 @@ Spare reach. The four cells beyond the reach are slew buffers that the
 routed repair (stage 5_3_eco) added east of the lane 0 and lane 2 mirror
 SRAMs, under the grating SRAM, at 540 to 589 um from the west edge. The
 spare grid has no group there, and the nearest complete groups stand 159
-to 218 um away. The check stays failing and is listed in signoff/pending.
+to 218 um away. The cause and the fix are in section Spare reach and ID
+rehearsal below.
 
 Views. After ``make SFU_LANES=4 views-commit`` into a scratch copy of
 views/x4-1.0, ``signoff run signoff/leucite_sfu_x4.toml --only rebuilt``
@@ -474,13 +475,172 @@ the whole run is mostly set-up. The figures are recorded in
 ``runs/signoff.csv`` (rec-x2, rec-140 and rec-x4), because the record
 check fails on a figure that the file does not list.
 
+Spare reach and ID rehearsal
+----------------------------
+
+These runs rebuilt the derivative's layout from its floorplan on
+x4-pass-1's netlist with 3 threads (``make SFU_LANES=4 final``, or
+``global-route`` where the table says so). In each, the floorplan, scan
+swap and power grid DEFs were equal to x4-pass-1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - What it was
+   * - spare-x4-1
+     - the spare stage of ae170f6, one pass over every area, on
+       x4-pass-1's placement settings
+   * - spare-x4-0f, spare-x4-1f
+     - the fenced placement of dfbc216 without and with that change, to
+       the global route
+   * - spare-x4-2
+     - the spare stage of f9529bc on x4-pass-1's placement settings
+   * - spare-x4-3
+     - the spare stage of f9529bc on the fenced placement of dfbc216 and
+       f0a8a17
+   * - rehearsal-x4-1
+     - ``make SFU_LANES=4 id-rehearsal rehearsal-masks
+       test-rehearsal-masks`` on spare-x4-1's layout (2172f6e)
+   * - rehearsal-x4-2
+     - ``make SFU_LANES=4 id-rehearsal rehearsal-masks`` on spare-x4-3's
+       layout (f9529bc)
+
+Cause. The spare stage samples the plan's reach outside the partial
+blockages, since the legalizer keeps cells out of them through the repair
+after the clock tree. The ECO stage lifts them before its routed repair,
+which then legalizes its buffers into them. Beside each mirror SRAM the
+mouth is a partial blockage of 353 x 221 um, and the 40 um channel
+clearance around it keeps every grid group out, so nothing in the plan
+asked for a group there. In x4-pass-1's spares DEF the mouths' far corners
+lay up to 247.83 um from a complete group, and own-x4-1's four buffers
+stood in the lane 0 and lane 2 mouths.
+
+Fix. The derivative sets ``SPARE_SPARSE_AREAS``. The grid and its added
+groups are placed as before, and a second pass then samples the plan's
+reach over the partial blockages as well. A spot inside a mouth or exit
+gets a group inside that area, drawn 0.4 of the reach in from the spot,
+with a hole cut into the blockage as for the groups in the channels. The
+second pass added 21 groups, three or four beside each mirror SRAM and one
+or two in each strip under a mirror's inner corner. The added groups may
+now number 20 a lane, which is the old 40 at two lanes. The two-lane block
+does not set the variable, and a two-lane floorplan with the committed
+scripts wrote a ``2_4_spares.def`` equal byte for byte to the one built
+from main.
+
+spare-x4-1 sampled the partial blockages from the first pass on. It met
+the reach, but 15 of the 35 groups that the earlier plan adds to the grid
+were no longer in their places. On the fenced placement that change
+overflowed one Metal3 gcell in the actuator channel near the register
+bank, at (1,461.6, 1,116.0) um, by one track (spare-x4-1f, capacity 28,
+usage 29), where the same placement without it routed with no overflow
+(spare-x4-0f). The second pass keeps every group of the earlier plan in
+its place, and spare-x4-3 routed globally with no overflow.
+
+``make SFU_LANES=4 check-spare-sites`` reads the spares DEF and measures
+every site of the core rows outside the SRAMs, their halos and the hard
+blockages, the partial blockages included, against the nearest complete
+group. It does not depend on where the placement puts the cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 37 21 21 21
+
+   * - Figure
+     - own-x4-1 (x4-pass-1)
+     - spare-x4-2
+     - spare-x4-3 (fenced)
+   * - Groups, of them added to the grid
+     - 248, 35
+     - 269, 56
+     - 269, 56
+   * - Spare cells, share of the logic cells
+     - 2,480, 1.83 %
+     - 2,690, 1.98 %
+     - 2,690, 1.99 %
+   * - Worst cell (check-spares)
+     - 218.25 um, 4 cells beyond 150 um
+     - 141.57 um, 0 beyond
+     - 143.37 um, 0 beyond
+   * - Worst site (check-spare-sites), of 3,338,673
+     - 247.83 um, 86,848 sites beyond
+     - 144.93 um, 0 beyond
+     - 144.93 um, 0 beyond
+   * - Worst site under a partial blockage
+     - 247.83 um
+     - 140.55 um
+     - 140.55 um
+   * - Groups within 150 um of a free leaf (spare-leaves)
+     - 228 of 248
+     - 245 of 269
+     - 255 of 269
+   * - ... of a free ungated ring_clk leaf
+     - 69
+     - 71
+     - 69
+   * - Utilization at the first placement
+     - 46.65 %
+     - 46.71 %
+     - 46.71 %
+   * - Routed setup, hold (slow; fast), flow's extraction
+     - +0.513, +0.210; +0.105 ns
+     - +0.888, +0.204; +0.104 ns
+     - +0.265, +0.230; +0.097 ns
+   * - Global route overflow, router violations
+     - 0, 0
+     - 0, 0
+     - 0, 0
+
+In spare-x4-3 the flow's own timing of the shift mode gave setup -1.171
+ns at the slow corner (x4-pass-1 +2.705 ns). The fenced placement without
+the spare change was not taken past the global route, and the path was
+not read. On the release layout of the two-lane block the site check
+gives a worst site of 255.33 um, with 49,204 of 2,075,436 sites beyond
+150 um, all in its mouths, where no cell of release 1.6 stands. The
+two-lane spares are left as released.
+
+ID rehearsal. In rehearsal-x4-1 bit 4 moved from its tiehi
+(``u_sfu.u_ring_ctrl.u_id.g_bit[4].g_high.u_cell``) to the tielo
+``spare_id_4``, whose net now feeds the one reader
+(``u_sfu.u_ring_ctrl._257_``). The derivative's rehearsal configuration
+leaves the locked limits out, as the two-lane one does: with them
+included, the goals check stopped on ``bench_frame_cycles``,
+``bench_latency_cycles`` and ``die_area_um2``, which the frozen and goals
+checks do not measure. Lines of the sign-off run::
+
+    PASS  frozen       8 of 8 items passed, 220 s
+            note: netlist: frozen.except allows 1 changes
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PARTIAL rehearsal (not signed off): 2 passed; not run: ...
+
+Cells added, removed, resized and moved were 0, with 1 net rerouted
+against at most 2. The spare check read 0x5F24 from the copy with every
+other check passing. The mask comparison of the copy's GDS with the final
+one (``make SFU_LANES=4 rehearsal-masks``) found shapes changed on Metal2
+(8), Metal3 (3), Via1 (2) and Via2 (2) and none on any other of the 37
+layers. A copy of the final GDS with one sg13g2_nand2_1 moved 3 um failed
+it on Activ, GatPoly, Cont, pSD and NWell (``test-rehearsal-masks``).
+id-rehearsal took 3 minutes 53 seconds and the two mask targets 11
+minutes.
+
+rehearsal-x4-2 repeated the move on spare-x4-3's layout with the same
+verdict lines (frozen 8 of 8 in 172 s, goals 5 of 5). Cells added,
+removed, resized and moved were 0, with 2 nets rerouted, the spare check
+read 0x5F24, and the masks changed on Metal2 (11), Metal3 (6), Metal4 (3),
+Via1 (2), Via2 (3) and Via3 (2) alone. id-rehearsal and rehearsal-masks
+took 9 minutes 39 seconds together. The layout stages of the rebuilds took
+5 to 7.5 minutes each.
+
 Not run
 -------
 
-The ID rehearsal and the routed placement seeds were not run on the
-derivative, and check-lef-pins does not apply to it. Placement seeds were
-run to placement only (seeds 2 and 3), and the lost routing reserve was not
-judged across seeds.
+The routed placement seeds were not run on the derivative, and
+check-lef-pins does not apply to it. Placement seeds were run to placement
+only (seeds 2 and 3), and the lost routing reserve was not judged across
+seeds. The groups now standing in the mouths were routed on the committed
+seed alone. No rebuild of this section was signed off, and their scan,
+reset, clock tree, synchronizer, abstract and Liberty checks were not run.
 
 Two-lane release runs
 ---------------------
