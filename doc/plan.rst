@@ -1544,6 +1544,15 @@ one or two. ``make SFU_LANES=4 check-spare-sites`` holds every site of
 the rows outside the SRAMs and their halos to the reach in the spares DEF,
 whatever the placement later puts there.
 
+For the global placement each lane, with its SRAM wrappers, map access and
+ring lane node, is fenced into the quadrant of its SRAM pair, and the
+fences are lifted before legalization. The lanes' delay stages (E, D1 and
+D2) stay out of the fences. Each lane's delay stages read 688 of the 832
+slot-word bits and send 89 bits on, so they belong by the slot register in
+the centre column, as in the two-lane block. Fenced with their lanes, they
+stood up to 1,000 um from it, and every one of the worst routed paths ran
+into stage E.
+
 Power
 ~~~~~
 

@@ -44,6 +44,14 @@ export LANE_FENCE_DENSITY = 0.58
 export LANE_FENCE_CHANNEL_MARGIN = 50
 export LANE_FENCE_SOUTH_MARGIN = 80
 export LANE_OUTPUT_REGISTERS = u_lane.u_handover.out_* u_lane.u_handover.handover*
+# Each lane's delay stages read 688 of the 832 slot-word bits (their own
+# four slots whole and the positions of all 16 for the cross selection) and
+# send 89 bits on, so they join no fence and stand by the slot register.
+# Fenced, they stood up to 1,000 um from it, every one of the worst routed
+# paths ran from the slot register into stage E, and seed 1 read -0.323 ns
+# setup when first routed (run x4-place-1), against +0.212 ns unfenced
+# (x4-place-2).
+export LANE_FENCE_EXCLUDE = u_lane.u_delay.*
 # Shared units fenced beside their pins, as unit and box (left, bottom,
 # right and top in um): the BIST port against the west edge north of the
 # actuator channel, beside the bist_* pins, and the frame control on the

@@ -186,8 +186,9 @@ if {[info exists ::env(CHANNELS_FULL_AT_PLACEMENT)]} {
 # sites hold the lane's cells at that density, so the centre column stays
 # free for the shared units. The lanes' output registers join none of the
 # lanes' regions; OUTPUT_REGISTER_FENCE holds them under the fus_* pins at
-# the north edge centre. UNIT_FENCES gives a box for each shared unit that
-# is fenced beside its pins, and the lanes' regions leave those boxes out.
+# the north edge centre. Lane cells that match LANE_FENCE_EXCLUDE join no
+# region and are placed freely. UNIT_FENCES gives a box for each shared unit
+# that is fenced beside its pins, and the lanes' regions leave those boxes out.
 proc cut_boxes {boxes cuts} {
   foreach cut $cuts {
     lassign $cut c0 c1 c2 c3
@@ -287,6 +288,7 @@ if {[info exists ::env(LANE_FENCE_DENSITY)]} {
 
   set members [dict create]
   set outputs {}
+  set free_cells {}
   foreach entry $movable {
     lassign $entry name inst
     if {![regexp "^${prefix}(?:g_lane|g_ring_lane)\\\[(\\d+)\\\]\\.(.*)" $name -> lane rest]} {
@@ -298,7 +300,17 @@ if {[info exists ::env(LANE_FENCE_DENSITY)]} {
         set output 1
       }
     }
-    if {$output} {
+    set free 0
+    if {[info exists ::env(LANE_FENCE_EXCLUDE)]} {
+      foreach pattern $::env(LANE_FENCE_EXCLUDE) {
+        if {[string match $pattern $rest]} {
+          set free 1
+        }
+      }
+    }
+    if {$free} {
+      lappend free_cells $inst
+    } elseif {$output} {
       lappend outputs $inst
     } else {
       dict lappend members $lane $inst
@@ -306,6 +318,12 @@ if {[info exists ::env(LANE_FENCE_DENSITY)]} {
   }
   if {[dict size $members] != [lane_count]} {
     error "found cells of [dict size $members] lanes, not [lane_count]"
+  }
+  if {[info exists ::env(LANE_FENCE_EXCLUDE)]} {
+    if {[llength $free_cells] == 0} {
+      error "no lane cell matches $::env(LANE_FENCE_EXCLUDE)"
+    }
+    puts "[llength $free_cells] lane cells left out of the lane fences"
   }
 
   # shared units, on whole sites and rows
