@@ -1553,6 +1553,29 @@ the centre column, as in the two-lane block. Fenced with their lanes, they
 stood up to 1,000 um from it, and every one of the worst routed paths ran
 into stage E.
 
+The centre column then carries the slot words of all four lanes upward
+from the slot register. With the two-lane block's routing reserve, its
+overflow lay on the TopMetal1 strap columns, where each rail's via stack
+is as wide as the strap (2.2 um) and closes about five vertical tracks of
+Metal2 and Metal4 in every other row. We made two changes to the
+derivative's grid (run x4-place-2).
+
+* The rail via stacks have two columns of cuts instead of five, which gave
+  the global router 2.6 % more Metal2 and 3.5 % more Metal4. A stack then
+  has 42 Ohm in place of 18 Ohm (20 Ohm a Via1 to Via4 cut, 4 Ohm a TopVia1
+  cut).
+* Between the slot register and the actuator channel (x 1,540 to 2,010 um,
+  y 690 to 1,015 um), where the delay stages stand, the 559 stacks are
+  left out. The rails there are fed along Metal1 from the nearest straps
+  of their net outside the box, 529 um apart for VDD and 605 um for VSS.
+
+At x4-pass-1's 35.27 mW the rails carry about 31 nA per um on average.
+With twice that in the box, a rail of 0.307 Ohm per um sagging over 605 um
+drops 60 nA/um x 0.307 Ohm/um x (605 um)^2 / 8 = 0.84 mV, and the extra
+24 Ohm of a stack adds under 0.1 mV at its average 2.7 uA. Both are small
+against the 3 % (36 mV) limit and x4-pass-1's 3.72 mV, but sign-off's IR
+check has not been run on this grid.
+
 Power
 ~~~~~
 

@@ -112,15 +112,19 @@ export ROUTED_SETUP_SLACK_MARGIN = 0.53
 # target is the two-lane block's 0.476 ns divided by that rise of 27 %.
 export SRAM_SLEW_TARGET_SLOW = 0.38
 
-# GLOBAL ROUTE
-# The derivative keeps no reserve on Metal4 and Metal5. With the two-lane
-# block's 5 %, the lane-fenced placement overflowed by a track in 4, 4 and
-# 14 gcells on seeds 1 to 3, mostly on Metal4 at the inner top corner of
-# lane 2's fence below the actuator channel, where the north lanes' inputs
-# from the slot register cross lane 2's front end, and in the network
-# column. They lie on or beside the TopMetal1 straps, whose via stacks to
-# the rails take vertical tracks in every other row. Before the fences, ten
-# Metal4 gcells above the slot register and one Metal5 gcell below lane 0's
-# mirror SRAM overflowed, and the detailed router routed those guides with
-# no violation.
-export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.1 Metal3 0.1 Metal4 0.0 Metal5 0.0
+# POWER GRID
+# Each rail meets a TopMetal1 strap of its net with a via stack as wide as
+# the strap, and its 2.2 um pads on Metal2 and Metal4 close about five
+# vertical tracks in every other row. With the delay stages by the slot
+# register and the two-lane block's reserve, seven gcells on the strap
+# columns above the slot register overflowed on seed 1. Two columns of cuts
+# leave 0.61 um pads, which gave the global router 2.6 % more Metal2 and
+# 3.5 % more Metal4 and no overflow on seed 1, but seeds 2 and 3 still
+# overflowed by a track in 1 and 2 gcells, on Metal4 and Metal5 beside the
+# straps at x 1772.56 and 1583.56 (run x4-place-2). Between the slot
+# register and the actuator channel, where the four lanes' delay stages
+# stand, the 559 stacks are left out, and the rails there are fed from the
+# nearest straps of their net outside the box, 529 um apart for VDD and
+# 605 um for VSS. Seeds 1 to 3 then route globally without overflow.
+export PDN_RAIL_VIA_COLUMNS = 2
+export PDN_STACK_FREE_BOX = 1540 690 2010 1015

@@ -19,7 +19,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+set rail_via_options {}
+if {[info exists ::env(PDN_RAIL_VIA_COLUMNS)]} {
+  lappend rail_via_options -max_columns $::env(PDN_RAIL_VIA_COLUMNS)
+}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} {*}$rail_via_options
 
 # SRAM GRID
 # The SRAMs' VDD!, VDDARRAY! and VSS! pins run upright on Metal4, and the
@@ -135,6 +139,40 @@ for {set lane 0} {$lane < [lane_count]} {incr lane} {
 # Lane 0's exit is the one that overflowed with its strap's stacks in place.
 if {$removed(0) == 0} {
   error "lane 0 exit: no via stack removed"
+}
+
+# CENTRE COLUMN WITHOUT STACKS
+# Where PDN_STACK_FREE_BOX is set (left, bottom, right and top in um), the
+# rail via stacks and their patches inside it are taken out, so that the
+# wires between the slot register and the lanes' delay stages get the
+# vertical Metal2 and Metal4 and horizontal Metal5 tracks under the straps.
+# The rails there are fed along Metal1 from the stacks on either side.
+if {[info exists ::env(PDN_STACK_FREE_BOX)]} {
+  lassign [lmap value $::env(PDN_STACK_FREE_BOX) {to_dbu $value}] left bottom right top
+  set vias 0
+  set patches 0
+  foreach net $supplies {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} {
+          continue
+        }
+        if {[$box isVia]} {
+          odb::dbSBox_destroy $box
+          incr vias
+        } elseif {[$box getWireShapeType] eq "DRCFILL"} {
+          odb::dbSBox_destroy $box
+          incr patches
+        }
+      }
+    }
+  }
+  if {$vias == 0} {
+    error "no rail via stack lies in $::env(PDN_STACK_FREE_BOX)"
+  }
+  puts "stack-free box $::env(PDN_STACK_FREE_BOX): $vias vias and $patches patches removed"
 }
 
 save_stage 2_3_pdn
