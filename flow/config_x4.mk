@@ -83,6 +83,18 @@ export CTS_RING_PAD_ROUNDS = 6
 export CTS_LIFT_BLOCKAGES = 1
 export CTS_REPAIR_HOLD_TREE = 1
 
+# TIMING REPAIR
+# Sign-off's goals for the derivative are +0.40 ns setup and +0.05 ns hold.
+# Routed setup aims for 0.40 ns plus the 0.125 ns by which the flow's
+# extraction reads better than sign-off's, as the two-lane block aims for
+# its 0.10 ns. With the two-lane aims seed 1 ended the routed stages at
+# +0.454 ns setup, on one network path into the slot register (the next
+# was +0.904), and +0.076 ns hold (run x4-place-2). Hold is repaired to
+# 0.08 ns at every stage, since x4-pass-1 read 0.017 ns less hold at
+# sign-off than the flow had.
+export ROUTED_SETUP_SLACK_MARGIN = 0.53
+export HOLD_SLACK_MARGIN = 0.08
+
 # SRAM CLOCK WINDOW
 # The derivative runs at 8.51 ns, where the read path leaves
 # 8.51 - 0.255 - 6.89 = 1.37 ns for the wire and the read register's setup
