@@ -89,7 +89,9 @@ export CTS_REPAIR_HOLD_TREE = 1
 # extraction reads better than sign-off's, as the two-lane block aims for
 # its 0.10 ns. With the two-lane aims seed 1 ended the routed stages at
 # +0.454 ns setup, on one network path into the slot register (the next
-# was +0.904), and +0.076 ns hold (run x4-place-2). Hold is repaired to
+# was +0.904), and +0.076 ns hold (run x4-place-2). On x4-pass-1's
+# placement, lane 0's map write paths into the channel registers were left
+# at +0.34 ns once the tree clocked those registers on time. Hold is repaired to
 # 0.08 ns at every stage, since x4-pass-1 read 0.017 ns less hold at
 # sign-off than the flow had.
 export ROUTED_SETUP_SLACK_MARGIN = 0.53
@@ -109,13 +111,6 @@ export SRAM_CLOCK_FEED_RULE = clock_upper
 # make clock-tree judges each SRAM's routed lead over its own read
 # registers against the window at this corner.
 export SRAM_CLOCK_LEAD_CORNER = slow
-
-# TIMING REPAIR
-# Setup after routing aims for the derivative's 0.40 ns goal plus the
-# 0.125 ns by which the routed repairs read paths better than sign-off.
-# Without it, lane 0's map write paths into the channel registers were left
-# at +0.34 ns once the tree clocked those registers on time.
-export ROUTED_SETUP_SLACK_MARGIN = 0.53
 
 # SRAM PIN DRIVERS
 # The routed change judges the SRAM inputs before it routes the block again,
