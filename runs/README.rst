@@ -903,7 +903,7 @@ or report lines, the diagnosis and the fix.
      - 0
      - as rec-6, views equal to views/1.6; 56 minutes
    * - own-x4-1
-     - 161c841
+     - 15d6d49
      - views and the derivative's own checks on x4-pass-1's layout; spare
        reach failed, pin order file not yet committed
      - as x4-pass-1
@@ -913,7 +913,7 @@ or report lines, the diagnosis and the fix.
      -
      - 2,480 spares (1.83 %), worst reach 218.25 um
    * - spare-x4-1
-     - ae170f6
+     - c8610f4
      - x4-pass-1's layout rebuilt from the floorplan with the spare stage
        sampling the mouths from its first pass; route and final
      - +0.488 (flow)
@@ -923,7 +923,7 @@ or report lines, the diagnosis and the fix.
      - 0
      - 2,660 spares (1.96 %), worst reach 141.57 um, worst site 141.93 um
    * - spare-x4-1f
-     - ae170f6
+     - c8610f4
      - the same on the fenced placement of dfbc216, to the global route
      -
      -
@@ -932,7 +932,7 @@ or report lines, the diagnosis and the fix.
      -
      - without the change (spare-x4-0f) overflow 0
    * - spare-x4-2
-     - f9529bc
+     - 452a916
      - x4-pass-1's layout rebuilt with the two-pass spare stage; route and
        final
      - +0.888 (flow)
@@ -942,7 +942,7 @@ or report lines, the diagnosis and the fix.
      - 0
      - 2,690 spares (1.98 %), worst reach 141.57 um, worst site 144.93 um
    * - spare-x4-3
-     - f9529bc
+     - 452a916
      - the same on the fenced placement of dfbc216 and f0a8a17
      - +0.265 (flow)
      - 0
@@ -952,7 +952,7 @@ or report lines, the diagnosis and the fix.
      - worst reach 143.37 um, worst site 144.93 um; shift setup -1.171
        (flow), not read
    * - rehearsal-x4-1
-     - 2172f6e
+     - 0123100
      - the derivative's ID rehearsal and mask comparison on spare-x4-1
      -
      -
@@ -962,7 +962,7 @@ or report lines, the diagnosis and the fix.
      - 0 cells changed, 1 net rerouted; frozen and goals passed; base
        layers unchanged
    * - rehearsal-x4-2
-     - f9529bc
+     - 452a916
      - the same on spare-x4-3
      -
      -
@@ -972,7 +972,7 @@ or report lines, the diagnosis and the fix.
      - 0 cells changed, 2 nets rerouted; frozen and goals passed; base
        layers unchanged
    * - fn-x4b, fn-x4b-s2
-     - 3e05fba
+     - 28c6dec
      - sign-off's function checks at four lanes with the final testbench,
        draws 1 and 2
      -
@@ -982,7 +982,7 @@ or report lines, the diagnosis and the fix.
      -
      - mutants 30/30 and 17/20; 28/30 and 19/20
    * - fn-x2b, bench-140b
-     - 3e05fba
+     - 28c6dec
      - sign-off's function checks at two lanes; the 140 MHz bench
      -
      -
@@ -991,7 +991,7 @@ or report lines, the diagnosis and the fix.
      -
      - mutants 28/30 and 20/20; bench passed
    * - rec-x2, rec-140, rec-x4
-     - 3e05fba
+     - 28c6dec
      - sign-off --record --only bench for each configuration
      -
      -

@@ -292,7 +292,7 @@ Own checks and views
 ``make x4-signoff`` now builds the derivative's views and runs its own
 checks (``X4_OWN_CHECKS`` in the Makefile) before the sign-off command.
 own-x4-1 ran ``make SFU_LANES=4 views`` and each check of that list with
-the scripts of 161c841 on a copy of x4-pass-1's layout (built from
+the scripts of 15d6d49 on a copy of x4-pass-1's layout (built from
 d9a12c9), with 2 threads. Wall times are those of own-x4-1.
 
 .. list-table::
@@ -384,20 +384,20 @@ missing files.
 Final testbench
 ---------------
 
-Three testbench changes followed (581fd05 to 3e05fba). The interface now
+Three testbench changes followed (a14fe1d to 28c6dec). The interface now
 says that STATUS reads IDLE as 0 while the core is held in reset, and the
 reset_core run checks it. The commit run sweeps the commit window with the
 COMMIT edge at six phases of core_clk, one strobe per commit in each cycle
 from -1 to FRAME + 4 after the edge. The workload run prints the window of
 its sustained full-rate traffic for power. We ran sign-off's function
-checks on 3e05fba at both lane counts, the second draw at four lanes and
+checks on 28c6dec at both lane counts, the second draw at four lanes and
 the 140 MHz configuration's bench.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 14 14 30 26
 
-   * - Run (3e05fba)
+   * - Run (28c6dec)
      - All mutants
      - Control mutants
      - Survivors
@@ -490,22 +490,22 @@ swap and power grid DEFs were equal to x4-pass-1's.
    * - Run
      - What it was
    * - spare-x4-1
-     - the spare stage of ae170f6, one pass over every area, on
+     - the spare stage of c8610f4, one pass over every area, on
        x4-pass-1's placement settings
    * - spare-x4-0f, spare-x4-1f
      - the fenced placement of dfbc216 without and with that change, to
        the global route
    * - spare-x4-2
-     - the spare stage of f9529bc on x4-pass-1's placement settings
+     - the spare stage of 452a916 on x4-pass-1's placement settings
    * - spare-x4-3
-     - the spare stage of f9529bc on the fenced placement of dfbc216 and
+     - the spare stage of 452a916 on the fenced placement of dfbc216 and
        f0a8a17
    * - rehearsal-x4-1
      - ``make SFU_LANES=4 id-rehearsal rehearsal-masks
-       test-rehearsal-masks`` on spare-x4-1's layout (2172f6e)
+       test-rehearsal-masks`` on spare-x4-1's layout (0123100)
    * - rehearsal-x4-2
      - ``make SFU_LANES=4 id-rehearsal rehearsal-masks`` on spare-x4-3's
-       layout (f9529bc)
+       layout (452a916)
 
 Cause. The spare stage samples the plan's reach outside the partial
 blockages, since the legalizer keeps cells out of them through the repair
