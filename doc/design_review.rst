@@ -1067,3 +1067,116 @@ for X7 (rows X6 to X9). The resolutions were then made on main.
        a kept BIST branch to each east lane.
      - the derivative's floorplan check of four lanes and its first full
        pass
+
+Closure of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Reading x4-pass-1's reports, pictures and configuration against the plan
+gave rows D1 to D9. Each was fixed on main or stays listed, and the
+derivative's closing run covers each row that has a figure
+(``runs/x4_closure.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Finding
+     - Severity
+     - Resolution
+     - Test or run
+   * - D1
+     - The lanes are not in their quadrants. Each lane's cells spread over
+       two quadrants, lane 0's drift-ratio product spans 1,686 um of wire
+       against 817 to 993 um in the others, and the committed seed places
+       at -1.343 ns against a target of about -0.43 ns.
+     - high
+     - Each lane with its wrappers, map access and ring lane node is fenced
+       into its pair's quadrant for the global placement, sized at 58 % of
+       the free sites, and the fences are lifted before legalization. The
+       delay stages stay out of the fences and stand by the slot register,
+       whose words they read. The BIST port, frame control and output
+       registers get small fences beside their pins.
+     - x4-place-2: placed -0.158, -0.137 and -0.019 ns on seeds 1 to 3;
+       doc/x4_placement.png
+   * - D2
+     - The routing reserve on Metal4 and Metal5 was given away. With the
+       two-lane reserve the first fenced placement overflowed by a track
+       in 4 to 14 gcells, on the TopMetal1 strap columns where the rail via
+       stacks take vertical tracks.
+     - medium
+     - The two-lane reserve is restored. The rail via stacks have two cut
+       columns in place of five, and a box between the slot register and
+       the actuator channel has none.
+     - x4-place-2: overflow 0 with the reserve on seeds 1 to 3; track use
+       over the network 46 to 65 %
+   * - D3
+     - Clock slew of 221.11 ps at lane 2's mirror read registers, whose
+       leaf stood 230 um away, and no own measurement of the derivative's
+       insertion and register spread.
+     - high
+     - The leaf had been legalized away by a hold buffer placed on its
+       site, and another local buffer by the channel's partial blockage.
+       The repair after the tree now holds the tree's cells, and the tree
+       is legalized without the channels' partial blockages. ``make
+       clock-tree`` measures slew at three corners in both modes, insertion
+       and the spread among registers apart from the SRAM taps.
+     - make SFU_LANES=4 clock-tree and test-clock-tree in make x4-signoff;
+       sign-off's clocks check
+   * - D4
+     - The SRAM clock lead is not held after routing, and the SRAM feed
+       nets have no double-width rule (release 1.6, rows S2 and S4), now on
+       eight macros.
+     - medium
+     - The derivative's feed nets take the upper tree's double-width rule
+       and layers. ``make clock-tree`` fails where a macro's routed lead
+       over its own read registers leaves the window of 0.20 to 1.40 ns at
+       the slow corner. A feed hung on another SRAM's feed net (the rest of
+       S4) is not seen in the derivative's layouts and is not changed.
+     - make SFU_LANES=4 clock-tree, per macro
+   * - D5
+     - Power (35.27 mW) is averaged over a run that is 98 % set-up, and the
+       groups were not measured, so the budget of 53.1 mW explains nothing.
+     - medium
+     - The testbench marks its sustained traffic, and the derivative's
+       power is judged over it. The budget is derived from release 1.6's
+       groups over the same window (255.3 mW). The two-lane block reads
+       131.94 and 157.17 mW over the window, far over its goals of 30.0
+       and 35.7 mW, which its configurations judge over the whole run.
+     - pw-x2w, pw-x4w (``make power-window``, ``make power-report``); the
+       two-lane window items in signoff/pending
+   * - D6
+     - Survivors 101 (IDLE while the core is held in reset, unspecified)
+       and 2 (the token entering only at the end of the commit window)
+       have no test.
+     - low
+     - The interface says that IDLE reads 0 while the core is held in
+       reset, and the reset run checks it. The commit run sweeps the window
+       over six phases of the COMMIT edge. At four lanes the one cycle that
+       must carry the token is the window's last, so mutant 2 stays.
+     - fn-x4b and fn-x4b-s2: 101 killed; 2, 22, 92, 99, 104 and 107 listed
+   * - D7
+     - The derivative's configuration had no margin goals, and x4-pass-1's
+       setup was 0.01 ns above the 117.5 MHz grade's goal.
+     - medium
+     - The derivative carries the grade's goals (setup at least +0.40 ns,
+       hold at least +0.05 ns). Routed setup aims for +0.53 ns and hold
+       for +0.08 ns, for the flow's extraction reading better than
+       sign-off's.
+     - sign-off's goals check
+   * - D8
+     - The project's own checks never ran on the derivative.
+     - high
+     - ``make x4-signoff`` builds the views and runs the scan-shift,
+       reset, clock-tree, floorplan, spare, spare-site, synchronizer, LEF,
+       Liberty and pin-order checks and the ID rehearsal, each with its
+       test on a bad input, and fails where one fails. The spare stage
+       gives the mouths, which the routed repair fills, groups of their own.
+     - own-x4-1 and the closing run
+   * - D9
+     - Placement seeds other than the committed one were not routed.
+     - low
+     - Seeds 2 and 3 of the final settings are routed globally with the
+       reserve.
+     - x4-place-2: overflow 0 on both; setup +0.754 and +0.611 ns at
+       global route
