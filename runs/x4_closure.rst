@@ -6,6 +6,153 @@ registers, placed timing missed on the committed seed and the power left
 unexplained. This record takes each class in turn, with its cause, fix and
 figures before and after.
 
+Placement by quadrants (D1, D2, D9)
+-----------------------------------
+
+x4-pass-1 left placement to the placer, and each lane spread over two
+quadrants and into the centre. Lane 0's drift-ratio product ran 1,686 um,
+and the committed seed placed at -1.343 ns (seeds 2 and 3 at -0.336 and
+-0.112 ns). Each lane with its wrappers, map access and ring lane node is
+now fenced into its pair's quadrant for the global placement. A fence grows
+from the outer core edge until its free sites hold the lane at 58 %, and
+every fence is lifted before legalization, since repair and clock buffers
+join no group. The placer sees the channels as full. Left partial, it
+filled them to 30 %, and the legalizer then moved 5,269 cells up to 550 um
+(-11.1 ns on seed 2). The BIST port, the frame control and the lanes'
+output registers have small fences beside their pins.
+
+The first round (x4-place-1, dfbc216) placed at -0.153, -0.118 and +0.086
+ns, but the slack moved downstream: global route read -0.157 ns and the
+routed stages ended at +0.290 ns with the flow's extraction, against
+x4-pass-1's +0.513 ns. Every worst routed endpoint was the slot register
+into a lane's stage E::
+
+    0.2898 u_sfu.g_lane[0].u_lane.u_delay.e_difference[35]$_DFF_P_/D
+    0.2921 u_sfu.g_lane[3].u_lane.u_delay.e_difference[34]$_DFF_P_/D
+    0.4117 u_sfu.u_slots.g_slot[5].word_q[1]$_DFF_P_/D
+
+The delay stages read 688 of the 832 slot-word bits and send 89 bits on,
+and the fences had pulled them up to 1,000 um from the slot register. In
+the second round (x4-place-2, 4e689ae) they stay out of the fences and are
+placed by the slot register, as in the two-lane block.
+
+With the two-lane reserve (5 % on Metal4 and Metal5) the first round
+overflowed by a track in 4, 4 and 14 gcells on seeds 1 to 3, vertical
+Metal4 and Metal2, at lane 2's inner fence corner and in the network
+column, each on a TopMetal1 strap column. Each rail meets a strap with a
+via stack as wide as the strap, whose pads close about five vertical
+tracks in every other row. Three attempts in the floorplan did not clear
+it (a free network column: 30; a wider channel margin beside lane 2: 8;
+padding on the network and slot register: 6). With the delay stages moved
+the stacks alone still overflowed 7, 6 and 15 gcells. Two cut columns a
+stack (d46766b) cleared seed 1 and left 1 and 2; a box between the slot
+register and the actuator channel without stacks cleared all three. One
+cut column and on-grid stacks were tried and not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 22 22 24
+
+   * - Seed
+     - Placed WNS / TNS (ns)
+     - After the tree, setup / hold
+     - Global route: overflow, setup / hold
+     - x4-pass-1 placed
+   * - 1
+     - -0.158 / -0.477
+     - +1.128 / +0.081
+     - 0, +0.681 / -0.028
+     - -1.343 / -12.80
+   * - 2
+     - -0.137 / -0.223
+     - +0.929 / +0.080
+     - 0, +0.754 / -0.127
+     - -0.336 / -1.520
+   * - 3
+     - -0.019 / -0.019
+     - +1.190 / +0.080
+     - 0, +0.611 / -0.036
+     - -0.112 / -0.187
+
+Hold at global route is before the routed repair, which mends it. Track
+use over the network region on seed 1 (501 x 503 um, ``reports/
+5_1_track_use.rpt``): Metal2 46.2 %, Metal3 47.1 %, Metal4 64.9 %, Metal5
+48.9 % (first round 63.5, 64.4, 84.1 and 62.6 %). The second round's seed
+1 routed end to end at +0.904 ns setup and +0.100 ns hold with the flow's
+extraction, and sign-off's slack check read +0.831 / +0.089 ns on it.
+Sign-off's IR check was not run on the changed grid before the closing
+run.
+
+Clock tree (D3, D4)
+-------------------
+
+The slew miss of x4-pass-1 had nothing to do with the south pairs. At the
+clock-tree stage lane 2's mirror leaf stood in the channel beside its six
+registers, as the north leaves do. The repair after the tree then placed a
+hold buffer on its site, and the legalizer moved the unlocked leaf 266 um
+to the far side of the SRAM. The same legalizer takes the channels'
+partial blockages as hard, and had moved lane 0's local buffer 230 um, which
+left 95 of lane 0's channel registers about 0.8 ns late. That lateness, not
+the SRAMs' planned lead, made sign-off's skew of 1.410 ns. The repair now
+holds every cell of the tree, found by walking from the clock ports
+(39ed53d), and the tree is legalized without the partial blockages
+(cb6bfff). The SRAM feed nets take the upper tree's double-width rule
+(d7a26bd). With the tree on time, lane 0's map write paths into the
+channel registers were left at +0.34 ns routed, so routed setup now aims
+for +0.53 ns (b0ed77c).
+
+``make clock-tree`` (7e43f36) now reads every clock pin at the slow,
+typical and fast corners in both modes and fails over 150 ps at the
+typical corner, and for the derivative on an SRAM lead outside 0.20 to
+1.40 ns at the slow corner. On x4-pass-1's placement (clock-tree work,
+b0ed77c):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - x4-pass-1
+     - with the tree fixes
+   * - Clock slew, typical (sign-off)
+     - 0.222 ns (221.11 ps)
+     - 0.129 ns (127.5 ps)
+   * - core_clk mean insertion, func, slow
+     - 2.119 ns
+     - 2.089 ns
+   * - Spread among registers, func, slow
+     - 1.399 ns
+     - 0.246 ns
+   * - Sign-off setup / hold
+     - +0.410 / +0.065 ns
+     - +0.487 / +0.076 ns
+
+Not kept: locking only cells on clock-typed nets (pad buffers went
+unseen and moved 128 um), and the old routed aim of 0.23 ns (+0.340 ns).
+A slow SRAM slew target of 0.42 ns left lane 0's A_BIST_ADDR[3] at 0.500
+ns after the routed change's second route; 0.38 ns holds it.
+
+Spare reach (D8)
+----------------
+
+The spare plan samples the reach only outside the partial blockages,
+assuming the legalizer keeps cells out of them. The routed repair lifts
+those blockages first, and on x4-pass-1 it put four buffers into the mouth
+east of the lane 0 and lane 2 mirror SRAMs, 218.25 um from a complete
+group. The derivative's spare stage now takes a second pass over the
+mouths and exits after the grid's groups are placed (c8610f4, 452a916).
+``make SFU_LANES=4 check-spare-sites`` holds every free site of the core
+rows to the reach in the spares DEF, whatever the placement puts there.
+On the fenced placement (spare-x4-3): 2,690 spares, 1.99 % of logic cells,
+worst cell 143.37 um and worst free site 144.93 um from a complete group
+(x4-pass-1: 247.83 um, 86,848 sites beyond 150 um). The two-lane block has
+the same latent gap (255.33 um at free sites in its mouths, where no cell
+stands) and is left as released.
+
+The derivative's ID rehearsal (0123100) moves bit 4 on a copy of the final
+layout: 0 cells added, removed, resized or moved, 2 nets rerouted, base
+layers unchanged, and the spare check reads 0x5F24 (rehearsal-x4-2).
+
 Power
 -----
 
