@@ -730,7 +730,8 @@ export VIEWS_DIR
 
 TOOL_VIEWS = $(DESIGN_NAME).lef $(DESIGN_NAME)_slow.lib $(DESIGN_NAME)_fast.lib $(DESIGN_NAME)_supply.v \
   $(DESIGN_NAME)_func.sdc $(DESIGN_NAME)_shift.sdc
-COMMITTED_VIEWS = $(DESIGN_NAME).lef $(DESIGN_NAME)_slow.lib $(DESIGN_NAME)_fast.lib pin_order.csv manifest.txt
+COMMITTED_VIEWS = $(DESIGN_NAME).lef $(DESIGN_NAME)_slow.lib $(DESIGN_NAME)_fast.lib pin_order.csv manifest.txt \
+  $(if $(filter 4,$(SFU_LANES)),$(DESIGN_NAME)_func.sdc $(DESIGN_NAME)_shift.sdc)
 PIN_ORDER_REPORT = python3 scripts/pin_order_report.py --order $(PIN_ORDER_FILE)
 
 .PHONY: views views-commit pin-order-file check-pin-order-file check-lef test-check-lef \

@@ -34,6 +34,10 @@ built = "build/x4/views/pin_order.csv"
 committed = "views/x4-1.0/manifest.txt"
 built = "build/x4/views/manifest.txt"
 
+[[rebuilt]]
+committed = "views/x4-1.0/leucite_sfu_x4_*.sdc"
+built = "build/x4/views/leucite_sfu_x4_*.sdc"
+
 # MODES
 [[mode]]
 name = "func"
