@@ -999,6 +999,56 @@ or report lines, the diagnosis and the fix.
      -
      -
      - sustained-window rows of runs/signoff.csv
+   * - x4-place-1
+     - dfbc216
+     - derivative, lanes fenced; seeds 1 to 3 placed, seed 1 routed
+     - -0.153 placed; +0.290 routed (flow)
+     - -0.183 placed
+     - +0.082 (flow)
+     - 0 (no reserve); 4 with the reserve
+     - 0
+     -
+   * - x4-place-2
+     - b763902
+     - derivative, delay stages by the slot register, rail stacks thinned;
+       seeds 1 to 3 to global route, seed 1 routed
+     - -0.158 placed; +0.904 routed (flow), +0.831 (sign-off slack)
+     - -0.477 placed
+     - +0.100 (flow), +0.089 (sign-off)
+     - 0, 0, 0 with the reserve
+     - 0
+     -
+   * - x4-cts-1
+     - b0ed77c
+     - derivative's clock-tree fixes on x4-pass-1's placement; routed and
+       sign-off's clocks, slack, electrical and parasitics checks
+     - +0.487 (sign-off)
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - clock slew 127.5 ps
+   * - pw-x2w, pw-x4, pw-x4w
+     - 1ae900b
+     - power over the sustained window: release 1.6's layout at both
+       grades, x4-pass-1's and the fenced layout
+     -
+     -
+     -
+     -
+     -
+     - 131.94 and 157.17 mW; 248.51 mW; 251.95 mW
+   * - rc-x4-1
+     - 3a2fc60
+     - derivative on a clean checkout to GDS and views (release x4-1.0's
+       layout); sign-off --record --only placement, routing, slack, power,
+       constrained, exceptions and size on it (rc-x4-1-record)
+     - +0.535 (flow), +0.419 (sign-off)
+     - 0
+     - +0.120 (flow), +0.104 (sign-off)
+     - 0 with the reserve
+     - 0
+     - 2,681,380 um2 of cells; 250.62 mW
 
 Records: ``synth_first.rst`` (synth-1), ``place_first.rst`` (place-1 to
 place-3), ``route_first.rst`` (gds-1 to gds-3), ``signoff_first.rst``
@@ -1026,4 +1076,6 @@ place-x4-1, place-x4-2, gds-x4-2, synth-x4-2, x4-pass-a, x4-pass-1,
 place-x4-s2, place-x4-s3, x4-record, fn-x4, fn-x4-s2, release-x4a, ci-x4,
 release-x4, own-x4-1, fn-x4b, fn-x4b-s2, fn-x2b, bench-140b, rec-x2, rec-140,
 rec-x4, spare-x4-0f, spare-x4-1, spare-x4-1f, spare-x4-2, spare-x4-3,
-rehearsal-x4-1 and rehearsal-x4-2).
+rehearsal-x4-1 and rehearsal-x4-2), ``x4_closure.rst`` (the derivative's
+closure and release x4-1.0: x4-place-1, x4-place-2, x4-cts-1, pw-x2w,
+pw-x4, pw-x4w, rc-x4-1 and rc-x4-1-record).
