@@ -9,7 +9,10 @@ in the section below. The sections after the release notes give release
 1.0's figures from the release run release-1.0 (``make signoff`` with
 ``--release`` on a clean checkout of commit 902d1ef, ``SIGNOFF PASS``),
 which repeated those of release-6 (commit 78f22e4), unless a line names
-another run; where release 1.2 changed a figure, its section says so.
+another run; where release 1.2 changed a figure, its section says so. The
+four-lane derivative leucite_sfu_x4 is a block of its own, and its release
+x4-1.0 has the section Four-lane derivative leucite_sfu_x4 (release x4-1.0)
+near the end.
 
 Release 1.6
 -----------
@@ -676,6 +679,383 @@ which must keep these rules:
   controller must wait for ``bist_ready``.
 * A read's data appears on ``bist_dout`` three cycles after the access
   cycle and holds until the next BIST read.
+
+Four-lane derivative leucite_sfu_x4 (release x4-1.0)
+----------------------------------------------------
+
+The four-lane derivative ``leucite_sfu_x4`` is a hard block of its own for
+a stage controller that wants frames twice as often. It contains the unit
+at LANES = 4 as instance ``u_sfu`` and no other logic, so every instance
+name in its netlist, parasitics and reports starts with ``u_sfu.``. It
+takes a 16-channel frame every 4 core_clk cycles in four lanes of four
+slots, with eight SRAMs. The two-lane block and its views are unchanged by
+it.
+
+Release x4-1.0 is the layout of run rc-x4-1 (``make SFU_LANES=4 gds
+views`` on a clean checkout of commit 3a2fc60). Run rc-x4-1-record took
+sign-off's placement, routing, slack, power, constraint and size figures
+on that layout.
+
+**Release run rel-x4-1: VERDICT.**
+
+.. list-table:: Release x4-1.0 on the layout of rc-x4-1 (run rc-x4-1-record)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Sign-off setup and hold slack
+     - +0.419 ns, +0.104 ns (goals +0.40 and +0.05 ns)
+   * - Power over the sustained window, typical corner
+     - 250.62 mW (goal 255.3 mW)
+   * - Synthesized cells, cell area
+     - 139,645, 2,681,380 um2
+
+Function and throughput
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The function is the two-lane block's at the other lane count that the
+specification accepts. The figures that differ:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - leucite_sfu (release 1.6)
+     - leucite_sfu_x4 (release x4-1.0)
+   * - Frame period (FRAME)
+     - 8 cycles
+     - 4 cycles
+   * - Frames per second at 117.5 MHz
+     - 14.7 M
+     - 29.4 M
+   * - Slots of lane l
+     - 8l to 8l + 7
+     - 4l to 4l + 3
+   * - Latency, strobe cycle to the last slot's output (limit 32)
+     - 31 cycles (run fn-1.6)
+     - 27 cycles (run x4-pass-1)
+   * - BIST read latency, access cycle to bist_dout
+     - 3 cycles
+     - 4 cycles
+   * - ID
+     - 0x5F32
+     - 0x5F34
+   * - Ring nodes, and ring_clk cycles from ring_in to ring_out
+     - 5
+     - 7
+   * - SRAMs
+     - 4
+     - 8
+
+The latencies are the testbench's latency_cycles figure. x4-pass-1 built
+the RTL that the release carries.
+
+A strobe is accepted when none was accepted in the 3 cycles before it, so
+the sensor-interface block may strobe every fourth cycle. A strobe closer
+than that is dropped and sets the overrun flag. At full rate each lane
+presents its four slots in four consecutive cycles of every frame, so
+fus_valid is 1 in every cycle and the servo controller must take four
+results a cycle.
+
+A commit travels with the first strobe that the core accepts once it has
+seen the request, or enters alone after FRAME cycles. At four lanes a
+strobe accepted in core_clk cycle 6 after the ring_clk edge that took the
+COMMIT write carries the token, and by cycle 8 the token has entered
+alone. Within 5 cycles of that edge, and in cycle 7, either order can
+occur, because the request's synchronizer may take either of two cycles.
+At two lanes the carrying strobe may come in cycles 6 to 10.
+
+The ring has a node for each lane, so the lane nodes are 2 to 5 and the
+map node is node 6. A lane node holds four slots and two pairs, at
+addresses 0x000 to 0x007 and 0x010 to 0x013, and MAP_ADDR bits 17:16 reach
+all four lanes' maps. Software tells the two blocks apart by ID.
+
+Ports and pins
+~~~~~~~~~~~~~~
+
+Every port keeps its name. Only the lane outputs and the BIST select change
+width:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Port
+     - leucite_sfu
+     - leucite_sfu_x4
+   * - fus_pos
+     - [79:0]
+     - [159:0]
+   * - fus_slot
+     - [7:0]
+     - [15:0]
+   * - fus_valid
+     - [1:0]
+     - [3:0]
+   * - fus_handover
+     - [15:0]
+     - [15:0]
+   * - bist_sel
+     - [1:0]
+     - [2:0]
+
+bist_en stays a single bit, and the BIST port has 209 pins against 208.
+The abstract of release x4-1.0 places the pins as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 12 66
+
+   * - Edge
+     - leucite_sfu
+     - leucite_sfu_x4
+     - Contents in leucite_sfu_x4
+   * - South
+     - 769
+     - 769
+     - ``sns_data`` in channel order on Metal2 and Metal4, 1.92 um apart,
+       from x = 989.76 um to 2,464.32 um, with ``sns_strobe`` at
+       1,727.04 um between bits 383 and 384
+   * - North
+     - 106
+     - 196
+     - ``fus_*`` on Metal2 and Metal4, 1.92 um apart, from x = 1,540.80 um
+       to 1,915.20 um
+   * - West
+     - 520
+     - 521
+     - ``act_in``, the clocks, the ring port, the BIST port, the resets and
+       the scan port, on Metal3 and Metal5
+   * - East
+     - 192
+     - 192
+     - ``act_out`` on Metal3 and Metal5, opposite ``act_in``
+
+The north pins hold, from west to east, lane 0's position (LSB first),
+slot and valid, then lane 2's in the same order, the 16 handover flags,
+lane 3's valid, slot and position mirrored, and lane 1's mirrored, so that
+lane 1's position LSB is the east end. The lanes therefore stand in the
+order 0, 2, 3, 1, and the servo controller lines its inputs up with it.
+
+The sensor bus is centred as in the two-lane block, but on the wider die,
+so the sensor-interface block must follow the derivative's positions
+(``sns_strobe`` at 1,727.04 um against 1,346.88 um).
+
+The west pins, with their centres from the south die edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Pins
+     - y (um)
+   * - ``bist_en`` up to ``bist_ready`` (BIST port)
+     - 1,137.36 to 1,224.72
+   * - ``core_clk``
+     - 1,128.12
+   * - ``act_in``
+     - 1,039.08 to 1,119.30
+   * - ``ring_clk``
+     - 1,030.68
+   * - ``ring_in_data``, ``ring_in_valid``
+     - 981.12 to 1,021.44
+   * - ``ring_out_data``, ``ring_out_valid``
+     - 939.96 to 980.28
+   * - ``scan_out``, ``scan_in``, ``scan_en``, ``scan_mode`` and both
+       resets
+     - 923.16 to 939.12
+
+``views/x4-1.0/pin_order.csv`` lists the north and south pins from west to
+east with their layer and centre from the west die edge, and ``make
+SFU_LANES=4 check-pin-order-file`` holds the layout to it.
+``views/pin_order.csv`` is the two-lane block's and does not apply here.
+
+Clocks, port budgets, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative is built at the specification's grade alone. core_clk runs
+at 117.5 MHz (8.51 ns) and ring_clk at 20 MHz, asynchronous to it, as in
+the two-lane block, and scan shifts on core_clk at 20 MHz. The port
+budgets, minimum delays, setup uncertainty and crossing bounds are the
+117.5 MHz column of section Release 1.6, each counted from the mean clock
+arrival at the registers. The committed constraints name the register
+clock pin that each budget counts from.
+
+Each SRAM clock pin is fed ahead of its own read registers, because the
+SRAM read path binds. The derivative's window for that lead is 0.20 to
+1.40 ns at the slow corner, where the two-lane block's taps stand 0.50 to
+1.40 ns ahead of the mean of the registers. ``make SFU_LANES=4
+clock-tree`` tables the insertion of both modes at three corners and fails
+on a routed lead outside the window. That target was not run in rc-x4-1,
+so the release layout's insertion and SRAM leads are not given here. The
+chip should time the ports on the release's Liberty views, which carry the
+block's tree in their arcs (section Views). On x4-pass-1's placement with
+the closure's clock-tree fixes, core_clk's mean insertion in the
+functional mode was 2.089 ns at the slow corner and the spread among
+registers 0.246 ns (run x4-cts-1).
+
+Resets behave as section Resets describes, with the same minimum pulse
+widths. Scan is as in section Test, with eight chains stitched on the
+derivative's own netlist, so the chip's patterns must be generated for
+that netlist.
+
+BIST
+~~~~
+
+The chip's BIST controller keeps the rules of section Test, with two
+differences. ``bist_sel`` has three bits and selects one of eight macros:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 46 16
+
+   * - bist_sel
+     - Map
+     - Macro
+     - Corner
+   * - 0
+     - lane 0 grating, 512 x 64
+     - ``u_sfu.g_lane[0].u_grating.u_macro``
+     - north-west
+   * - 1
+     - lane 0 mirror, 512 x 32
+     - ``u_sfu.g_lane[0].u_mirror.u_macro``
+     - north-west
+   * - 2
+     - lane 1 grating, 512 x 64
+     - ``u_sfu.g_lane[1].u_grating.u_macro``
+     - north-east
+   * - 3
+     - lane 1 mirror, 512 x 32
+     - ``u_sfu.g_lane[1].u_mirror.u_macro``
+     - north-east
+   * - 4
+     - lane 2 grating, 512 x 64
+     - ``u_sfu.g_lane[2].u_grating.u_macro``
+     - south-west
+   * - 5
+     - lane 2 mirror, 512 x 32
+     - ``u_sfu.g_lane[2].u_mirror.u_macro``
+     - south-west
+   * - 6
+     - lane 3 grating, 512 x 64
+     - ``u_sfu.g_lane[3].u_grating.u_macro``
+     - south-east
+   * - 7
+     - lane 3 mirror, 512 x 32
+     - ``u_sfu.g_lane[3].u_mirror.u_macro``
+     - south-east
+
+A read's data appears on ``bist_dout`` 4 cycles after the access cycle and
+holds until the next BIST read. The selected word is registered at the
+west edge first, because the east macros stand about 4,300 um of wire from
+the BIST pins, too far for the output budget through the select
+(leucite-SFU design review, rows X2 and X3). A mirror map uses bits 31:0
+of ``bist_din`` and ``bist_bm``, and ``bist_dout`` bits 63:32 read 0 for
+it.
+
+Outline, keep-outs and supply
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Figure
+     - leucite_sfu
+     - leucite_sfu_x4
+   * - Die
+     - 2,693.76 x 1,682.10 um
+     - 3,453.60 x 2,158.38 um (7,454,181 um2)
+   * - Core
+     - 2,653.44 x 1,636.74 um
+     - 3,413.28 x 2,113.02 um
+   * - Core inside the die
+     - 20.16 um east and west, 22.68 um north and south
+     - the same
+
+The outline keeps the two-lane block's 1.6:1 with the long edges north and
+south, and was fixed at the derivative's RTL freeze. The block is flat and
+hardened as one. Its eight SRAMs stand in pairs in the four corners and the
+actuator channel crosses the middle (leucite-SFU plan, section Four-lane
+derivative, Floorplan), none of which asks anything of the chip.
+
+The abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole die
+and leaves TopMetal2 free, as the two-lane abstract does. Chip wiring can
+therefore cross the block on TopMetal2 alone. The abstract sets no
+keep-out outside the die, and neither does the two-lane abstract.
+
+The supply pins are the TopMetal1 straps, 2.2 um wide and running north to
+south, VDD and VSS alternating 37.8 um apart, as in the two-lane block. The
+chip connects them from TopMetal2 under the rules of section Power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Power, typical corner
+     - leucite_sfu (117.5 MHz)
+     - leucite_sfu_x4
+   * - Over the sustained window
+     - 131.94 mW, 236,583 to 246,598 ns (run pw-x2w)
+     - 250.62 mW, 583,187 to 588,096 ns (run rc-x4-1-record)
+   * - Over the whole workload run
+     - 29.49 mW (run release-1.6)
+     - 35.27 mW on x4-pass-1's layout (run pw-x4), not taken on the
+       release layout
+   * - Sign-off goal
+     - 30.0 mW over the whole run
+     - 255.3 mW over the window
+
+The sustained window covers the workload's first 150 frames at full rate.
+The whole-run average is mostly the workload's set-up (reset, map writes,
+configuration and the first commit), in which only the clocks and the ring
+move. It is not the figure to plan supply for. On x4-pass-1's layout the
+window read 248.51 mW (run pw-x4). The chip's supply and IR budgets should
+take the window figure, and the same holds for the two-lane block, whose
+release figure is a whole-run average.
+
+The derivative's grid differs from the two-lane block's below TopMetal1.
+The rail via stacks have two columns of cuts, and a box from x = 1,540 to
+2,010 um and y = 690 to 1,015 um has no stacks, its rails being fed along
+Metal1 from the nearest straps outside it. No run before rel-x4-1 measured
+the static IR drop on this grid, so these notes give the chip no block
+figure for its share of the 3 % limit.
+
+Views of release x4-1.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``views/x4-1.0`` holds the committed views of release x4-1.0, written by
+``make SFU_LANES=4 views`` in rc-x4-1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Contents
+   * - ``leucite_sfu_x4.lef``
+     - LEF abstract: the die, each signal pin with its layer and box, the
+       VDD and VSS straps as supply pins, and the obstructions
+   * - ``leucite_sfu_x4_slow.lib``, ``leucite_sfu_x4_fast.lib``
+     - Liberty views of the functional mode at the slow and fast corners
+   * - ``leucite_sfu_x4_func.sdc``, ``leucite_sfu_x4_shift.sdc``
+     - constraints of both modes as the layout resolved them
+   * - ``pin_order.csv``
+     - north and south pins from west to east
+   * - ``manifest.txt``
+     - digests of the final DEF by section and of the GDS by layer, the
+       start that a later metal-only change must match
+
+The same target writes the GDS, the routed netlist without and with supply
+pins and the parasitics at the slow and fast corners into
+``build/x4/views``. These are not committed, and the same command on a
+clean checkout of 3a2fc60 builds them. Unlike the two-lane releases, the
+constraints of both modes are committed, and sign-off compares every
+committed view with the one just built. The views leave out what section
+What the views leave out lists.
 
 What the views leave out
 ------------------------
