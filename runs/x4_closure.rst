@@ -214,3 +214,81 @@ derivative's goal is now that budget in place of the first 53.1 mW. The
 measured groups are within 6 % of their scaled figures except the data
 buffers (+12 %), which the scale does not grow for the longer actuator
 halves and the slot words' wires to the fenced lanes.
+
+Survivors (D6)
+--------------
+
+Survivor 101 of the first draw took core_idle's reset away, which changed
+only what STATUS reads as IDLE while the core is held in reset. The
+interface now says that IDLE reads 0 then, and the reset run reads STATUS
+three times with an idle core held in reset. On a scratch copy of the RTL
+without that reset only this check fails, at both lane counts.
+
+For survivor 2 of the second draw (the token enters only at the end of
+the commit window) the commit run sweeps the window with the COMMIT edge
+at six phases of core_clk, one strobe a commit in each cycle from -1 to
+FRAME + 4 after the edge. At two lanes it fails on that mutant in cycles 6
+to 9 at every phase. At four lanes each phase gives::
+
+    cycles -1 to 8:  a a a a T T T T - -    (a ahead of the token, T carried it, - ignored)
+
+and the mutant changes only cycles 3 to 5, which the interface leaves
+free. The one cycle that must carry the token, cycle 6, is the window's
+last, where the token enters with the strobe either way, so the mutant
+stays. The draws on the final testbench (28c6dec, in
+``runs/x4_first_pass.rst``, section Final testbench):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Run
+     - All mutants
+     - Control mutants
+     - Survivors
+   * - fn-x4b
+     - 30 of 30
+     - 17 of 20
+     - 99, 104, 107 (control)
+   * - fn-x4b-s2
+     - 28 of 30
+     - 19 of 20
+     - 2, 22; 92 (control)
+   * - fn-x2b
+     - 28 of 30
+     - 20 of 20
+     - 2, 10
+
+Each remaining survivor has a reason from reading the RTL, not a proof
+(``runs/x4_first_pass.rst``).
+
+Own checks (D8)
+---------------
+
+``make x4-signoff`` builds the views and runs ``X4_OWN_CHECKS`` before the
+sign-off command, and fails where one fails. On the release layout (the
+layout of rc-x4-1, run through the list in rc1-own at e85b05b with 2
+threads) every check passed::
+
+    PASS  utilization: 46.71 % (target 46 +- 1)
+    chain 0: 2486 flops, marker after 2486 cycles, 3002 bits compared, pass
+    2340 checks, every control output known
+    PASS  count: 2690 spare cells for 135581 logic cells, fraction 0.0198, limit 0.015
+    PASS  reach: 162612 cells, 0 beyond 150 um, worst 143.37 um from load_slew4405 to spare_28_02
+    PASS  site reach: 3338673 sites, 0 beyond 150 um, worst 144.93 um at 3313.68 232.47 to spare_26_26
+    PASS  id: 16 tie cells for 16 bits, value 0x5F34, partners within 1.92 um, limit 10 um
+    PASS  u_sfu.g_lane[0].u_map.u_req_sync: stage 1 to 2 3.78 um
+
+``make SFU_LANES=4 clock-tree`` on the same layout (x4-int-3 at b88029f,
+whose DEFs equal rc-x4-1's)::
+
+    PASS  clock slew, func at typ: 0.128 ns at u_sfu.u_ring_map.wdata_low_q[9]$_DFF_P_/CLK, 0 of 19964 pins over 0.150 ns
+    target mean insertion            2.185 ns, at most 2.800 ns: met
+    target spread among registers    0.274 ns, at most 0.350 ns: met
+    PASS  SRAM clock lead of u_sfu.g_lane[2].u_mirror.u_macro, func at slow: 0.364 to 0.532 ns ahead of its 32 read registers
+
+The eight macros' routed leads at the slow corner lie between 0.364 and
+0.706 ns, inside the window of 0.20 to 1.40 ns.
+
+Layouts built at 6 and at 8 threads (x4-int-3 and rc-x4-1) gave the same
+DEFs from detailed placement to the final layout.
