@@ -522,6 +522,39 @@ test-power-report: power-report
 	  { echo "FAIL: the grouping did not stop at the unreadable line of the bad power listing"; exit 1; }
 	@echo "report_power.tcl and power_groups.py rejected their bad inputs"
 
+# NETS LEFT SPLIT BY THE KIT'S EXTRACTION RULES
+# OpenROAD's extraction with the kit's rules left one net of the
+# derivative's release layout in two islands, although its metal is joined:
+# the same wires written as fewer segments extract joined, and LVS passes
+# (runs/x4_closure.rst, section Parasitics). Every net that these rules
+# leave split must be joined in the flow's own extraction of the layout.
+KIT_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+SPLIT_NETS_DIR = $(LAYOUT_DIR)/split_nets
+SPLIT_NETS = python3 scripts/check_split_nets.py
+
+.PHONY: check-split-nets test-check-split-nets
+check-split-nets: $(LAYOUT_DIR)/6_final.def flow/extract_final.tcl scripts/check_split_nets.py
+	@mkdir -p $(SPLIT_NETS_DIR)
+	@EXTRACT_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" EXTRACT_DEF=$< EXTRACT_RULES=$(KIT_RCX_RULES) \
+	  EXTRACT_SPEF=$(SPLIT_NETS_DIR)/6_final_kit_rules.spef openroad -no_splash -exit -threads $(NUM_CORES) \
+	  flow/extract_final.tcl > $(SPLIT_NETS_DIR)/extract.log 2>&1 || \
+	  { tail -5 $(SPLIT_NETS_DIR)/extract.log; echo "FAIL: the extraction of $< stopped"; exit 1; }
+	set -o pipefail; $(SPLIT_NETS) --spef $(SPLIT_NETS_DIR)/6_final_kit_rules.spef --reference $(LAYOUT_DIR)/6_final_slow.spef | \
+	  tee $(SPLIT_NETS_DIR)/split_nets.rpt
+
+# The check must fail on a net that both extractions leave split.
+test-check-split-nets:
+	@mkdir -p $(LAYOUT_DIR)/tests
+	@$(SPLIT_NETS) --spef tests/cases/split_net/kit.spef --reference tests/cases/split_net/flow_open.spef \
+	  > $(LAYOUT_DIR)/tests/split_net.txt; status=$$?; cat $(LAYOUT_DIR)/tests/split_net.txt; \
+	if [ $$status -ne 1 ]; then echo "FAIL: exit code $$status on a net split in both extractions"; exit 1; fi; \
+	grep -q '^FAIL  open_net: 3 pins in 2 islands' $(LAYOUT_DIR)/tests/split_net.txt || \
+	  { echo "FAIL: the split net was not named"; exit 1; }
+	@$(SPLIT_NETS) --spef tests/cases/split_net/kit.spef --reference tests/cases/split_net/flow_joined.spef \
+	  > $(LAYOUT_DIR)/tests/split_net_joined.txt || { cat $(LAYOUT_DIR)/tests/split_net_joined.txt; \
+	  echo "FAIL: a net joined in the flow's extraction was rejected"; exit 1; }
+	@echo "check_split_nets.py rejected the net split in both extractions"
+
 # POWER OVER THE SUSTAINED WINDOW
 # The two-lane block's power over the workload's sustained traffic at both
 # grades, as a record. The release configurations average over the whole
@@ -652,7 +685,7 @@ x4-early:
 X4_OWN_CHECKS = check-floorplan test-check-floorplan-x4 check-top-metal scan-shift test-scan-shift reset-x test-reset-x clock-tree test-clock-tree \
   check-spares test-check-spares check-spare-sites test-check-spare-sites spare-leaves check-sync-distance \
   test-check-sync-distance check-lef test-check-lef check-liberty test-check-liberty check-pin-order-file \
-  id-rehearsal rehearsal-masks test-rehearsal-masks
+  id-rehearsal rehearsal-masks test-rehearsal-masks check-split-nets test-check-split-nets
 
 x4-signoff: x4-gds
 	$(X4) views
