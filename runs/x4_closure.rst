@@ -267,8 +267,8 @@ Own checks (D8)
 
 ``make x4-signoff`` builds the views and runs ``X4_OWN_CHECKS`` before the
 sign-off command, and fails where one fails. On the release layout (the
-layout of rc-x4-1, run through the list in rc1-own at e85b05b with 2
-threads) every check passed::
+layout of rc-x4-1, run through the list at e85b05b with 2 threads, and
+again in rel-x4-1) every check passed::
 
     PASS  utilization: 46.71 % (target 46 +- 1)
     chain 0: 2486 flops, marker after 2486 cycles, 3002 bits compared, pass
@@ -279,16 +279,96 @@ threads) every check passed::
     PASS  id: 16 tie cells for 16 bits, value 0x5F34, partners within 1.92 um, limit 10 um
     PASS  u_sfu.g_lane[0].u_map.u_req_sync: stage 1 to 2 3.78 um
 
-``make SFU_LANES=4 clock-tree`` on the same layout (x4-int-3 at b88029f,
-whose DEFs equal rc-x4-1's)::
+``make SFU_LANES=4 clock-tree`` in the release run rel-x4-1::
 
     PASS  clock slew, func at typ: 0.128 ns at u_sfu.u_ring_map.wdata_low_q[9]$_DFF_P_/CLK, 0 of 19964 pins over 0.150 ns
     target mean insertion            2.185 ns, at most 2.800 ns: met
     target spread among registers    0.274 ns, at most 0.350 ns: met
-    PASS  SRAM clock lead of u_sfu.g_lane[2].u_mirror.u_macro, func at slow: 0.364 to 0.532 ns ahead of its 32 read registers
+    PASS  SRAM clock lead of u_sfu.g_lane[2].u_grating.u_macro, func at slow: 0.410 to 0.515 ns ahead of its 64 read registers
 
-The eight macros' routed leads at the slow corner lie between 0.364 and
-0.706 ns, inside the window of 0.20 to 1.40 ns.
+The eight macros' routed leads at the slow corner lie between 0.410 and
+0.769 ns, inside the window of 0.20 to 1.40 ns.
 
 Layouts built at 6 and at 8 threads (x4-int-3 and rc-x4-1) gave the same
 DEFs from detailed placement to the final layout.
+
+Parasitics
+----------
+
+The release run failed one check, parasitics, in all three corners::
+
+    fail slow_1p08V_125C: 1 of 167641 loaded nets have no or partial parasitics (unrouted or open?): net13072
+
+net13072 is the scan enable of lane 3's ``e_cross[2]`` and
+``e_cross_new[2]`` registers behind the slew buffer ``load_slew13080``, six
+pins. In the check's parasitics its resistors form two islands, the driver
+with three loads and ``load_slew13088`` with ``e_cross_new[2]``. The metal
+is joined. LVS passes in the same run, the flow's own extraction joins the
+net (``6_final_slow.spef``), and the router reports no violation. Four
+Metal2 segments and a Via1 meet at (1761.600, 867.300) in the final DEF::
+
+    NEW Metal2 ( 1761600 867300 ) ( * 878640 )
+    NEW Metal2 ( 1761600 864780 ) ( * 867300 )
+    NEW Metal2 ( 1761600 867300 ) ( 1762560 * )
+    NEW Metal2 ( 1759680 867300 ) ( 1761600 * )
+
+We extracted the final DEF with OpenROAD and the kit's rules, as the check
+does, and got the same single split net. Written as one segment, either
+the two vertical or the two horizontal pieces, which is the same metal,
+the net extracts joined and no net is split. Rerouting the net alone on
+the final database gave the same wires. The fault lies in how the
+extraction reads touching segments, not in the layout, so the item is
+listed in signoff/pending with a reason that starts with 'tool:'.
+``make SFU_LANES=4 check-split-nets`` stands in: it extracts the final DEF
+with the kit's rules and fails on any net split there that the flow's
+extraction does not join. On the release layout it reads::
+
+    OPEN  net13072: 6 pins in 2 islands, joined in the flow's extraction
+    167641 nets read, 1 split, 0 split in both extractions
+
+Release run rel-x4-1
+--------------------
+
+``make x4-signoff SIGNOFF_ARGS=--release`` on a clean checkout of e85b05b,
+8 cores, 50 min 23 s. Every own check passed, the rebuilt views equal
+views/x4-1.0, and sign-off ended::
+
+    SIGNOFF FAIL leucite_sfu_x4 (not signed off): 30 passed; failed: parasitics; not applicable: frozen, levels, faults
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - x4-pass-1 (d9a12c9)
+     - rel-x4-1 (e85b05b)
+   * - Verdict
+     - FAIL: clocks, record
+     - FAIL: parasitics (listed, 'tool:')
+   * - Setup, hold (sign-off)
+     - +0.410, +0.065 ns
+     - +0.419, +0.104 ns
+   * - Clock slew, typical (sign-off)
+     - 221.11 ps
+     - 124.26 ps
+   * - Port skew, core_clk / ring_clk
+     -
+     - 0.108 / 0.073 ns
+   * - Power
+     - 35.27 mW (whole run)
+     - 250.62 mW (sustained window)
+   * - IR drop, VDD / VSS
+     - 0.31 %
+     - 0.63 % (7.62 mV) / 0.63 % (7.51 mV)
+   * - DRC, antennas, LVS
+     - 0, 0, clean
+     - 0, 0, clean
+   * - Cell area, wire length
+     - 2,658,680 um2, 12.50 m
+     - 2,681,380 um2, 13.15 m
+
+The IR drop doubled with the thinner rail via stacks and the box without
+them, and stays a fifth of the 3 % limit.
+
+Setup meets its goal by 0.019 ns. The routed repair stops at its aim of
++0.53 ns with the flow's extraction, and sign-off reads 0.116 ns less.
