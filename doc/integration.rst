@@ -696,7 +696,13 @@ views`` on a clean checkout of commit 3a2fc60). Run rc-x4-1-record took
 sign-off's placement, routing, slack, power, constraint and size figures
 on that layout.
 
-**Release run rel-x4-1: VERDICT.**
+The release run rel-x4-1 (``make x4-signoff SIGNOFF_ARGS=--release`` on
+a clean checkout of e85b05b) passed every own check, rebuilt the views
+equal, and ended in ``SIGNOFF FAIL leucite_sfu_x4`` with 30 checks passed
+and the parasitics check failed alone. Its extraction leaves one net of
+six pins in two islands although the net's metal is joined and LVS passes
+(``runs/x4_closure.rst``, section Parasitics). The release is therefore
+not fully signed off. Its figures equal those below.
 
 .. list-table:: Release x4-1.0 on the layout of rc-x4-1 (run rc-x4-1-record)
    :header-rows: 1
@@ -888,13 +894,11 @@ SRAM read path binds. The derivative's window for that lead is 0.20 to
 1.40 ns at the slow corner, where the two-lane block's taps stand 0.50 to
 1.40 ns ahead of the mean of the registers. ``make SFU_LANES=4
 clock-tree`` tables the insertion of both modes at three corners and fails
-on a routed lead outside the window. That target was not run in rc-x4-1,
-so the release layout's insertion and SRAM leads are not given here. The
-chip should time the ports on the release's Liberty views, which carry the
-block's tree in their arcs (section Views). On x4-pass-1's placement with
-the closure's clock-tree fixes, core_clk's mean insertion in the
-functional mode was 2.089 ns at the slow corner and the spread among
-registers 0.246 ns (run x4-cts-1).
+on a routed lead outside the window. In the release run rel-x4-1 the eight
+macros' leads lay between 0.410 and 0.769 ns, core_clk's mean insertion in
+the functional mode was 2.185 ns at the slow corner and the spread among
+registers 0.274 ns. The chip should time the ports on the release's
+Liberty views, which carry the block's tree in their arcs (section Views).
 
 Resets behave as section Resets describes, with the same minimum pulse
 widths. Scan is as in section Test, with eight chains stitched on the
@@ -1020,9 +1024,10 @@ release figure is a whole-run average.
 The derivative's grid differs from the two-lane block's below TopMetal1.
 The rail via stacks have two columns of cuts, and a box from x = 1,540 to
 2,010 um and y = 690 to 1,015 um has no stacks, its rails being fed along
-Metal1 from the nearest straps outside it. No run before rel-x4-1 measured
-the static IR drop on this grid, so these notes give the chip no block
-figure for its share of the 3 % limit.
+Metal1 from the nearest straps outside it. The block's static IR drop on
+this grid is 0.635 % (7.62 mV) on VDD and 0.626 % (7.51 mV) on VSS, with
+ideal supplies on the TopMetal1 pins (run rel-x4-1), which leaves the chip
+grid the rest of the 3 % limit.
 
 Views of release x4-1.0
 ~~~~~~~~~~~~~~~~~~~~~~~
