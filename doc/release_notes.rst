@@ -1,6 +1,67 @@
 leucite-SFU release notes
 =========================
 
+Release x4-1.0 (leucite_sfu_x4)
+-------------------------------
+
+Release x4-1.0 is the first release of the four-lane derivative
+``leucite_sfu_x4``, for a stage controller that takes a 16-channel frame
+every 4 cycles (29.4 M frames/s at 117.5 MHz) in four lanes with eight
+SRAMs. It is a block of its own, with its own outline, pins, pin order,
+ID (0x5F34) and views in ``views/x4-1.0``. The two-lane block stays at
+release 1.6.
+
+* The interface is the two-lane block's at LANES = 4: fus_* carries four
+  lanes, ``bist_sel`` has 3 bits for eight macros, and ``bist_dout`` comes
+  4 cycles after its read, a cycle later than at two lanes. The commit
+  window is that of FRAME = 4 (integration notes, section Four-lane
+  derivative).
+* The layout keeps each lane in the quadrant of its SRAM pair, with the
+  delay stages by the slot register, and the two-lane block's routing
+  reserve.
+* Power is given over the workload's sustained traffic, which is the
+  figure to plan supply for.
+
+Figures are from the release run rel-x4-1 (``make x4-signoff
+SIGNOFF_ARGS=--release`` on a clean checkout of commit e85b05b).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Goal
+     - Release x4-1.0
+   * - Setup slack, worst
+     - at least +0.40 ns
+     - +0.419 ns
+   * - Hold slack, worst
+     - at least +0.05 ns
+     - +0.104 ns
+   * - Power over the sustained window, typical corner
+     - at most 255.3 mW
+     - 250.62 mW
+   * - Clock slew, typical corner
+     - at most 150 ps
+     - 124.26 ps
+   * - Synthesized cells, die area
+     - 140,000; 7,454,200 um2
+     - 139,645; 7,454,181 um2
+   * - Frame period, latency
+     - 4 and 32 cycles
+     - 4 and 27 cycles
+   * - IR drop, DRC, LVS, antennas
+     - 3 %, clean
+     - 0.63 %, 0, clean, 0
+
+The run ended in ``SIGNOFF FAIL leucite_sfu_x4`` with 30 checks passed and
+the parasitics check failed alone, so the release is not fully signed off.
+That check's extraction leaves one net in two islands although its metal
+is joined and LVS passes. It is listed as a fault of the extraction, with
+the project's own ``make SFU_LANES=4 check-split-nets`` in its place
+(``runs/x4_closure.rst``). Setup meets its goal by 0.019 ns, and six
+mutants survive with reasons read from the RTL.
+
 Release 1.6
 -----------
 
