@@ -1073,7 +1073,7 @@ Closure of the derivative
 
 Reading x4-pass-1's reports, pictures and configuration against the plan
 gave rows D1 to D9. Each was fixed on main or stays listed, and the
-derivative's closing run covers each row that has a figure
+derivative's release run rel-x4-1 covers each row that has a figure
 (``runs/x4_closure.rst``).
 
 .. list-table::
@@ -1122,7 +1122,8 @@ derivative's closing run covers each row that has a figure
        clock-tree`` measures slew at three corners in both modes, insertion
        and the spread among registers apart from the SRAM taps.
      - make SFU_LANES=4 clock-tree and test-clock-tree in make x4-signoff;
-       sign-off's clocks check
+       rel-x4-1: 124.26 ps at sign-off, insertion 2.185 ns, spread
+       0.274 ns
    * - D4
      - The SRAM clock lead is not held after routing, and the SRAM feed
        nets have no double-width rule (release 1.6, rows S2 and S4), now on
@@ -1133,7 +1134,8 @@ derivative's closing run covers each row that has a figure
        over its own read registers leaves the window of 0.20 to 1.40 ns at
        the slow corner. A feed hung on another SRAM's feed net (the rest of
        S4) is not seen in the derivative's layouts and is not changed.
-     - make SFU_LANES=4 clock-tree, per macro
+     - make SFU_LANES=4 clock-tree, per macro; rel-x4-1: 0.410 to
+       0.769 ns
    * - D5
      - Power (35.27 mW) is averaged over a run that is 98 % set-up, and the
        groups were not measured, so the budget of 53.1 mW explains nothing.
@@ -1143,8 +1145,8 @@ derivative's closing run covers each row that has a figure
        groups over the same window (255.3 mW). The two-lane block reads
        131.94 and 157.17 mW over the window, far over its goals of 30.0
        and 35.7 mW, which its configurations judge over the whole run.
-     - pw-x2w, pw-x4w (``make power-window``, ``make power-report``); the
-       two-lane window items in signoff/pending
+     - pw-x2w, pw-x4w (``make power-window``, ``make power-report``);
+       rel-x4-1: 250.62 mW; the two-lane window items in signoff/pending
    * - D6
      - Survivors 101 (IDLE while the core is held in reset, unspecified)
        and 2 (the token entering only at the end of the commit window)
@@ -1163,7 +1165,7 @@ derivative's closing run covers each row that has a figure
        hold at least +0.05 ns). Routed setup aims for +0.53 ns and hold
        for +0.08 ns, for the flow's extraction reading better than
        sign-off's.
-     - sign-off's goals check
+     - sign-off's goals check; rel-x4-1: +0.419 and +0.104 ns
    * - D8
      - The project's own checks never ran on the derivative.
      - high
@@ -1172,7 +1174,7 @@ derivative's closing run covers each row that has a figure
        Liberty and pin-order checks and the ID rehearsal, each with its
        test on a bad input, and fails where one fails. The spare stage
        gives the mouths, which the routed repair fills, groups of their own.
-     - own-x4-1 and the closing run
+     - own-x4-1; rel-x4-1, where every own check passed
    * - D9
      - Placement seeds other than the committed one were not routed.
      - low
