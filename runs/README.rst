@@ -1049,6 +1049,26 @@ or report lines, the diagnosis and the fix.
      - 0 with the reserve
      - 0
      - 2,681,380 um2 of cells; 250.62 mW
+   * - rel-x4-1
+     - e85b05b
+     - derivative's release run, make x4-signoff SIGNOFF_ARGS=--release;
+       SIGNOFF FAIL, 30 passed, parasitics failed (one net split by the
+       extraction, listed as 'tool:'); every own check passed; 50 minutes
+     - +0.419
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 2,681,380 um2 of cells; 250.62 mW; IR 0.63 %
+   * - split-x4-1
+     - b5f1b26
+     - make SFU_LANES=4 check-split-nets on rc-x4-1's layout
+     -
+     -
+     -
+     -
+     -
+     - 1 net split by the kit's rules, joined in the flow's extraction
 
 Records: ``synth_first.rst`` (synth-1), ``place_first.rst`` (place-1 to
 place-3), ``route_first.rst`` (gds-1 to gds-3), ``signoff_first.rst``
@@ -1078,4 +1098,4 @@ release-x4, own-x4-1, fn-x4b, fn-x4b-s2, fn-x2b, bench-140b, rec-x2, rec-140,
 rec-x4, spare-x4-0f, spare-x4-1, spare-x4-1f, spare-x4-2, spare-x4-3,
 rehearsal-x4-1 and rehearsal-x4-2), ``x4_closure.rst`` (the derivative's
 closure and release x4-1.0: x4-place-1, x4-place-2, x4-cts-1, pw-x2w,
-pw-x4, pw-x4w, rc-x4-1 and rc-x4-1-record).
+pw-x4, pw-x4w, rc-x4-1, rc-x4-1-record, rel-x4-1 and split-x4-1).

@@ -321,7 +321,8 @@ extraction reads touching segments, not in the layout, so the item is
 listed in signoff/pending with a reason that starts with 'tool:'.
 ``make SFU_LANES=4 check-split-nets`` stands in: it extracts the final DEF
 with the kit's rules and fails on any net split there that the flow's
-extraction does not join. On the release layout it reads::
+extraction does not join. On the release layout (run split-x4-1, the
+target of b5f1b26 on rc-x4-1's layout, 1.5 minutes) it reads::
 
     OPEN  net13072: 6 pins in 2 islands, joined in the flow's extraction
     167641 nets read, 1 split, 0 split in both extractions
