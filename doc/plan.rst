@@ -1670,7 +1670,8 @@ SFU_LANES=4 power-report`` at 1ae900b), grouped by
 because a four-lane lane has 4,007 registers against 5,155. The data
 buffers come out 12 % over it, for the buffers that the scale leaves out.
 Every other group is within 5 %. The derivative's configuration holds the
-sign-off power over the window to the budget of 255.3 mW.
+sign-off power over the window to the budget of 255.3 mW, and release
+x4-1.0 reads 250.62 mW (run rel-x4-1).
 
 RTL freeze
 ~~~~~~~~~~
