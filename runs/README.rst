@@ -1069,6 +1069,25 @@ or report lines, the diagnosis and the fix.
      -
      -
      - 1 net split by the kit's rules, joined in the flow's extraction
+   * - release-x4b
+     - 39a49ee
+     - two-lane release command; SIGNOFF PASS for both configurations, 32
+       and 31 passed
+     - as rec-6
+     - 0
+     - as rec-6
+     - 0
+     - 0
+     - views equal to views/1.6; 44 minutes
+   * - ci-x4b
+     - 39a49ee
+     - .ci/run on a clean clone with an empty HOME, both blocks
+     -
+     -
+     -
+     -
+     -
+     - passed, 12 minutes
 
 Records: ``synth_first.rst`` (synth-1), ``place_first.rst`` (place-1 to
 place-3), ``route_first.rst`` (gds-1 to gds-3), ``signoff_first.rst``
@@ -1098,4 +1117,4 @@ release-x4, own-x4-1, fn-x4b, fn-x4b-s2, fn-x2b, bench-140b, rec-x2, rec-140,
 rec-x4, spare-x4-0f, spare-x4-1, spare-x4-1f, spare-x4-2, spare-x4-3,
 rehearsal-x4-1 and rehearsal-x4-2), ``x4_closure.rst`` (the derivative's
 closure and release x4-1.0: x4-place-1, x4-place-2, x4-cts-1, pw-x2w,
-pw-x4, pw-x4w, rc-x4-1, rc-x4-1-record, rel-x4-1 and split-x4-1).
+pw-x4, pw-x4w, rc-x4-1, rc-x4-1-record, rel-x4-1, split-x4-1, release-x4b and ci-x4b).
