@@ -373,3 +373,17 @@ them, and stays a fifth of the 3 % limit.
 
 Setup meets its goal by 0.019 ns. The routed repair stops at its aim of
 +0.53 ns with the flow's extraction, and sign-off reads 0.116 ns less.
+
+Two-lane block
+--------------
+
+Every layout change of the closure is behind a setting of the derivative.
+The placement, tree and spare work compared the two-lane DEFs from the
+floorplan to the final layout with release 1.6's by ``cmp`` and found them
+equal. The two-lane release command on a clean checkout of 39a49ee
+(release-x4b, 44 min 11 s on 8 cores) ended with ``SIGNOFF PASS
+leucite_sfu`` (32 passed) and ``SIGNOFF PASS leucite_sfu_140`` (31
+passed), rebuilt views equal to views/1.6 (5 of 5) and record 19 of 19:
+setup +1.110 and +0.248 ns, hold +0.078 ns, 29.494 and 33.948 mW over
+the whole run. CI passed on a clean clone of the same commit in 12 min 5
+s (ci-x4b).
