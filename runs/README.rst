@@ -1060,6 +1060,16 @@ or report lines, the diagnosis and the fix.
      - 0
      - 0
      - 2,681,380 um2 of cells; 250.62 mW; IR 0.63 %
+   * - rel-x4-1b
+     - 4348dfe
+     - sign-off with --release again on rel-x4-1's build, with the
+       parasitics row listed; SIGNOFF FAIL on parasitics alone, 30 passed
+     - +0.419
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 33 minutes
    * - split-x4-1
      - b5f1b26
      - make SFU_LANES=4 check-split-nets on rc-x4-1's layout
@@ -1117,4 +1127,4 @@ release-x4, own-x4-1, fn-x4b, fn-x4b-s2, fn-x2b, bench-140b, rec-x2, rec-140,
 rec-x4, spare-x4-0f, spare-x4-1, spare-x4-1f, spare-x4-2, spare-x4-3,
 rehearsal-x4-1 and rehearsal-x4-2), ``x4_closure.rst`` (the derivative's
 closure and release x4-1.0: x4-place-1, x4-place-2, x4-cts-1, pw-x2w,
-pw-x4, pw-x4w, rc-x4-1, rc-x4-1-record, rel-x4-1, split-x4-1, release-x4b and ci-x4b).
+pw-x4, pw-x4w, rc-x4-1, rc-x4-1-record, rel-x4-1, rel-x4-1b, split-x4-1, release-x4b and ci-x4b).

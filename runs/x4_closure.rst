@@ -387,3 +387,9 @@ passed), rebuilt views equal to views/1.6 (5 of 5) and record 19 of 19:
 setup +1.110 and +0.248 ns, hold +0.078 ns, 29.494 and 33.948 mW over
 the whole run. CI passed on a clean clone of the same commit in 12 min 5
 s (ci-x4b).
+
+With the parasitics row in signoff/pending, the sign-off command with
+``--release`` ran again on rel-x4-1's build at 4348dfe (rel-x4-1b, 33 min
+12 s) and gave the same result, since a release allows no open item::
+
+    SIGNOFF FAIL leucite_sfu_x4 (not signed off): 30 passed; failed: parasitics; not applicable: frozen, levels, faults
