@@ -65,7 +65,6 @@ module sfu_map_access #(
       read_access       <= 1'b0;
       map_ack           <= 1'b0;
       map_busy          <= 1'b0;
-      map_refused       <= 1'b0;
     end else begin
       grating_select    <= 1'b0;
       mirror_select     <= 1'b0;
@@ -83,9 +82,8 @@ module sfu_map_access #(
               sram_read_enable  <= !map_write;
               read_access       <= !map_write;
             end else begin
-              state       <= DONE;
-              map_ack     <= 1'b1;
-              map_refused <= 1'b1;
+              state   <= DONE;
+              map_ack <= 1'b1;
             end
           end
         end
@@ -99,9 +97,8 @@ module sfu_map_access #(
           state <= CAPTURE;
         end
         CAPTURE: begin
-          state       <= DONE;
-          map_ack     <= 1'b1;
-          map_refused <= 1'b0;
+          state   <= DONE;
+          map_ack <= 1'b1;
         end
         DONE: begin
           if (!request) begin
@@ -121,6 +118,18 @@ module sfu_map_access #(
 
   assign sram_addr  = map_addr;
   assign sram_wdata = map_wdata;
+
+  // REFUSED FLAG
+  // Kept through a core reset, as the read data is: the ring can still see
+  // the acknowledge of a declined access for a few ring_clk cycles after the
+  // core has cleared it, and it samples this flag then.
+  always_ff @(posedge clk) begin
+    if (state == IDLE && request && !(core_idle && !bist_block)) begin
+      map_refused <= 1'b1;
+    end else if (state == CAPTURE) begin
+      map_refused <= 1'b0;
+    end
+  end
 
   // HELD READ DATA
   always_ff @(posedge clk) begin
