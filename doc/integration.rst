@@ -643,11 +643,12 @@ Resets
 Both resets are asynchronous, active low, and synchronized inside. Each
 domain enters reset just after the first rising edge of its clock after its
 port falls, and leaves it at the third rising edge after the port rises.
-Each port must be held low for at least 2 cycles of its own clock (17.02 ns for
-core_rst_n, 100 ns for ring_rst_n). The two may be asserted together or in
+core_rst_n must be held low for at least 4 ring_clk cycles (200 ns), so
+that the ring sees the core side of both handshakes idle, and ring_rst_n for
+at least 2 ring_clk cycles (100 ns). The two may be asserted together or in
 either order. After a ring reset the ring waits until the core side is
-seen idle, so a ring access in the first ring_clk cycles after it is
-refused. In scan_mode each port drives its domain's reset directly.
+seen idle, so writes at the fourth and fifth rising edges of ring_clk after
+ring_rst_n rises are refused. In scan_mode each port drives its domain's reset directly.
 
 Test
 ----

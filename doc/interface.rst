@@ -526,7 +526,8 @@ processed with a mix of old and new settings:
 * The acknowledge rises when the token has left the last stage of every lane.
 
 Timing for verification: a commit whose COMMIT write is taken at a ring_clk
-edge is never carried by a strobe accepted before that edge. The first
+edge is never carried by a strobe accepted before that edge. Cycle 0 is the
+core_clk cycle in which the ring_clk edge falls. The first
 strobe accepted 6 to FRAME + 2 core_clk cycles after the edge carries it
 (cycles 6 to 10 at two lanes, cycle 6 alone at four lanes). From cycle
 FRAME + 4 on, the token has already entered alone. In the 5 cycles after
@@ -560,8 +561,8 @@ each node in one cycle and leaves at ring_out. The nodes, in ring order:
 
 Each lane has its own sfu_ring_lane node, so the ring has 3 + LANES nodes,
 five in leucite_sfu and seven in leucite_sfu_x4 (nodes 2 to 5 are the lane
-nodes there). A word appears at ring_out exactly ``3 + LANES`` ring_clk
-cycles after it is taken at ring_in.
+nodes there). A word on ring_in in ring_clk cycle j is on ring_out in cycle
+j + 3 + LANES.
 
 .. list-table:: Ring word
    :header-rows: 1
@@ -581,22 +582,23 @@ cycles after it is taken at ring_in.
 
 A node acts on a valid word whose served bit is 0 and whose node field is its
 own number. It sets served, performs a write, or replaces the data with the
-register's value on a read. Reads of unused addresses return 0 and writes to
+register's value on a read. A refused write is marked served too. Reads of unused addresses return 0 and writes to
 them are ignored. Other words pass unchanged. Register bits not listed read
 as 0.
 
 Outstanding requests and refusal
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-One commit or one map access may be outstanding, not both. While either is
-outstanding (its request is up, or its acknowledge has not yet been seen
+A COMMIT and a MAP_CMD taken at the same ring_clk edge are both taken; the
+map access is performed or declined, as the core finds the unit when it sees
+the request. While either is outstanding (its request is up, or its acknowledge has not yet been seen
 low), every node refuses writes to shadow registers, map address and data
 registers, COMMIT and MAP_CMD. A refused write changes nothing and sets the
 sticky REFUSED bit. Reads and STATUS writes are never refused. After a ring
 reset the nodes treat both handshakes as outstanding until the core reports
-them idle through the synchronizers, whose reset value reads busy. A write
-in the first ring_clk cycles after a ring reset is therefore refused, while
-reads are taken from the fourth rising edge on. Any MAP_CMD write while a
+them idle through the synchronizers, whose reset value reads busy. Writes at
+the fourth and fifth rising edges after ring_rst_n rises are refused, and
+STATUS reads there show COMMIT_PENDING and MAP_PENDING as 1. Any MAP_CMD write while a
 request is outstanding is refused, whatever its value. A write that enters
 the ring ahead of a COMMIT but reaches its node after node 0 has taken the
 COMMIT is refused.
@@ -693,16 +695,20 @@ COMMIT is refused.
      - 0x005
      - MAP_RDATA_HI
      - r
-     - last read, bits 63:32
+     - last read, bits 63:32, 0 after a mirror-map read
 
-A lane node holds SLOTS slots and SLOTS/2 pairs. In leucite_sfu_x4 these
+Write-only registers read as 0. A lane node holds SLOTS slots and SLOTS/2
+pairs. In leucite_sfu_x4 these
 are addresses 0x000 to 0x007 and 0x010 to 0x013, and the node's other
 addresses are unused.
 
 STATUS bits: IDLE is the core's idle state (run off, no frame or token in
-flight, BIST mode off). OVERRUN is the core's sticky overrun flag, cleared by
+flight, BIST mode off, no commit request seen until its handshake has
+ended). OVERRUN is the core's sticky overrun flag, cleared by
 core reset or a commit with overrun_clear. COMMIT_PENDING and MAP_PENDING
-are 1 while a request is outstanding. REFUSED records a refused write.
+are 1 while a request is outstanding. REFUSED records a refused write. A write refused at node 0 shows in REFUSED
+from the next ring_clk edge, one refused at another node an edge later, and
+a clear at or before that edge leaves it set.
 MAP_REFUSED records a map access that the core declined because the unit was
 not idle. BIST_ACTIVE is the core's BIST mode. SATURATED is the core's
 sticky flag of clipped outputs (see Handover), cleared by core reset or a
@@ -740,7 +746,9 @@ while BIST mode is active and the macros accept BIST accesses.
 BIST mode also waits until no map access is in flight. bist_ready rises
 three cycles after BIST mode starts, and map accesses stay declined for three
 cycles after it ends, so that no access reaches a macro in the cycle before,
-of or after an A_BIST_EN change.
+of or after an A_BIST_EN change. Counting the first cycle of bist_en as cycle
+0, BIST mode starts in cycle 3 and bist_ready rises in cycle 6, when the unit
+is idle.
 
 An access is taken in a cycle with bist_en, bist_ready and bist_men all 1.
 The access fields are registered at the west edge and reach the macro
@@ -750,7 +758,9 @@ select. Only the selected macro sees the access.
 
 A read's data appears on bist_dout a fixed number of cycles after the access
 cycle (the BIST read latency in the lane count table) and holds until the
-next BIST read. In leucite_sfu it is taken from the read registers at the
+next BIST read. bist_dout keeps its value through a core reset, apart from a
+read still in flight, whose data may appear or be lost. In leucite_sfu it is
+taken from the read registers at the
 macros through the select. In leucite_sfu_x4 the selected word is
 registered at the west edge first, which adds one cycle, because the east
 corners' macros are too far from the BIST pins for the output budget. No
@@ -769,16 +779,20 @@ Resets
 Each domain has one asynchronous, active-low reset port, synchronized by
 ``sfu_reset_sync``. The domain enters reset just after the first rising edge
 of its clock after the port falls, and leaves reset at the third rising edge
-after the port rises, so the fourth rising edge takes the first transfer. The
-reset must be held for at least 2 cycles of the domain's clock; both resets
-may be asserted together or in any order. In scan_mode the port drives the
+after the port rises, so the fourth rising edge takes the first transfer.
+core_rst_n must be held low for at least 4 ring_clk cycles (200 ns), so that
+the ring sees the core side of both handshakes idle, and ring_rst_n for at
+least 2 ring_clk cycles (100 ns). Both resets may be asserted together or in
+any order. In scan_mode the port drives the
 domain's reset directly.
 
 A core reset clears the pipeline, the slot state, the active configuration,
 the overrun flag, SATURATED, BIST mode, and the core side of both handshakes. The shadow
 copy, the maps and the held map read data are kept. While the core domain is
 in reset, strobes are ignored, fus_valid and fus_handover are 0, act_out is
-0, bist_ready is 0 and no BIST access is taken. The core is not idle while
+0, bist_ready is 0 and no BIST access is taken. A BIST write taken in the
+cycle that ends with the edge at which the core domain enters reset is
+dropped, and one taken earlier is performed. The core is not idle while
 it is in reset, so STATUS reads IDLE as 0 once the synchronizer has caught
 up. IDLE follows the core's idle state again from the first core_clk cycle
 after the domain leaves reset, with the same lag.
@@ -795,7 +809,10 @@ of each handshake is idle before it takes a new request.
 A core reset during a handshake lets the ring see the acknowledge fall. If
 the core had not yet acknowledged, it sees the request again after its reset
 and completes it: a commit then loads the shadow copy, and a map write is
-repeated with the same address and data. A ring reset during a handshake
+repeated with the same address and data. If it had acknowledged, the request
+ends as acknowledged, unless the ring had not yet seen the acknowledge; the
+core then sees the request again and completes it a second time, and a map
+access that it had declined is then performed. A ring reset during a handshake
 drops the request; a core that had already seen the request completes it.
 
 The flops that drive SRAM pins, and every core flop in their fan-in, take a
@@ -859,6 +876,10 @@ Where requests meet
    * - Shadow write, COMMIT or MAP_CMD while a commit or map access is
        outstanding
      - Refused, REFUSED set, registers unchanged.
+   * - COMMIT and MAP_CMD taken at the same ring_clk edge
+     - Both are taken, and STATUS shows COMMIT_PENDING and MAP_PENDING
+       together. The map access is performed or declined, as the core finds
+       the unit when it sees the request.
    * - BIST request while not idle
      - bist_ready stays 0 until the unit is idle.
    * - Commit while in BIST mode
