@@ -526,8 +526,10 @@ test-power-report: power-report
 # OpenROAD's extraction with the kit's rules left one net of the
 # derivative's release layout in two islands, although its metal is joined:
 # the same wires written as fewer segments extract joined, and LVS passes
-# (runs/x4_closure.rst, section Parasitics). Every net that these rules
-# leave split must be joined in the flow's own extraction of the layout.
+# (runs/x4_closure.rst, section Parasitics). Every net of the final DEF
+# that joins two pins or more must have parasitics from these rules, and
+# every net that they leave split must be joined in the flow's own
+# extraction of the layout.
 KIT_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 SPLIT_NETS_DIR = $(LAYOUT_DIR)/split_nets
 SPLIT_NETS = python3 scripts/check_split_nets.py
@@ -539,21 +541,31 @@ check-split-nets: $(LAYOUT_DIR)/6_final.def flow/extract_final.tcl scripts/check
 	  EXTRACT_SPEF=$(SPLIT_NETS_DIR)/6_final_kit_rules.spef openroad -no_splash -exit -threads $(NUM_CORES) \
 	  flow/extract_final.tcl > $(SPLIT_NETS_DIR)/extract.log 2>&1 || \
 	  { tail -5 $(SPLIT_NETS_DIR)/extract.log; echo "FAIL: the extraction of $< stopped"; exit 1; }
-	set -o pipefail; $(SPLIT_NETS) --spef $(SPLIT_NETS_DIR)/6_final_kit_rules.spef --reference $(LAYOUT_DIR)/6_final_slow.spef | \
-	  tee $(SPLIT_NETS_DIR)/split_nets.rpt
+	set -o pipefail; $(SPLIT_NETS) --spef $(SPLIT_NETS_DIR)/6_final_kit_rules.spef --reference $(LAYOUT_DIR)/6_final_slow.spef \
+	  --def $< | tee $(SPLIT_NETS_DIR)/split_nets.rpt
 
-# The check must fail on a net that both extractions leave split.
+# The check must fail on a net that both extractions leave split, and on a
+# net of the DEF that has no parasitics at all.
+SPLIT_NET_CASES = tests/cases/split_net
+
 test-check-split-nets:
 	@mkdir -p $(LAYOUT_DIR)/tests
-	@$(SPLIT_NETS) --spef tests/cases/split_net/kit.spef --reference tests/cases/split_net/flow_open.spef \
-	  > $(LAYOUT_DIR)/tests/split_net.txt; status=$$?; cat $(LAYOUT_DIR)/tests/split_net.txt; \
+	@$(SPLIT_NETS) --spef $(SPLIT_NET_CASES)/kit.spef --reference $(SPLIT_NET_CASES)/flow_open.spef \
+	  --def $(SPLIT_NET_CASES)/final.def > $(LAYOUT_DIR)/tests/split_net.txt; status=$$?; \
+	cat $(LAYOUT_DIR)/tests/split_net.txt; \
 	if [ $$status -ne 1 ]; then echo "FAIL: exit code $$status on a net split in both extractions"; exit 1; fi; \
 	grep -q '^FAIL  open_net: 3 pins in 2 islands' $(LAYOUT_DIR)/tests/split_net.txt || \
 	  { echo "FAIL: the split net was not named"; exit 1; }
-	@$(SPLIT_NETS) --spef tests/cases/split_net/kit.spef --reference tests/cases/split_net/flow_joined.spef \
-	  > $(LAYOUT_DIR)/tests/split_net_joined.txt || { cat $(LAYOUT_DIR)/tests/split_net_joined.txt; \
-	  echo "FAIL: a net joined in the flow's extraction was rejected"; exit 1; }
-	@echo "check_split_nets.py rejected the net split in both extractions"
+	@$(SPLIT_NETS) --spef $(SPLIT_NET_CASES)/kit.spef --reference $(SPLIT_NET_CASES)/flow_joined.spef \
+	  --def $(SPLIT_NET_CASES)/final_lost_net.def > $(LAYOUT_DIR)/tests/lost_net.txt; status=$$?; \
+	cat $(LAYOUT_DIR)/tests/lost_net.txt; \
+	if [ $$status -ne 1 ]; then echo "FAIL: exit code $$status on a net without parasitics"; exit 1; fi; \
+	grep -q '^FAIL  lost_net: 2 pins' $(LAYOUT_DIR)/tests/lost_net.txt || \
+	  { echo "FAIL: the net without parasitics was not named"; exit 1; }
+	@$(SPLIT_NETS) --spef $(SPLIT_NET_CASES)/kit.spef --reference $(SPLIT_NET_CASES)/flow_joined.spef \
+	  --def $(SPLIT_NET_CASES)/final.def > $(LAYOUT_DIR)/tests/split_net_joined.txt || \
+	  { cat $(LAYOUT_DIR)/tests/split_net_joined.txt; echo "FAIL: a net joined in the flow's extraction was rejected"; exit 1; }
+	@echo "check_split_nets.py rejected the net split in both extractions and the net without parasitics"
 
 # POWER OVER THE SUSTAINED WINDOW
 # The two-lane block's power over the workload's sustained traffic at both

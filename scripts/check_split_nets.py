@@ -58,6 +58,47 @@ def read_spef(path):
     return nets
 
 
+def read_def_nets(path):
+    """Nets of the DEF's NETS section that join two pins or more, with their pin count."""
+    nets = {}
+    section = False
+    statement = []
+    try:
+        handle = open(path)
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    with handle:
+        for line in handle:
+            text = line.strip()
+            if not section:
+                if text.startswith("NETS "):
+                    section = True
+                continue
+            if text.startswith("END NETS"):
+                break
+            statement.append(text)
+            if not text.endswith(";"):
+                continue
+            tokens = " ".join(statement).split()
+            statement = []
+            if len(tokens) < 2 or tokens[0] != "-":
+                fail(f"{path}: unparsed net statement: {' '.join(tokens)[:80]}")
+            name = tokens[1]
+            pins = 0
+            for index, token in enumerate(tokens[2:], 2):
+                if token == "+" or token == ";":
+                    break
+                if token == "(":
+                    pins += 1
+            if pins > 1:
+                nets[name.replace("\\", "")] = pins
+    if not section:
+        fail(f"{path} has no NETS section")
+    if not nets:
+        fail(f"{path} holds no net of two pins or more")
+    return nets
+
+
 def islands(pins, edges):
     parent = {}
 
@@ -77,12 +118,23 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--spef", required=True, help="parasitics of the final DEF from the kit's extraction rules")
     parser.add_argument("--reference", required=True, help="parasitics of the same layout from the flow's extraction")
+    parser.add_argument("--def", dest="layout", required=True, help="the final DEF whose parasitics were extracted")
     args = parser.parse_args()
 
     extracted = read_spef(args.spef)
     reference = read_spef(args.reference)
-    split = sorted(name for name, (pins, edges) in extracted.items() if len(pins) > 1 and islands(pins, edges) > 1)
     failed = 0
+
+    # Every net that joins two pins or more must carry parasitics.
+    loaded = read_def_nets(args.layout)
+    names = {name.replace("\\", "") for name in extracted}
+    missing = sorted(name for name in loaded if name not in names)
+    for name in missing:
+        print(f"FAIL  {name}: {loaded[name]} pins in {args.layout}, and no parasitics in {args.spef}")
+    failed += len(missing)
+    print(f"{len(loaded)} nets of two pins or more in {args.layout}, {len(missing)} without parasitics")
+
+    split = sorted(name for name, (pins, edges) in extracted.items() if len(pins) > 1 and islands(pins, edges) > 1)
     for name in split:
         pins, edges = extracted[name]
         if name not in reference:
@@ -96,10 +148,11 @@ def main():
             failed += 1
         else:
             print(f"OPEN  {name}: {len(pins)} pins in {islands(pins, edges)} islands, joined in the flow's extraction")
-    print(f"{len(extracted)} nets read, {len(split)} split, {failed} split in both extractions")
+    print(f"{len(extracted)} nets read, {len(split)} split, {failed - len(missing)} split in both extractions")
     if failed:
         sys.exit(1)
-    print("PASS  every net that the kit's rules leave split is joined in the flow's extraction")
+    print("PASS  every net of two pins or more has parasitics, and every net that the kit's rules leave split "
+          "is joined in the flow's extraction")
 
 
 if __name__ == "__main__":
