@@ -84,7 +84,8 @@
       "+test=bist",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=reset_min"
+      "+test=reset_min",
+      "+test=map_reset"
     ],
     "timescale": "1ns/1ps",
     "defines": [

@@ -4433,6 +4433,131 @@ module tb_leucite_sfu;
     drain();
   endtask
 
+  // DECLINED MAP ACCESS ACROSS A CORE RESET
+  localparam logic [63:0] DECLINED_OLD   = 64'hFA7C_8000_2F7B_D86C;
+  localparam logic [63:0] DECLINED_NEW   = 64'h45CC_8CCD_185B_AF3B;
+  localparam int          DECLINED_WORD  = 156;
+  localparam int          EARLIER_WORD   = 7;
+  localparam int          REQUESTED_WORD = 5;
+  localparam int          SWEEP_FIRST    = -3;  // core_clk cycles after the map node takes MAP_CMD
+  localparam int          SWEEP_LAST     = 32;
+  string                  access_name [2] = '{"write", "read"};
+
+  // The ring sees the acknowledge of a decline through its synchronizer for
+  // a few ring_clk cycles after the core reset has cleared it, so the reset
+  // is swept from before the decline until well after the ring has seen it.
+  task automatic declined_map_reset(input int lane, input bit read, input int offset, output bit refused);
+    logic [31:0] status;
+    logic [63:0] rdata_before, rdata_after, word, expected_word;
+    int          target;
+    real         hold;
+    string       what;
+    target = read ? REQUESTED_WORD : DECLINED_WORD;
+    hold   = 200.0 + 50.0 * real'((offset - SWEEP_FIRST) % 3);
+    what   = $sformatf("lane %0d map %s of grating word %0d declined while running, core reset %0d core_clk cycles after the map node took MAP_CMD, held %0.0f ns",
+                       lane, access_name[read], target, offset, hold);
+
+    // MAP_REFUSED clear, another word in MAP_RDATA
+    reg_write(0, 2, 32'h20);
+    if (read) check_map_ring(lane, 1'b0, EARLIER_WORD, "map read ahead of the declined one");
+
+    // running, so the core declines
+    commit_run(1'b1);
+    ring_push(MAP_NODE, 1'b0, 4, $urandom);
+    ring_push(MAP_NODE, 1'b0, 5, $urandom);
+    ring_flush();
+    rdata_before = {rx_word[1][31:0], rx_word[0][31:0]};
+
+    // access and core reset
+    map_addr_push(lane, 1'b0, target);
+    ring_push(MAP_NODE, 1'b1, 1, DECLINED_NEW[31:0]);
+    ring_push(MAP_NODE, 1'b1, 2, DECLINED_NEW[63:32]);
+    ring_push(MAP_NODE, 1'b1, 3, read ? 32'd2 : 32'd1);
+    ring_flush_background();
+    wait (words_driven == 4);
+    wait_until(word_edge[3] + real'(MAP_NODE) * RING_PERIOD + real'(offset) * core_period);
+    core_rst_n = 1'b0;
+    #(hold);
+    core_rst_n = 1'b1;
+    core_wait(4);
+    wait_ring_free();
+    ring_poll(ST_MAP, 1'b0, 400, status);
+    refused = status[ST_MAP_REFUSED];
+    ring_push(MAP_NODE, 1'b0, 4, $urandom);
+    ring_push(MAP_NODE, 1'b0, 5, $urandom);
+    ring_flush();
+    rdata_after = {rx_word[1][31:0], rx_word[0][31:0]};
+
+    // word through BIST
+    wait_status(ST_IDLE, 1'b1);
+    bist_enter();
+    bist_access(2 * lane, 1'b0, target, '0, '0);
+    core_wait(BIST_READ_LATENCY);
+    word = bist_dout;
+    expected_word = map_grating[lane][target];
+    if (!read && !refused) expected_word = DECLINED_NEW;
+
+    if (!read && !refused && word === DECLINED_OLD)
+      fail($sformatf("%s: MAP_REFUSED 0 but the word still reads %h, so the write was lost without a flag", what, word));
+    else if (!read && refused && word === DECLINED_NEW)
+      fail($sformatf("%s: MAP_REFUSED 1 but the word was written (%h)", what, word));
+    else if (read && !refused && rdata_after === rdata_before)
+      fail($sformatf("%s: MAP_REFUSED 0 and MAP_RDATA %h is word %0d's data from the earlier read, not word %0d's %h",
+                     what, rdata_after, EARLIER_WORD, target, map_grating[lane][target]));
+    else if (read && refused && rdata_after !== rdata_before)
+      fail($sformatf("%s: MAP_REFUSED 1 but MAP_RDATA changed from %h to %h", what, rdata_before, rdata_after));
+    else if (read && !refused && rdata_after !== map_grating[lane][target])
+      fail($sformatf("%s: MAP_REFUSED 0 and MAP_RDATA %h, expected word %0d's %h", what, rdata_after, target,
+                     map_grating[lane][target]));
+    else if (!read && rdata_after !== rdata_before)
+      fail($sformatf("%s: MAP_RDATA changed from %h to %h", what, rdata_before, rdata_after));
+    else if (word !== expected_word)
+      fail($sformatf("%s: MAP_REFUSED %0b and BIST reads %h, expected %h", what, refused, word, expected_word));
+
+    // old word back for the next offset
+    if (word !== map_grating[lane][target]) bist_access(2 * lane, 1'b1, target, map_grating[lane][target], '1);
+    bist_leave();
+  endtask
+
+  task automatic test_map_reset();
+    logic [63:0] earlier, requested;
+
+    // sweep words through BIST, lane 1 and at four lanes also lane 3
+    bist_enter();
+    for (int lane = 1; lane < LANES; lane += 2) begin
+      earlier   = random_64();
+      requested = random_64();
+      if (requested == earlier) requested = ~earlier;
+      bist_access(2 * lane, 1'b1, EARLIER_WORD, earlier, '1);
+      bist_access(2 * lane, 1'b1, REQUESTED_WORD, requested, '1);
+      bist_access(2 * lane, 1'b1, DECLINED_WORD, DECLINED_OLD, '1);
+    end
+    bist_leave();
+    shadow_reg[0][0] = 32'h1;
+    write_all_config();
+
+    for (int lane = 1; lane < LANES; lane += 2)
+      for (int read = 0; read < 2; read++) begin
+        int performed_runs = 0, refused_runs = 0;
+        for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
+          bit refused;
+          declined_map_reset(lane, read[0], offset, refused);
+          if (refused) refused_runs++;
+          else performed_runs++;
+        end
+        $display("declined map %s on lane %0d, core reset %0d to %0d cycles after MAP_CMD: %0d performed, %0d refused",
+                 access_name[read], lane, SWEEP_FIRST, SWEEP_LAST, performed_runs, refused_runs);
+        if (performed_runs == 0 || refused_runs == 0)
+          fail($sformatf("map %s sweep on lane %0d did not reach both outcomes", access_name[read], lane));
+      end
+
+    // frames again after the resets
+    reg_write(0, 2, 32'h20);
+    bring_up(1'b0);
+    traffic(6, FRAME);
+    drain();
+  endtask
+
   // One process per test keeps each generated function small
   bit unit_started = 1'b0;
   bit test_finished = 1'b0;
@@ -4441,7 +4566,7 @@ module tb_leucite_sfu;
     wait (unit_started);
     case (test_name)
       "workload", "handover", "commit", "drift", "cross", "saturation", "ring", "maps", "bist",
-      "reset_core", "reset_ring", "reset_min": ;
+      "reset_core", "reset_ring", "reset_min", "map_reset": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         test_finished = 1'b1;
@@ -4546,6 +4671,14 @@ module tb_leucite_sfu;
     wait (unit_started);
     if (test_name == "reset_min") begin
       test_reset_min();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (unit_started);
+    if (test_name == "map_reset") begin
+      test_map_reset();
       test_finished = 1'b1;
     end
   end
