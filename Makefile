@@ -567,24 +567,6 @@ test-check-split-nets:
 	  { cat $(LAYOUT_DIR)/tests/split_net_joined.txt; echo "FAIL: a net joined in the flow's extraction was rejected"; exit 1; }
 	@echo "check_split_nets.py rejected the net split in both extractions and the net without parasitics"
 
-# POWER OVER THE SUSTAINED WINDOW
-# The two-lane block's power over the workload's sustained traffic at both
-# grades, as a record. The release configurations average over the whole
-# workload run and are left as they are.
-POWER_WINDOW_DIR = build/power_window
-
-.PHONY: power-window
-power-window: $(GRADE_DESIGN)
-	@mkdir -p $(POWER_WINDOW_DIR)
-	@set -e; for config in $(SIGNOFF_CONFIGS); do name=$$(basename $$config .toml); \
-	  printf 'include = ["%s"]\nname = "%s_window"\n\n[power]\nfrom_ns = "sustained_start_ns"\nto_ns = "sustained_end_ns"\n' \
-	    $$config $$name > $(POWER_WINDOW_DIR)/$$name.toml; \
-	  signoff run $(POWER_WINDOW_DIR)/$$name.toml --only power -j $(NUM_CORES) --out build/signoff/$${name}_window; \
-	  python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
-	    print(sys.argv[2], "power_mw", figures["power_mw"], "window", figures["workload_ns"], "ns")' \
-	    build/signoff/$${name}_window/report.json $$name; \
-	done
-
 # PLACEMENT PICTURE AND DENSITY
 PLACEMENT_LEFS = $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef))
 

@@ -1151,13 +1151,47 @@ ignores latency.
 Power
 ~~~~~
 
-Dynamic power scales with the clock and leakage does not, so with P = L +
-D at 117.5 MHz, P = L + 1.19 D at 140 MHz, which is at most 1.19 P. The
-140 MHz goal of 35.7 mW is the 30.0 mW goal times 140/117.5 (35.745 mW),
-rounded down, so this bound alone does not settle it; on the first three
-layouts of the grade the power at 140 MHz was 1.151 times that at 117.5
-MHz, and the 117.5 MHz goal is the one that binds. The upsizing that the
-faster grade asks for has to fit in it. Each grade's power is measured by
+Sign-off takes power, and the static IR drop at that power, over the
+workload's sustained full-rate traffic, the first 150 frames, which the
+testbench marks with the FIGURE lines ``sustained_start_ns`` and
+``sustained_end_ns``. The whole workload run is mostly set-up (reset, 192
+map writes, the configuration and the first commit), in which only the
+clocks and the ring move, so its average is not the figure to plan supply
+for.
+
+The goals were first set over the whole run: 30.0 mW at 117.5 MHz, from
+the clock-tree and register power that release 1.2 recovered, and 35.7 mW
+at 140 MHz. Dynamic power scales with the clock and leakage does not, so
+with P = L + D at 117.5 MHz, P = L + 1.19 D at 140 MHz, which is at most
+1.19 P; 35.7 mW is 30.0 mW times 140/117.5 (35.745 mW), rounded down. We
+carry each goal over to the window at release 1.6's own ratio of window to
+whole-run power on the same layout and workload (run pw-x2w against
+release-1.6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Whole run (mW)
+     - Window (mW)
+     - Ratio
+     - Whole-run goal (mW)
+     - Window goal (mW)
+   * - 117.5 MHz
+     - 29.49
+     - 131.94
+     - 4.474
+     - 30.0
+     - 134.2
+   * - 140 MHz
+     - 33.95
+     - 157.17
+     - 4.630
+     - 35.7
+     - 165.2
+
+The window goals are rounded down and keep release 1.6's margin against
+the whole-run goals (1.7 % and 5.2 %). Each grade's power is measured by
 sign-off against its own goal.
 
 Four-lane derivative
@@ -1593,7 +1627,7 @@ the four-lane run.
 The first budget (53.1 mW) scaled release 1.6's 29.49 mW, which sign-off
 averages over the whole run, and so mostly over set-up. Over the window,
 release 1.6's layout reads 131.94 mW at 117.5 MHz and 157.17 mW at 140 MHz
-(run pw-x2w, ``make power-window``). Every group is switching power
+(run pw-x2w at 1ae900b). Every group is switching power
 (leakage is 0.02 mW), and each is scaled whole by how much more it
 switches at four lanes:
 

@@ -15,11 +15,10 @@ sdc = ["constraints/leucite_sfu_shift.sdc"]
 vars = { SFU_GRADE = "117.5" }
 
 # POWER
-# Release 1.2 recovers clock-tree and register power from release 1.1's
-# 33.73 mW on the bench workload.
+# Over the sustained window (plan, section Speed grade, Power).
 [[goal]]
 figure = "power_mw"
-max = 30.0
+max = 134.2
 
 # MARGINS
 # Release 1.3 left setup at +0.279 ns and hold in shift mode at +0.017 ns.

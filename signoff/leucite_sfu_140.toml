@@ -17,10 +17,11 @@ sdc = ["constraints/leucite_sfu_shift.sdc"]
 vars = { SFU_GRADE = "140" }
 
 # POWER
-# The 117.5 MHz goal of 30.0 mW scaled by 140/117.5, on the bench workload run at 7.14 ns.
+# Over the sustained window of the bench workload run at 7.14 ns (plan,
+# section Speed grade, Power).
 [[goal]]
 figure = "power_mw"
-max = 35.7
+max = 165.2
 
 # MARGINS
 [[goal]]

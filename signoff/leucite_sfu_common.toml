@@ -89,6 +89,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan; the functional mode is compared"
 
+# POWER
+# Power and the static IR drop are taken over the workload's sustained
+# full-rate traffic, which the testbench marks with two FIGURE lines, and not
+# over the map and ring set-up before it. Each grade's goal is in its own
+# configuration.
+[power]
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"
+
 # DECKS
 # The kit's extra rules are left out, as at a release of a block over
 # 10,000 cells; with them the deck took an hour on this die.
