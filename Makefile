@@ -522,14 +522,12 @@ test-power-report: power-report
 	  { echo "FAIL: the grouping did not stop at the unreadable line of the bad power listing"; exit 1; }
 	@echo "report_power.tcl and power_groups.py rejected their bad inputs"
 
-# NETS LEFT SPLIT BY THE KIT'S EXTRACTION RULES
-# OpenROAD's extraction with the kit's rules left one net of the
-# derivative's release layout in two islands, although its metal is joined:
-# the same wires written as fewer segments extract joined, and LVS passes
-# (runs/x4_closure.rst, section Parasitics). Every net of the final DEF
-# that joins two pins or more must have parasitics from these rules, and
-# every net that they leave split must be joined in the flow's own
-# extraction of the layout.
+# NETS WITHOUT PARASITICS OR SPLIT BY THE KIT'S EXTRACTION RULES
+# OpenROAD's extraction with the kit's rules once left a net whose metal is
+# joined in two islands (runs/x4_closure.rst, section Parasitics). The check
+# extracts the final DEF with those rules and fails on every net of two pins
+# or more that has no parasitics, and on every net left split that the
+# flow's own extraction does not join.
 KIT_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 SPLIT_NETS_DIR = $(LAYOUT_DIR)/split_nets
 SPLIT_NETS = python3 scripts/check_split_nets.py
@@ -787,7 +785,7 @@ views: $(LAYOUT_DIR)/6_final.gds flow/views.tcl
 # The committed views are copies of the built ones. Sign-off compares the
 # two, so they are never edited by hand. The manifest of the final layout
 # is the start that a later metal-only change must match.
-VIEWS_TARGET ?= views/1.6
+VIEWS_TARGET ?= views/1.7
 
 views-commit:
 	@for view in $(COMMITTED_VIEWS); do \

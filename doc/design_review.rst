@@ -1144,9 +1144,9 @@ derivative's release run rel-x4-1 covers each row that has a figure
        power is judged over it. The budget is derived from release 1.6's
        groups over the same window (255.3 mW). The two-lane block reads
        131.94 and 157.17 mW over the window, far over its goals of 30.0
-       and 35.7 mW, which its configurations judge over the whole run.
-     - pw-x2w, pw-x4w (``make power-window``, ``make power-report``);
-       rel-x4-1: 250.62 mW; the two-lane window items in signoff/pending
+       and 35.7 mW, which its configurations then judged over the whole
+       run (row M3).
+     - pw-x2w, pw-x4w at 1ae900b; rel-x4-1: 250.62 mW
    * - D6
      - Survivors 101 (IDLE while the core is held in reset, unspecified)
        and 2 (the token entering only at the end of the commit window)
@@ -1182,3 +1182,59 @@ derivative's release run rel-x4-1 covers each row that has a figure
        reserve.
      - x4-place-2: overflow 0 on both; setup +0.754 and +0.611 ns at
        global route
+
+Release 1.7 and release x4-1.1
+------------------------------
+
+Four findings came from reading the handshakes, the sign-off
+configurations and signoff/pending after release x4-1.0. Rows M1 and M3
+change both blocks, so each is laid out again once, with the RTL change
+and the configurations together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A core reset 3 to 13 core_clk cycles after the core declined a map
+       access cleared MAP_REFUSED while the ring still saw the decline's
+       acknowledge through its synchronizer. A declined read then returned
+       the lane's earlier read data, and a declined write was lost with no
+       flag.
+     - high
+     - The refused flag has no reset, as the held read data, so the core
+       holds it while the ring can still see the acknowledge.
+     - +test=map_reset (fails on the earlier RTL at both lane counts and
+       grades)
+   * - M2
+     - A core reset of 2 core_clk cycles, the documented minimum, about
+       when the core acknowledged a commit ended before the ring had seen
+       the acknowledge, so COMMIT_PENDING rose again and the commit was
+       repeated.
+     - medium
+     - The minimum core reset is 4 ring_clk cycles (200 ns), and the ring
+       reset's 2 ring_clk cycles (100 ns), in the interface document and
+       the integration notes.
+     - +test=reset_min at the minimum lengths
+   * - M3
+     - The two-lane block's power and static IR drop were judged at the
+       whole-run average, mostly set-up, a fifth of the sustained current.
+     - medium
+     - Both grades judge power and IR drop over the sustained window, as
+       the derivative does. The power goals are carried over to the window
+       at release 1.6's ratio (plan, section Speed grade, Power).
+     - sign-off's power, ir and goals checks at both grades
+   * - M4
+     - The derivative's pending parasitics row covered every net of the
+       check, and the stand-in read only nets that the extraction wrote.
+     - medium
+     - The new layout extracts every net, so the row is removed. The
+       stand-in also fails on a net of two pins or more that has no
+       parasitics.
+     - sign-off's parasitics check; make SFU_LANES=4 check-split-nets and
+       its test
