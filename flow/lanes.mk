@@ -22,8 +22,8 @@ NETLIST = build/x4/synth/leucite_sfu_x4.v
 LAYOUT_DIR = build/x4/layout
 SIGNOFF_CONFIG = signoff/leucite_sfu_x4.toml
 VIEWS_DIR = build/x4/views
-VIEWS_TARGET = views/x4-1.0
-PIN_ORDER_CSV = views/x4-1.0/pin_order.csv
+VIEWS_TARGET = views/x4-1.1
+PIN_ORDER_CSV = views/x4-1.1/pin_order.csv
 OWN_CHECKS_DIR = build/x4/own_checks
 RTL_FILE_LIST = build/x4/synth/files.f
 # The ID is 0x5F30 + LANES. The shared synchronizers hold seven bits and

@@ -15,24 +15,24 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 # HAND-OFF VIEWS
-# Written by make views, copied to views/1.6 by make views-commit
+# Written by make views, copied to views/1.7 by make views-commit
 
 [[rebuilt]]
-committed = "views/1.6/leucite_sfu.lef"
+committed = "views/1.7/leucite_sfu.lef"
 built = "build/views/leucite_sfu.lef"
 
 [[rebuilt]]
-committed = "views/1.6/leucite_sfu_*.lib"
+committed = "views/1.7/leucite_sfu_*.lib"
 built = "build/views/leucite_sfu_*.lib"
 
 [[rebuilt]]
-committed = "views/1.6/pin_order.csv"
+committed = "views/1.7/pin_order.csv"
 built = "build/views/pin_order.csv"
 
 # The final layout's manifest, the start that a later metal-only change
 # must match
 [[rebuilt]]
-committed = "views/1.6/manifest.txt"
+committed = "views/1.7/manifest.txt"
 built = "build/views/manifest.txt"
 
 # SCAN PORTS IN FUNCTIONAL MODE

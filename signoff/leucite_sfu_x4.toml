@@ -13,29 +13,29 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 # HAND-OFF VIEWS
-# Written by make SFU_LANES=4 views, copied to views/x4-1.0 by make
+# Written by make SFU_LANES=4 views, copied to views/x4-1.1 by make
 # SFU_LANES=4 views-commit
 
 [[rebuilt]]
-committed = "views/x4-1.0/leucite_sfu_x4.lef"
+committed = "views/x4-1.1/leucite_sfu_x4.lef"
 built = "build/x4/views/leucite_sfu_x4.lef"
 
 [[rebuilt]]
-committed = "views/x4-1.0/leucite_sfu_x4_*.lib"
+committed = "views/x4-1.1/leucite_sfu_x4_*.lib"
 built = "build/x4/views/leucite_sfu_x4_*.lib"
 
 [[rebuilt]]
-committed = "views/x4-1.0/pin_order.csv"
+committed = "views/x4-1.1/pin_order.csv"
 built = "build/x4/views/pin_order.csv"
 
 # The final layout's manifest, the start that a later metal-only change
 # must match
 [[rebuilt]]
-committed = "views/x4-1.0/manifest.txt"
+committed = "views/x4-1.1/manifest.txt"
 built = "build/x4/views/manifest.txt"
 
 [[rebuilt]]
-committed = "views/x4-1.0/leucite_sfu_x4_*.sdc"
+committed = "views/x4-1.1/leucite_sfu_x4_*.sdc"
 built = "build/x4/views/leucite_sfu_x4_*.sdc"
 
 # MODES
