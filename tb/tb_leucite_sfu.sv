@@ -1042,6 +1042,7 @@ module tb_leucite_sfu;
     case (ring_job_kind)
       0: ring_flush_body();
       1: ring_send_raw_body();
+      3: reset_stream_body();
       default: ring_poll_body();
     endcase
     ring_job_done++;
@@ -4342,6 +4343,520 @@ module tb_leucite_sfu;
     $display("scan mode, ring reset in each of the first cycles of a map write: %0d of %0d written", written, 6 * LANES);
   endtask
 
+  // RESETS AT THEIR MINIMUM LENGTH
+  localparam real CORE_RESET_MIN = 200.0;   // ns
+  localparam real RING_RESET_MIN = 100.0;   // ns
+  localparam int  STREAM_WRITES  = 48;      // lane registers, each written once in a stream
+  localparam int  STREAM_READS   = 64;
+  localparam int  STREAM_SETTLED = 6;       // reads with no request pending that end a stream
+  localparam int  SWEEP_WORD     = 200;     // map word of the first swept write
+  localparam int  DECOY_WORD     = 511;
+
+  typedef struct {
+    logic [47:0] word;
+    longint      cycle;
+    int          read;                      // STATUS read index, -1 for other words
+  } stream_item_t;
+
+  logic [47:0] stream_write [0:STREAM_WRITES-1];
+  logic [31:0] stream_status [0:STREAM_READS-1];
+  longint      stream_take [0:STREAM_READS-1];
+  int          stream_writes_sent = 0;
+  int          stream_reads = 0;
+  bit          stream_go = 1'b0;
+  real         core_released_at = 0.0;
+
+  // Drives the pushed words, waits for stream_go, then alternates STATUS
+  // reads and the prepared writes, one word a ring cycle, until both
+  // requests have read idle STREAM_SETTLED times in a row.
+  task automatic reset_stream_body();
+    longint       sent [0:127];
+    int           lead, settled, quiet;
+    bit           stopping;
+    stream_item_t expect_q [$];
+    stream_item_t sent_item;
+    ring_item_t   item;
+    logic [47:0]  w;
+    lead = tx_count;
+    for (int i = 0; i < lead; i++) expect_q.push_back('{tx_word[i], 0, -1});
+    ring_drive(sent, lead);
+    for (int i = 0; i < lead; i++) expect_q[i].cycle = sent[i];
+    stream_reads       = 0;
+    stream_writes_sent = 0;
+    settled            = 0;
+    quiet              = 0;
+    stopping           = 1'b0;
+    while (!stream_go) ring_sync();
+    forever begin
+      while (ring_rx.size() > 0) begin
+        item = ring_rx.pop_front();
+        if (expect_q.size() == 0) begin
+          fail($sformatf("unexpected ring word %h", item.word));
+          continue;
+        end
+        sent_item = expect_q.pop_front();
+        check_return(sent_item.word, sent_item.cycle, item);
+        if (sent_item.read >= 0) begin
+          stream_status[sent_item.read] = item.word[31:0];
+          stream_take[sent_item.read]   = sent_item.cycle + 1;
+          if (item.word[ST_COMMIT] === 1'b0 && item.word[ST_MAP] === 1'b0) settled++;
+          else settled = 0;
+        end
+      end
+      if (settled >= STREAM_SETTLED || stream_reads == STREAM_READS) stopping = 1'b1;
+      if (stopping) begin
+        ring_in_valid = 1'b0;
+        if (expect_q.size() == 0) break;
+        quiet++;
+        if (quiet > 4 * RING_LATENCY) begin
+          fail("ring words of a reset stream stopped coming back");
+          break;
+        end
+      end else begin
+        if (stream_reads == stream_writes_sent || stream_writes_sent == STREAM_WRITES) begin
+          w = ring_word(1'b0, 0, 1'b0, 2, $urandom);
+          expect_q.push_back('{w, ring_cycle, stream_reads});
+          stream_reads++;
+        end else begin
+          w = stream_write[stream_writes_sent];
+          expect_q.push_back('{w, ring_cycle, -1});
+          stream_writes_sent++;
+        end
+        ring_in_valid = 1'b1;
+        ring_in_data  = w;
+      end
+      ring_sync();
+    end
+    ring_in_valid = 1'b0;
+    flush_busy    = 1'b0;
+  endtask
+
+  // Lane register of the k-th shadow write, spread over the lane nodes
+  function automatic void stream_register(input int k, output int node, output int addr);
+    int index;
+    node  = 2 + k % LANES;
+    index = k / LANES;
+    addr  = (index < 2 * SLOTS) ? index : 16 + index - 2 * SLOTS;
+  endfunction
+
+  // New value within the register's fields, unlike the shadow copy
+  function automatic logic [31:0] stream_value(input int node, input int addr);
+    logic [31:0] value;
+    do begin
+      if (addr >= 16 && addr[0]) value = {14'h0, 18'(-$urandom_range(1, 4000))};
+      else if (addr >= 16) value = $urandom & 32'h3_FFFF;
+      else if (addr[0]) value = ($urandom & 32'h03FF_FFF0) | 32'($urandom_range(0, 3));
+      else value = $urandom & 32'h07FF_FFFF;
+    end while (value == shadow_reg[node][addr]);
+    return value;
+  endfunction
+
+  // With decoys every other write goes to the map node's data or address
+  // register, so that a map write the core repeats after MAP_PENDING has
+  // read 0 lands with other data or at the decoy word.
+  task automatic stream_prepare(input bit decoys, input int lane, input logic [63:0] data);
+    int          node, addr, shadow_index;
+    logic [31:0] value;
+    shadow_index = 0;
+    for (int k = 0; k < STREAM_WRITES; k++) begin
+      if (decoys && k % 2 == 1) begin
+        addr = ((k / 2) % 3 == 2) ? 0 : 1 + (k / 2) % 3;
+        if (addr == 0) value = (32'(lane) << 16) | 32'(DECOY_WORD);
+        else begin
+          value = $urandom;
+          if (value == data[32*(addr-1) +: 32]) value = ~value;
+        end
+        stream_write[k] = ring_word(1'b0, MAP_NODE, 1'b1, addr, value);
+      end else begin
+        stream_register(shadow_index, node, addr);
+        shadow_index++;
+        stream_write[k] = ring_word(1'b0, node, 1'b1, addr, stream_value(node, addr));
+      end
+    end
+  endtask
+
+  // After a stream: the request's pending bit never reads 1 again once it
+  // has read 0, no write sent after that read is refused, REFUSED is set
+  // only by a refused write, and the rest of STATUS holds still. Taken
+  // writes go into the bench's shadow copy. Returns a STATUS read taken
+  // after the read-back.
+  task automatic stream_check(input int pending_bit, input string what, output logic [31:0] final_status);
+    logic [31:0] readback [0:STREAM_WRITES-1];
+    bit          taken [0:STREAM_WRITES-1];
+    bit          known [0:STREAM_WRITES-1];
+    bit          maybe_refused [0:STREAM_READS];
+    int          other_bit, zero_read, node, addr;
+    bit          rise_seen, status_wrong, refused_wrong, refused_known, refused_possible;
+    string       reads;
+    other_bit = (pending_bit == ST_COMMIT) ? ST_MAP : ST_COMMIT;
+
+    // writes read back
+    for (int k = 0; k < stream_writes_sent; k++)
+      ring_push(int'(stream_write[k][46:44]), 1'b0, int'(stream_write[k][42:32]), $urandom);
+    if (stream_writes_sent > 0) ring_flush();
+    refused_known    = 1'b0;
+    refused_possible = 1'b0;
+    maybe_refused[0] = 1'b0;
+    for (int k = 0; k < stream_writes_sent; k++) begin
+      readback[k] = rx_word[k][31:0];
+      taken[k]    = readback[k] === stream_write[k][31:0];
+      known[k]    = 1'b1;
+      for (int j = k + 1; j < stream_writes_sent; j++)
+        if (stream_write[j][46:32] == stream_write[k][46:32]) known[k] = 1'b0;
+      refused_known    |= known[k] && !taken[k];
+      refused_possible |= !known[k] || !taken[k];
+      maybe_refused[k + 1] = refused_possible;
+    end
+    for (int i = stream_writes_sent + 1; i <= stream_reads; i++) maybe_refused[i] = refused_possible;
+
+    // STATUS reads in order
+    reads = "";
+    for (int i = 0; i < stream_reads; i++) reads = {reads, $sformatf(" %b", stream_status[i][pending_bit])};
+    zero_read    = -1;
+    rise_seen    = 1'b0;
+    status_wrong = 1'b0;
+    refused_wrong = 1'b0;
+    for (int i = 0; i < stream_reads; i++) begin
+      logic [31:0] status;
+      status = stream_status[i];
+      check_status_word(status, stream_take[i]);
+      if (status[pending_bit] === 1'b0 && zero_read < 0) zero_read = i;
+      if (status[pending_bit] !== 1'b0 && zero_read >= 0 && !rise_seen) begin
+        rise_seen = 1'b1;
+        fail($sformatf("%s: STATUS bit %0d read 1 again at ring edge %0d, %0d reads after it read 0 with no new request (reads from the reset on:%s)",
+                       what, pending_bit, stream_take[i], i - zero_read, reads));
+      end
+      if (!status_wrong && (status[other_bit] !== 1'b0 || status[ST_MAP_REFUSED] !== 1'b0 ||
+                            status[ST_OVERRUN] !== 1'b0 || status[ST_BIST] !== 1'b0)) begin
+        status_wrong = 1'b1;
+        fail($sformatf("%s: STATUS %h at ring edge %0d, expected bits 1, %0d, 5 and 6 clear", what, status,
+                       stream_take[i], other_bit));
+      end
+      if (!refused_wrong && status[ST_REFUSED] === 1'b1 && !maybe_refused[i]) begin
+        refused_wrong = 1'b1;
+        fail($sformatf("%s: STATUS %h at ring edge %0d shows REFUSED, but no write sent ahead of that read was refused",
+                       what, status, stream_take[i]));
+      end
+    end
+    if (zero_read < 0 || stream_status[stream_reads - 1][pending_bit] !== 1'b0)
+      fail($sformatf("%s: STATUS bit %0d still set after %0d reads (reads from the reset on:%s)", what, pending_bit,
+                     stream_reads, reads));
+
+    // writes against the reads ahead of them
+    for (int k = 0; k < stream_writes_sent; k++) begin
+      node = int'(stream_write[k][46:44]);
+      addr = int'(stream_write[k][42:32]);
+      if (known[k] && !taken[k] && zero_read >= 0 && zero_read <= k)
+        fail($sformatf("%s: write %0d of the stream (node %0d address %h) was refused, though it was sent after STATUS bit %0d read 0 at ring edge %0d (reads from the reset on:%s)",
+                       what, k, node, addr, pending_bit, stream_take[zero_read], reads));
+      if (node < MAP_NODE) begin
+        if (!taken[k] && readback[k] !== shadow_reg[node][addr])
+          fail($sformatf("%s: node %0d address %h reads %h, neither its old value %h nor the written %h", what,
+                         node, addr, readback[k], shadow_reg[node][addr], stream_write[k][31:0]));
+        if (taken[k]) shadow_reg[node][addr] = stream_write[k][31:0];
+      end
+    end
+
+    // REFUSED once every refusal has shown
+    status_read(final_status);
+    if (final_status[ST_REFUSED] !== 1'b1 && refused_known)
+      fail($sformatf("%s: a write of the stream was refused, but STATUS reads %h afterwards", what, final_status));
+    if (final_status[ST_REFUSED] !== 1'b0 && !refused_possible)
+      fail($sformatf("%s: no write of the stream was refused, but STATUS reads %h afterwards", what, final_status));
+    if (final_status[pending_bit] !== 1'b0 || final_status[other_bit] !== 1'b0 || final_status[ST_MAP_REFUSED] !== 1'b0)
+      fail($sformatf("%s: STATUS %h after the stream", what, final_status));
+  endtask
+
+  function automatic real grid_distance(input real t, input real edge_time, input real spacing);
+    real d;
+    d = t - edge_time;
+    d = d - spacing * $floor(d / spacing);
+    return (d < spacing - d) ? d : spacing - d;
+  endfunction
+
+  // Moves off both clock grids, so that no edge samples a reset port as it
+  // changes. Ring resets here last whole ring_clk cycles, core resets do not.
+  task automatic clear_of_edges();
+    while (grid_distance($realtime, last_core_negedge, core_period / 2.0) < 0.2 ||
+           grid_distance($realtime + CORE_RESET_MIN, last_core_negedge, core_period / 2.0) < 0.2 ||
+           grid_distance($realtime, ring_last_edge, RING_PERIOD / 2.0) < 0.2)
+      #(0.3);
+  endtask
+
+  task automatic core_reset_min_pulse();
+    core_rst_n = 1'b0;
+    #(CORE_RESET_MIN);
+    core_rst_n = 1'b1;
+    core_released_at = $realtime;
+  endtask
+
+  // A strobe at the first rising edge the core takes after its reset, which
+  // run 0 must ignore
+  task automatic core_first_strobe();
+    wait (!core_rst_sync);
+    core_wait(1);
+    model_strobe(traffic_data());
+  endtask
+
+  // STATUS reads at the first two rising edges the ring takes after its reset
+  task automatic ring_reset_min_pulse(input string what);
+    longint released;
+    ring_rst_n = 1'b0;
+    #(RING_RESET_MIN);
+    ring_rst_n = 1'b1;
+    released = ring_cycle;
+    ring_rx.delete();
+    wait (!ring_rst_sync);
+    ring_push(0, 1'b0, 2, $urandom);
+    ring_push(0, 1'b0, 2, $urandom);
+    ring_flush();
+    for (int k = 0; k < 2; k++) begin
+      check_status_word(rx_word[k][31:0], rx_take[k]);
+      if (rx_take[k] != released + 4 + k)
+        fail($sformatf("bench, %s: STATUS read taken at ring edge %0d, the port rose after edge %0d", what, rx_take[k], released));
+      else if (rx_word[k][31:0] !== 32'h0C)
+        fail($sformatf("%s: STATUS %h at rising edge %0d after the release, expected 0c (both requests pending, the rest clear)",
+                       what, rx_word[k][31:0], 4 + k));
+    end
+  endtask
+
+  // The first read taken after the port rose finds both handshakes idle,
+  // the core not yet idle, OVERRUN cleared and REFUSED as it was.
+  task automatic check_core_release_reads(input int count, input bit refused, input string what);
+    int          first;
+    logic [31:0] status;
+    first = -1;
+    for (int k = 0; k < count; k++) begin
+      check_status_word(rx_word[k][31:0], rx_take[k]);
+      if (first < 0 && ring_edge_time[int'(rx_take[k] % 1024)] > core_released_at) first = k;
+    end
+    if (first < 0) begin
+      fail($sformatf("bench, %s: no STATUS read was taken after the core reset ended", what));
+      return;
+    end
+    status = rx_word[first][31:0];
+    if (status[ST_COMMIT] !== 1'b0 || status[ST_MAP] !== 1'b0 || status[ST_IDLE] !== 1'b0 ||
+        status[ST_OVERRUN] !== 1'b0 || status[ST_BIST] !== 1'b0 || status[ST_REFUSED] !== refused)
+      fail($sformatf("%s: STATUS %h at the first ring edge after core_rst_n rose, expected IDLE, OVERRUN and both pending bits 0, REFUSED %0b",
+                     what, status, refused));
+  endtask
+
+  task automatic min_resets_alone_together();
+    // core alone, outputs in flight
+    set_sticky();
+    traffic(2, FRAME);
+    core_wait(FRAME);
+    if (expected_pending() == 0) fail("bench: the minimum core reset meant for mid-traffic found no output in flight");
+    clear_of_edges();
+    fork
+      begin
+        core_reset_min_pulse();
+        core_first_strobe();
+      end
+      begin
+        #(CORE_RESET_MIN - 2.0 * RING_PERIOD);
+        for (int k = 0; k < 6; k++) ring_push(0, 1'b0, 2, $urandom);
+        ring_flush();
+      end
+    join
+    check_core_release_reads(6, 1'b1, "minimum core reset alone");
+    check_after_core_reset("minimum core reset alone");
+
+    // ring alone, the core runs on
+    set_sticky();
+    fork
+      traffic(12, FRAME);
+      begin
+        core_wait(2 * FRAME);
+        clear_of_edges();
+        ring_reset_min_pulse("minimum ring reset alone");
+      end
+    join
+    drain();
+    check_after_ring_reset("minimum ring reset alone");
+
+    // both from one instant, unit idle
+    set_sticky();
+    drain();
+    clear_of_edges();
+    fork
+      begin
+        core_reset_min_pulse();
+        core_first_strobe();
+      end
+      ring_reset_min_pulse("minimum resets from one instant");
+    join
+    check_after_ring_reset("minimum resets from one instant");
+    check_after_core_reset("minimum resets from one instant");
+
+    // both ending at one instant, outputs in flight
+    set_sticky();
+    traffic(2, FRAME);
+    core_wait(FRAME);
+    if (expected_pending() == 0) fail("bench: the minimum resets meant for mid-traffic found no output in flight");
+    clear_of_edges();
+    fork
+      begin
+        core_reset_min_pulse();
+        core_first_strobe();
+      end
+      begin
+        #(CORE_RESET_MIN - RING_RESET_MIN);
+        ring_reset_min_pulse("minimum resets ending at one instant");
+      end
+    join
+    check_after_ring_reset("minimum resets ending at one instant");
+    check_after_core_reset("minimum resets ending at one instant");
+  endtask
+
+  // Core cycles from a ring edge to the edge ahead of the last poll's
+  // matching read, where the ring saw the handshake end
+  function automatic int handshake_span(input real start);
+    return int'($floor((ring_edge_time[int'((poll_take - 1) % 1024)] - start) / core_period));
+  endfunction
+
+  task automatic sweep_run_off();
+    reg_write(0, 2, 32'h30);
+    cfg_push(0, 0, 32'h0);
+    ring_flush();
+    commit_run(1'b1);
+    wait_status(ST_IDLE, 1'b1);
+    cfg_push(0, 0, 32'h1);
+    ring_flush();
+  endtask
+
+  // One minimum core reset in a commit handshake. The core completes the
+  // commit after its reset unless the ring had seen the acknowledge before
+  // it, and then the reset leaves the defaults. Early resets must load,
+  // the last must not, and the outcome changes once.
+  task automatic commit_reset_step(input int offset, input int span, inout int loaded_runs, inout int default_runs);
+    logic [31:0] status;
+    string       what;
+    what = $sformatf("core reset of %0.0f ns from %0d core_clk cycles after the ring_clk edge that took COMMIT",
+                     CORE_RESET_MIN, offset);
+    reg_write(0, 2, 32'h30);
+    stream_prepare(1'b0, 0, '0);
+    model_stage_commit();
+    ring_push(0, 1'b1, 1, $urandom);
+    stream_go = 1'b0;
+    ring_job_start(3);
+    wait (words_driven > 0);
+    wait_until(commit_write_edge + real'(offset) * core_period);
+    core_rst_n = 1'b0;
+    stream_go  = 1'b1;
+    #(CORE_RESET_MIN);
+    core_rst_n = 1'b1;
+    wait (ring_job_done == ring_job);
+    stream_check(ST_COMMIT, what, status);
+    if (!status[ST_IDLE]) begin
+      loaded_runs++;
+      if (default_runs > 0) fail($sformatf("%s: the commit loaded, after an earlier reset had left the defaults", what));
+      if (offset == span)
+        fail($sformatf("%s: the commit loaded, though the ring had seen the acknowledge before the reset", what));
+      model_apply_commit();
+      traffic(4, FRAME);
+      drain();
+      sweep_run_off();
+    end else begin
+      default_runs++;
+      if (offset < FRAME + 3)
+        fail($sformatf("%s: the defaults, though the token cannot have entered before the reset", what));
+      traffic(2, FRAME);
+      drain();
+    end
+  endtask
+
+  task automatic commit_handshake_sweep();
+    logic [31:0] status;
+    int          span, loaded_runs, default_runs;
+    real         commit_edge;
+
+    // idle, run off, then a reference handshake without a reset
+    shadow_reg[0][0] = 32'h0;
+    write_all_config();
+    commit_run(1'b0);
+    drain();
+    wait_status(ST_IDLE, 1'b1);
+    reg_write(0, 2, 32'h30);
+    cfg_push(0, 0, 32'h1);
+    ring_flush();
+    model_stage_commit();
+    ring_push(0, 1'b1, 1, $urandom);
+    ring_flush();
+    commit_edge = commit_write_edge;
+    ring_poll(ST_COMMIT, 1'b0, 400, status);
+    model_apply_commit();
+    span = handshake_span(commit_edge);
+    sweep_run_off();
+
+    loaded_runs  = 0;
+    default_runs = 0;
+    for (int offset = 0; offset <= span; offset++) commit_reset_step(offset, span, loaded_runs, default_runs);
+    $display("minimum core reset in a commit handshake, 0 to %0d cycles after COMMIT: %0d loaded, %0d defaults",
+             span, loaded_runs, default_runs);
+  endtask
+
+  // One minimum core reset in a map write with the unit idle. The word
+  // must hold the command's data and the decoy word must be unchanged.
+  task automatic map_reset_step(input int offset);
+    int          lane, word;
+    logic [63:0] data;
+    logic [31:0] status;
+    string       what;
+    lane = offset % LANES;
+    word = SWEEP_WORD + offset;
+    data = random_64();
+    what = $sformatf("lane %0d map write of grating word %0d, core reset of %0.0f ns from %0d core_clk cycles after the ring_clk edge that took MAP_CMD",
+                     lane, word, CORE_RESET_MIN, offset);
+    reg_write(0, 2, 32'h30);
+    stream_prepare(1'b1, lane, data);
+    map_addr_push(lane, 1'b0, word);
+    ring_push(MAP_NODE, 1'b1, 1, data[31:0]);
+    ring_push(MAP_NODE, 1'b1, 2, data[63:32]);
+    ring_push(MAP_NODE, 1'b1, 3, 32'd1);
+    stream_go = 1'b0;
+    ring_job_start(3);
+    wait (words_driven == 4);
+    wait_until(word_edge[3] + real'(MAP_NODE) * RING_PERIOD + real'(offset) * core_period);
+    core_rst_n = 1'b0;
+    stream_go  = 1'b1;
+    #(CORE_RESET_MIN);
+    core_rst_n = 1'b1;
+    wait (ring_job_done == ring_job);
+    stream_check(ST_MAP, what, status);
+    wait_status(ST_IDLE, 1'b1);
+    map_grating[lane][word] = data;
+    check_map_ring(lane, 1'b0, word, what);
+    check_map_ring(lane, 1'b0, DECOY_WORD, {what, ", decoy word"});
+  endtask
+
+  task automatic map_handshake_sweep();
+    logic [31:0] status;
+    logic [63:0] data;
+    int          span;
+    real         command_edge;
+
+    // decoy words, and a reference write without a reset
+    for (int lane = 0; lane < LANES; lane++) begin
+      data = random_64();
+      map_write(lane, 1'b0, DECOY_WORD, data, status);
+      map_grating[lane][DECOY_WORD] = data;
+    end
+    data = random_64();
+    map_addr_push(0, 1'b0, SWEEP_WORD - 1);
+    ring_push(MAP_NODE, 1'b1, 1, data[31:0]);
+    ring_push(MAP_NODE, 1'b1, 2, data[63:32]);
+    ring_push(MAP_NODE, 1'b1, 3, 32'd1);
+    ring_flush();
+    command_edge = word_edge[3] + real'(MAP_NODE) * RING_PERIOD;
+    ring_poll(ST_MAP, 1'b0, 400, status);
+    map_grating[0][SWEEP_WORD - 1] = data;
+    span = handshake_span(command_edge);
+
+    for (int offset = 0; offset <= span; offset++) map_reset_step(offset);
+    $display("minimum core reset in a map write, 0 to %0d cycles after MAP_CMD: %0d writes", span, span + 1);
+  endtask
+
   task automatic test_reset_min();
     core_reset_pulse(2);
     bring_up(1'b0);
@@ -4426,6 +4941,11 @@ module tb_leucite_sfu;
       check_after_ring_reset("overlapping resets");
       check_after_core_reset("overlapping resets");
     end
+
+    // at the minimum lengths, alone, together and across each handshake
+    min_resets_alone_together();
+    commit_handshake_sweep();
+    map_handshake_sweep();
 
     scan_mode_checks();
     commit_run(1'b1);
