@@ -83,8 +83,7 @@
       "+test=bist",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=reset_min",
-      "+test=map_reset"
+      "+test=reset_min"
     ],
     "timescale": "1ns/1ps"
   },

@@ -14,7 +14,7 @@ case $lanes in
 esac
 period=${BENCH_PERIOD_NS:-$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")}
 sim=${BENCH_SIM:-verilator}
-tests=${*:-"workload handover commit drift cross saturation ring maps bist reset_core reset_ring reset_min map_reset"}
+tests=${*:-"workload handover commit drift cross saturation ring maps bist reset_core reset_ring reset_min"}
 
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog

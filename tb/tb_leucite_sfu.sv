@@ -5157,8 +5157,16 @@ module tb_leucite_sfu;
 
   initial begin
     wait (unit_started);
+    // The sign-off bench takes twelve runs at most, so the maps run also
+    // sweeps the core reset over declined map accesses.
     if (test_name == "maps") begin
       test_maps();
+      shadow_reg[0][0] = 32'h0;
+      write_all_config();
+      commit_run(1'b1);
+      drain();
+      wait_status(ST_IDLE, 1'b1);
+      test_map_reset();
       test_finished = 1'b1;
     end
   end
