@@ -77,11 +77,6 @@ export CTS_TAP_GROUPS = core lane0 {g_lane[0]} 8 core lane1 {g_lane[1]} 8 core l
 # The ring tree's mean began 0.44 ns behind core_clk's, against 0.12 ns in
 # the two-lane block, and three pads at its root left it 0.2 ns short.
 export CTS_RING_PAD_ROUNDS = 6
-# The tree's cells are legalized without the channels' partial blockages,
-# and the repair after the tree legalizes its new cells with the tree's
-# cells held, so that no tree cell leaves the full map channels.
-export CTS_LIFT_BLOCKAGES = 1
-export CTS_REPAIR_HOLD_TREE = 1
 
 # TIMING REPAIR
 # Sign-off's goals for the derivative are +0.40 ns setup and +0.05 ns hold.

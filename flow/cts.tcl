@@ -128,8 +128,8 @@ set ::tree_cells {}
 set ::tree_nets {}
 
 # CHANNEL BLOCKAGES
-# The legalizer takes the partial blockages as hard. In the derivative the
-# rows beside the map channels' pin edges are full of read registers, so it
+# The legalizer takes the partial blockages as hard. The rows beside the map
+# channels' pin edges are full of read registers, so in the derivative it
 # moved a local buffer of lane 0's channel tap 230 um to the far side of the
 # mirror SRAM. The blockages served global placement and are lifted here,
 # as the routed change does for its cells.

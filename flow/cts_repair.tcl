@@ -29,10 +29,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend registers $inst
   }
 }
-# The derivative holds the tree's cells through the legalization as well. A
-# hold buffer took the place of a leaf beside lane 2's mirror read
-# registers, and the legalizer moved the leaf 266 um out of the full map
-# channel to the far side of the SRAM.
+# The tree's cells are held through the legalization as well. A hold buffer
+# took the place of a leaf beside a mirror SRAM's read registers, and the
+# legalizer moved the leaf 230 to 270 um out of the full map channel to the
+# far side of the SRAM.
 set tree_cells {}
 if {[info exists ::env(CTS_REPAIR_HOLD_TREE)]} {
   set block [ord::get_db_block]
