@@ -133,10 +133,8 @@ export CTS_TAP_GROUPS = core lane0 {g_lane[0]} 8 core lane1 {g_lane[1]} 8 core n
 # within the reach, which keeps a margin to SPARE_REACH for legalization.
 export CTS_SPARE_RING_GROUPS = 66
 export CTS_SPARE_RING_REACH = 120
-# The tree's cells are legalized without the channels' partial blockages,
-# and the repair after the tree legalizes its new cells with the tree's
-# cells held, so that no tree cell leaves the full map channels.
-export CTS_LIFT_BLOCKAGES = 1
+# The repair after the tree legalizes its new cells with the tree's cells
+# held, so that no leaf leaves the full map channels.
 export CTS_REPAIR_HOLD_TREE = 1
 # Trim of the routed tree: leaves early against the reference quantile of
 # their clock get pads, and late ones a stronger cell.

@@ -77,6 +77,11 @@ export CTS_TAP_GROUPS = core lane0 {g_lane[0]} 8 core lane1 {g_lane[1]} 8 core l
 # The ring tree's mean began 0.44 ns behind core_clk's, against 0.12 ns in
 # the two-lane block, and three pads at its root left it 0.2 ns short.
 export CTS_RING_PAD_ROUNDS = 6
+# The tree's cells are legalized without the channels' partial blockages,
+# so that no tree cell leaves the full map channels. The two-lane block
+# keeps them, since its repair cells then filled the channels 150 to 240 um
+# from the nearest spare group.
+export CTS_LIFT_BLOCKAGES = 1
 
 # TIMING REPAIR
 # Sign-off's goals for the derivative are +0.40 ns setup and +0.05 ns hold.
