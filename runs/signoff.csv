@@ -52,16 +52,16 @@ leucite_sfu_x4,bench_frame_cycles,4
 leucite_sfu_x4,bench_latency_cycles,27
 leucite_sfu_x4,bench_sustained_end_ns,588096
 leucite_sfu_x4,bench_sustained_start_ns,583187
-leucite_sfu_x4,cell_area_um2,2.68138e+06
+leucite_sfu_x4,cell_area_um2,2.69145e+06
 leucite_sfu_x4,core_area_um2,7.21233e+06
 leucite_sfu_x4,die_area_um2,7.45418e+06
-leucite_sfu_x4,excepted_endpoints,14112
+leucite_sfu_x4,excepted_endpoints,14101
 leucite_sfu_x4,exceptions,14
-leucite_sfu_x4,hold_slack_ns,0.103672
+leucite_sfu_x4,hold_slack_ns,0.109813
 leucite_sfu_x4,max_delays_ns,8.51
 leucite_sfu_x4,period_ns,8.51
-leucite_sfu_x4,power_mw,250.616
-leucite_sfu_x4,setup_slack_ns,0.419011
-leucite_sfu_x4,synth_cells,139645
-leucite_sfu_x4,timed_endpoints,92901
+leucite_sfu_x4,power_mw,252.04
+leucite_sfu_x4,setup_slack_ns,0.665402
+leucite_sfu_x4,synth_cells,139880
+leucite_sfu_x4,timed_endpoints,92898
 leucite_sfu_x4,wire_length_um,1.31538e+07
