@@ -3,36 +3,36 @@ leucite_sfu,bench_frame_cycles,8
 leucite_sfu,bench_latency_cycles,31
 leucite_sfu,bench_sustained_end_ns,246598
 leucite_sfu,bench_sustained_start_ns,236583
-leucite_sfu,cell_area_um2,1.75153e+06
+leucite_sfu,cell_area_um2,1.7543e+06
 leucite_sfu,core_area_um2,4.34299e+06
 leucite_sfu,die_area_um2,4.53117e+06
-leucite_sfu,excepted_endpoints,12183
+leucite_sfu,excepted_endpoints,12178
 leucite_sfu,exceptions,14
-leucite_sfu,hold_slack_ns,0.078038
+leucite_sfu,hold_slack_ns,0.069335
 leucite_sfu,max_delays_ns,8.51
 leucite_sfu,period_ns,8.51
-leucite_sfu,power_mw,29.4943
-leucite_sfu,setup_slack_ns,1.11046
-leucite_sfu,synth_cells,82972
-leucite_sfu,timed_endpoints,66778
-leucite_sfu,wire_length_um,7.44959e+06
+leucite_sfu,power_mw,131.334
+leucite_sfu,setup_slack_ns,0.976028
+leucite_sfu,synth_cells,82777
+leucite_sfu,timed_endpoints,66806
+leucite_sfu,wire_length_um,7.59422e+06
 leucite_sfu_140,bench_frame_cycles,8
 leucite_sfu_140,bench_latency_cycles,31
 leucite_sfu_140,bench_sustained_end_ns,235302
 leucite_sfu_140,bench_sustained_start_ns,226899
-leucite_sfu_140,cell_area_um2,1.75153e+06
+leucite_sfu_140,cell_area_um2,1.7543e+06
 leucite_sfu_140,core_area_um2,4.34299e+06
 leucite_sfu_140,die_area_um2,4.53117e+06
-leucite_sfu_140,excepted_endpoints,12183
+leucite_sfu_140,excepted_endpoints,12178
 leucite_sfu_140,exceptions,14
-leucite_sfu_140,hold_slack_ns,0.078038
+leucite_sfu_140,hold_slack_ns,0.069335
 leucite_sfu_140,max_delays_ns,7.14
 leucite_sfu_140,period_ns,7.14
-leucite_sfu_140,power_mw,33.9482
-leucite_sfu_140,setup_slack_ns,0.248491
-leucite_sfu_140,synth_cells,82972
-leucite_sfu_140,timed_endpoints,66778
-leucite_sfu_140,wire_length_um,7.44959e+06
+leucite_sfu_140,power_mw,156.45
+leucite_sfu_140,setup_slack_ns,0.21486
+leucite_sfu_140,synth_cells,82777
+leucite_sfu_140,timed_endpoints,66806
+leucite_sfu_140,wire_length_um,7.59422e+06
 leucite_sfu_eco,bench_frame_cycles,8
 leucite_sfu_eco,bench_latency_cycles,31
 leucite_sfu_eco,cell_area_um2,1.71678e+06
