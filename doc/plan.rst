@@ -1194,6 +1194,12 @@ The window goals are rounded down and keep release 1.6's margin against
 the whole-run goals (1.7 % and 5.2 %). Each grade's power is measured by
 sign-off against its own goal.
 
+The static IR-drop limit of 3 % per rail is shared with the chip grid,
+since the two drops add. We give the block's grid 1 % at the window's
+power, in both blocks, and the chip grid the other 2 % at the block's
+TopMetal1 straps. Sign-off measures the block's share with ideal supplies
+on those straps.
+
 Four-lane derivative
 --------------------
 
