@@ -4,15 +4,40 @@ leucite-SFU integration notes
 leucite-SFU is delivered as a hard block with its own supply pins, to be
 placed flat in the wafer-stage controller ASIC between the sensor-interface
 block (south) and the servo controller (north). These notes give what the
-chip needs beyond the interface specification. The current release is 1.6,
+chip needs beyond the interface specification. The current release is 1.7,
 in the section below. The sections after the release notes give release
 1.0's figures from the release run release-1.0 (``make signoff`` with
 ``--release`` on a clean checkout of commit 902d1ef, ``SIGNOFF PASS``),
 which repeated those of release-6 (commit 78f22e4), unless a line names
-another run; where release 1.2 changed a figure, its section says so. The
-four-lane derivative leucite_sfu_x4 is a block of its own, and its release
-x4-1.0 has the section Four-lane derivative leucite_sfu_x4 (release x4-1.0)
-near the end.
+another run; where a later release changed a figure, its section says so.
+Power and IR drop are given once, for every block and grade, in section
+Power. The four-lane derivative leucite_sfu_x4 is a block of its own, and
+its release x4-1.1 has the section Four-lane derivative leucite_sfu_x4
+(release x4-1.1) near the end.
+
+Release 1.7
+-----------
+
+Release 1.7 keeps the map access's refused flag through a core reset, on a
+new layout of release 1.6's floorplan and flow, at both grades. For the
+chip:
+
+* No pin changed. The abstract's outline and pins equal release 1.5's by
+  name, layer and box (``make check-lef-pins`` against ``views/1.5``), and
+  ``views/1.7/pin_order.csv`` equals ``views/pin_order.csv``. The ID stays
+  0x5F32, and the frame period, latency and port budgets of both grades
+  are release 1.6's.
+* Every mask is new: take the GDS, netlists, parasitics, LEF and Liberty
+  views from release 1.7 (``views/1.7``, and ``make views`` for the rest).
+  The scan chains are stitched anew, so the chip's patterns must be
+  generated again.
+* After a map access that the core declined, a core reset no longer clears
+  MAP_REFUSED while the ring can still see the decline. A declined access
+  now ends refused, or is performed after the reset (interface and
+  behaviour, Resets).
+* core_rst_n must be held low for at least 200 ns (section Resets).
+* Power and the block's IR drop are now judged over the workload's
+  sustained traffic at both grades (section Power).
 
 Release 1.6
 -----------
@@ -35,9 +60,9 @@ controller. For the chip:
 * The core reset is distributed by a buffer tree from the synchronizer
   (``reset_tree_core_*``), and the SRAMs' clock pins are fed 0.50 to 1.40
   ns ahead of the registers through buf_16 feeds (``*_clock_feed``).
-* Power on the workload is 29.49 mW at 117.5 MHz and 33.95 mW at
-  140 MHz (release-1.6), and the block's static IR drop 0.623 % and 0.741 %
-  of VDD; the chip's budget should use sign-off's figures.
+* Sign-off's power and IR figures of release 1.6 were averages over the
+  whole workload run, mostly set-up; section Power gives the figures to
+  budget with.
 
 The port budgets of the two grades, each counted from the mean clock
 arrival at the registers:
@@ -110,12 +135,10 @@ carries CONTROL bit 2 itself. For the chip:
   unloaded nets or clocked registers without a load should list them.
 * The supply grid has no TopMetal1 via stacks in the 12 rows of lane 0's
   channel exit, on the strap at x = 865.36 um. The strap itself and the
-  supply pins are unchanged; the block's static IR drop is 0.648 % (VDD)
-  and 0.285 % (VSS) at the workload (rec-5).
-* Power on the workload is 29.49 mW (rec-5, 29.19 mW in release 1.4).
-  The flow's own power report gives 23.94 mW, because it reads the scan
-  register's clock pin power differently; the chip's budget should use
-  sign-off's figure.
+  supply pins are unchanged.
+* The flow's own power report reads less than sign-off, because it reads
+  the scan register's clock pin power differently; section Power gives
+  sign-off's figures.
 
 Release 1.4
 -----------
@@ -631,11 +654,41 @@ from TopMetal2, which the block leaves empty:
   5 um of spacing between them. VDD and VSS straps of up to 10 um at a
   pitch of 37.8 um leave 27.8 um.
 
-The static IR-drop limit of 3% per rail is shared by the chip grid and the
-block grid, because the two drops add. Sign-off measured the block's own
-grid with its TopMetal1 straps as sources: 0.23% (2.72 mV) on VDD and
-0.21% (2.58 mV) on VSS. The chip grid may therefore use the remaining 2.7%
-at the block's straps.
+The static IR-drop limit of 3 % per rail is shared by the chip grid and
+the block grid, because the two drops add. The block's grid takes at most
+1 % per rail and the chip grid the other 2 %, at the block's straps. Sign-off
+takes power and the block's own drop, with ideal supplies on the TopMetal1
+straps, over the workload's sustained full-rate traffic at the typical
+corner. These are the figures to budget supply and IR with:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Block and grade
+     - Power (mW)
+     - Block's drop, VDD
+     - Block's drop, VSS
+     - Run
+   * - leucite_sfu, 117.5 MHz
+     - 131.33
+     - 0.721 %
+     - 0.331 %
+     - rec-7
+   * - leucite_sfu, 140 MHz
+     - 156.45
+     - 0.867 %
+     - 0.394 %
+     - rec-7
+   * - leucite_sfu_x4, 117.5 MHz
+     - 252.04
+     - 0.446 %
+     - 0.547 %
+     - rel-x4-1.1
+
+The whole workload run averages far less, because most of it is set-up
+(reset, map writes, configuration and the first commit) in which only the
+clocks and the ring move, and is not the figure to plan supply for.
 
 Resets
 ------
@@ -681,7 +734,7 @@ which must keep these rules:
 * A read's data appears on ``bist_dout`` three cycles after the access
   cycle and holds until the next BIST read.
 
-Four-lane derivative leucite_sfu_x4 (release x4-1.0)
+Four-lane derivative leucite_sfu_x4 (release x4-1.1)
 ----------------------------------------------------
 
 The four-lane derivative ``leucite_sfu_x4`` is a hard block of its own for
@@ -692,31 +745,29 @@ takes a 16-channel frame every 4 core_clk cycles in four lanes of four
 slots, with eight SRAMs. The two-lane block and its views are unchanged by
 it.
 
-Release x4-1.0 is the layout of run rc-x4-1 (``make SFU_LANES=4 gds
-views`` on a clean checkout of commit 3a2fc60). Run rc-x4-1-record took
-sign-off's placement, routing, slack, power, constraint and size figures
-on that layout.
+Release x4-1.1 is release x4-1.0's function with the refused flag of
+release 1.7 and the minimum core reset of 200 ns, on a new layout of the
+same outline, pins and pin order (``views/x4-1.1/pin_order.csv`` equals
+``views/x4-1.0/pin_order.csv``); the ID stays 0x5F34. Every mask is new,
+so the GDS, netlists, parasitics, views and scan patterns must be taken
+again.
 
-The release run rel-x4-1 (``make x4-signoff SIGNOFF_ARGS=--release`` on
-a clean checkout of e85b05b) passed every own check, rebuilt the views
-equal, and ended in ``SIGNOFF FAIL leucite_sfu_x4`` with 30 checks passed
-and the parasitics check failed alone. Its extraction leaves one net of
-six pins in two islands although the net's metal is joined and LVS passes
-(``runs/x4_closure.rst``, section Parasitics). The release is therefore
-not fully signed off. Its figures equal those below.
+The release run rel-x4-1.1 (``make x4-signoff SIGNOFF_ARGS=--release`` on
+a clean clone of dac5818) passed every own check, rebuilt the views of
+``views/x4-1.1`` equal and ended in ``SIGNOFF PASS leucite_sfu_x4``.
 
-.. list-table:: Release x4-1.0 on the layout of rc-x4-1 (run rc-x4-1-record)
+.. list-table:: Release x4-1.1 (run rel-x4-1.1)
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
      - Value
    * - Sign-off setup and hold slack
-     - +0.419 ns, +0.104 ns (goals +0.40 and +0.05 ns)
+     - +0.665 ns, +0.110 ns (goals +0.40 and +0.05 ns)
    * - Power over the sustained window, typical corner
-     - 250.62 mW (goal 255.3 mW)
+     - 252.04 mW (goal 255.3 mW)
    * - Synthesized cells, cell area
-     - 139,645, 2,681,380 um2
+     - 139,880, 2,691,452 um2
 
 Function and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -729,8 +780,8 @@ specification accepts. The figures that differ:
    :widths: 40 30 30
 
    * - Figure
-     - leucite_sfu (release 1.6)
-     - leucite_sfu_x4 (release x4-1.0)
+     - leucite_sfu (release 1.7)
+     - leucite_sfu_x4 (release x4-1.1)
    * - Frame period (FRAME)
      - 8 cycles
      - 4 cycles
@@ -809,7 +860,7 @@ width:
      - [2:0]
 
 bist_en stays a single bit, and the BIST port has 209 pins against 208.
-The abstract of release x4-1.0 places the pins as follows:
+The abstract of release x4-1.1 places the pins as follows:
 
 .. list-table::
    :header-rows: 1
@@ -874,7 +925,7 @@ The west pins, with their centres from the south die edge:
        resets
      - 923.16 to 939.12
 
-``views/x4-1.0/pin_order.csv`` lists the north and south pins from west to
+``views/x4-1.1/pin_order.csv`` lists the north and south pins from west to
 east with their layer and centre from the west die edge, and ``make
 SFU_LANES=4 check-pin-order-file`` holds the layout to it.
 ``views/pin_order.csv`` is the two-lane block's and does not apply here.
@@ -996,45 +1047,17 @@ The supply pins are the TopMetal1 straps, 2.2 um wide and running north to
 south, VDD and VSS alternating 37.8 um apart, as in the two-lane block. The
 chip connects them from TopMetal2 under the rules of section Power.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 35 35
-
-   * - Power, typical corner
-     - leucite_sfu (117.5 MHz)
-     - leucite_sfu_x4
-   * - Over the sustained window
-     - 131.94 mW, 236,583 to 246,598 ns (run pw-x2w)
-     - 250.62 mW, 583,187 to 588,096 ns (run rc-x4-1-record)
-   * - Over the whole workload run
-     - 29.49 mW (run release-1.6)
-     - 35.27 mW on x4-pass-1's layout (run pw-x4), not taken on the
-       release layout
-   * - Sign-off goal
-     - 30.0 mW over the whole run
-     - 255.3 mW over the window
-
-The sustained window covers the workload's first 150 frames at full rate.
-The whole-run average is mostly the workload's set-up (reset, map writes,
-configuration and the first commit), in which only the clocks and the ring
-move. It is not the figure to plan supply for. On x4-pass-1's layout the
-window read 248.51 mW (run pw-x4). The chip's supply and IR budgets should
-take the window figure, and the same holds for the two-lane block, whose
-release figure is a whole-run average.
-
 The derivative's grid differs from the two-lane block's below TopMetal1.
 The rail via stacks have two columns of cuts, and a box from x = 1,540 to
 2,010 um and y = 690 to 1,015 um has no stacks, its rails being fed along
-Metal1 from the nearest straps outside it. The block's static IR drop on
-this grid is 0.635 % (7.62 mV) on VDD and 0.626 % (7.51 mV) on VSS, with
-ideal supplies on the TopMetal1 pins (run rel-x4-1), which leaves the chip
-grid the rest of the 3 % limit.
+Metal1 from the nearest straps outside it. Section Power gives the
+block's power and IR drop on this grid, within the block's 1 % share.
 
-Views of release x4-1.0
+Views of release x4-1.1
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``views/x4-1.0`` holds the committed views of release x4-1.0, written by
-``make SFU_LANES=4 views`` in rc-x4-1:
+``views/x4-1.1`` holds the committed views of release x4-1.1, written by
+``make SFU_LANES=4 views`` on the release layout:
 
 .. list-table::
    :header-rows: 1
@@ -1058,7 +1081,7 @@ Views of release x4-1.0
 The same target writes the GDS, the routed netlist without and with supply
 pins and the parasitics at the slow and fast corners into
 ``build/x4/views``. These are not committed, and the same command on a
-clean checkout of 3a2fc60 builds them. Unlike the two-lane releases, the
+clean checkout of the release commit builds them. Unlike the two-lane releases, the
 constraints of both modes are committed, and sign-off compares every
 committed view with the one just built. The views leave out what section
 What the views leave out lists.

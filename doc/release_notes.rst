@@ -1,6 +1,62 @@
 leucite-SFU release notes
 =========================
 
+Release 1.7 and release x4-1.1
+------------------------------
+
+Releases 1.7 (``leucite_sfu``) and x4-1.1 (``leucite_sfu_x4``) correct the
+map access across a core reset. Both need new masks, and pins, pin order,
+IDs (0x5F32 and 0x5F34), frame periods and latencies are unchanged.
+
+* A core reset just after the core declined a map access no longer clears
+  MAP_REFUSED while the ring can still see the decline. A declined access
+  now ends refused, with the map and MAP_RDATA unchanged, or is performed
+  after the reset. Before, a declined read could return an earlier word's
+  data and a declined write could be lost with MAP_REFUSED 0.
+* core_rst_n must be held low for at least 200 ns (4 ring_clk cycles),
+  and ring_rst_n for at least 100 ns. A shorter core reset about when the
+  core acknowledged a commit could let the commit repeat.
+* The interface document settles the cycles and values that were open
+  (COMMIT and MAP_CMD at one ring_clk edge, the ring's latency, refusals
+  after a ring reset, REFUSED, BIST start and ready, write-only reads).
+* The two-lane block's power and static IR drop are judged over the
+  workload's sustained traffic at both grades, as the derivative's are.
+  The integration notes give one power and one IR-drop figure for each
+  block and grade, with the block's share of the IR-drop limit (1 %).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - 1.7 at 117.5 MHz
+     - 1.7 at 140 MHz
+     - x4-1.1
+   * - Sign-off verdict
+     - ``SIGNOFF PASS`` (rec-7)
+     - ``SIGNOFF PASS`` (rec-7)
+     - ``SIGNOFF PASS`` (rel-x4-1.1, ``--release``)
+   * - Setup and hold slack
+     - +0.976 and +0.069 ns
+     - +0.215 and +0.069 ns
+     - +0.665 and +0.110 ns
+   * - Power over the sustained window
+     - 131.33 mW (goal 134.2)
+     - 156.45 mW (goal 165.2)
+     - 252.04 mW (goal 255.3)
+   * - Static IR drop, VDD
+     - 0.721 %
+     - 0.867 %
+     - 0.446 % (0.547 % on VSS)
+   * - Clock slew, typical corner
+     - 125.73 ps
+     - 125.73 ps
+     - 142.67 ps
+
+The release command with ``--release`` was run on the derivative
+(rel-x4-1.1) and not on the two-lane block, whose figures come from the
+record run rec-7.
+
 Release x4-1.0 (leucite_sfu_x4)
 -------------------------------
 

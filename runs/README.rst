@@ -1098,6 +1098,105 @@ or report lines, the diagnosis and the fix.
      -
      -
      - passed, 12 minutes
+   * - gds-1.7a
+     - 2a6e556
+     - two-lane layout with the refused flag kept, at 6 and 8 threads
+       (equal manifests); make clock-tree failed
+     - +0.261 (flow, 140 MHz)
+     - 0
+     - +0.105 (flow)
+     - 0
+     - 0
+     - clock slew 0.199 ns at 14 pins, spread 0.808 ns
+   * - ir-w1
+     - 2a6e556
+     - sign-off --only power,ir over the window on gds-1.7a, 117.5 MHz
+     -
+     -
+     -
+     -
+     -
+     - 131.45 mW, IR 0.640 % (7.68 mV)
+   * - x4-par1
+     - 2a6e556
+     - sign-off --only parasitics on the derivative's new layout
+     -
+     -
+     -
+     -
+     -
+     - 3 of 3 corners pass; pending row removed
+   * - x4-t1
+     - 1e524c7 to e675f71
+     - make x4-signoff, 6 threads; SIGNOFF FAIL on design (13 bench runs)
+       and record, 29 passed
+     - +0.665
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 252.04 mW, IR 0.547 %, clock slew 142.67 ps
+   * - gds-1.7b
+     - a7d7c27
+     - two-lane layout with the channels' blockages lifted and the tree
+       held in its repair; make check-spares failed
+     - +0.288 (flow, 140 MHz)
+     - 0
+     - +0.076 (flow)
+     - 0
+     - 0
+     - clock slew 0.139 ns, spread 0.229 ns; spare reach 237.45 um
+   * - gds-1.7c
+     - 8a53e44
+     - two-lane layout with the tree held in its repair alone, at 4 and 8
+       threads (equal manifests)
+     - +0.256 (flow, 140 MHz)
+     - 0
+     - +0.104 (flow)
+     - 0
+     - 0
+     - clock slew 0.128 ns, spread 0.335 ns; spare reach 142.83 um
+   * - rec-x4-2
+     - 8a53e44
+     - sign-off --record --only design, bench, size, placement, slack,
+       power, exceptions, constrained and sdc on the derivative's layout
+     - +0.665
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 252.04 mW
+   * - rec-7
+     - 8a53e44 (views 26641ab)
+     - make signoff SIGNOFF_ARGS=--record on gds-1.7c; SIGNOFF PASS for
+       both configurations, 31 and 30 passed; every project check passed
+       but the listed utilization
+     - +0.976 (117.5), +0.215 (140)
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 131.33 and 156.45 mW; IR 0.721 % and 0.867 %
+   * - ci-1.7
+     - dac5818
+     - .ci/run on a clean clone with an empty HOME, both blocks
+     -
+     -
+     -
+     -
+     -
+     - passed, 20 minutes on a loaded machine
+   * - rel-x4-1.1
+     - dac5818
+     - derivative's release run on a clean clone: make x4-gds, then make
+       x4-signoff SIGNOFF_ARGS=--release; SIGNOFF PASS, 30 passed; every
+       own check passed
+     - +0.665
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 252.04 mW; IR 0.547 %; 82 minutes
 
 Records: ``synth_first.rst`` (synth-1), ``place_first.rst`` (place-1 to
 place-3), ``route_first.rst`` (gds-1 to gds-3), ``signoff_first.rst``
@@ -1127,4 +1226,6 @@ release-x4, own-x4-1, fn-x4b, fn-x4b-s2, fn-x2b, bench-140b, rec-x2, rec-140,
 rec-x4, spare-x4-0f, spare-x4-1, spare-x4-1f, spare-x4-2, spare-x4-3,
 rehearsal-x4-1 and rehearsal-x4-2), ``x4_closure.rst`` (the derivative's
 closure and release x4-1.0: x4-place-1, x4-place-2, x4-cts-1, pw-x2w,
-pw-x4, pw-x4w, rc-x4-1, rc-x4-1-record, rel-x4-1, rel-x4-1b, split-x4-1, release-x4b and ci-x4b).
+pw-x4, pw-x4w, rc-x4-1, rc-x4-1-record, rel-x4-1, rel-x4-1b, split-x4-1, release-x4b and ci-x4b),
+``release_1_7.rst`` (release 1.7 and release x4-1.1: gds-1.7a, ir-w1, x4-par1, x4-t1, gds-1.7b,
+gds-1.7c, rec-x4-2, rec-7, ci-1.7 and rel-x4-1.1).
