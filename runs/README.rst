@@ -1186,6 +1186,15 @@ or report lines, the diagnosis and the fix.
      -
      -
      - passed, 20 minutes on a loaded machine
+   * - ci-1.7b
+     - bdb736f
+     - .ci/run on a clean clone with an empty HOME, both blocks
+     -
+     -
+     -
+     -
+     -
+     - passed, 21 minutes beside the derivative's release run
    * - rel-x4-1.1
      - dac5818
      - derivative's release run on a clean clone: make x4-gds, then make
@@ -1228,4 +1237,4 @@ rehearsal-x4-1 and rehearsal-x4-2), ``x4_closure.rst`` (the derivative's
 closure and release x4-1.0: x4-place-1, x4-place-2, x4-cts-1, pw-x2w,
 pw-x4, pw-x4w, rc-x4-1, rc-x4-1-record, rel-x4-1, rel-x4-1b, split-x4-1, release-x4b and ci-x4b),
 ``release_1_7.rst`` (release 1.7 and release x4-1.1: gds-1.7a, ir-w1, x4-par1, x4-t1, gds-1.7b,
-gds-1.7c, rec-x4-2, rec-7, ci-1.7 and rel-x4-1.1).
+gds-1.7c, rec-x4-2, rec-7, ci-1.7, rel-x4-1.1 and ci-1.7b).

@@ -227,8 +227,8 @@ settings (the routed flow read +0.672 ns against x4-1.0's +0.535 ns). The
 paths were not compared, so the gain is not explained. The clock slew rose
 by 18 ps, within its 150 ps limit.
 
-CI on a clean clone of dac5818 with an empty HOME passed for both blocks
-(ci-1.7).
+CI on clean clones of dac5818 (ci-1.7) and bdb736f (ci-1.7b) with an
+empty HOME passed for both blocks.
 
 Not checked
 -----------
