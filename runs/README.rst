@@ -1194,7 +1194,7 @@ or report lines, the diagnosis and the fix.
      -
      -
      -
-     - passed, 21 minutes beside the derivative's release run
+     - passed, 21 minutes
    * - rel-x4-1.1
      - dac5818
      - derivative's release run on a clean clone: make x4-gds, then make
