@@ -111,7 +111,7 @@ Derivative
 ----------
 
 The derivative's layout with the change (RTL of 2a6e556) is the same
-before and after the tree settings moved into the shared configuration
+before and after the tree settings moved into the two-lane configuration
 (equal views and manifest). On it:
 
 * x4-par1 (``--only parasitics``): 3 of 3 corners pass, so no net is split
