@@ -706,9 +706,10 @@ STATUS bits: IDLE is the core's idle state (run off, no frame or token in
 flight, BIST mode off, no commit request seen until its handshake has
 ended). OVERRUN is the core's sticky overrun flag, cleared by
 core reset or a commit with overrun_clear. COMMIT_PENDING and MAP_PENDING
-are 1 while a request is outstanding. REFUSED records a refused write. A write refused at node 0 shows in REFUSED
-from the next ring_clk edge, one refused at another node an edge later, and
-a clear at or before that edge leaves it set.
+are 1 while a request is outstanding. REFUSED records a refused write. A
+write refused at node 0 shows in REFUSED from the next ring_clk edge, and one
+refused at another node an edge later. A clear taken before that edge leaves
+it set, and one taken at or after it clears it.
 MAP_REFUSED records a map access that the core declined because the unit was
 not idle. BIST_ACTIVE is the core's BIST mode. SATURATED is the core's
 sticky flag of clipped outputs (see Handover), cleared by core reset or a
