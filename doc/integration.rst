@@ -674,12 +674,12 @@ corner. These are the figures to budget supply and IR with:
      - 131.33
      - 0.721 %
      - 0.331 %
-     - rec-7
+     - rec-7, rel-1.7
    * - leucite_sfu, 140 MHz
      - 156.45
      - 0.867 %
      - 0.394 %
-     - rec-7
+     - rec-7, rel-1.7
    * - leucite_sfu_x4, 117.5 MHz
      - 252.04
      - 0.446 %

@@ -33,8 +33,8 @@ IDs (0x5F32 and 0x5F34), frame periods and latencies are unchanged.
      - 1.7 at 140 MHz
      - x4-1.1
    * - Sign-off verdict
-     - ``SIGNOFF PASS`` (rec-7)
-     - ``SIGNOFF PASS`` (rec-7)
+     - ``SIGNOFF PASS`` (rel-1.7, ``--release``)
+     - ``SIGNOFF PASS`` (rel-1.7, ``--release``)
      - ``SIGNOFF PASS`` (rel-x4-1.1, ``--release``)
    * - Setup and hold slack
      - +0.976 and +0.069 ns
@@ -53,9 +53,8 @@ IDs (0x5F32 and 0x5F34), frame periods and latencies are unchanged.
      - 125.73 ps
      - 142.67 ps
 
-The release command with ``--release`` was run on the derivative
-(rel-x4-1.1) and not on the two-lane block, whose figures come from the
-record run rec-7.
+The release command with ``--release`` was run on both blocks: rel-1.7
+(two-lane, on the figures of the record run rec-7) and rel-x4-1.1.
 
 Release x4-1.0 (leucite_sfu_x4)
 -------------------------------

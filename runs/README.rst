@@ -1206,6 +1206,26 @@ or report lines, the diagnosis and the fix.
      - 0
      - 0
      - 252.04 mW; IR 0.547 %; 82 minutes
+   * - rel-1.7
+     - 04c536c
+     - make signoff with --release on a clean clone: project checks pass
+       but the listed utilization; SIGNOFF PASS for both configurations,
+       31 and 30 passed, record 19 of 19
+     - +0.976 (117.5); +0.215 (140)
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - as rec-7; power 131.33 / 156.45 mW; 69 minutes
+   * - ci-1.7c
+     - 04c536c
+     - .ci/run on a clean clone with an empty HOME, both blocks
+     -
+     -
+     -
+     -
+     -
+     - passed, 21 minutes beside rel-1.7
 
 Records: ``synth_first.rst`` (synth-1), ``place_first.rst`` (place-1 to
 place-3), ``route_first.rst`` (gds-1 to gds-3), ``signoff_first.rst``
@@ -1237,4 +1257,4 @@ rehearsal-x4-1 and rehearsal-x4-2), ``x4_closure.rst`` (the derivative's
 closure and release x4-1.0: x4-place-1, x4-place-2, x4-cts-1, pw-x2w,
 pw-x4, pw-x4w, rc-x4-1, rc-x4-1-record, rel-x4-1, rel-x4-1b, split-x4-1, release-x4b and ci-x4b),
 ``release_1_7.rst`` (release 1.7 and release x4-1.1: gds-1.7a, ir-w1, x4-par1, x4-t1, gds-1.7b,
-gds-1.7c, rec-x4-2, rec-7, ci-1.7, rel-x4-1.1 and ci-1.7b).
+gds-1.7c, rec-x4-2, rec-7, ci-1.7, rel-x4-1.1, ci-1.7b, rel-1.7 and ci-1.7c).

@@ -171,6 +171,21 @@ buffer of act_in[21] at the west edge (input106, 23.1 um from the die's
 west edge), where the drop reads 0.640 % on gds-1.7a and 0.721 % on
 gds-1.7c.
 
+The release run rel-1.7 (``make signoff SIGNOFF_ARGS=--release`` on a
+clean clone of 04c536c, whose design files are those of 8a53e44; 69
+minutes on 8 cores) built the layout again, passed every project check but
+the listed utilization, rebuilt the views equal to ``views/1.7``, matched
+rec-7's figures (record, 19 of 19 items) and ended::
+
+    SIGNOFF PASS leucite_sfu: 31 passed; not applicable: lock, frozen, levels
+    SIGNOFF PASS leucite_sfu_140: 30 passed; not applicable: lock, frozen, levels, faults
+
+Lock is not applicable in a clone without the lock folder; ``signoff
+lock`` passes on main. Its figures are rec-7's: setup +0.976 and +0.215 ns,
+hold +0.069 ns, power 131.33 and 156.45 mW. CI (ci-1.7c, ``.ci/run`` on a
+clean clone of 04c536c with an empty HOME) passed for both blocks in 21
+minutes beside it.
+
 rec-x4-2 (``signoff run --record --only design,bench,size,placement,slack,
 power,exceptions,constrained,sdc`` on the derivative's layout at 8a53e44)
 renewed the derivative's figures in ``runs/signoff.csv``. The release run
