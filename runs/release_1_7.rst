@@ -251,6 +251,9 @@ Not checked
 * The declined-access sweep covers lane 1 at two lanes and lanes 1 and 3
   at four; lanes 0 and 2 share the module and were not swept.
 * The map sweep of ``reset_min`` has not been seen to fail on a bad input
-  (the 17 ns trial did not reach it), and its decoy-word check never.
+  (the 17 ns trial did not reach it), and its decoy-word check never. With
+  the map access of 3905363, whose refused flag a core reset clears,
+  ``tb/run.sh reset_min`` passes too (probe on a clone of 84224c0, 117.5
+  MHz), so that error is caught by the declined-access sweep alone.
 * Placement seeds other than the committed one were not taken through
   either new layout.
